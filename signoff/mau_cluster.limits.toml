@@ -92,3 +92,12 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_cycles_per_packet"
 max    = 2.0
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Die 227.07 x 162.27 um (1.4:1), sized for 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 36847
