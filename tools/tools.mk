@@ -1,5 +1,5 @@
 # ==============================================================================
-# tools.mk : tool commands, synthesis and equivalence rules
+# tools.mk : tool commands, their presence, synthesis and equivalence
 # ==============================================================================
 
 DESIGN_TOP ?= mau_cluster
@@ -25,13 +25,31 @@ SIM   := poppy sim --threads 4 --build-threads 4
 EQUIV := eqcheck
 
 # ------------------------------------------------------------------------------
+# Presence
+# ------------------------------------------------------------------------------
+
+# Verilator is called by the sign-off command, not by the make files.
+REQUIRED_COMMANDS := $(foreach tool,SYNTH PNR SIM EQUIV,$(firstword $($(tool)))) \
+                     signoff openroad klayout verilator python3 perl md5sum cmp
+
+.PHONY: tools-check
+tools-check:
+	@status=0; \
+	for command in $(REQUIRED_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "missing command: $$command"; status=1; }; \
+	done; \
+	[ -d "$(ASAP7)" ] || { echo "missing the ASAP7 platform: $(ASAP7)"; status=1; }; \
+	[ $$status -eq 0 ] && echo "tools-check PASS  $(words $(REQUIRED_COMMANDS)) commands and the ASAP7 platform"; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
 SYNTH_DIR := build/synth
 SYNTH_SDC ?= constraints/func.sdc
 
-$(SYNTH_DIR)/$(DESIGN_TOP).v: tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc)
+$(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/$(DESIGN_TOP).md5
 	@mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(DESIGN_TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
 	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR) \
