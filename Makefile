@@ -18,9 +18,9 @@ export NETLIST
 export SDC
 export TEST_SDC
 
-SETTINGS    := flow/load.tcl flow/settings/common.tcl
+SETTINGS    := flow/load.tcl flow/settings/common.tcl $(PNR_HOOKS)
 LATE_SETTINGS := $(SETTINGS) flow/corners.tcl flow/settings/scan.tcl
-SDC_FILES   := $(SDC) $(wildcard $(dir $(SDC))*.sdc)
+SDC_FILES   := $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
 
 # Run one stage script into its log, and show the end of the log on failure.
 define run_stage
@@ -35,7 +35,29 @@ define run_stage
 	fi
 endef
 
-.PHONY: layout floorplan scan_swap pdn place stitch cts groute route finish gds views final ir congestion check picture ci-place clean-layout
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A step's database depends on a stamp beside it, not on its inputs. The stamp
+# holds the checksums of the input files and of the stamps of the databases
+# read, and the values of STAMP_VARIABLES. It is rewritten only when that
+# content differs, so a new checkout or a touch redoes nothing. Paths in it are
+# relative to the checkout and the layout folder, so that a copied build
+# folder keeps its stamps. The lines also run under make -n, which therefore
+# lists only the steps whose inputs changed, and updates their stamps.
+stamp_files = $(filter-out FORCE %.odb %.def,$^) $(sort $(addsuffix .md5,$(basename $(filter %.odb %.def,$^))))
+
+%.md5: FORCE
+	+@mkdir -p $(@D)
+	+@md5sum $(stamp_files) > $@.new
+	+@sed -i 's|  $(CURDIR)/|  |; s|  $(LAYOUT)/|  |' $@.new
+	+@$(foreach name,$(STAMP_VARIABLES),echo '$(name)=$($(name))' >> $@.new;)
+	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== $(@F) changed"; fi
+
+FORCE:
+
+.PHONY: layout floorplan scan_swap pdn place stitch cts groute route finish gds views final ir congestion check constraints-check picture ci-place clean-layout
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -55,34 +77,50 @@ gds:       $(LAYOUT)/final.gds
 views:     $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib
 final:     gds views
 
-$(LAYOUT)/1_floorplan.odb: flow/floorplan.tcl flow/settings/floorplan.tcl $(SETTINGS) $(NETLIST) $(SDC_FILES)
+# Synthesis inputs, for the rule in tools/tools.mk
+$(SYNTH_DIR)/$(DESIGN_TOP).md5: tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc)
+$(SYNTH_DIR)/$(DESIGN_TOP).md5: private STAMP_VARIABLES := SYNTH_SDC
+
+$(LAYOUT)/1_floorplan.md5: flow/floorplan.tcl flow/settings/floorplan.tcl $(SETTINGS) $(NETLIST) $(SDC_FILES)
+$(LAYOUT)/1_floorplan.md5: private STAMP_VARIABLES := NETLIST SDC
+$(LAYOUT)/1_floorplan.odb: $(LAYOUT)/1_floorplan.md5
 	$(call run_stage,1_floorplan,flow/floorplan.tcl)
 
-$(LAYOUT)/2_scan_swap.odb: flow/scan_swap.tcl flow/settings/scan.tcl $(SETTINGS) $(LAYOUT)/1_floorplan.odb
+$(LAYOUT)/2_scan_swap.md5: flow/scan_swap.tcl flow/settings/scan.tcl $(SETTINGS) $(LAYOUT)/1_floorplan.odb
+$(LAYOUT)/2_scan_swap.odb: $(LAYOUT)/2_scan_swap.md5
 	$(call run_stage,2_scan_swap,flow/scan_swap.tcl)
 
-$(LAYOUT)/3_pdn.odb: flow/pdn.tcl flow/settings/pdn.tcl $(SETTINGS) $(LAYOUT)/2_scan_swap.odb
+$(LAYOUT)/3_pdn.md5: flow/pdn.tcl flow/settings/pdn.tcl $(SETTINGS) $(LAYOUT)/2_scan_swap.odb
+$(LAYOUT)/3_pdn.odb: $(LAYOUT)/3_pdn.md5
 	$(call run_stage,3_pdn,flow/pdn.tcl)
 
-$(LAYOUT)/4_place.odb: flow/place.tcl flow/settings/place.tcl $(SETTINGS) $(LAYOUT)/3_pdn.odb
+$(LAYOUT)/4_place.md5: flow/place.tcl flow/settings/place.tcl $(SETTINGS) $(LAYOUT)/3_pdn.odb
+$(LAYOUT)/4_place.odb: $(LAYOUT)/4_place.md5
 	$(call run_stage,4_place,flow/place.tcl)
 
-$(LAYOUT)/5_place.odb: flow/scan_stitch.tcl flow/settings/scan.tcl flow/settings/place.tcl $(SETTINGS) $(LAYOUT)/4_place.odb
+$(LAYOUT)/5_place.md5: flow/scan_stitch.tcl flow/settings/scan.tcl flow/settings/place.tcl $(SETTINGS) $(LAYOUT)/4_place.odb
+$(LAYOUT)/5_place.odb: $(LAYOUT)/5_place.md5
 	$(call run_stage,5_place,flow/scan_stitch.tcl)
 
-$(LAYOUT)/6_cts.odb: flow/cts.tcl flow/settings/cts.tcl $(LATE_SETTINGS) $(LAYOUT)/5_place.odb
+$(LAYOUT)/6_cts.md5: flow/cts.tcl flow/settings/cts.tcl $(LATE_SETTINGS) $(LAYOUT)/5_place.odb
+$(LAYOUT)/6_cts.odb: $(LAYOUT)/6_cts.md5
 	$(call run_stage,6_cts,flow/cts.tcl)
 
-$(LAYOUT)/6_scan_hold.odb: flow/scan_hold.tcl flow/settings/cts.tcl $(LATE_SETTINGS) $(TEST_SDC) $(LAYOUT)/6_cts.odb
+$(LAYOUT)/6_scan_hold.md5: flow/scan_hold.tcl flow/settings/cts.tcl $(LATE_SETTINGS) $(TEST_SDC) $(LAYOUT)/6_cts.odb
+$(LAYOUT)/6_scan_hold.md5: private STAMP_VARIABLES := TEST_SDC
+$(LAYOUT)/6_scan_hold.odb: $(LAYOUT)/6_scan_hold.md5
 	$(call run_stage,6_scan_hold,flow/scan_hold.tcl)
 
-$(LAYOUT)/7_groute.odb: flow/groute.tcl flow/settings/route.tcl flow/settings/cts.tcl $(LATE_SETTINGS) $(LAYOUT)/6_scan_hold.odb
+$(LAYOUT)/7_groute.md5: flow/groute.tcl flow/settings/route.tcl flow/settings/cts.tcl $(LATE_SETTINGS) $(LAYOUT)/6_scan_hold.odb
+$(LAYOUT)/7_groute.odb: $(LAYOUT)/7_groute.md5
 	$(call run_stage,7_groute,flow/groute.tcl)
 
-$(LAYOUT)/8_route.odb: flow/route.tcl flow/settings/route.tcl $(LATE_SETTINGS) $(LAYOUT)/7_groute.odb
+$(LAYOUT)/8_route.md5: flow/route.tcl flow/settings/route.tcl $(LATE_SETTINGS) $(LAYOUT)/7_groute.odb
+$(LAYOUT)/8_route.odb: $(LAYOUT)/8_route.md5
 	$(call run_stage,8_route,flow/route.tcl)
 
-$(LAYOUT)/final.odb $(LAYOUT)/final.def &: flow/finish.tcl flow/settings/finish.tcl $(LATE_SETTINGS) $(LAYOUT)/8_route.odb
+$(LAYOUT)/final.md5: flow/finish.tcl flow/settings/finish.tcl $(LATE_SETTINGS) $(LAYOUT)/8_route.odb
+$(LAYOUT)/final.odb $(LAYOUT)/final.def &: $(LAYOUT)/final.md5
 	$(call run_stage,9_finish,flow/finish.tcl)
 
 # ------------------------------------------------------------------------------
@@ -94,7 +132,8 @@ STREAM_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
                $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(ASAP7)/lef/$(macro).lef)
 STREAM_GDS  := $(foreach vt,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(LAYOUT)/final.gds: flow/stream.py $(LAYOUT)/final.def
+$(LAYOUT)/gds.md5: flow/stream.py $(LAYOUT)/final.def
+$(LAYOUT)/final.gds: $(LAYOUT)/gds.md5
 	@echo "== gds"
 	@start=$$(date +%s); \
 	if klayout -zz -r flow/stream.py -rd def_file=$(LAYOUT)/final.def -rd gds_file=$@ \
@@ -105,9 +144,46 @@ $(LAYOUT)/final.gds: flow/stream.py $(LAYOUT)/final.def
 	  tail -5 $(LAYOUT)/gds.log; rm -f $@; exit 1; \
 	fi
 
+# The netlists and parasitics come from the finish step. The views below are
+# written from its database, each in a session of its own, and checked.
+VIEW_MODES      := func shift capture bist
+VIEW_CHECKS     := $(LAYOUT)/views_lef_check.rpt $(LAYOUT)/views_liberty_check.rpt
+COMMITTED_VIEWS := $(DESIGN_TOP).lef $(DESIGN_TOP)_slow.lib $(DESIGN_TOP)_fast.lib
+
+views: $(VIEWS)/$(DESIGN_TOP).lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_TOP)_$(mode).sdc) $(VIEW_CHECKS)
+
+$(LAYOUT)/views_lef.md5: flow/abstract.tcl flow/generated.tcl flow/settings/finish.tcl $(SETTINGS) $(LAYOUT)/final.odb
+$(VIEWS)/$(DESIGN_TOP).lef: $(LAYOUT)/views_lef.md5
+	$(call run_stage,views_lef,flow/abstract.tcl)
+
+$(LAYOUT)/views_lef_check.md5: flow/lef_check.tcl flow/settings/floorplan.tcl flow/settings/route.tcl $(VIEWS)/$(DESIGN_TOP).lef
+$(LAYOUT)/views_lef_check.rpt: $(LAYOUT)/views_lef_check.md5
+	$(call run_stage,views_lef_check,flow/lef_check.tcl)
+
+$(LAYOUT)/views_sdc.md5: flow/mode_sdc.tcl flow/generated.tcl flow/settings/finish.tcl $(SDC_FILES) $(LATE_SETTINGS) $(LAYOUT)/final.odb
+$(VIEWS)/$(DESIGN_TOP)_%.sdc: $(LAYOUT)/views_sdc.md5
+	$(call run_stage,views_sdc_$*,flow/mode_sdc.tcl,VIEW_MODE=$*)
+
+$(LAYOUT)/views.md5: flow/views.tcl flow/generated.tcl flow/settings/finish.tcl $(LATE_SETTINGS) $(LAYOUT)/final.odb \
+                     $(VIEWS)/$(DESIGN_TOP)_func.sdc
+
 # One session for each corner, so that each view holds its own corner alone
-$(VIEWS)/$(DESIGN_TOP)_%.lib: flow/views.tcl flow/settings/finish.tcl $(LATE_SETTINGS) $(LAYOUT)/final.odb
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(LAYOUT)/views.md5
 	$(call run_stage,views_$*,flow/views.tcl,VIEW_CORNER=$*)
+
+$(LAYOUT)/views_liberty_check.md5: flow/liberty_check.py $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib
+$(LAYOUT)/views_liberty_check.rpt: $(LAYOUT)/views_liberty_check.md5
+	@echo "== views_liberty_check"
+	@python3 flow/liberty_check.py --slow $(VIEWS)/$(DESIGN_TOP)_slow.lib --fast $(VIEWS)/$(DESIGN_TOP)_fast.lib \
+	  --report $@ > $(LAYOUT)/views_liberty_check.log 2>&1 \
+	  || { grep -h "^FAULT\|FAIL" $(LAYOUT)/views_liberty_check.log | head -20; exit 1; }
+
+# Copy the checked LEF and timing views into views/, where they are
+# committed, after a final run
+.PHONY: views-commit
+views-commit: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
 # ------------------------------------------------------------------------------
 # Reports and checks

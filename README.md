@@ -48,7 +48,7 @@ estimates.
 | Throughput | 2.0 cycles a packet | 2.0 | bench workload | met |
 | Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 11 of 11 runs; 99.7% and 99.6%; 29 of 30 and 20 of 20 | sign-off run 19 | met |
 | Gate-level bench (BIST included) | synthesized and final netlists, four starts | 22 of 22 | sign-off run 19 | met |
-| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off); placed netlist proved equal to the RTL | sign-off run 19, eqcheck in CI | met |
+| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off); placed netlist proved equal to the RTL | sign-off run 19, equivalence check in CI | met |
 | DRC | no class beyond a stock block's | 0 beyond the 88,036 stock markers | sign-off run 19 | met |
 | LVS | clean | pass | sign-off run 19 | met |
 | Structure | no latch, loop or unlisted unread input | 7 of 7 (burst, protection and HTRANS[0] listed with reasons) | sign-off run 19 | met |
@@ -104,6 +104,7 @@ Other targets:
 | `make signoff` | everything to GDS, the whole sign-off command and the own checks |
 | `make own-checks-final` | scan shift simulation, reset X check, SLVT share, hold buffers and shift-mode drop on the routed layout |
 | `make check-faults` | each own check on a faulty input, where it must fail |
+| `make tools-check` | the commands that the build calls and the ASAP7 platform are present |
 
 ## Open items
 
@@ -115,5 +116,4 @@ Other targets:
 - The SRAM clock pins are reached about 75 ps after their registers' clock.
 - One mutant (the reset value of a BIST comparator's flag) survives, and no
   port behaviour can show it (`tb/README.rst`, section 5).
-- Stages are redone when their inputs' dates change, not their content.
 
