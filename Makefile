@@ -201,6 +201,23 @@ check: $(LAYOUT)/5_place.odb scripts/floorplan_check.tcl
 	$(call run_stage,floorplan_check,scripts/floorplan_check.tcl)
 	@grep -h "^check\|^  \|^floorplan" $(LAYOUT)/floorplan_check.log
 
+# Every mode's constraints through the flow's reader, one session a mode
+CHECK_SDCS ?= constraints/func.sdc constraints/shift.sdc constraints/capture.sdc constraints/bist.sdc
+
+constraints-check: $(LAYOUT)/5_place.odb scripts/constraints_check.tcl
+	@status=0; \
+	for sdc in $(CHECK_SDCS); do \
+	  name=$$(basename $$sdc .sdc); \
+	  if CHECK_SDC=$$sdc $(PNR) scripts/constraints_check.tcl > $(LAYOUT)/constraints_$$name.log 2>&1; then \
+	    echo "check constraints_$$name PASS  $$(grep -h '^constraints:' $(LAYOUT)/constraints_$$name.log)"; \
+	  else \
+	    echo "check constraints_$$name FAIL  log in $(LAYOUT)/constraints_$$name.log"; \
+	    grep -h "FLOW-FAIL" $(LAYOUT)/constraints_$$name.log | head -10; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 picture: $(PICTURE)
 
 $(PICTURE): $(LAYOUT)/5_place.odb flow/picture.tcl
@@ -216,13 +233,13 @@ doc/mau_cluster_layout.png: $(LAYOUT)/final.odb flow/picture.tcl
 
 # Synthesis through global placement, with the floorplan and scan checks, the
 # trial route and the drop estimate
-ci-place: $(LAYOUT)/5_place.odb check congestion ir
+ci-place: $(LAYOUT)/5_place.odb check constraints-check congestion ir
 
 clean-layout:
 	rm -rf $(LAYOUT)
 
 # ==============================================================================
-# Own checks: scan shift, reset, Vt share, hold buffers and shift-mode drop
+# Own checks: scan shift, reset, memory BIST, Vt share, hold buffers, shift drop
 # ==============================================================================
 
 include tools/checks.mk

@@ -30,10 +30,14 @@ proc stage_failed {message} {
 
 # An object query that finds nothing is a fault of the constraints, so the
 # queries are wrapped while the SDC is read and every empty answer is counted.
+# Each pattern must name an object by itself, and the whole query, filter
+# included, must find one: a filter may drop some of the named objects (the
+# scan outputs from a query of inputs), never all of them.
 set sdc_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins}
 
 proc check_query {query words} {
   set options {}
+  set filter {}
   set patterns {}
   for {set i 0} {$i < [llength $words]} {incr i} {
     set word [lindex $words $i]
@@ -41,7 +45,10 @@ proc check_query {query words} {
       -quiet - -of_objects {
         return
       }
-      -filter - -hsc {
+      -filter {
+        set filter [list $word [lindex $words [incr i]]]
+      }
+      -hsc {
         lappend options $word [lindex $words [incr i]]
       }
       -* {
@@ -56,6 +63,10 @@ proc check_query {query words} {
     if {[llength [sdc_$query {*}$options -quiet $pattern]] == 0} {
       lappend ::empty_queries "$query $pattern"
     }
+  }
+  if {[llength $filter] > 0 && [llength $patterns] > 0 &&
+      [llength [sdc_$query {*}$options {*}$filter -quiet $patterns]] == 0} {
+    lappend ::empty_queries "$query $filter $patterns"
   }
 }
 

@@ -16,9 +16,7 @@ read_corner_views {slow fast}
 read_db $layout_dir/6_cts.odb
 set ::clock_tree_built 1
 
-# Read without the flow's empty-query check, which takes the escaped bus bits
-# of the test ports (scan_in\[0\]) as glob sets and reports them as unmatched
-read_sdc $::env(TEST_SDC)
+read_constraints $::env(TEST_SDC)
 set_propagated_clock [all_clocks]
 set_wire_values $clock_wire_layer
 
