@@ -134,6 +134,16 @@ dict for {name registers} $macro_registers {
   }
   set leaf_driver [[[$nearest getNet] getFirstOutput] getInst]
   set parent [[$leaf_driver findITerm A] getNet]
+
+  # Tree nets above the leaf, up to the first cell that is not a buffer
+  set taps [list $parent]
+  set net $parent
+  while {[set driver [$net getFirstOutput]] ne "NULL" &&
+         [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend taps $net
+  }
+  dict set macro_taps $name $taps
   set label [string map {\\ {} [ _ ] _ . _} $name]
   set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$label]
   set net [odb::dbNet_create $block macro_clock_$label]
@@ -163,6 +173,56 @@ estimate_parasitics -placement
 report_corners tree
 report_clock_skew -setup
 report_clock_skew -hold
+
+# ------------------------------------------------------------------------------
+# Macro clock arrival
+# ------------------------------------------------------------------------------
+
+# Each SRAM's buffer is fed from the tree net, and given the size, that brings
+# its clock pin nearest the registers' mean arrival at the slow corner. Fed
+# from the leaf's parent net alone, the banks were up to 46 ps late, since
+# that net must reach tens of microns to the bank's pin.
+proc pin_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    stage_failed "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+set register_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] slow]]
+set size_masters [lmap size $macro_clock_buffer_sizes {[ord::get_db] findMaster $size}]
+puts [format "macro clock arrival, registers' mean %.1f ps at the slow corner:" $register_mean]
+dict for {name taps} $macro_taps {
+  set label [string map {\\ {} [ _ ] _ . _} $name]
+  set buffer [$block findInst macro_clock_buffer_$label]
+  set input [$buffer findITerm A]
+  set pin [get_pins [string map {\\ {}} $name]/$macro_clock_pin]
+  set first [expr {[pin_arrival $pin] - $register_mean}]
+  set best {}
+  foreach tap [lrange $taps 0 $macro_clock_tap_levels] {
+    foreach master $size_masters {
+      $input disconnect
+      $input connect $tap
+      $buffer swapMaster $master
+      estimate_parasitics -placement
+      set offset [expr {[pin_arrival $pin] - $register_mean}]
+      if {$best eq "" || abs($offset) < abs([lindex $best 0])} {
+        set best [list $offset $tap $master]
+      }
+    }
+  }
+  lassign $best offset tap master
+  $input disconnect
+  $input connect $tap
+  $buffer swapMaster $master
+  puts [format "  %-45s %+6.1f ps -> %+6.1f ps  from %-28s %s" [string map {\\ {}} $name] \
+    $first $offset [$tap getName] [$master getName]]
+}
+estimate_parasitics -placement
+report_clock_skew -setup
 
 # ------------------------------------------------------------------------------
 # Scan enable trees

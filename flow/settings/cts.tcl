@@ -15,9 +15,13 @@ set clock_root_buffer      BUFx12_ASAP7_75t_L
 set sink_cluster_size      24
 set sink_cluster_diameter  40
 
-# Macro clock pins join the nearest leaf of the register tree
+# Macro clock pins join the register tree near its leaves. The buffer of
+# each is tried on the leaf's parent net and this many levels above it, in
+# each size, and the one nearest the registers' mean arrival is kept.
 set macro_clock_pin        clk
 set macro_clock_buffer     BUFx8_ASAP7_75t_L
+set macro_clock_buffer_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set macro_clock_tap_levels 1
 
 # ------------------------------------------------------------------------------
 # Repair
