@@ -57,7 +57,7 @@ stamp_files = $(filter-out FORCE %.odb %.def,$^) $(sort $(addsuffix .md5,$(basen
 
 FORCE:
 
-.PHONY: layout floorplan scan_swap pdn place stitch cts groute route finish gds views final ir congestion check constraints-check picture ci-place clean-layout
+.PHONY: layout floorplan scan_swap pdn place stitch cts groute route eco finish gds views final ir congestion check constraints-check picture ci-place clean-layout
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -72,6 +72,7 @@ stitch:    $(LAYOUT)/5_place.odb
 cts:       $(LAYOUT)/6_scan_hold.odb
 groute:    $(LAYOUT)/7_groute.odb
 route:     $(LAYOUT)/8_route.odb
+eco:       $(LAYOUT)/8_eco.odb
 finish:    $(LAYOUT)/final.odb
 gds:       $(LAYOUT)/final.gds
 views:     $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib
@@ -119,7 +120,11 @@ $(LAYOUT)/8_route.md5: flow/route.tcl flow/settings/route.tcl $(LATE_SETTINGS) $
 $(LAYOUT)/8_route.odb: $(LAYOUT)/8_route.md5
 	$(call run_stage,8_route,flow/route.tcl)
 
-$(LAYOUT)/final.md5: flow/finish.tcl flow/settings/finish.tcl $(LATE_SETTINGS) $(LAYOUT)/8_route.odb
+$(LAYOUT)/8_eco.md5: flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/finish.tcl $(LATE_SETTINGS) $(LAYOUT)/8_route.odb
+$(LAYOUT)/8_eco.odb: $(LAYOUT)/8_eco.md5
+	$(call run_stage,8_eco,flow/eco.tcl)
+
+$(LAYOUT)/final.md5: flow/finish.tcl flow/settings/finish.tcl $(LATE_SETTINGS) $(LAYOUT)/8_eco.odb
 $(LAYOUT)/final.odb $(LAYOUT)/final.def &: $(LAYOUT)/final.md5
 	$(call run_stage,9_finish,flow/finish.tcl)
 

@@ -9,7 +9,7 @@ source $flow_dir/settings/finish.tcl
 set_thread_count $stage_threads
 
 read_corner_views {slow fast}
-read_db $layout_dir/8_route.odb
+read_db $layout_dir/8_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 set hold_area 0.0
 set hold_count 0
 set hold_names {}
-foreach file {hold_cells.txt hold_cells_test.txt hold_cells_groute.txt} {
+foreach file {hold_cells.txt hold_cells_test.txt hold_cells_groute.txt hold_cells_eco.txt} {
   lappend hold_names {*}[split [string trim [read [open $layout_dir/$file]]] \n]
 }
 foreach name [lsort -unique $hold_names] {

@@ -1,0 +1,157 @@
+# ==============================================================================
+# eco.tcl : timing and electrical repair on the routed database
+# ==============================================================================
+
+source [file dirname [info script]]/load.tcl
+source $flow_dir/corners.tcl
+source $flow_dir/settings/cts.tcl
+source $flow_dir/settings/route.tcl
+source $flow_dir/settings/finish.tcl
+source $flow_dir/settings/eco.tcl
+set_thread_count $stage_threads
+
+read_corner_views {slow fast}
+read_db $layout_dir/8_route.odb
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+proc extract {name} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $::layout_dir/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::layout_dir/$name.spef
+  }
+}
+
+proc limit_violations {} {
+  set text [with_output_to_variable report {report_check_types -max_slew -max_capacitance -max_fanout -violators}]
+  return [regexp -all -line {\(VIOLATED\)$} $text]
+}
+
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [$::block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $state
+}
+
+# ------------------------------------------------------------------------------
+# Before
+# ------------------------------------------------------------------------------
+
+extract 8_eco_before
+report_corners before
+puts "before: [limit_violations] slew, capacitance and fanout violations"
+set before [cell_state]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+  dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+set file [open $layout_dir/hold_cells_eco.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $before_hold [$inst getName]]} {
+    puts $file [$inst getName]
+  }
+}
+close $file
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Changes
+# ------------------------------------------------------------------------------
+
+set after [cell_state]
+set added {}
+set resized {}
+set moved {}
+dict for {name state} $after {
+  if {![dict exists $before $name]} {
+    lappend added $name
+  } elseif {[lindex $state 0] ne [lindex [dict get $before $name] 0]} {
+    lappend resized $name
+  } elseif {$state ne [dict get $before $name]} {
+    lappend moved $name
+  }
+}
+set removed {}
+foreach name [dict keys $before] {
+  if {![dict exists $after $name]} {
+    lappend removed $name
+  }
+}
+set changes [expr {[llength $added] + [llength $resized] + [llength $moved] + [llength $removed]}]
+if {[llength $added] > $eco_cell_limit} {
+  stage_failed "[llength $added] cells added, over the limit of $eco_cell_limit"
+}
+
+# The wires of every net on a changed cell are taken up and routed again
+set nets {}
+foreach name [concat $added $resized $moved] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+file delete -force $layout_dir/8_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $layout_dir/8_eco_congestion.rpt
+if {[file exists $layout_dir/8_eco_congestion.rpt] && [file size $layout_dir/8_eco_congestion.rpt] > 0} {
+  stage_failed "incremental global route overflows, see $layout_dir/8_eco_congestion.rpt"
+}
+
+set file [open $layout_dir/8_eco_changes.txt w]
+foreach {kind names} [list added $added resized $resized moved $moved removed $removed] {
+  foreach name $names {
+    puts $file "$kind $name"
+  }
+}
+close $file
+puts [format "eco: %d cells added, %d resized, %d moved, %d removed, %d nets routed again" \
+  [llength $added] [llength $resized] [llength $moved] [llength $removed] [dict size $nets]]
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+if {$changes > 0} {
+  detailed_route \
+    -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer \
+    -droute_end_iter $droute_end_iteration \
+    -output_drc $layout_dir/8_eco_drc.rpt \
+    -verbose 1
+}
+
+# ------------------------------------------------------------------------------
+# After
+# ------------------------------------------------------------------------------
+
+extract 8_eco_after
+report_corners after
+puts "after: [limit_violations] slew, capacitance and fanout violations"
+
+set antenna_count [check_antennas -report_file $layout_dir/8_eco_antenna.rpt]
+puts "antenna violations: $antenna_count"
+drt::check_drc -output_file $layout_dir/8_eco_check.rpt
+check_placement
+
+save_stage 8_eco 1

@@ -1,0 +1,16 @@
+# ==============================================================================
+# eco.tcl : repair on the routed, extracted layout
+# ==============================================================================
+
+set stage_threads          8
+
+# Margins on extracted parasitics, in ps, with the modes' own 5% derate.
+# Hold is repaired only where it fails: the repair pads every end that meets
+# hold narrowly at any margin of zero or more (661 buffers on a layout whose
+# worst hold slack was 13 ps), so the margin is set a hair under zero.
+set eco_setup_margin       5
+set eco_hold_margin        -0.001
+
+# Most cells that one round may add before it stops, so that a far miss goes
+# back to the earlier stages and is not patched here
+set eco_cell_limit         400
