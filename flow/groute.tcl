@@ -24,9 +24,25 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Overflow stops the stage, since detailed routing must not start on it
+# Any gcell edge over its adjusted capacity stops the stage, since detailed
+# routing must not start on it. The router only warns where tracks remain
+# free, so its congestion report is read: it is written only with overflow.
+proc check_overflow {report} {
+  if {![file exists $report]} {
+    return
+  }
+  set file [open $report]
+  set edges [regexp -all {violation type} [read $file]]
+  close $file
+  if {$edges > 0} {
+    stage_failed "global route leaves $edges gcell edges over capacity, listed in $report"
+  }
+}
+
+file delete -force $layout_dir/7_congestion.rpt $layout_dir/7_congestion_repair.rpt
 global_route -verbose -congestion_iterations $congestion_iterations \
   -congestion_report_file $layout_dir/7_congestion.rpt
+check_overflow $layout_dir/7_congestion.rpt
 
 estimate_parasitics -global_routing
 report_corners groute
@@ -57,6 +73,7 @@ puts "hold repair on global routes: $added cells added"
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $layout_dir/7_congestion_repair.rpt
+check_overflow $layout_dir/7_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_corners repair

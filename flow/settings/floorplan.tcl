@@ -45,13 +45,16 @@ set north_band_depth        86.0
 
 # South band: one column per processor. Each instruction memory is raised off
 # the south edge, which stays free for the control logic at the pins, and
-# stands at the column's west side with pins east, or in the eastern columns
-# at its east side with pins west, so that the south centre stays open.
+# stands at the column's west side with pins east, or from the middle column
+# on at its east side with pins west, so that the south centre stays open.
+# With the middle one at the west side, the header and crossbar wires that
+# pass over it filled 4 to 8 gcell edges above its west end and at its pin
+# corner; at the east side global routing ends with no overflow.
 set instruction_bottom      18.0
 set instruction_place {
   0  MY  west  12.0
   1  MY  west   2.0
-  2  MY  west   2.0
+  2  R0  east   2.0
   3  R0  east   2.0
   4  R0  east  12.0
 }
