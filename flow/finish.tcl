@@ -66,6 +66,33 @@ puts [format "check hold_buffers %s  %d cells, %.1f of %.1f um2 (%.2f%%), limit 
 report_design_area
 
 # ------------------------------------------------------------------------------
+# Utilization
+# ------------------------------------------------------------------------------
+
+# Standard cells and macros over the core area. Taps are shown both ways, and
+# fill and decap are left out, since they only take up what is free.
+array set area {cells 0.0 taps 0.0 fill 0.0 macros 0.0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set kind macros
+  } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    set kind taps
+  } elseif {[$master getType] eq "CORE_SPACER" || [string match DECAP* [$master getName]]} {
+    set kind fill
+  } else {
+    set kind cells
+  }
+  set area($kind) [expr {$area($kind) + [area_um2 $inst]}]
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double([$block getDbUnitsPerMicron]) ** 2}]
+puts [format "utilization: %.1f%% (cells and macros), %.1f%% with taps; cells %.1f, macros %.1f, taps %.1f, fill %.1f of %.1f um2 of core" \
+  [expr {100.0 * ($area(cells) + $area(macros)) / $core_area}] \
+  [expr {100.0 * ($area(cells) + $area(macros) + $area(taps)) / $core_area}] \
+  $area(cells) $area(macros) $area(taps) $area(fill) $core_area]
+
+# ------------------------------------------------------------------------------
 # Final files
 # ------------------------------------------------------------------------------
 
