@@ -157,7 +157,7 @@ COMMITTED_VIEWS := $(DESIGN_TOP).lef $(DESIGN_TOP)_slow.lib $(DESIGN_TOP)_fast.l
 
 views: $(VIEWS)/$(DESIGN_TOP).lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_TOP)_$(mode).sdc) $(VIEW_CHECKS)
 
-$(LAYOUT)/views_lef.md5: flow/abstract.tcl flow/generated.tcl flow/settings/finish.tcl $(SETTINGS) $(LAYOUT)/final.odb
+$(LAYOUT)/views_lef.md5: flow/abstract.tcl flow/view_procs.tcl flow/settings/finish.tcl $(SETTINGS) $(LAYOUT)/final.odb
 $(VIEWS)/$(DESIGN_TOP).lef: $(LAYOUT)/views_lef.md5
 	$(call run_stage,views_lef,flow/abstract.tcl)
 
@@ -165,11 +165,11 @@ $(LAYOUT)/views_lef_check.md5: flow/lef_check.tcl flow/settings/floorplan.tcl fl
 $(LAYOUT)/views_lef_check.rpt: $(LAYOUT)/views_lef_check.md5
 	$(call run_stage,views_lef_check,flow/lef_check.tcl)
 
-$(LAYOUT)/views_sdc.md5: flow/mode_sdc.tcl flow/generated.tcl flow/settings/finish.tcl $(SDC_FILES) $(LATE_SETTINGS) $(LAYOUT)/final.odb
+$(LAYOUT)/views_sdc.md5: flow/mode_sdc.tcl flow/view_procs.tcl flow/settings/finish.tcl $(SDC_FILES) $(LATE_SETTINGS) $(LAYOUT)/final.odb
 $(VIEWS)/$(DESIGN_TOP)_%.sdc: $(LAYOUT)/views_sdc.md5
 	$(call run_stage,views_sdc_$*,flow/mode_sdc.tcl,VIEW_MODE=$*)
 
-$(LAYOUT)/views.md5: flow/views.tcl flow/generated.tcl flow/settings/finish.tcl $(LATE_SETTINGS) $(LAYOUT)/final.odb \
+$(LAYOUT)/views.md5: flow/views.tcl flow/view_procs.tcl flow/settings/finish.tcl $(LATE_SETTINGS) $(LAYOUT)/final.odb \
                      $(VIEWS)/$(DESIGN_TOP)_func.sdc
 
 # One session for each corner, so that each view holds its own corner alone

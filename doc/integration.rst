@@ -7,95 +7,258 @@
 mau_cluster integration notes
 ==============================
 
-The cluster is delivered as a hard block with its GDS, LEF, a Liberty view
-for each corner, the routed netlist, SPEF for each corner and the constraints
-of its four modes. The chip places 80 copies, 40 in each direction. These
-notes give what the chip must provide and respect. Ports and registers are
-specified in the interface specification.
+The cluster is a hard block of 227.07 x 162.27 um, of which the chip places
+80 copies, 40 in each direction. It is delivered with its GDS, a LEF
+abstract, a timing view for each corner, the routed netlist with and without
+its physical cells, the parasitics of each corner and the constraints of its
+four modes. Ports and registers are specified in the interface
+specification. These notes give what the chip must provide and respect.
 
 1 Views
 =======
 
-Table 1 lists the views that ``make final`` writes, the GDS in
-``build/layout`` and the others in ``build/layout/views``.
+1.1 Files
+---------
+
+``make final`` builds every view from the final layout database. Table 1
+lists them. The GDS is written to ``build/layout`` and the others to
+``build/layout/views``. The LEF and the two timing views are also committed
+in ``views/``, and the sign-off run fails when the committed copies differ
+from the ones just built. ``make views-commit`` copies them there after a
+final run.
 
 Table 1. Hand-off views
 
-==========================  ===============================================
-View                        Use
-==========================  ===============================================
-``final.gds``               the block layout, cells kept as instances
-``mau_cluster.lef``         abstract with pins and obstructions
-``mau_cluster_slow.lib``    timing view at the slow corner
-``mau_cluster_fast.lib``    timing view at the fast corner
-``mau_cluster.v``           routed netlist
-``mau_cluster_slow.spef``   parasitics at the slow corner
-``mau_cluster_fast.spef``   parasitics at the fast corner
-``mau_cluster.sdc``         functional constraints as the views were timed
-==========================  ===============================================
+===========================  ===============  ==========================================
+File                         Corner or mode   Made by
+===========================  ===============  ==========================================
+``final.gds``                \-               the final DEF merged with the cells' GDS
+                                              (``make gds``, ``flow/stream.py``)
+``mau_cluster.lef``          \-               abstract of the final layout with pin
+                                              notches (``flow/abstract.tcl``), read back
+                                              by ``flow/lef_check.tcl``
+``mau_cluster_slow.lib``     slow, func       timing model of a session with the slow
+                                              corner alone (``flow/views.tcl``)
+``mau_cluster_fast.lib``     fast, func       the same with the fast corner alone;
+                                              both checked by ``flow/liberty_check.py``
+``mau_cluster.v``            \-               routed netlist without taps, fill and
+                                              decap (finish step)
+``mau_cluster_physical.v``   \-               routed netlist of every cell, with supply
+                                              pins (finish step)
+``mau_cluster_slow.spef``    slow             extraction of the final layout (finish
+                                              step)
+``mau_cluster_fast.spef``    fast             the same extraction, since the kit has one
+                                              set of rules
+``mau_cluster_func.sdc``     func             the mode's constraints read on the final
+                                              layout and written out again
+                                              (``flow/mode_sdc.tcl``)
+``mau_cluster_shift.sdc``    shift            as for func
+``mau_cluster_capture.sdc``  capture          as for func
+``mau_cluster_bist.sdc``     bist             as for func
+===========================  ===============  ==========================================
 
-The constraints of all four modes are ``constraints/func.sdc``,
-``shift.sdc``, ``capture.sdc`` and ``bist.sdc``.
+The slow corner is SS at 0.63 V and 100 C, and the fast corner FF at 0.77 V
+and 0 C.
 
-Each timing view is written in a session that holds its own corner alone,
-from constraints without driving cells, so that the fast view does not carry
-the slow corner's clock-to-output. The macros inside rest on typical-only
-Liberty, so the views' figures through them are estimates.
+1.2 Abstract
+------------
+
+The abstract has the die as its size, the signal pins at the die edges as
+the floorplan places them, and VDD and VSS as the block's M9 straps. Table 2
+gives the pins of the abstract of the current final layout (run 17), as
+``flow/lef_check.tcl`` counts them after reading it back.
+
+Table 2. Abstract pins
+
+=============  ========  =====  ====================================
+Edge or net    Layer     Pins   Ports or shapes
+=============  ========  =====  ====================================
+west           M4        131    ``hdr_in_``
+east           M4        131    ``hdr_out_``
+south          M5        133    AHB-Lite, clocks, resets and test
+VDD            M9        28     straps 3 um wide, 8 um apart
+VSS            M9        28     straps between the VDD straps
+=============  ========  =====  ====================================
+
+Every metal from M1 to M9 is blocked over the whole die, so the chip can
+route nothing across the block. The blockage of M4 and M5 leaves a notch
+around each signal pin, two track pitches to each side and one pitch beyond
+its inner end, because the router finds no access point on a pin under a
+blockage of its own layer or one track from it. A wire that enters a notch
+ends there. The check fails the build when a pin leaves its planned edge or
+layer or differs from the layout, when a supply pin lies off M9, or when any
+layer from M1 to M9 is open outside the notches.
+
+1.3 Timing views
+----------------
+
+The timing views model the functional mode. Each is written in a session
+that holds its own corner alone, so that the fast view carries the fast
+clock-to-output, and from the functional constraints without their
+``set_driving_cell`` lines, which would otherwise be counted into every arc.
+Their arcs start and end at the block's flip-flops. No data port reaches a
+macro without a flip-flop between them. Note the following:
+
+* Each clock-to-output arc appears twice. The timing group with an
+  ``sdf_cond`` holds the early delays and the other the late ones.
+* ``clk`` and ``hclk`` carry the insertion delay of the block's trees
+  (``min_clock_tree_path`` and ``max_clock_tree_path``), to which the chip's
+  trees are balanced.
+* ``test_mode`` and ``scan_en`` are held low in the functional mode and have
+  no arc. Neither have ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``,
+  which the slave does not read.
+* Exceptions that end at a clock are left out of the model. ``ahb_hresetn``
+  therefore has setup and hold arcs to ``clk`` besides those to ``hclk``. It
+  reaches the core only through a synchronizer, so the chip times it against
+  ``hclk`` alone.
+* ``hdr_in_ready`` and ``hdr_out_valid`` have an arc from ``rst_n``, because
+  the core reset gates them.
+
+1.4 Constraints
+---------------
+
+The constraint files in ``constraints/`` source shared files and the
+sign-off command's helper, which sets each port budget from the mean clock
+arrival of the routed tree. For the chip, each mode is read on the final
+layout with both corners' parasitics and written out again in a session of
+its own. Every budget then names its reference pin, and each file stands
+alone. On the layout of run 17 each written file gave the same worst setup
+and hold slack as its source. The functional file keeps the port drivers.
 
 2 Placement on the chip
 =======================
 
-The block is a rectangle of 1.4:1. Header inputs are on the west edge, header
-outputs on the east edge, and AHB-Lite, clocks, resets and test ports on the
-south edge. The parser abuts the west edge and the deparser the east edge.
-Signal routing uses M1 to M7 inside the block, and M8 and M9 carry only its
-power straps.
+The block is placed in orientation R0, with header inputs on the west edge,
+header outputs on the east edge, and AHB-Lite, clocks, resets and test ports
+on the south edge. The parser abuts the west edge and the deparser the east
+edge. Signal routing uses M1 to M7 inside the block, and M8 and M9 carry
+only its grid.
 
-The block's power straps on M9 are fed by flip-chip bumps at a 50 um pitch,
-alternating VDD and VSS, at (25 + 50i, 25 + 50j) um from the block's
-lower-left corner. The block must therefore be placed with its lower-left
-corner on the chip's bump grid. Each bump feeds the M9 straps under its pad.
+The block's M9 straps are fed by flip-chip bumps at a 50 um pitch, at
+(25 + 50i, 25 + 50j) um from the block's lower-left corner, VDD where i + j
+is even and VSS where it is odd. The lower-left corner must therefore stand
+on the chip's bump grid at a point where the bump at (25, 25) um is VDD. A
+mirrored block would lose this pattern. Each bump feeds the two straps of its
+rail under its 16 um pad.
 
 3 Clocks and resets
 ===================
 
-Table 2 gives the clocks at the block's ports.
+Table 3 gives the clock and reset ports.
 
-Table 2. Clocks
+Table 3. Clock and reset ports
 
-=======  ========  ============================================================
-Clock    Period    Note
-=======  ========  ============================================================
-clk      1.0 ns    core clock; driven by a buffer no stronger than BUFx8
-hclk     4.0 ns    AHB-Lite fabric clock, asynchronous to clk
-=======  ========  ============================================================
+===============  ========  ======================================================
+Port             Period    Note
+===============  ========  ======================================================
+``clk``          1.0 ns    core clock, driven by a buffer no stronger than BUFx8
+``hclk``         4.0 ns    AHB-Lite fabric clock, asynchronous to ``clk``
+``rst_n``        \-        core reset, asserted asynchronously and released inside
+                           the block through a synchronizer
+``ahb_hresetn``  \-        fabric reset, released synchronously to ``hclk`` as AHB
+                           requires, since the fabric domain uses it directly
+===============  ========  ======================================================
 
-``rst_n`` may assert at any time and is released inside the block through a
-synchronizer. ``ahb_hresetn`` must be released synchronously to ``hclk``, as
-AHB requires, because the fabric domain uses it directly. Each reset must be
-held low for at least four cycles of each clock. Port budgets count from the
-mean clock arrival at the block's registers, as the timing views give it.
+Each reset must be held low for at least four cycles of each clock. A reset
+of one domain alone leaves the other running, and Table 4 gives what it does
+at the ports. Its cycle bounds are those of the interface specification,
+section 5.2.
+
+Table 4. A reset of one domain alone
+
+=====================  ============================================================
+Reset                  Behaviour at the ports
+=====================  ============================================================
+``rst_n`` low          ``hdr_in_ready`` and ``hdr_out_valid`` fall and stay low, so
+                       no beat is accepted or offered. A header cut short on
+                       ``hdr_out_`` is not finished, and the next beat offered is a
+                       beat 0. AHB transfers to core registers get ERROR, while the
+                       fabric registers answer. The SRAM contents are kept.
+``ahb_hresetn`` low    The AHB slave is cleared and traffic on the header ports goes
+                       on. A table command in flight is either completed or dropped.
+                       A transfer in the first ``hclk`` cycle after the reset ends is
+                       accepted.
+=====================  ============================================================
+
+Port budgets count from the mean clock arrival at the block's registers, as
+the timing views give it.
 
 4 Test
 ======
 
-``test_mode`` selects the test clocking and must be static in each mode.
-With it high, the block divides ``clk`` into four scan clocks of 250 MHz
-whose rising edges fall 1 ns apart. ``scan_phase`` toggles at each rising
-edge of group 0's scan clock, and the tester aligns ``scan_in``, ``scan_out``
-and ``scan_en`` to it with the 2 ns budget of the scan ports. Chains ``4k`` to
-``4k + 3`` belong to group ``k``. ``scan_en`` reaches each group through a
-registered copy, one group edge after the previous group, so a change of
-``scan_en`` needs no window between groups. The memory BIST is started and
-read over AHB-Lite.
+4.1 Scan
+--------
+
+``test_mode`` selects the test clocking and must be static in each mode. With
+it high, the block divides ``clk`` into four scan group clocks of 250 MHz,
+whose rising edges fall 1 ns apart, group ``k`` at ``k`` ns after group 0.
+They are not ports, so ``scan_phase`` shows their phase: it toggles at each
+rising edge of group 0's clock. Table 5 gives the scan ports. Their budget is
+2 ns outside the block each way, against the clock that the table names.
+
+Table 5. Scan ports
+
+====================  =============  ==========================================
+Port                  Clock          Use
+====================  =============  ==========================================
+``scan_in[4k+j]``     group ``k``    input of chain ``4k + j`` (``j`` 0 to 3)
+``scan_out[4k+j]``    group ``k``    output of that chain
+``scan_en``           group 0        shift when high
+``scan_phase``        group 0        toggles at each group 0 rising edge
+====================  =============  ==========================================
+
+The sixteen chains hold 695 to 724 flip-flops each in the layout of run 17.
+Some chains invert their data, as the scan report of the final netlist gives.
+Group 0 samples ``scan_en`` at its edge, and each later group takes it from
+the group before at its own edge, 1 ns later. A change of ``scan_en`` thus
+needs no window between groups, and every group gets the same number of shift
+edges. In test mode both resets come straight from their ports, and the
+fabric flip-flops, with the AHB-Lite ports, run on group 2's clock instead of
+``hclk``.
+
+4.2 Memory BIST
+---------------
+
+The BIST runs March C- over all thirteen macros at the core clock in the
+bist mode, started and read over AHB-Lite:
+
+1. Clear ``CTRL.RUN`` and wait until ``STATUS.IDLE`` reads 1.
+2. Write 1 to ``BIST_CTRL.START``. A start while the cluster runs, is not
+   idle or is still in a BIST run gets ERROR.
+3. Poll ``BIST_STATUS`` until ``DONE`` reads 1, at most 3,000 ``clk`` cycles
+   after the write. ``STATUS.BIST_BUSY`` is set meanwhile, and table
+   commands get ERROR.
+4. Read ``PASS``, or the failing macros in ``FAIL`` (bits 0 to 3 match banks,
+   4 to 7 action banks, 8 to 12 instruction memories).
+5. Write the tables and the schedule again before setting ``CTRL.RUN``,
+   because the run leaves every word of every macro zero.
 
 5 Power
 =======
 
 The block's sign-off measures the static drop from its bumps, taken as ideal
-sources, to every cell, and holds it to 2.4% at the functional workload's own
-power, which is the specification's 3% at 1.25 times that power. Any drop in
-the bumps, the package or the supply above them adds to the block's own,
-because drops in series add, and is for the chip to budget. The block's
-measured drop, which the README gives with the run that made it, shows how
-much of the 3% it leaves.
+sources, to every cell. The specification's 3% per rail at 1.25 times each
+mode's power is taken by the block alone. The chip must budget any drop in
+the bumps, the package and the supply above them on its own account, because
+drops in series add. Table 6 gives the block's measured share.
+
+Table 6. Static drop of the block
+
+===============================  ==========  ============  ================
+Workload                         Power       Drop          Source
+===============================  ==========  ============  ================
+functional, at its own power     85.0 mW     1.36%         sign-off run 19
+functional, at 1.25 times        106 mW      1.70%         scaled from run 19
+shift, at 1.25 times             \-          0.39%         own shift-ir, run 17
+===============================  ==========  ============  ================
+
+6 Estimates
+===========
+
+The macros have a typical-only Liberty view, which sign-off derates by 10%
+at both corners. Every timing figure of a path into or out of a macro is
+therefore an estimate. This includes the block's internal slack and the
+minimum ``clk`` period in the timing views wherever such a path is the worst
+one. The port arcs of the timing views do not pass through a macro. The
+drop figures take the specification's read power of the macros, and are
+estimates too.

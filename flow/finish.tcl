@@ -99,9 +99,11 @@ puts [format "utilization: %.1f%% (cells and macros), %.1f%% with taps; cells %.
 # Written before extraction, which drops the router's patches
 write_db $layout_dir/final.odb
 write_def $layout_dir/final.def
+
+# Netlists without and with the taps, fill and decap. The second keeps the
+# supply pins, since those cells connect to nothing else.
 write_verilog -remove_cells $netlist_skip_cells $views_dir/$view_name.v
-write_sdc $views_dir/$view_name.sdc
-write_abstract_lef $views_dir/$view_name.lef
+write_verilog -include_pwr_gnd $views_dir/${view_name}_physical.v
 
 # ------------------------------------------------------------------------------
 # Parasitics

@@ -173,3 +173,17 @@ scheme = "other"
 modes  = ["shift", "capture"]
 from   = ["rst_n", "ahb_hresetn"]
 reason = "in test mode both resets come straight from their ports as synchronous resets, and the tester holds them steady around every scan clock edge"
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# The LEF abstract and the two timing views are committed for the chip, and
+# 'make views-commit' copies them from a final run.
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/layout/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/layout/views/*.lib"
