@@ -259,11 +259,13 @@ HOLD_LISTS    ?= $(LAYOUT)/hold_cells*.txt
 SHIFT_IR_DB   ?= $(LAYOUT)/5_place.odb
 SHIFT_IR_SDC  ?= constraints/shift.sdc
 SHIFT_IR_BUMPS ?=
+BIST_NETLIST  ?= $(LAYOUT)/views/$(DESIGN_TOP).v
+BIST_MODELS   ?= $(MACRO_MODELS)
 
 MACRO_MODELS  := models/fakeram_256x128.v models/fakeram_256x64.v models/fakeram7_128x64.v
 CHECK_LEFS    := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(ASAP7)/lef/$(macro).lef)
-OWN_CHECKS    := scan-sim reset-xcheck vt-share hold-buffers shift-ir
+OWN_CHECKS    := scan-sim reset-xcheck bist-sim vt-share hold-buffers shift-ir
 
 .PHONY: $(OWN_CHECKS) own-checks own-checks-final check-faults
 
@@ -282,7 +284,7 @@ scan-sim: scripts/scan_shift_chains.py tests/scan/scan_shift_tb.sv $(CHECK_DELAY
 	  tests/scan/scan_shift_tb.sv > $(CHECKS)/scan/files.f; \
 	$(call check_sim,scan_shift_tb,$(CHECKS)/scan/files.f,$(CHECKS)/scan/sim.log,,$(CHECKS)/scan); simulated=$$?; \
 	grep -h "^ERROR at\|error:" $(CHECKS)/scan/sim.log | head -16; \
-	grep -h "^group\|scan-shift" $(CHECKS)/scan/sim.log; \
+	grep -h "^scan_en\|^group\|^chain\|scan-shift" $(CHECKS)/scan/sim.log; \
 	if grep -q "^scan-shift PASS" $(CHECKS)/scan/sim.log && [ $$traced -eq 0 ] && [ $$simulated -eq 0 ]; then \
 	  echo "scan-sim PASS  $(SCAN_NETLIST)"; \
 	else \
@@ -308,6 +310,40 @@ reset-xcheck: tests/cases/reset_xcheck_tb.sv $(SIM_CELLS) $(CHECK_PHYSICAL_CELLS
 	  echo "reset-xcheck PASS  RTL and $(RESET_NETLIST)"; \
 	else \
 	  echo "reset-xcheck FAIL  RTL or $(RESET_NETLIST), logs in $(CHECKS)/reset"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Memory BIST
+# ------------------------------------------------------------------------------
+
+# The BIST runs on the RTL and on the netlist, started and read over AHB. The
+# verdict names every macro that failed in either view.
+bist-sim: tests/cases/bist_macros_tb.sv $(SIM_CELLS) $(CHECK_DELAYED_CELLS) $(CHECK_PHYSICAL_CELLS) $(RTL_FILES)
+	@mkdir -p $(CHECKS)/bist
+	@printf '%s\n' $(SIM_CELLS) $(BIST_MODELS) $(RTL_FILES) tests/cases/bist_macros_tb.sv > $(CHECKS)/bist/rtl.f
+	@printf '%s\n' $(CHECK_DELAYED_CELLS) $(CHECK_PHYSICAL_CELLS) $(BIST_MODELS) $(BIST_NETLIST) \
+	  tests/cases/bist_macros_tb.sv > $(CHECKS)/bist/netlist.f
+	@status=0; failing=; \
+	for view in rtl netlist; do \
+	  rm -f $(CHECKS)/bist/$$view.log; \
+	  if [ $$view = netlist ] && [ ! -f $(BIST_NETLIST) ]; then \
+	    echo "netlist: $(BIST_NETLIST) missing"; status=1; continue; \
+	  fi; \
+	  $(call check_sim,bist_macros_tb,$(CHECKS)/bist/$$view.f,$(CHECKS)/bist/$$view.log) || status=1; \
+	  grep -q "^bist-macros PASS" $(CHECKS)/bist/$$view.log || status=1; \
+	  echo "$$view:"; \
+	  grep -h "^macro \|^match[0-9]\|^action[0-9]\|^imem[0-9]\|^ERROR\|^bist-macros\|error" $(CHECKS)/bist/$$view.log | head -40; \
+	  failing="$$failing $$(sed -n 's/.*bist-macros FAIL.*failing macros: //p' $(CHECKS)/bist/$$view.log)"; \
+	done; \
+	macros=$$(grep -c "^\(match\|action\|imem\)[0-9]" $(CHECKS)/bist/rtl.log 2>/dev/null); \
+	failing=$$(echo $$failing | tr ' ' '\n' | awk 'NF && !seen[$$0]++' | paste -sd ' '); \
+	if [ $$status -eq 0 ]; then \
+	  echo "bist-sim PASS  $$macros macros on RTL and $(BIST_NETLIST)"; \
+	elif [ -n "$$failing" ]; then \
+	  echo "bist-sim FAIL  RTL or $(BIST_NETLIST), logs in $(CHECKS)/bist, failing macros: $$failing ($$(echo $$failing | wc -w) of $$macros)"; \
+	  exit 1; \
+	else \
+	  echo "bist-sim FAIL  RTL or $(BIST_NETLIST), logs in $(CHECKS)/bist"; exit 1; \
 	fi
 
 # ------------------------------------------------------------------------------
@@ -385,6 +421,12 @@ check-faults: scripts/scan_shift_break.py
 	  name=scan-$$fault; expect_fail scan-sim SCAN_NETLIST=$(FAULTS)/$$fault.v; \
 	done; \
 	name=reset-unknown; expect_fail reset-xcheck RESET_ARGS=+reset_unknown; \
+	name=constraints-unmatched; expect_fail constraints-check CHECK_SDCS=tests/cases/unmatched_queries.sdc; \
+	rm -rf $(FAULTS)/bist_models; mkdir -p $(FAULTS)/bist_models; \
+	cp $(MACRO_MODELS) $(FAULTS)/bist_models || status=1; \
+	patch -s -p2 -d $(FAULTS)/bist_models < tests/cases/bist_stuck_bit.patch || status=1; \
+	name=bist-stuck-bit; expect_fail bist-sim BIST_MODELS="$(addprefix $(FAULTS)/bist_models/,$(notdir $(MACRO_MODELS)))"; \
+	grep -q "failing macros: action2 (1 of" $(FAULTS)/$$name.log || { echo "$$name: action2 not named alone"; status=1; }; \
 	sed '/^COMPONENTS/,/^END COMPONENTS/s/_ASAP7_75t_[RL] /_ASAP7_75t_SL /' $(CHECK_DEF) > $(FAULTS)/slvt.def; \
 	name=vt-slvt; expect_fail vt-share CHECK_DEF=$(FAULTS)/slvt.def; \
 	awk '/^COMPONENTS/,/^END COMPONENTS/' $(CHECK_DEF) | awk '$$1 == "-" && $$3 ~ /^(BUF|INV|HB)/ {print $$2}' \

@@ -175,6 +175,19 @@ from   = ["rst_n", "ahb_hresetn"]
 reason = "in test mode both resets come straight from their ports as synchronous resets, and the tester holds them steady around every scan clock edge"
 
 # ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# A stuck bit in the model of action bank 2 alone. The BIST simulation of the
+# final netlist must name that macro and no other.
+[[fault]]
+name    = "bist_stuck_bit"
+patch   = "tests/cases/bist_stuck_bit.patch"
+command = "make bist-sim"
+says    = "failing macros: action2 (1 of 13)"
+needs   = ["build/layout/views/mau_cluster.v"]
+
+# ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 

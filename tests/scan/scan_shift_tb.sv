@@ -108,6 +108,16 @@ module scan_shift_tb;
   int               shift_before [GROUPS];
   int               capture_edges [GROUPS];
   real              capture_time [GROUPS];
+  real              period_min [GROUPS];
+  real              period_max [GROUPS];
+  real              offset_min [GROUPS];
+  real              offset_max [GROUPS];
+  real              first_after_fall [GROUPS];
+  real              first_after_rise [GROUPS];
+  real              enable_fall [GROUPS];
+  real              enable_rise [GROUPS];
+  real              port_fall = -1;
+  real              port_rise = -1;
   logic [CHAINS-1:0] enable_ahead;
 
   always @(negedge clk)
@@ -140,6 +150,18 @@ module scan_shift_tb;
         if (k > 0 && ($realtime - last_edge[0] - k * PERIOD > 0.001 ||
                       $realtime - last_edge[0] - k * PERIOD < -0.001))
           fail($sformatf("group %0d edge %0.3f ns after group 0's", k, $realtime - last_edge[0]));
+        if (seen[k]) begin
+          period_min[k] = edges[k] == 1 || $realtime - last_edge[k] < period_min[k] ? $realtime - last_edge[k] : period_min[k];
+          period_max[k] = edges[k] == 1 || $realtime - last_edge[k] > period_max[k] ? $realtime - last_edge[k] : period_max[k];
+        end
+        if (k > 0) begin
+          offset_min[k] = edges[k] == 0 || $realtime - last_edge[0] < offset_min[k] ? $realtime - last_edge[0] : offset_min[k];
+          offset_max[k] = edges[k] == 0 || $realtime - last_edge[0] > offset_max[k] ? $realtime - last_edge[0] : offset_max[k];
+        end
+        if (port_fall >= 0 && first_after_fall[k] < 0)
+          first_after_fall[k] = $realtime;
+        if (port_rise >= 0 && first_after_rise[k] < 0)
+          first_after_rise[k] = $realtime;
         enables = enable_ahead[4 * k +: 4];
         edges[k]++;
         if (enables === 4'b1111)
@@ -157,7 +179,29 @@ module scan_shift_tb;
       end
       last_edge[k] = $realtime;
     end
+
+    // Times at which the group's chains see scan_en fall and rise again
+    always @(chain_scan_enable[4 * k +: 4]) begin
+      if (monitoring && port_fall >= 0 && enable_fall[k] < 0 && chain_scan_enable[4 * k +: 4] === 4'b0000)
+        enable_fall[k] = $realtime;
+      if (monitoring && port_rise >= 0 && enable_rise[k] < 0 && chain_scan_enable[4 * k +: 4] === 4'b1111)
+        enable_rise[k] = $realtime;
+    end
   end
+
+  always @(scan_en) begin
+    if (monitoring && scan_en === 1'b0 && port_fall < 0)
+      port_fall = $realtime;
+    if (monitoring && scan_en === 1'b1 && port_fall >= 0 && port_rise < 0)
+      port_rise = $realtime;
+  end
+
+  // Group k must take a scan_en change one group edge after group k - 1, and
+  // group 0 at its first edge after the port changed. The copies change in the
+  // time step of their edge, or 10 ps later with delayed register outputs.
+  function automatic bit taken_at(real change, real group_edge);
+    return change >= group_edge - 0.001 && change < group_edge + 0.1;
+  endfunction
 
   // ----------------------------------------------------------------------------
   // Shift
@@ -167,6 +211,8 @@ module scan_shift_tb;
   int windows;
   int capture_window;
   int compared [CHAINS];
+  int wrong [CHAINS];
+  int ones [CHAINS];
   bit pattern [CHAINS][];
 
   function automatic bit valid_output(int chain, int window);
@@ -218,6 +264,12 @@ module scan_shift_tb;
     // groups 1 and 2, where only the copies keep the groups in step: low
     // for one window from the middle of window w, it gives every group its
     // capture edge in window w + 2.
+    for (int k = 0; k < GROUPS; k++) begin
+      first_after_fall[k] = -1;
+      first_after_rise[k] = -1;
+      enable_fall[k]      = -1;
+      enable_rise[k]      = -1;
+    end
     monitoring = 1;
     for (int w = 0; w <= windows; w++) begin
       if (w > 0) begin
@@ -225,8 +277,11 @@ module scan_shift_tb;
           if (valid_output(c, w - 1)) begin
             expected = pattern[c][w - CHAIN_LENGTH[c]] ^ CHAIN_INVERT[c];
             compared[c]++;
-            if (scan_out[c] !== expected)
+            ones[c] += expected;
+            if (scan_out[c] !== expected) begin
+              wrong[c]++;
               fail($sformatf("scan_out[%0d] %b in window %0d, expected %b", c, scan_out[c], w - 1, expected));
+            end
           end
         end
       end
@@ -241,6 +296,7 @@ module scan_shift_tb;
     monitoring = 0;
 
     // Every group shifts the same number of times around one capture edge
+    $display("scan_en  port low from %0.3f to %0.3f ns", port_fall, port_rise);
     for (int k = 0; k < GROUPS; k++) begin
       $display("group %0d  edges %0d  shift %0d before capture, %0d after  capture %0d at %0.3f ns",
                k, edges[k], shift_before[k], shift_edges[k] - shift_before[k], capture_edges[k], capture_time[k]);
@@ -253,6 +309,26 @@ module scan_shift_tb;
         fail($sformatf("group %0d captured %0.3f ns after group 0", k, capture_time[k] - capture_time[0]));
       if (edges[k] != windows)
         fail($sformatf("group %0d had %0d edges in %0d windows", k, edges[k], windows));
+
+      // Clock period, stagger and the scan enable hand-over
+      $display("group %0d  period %0.3f to %0.3f ns  %0.3f to %0.3f ns after group 0  scan_en low at its chains from %0.3f to %0.3f ns",
+               k, period_min[k], period_max[k], offset_min[k], offset_max[k], enable_fall[k], enable_rise[k]);
+      if (enable_fall[k] < 0 || enable_rise[k] < 0)
+        fail($sformatf("group %0d chains never saw scan_en change", k));
+      else if (k == 0 && !(taken_at(enable_fall[0], first_after_fall[0]) && taken_at(enable_rise[0], first_after_rise[0])))
+        fail($sformatf("group 0 took scan_en at %0.3f and %0.3f ns, its first edges after the port were %0.3f and %0.3f ns",
+                       enable_fall[0], enable_rise[0], first_after_fall[0], first_after_rise[0]));
+      else if (k > 0 && !(taken_at(enable_fall[k], enable_fall[k - 1] + PERIOD) && taken_at(enable_rise[k], enable_rise[k - 1] + PERIOD)))
+        fail($sformatf("group %0d took scan_en %0.3f and %0.3f ns after group %0d", k,
+                       enable_fall[k] - enable_fall[k - 1], enable_rise[k] - enable_rise[k - 1], k - 1));
+    end
+
+    // Pattern through each chain
+    for (int c = 0; c < CHAINS; c++) begin
+      $display("chain %2d  group %0d  flops %0d  inverts %s  %0d bits in, %0d out compared (%0d ones), %0d wrong",
+               c, c / 4, CHAIN_LENGTH[c], CHAIN_INVERT[c] ? "odd" : "even", windows, compared[c], ones[c], wrong[c]);
+      if (ones[c] == 0 || ones[c] == compared[c])
+        fail($sformatf("scan_out[%0d] compared against one value only", c));
     end
     for (int c = 0; c < CHAINS; c++)
       if (compared[c] < 2 * CHECKED)
