@@ -194,7 +194,7 @@ views-commit: views
 # Reports and checks
 # ------------------------------------------------------------------------------
 
-ir: $(LAYOUT)/3_pdn.odb flow/ir.tcl flow/settings/pdn.tcl
+ir: $(LAYOUT)/3_pdn.odb flow/ir.tcl flow/drop.tcl flow/settings/pdn.tcl
 	$(call run_stage,ir,flow/ir.tcl)
 	@grep -h "^drop\|^power" $(LAYOUT)/ir.log
 
@@ -259,13 +259,19 @@ HOLD_LISTS    ?= $(LAYOUT)/hold_cells*.txt
 SHIFT_IR_DB   ?= $(LAYOUT)/5_place.odb
 SHIFT_IR_SDC  ?= constraints/shift.sdc
 SHIFT_IR_BUMPS ?=
+FUNC_IR_DB    ?= $(LAYOUT)/final.odb
+FUNC_IR_NETLIST ?= $(LAYOUT)/views/$(DESIGN_TOP).v
+FUNC_IR_SPEF  ?= $(LAYOUT)/views/$(DESIGN_TOP)_slow.spef
+FUNC_IR_SDC   ?= constraints/func.sdc
+FUNC_IR_BUMPS ?=
+RUN_LABEL     ?= commit $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),$(comma) with local changes)
 BIST_NETLIST  ?= $(LAYOUT)/views/$(DESIGN_TOP).v
 BIST_MODELS   ?= $(MACRO_MODELS)
 
 MACRO_MODELS  := models/fakeram_256x128.v models/fakeram_256x64.v models/fakeram7_128x64.v
 CHECK_LEFS    := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(ASAP7)/lef/$(macro).lef)
-OWN_CHECKS    := scan-sim reset-xcheck bist-sim vt-share hold-buffers shift-ir
+OWN_CHECKS    := scan-sim reset-xcheck bist-sim vt-share hold-buffers shift-ir func-ir
 
 .PHONY: $(OWN_CHECKS) own-checks own-checks-final check-faults
 
@@ -357,12 +363,11 @@ hold-buffers: scripts/hold_buffers.py
 	@python3 scripts/hold_buffers.py --def $(CHECK_DEF) --lef $(CHECK_LEFS) --lists '$(HOLD_LISTS)'
 
 # ------------------------------------------------------------------------------
-# Shift-mode drop
+# Static drop
 # ------------------------------------------------------------------------------
 
-# The maps are drawn whatever the verdict. The functional map comes from the
-# drop estimate of 'make ir', where it has run.
-shift-ir: scripts/shift_ir.tcl scripts/shift_ir_map.py flow/settings/pdn.tcl
+# The maps are drawn whatever the verdict, with the run label below them.
+shift-ir: scripts/shift_ir.tcl scripts/ir_map.py flow/drop.tcl flow/settings/pdn.tcl
 	@mkdir -p $(CHECKS)/shift_ir
 	@SHIFT_IR_DIR=$(CHECKS)/shift_ir SHIFT_IR_DB=$(SHIFT_IR_DB) SHIFT_IR_SDC=$(SHIFT_IR_SDC) \
 	SHIFT_IR_BUMPS=$(SHIFT_IR_BUMPS) $(call check_pnr,scripts/shift_ir.tcl,$(CHECKS)/shift_ir/shift_ir.log); \
@@ -370,13 +375,48 @@ shift-ir: scripts/shift_ir.tcl scripts/shift_ir_map.py flow/settings/pdn.tcl
 	grep -h "^power\|^drop\|^shift-ir\|ERROR" $(CHECKS)/shift_ir/shift_ir.log; \
 	grep -q "^shift-ir PASS" $(CHECKS)/shift_ir/shift_ir.log || status=1; \
 	if [ -f $(CHECKS)/shift_ir/voltage_VSS.csv ]; then \
-	  python3 scripts/shift_ir_map.py --dir $(CHECKS)/shift_ir --title "SHIFT AT 1.25x" \
-	    --out $(CHECKS)/shift_ir/ir_map_shift.png || status=1; \
+	  python3 scripts/ir_map.py --dir $(CHECKS)/shift_ir --bumps $(or $(SHIFT_IR_BUMPS),$(CHECKS)/shift_ir) \
+	    --title "Shift workload (random fill, 50% toggling) at 1.25x its power" \
+	    --label "$(RUN_LABEL), $(SHIFT_IR_DB)" --out $(CHECKS)/shift_ir/ir_map_shift.png || status=1; \
 	fi; \
-	if [ -f $(LAYOUT)/voltage_VSS.csv ]; then \
-	  python3 scripts/shift_ir_map.py --dir $(LAYOUT) --title "FUNC AT 1x" --out $(CHECKS)/shift_ir/ir_map_func.png; \
-	else \
-	  echo "no functional map: $(LAYOUT)/voltage_VSS.csv missing, run make ir"; \
+	exit $$status
+
+# The macro models give an unknown word after an edge without a read. The
+# instruction registers load on every edge, so they would hold X for six
+# edges in eight and show no toggles. For the activity a run-time copy keeps
+# the last word read instead.
+READ_HOLD_MODELS := $(patsubst models/%.v,build/checks/sim/%_read_hold.v,$(MACRO_MODELS))
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+build/checks/sim/%_read_hold.v: models/%.v
+	@mkdir -p $(dir $@)
+	sed 's/^\( *\)rd_out <= {[0-9]*{1.bx}};/\1rd_out <= rd_out;/' $< > $@
+	@grep -q "rd_out <= rd_out;" $@ || { echo "$<: no unknown read word replaced"; rm -f $@; exit 1; }
+
+# The bench's workload run on the netlist of the database gives the activity
+# of every cell pin over 1,000 headers in steady state.
+func-ir: scripts/func_ir.tcl scripts/ir_map.py flow/drop.tcl flow/settings/pdn.tcl tests/power/workload_activity.sv \
+         $(CHECK_DELAYED_CELLS) $(CHECK_PHYSICAL_CELLS) $(READ_HOLD_MODELS)
+	@mkdir -p $(CHECKS)/func_ir
+	@rm -f $(CHECKS)/func_ir/workload.vcd $(CHECKS)/func_ir/voltage_*.csv
+	@printf '%s\n' $(CHECK_DELAYED_CELLS) $(CHECK_PHYSICAL_CELLS) $(READ_HOLD_MODELS) $(FUNC_IR_NETLIST) \
+	  $(BENCH_FILES) tests/power/workload_activity.sv > $(CHECKS)/func_ir/files.f
+	@$(call check_sim_beside,mau_cluster_tb,workload_activity,$(CHECKS)/func_ir/files.f,$(CHECKS)/func_ir/sim.log, \
+	  +test=workload +activity_vcd=$(CHECKS)/func_ir/workload.vcd); simulated=$$?; \
+	grep -h "^activity\|^ERROR\|error" $(CHECKS)/func_ir/sim.log | head -8; \
+	if [ $$simulated -ne 0 ] || ! grep -q "^activity: 1000 headers" $(CHECKS)/func_ir/sim.log; then \
+	  echo "func-ir FAIL  no workload activity from $(FUNC_IR_NETLIST), log in $(CHECKS)/func_ir/sim.log"; exit 1; \
+	fi
+	@FUNC_IR_DIR=$(CHECKS)/func_ir FUNC_IR_DB=$(FUNC_IR_DB) FUNC_IR_SDC=$(FUNC_IR_SDC) FUNC_IR_SPEF=$(FUNC_IR_SPEF) \
+	FUNC_IR_VCD=$(CHECKS)/func_ir/workload.vcd FUNC_IR_SCOPE=mau_cluster_tb/dut FUNC_IR_BUMPS=$(FUNC_IR_BUMPS) \
+	  $(call check_pnr,scripts/func_ir.tcl,$(CHECKS)/func_ir/func_ir.log); \
+	status=$$?; \
+	grep -h "^activity\|^power\|^drop\|^func-ir\|ERROR" $(CHECKS)/func_ir/func_ir.log; \
+	grep -q "^func-ir PASS" $(CHECKS)/func_ir/func_ir.log || status=1; \
+	if [ -f $(CHECKS)/func_ir/voltage_VSS.csv ]; then \
+	  python3 scripts/ir_map.py --dir $(CHECKS)/func_ir --bumps $(or $(FUNC_IR_BUMPS),$(CHECKS)/func_ir) \
+	    --title "Functional workload (bench run workload) at 1.25x its power" \
+	    --label "$(RUN_LABEL), $(FUNC_IR_DB)" --out $(CHECKS)/func_ir/ir_map_func.png || status=1; \
 	fi; \
 	exit $$status
 
@@ -402,8 +442,11 @@ own-checks-final:
 # Each check on an input made faulty on purpose, where it must fail: scan
 # netlists with a chain cut, two scan inputs swapped, group 2's scan enable
 # copy fed from the port, group 1's gate held open and scan_phase clocked by
-# group 1; both resets unknown; every cell made SLVT; every buffer listed as a
-# hold cell; and a single bump for each rail, at the south-west corner.
+# group 1; both resets unknown; constraints with two queries that match
+# nothing; a stuck bit in the model of action bank 2, which must be the one
+# macro named; every cell made SLVT; every buffer listed as a hold cell; and
+# a single bump for each rail, at the south-west corner, for both drop
+# checks, each of which must fail on its drop figures.
 FAULTS := $(CHECKS)/faults
 
 check-faults: scripts/scan_shift_break.py
@@ -436,6 +479,9 @@ check-faults: scripts/scan_shift_break.py
 	echo "25.000, 25.000, 16.0, 0.700" > $(FAULTS)/bumps/bumps_VDD.csv; \
 	echo "75.000, 25.000, 16.0, 0.000" > $(FAULTS)/bumps/bumps_VSS.csv; \
 	name=shift-ir-one-bump; expect_fail shift-ir SHIFT_IR_BUMPS=$(FAULTS)/bumps; \
+	grep -q "^shift-ir FAIL  VDD" $(FAULTS)/$$name.log || { echo "$$name: not failed on the drop"; status=1; }; \
+	name=func-ir-one-bump; expect_fail func-ir FUNC_IR_BUMPS=$(FAULTS)/bumps; \
+	grep -q "^func-ir FAIL  VDD" $(FAULTS)/$$name.log || { echo "$$name: not failed on the drop"; status=1; }; \
 	exit $$status
 
 # ==============================================================================
