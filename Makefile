@@ -531,6 +531,10 @@ ci:
 
 # Everything from a clean checkout to GDS and the views, the whole sign-off
 # command, and the project's own checks on the routed layout
+# The run writes its figures to runs/signoff.csv, which later runs are held
+# to, so a sign-off run's file is committed with its record.
+SIGNOFF_ARGS ?= --record
+
 signoff: final
-	signoff run signoff/mau_cluster.toml
+	signoff run signoff/mau_cluster.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks-final
