@@ -65,7 +65,7 @@ and 0 C.
 
 The abstract has the die as its size, the signal pins at the die edges as
 the floorplan places them, and VDD and VSS as the block's M9 straps. Table 2
-gives the pins of the abstract of the current final layout (run 17), as
+gives the pins of the abstract of the final layout (run 24), as
 ``flow/lef_check.tcl`` counts them after reading it back.
 
 Table 2. Abstract pins
@@ -207,7 +207,7 @@ Port                  Clock          Use
 ``scan_phase``        group 0        toggles at each group 0 rising edge
 ====================  =============  ==========================================
 
-The sixteen chains hold 695 to 724 flip-flops each in the layout of run 17.
+The sixteen chains hold 695 to 724 flip-flops each in the final layout (run 24).
 Some chains invert their data, as the scan report of the final netlist gives.
 Group 0 samples ``scan_en`` at its edge, and each later group takes it from
 the group before at its own edge, 1 ns later. A change of ``scan_en`` thus
@@ -237,20 +237,28 @@ bist mode, started and read over AHB-Lite:
 =======
 
 The block's sign-off measures the static drop from its bumps, taken as ideal
-sources, to every cell. The specification's 3% per rail at 1.25 times each
-mode's power is taken by the block alone. The chip must budget any drop in
-the bumps, the package and the supply above them on its own account, because
-drops in series add. Table 6 gives the block's measured share.
+sources, to every cell, and holds it to the specification's 3% per rail at
+1.25 times each mode's power. Drops in series add, so the drop in the bumps,
+the package and the supply above them comes on top, and the chip must budget
+it from what the block leaves. Table 6 gives the block's measured share.
 
 Table 6. Static drop of the block
 
-===============================  ==========  ============  ================
-Workload                         Power       Drop          Source
-===============================  ==========  ============  ================
-functional, at its own power     85.0 mW     1.36%         sign-off run 19
-functional, at 1.25 times        106 mW      1.70%         scaled from run 19
-shift, at 1.25 times             \-          0.39%         own shift-ir, run 17
-===============================  ==========  ============  ================
+===============================  ==========  ==================  ==========================
+Workload                         Power       Drop                Source
+===============================  ==========  ==================  ==========================
+functional, at its own power     85.1 mW     1.36%               sign-off run 24
+functional, at 1.25 times        70.1 mW     1.34% VSS, 1.19%    own func-ir, run 24
+                                             VDD
+shift, at 1.25 times             24.5 mW     0.43% VDD, 0.42%    own shift-ir, run 24
+                                             VSS
+===============================  ==========  ==================  ==========================
+
+The two functional figures price the macros differently: sign-off takes
+70.3 mW for them, the own check the specification's 33.5 mW with the
+workload's own activity for the cells. Scaled by 1.25, sign-off's figure is
+1.70%. Of the specification's 3%, the block thus leaves at least 1.3 points
+to the chip's grid above the bumps.
 
 6 Estimates
 ===========

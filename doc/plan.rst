@@ -214,6 +214,60 @@ capture  1            free       scan_clk0..3                 one capture pulse 
 bist     0            0          clk, hclk                    BIST owns every macro
 =======  ===========  =========  ===========================  ==========================
 
+4.5 Clock tree
+--------------
+
+The core tree is built once for all modes, with the four group clock gates on
+its root net so that their branches are balanced with every gate open, as in
+the functional mode. Its buffers are LVT ``BUFx4`` to ``BUFx12``, its wires
+are estimated on M5, where it is routed, and its skew is bounded at 30 ps.
+The thirteen SRAM clock pins are kept off the tree builder, which would give
+them a tree of their own clocked well before the registers, and each is
+hung after it on the register tree by a buffer beside its pin. That buffer
+is fed from the leaf's parent net or the net above it, and sized, to bring
+the pin nearest the registers' mean arrival. Table 7 gives the tree of the
+final layout, from sign-off run 24 and the run record of the SRAM clocks.
+
+Table 7. Core clock tree, final layout
+
+=====================================  ===================
+Figure                                 Value
+=====================================  ===================
+mean register arrival, SS / FF         264 ps / 155 ps
+skew (sign-off's figure)               52 ps
+clock slew, worst                      26 ps
+SRAM pins against the registers' mean  -12 to +16 ps (SS)
+clock tree power (sign-off)            4.2 mW
+=====================================  ===================
+
+The SRAM paths keep at least 167 ps of setup at SS both ways, so no offset
+of the SRAM clocks is kept as deliberate skew. The hold time of the SRAM
+inputs (50 ps in their Liberty) is met by 27 hold cells in all.
+
+4.6 Scan chains
+---------------
+
+The 11,417 scan flip-flops form sixteen chains, four in each scan group.
+The groups are set by the group clock that reaches each flop, so their
+sizes follow the RTL (2,780 to 2,894 flops). The chains of one group are
+balanced to within one flop and stitched by location after global
+placement. Table 8 gives the chains.
+
+Table 8. Scan chains, final layout
+
+=======  ========  ==========  ==========
+Group    Chains    Flops       Per chain
+=======  ========  ==========  ==========
+0        0 to 3    2,852       713
+1        4 to 7    2,894       723 to 724
+2        8 to 11   2,891       722 to 723
+3        12 to 15  2,780       695
+=======  ========  ==========  ==========
+
+The longest chain (724) is 4.2% longer than the shortest (695), inside the
+specification's 5%. A shift takes 724 cycles of 4 ns, 2.9 us. No chain ends
+on a synchronizer's first stage.
+
 5 Floorplan
 ===========
 
@@ -223,18 +277,12 @@ bist     0            0          clk, hclk                    BIST owns every ma
 The outline is a rectangle of 1.4:1, sized so that standard cells and macros
 fill 56% of the core. The thirteen macros take 10,233 um2. The first
 synthesis gave 6,890 um2 of standard cells. The scan flip-flops, the clock
-tree, timing repair and hold buffers add about 35% on the way to the final
-layout, which gives 9,300 um2 of cells and 19,530 um2 in all. That needs
-34,900 um2 of core, about 221 x 158 um.
+tree, timing repair and hold buffers were expected to add about 35% on the
+way to the final layout, which gives 9,300 um2 of cells and 19,530 um2 in
+all. That needs 34,900 um2 of core, about 221 x 158 um. The RTL is frozen,
+and the outline with it. Table 9 gives the outline.
 
-The RTL is frozen, and the outline with it. Table 7 gives the outline. The
-first routed layout, with 8,770 um2 of standard cells and 10,233 um2 of
-macros, fills 54.9% of its core by sign-off's measure. That leaves about one point for the growth of
-later repairs before the 56% target, and 2.9 points before the band's upper
-edge. Later RTL changes need a reason from a report, a review or a failing
-test.
-
-Table 7. Outline at RTL freeze
+Table 9. Outline at RTL freeze
 
 ===========  =========  ==========  ===========
 Outline      Width      Height      Area
@@ -243,12 +291,19 @@ die          227.07 um  162.27 um   36,847 um2
 core         221.02 um  157.95 um   34,910 um2
 ===========  =========  ==========  ===========
 
+The core margin is eight rows (2.16 um) at the top and bottom and 56 sites
+(3.02 um) at the sides, which keeps the die at the core's ratio. The final
+layout has 8,792 um2 of standard cells, 28% more than the first synthesis,
+so cells and macros fill 54.5% of the core, and 55.0% with the taps, which
+is sign-off's figure. That is 1.5 points under the target and inside the
+band of 2 points. Fill and decap take the remaining 12,617 um2.
+
 5.2 Regions
 -----------
 
-The units are placed from the data flow, as Table 8 gives.
+The units are placed from the data flow, as Table 10 gives.
 
-Table 8. Regions
+Table 10. Regions
 
 ================  =============================================================
 Region            Contents
@@ -261,40 +316,97 @@ north band        the four bank pairs, bank 0 to 3 from west to east, flush with
                   the table write path and the BIST comparators
 middle channel    the match crossbar
 south band        processors 0 to 4 from west to east, under the bank pairs,
-                  each with its instruction memory beside it, pins facing it
+                  each with its instruction memory in its column, pins facing
+                  the column's logic: processors 0 and 1 at the west side with
+                  pins east, processors 2 to 4 at the east side with pins west
 west edge         the distributor, beside the hdr_in pins
 east edge         the collector and its output buffer, beside the hdr_out pins
 south centre      register block, AHB-Lite slave, BIST, clock and reset control
 ================  =============================================================
 
-Channels between macros are at least 10 um, which leaves room for the hold
-buffers that the SRAM inputs need. No region is over 60% full before the
-clock tree. The crossbar channel is the congestion risk on M2 to M5, so it is
-judged at global placement before any other change. Signals route on M1 to M7,
-and M8 and M9 carry only power.
+5.3 Channels
+------------
 
-5.3 Pins
+Table 11 gives the channels that the macro places leave. Each bank pair
+takes 2 x 16.72 um of macros and an 11.5 um channel between their pin
+edges, which holds the compare and the action read. The three gaps between
+the pairs share the rest of the core width.
+
+Table 11. Macro channels
+
+=============================  ==========  ==================================
+Channel                        Size        Holds
+=============================  ==========  ==================================
+match to action bank, a pair   11.5 um     compare and action read
+between bank pairs             13.75 um    bank side of the crossbar
+under an action bank           42.0 um     crossbar, table write, BIST
+middle channel                 34.3 um     match crossbar (y 41.8 to 76.1 um)
+processor column               44.2 um     one processor and its memory
+instruction memory to row 0    18.0 um     control logic at the south pins
+=============================  ==========  ==================================
+
+Every channel is at least 10 um, which leaves room for the hold buffers at
+the SRAM inputs. No region is over 60% full before the clock tree. The
+crossbar channel is the congestion risk on M2 to M5. With processor 2's
+memory at the west side of its column, the header and crossbar wires that
+cross the south band converged over that memory and left 4 to 8 gcell edges
+one track over capacity. At the east side the centre of the south band is
+open from x 66 to 117 um, and global routing ends with no overflow. Its
+tightest area is still 122% of what detailed routing can fill, and 4.5% of
+the die is above 100%. Signals route on M2 to M7, and M8 and M9 carry only
+power.
+
+5.4 Pins
 --------
 
-Header inputs are on the west edge and header outputs on the east edge, each
-spread over the edge so that the first and last registers sit beside them.
-AHB-Lite, clocks, resets and test ports are on the south edge.
+Header inputs are on the west edge and header outputs on the east edge,
+each spread over y 6 to 64 um so that the first and last registers sit
+beside them. AHB-Lite, clocks, resets and test ports are on the south edge,
+over x 70 to 150 um. Pins are on M4 at the sides and on M5 at the south.
 
 6 Power
 =======
 
-The grid has M1 rails, straps on M2 to M7 and straps on M8 and M9, fed by
+The grid has M1 and M2 rails along the rows and straps on M5 to M9, fed by
 flip-chip bumps at a 50 um pitch over the block, alternating VDD and VSS.
 The bumps stand at (25 + 50i, 25 + 50j) um from the block's lower-left corner,
 which places the block on the chip's bump grid, and each feeds the M9 straps
 under its pad. The macros' M4 pins join the grid through straps over them.
+Table 12 gives the straps.
+
+Table 12. Power straps
+
+=====  ========  =========  =========================================
+Layer  Width     Pitch      Role
+=====  ========  =========  =========================================
+M5     0.120 um  5.4 um     down to the rails through M2
+M6     0.288 um  5.4 um     across the M5 straps
+M7     0.544 um  10.8 um    spreads the current under M8
+M8     2.0 um    6.0 um     mesh under the bump pads
+M9     3.0 um    8.0 um     the bump pads' straps, the block's pins
+=====  ========  =========  =========================================
 
 The specification allows 3% of static drop on each rail at 1.25 times each
 mode's power. The drop of a resistive grid scales with the current, so the
-functional workload is held to 2.4% at its own power. Of that, M1 to M7 get
-about 0.2% and M8 and M9 the rest. The power density is about 3 W/mm2 and each
-rail has one bump for every 5,000 um2, so the drop, not the area, is the main
-physical risk.
+functional workload is held to 2.4% at its own power, which is sign-off's
+bar. Table 13 gives the final figures. Sign-off's figure is at 1x, and the
+project's own checks at 1.25x, with the activity of the bench's workload run
+and with the shift fill. All rest on the SRAMs' typical-only views and are
+estimates.
+
+Table 13. Static drop, final layout
+
+=================================  =============  ==========  ==================
+Workload                           Power          Worst drop  Source
+=================================  =============  ==========  ==================
+functional, 1x                     85.1 mW        1.36%       sign-off run 24
+functional, 1.25x                  70.1 mW        1.34% VSS   own check, run 24
+shift, 1.25x                       24.5 mW        0.43% VDD   own check, run 24
+=================================  =============  ==========  ==================
+
+The worst figure, 1.36% at 1x against the 2.4% bar, leaves 1.0 point of the
+specification's budget, or about 7 mV at 1.25x. That margin is the share that
+the chip can spend on its own grid above the bumps, where the two drops add.
 
 7 Verification
 ==============
@@ -305,5 +417,7 @@ than the RTL's, with a reference model. Its sustained-traffic run,
 prints the mean interval between headers at ``hdr_out_`` as
 ``FIGURE cycles_per_packet``. The sign-off configuration is
 ``signoff/mau_cluster.toml``. The project's own scripts cover the scan shift
-simulation, the four-state reset check, utilization and outline, pin sides,
-scan chain balance, the SLVT share, hold buffers and the shift-mode IR drop.
+simulation and the memory BIST on the final netlist, the four-state reset
+check, utilization and outline, pin sides, scan chain balance, the SLVT
+share, hold buffers and the static drop of both workloads at 1.25 times
+their power.

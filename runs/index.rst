@@ -27,6 +27,17 @@ the second full sign-off run, on run 17's layout, with sign-off's own
 figures (setup at the slow corner, hold at the worst corner and mode), and
 run 19 the third, on the same layout, which ends ``SIGNOFF PASS``.
 
+Runs 20 on were made on a new machine, from synthesis each time. Run 20
+rebuilds the flow of run 17 unchanged, and gives the same kind of layout
+with the same overflow. Runs 21 and 22 carry the SRAM clock balance and the
+move of processor 2's instruction memory, run 21a and the runs 22a to 22e
+are trials judged at global route (22a to 22e give the slack after the
+repair on global routes), and run 21b is one trial round of the ECO stage.
+Run 23 is a whole sign-off run on run 22's layout in the working tree, and
+run 24 is ``make signoff`` from a clean checkout of commit 26d9ee1, which
+rebuilds the same layout, ends ``SIGNOFF PASS`` and passes the own checks.
+Its overflow is that of its own global route stage.
+
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
 on, with the functional SDC, in 177 s; it stops only on the scan group
 balance. Area is standard-cell area at the run's last stage, without taps,
@@ -55,4 +66,30 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 17     5 processors, 46,563 cells  final         +0.123    0        +0.008  4         0      8,767       signoff_first_run
 18     5 processors, 46,563 cells  sign-off      +0.131    0        +0.011  \-        0      8,767       signoff_second_run
 19     5 processors, 46,563 cells  sign-off      +0.131    0        +0.011  \-        0      8,767       signoff_second_run
+20     5 processors, 46,563 cells  final         +0.123    0        +0.008  4         0      8,767       sram_clock_balance
+21     5 processors, 46,563 cells  final         +0.129    0        +0.013  4         0      8,757       sram_clock_balance
+21a    5 processors, 46,563 cells  final         +0.107    0        +0.012  9         0      8,766       sram_clock_balance
+21b    5 processors, 46,563 cells  8_eco         +0.129    0        +0.014  0         0      \-          eco_stage
+22a    5 processors, 46,563 cells  7_groute      +0.108    0        +0.013  4         \-     \-          global_route_overflow
+22b    5 processors, 46,563 cells  7_groute      +0.065    0        +0.013  5         \-     \-          global_route_overflow
+22c    5 processors, 46,563 cells  7_groute      +0.120    0        +0.013  2         \-     \-          global_route_overflow
+22d    5 processors, 46,563 cells  7_groute      +0.093    0        +0.012  2         \-     \-          global_route_overflow
+22e    5 processors, 46,563 cells  7_groute      +0.128    0        +0.012  0         \-     \-          global_route_overflow
+22     5 processors, 46,563 cells  final         +0.141    0        +0.012  0         0      8,792       global_route_overflow
+23     5 processors, 46,563 cells  sign-off      +0.136    0        +0.012  \-        0      8,792       signoff_clean_checkout
+24     5 processors, 46,563 cells  sign-off      +0.136    0        +0.012  0         0      8,792       signoff_clean_checkout
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
+
+Table 2 lists the records of changes that are not layout runs, each with the
+run or commit that its figures come from.
+
+=============================  ===============================================================  ==================
+Record                         Change                                                           Figures from
+=============================  ===============================================================  ==================
+constraint_reader              every mode's constraints read through the flow's query check    run 22
+content_stamps                 stages redone when their inputs' content changes                 stand-in tools
+tool_presence                  the tool check behind the make include                          CI at 26d9ee1
+utilization                    the layout's own utilization figure                              runs 22 and 24
+drop_maps                      shared drop code, functional and shift drop at 1.25x             run 22
+final_netlist_scan_bist        scan shift and memory BIST on the final netlist, planted fault   run 24
+=============================  ===============================================================  ==================

@@ -1,15 +1,15 @@
 name,figure,value
 mau_cluster,bench_cycles_per_packet,2
-mau_cluster,cell_area_um2,8767
+mau_cluster,cell_area_um2,8792.16
 mau_cluster,core_area_um2,34910.4
 mau_cluster,die_area_um2,36846.6
-mau_cluster,excepted_endpoints,5946
+mau_cluster,excepted_endpoints,5930
 mau_cluster,exceptions,18
-mau_cluster,hold_slack_ns,0.010543
+mau_cluster,hold_slack_ns,0.011756
 mau_cluster,max_delays_ns,4.2
 mau_cluster,period_ns,1
-mau_cluster,power_mw,85.0079
-mau_cluster,setup_slack_ns,0.130536
+mau_cluster,power_mw,85.0908
+mau_cluster,setup_slack_ns,0.136346
 mau_cluster,synth_cells,46550
 mau_cluster,timed_endpoints,119973
-mau_cluster,wire_length_um,741927
+mau_cluster,wire_length_um,736795
