@@ -446,7 +446,8 @@ own-checks-final:
 # nothing; a stuck bit in the model of action bank 2, which must be the one
 # macro named; every cell made SLVT; every buffer listed as a hold cell; and
 # a single bump for each rail, at the south-west corner, for both drop
-# checks, each of which must fail on its drop figures.
+# checks, each of which must fail on its drop figures; the LEF abstract with
+# its supply pins on M8; and the slow timing view given as the fast one.
 FAULTS := $(CHECKS)/faults
 
 check-faults: scripts/scan_shift_break.py
@@ -482,6 +483,21 @@ check-faults: scripts/scan_shift_break.py
 	grep -q "^shift-ir FAIL  VDD" $(FAULTS)/$$name.log || { echo "$$name: not failed on the drop"; status=1; }; \
 	name=func-ir-one-bump; expect_fail func-ir FUNC_IR_BUMPS=$(FAULTS)/bumps; \
 	grep -q "^func-ir FAIL  VDD" $(FAULTS)/$$name.log || { echo "$$name: not failed on the drop"; status=1; }; \
+	mkdir -p $(FAULTS)/lef; ln -sf $(abspath $(LAYOUT))/final.odb $(FAULTS)/lef/final.odb; \
+	sed 's/LAYER M9 ;/LAYER M8 ;/' $(VIEWS)/$(DESIGN_TOP).lef > $(FAULTS)/lef/supply_m8.lef; \
+	name=lef-supply-m8; \
+	if LAYOUT_DIR=$(FAULTS)/lef LEF_FILE=$(FAULTS)/lef/supply_m8.lef $(PNR) flow/lef_check.tcl > $(FAULTS)/$$name.log 2>&1; then \
+	  echo "$$name: passed, a fault was missed"; status=1; \
+	else \
+	  echo "$$name: failed as it must  $$(grep -h 'FLOW-FAIL' $(FAULTS)/$$name.log | head -1)"; \
+	fi; \
+	name=liberty-slow-as-fast; \
+	if python3 flow/liberty_check.py --slow $(VIEWS)/$(DESIGN_TOP)_slow.lib --fast $(VIEWS)/$(DESIGN_TOP)_slow.lib \
+	     --report $(FAULTS)/$$name.rpt > $(FAULTS)/$$name.log 2>&1; then \
+	  echo "$$name: passed, a fault was missed"; status=1; \
+	else \
+	  echo "$$name: failed as it must  $$(grep -h 'FAULT\|FAIL' $(FAULTS)/$$name.log | head -1)"; \
+	fi; \
 	exit $$status
 
 # ==============================================================================
