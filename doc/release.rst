@@ -27,13 +27,16 @@ Table 1 gives the commits and runs of the release.
    sign-off run                run 24: ``make signoff`` from a clean checkout of
                                the design commit, ``SIGNOFF PASS``, own checks
                                pass
-   release commit              the commit that carries this note
+   release commit              0d21525, the commit that first carried this note
    release run                 run 25: ``signoff run signoff/mau_cluster.toml
-                               --release`` at the release commit
+                               --release`` at 0d21525, ``SIGNOFF PASS``, 31
+                               checks passed, nothing open
    ==========================  ===================================================
 
 The release commit adds documents, run records and the recorded figures of
-run 24 to the design commit. No RTL, constraint, flow or configuration file
+run 24 to the design commit, and the release run was made on it. Later
+commits add only this line and run 25's record, and faulty inputs for the
+checks of the views. No RTL, constraint, flow or configuration file
 differs between the two, so the layout of run 24 is the released layout.
 
 2 Views delivered

@@ -36,7 +36,9 @@ repair on global routes), and run 21b is one trial round of the ECO stage.
 Run 23 is a whole sign-off run on run 22's layout in the working tree, and
 run 24 is ``make signoff`` from a clean checkout of commit 26d9ee1, which
 rebuilds the same layout, ends ``SIGNOFF PASS`` and passes the own checks.
-Its overflow is that of its own global route stage.
+Its overflow is that of its own global route stage. Run 25 is the release
+run, ``signoff run --release`` at the release commit 0d21525 on run 24's
+layout, which passes.
 
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
 on, with the functional SDC, in 177 s; it stops only on the scan group
@@ -78,6 +80,7 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 22     5 processors, 46,563 cells  final         +0.141    0        +0.012  0         0      8,792       global_route_overflow
 23     5 processors, 46,563 cells  sign-off      +0.136    0        +0.012  \-        0      8,792       signoff_clean_checkout
 24     5 processors, 46,563 cells  sign-off      +0.136    0        +0.012  0         0      8,792       signoff_clean_checkout
+25     5 processors, 46,563 cells  release       +0.136    0        +0.012  \-        0      8,792       signoff_clean_checkout
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

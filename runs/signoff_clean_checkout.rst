@@ -1,6 +1,6 @@
 ..
    ==========================================================================
-   signoff_clean_checkout.rst : sign-off from a clean checkout, runs 23 and 24
+   signoff_clean_checkout.rst : sign-off from a clean checkout, runs 23 to 25
    ==========================================================================
 
 ====================================
@@ -92,7 +92,24 @@ old floorplan.
    views rebuilt                   not compared      3 of 3 equal
    ==============================  ================  ================
 
-3 Not covered
+3 Release run
+=============
+
+Run 25 is ``signoff run signoff/mau_cluster.toml --release`` in the same
+clone, moved to the release commit 0d21525, which adds only documents, run
+records and run 24's ``runs/signoff.csv`` to commit 26d9ee1. ``make -n
+final`` found no stage to redo, so it judged run 24's layout. With nothing
+open, and the record check now comparing the figures with the committed
+file, it passed in 34 minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 1 s
+   PASS  faults       1 of 1 items passed, 13 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mau_cluster: 31 passed; not applicable: frozen, antenna, levels
+
+4 Not covered
 =============
 
 Sign-off ran the DRC deck on 79 of the die's 391 windows, drawn by its seed,

@@ -15,9 +15,10 @@ is one flat ASAP7 layout at 1.0 GHz with staggered-shift full scan, about
 **Release 1.0, signed off.** `make signoff` from a clean checkout of commit
 26d9ee1 rebuilt every stage to GDS, ran the whole sign-off command, which
 ended `SIGNOFF PASS` (run 24), and ran the project's own checks, which all
-passed. The release note is `doc/release.rst`; the release run (`signoff run
-signoff/mau_cluster.toml --release`, run 25) is given there. The RTL and the
-outline are frozen.
+passed. The release run, `signoff run signoff/mau_cluster.toml --release`
+at the release commit 0d21525, also ended `SIGNOFF PASS` with nothing open
+(run 25). The release note is `doc/release.rst`. The RTL and the outline
+are frozen.
 
 ## Targets and results
 
