@@ -372,7 +372,7 @@ shift-ir: scripts/shift_ir.tcl scripts/ir_map.py flow/drop.tcl flow/settings/pdn
 	@SHIFT_IR_DIR=$(CHECKS)/shift_ir SHIFT_IR_DB=$(SHIFT_IR_DB) SHIFT_IR_SDC=$(SHIFT_IR_SDC) \
 	SHIFT_IR_BUMPS=$(SHIFT_IR_BUMPS) $(call check_pnr,scripts/shift_ir.tcl,$(CHECKS)/shift_ir/shift_ir.log); \
 	status=$$?; \
-	grep -h "^power\|^drop\|^shift-ir\|ERROR" $(CHECKS)/shift_ir/shift_ir.log; \
+	grep -h "^power\|^drop\|^shift-ir\|ERROR\|FLOW-FAIL" $(CHECKS)/shift_ir/shift_ir.log; \
 	grep -q "^shift-ir PASS" $(CHECKS)/shift_ir/shift_ir.log || status=1; \
 	if [ -f $(CHECKS)/shift_ir/voltage_VSS.csv ]; then \
 	  python3 scripts/ir_map.py --dir $(CHECKS)/shift_ir --bumps $(or $(SHIFT_IR_BUMPS),$(CHECKS)/shift_ir) \
@@ -411,7 +411,7 @@ func-ir: scripts/func_ir.tcl scripts/ir_map.py flow/drop.tcl flow/settings/pdn.t
 	FUNC_IR_VCD=$(CHECKS)/func_ir/workload.vcd FUNC_IR_SCOPE=mau_cluster_tb/dut FUNC_IR_BUMPS=$(FUNC_IR_BUMPS) \
 	  $(call check_pnr,scripts/func_ir.tcl,$(CHECKS)/func_ir/func_ir.log); \
 	status=$$?; \
-	grep -h "^activity\|^power\|^drop\|^func-ir\|ERROR" $(CHECKS)/func_ir/func_ir.log; \
+	grep -h "^activity\|^power\|^drop\|^func-ir\|ERROR\|FLOW-FAIL" $(CHECKS)/func_ir/func_ir.log; \
 	grep -q "^func-ir PASS" $(CHECKS)/func_ir/func_ir.log || status=1; \
 	if [ -f $(CHECKS)/func_ir/voltage_VSS.csv ]; then \
 	  python3 scripts/ir_map.py --dir $(CHECKS)/func_ir --bumps $(or $(FUNC_IR_BUMPS),$(CHECKS)/func_ir) \

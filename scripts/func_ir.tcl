@@ -29,9 +29,7 @@ file mkdir $out_dir
 
 read_views typical
 read_db $::env(FUNC_IR_DB)
-if {[catch {read_sdc $::env(FUNC_IR_SDC)} message]} {
-  verdict 0 "constraints not read: $message"
-}
+read_constraints $::env(FUNC_IR_SDC)
 set tree [clock_tree_built]
 if {$tree} {
   set_propagated_clock [all_clocks]

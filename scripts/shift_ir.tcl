@@ -26,11 +26,7 @@ file mkdir $out_dir
 
 read_views typical
 read_db $::env(SHIFT_IR_DB)
-# Read plainly: the flow's query check takes a pattern that a -filter leaves
-# empty (the scan outputs under "direction == input") for a fault.
-if {[catch {read_sdc $::env(SHIFT_IR_SDC)} message]} {
-  verdict 0 "constraints not read: $message"
-}
+read_constraints $::env(SHIFT_IR_SDC)
 foreach k {0 1 2 3} {
   if {[llength [get_clocks -quiet scan_clk$k]] != 1} {
     verdict 0 "no clock scan_clk$k in $::env(SHIFT_IR_SDC)"
