@@ -117,9 +117,9 @@ macro without a flip-flop between them. Note the following:
 1.4 Constraints
 ---------------
 
-The constraint files in ``constraints/`` source shared files and the
-sign-off command's helper, which sets each port budget from the mean clock
-arrival of the routed tree. For the chip, each mode is read on the final
+The constraint files in ``constraints/`` source the common clock, port and
+exception files and the sign-off command's SDC procedures, which set each
+port budget from the mean clock arrival of the routed tree. For the chip, each mode is read on the final
 layout with both corners' parasitics and written out again in a session of
 its own. Every budget then names its reference pin, and each file stands
 alone. On the layout of run 17 each written file gave the same worst setup

@@ -226,7 +226,9 @@ them a tree of their own clocked well before the registers, and each is
 hung after it on the register tree by a buffer beside its pin. That buffer
 is fed from the leaf's parent net or the net above it, and sized, to bring
 the pin nearest the registers' mean arrival. Table 7 gives the tree of the
-final layout, from sign-off run 24 and the run record of the SRAM clocks.
+final layout (runs 22 and 24): arrival, skew, slew and power from sign-off's
+report of run 24, and the SRAM pins read on the same layout with the slow
+corner's extracted parasitics.
 
 Table 7. Core clock tree, final layout
 
@@ -236,13 +238,14 @@ Figure                                 Value
 mean register arrival, SS / FF         264 ps / 155 ps
 skew (sign-off's figure)               52 ps
 clock slew, worst                      26 ps
-SRAM pins against the registers' mean  -12 to +16 ps (SS)
+SRAM pins against the registers' mean  -22 to +12 ps (SS)
 clock tree power (sign-off)            4.2 mW
 =====================================  ===================
 
-The SRAM paths keep at least 167 ps of setup at SS both ways, so no offset
+The SRAM paths keep at least 185 ps of setup at SS both ways, so no offset
 of the SRAM clocks is kept as deliberate skew. The hold time of the SRAM
-inputs (50 ps in their Liberty) is met by 27 hold cells in all.
+inputs (50 ps in their Liberty) is met by 6 hold cells in all, and their
+worst hold slack at FF is 19 ps.
 
 4.6 Scan chains
 ---------------

@@ -16,10 +16,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $views_dir/${view_name}_$corner.spef
 }
 
-# The mode's file sources the shared files and the sign-off helper, which
-# sets each port budget from the mean clock arrival of the routed tree. As
-# written here, every budget names its reference pin, so the file needs
-# neither the helper nor the other files.
+# The mode's file sources the common constraint files and the sign-off
+# command's SDC procedures, which set each port budget from the mean clock
+# arrival of the routed tree. As written here, every budget names its
+# reference pin, so the file stands alone.
 set ::clock_tree_built 1
 read_constraints [file dirname $::env(SDC)]/$mode.sdc
 set_propagated_clock [all_clocks]

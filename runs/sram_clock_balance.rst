@@ -75,6 +75,12 @@ extracted parasitics, against the mean over the 11,360 registers of clk.
    setup SS / hold FF (final)        +123.3 / +8.2 ps    +128.9 / +13.4 ps
    ================================  ==================  ==================
 
+On the final layout (run 22, rebuilt as run 24), read the same way, the
+registers' mean is 265.7 ps and the SRAM pins lie from -21.9 to +12.3 ps of
+it (mean -6.4 ps, spread 34.2 ps). Six hold cells end at SRAM inputs, the
+worst hold slack into an SRAM at FF is 19.0 ps, and setup keeps 198.6 ps
+into the SRAMs and 185.5 ps out of them at SS.
+
 Bank pairs 1 and 2 stay 16 to 24 ps late at the placement estimate: their
 nearest registers of the same group clock are far, and neither tap brings
 them closer. Run 22 moved processor 2's instruction memory

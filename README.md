@@ -34,23 +34,23 @@ and are estimates, as are all power and drop figures.
 | Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 1.0 GHz | +0.137 ns func and bist, +0.136 ns shift and capture | sign-off run 24 | met |
 | Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.012 ns in every mode (FF), +0.032 ns at SS | sign-off run 24 | met |
 | Fabric clock | 250 MHz, asynchronous | timed in every mode; 16 crossings listed | sign-off run 24 | met |
-| Scan shift | 250 MHz, four groups 1 ns apart | each group 4.000 ns apart, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 24 | met |
-| Scan chains | 16, balanced within 5% | 695 to 724 flops (4.2%), groups 2,780 to 2,894 | own scan-sim and floorplan check | met |
+| Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 24 | met |
+| Scan chains | 16, balanced within 5% | 695 to 724 flops (4.2%), groups 2,780 to 2,894 | own scan-sim, run 24; floorplan check in CI at dab2bb6 | met |
 | Port budgets and drivers | specification's limits | sdc and constrained checks pass | sign-off run 24 | met |
 | Outline | 1.4:1, die at most 36,847 um2 | die 227.07 x 162.27 um (1.399:1), 36,847 um2 | sign-off run 24 (goal) | met, fixed at RTL freeze |
 | Utilization | 56% within 2 points | 54.5% cells and macros over core, 55.0% with taps (sign-off's 55.0%) | finish stage and sign-off, run 24 | met |
-| Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south | floorplan check, LEF check | met |
+| Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south | LEF check of the views, run 24; floorplan check in CI at dab2bb6 | met |
 | Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7 | sign-off run 24 | met |
 | Global route overflow | none before detailed routing | 0 gcell edges at both passes | global route stage, run 24 | met |
 | SLVT share | at most 35% of cells | 1.47% (806 of 54,932) | own vt-share, run 24 | met |
 | Hold buffers | under 8% of cell area, all modes | 3.16% (3,523 cells, 277.7 of 8,792.2 um2) | own hold-buffers, run 24 | met |
 | Static drop, functional workload | 3% at 1.25x | 1.34% VSS, 1.19% VDD at 1.25x (70.1 mW); sign-off 1.36% at 1x (85.1 mW) | own func-ir and sign-off, run 24 | met |
 | Static drop, shift | 3% at 1.25x | 0.43% VDD, 0.42% VSS (24.5 mW) | own shift-ir, run 24 | met |
-| Throughput | 2.0 cycles a packet | 2.0 | bench workload | met |
+| Throughput | 2.0 cycles a packet | 2.0 | sign-off run 24 (bench workload run) | met |
 | Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 15 of 15 items; 99.7% and 99.6%; 29 of 30 and 20 of 20 | sign-off run 24 | met |
 | Gate-level bench (BIST included) | synthesized and final netlists, four starts | 22 of 22 | sign-off run 24 | met |
 | Memory BIST | passes on the final netlist | 13 of 13 macros; a planted stuck bit fails action bank 2 alone | own bist-sim, sign-off faults, run 24 | met |
-| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off); placed netlist proved equal to the RTL | sign-off run 24, equivalence check in CI | met |
+| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off); placed netlist proved equal to the RTL | sign-off run 24, equivalence check in CI at dab2bb6 | met |
 | DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 24 | met |
 | LVS | clean | pass | sign-off run 24 | met |
 | Structure | no latch, loop or unlisted unread input | 7 of 7 (burst, protection and HTRANS[0] listed with reasons) | sign-off run 24 | met |
@@ -108,6 +108,10 @@ Other targets:
 | `make tools-check` | the commands that the build calls and the ASAP7 platform are present |
 
 ## Open items
+
+Every target in the table is met, and no `signoff/pending` or `tb/pending` file is needed, since nothing fails. What
+stays open is below.
+
 
 - One mutant (the reset value of a BIST comparator's flag) survives, and no
   port behaviour can show it (`tb/README.rst`, section 5).
