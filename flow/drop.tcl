@@ -185,6 +185,20 @@ proc rail_drop {net bump_dir out_dir} {
   return [list $worst $pins $where]
 }
 
+# Verdict line of the calling check, named in check_name, and its exit
+proc verdict {ok message} {
+  puts "$::check_name [expr {$ok ? "PASS" : "FAIL"}]  $message"
+  exit [expr {$ok ? 0 : 1}]
+}
+
+proc require_files {files} {
+  foreach file $files {
+    if {![file readable $file]} {
+      verdict 0 "cannot read $file"
+    }
+  }
+}
+
 # Drop of both rails at the given power, with the bump files of another run
 # where given, and the verdict line of the calling check
 proc check_rails {bumps out_dir limit_pct workload} {

@@ -112,21 +112,15 @@ check_macros $macro_channel_min
 # Pins
 # ------------------------------------------------------------------------------
 
-set west_ports   {}
-set east_ports   {}
-set south_ports  {}
+array set edge_ports {west {} east {} south {}}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set name [$bterm getName]
-  switch -glob -- $name {
-    hdr_in_*  { lappend west_ports $name }
-    hdr_out_* { lappend east_ports $name }
-    default   { lappend south_ports $name }
-  }
+  lappend edge_ports([port_edge $name]) $name
 }
 
-set_io_pin_constraint -pin_names $west_ports  -region left:[join $west_pin_span -]
-set_io_pin_constraint -pin_names $east_ports  -region right:[join $east_pin_span -]
-set_io_pin_constraint -pin_names $south_ports -region bottom:[join $south_pin_span -]
+set_io_pin_constraint -pin_names $edge_ports(west)  -region left:[join $west_pin_span -]
+set_io_pin_constraint -pin_names $edge_ports(east)  -region right:[join $east_pin_span -]
+set_io_pin_constraint -pin_names $edge_ports(south) -region bottom:[join $south_pin_span -]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # ------------------------------------------------------------------------------

@@ -63,11 +63,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  switch -glob -- $name {
-    hdr_in_*  { set expected west }
-    hdr_out_* { set expected east }
-    default   { set expected south }
-  }
+  set expected [port_edge $name]
   set layer [expr {$expected eq "south" ? $pin_layer_vertical : $pin_layer_horizontal}]
 
   set placed {}

@@ -67,11 +67,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  switch -glob -- $name {
-    hdr_in_*  { set expected west }
-    hdr_out_* { set expected east }
-    default   { set expected south }
-  }
+  set expected [port_edge $name]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[$box xMin] <= [$die xMin]} {

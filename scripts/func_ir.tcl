@@ -11,20 +11,12 @@ set vcd          $::env(FUNC_IR_VCD)
 set spef         $::env(FUNC_IR_SPEF)
 set power_scale  1.25
 set limit_pct    3.0
+set check_name   func-ir
 
 # The dump is of the netlist of this database, so every pin should match
 set annotated_min 0.99
 
-proc verdict {ok message} {
-  puts "func-ir [expr {$ok ? "PASS" : "FAIL"}]  $message"
-  exit [expr {$ok ? 0 : 1}]
-}
-
-foreach file [list $::env(FUNC_IR_DB) $::env(FUNC_IR_SDC) $vcd {*}$spef] {
-  if {![file readable $file]} {
-    verdict 0 "cannot read $file"
-  }
-}
+require_files [list $::env(FUNC_IR_DB) $::env(FUNC_IR_SDC) $vcd {*}$spef]
 file mkdir $out_dir
 
 read_views typical

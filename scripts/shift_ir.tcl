@@ -11,17 +11,9 @@ set power_scale  1.25
 set activity     0.5
 set macro_watts  0.2e-3
 set limit_pct    3.0
+set check_name   shift-ir
 
-proc verdict {ok message} {
-  puts "shift-ir [expr {$ok ? "PASS" : "FAIL"}]  $message"
-  exit [expr {$ok ? 0 : 1}]
-}
-
-foreach file [list $::env(SHIFT_IR_DB) $::env(SHIFT_IR_SDC)] {
-  if {![file readable $file]} {
-    verdict 0 "cannot read $file"
-  }
-}
+require_files [list $::env(SHIFT_IR_DB) $::env(SHIFT_IR_SDC)]
 file mkdir $out_dir
 
 read_views typical

@@ -75,6 +75,15 @@ set west_pin_span           {6 64}
 set east_pin_span           {6 64}
 set south_pin_span          {70 150}
 
+# Edge of each port: header inputs west, header outputs east, the rest south
+proc port_edge {name} {
+  switch -glob -- $name {
+    hdr_in_*  { return west }
+    hdr_out_* { return east }
+    default   { return south }
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Taps and layers
 # ------------------------------------------------------------------------------

@@ -109,9 +109,8 @@ Other targets:
 
 ## Open items
 
-Every target in the table is met, and no `signoff/pending` or `tb/pending` file is needed, since nothing fails. What
-stays open is below.
-
+Every target in the table is met, and no `signoff/pending` or
+`tb/pending` file is needed, since nothing fails. What stays open is below.
 
 - One mutant (the reset value of a BIST comparator's flag) survives, and no
   port behaviour can show it (`tb/README.rst`, section 5).
