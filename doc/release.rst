@@ -35,8 +35,11 @@ Table 1 gives the commits and runs of the release.
 
 The release commit adds documents, run records and the recorded figures of
 run 24 to the design commit, and the release run was made on it. Later
-commits add only this line and run 25's record, and faulty inputs for the
-checks of the views. No RTL, constraint, flow or configuration file
+commits add run 25's record, faulty inputs for the checks of the views, the
+flow's constraint reader in the drop checks, the final layout's SRAM clock
+figures in the plan, and two changes of code structure (one rule for each
+port's edge, one verdict for the drop checks). The flow rebuilt after them
+gives run 24's ``final.def``, LEF and Liberty byte for byte. No RTL, constraint, flow or configuration file
 differs between the two, so the layout of run 24 is the released layout.
 
 2 Views delivered
