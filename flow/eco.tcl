@@ -27,7 +27,7 @@ proc extract {name} {
 }
 
 proc limit_violations {} {
-  set text [with_output_to_variable report {report_check_types -max_slew -max_capacitance -max_fanout -violators}]
+  with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
   return [regexp -all -line {\(VIOLATED\)$} $text]
 }
 

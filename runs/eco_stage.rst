@@ -36,12 +36,12 @@ turn the stage into a second hold pass on every run.
 3 Results
 =========
 
-On run 22 the stage changes nothing:
+On run 22 the stage changes nothing (run 24's log is the same):
 
 .. code-block:: text
 
-   before slow  setup WNS    140.8 ps  TNS        0.0 ps  hold WNS     32.9 ps  TNS        0.0 ps
-   before fast  setup WNS    323.5 ps  TNS        0.0 ps  hold WNS     12.0 ps  TNS        0.0 ps
+   before slow  setup WNS    141.1 ps  TNS        0.0 ps  hold WNS     32.9 ps  TNS        0.0 ps
+   before fast  setup WNS    323.6 ps  TNS        0.0 ps  hold WNS     12.0 ps  TNS        0.0 ps
    before: 0 slew, capacitance and fanout violations
    eco: 0 cells added, 0 resized, 0 moved, 0 removed, 0 nets routed again
 
@@ -60,6 +60,11 @@ with a hold margin of 10 ps (run 21b). Table 1 gives the result.
    hold WNS, FF, before / after    +13.4 ps / +14.3 ps
    stage time                      31 s
    ==============================  ==========================
+
+The count of slew, capacitance and fanout violations was first read from
+an empty report, so it printed 0 whatever the layout held. Read from the
+report itself, the final layout still has none, and the same
+report with a 5 ps slew limit set counts 258,980 violations.
 
 One ps of hold for 661 buffers is not worth keeping, which is why the
 margin stays under zero. Functional ECOs, which change the netlist, are not
