@@ -37,7 +37,9 @@ The release commit adds documents, run records and the recorded figures of
 run 24 to the design commit, and the release run was made on it. Later
 commits add run 25's record, faulty inputs for the checks of the views, the
 flow's constraint reader in the drop checks, the final layout's SRAM clock
-figures in the plan, and two changes of code structure (one rule for each
+figures in the plan, the ECO stage's count of electrical violations, which
+had read an empty report and still finds none when read right, and two
+changes of code structure (one rule for each
 port's edge, one verdict for the drop checks). The flow rebuilt after them
 gives run 24's ``final.def``, LEF and Liberty byte for byte. No RTL, constraint, flow or configuration file
 differs between the two, so the layout of run 24 is the released layout.
