@@ -46,20 +46,31 @@ tools-check:
 # Synthesis
 # ------------------------------------------------------------------------------
 
-SYNTH_DIR := build/synth
-SYNTH_SDC ?= constraints/func.sdc
+SYNTH_DIR     := build/synth
+ECO_SYNTH_DIR := build/synth_eco
+SYNTH_SDC     ?= constraints/func.sdc
 
-$(SYNTH_DIR)/$(DESIGN_TOP).v: $(SYNTH_DIR)/$(DESIGN_TOP).md5
-	@mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP=$(DESIGN_TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) \
-	SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR) \
-	  $(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { grep -h "ERROR" $(SYNTH_DIR)/synth.log | head -20; exit 1; }
-	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
-	@cat $(SYNTH_DIR)/cell_count.txt
+# The layout's netlist comes from the design's RTL. The metal ECO's reference
+# netlist comes from ECO_RTL_FILES, the RTL with the ECO's patch applied,
+# which the Makefile gives.
+# $(call synth_rule,FOLDER,RTL_FILES)
+define synth_rule
+$(1)/$(DESIGN_TOP).v: $(1)/$(DESIGN_TOP).md5
+	@mkdir -p $(1)
+	SYNTH_TOP=$(DESIGN_TOP) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_NETLIST=$$@ SYNTH_REPORTS=$(1) \
+	  $(SYNTH) --run-record $(1)/synth.run.json tools/synth.tcl > $(1)/synth.log 2>&1 \
+	  || { grep -h "ERROR" $(1)/synth.log | head -20; exit 1; }
+	@grep -h "FLOW-040" $(1)/synth.log
+	@cat $(1)/cell_count.txt
+endef
 
-.PHONY: synth
+$(eval $(call synth_rule,$(SYNTH_DIR),$$(RTL_FILES)))
+$(eval $(call synth_rule,$(ECO_SYNTH_DIR),$$(ECO_RTL_FILES)))
+
+.PHONY: synth synth-eco
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
+synth-eco: $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
 
 # ------------------------------------------------------------------------------
 # Simulation cell models
@@ -84,6 +95,8 @@ $(SIM_CELLS):
 # The checker refuses inputs in its working folder and paths through links,
 # so the job runs in the real build folder with its inputs one folder below.
 EQUIV_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
+EQUIV_RTL     ?= $(RTL_FILES)
+EQUIV_STAGES  ?= $(SYNTH_DIR)/stages
 EQUIV_DIR     := $(realpath $(dir $(SYNTH_DIR)))/equiv
 EQUIV_LIBS    := $(foreach vt,LVT RVT SLVT,$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
                    $(foreach family,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120, \
@@ -91,13 +104,13 @@ EQUIV_LIBS    := $(foreach vt,LVT RVT SLVT,$(ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_$(v
                  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(ASAP7)/lib/NLDM/$(macro).lib)
 
 .PHONY: equiv
-equiv: $(EQUIV_NETLIST) $(RTL_FILES) tools/equiv.yaml
+equiv: $(EQUIV_NETLIST) $(EQUIV_RTL) tools/equiv.yaml
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top $(DESIGN_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1
 	perl -0pe 's/\boutput\s+\[15:0\]\s+scan_out\s*;/wire [15:0] scan_out;/; s/(module\s+$(DESIGN_TOP)\s*\([^;]*?)\s*,\s*scan_out\b/$$1/' \
 	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	sed -e 's|@TOP@|$(DESIGN_TOP)|g' -e 's|@LIBS@|$(subst $(space),$(comma)$(space),$(strip $(EQUIV_LIBS)))|' tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
