@@ -57,7 +57,7 @@ stamp_files = $(filter-out FORCE %.odb %.def,$^) $(sort $(addsuffix .md5,$(basen
 
 FORCE:
 
-.PHONY: layout floorplan scan_swap pdn place stitch cts groute route eco finish gds views final ir congestion check constraints-check picture ci-place clean-layout
+.PHONY: layout floorplan scan_swap pdn place stitch spares cts groute route eco finish gds views final ir congestion check constraints-check picture ci-place clean-layout
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -69,6 +69,7 @@ scan_swap: $(LAYOUT)/2_scan_swap.odb
 pdn:       $(LAYOUT)/3_pdn.odb
 place:     $(LAYOUT)/4_place.odb
 stitch:    $(LAYOUT)/5_place.odb
+spares:    $(LAYOUT)/5_spares.odb
 cts:       $(LAYOUT)/6_scan_hold.odb
 groute:    $(LAYOUT)/7_groute.odb
 route:     $(LAYOUT)/8_route.odb
@@ -103,7 +104,11 @@ $(LAYOUT)/5_place.md5: flow/scan_stitch.tcl flow/settings/scan.tcl flow/settings
 $(LAYOUT)/5_place.odb: $(LAYOUT)/5_place.md5
 	$(call run_stage,5_place,flow/scan_stitch.tcl)
 
-$(LAYOUT)/6_cts.md5: flow/cts.tcl flow/settings/cts.tcl $(LATE_SETTINGS) $(LAYOUT)/5_place.odb
+$(LAYOUT)/5_spares.md5: flow/spares.tcl flow/settings/spares.tcl flow/settings/floorplan.tcl $(SETTINGS) $(LAYOUT)/5_place.odb
+$(LAYOUT)/5_spares.odb: $(LAYOUT)/5_spares.md5
+	$(call run_stage,5_spares,flow/spares.tcl)
+
+$(LAYOUT)/6_cts.md5: flow/cts.tcl flow/settings/cts.tcl flow/settings/spares.tcl $(LATE_SETTINGS) $(LAYOUT)/5_spares.odb
 $(LAYOUT)/6_cts.odb: $(LAYOUT)/6_cts.md5
 	$(call run_stage,6_cts,flow/cts.tcl)
 
@@ -124,7 +129,7 @@ $(LAYOUT)/8_eco.md5: flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl 
 $(LAYOUT)/8_eco.odb: $(LAYOUT)/8_eco.md5
 	$(call run_stage,8_eco,flow/eco.tcl)
 
-$(LAYOUT)/final.md5: flow/finish.tcl flow/settings/finish.tcl $(LATE_SETTINGS) $(LAYOUT)/8_eco.odb
+$(LAYOUT)/final.md5: flow/finish.tcl flow/settings/finish.tcl flow/settings/spares.tcl $(LATE_SETTINGS) $(LAYOUT)/8_eco.odb
 $(LAYOUT)/final.odb $(LAYOUT)/final.def &: $(LAYOUT)/final.md5
 	$(call run_stage,9_finish,flow/finish.tcl)
 

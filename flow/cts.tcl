@@ -6,10 +6,11 @@ source [file dirname [info script]]/load.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/settings/scan.tcl
 source $flow_dir/settings/cts.tcl
+source $flow_dir/settings/spares.tcl
 set_thread_count $stage_threads
 
 read_corner_views {slow fast}
-read_db $layout_dir/5_place.odb
+read_db $layout_dir/5_spares.odb
 read_constraints $::env(SDC)
 set_wire_values $clock_wire_layer
 
@@ -231,7 +232,8 @@ report_clock_skew -setup
 # A net of a scan enable tree with too many loads is split here by location,
 # since repair sees no timing on nets that a mode holds constant. Each tree
 # is walked from its root, the first cell on the way back from a scan flop's
-# SE pin that is not a buffer or an inverter.
+# SE pin that is not a buffer or an inverter. Spare flops are left out, since
+# their SE pins sit on their island's tie nets.
 proc is_repeater {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match BUF* $master] || [string match INV* $master]}]
@@ -239,7 +241,7 @@ proc is_repeater {inst} {
 
 set scan_enable_roots {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match $spare_prefix* [$inst getName]]} {
     continue
   }
   set net [[$inst findITerm SE] getNet]

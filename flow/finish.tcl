@@ -6,6 +6,7 @@ source [file dirname [info script]]/load.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/finish.tcl
+source $flow_dir/settings/spares.tcl
 set_thread_count $stage_threads
 
 read_corner_views {slow fast}
@@ -91,6 +92,80 @@ puts [format "utilization: %.1f%% (cells and macros), %.1f%% with taps; cells %.
   [expr {100.0 * ($area(cells) + $area(macros)) / $core_area}] \
   [expr {100.0 * ($area(cells) + $area(macros) + $area(taps)) / $core_area}] \
   $area(cells) $area(macros) $area(taps) $area(fill) $core_area]
+
+# ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+
+# Every spare of the spare stage's listing is still there, with its master,
+# near its place, every input on a tie net of its own island and every
+# other output open. Each tie net holds its own island's pins alone.
+set faults 0
+set spare_count 0
+set spare_area 0.0
+set spare_moves 0
+set spare_move_worst 0.0
+set file [open $layout_dir/spares.txt]
+set listing [split [read $file] \n]
+close $file
+foreach line $listing {
+  if {[llength $line] != 4 || [string index $line 0] eq "#"} {
+    continue
+  }
+  lassign $line name master_name x y
+  incr spare_count
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    puts "FLOW-FAIL: spare $name is gone"
+    incr faults
+    continue
+  }
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [area_um2 $inst]}]
+  if {[$master getName] ne $master_name} {
+    puts "FLOW-FAIL: spare $name is [$master getName], not $master_name"
+    incr faults
+  }
+  lassign [$inst getLocation] at_x at_y
+  set moved [expr {abs([ord::dbu_to_microns $at_x] - $x) + abs([ord::dbu_to_microns $at_y] - $y)}]
+  if {$moved > 0} {
+    incr spare_moves
+    set spare_move_worst [expr {max($spare_move_worst, $moved)}]
+  }
+  if {$moved > $spare_move_max} {
+    puts [format "FLOW-FAIL: spare %s has moved %.2f um from (%s, %s)" $name $moved $x $y]
+    incr faults
+  }
+  regexp {^(.*_i[0-9]+)_} $name -> island
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set pin "$name/[[$iterm getMTerm] getName]"
+    if {[$iterm isInputSignal] || [$master getName] eq $spare_tie_master} {
+      if {$net eq "NULL" || ![string match ${island}_tie_* [$net getName]]} {
+        puts "FLOW-FAIL: $pin is not on a tie net of its island"
+        incr faults
+      } elseif {[$master getName] eq $spare_tie_master} {
+        foreach other [$net getITerms] {
+          if {![string match ${island}_* [[$other getInst] getName]]} {
+            puts "FLOW-FAIL: [$net getName] also reaches [[$other getInst] getName]"
+            incr faults
+          }
+        }
+      }
+    } elseif {$net ne "NULL"} {
+      puts "FLOW-FAIL: $pin drives [$net getName]"
+      incr faults
+    }
+  }
+}
+if {$spare_count == 0 || $faults > 0} {
+  stage_failed "$faults faults on the $spare_count spares of $layout_dir/spares.txt"
+}
+puts [format "spares: %d cells, %.1f um2, inputs on their islands' tie nets, %d moved since the spare stage, by at most %.2f um" \
+  $spare_count $spare_area $spare_moves $spare_move_worst]
 
 # ------------------------------------------------------------------------------
 # Final files

@@ -47,7 +47,7 @@ def main():
         print(f"{args.fault}: {match.group(1)} -> {net}")
         return
 
-    flops = list(SCAN_FLOP.finditer(text))
+    flops = [flop for flop in SCAN_FLOP.finditer(text) if not flop.group(1).lstrip("\\").startswith("spare_")]
     if len(flops) < 6000:
         sys.exit(f"only {len(flops)} scan flops in {args.netlist}")
 

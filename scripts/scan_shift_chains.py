@@ -12,6 +12,7 @@ CHAINS = 16
 CHAINS_PER_GROUP = 4
 
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE = re.compile(r"^spare_")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 SCAN_OUT_PORT = re.compile(r"^scan_out\[\d+\]$")
@@ -201,7 +202,10 @@ def main():
     expected = read_report(args.report)
     cells, aliases = read_netlist(args.netlist)
     loads = load_index(cells, aliases)
+    # Spare flops are placed after stitching and belong on no chain
     scan_flops = {name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)}
+    spares = {name for name in scan_flops if SPARE.match(name)}
+    scan_flops -= spares
 
     faults = []
     chains = {}
@@ -219,6 +223,8 @@ def main():
             faults.append(f"chain {chain}: group {group} in the stitch report")
         chains[chain] = (group, length, inversions % 2, flops)
         on_chain.update(flops)
+    for name in sorted(on_chain & spares):
+        faults.append(f"spare flop {name} on a chain")
     off_chain = scan_flops - on_chain
     if off_chain and not faults:
         faults.append(f"{len(off_chain)} scan flops on no chain, first {sorted(off_chain)[0]}")
@@ -246,7 +252,9 @@ def main():
             file.write(f"{chain:>5}  {group:>5}  {len(flops):>6}  {'odd' if invert else 'even':>7}  {last}\n")
 
     lengths = [len(chains[c][3]) for c in range(CHAINS)]
-    summary = f"{len(on_chain)} of {len(scan_flops)} scan flops on {CHAINS} chains, {min(lengths)} to {max(lengths)} long"
+    summary = f"{len(on_chain - spares)} of {len(scan_flops)} scan flops on {CHAINS} chains, {min(lengths)} to {max(lengths)} long"
+    if spares:
+        summary += f", {len(spares - on_chain)} of {len(spares)} spare flops off the chains"
     if faults:
         for fault in faults:
             print(f"  {fault}")

@@ -19,11 +19,15 @@ set route_top_layer        M7
 # for the pin access of the rows, overflowed 411 horizontal gcell edges in the
 # crossbar channel, where M2, M4 and M6 carry the east-west crossbar wires,
 # so the horizontal layers keep less back than that. At 0.30 on M2 and 0.25
-# on M3, four edges were left over, one on each of M2, M3, M4 and M6.
+# on M3, four edges were left over, one on each of M2, M3, M4 and M6. With
+# 0.15 on M4, every placement of the spare islands that was tried left one
+# to three edges over, most of them on M2 beside the M5 strap at x 95.3 um
+# above the instruction memory row, and 0.20 on M2 still left one. At 0.10
+# on M4 none is left, with or without the spares.
 set layer_adjustments {
   M2     0.25
   M3     0.20
-  M4     0.15
+  M4     0.10
   M5     0.15
   M6     0.10
   M7     0.10
