@@ -258,7 +258,8 @@ when at most one processor enables a lookup in any cycle. When several
 processors issue a lookup in the same cycle, the lowest numbered processor
 proceeds, and each other lookup completes as a miss. Each lost lookup adds
 one to ``CONFLICT_COUNT`` (saturating at 2^32 - 1) and sets ``STATUS.CONFLICT``.
-``ahb_irq`` is high while ``STATUS.CONFLICT`` and ``CTRL.IRQ_EN`` are both set.
+``ahb_irq`` is high while ``STATUS.CONFLICT`` and ``CTRL.IRQ_EN`` are both set
+(section 5.5).
 
 4 Tables
 ========
@@ -423,27 +424,33 @@ The fields are given in Table 10.
 
 Table 10. Register fields
 
-==============  ======  ==========  ===================================================
-Register        Bits    Field       Meaning
-==============  ======  ==========  ===================================================
-CTRL            0       RUN         admit headers
-CTRL            1       IRQ_EN      let STATUS.CONFLICT drive ahb_irq
-STATUS          0       CONFLICT    a lookup was lost to a bank conflict; write 1 clears
-STATUS          1       IDLE        no header in the distributor, processors or buffer
-STATUS          2       BIST_BUSY   the BIST is running
-CONFLICT_COUNT  31:0    COUNT       lost lookups; any write clears
-DROP_COUNT      31:0    COUNT       discarded input frames; any write clears
-BIST_CTRL       0       START       1 starts the BIST
-BIST_STATUS     0       DONE        the last BIST run has ended
-BIST_STATUS     1       PASS        it ended with no failing macro
-BIST_STATUS     28:16   FAIL        one bit a macro: 0-3 match banks, 4-7 action banks,
-                                    8-12 instruction memories
-==============  ======  ==========  ===================================================
+==============  ======  ============  ===================================================
+Register        Bits    Field         Meaning
+==============  ======  ============  ===================================================
+CTRL            0       RUN           admit headers
+CTRL            1       IRQ_EN        let STATUS.CONFLICT drive ahb_irq
+CTRL            2       BIST_IRQ_EN   let STATUS.BIST_END drive ahb_irq
+STATUS          0       CONFLICT      a lookup was lost to a bank conflict; write 1 clears
+STATUS          1       IDLE          no header in the distributor, processors or buffer
+STATUS          2       BIST_BUSY     the BIST is running
+STATUS          3       BIST_END      a BIST run has ended; write 1 clears
+CONFLICT_COUNT  31:0    COUNT         lost lookups; any write clears
+DROP_COUNT      31:0    COUNT         discarded input frames; any write clears
+BIST_CTRL       0       START         1 starts the BIST
+BIST_STATUS     0       DONE          the last BIST run has ended
+BIST_STATUS     1       PASS          it ended with no failing macro
+BIST_STATUS     28:16   FAIL          one bit a macro: 0-3 match banks, 4-7 action banks,
+                                      8-12 instruction memories
+==============  ======  ============  ===================================================
+
+``CTRL.BIST_IRQ_EN`` and ``STATUS.BIST_END`` are added in release 1.1. In
+release 1.0 both read 0 and ignore writes.
 
 CONFLICT_COUNT and DROP_COUNT saturate. When an event and a write to the same
 counter meet in one cycle, the write wins. When a conflict and a write of 1 to
 ``STATUS.CONFLICT`` meet in one cycle, the conflict wins and the bit stays
-set.
+set. Likewise, when the end of a BIST run and a write of 1 to
+``STATUS.BIST_END`` meet in one cycle, the end wins and the bit stays set.
 
 5.4 Memory BIST
 ---------------
@@ -454,6 +461,9 @@ background (all zeros, then all ones). A start while ``CTRL.RUN`` is set,
 while the cluster is not idle or while the BIST runs gets an ERROR response.
 The run ends within 3,000 ``clk`` cycles of the end of the ``BIST_CTRL``
 write and sets ``BIST_STATUS.DONE``, with ``PASS`` or the failing macros.
+In the next ``clk`` cycle it sets ``STATUS.BIST_END``, which stays set until
+software writes 1 to it, so that the end of a run can raise ``ahb_irq``
+(section 5.5) in place of polling ``BIST_STATUS``.
 ``BIST_STATUS.FAIL`` reads 0 until ``DONE`` is set. The run leaves every word
 of every macro zero, so all entries are invalid afterwards. During the run
 table commands get ERROR, and ``STATUS.IDLE`` stays set, since no header is
@@ -462,9 +472,11 @@ in the cluster.
 5.5 Interrupt
 -------------
 
-``ahb_irq`` is the fabric-clock copy of ``STATUS.CONFLICT and CTRL.IRQ_EN``
-and follows it within four ``hclk`` cycles of the core cycle in which either
-bit changes.
+``ahb_irq`` is the fabric-clock copy of ``(STATUS.CONFLICT and CTRL.IRQ_EN)
+or (STATUS.BIST_END and CTRL.BIST_IRQ_EN)`` and follows it within four
+``hclk`` cycles of the core cycle in which any of the four bits changes. The
+two sources share the one output; software reads ``STATUS`` to tell them
+apart, and clears each by writing 1 to its bit.
 
 6 Test
 ======
