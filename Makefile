@@ -79,9 +79,19 @@ gds:       $(LAYOUT)/final.gds
 views:     $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib
 final:     gds views
 
-# Synthesis inputs, for the rule in tools/tools.mk
+# Synthesis inputs, for the rules in tools/tools.mk. The metal ECO's
+# sources are the design's RTL, model and bench with the patches of eco/
+# applied, in a copy under build/eco.
+ECO_DIR       := build/eco
+ECO_LAYOUT    := $(ECO_DIR)/layout
+ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN    := $(ECO_DIR)/design.json
+ECO_RTL_FILES := $(addprefix $(ECO_DIR)/,$(RTL_FILES))
+
 $(SYNTH_DIR)/$(DESIGN_TOP).md5: tools/synth.tcl $(RTL_FILES) $(wildcard constraints/*.sdc)
 $(SYNTH_DIR)/$(DESIGN_TOP).md5: private STAMP_VARIABLES := SYNTH_SDC
+$(ECO_SYNTH_DIR)/$(DESIGN_TOP).md5: tools/synth.tcl $(ECO_RTL_FILES) $(wildcard constraints/*.sdc)
+$(ECO_SYNTH_DIR)/$(DESIGN_TOP).md5: private STAMP_VARIABLES := SYNTH_SDC
 
 $(LAYOUT)/1_floorplan.md5: flow/floorplan.tcl flow/settings/floorplan.tcl $(SETTINGS) $(NETLIST) $(SDC_FILES)
 $(LAYOUT)/1_floorplan.md5: private STAMP_VARIABLES := NETLIST SDC
@@ -129,9 +139,18 @@ $(LAYOUT)/8_eco.md5: flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl 
 $(LAYOUT)/8_eco.odb: $(LAYOUT)/8_eco.md5
 	$(call run_stage,8_eco,flow/eco.tcl)
 
+ifeq ($(ECO_BASE),)
 $(LAYOUT)/final.md5: flow/finish.tcl flow/settings/finish.tcl flow/settings/spares.tcl $(LATE_SETTINGS) $(LAYOUT)/8_eco.odb
 $(LAYOUT)/final.odb $(LAYOUT)/final.def &: $(LAYOUT)/final.md5
 	$(call run_stage,9_finish,flow/finish.tcl)
+else
+# In a metal ECO's layout folder the final database is the base layout's
+# final one with the change made in metal, and the GDS and views follow it
+$(LAYOUT)/final.md5: flow/metal_eco.tcl flow/settings/metal_eco.tcl flow/settings/finish.tcl flow/settings/route.tcl \
+                     $(LATE_SETTINGS) $(ECO_BASE)/final.odb
+$(LAYOUT)/final.odb $(LAYOUT)/final.def &: $(LAYOUT)/final.md5
+	$(call run_stage,metal_eco,flow/metal_eco.tcl,BASE_LAYOUT_DIR=$(ECO_BASE))
+endif
 
 # ------------------------------------------------------------------------------
 # GDS and hand-off views
@@ -512,11 +531,13 @@ check-faults: scripts/scan_shift_break.py
 CI_OUT    := build/ci
 CI_LAYOUT := ci-place ci-equiv ci-early
 
-.PHONY: ci ci-function ci-equiv ci-early signoff
+.PHONY: ci ci-function ci-equiv ci-early signoff signoff-base
 
-# Lock, design description, bench, coverage and mutants, on the RTL alone
-ci-function:
+# Lock, design description, bench, coverage and mutants on the frozen RTL,
+# then on the RTL with the metal ECO's patch
+ci-function: $(ECO_DESIGN)
 	signoff run signoff/mau_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	signoff run signoff/mau_cluster_eco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/function_eco
 
 # The stitched, placed netlist against the RTL
 ci-equiv: $(LAYOUT)/5_place.odb
@@ -553,9 +574,48 @@ ci:
 # Everything from a clean checkout to GDS and the views, the whole sign-off
 # command, and the project's own checks on the routed layout
 # The run writes its figures to runs/signoff.csv, which later runs are held
-# to, so a sign-off run's file is committed with its record.
+# to, so a sign-off run's file is committed with its record. The released
+# layout is the metal ECO's, and the base layout has a sign-off of its own.
 SIGNOFF_ARGS ?= --record
 
-signoff: final
+signoff: eco-final $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+	signoff run signoff/mau_cluster_eco.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco-own-checks
+
+signoff-base: final
 	signoff run signoff/mau_cluster.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks-final
+
+# ==============================================================================
+# Metal ECO
+# ==============================================================================
+
+# The frozen RTL, model and bench stay as released. The patches in eco/ are
+# applied to a copy in build/eco, whose design description names the copies.
+# The metal ECO stage then makes the same change on the base layout's spare
+# cells in build/eco/layout, and the GDS and views are built from there.
+DESIGN_FILES   = $(RTL_FILES) $(BENCH_FILES)
+
+$(ECO_DIR).md5: design.json $(DESIGN_FILES) $(ECO_PATCHES) scripts/eco_design.py
+$(ECO_DESIGN) $(ECO_RTL_FILES) &: $(ECO_DIR).md5
+	rm -rf $(ECO_DIR)/design.json $(ECO_DIR)/rtl $(ECO_DIR)/model $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)
+	cp --parents design.json $(DESIGN_FILES) $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; done
+	python3 scripts/eco_design.py $(ECO_DIR)
+
+.PHONY: eco-sources eco-final eco-views-commit eco-own-checks
+eco-sources: $(ECO_DESIGN)
+
+# The base layout is built first, then the ECO's folder from it
+eco-final: final $(ECO_DESIGN)
+	@$(MAKE) --no-print-directory LAYOUT=$(ECO_LAYOUT) ECO_BASE=$(LAYOUT) final
+
+# The ECO layout's LEF and timing views are the ones committed for the chip
+eco-views-commit: eco-final
+	@$(MAKE) --no-print-directory LAYOUT=$(ECO_LAYOUT) ECO_BASE=$(LAYOUT) views-commit
+
+eco-own-checks: eco-final
+	@$(MAKE) --no-print-directory LAYOUT=$(ECO_LAYOUT) ECO_BASE=$(LAYOUT) RTL_FILES="$(ECO_RTL_FILES)" \
+	  CHECKS=$(CHECKS)/eco SCAN_REPORT=$(LAYOUT)/5_place.log HOLD_LISTS='$(LAYOUT)/hold_cells*.txt' \
+	  own-checks-final

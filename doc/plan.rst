@@ -424,3 +424,46 @@ simulation and the memory BIST on the final netlist, the four-state reset
 check, utilization and outline, pin sides, scan chain balance, the SLVT
 share, hold buffers and the static drop of both workloads at 1.25 times
 their power.
+
+8 Metal-only changes
+====================
+
+8.1 Flow
+--------
+
+A change after the base layout is signed off is made in metal alone. The
+frozen RTL, model and bench stay as they are, so that make rebuilds the base
+database, and the change stands as a patch in ``eco/``. Make applies the
+patches to a copy of the sources in ``build/eco`` and synthesizes the copy's
+RTL. That netlist is the reference of the change's equivalence check. The
+metal ECO stage (``flow/metal_eco.tcl``) then makes the same logic on the
+base layout's spare cells, in a layout folder of its own, ``build/eco/layout``,
+from which the GDS and the hand-off views are built. It is not the post-route
+repair stage ``8_eco`` of the base flow, which adds hold and setup buffers
+before fill and had nothing to repair on the final layouts.
+
+The map from the change to spare cells is written by hand in
+``flow/settings/metal_eco.tcl``, with each spare cell, its function and the
+nets of its pins. A base net is named by a pin of a synthesized cell or a
+register on it, so that the map does not depend on the names that repair
+gave to buffered nets. The stage releases each spare that it takes from the
+tie net and the don't-touch mark of the base flow, moves the listed register
+pins to the new logic, and clocks each new register from the leaf of the
+core tree whose buffer is nearest. It then takes up the wires of every net
+whose pins changed, the islands' tie nets among them, and routes them again
+on M2 to M7 by an incremental global route and a detailed route. While they
+are routed, every other signal net is marked special, because the router
+otherwise moves the wires of sound nets to make way. The stage stops if any
+cell was added, removed, moved, resized or turned, if a new net lacks its
+driver or a load, or if the global route overflows. Fill, decap and taps are
+not touched.
+
+``make signoff`` from a clean checkout builds the base layout from the frozen
+sources exactly as it was signed off, then the ECO's sources, its reference
+netlist and the ECO layout, and runs the sign-off command on the ECO's
+configuration, ``signoff/mau_cluster_eco.toml``. That configuration holds the
+same limits and settings as the base's (``signoff/mau_cluster.common.toml``),
+a ``[frozen]`` table that keeps the base layers, pins and outline of the base
+layout, and goals of its own: no cell added, removed, moved or resized.
+``make signoff-base`` signs off the base layout with
+``signoff/mau_cluster.toml``.

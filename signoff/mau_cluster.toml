@@ -1,178 +1,16 @@
 # ==============================================================================
-# mau_cluster.toml : sign-off configuration of the cluster
+# mau_cluster.toml : sign-off configuration of the cluster's base layout
 # ==============================================================================
 
-include = "signoff/mau_cluster.limits.toml"
+include = "signoff/mau_cluster.common.toml"
 design  = "design.json"
-patience = 3
 
+# The frozen design, placed and routed with spare cells. Release 1.1 adds a
+# change in metal on it, signed off by signoff/mau_cluster_eco.toml.
 [files]
 synth = "build/synth/mau_cluster.v"
 def   = "build/layout/final.def"
 gds   = "build/layout/final.gds"
-
-# ------------------------------------------------------------------------------
-# Power
-# ------------------------------------------------------------------------------
-
-# Each flip-chip bump at (25 + 50i, 25 + 50j) um feeds the M9 straps of its
-# rail under its 16 um pad, VDD where i + j is even. The points lie on the
-# two straps under each pad, 4 um apart along them.
-[power]
-sources.VDD = [
-  ["M9", 20.036, 19.0], ["M9", 20.036, 23.0], ["M9", 20.036, 27.0], ["M9", 20.036, 31.0],
-  ["M9", 28.036, 19.0], ["M9", 28.036, 23.0], ["M9", 28.036, 27.0], ["M9", 28.036, 31.0],
-  ["M9", 20.036, 119.0], ["M9", 20.036, 123.0], ["M9", 20.036, 127.0], ["M9", 20.036, 131.0],
-  ["M9", 28.036, 119.0], ["M9", 28.036, 123.0], ["M9", 28.036, 127.0], ["M9", 28.036, 131.0],
-  ["M9", 68.036, 69.0], ["M9", 68.036, 73.0], ["M9", 68.036, 77.0], ["M9", 68.036, 81.0],
-  ["M9", 76.036, 69.0], ["M9", 76.036, 73.0], ["M9", 76.036, 77.0], ["M9", 76.036, 81.0],
-  ["M9", 124.036, 19.0], ["M9", 124.036, 23.0], ["M9", 124.036, 27.0], ["M9", 124.036, 31.0],
-  ["M9", 132.036, 19.0], ["M9", 132.036, 23.0], ["M9", 132.036, 27.0], ["M9", 132.036, 31.0],
-  ["M9", 124.036, 119.0], ["M9", 124.036, 123.0], ["M9", 124.036, 127.0], ["M9", 124.036, 131.0],
-  ["M9", 132.036, 119.0], ["M9", 132.036, 123.0], ["M9", 132.036, 127.0], ["M9", 132.036, 131.0],
-  ["M9", 172.036, 69.0], ["M9", 172.036, 73.0], ["M9", 172.036, 77.0], ["M9", 172.036, 81.0],
-  ["M9", 180.036, 69.0], ["M9", 180.036, 73.0], ["M9", 180.036, 77.0], ["M9", 180.036, 81.0],
-  ["M9", 220.036, 19.0], ["M9", 220.036, 23.0], ["M9", 220.036, 27.0], ["M9", 220.036, 31.0],
-  ["M9", 220.036, 119.0], ["M9", 220.036, 123.0], ["M9", 220.036, 127.0], ["M9", 220.036, 131.0]
-]
-sources.VSS = [
-  ["M9", 24.036, 69.0], ["M9", 24.036, 73.0], ["M9", 24.036, 77.0], ["M9", 24.036, 81.0],
-  ["M9", 32.036, 69.0], ["M9", 32.036, 73.0], ["M9", 32.036, 77.0], ["M9", 32.036, 81.0],
-  ["M9", 72.036, 19.0], ["M9", 72.036, 23.0], ["M9", 72.036, 27.0], ["M9", 72.036, 31.0],
-  ["M9", 80.036, 19.0], ["M9", 80.036, 23.0], ["M9", 80.036, 27.0], ["M9", 80.036, 31.0],
-  ["M9", 72.036, 119.0], ["M9", 72.036, 123.0], ["M9", 72.036, 127.0], ["M9", 72.036, 131.0],
-  ["M9", 80.036, 119.0], ["M9", 80.036, 123.0], ["M9", 80.036, 127.0], ["M9", 80.036, 131.0],
-  ["M9", 120.036, 69.0], ["M9", 120.036, 73.0], ["M9", 120.036, 77.0], ["M9", 120.036, 81.0],
-  ["M9", 128.036, 69.0], ["M9", 128.036, 73.0], ["M9", 128.036, 77.0], ["M9", 128.036, 81.0],
-  ["M9", 168.036, 19.0], ["M9", 168.036, 23.0], ["M9", 168.036, 27.0], ["M9", 168.036, 31.0],
-  ["M9", 176.036, 19.0], ["M9", 176.036, 23.0], ["M9", 176.036, 27.0], ["M9", 176.036, 31.0],
-  ["M9", 168.036, 119.0], ["M9", 168.036, 123.0], ["M9", 168.036, 127.0], ["M9", 168.036, 131.0],
-  ["M9", 176.036, 119.0], ["M9", 176.036, 123.0], ["M9", 176.036, 127.0], ["M9", 176.036, 131.0],
-  ["M9", 224.036, 69.0], ["M9", 224.036, 73.0], ["M9", 224.036, 77.0], ["M9", 224.036, 81.0]
-]
-
-# SRAM read power, each macro read every cycle
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeram_256x64  = 2.5
-macro_mw.fakeram7_128x64 = 1.5
-
-# ------------------------------------------------------------------------------
-# Modes
-# ------------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "bist"
-sdc  = ["constraints/bist.sdc"]
-
-# ------------------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------------------
-
-[[macro]]
-name  = "fakeram_256x128"
-model = ["models/fakeram_256x128.v"]
-
-[[macro]]
-name  = "fakeram_256x64"
-model = ["models/fakeram_256x64.v"]
-
-[[macro]]
-name  = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.v"]
-
-# ------------------------------------------------------------------------------
-# Scan
-# ------------------------------------------------------------------------------
-
-# The scan enables of the stitched flops are the RTL's scan_en copies gated
-# with test_mode, so both are held for the functional comparison.
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and chains stitched after placement"
-
-# ------------------------------------------------------------------------------
-# Structure
-# ------------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_hburst", "ahb_hprot"]
-reason = "the slave takes single transfers only and ignores the burst type and protection, as the specification states"
-
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_htrans[0]"]
-reason = "IDLE and BUSY both end with OKAY and no wait, and NONSEQ and SEQ are both taken as single transfers, so only HTRANS[1] decides"
-
-# ------------------------------------------------------------------------------
-# Crossings
-# ------------------------------------------------------------------------------
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func", "bist"]
-from   = ["rst_n"]
-to     = ["u_clock_reset.u_reset_sync.u_first", "u_clock_reset.u_reset_sync.u_second"]
-reason = "the core reset asserts asynchronously and is released through its reset synchronizer"
-
-# The reset synchronizer clears at once when rst_n falls, so the assertion
-# reaches the synchronous resets of the core flops without a clock. A flop that
-# takes it metastable is reset again at the next edges, since the reset lasts
-# at least four cycles; only the release is synchronous, and the entry above
-# covers it.
-[[crossing]]
-scheme = "other"
-modes  = ["func", "bist"]
-from   = ["rst_n"]
-reason = "the core reset asserts asynchronously through its synchronizer's clear into synchronous resets held for at least four cycles, and is released synchronously"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func", "bist"]
-from   = ["ahb_hresetn"]
-to     = ["u_ahb_slave.u_fabric_reset_sync.g_bit[*].u_first"]
-reason = "the fabric reset reaches the core clock only through its two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-modes  = ["func", "bist"]
-from   = ["u_clock_reset.u_reset_sync.u_second"]
-reason = "the released core reset reaches the fabric clock only through its two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_ahb_slave.acknowledge", "u_ahb_slave.request", "u_register_block.irq"]
-reason = "request and acknowledge toggles of the bus handshake and the interrupt level, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ahb_slave.hold_word", "u_ahb_slave.hold_write", "u_ahb_slave.hold_wdata"]
-reason = "address, direction and write data of a transfer, held from the request toggle until the acknowledge and taken by the core on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_register_block.core_rdata", "u_ahb_slave.response_error"]
-reason = "read data and error flag, held from the acknowledge until the next request and taken by the fabric on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-modes  = ["shift", "capture"]
-from   = ["rst_n", "ahb_hresetn"]
-reason = "in test mode both resets come straight from their ports as synchronous resets, and the tester holds them steady around every scan clock edge"
 
 # ------------------------------------------------------------------------------
 # Faults
@@ -186,17 +24,3 @@ patch   = "tests/cases/bist_stuck_bit.patch"
 command = "make bist-sim"
 says    = "failing macros: action2 (1 of 13)"
 needs   = ["build/layout/views/mau_cluster.v"]
-
-# ------------------------------------------------------------------------------
-# Views
-# ------------------------------------------------------------------------------
-
-# The LEF abstract and the two timing views are committed for the chip, and
-# 'make views-commit' copies them from a final run.
-[[rebuilt]]
-committed = "views/*.lef"
-built     = "build/layout/views/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built     = "build/layout/views/*.lib"
