@@ -5,6 +5,7 @@
 source [file dirname [file normalize [info script]]]/../flow/load.tcl
 source $flow_dir/settings/floorplan.tcl
 source $flow_dir/settings/scan.tcl
+source $flow_dir/settings/spares.tcl
 
 read_views slow
 read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$layout_dir/5_place.odb"}]
@@ -310,9 +311,10 @@ verdict region_density [expr {[llength $over] == 0}] \
 
 find_group_clocks
 find_scan_enables
+# Spare flops, on a database with spares, belong on no chain
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
     incr scan_flops
   }
 }
