@@ -20,12 +20,14 @@ specification. These notes give what the chip must provide and respect.
 1.1 Files
 ---------
 
-``make final`` builds every view from the final layout database. Table 1
-lists them. The GDS is written to ``build/layout`` and the others to
-``build/layout/views``. The LEF and the two timing views are also committed
-in ``views/``, and the sign-off run fails when the committed copies differ
-from the ones just built. ``make views-commit`` copies them there after a
-final run.
+``make eco-final`` builds every view of release 1.1 from the final database
+of the metal ECO, the base layout with the change made in metal on its spare
+cells. Table 1 lists them. The GDS is written to ``build/eco/layout`` and the
+others to ``build/eco/layout/views``. The LEF and the two timing views are
+also committed in ``views/``, and the sign-off run fails when the committed
+copies differ from the ones just built. ``make eco-views-commit`` copies
+them there after a final run. ``make final`` builds the same views of the
+base layout in ``build/layout``.
 
 Table 1. Hand-off views
 
@@ -65,7 +67,7 @@ and 0 C.
 
 The abstract has the die as its size, the signal pins at the die edges as
 the floorplan places them, and VDD and VSS as the block's M9 straps. Table 2
-gives the pins of the abstract of the final layout (run 24), as
+gives the pins of the abstract of the final layout (runs 24 and 29 alike), as
 ``flow/lef_check.tcl`` counts them after reading it back.
 
 Table 2. Abstract pins
@@ -207,7 +209,9 @@ Port                  Clock          Use
 ``scan_phase``        group 0        toggles at each group 0 rising edge
 ====================  =============  ==========================================
 
-The sixteen chains hold 695 to 724 flip-flops each in the final layout (run 24).
+The sixteen chains hold 695 to 724 flip-flops each in the final layout (run 29).
+The 116 spare flip-flops are on no chain, three of them in use since release
+1.1.
 Some chains invert their data, as the scan report of the final netlist gives.
 Group 0 samples ``scan_en`` at its edge, and each later group takes it from
 the group before at its own edge, 1 ns later. A change of ``scan_en`` thus
@@ -247,17 +251,17 @@ Table 6. Static drop of the block
 ===============================  ==========  ==================  ==========================
 Workload                         Power       Drop                Source
 ===============================  ==========  ==================  ==========================
-functional, at its own power     85.1 mW     1.36%               sign-off run 24
-functional, at 1.25 times        70.1 mW     1.34% VSS, 1.19%    own func-ir, run 24
+functional, at its own power     85.0 mW     1.37%               sign-off run 29
+functional, at 1.25 times        70.0 mW     1.31% VSS, 1.16%    own func-ir, run 29
                                              VDD
-shift, at 1.25 times             24.5 mW     0.43% VDD, 0.42%    own shift-ir, run 24
-                                             VSS
+shift, at 1.25 times             24.7 mW     0.52% VSS, 0.45%    own shift-ir, run 29
+                                             VDD
 ===============================  ==========  ==================  ==========================
 
 The two functional figures price the macros differently: sign-off takes
 70.3 mW for them, the own check the specification's 33.5 mW with the
 workload's own activity for the cells. Scaled by 1.25, sign-off's figure is
-1.70%. Of the specification's 3%, the block thus leaves at least 1.3 points
+1.71%. Of the specification's 3%, the block thus leaves at least 1.2 points
 to the chip's grid above the bumps.
 
 6 Estimates

@@ -226,21 +226,24 @@ them a tree of their own clocked well before the registers, and each is
 hung after it on the register tree by a buffer beside its pin. That buffer
 is fed from the leaf's parent net or the net above it, and sized, to bring
 the pin nearest the registers' mean arrival. Table 7 gives the tree of the
-final layout (runs 22 and 24): arrival, skew, slew and power from sign-off's
-report of run 24, and the SRAM pins read on the same layout with the slow
-corner's extracted parasitics.
+final layouts of release 1.0 (run 24) and release 1.1 (run 29): arrival,
+skew, slew and power from sign-off's reports, and the SRAM pins read on the
+layout of release 1.0 with the slow corner's extracted parasitics. They were
+not read on the layout of release 1.1. The spare islands moved the cells
+that the tree builder clusters, and its tree of release 1.1 arrives 35 ps
+earlier.
 
-Table 7. Core clock tree, final layout
+Table 7. Core clock tree, final layouts
 
-=====================================  ===================
-Figure                                 Value
-=====================================  ===================
-mean register arrival, SS / FF         264 ps / 155 ps
-skew (sign-off's figure)               52 ps
-clock slew, worst                      26 ps
-SRAM pins against the registers' mean  -22 to +12 ps (SS)
-clock tree power (sign-off)            4.2 mW
-=====================================  ===================
+=====================================  ===================  ===================
+Figure                                 Release 1.0, run 24  Release 1.1, run 29
+=====================================  ===================  ===================
+mean register arrival, SS / FF         264 ps / 155 ps      229 ps / 134 ps
+skew (sign-off's figure)               52 ps                54 ps
+clock slew, worst                      26 ps                29 ps
+SRAM pins against the registers' mean  -22 to +12 ps (SS)   \-
+clock tree power (sign-off)            4.2 mW               4.0 mW
+=====================================  ===================  ===================
 
 The SRAM paths keep at least 185 ps of setup at SS both ways, so no offset
 of the SRAM clocks is kept as deliberate skew. The hold time of the SRAM
@@ -296,10 +299,12 @@ core         221.02 um  157.95 um   34,910 um2
 
 The core margin is eight rows (2.16 um) at the top and bottom and 56 sites
 (3.02 um) at the sides, which keeps the die at the core's ratio. The final
-layout has 8,792 um2 of standard cells, 28% more than the first synthesis,
-so cells and macros fill 54.5% of the core, and 55.0% with the taps, which
-is sign-off's figure. That is 1.5 points under the target and inside the
-band of 2 points. Fill and decap take the remaining 12,617 um2.
+layout of release 1.1 has 8,909 um2 of standard cells, spare cells included,
+30% more than the first synthesis, so cells and macros fill 54.8% of the
+core, and 55.3% with the taps, which is sign-off's figure. That is 0.7
+points under the target and inside the band of 2 points. Fill and decap
+take the remaining 12,500 um2. Release 1.0 had 8,792 um2, 54.5% and 55.0%;
+section 5.5 compares the two.
 
 5.2 Regions
 -----------
@@ -367,6 +372,110 @@ each spread over y 6 to 64 um so that the first and last registers sit
 beside them. AHB-Lite, clocks, resets and test ports are on the south edge,
 over x 70 to 150 um. Pins are on M4 at the sides and on M5 at the south.
 
+5.5 Spare cells
+---------------
+
+The base layers hold islands of spare cells, so that a late fix can be made
+by a change of the metal and via layers alone. The islands are placed by
+their own stage (``5_spares``), after the scan chains are stitched and
+before the clock tree, and every later stage keeps them. Every island
+contains the cells of Table 12. The kit has no 2:1 multiplexer, so an
+``AO22`` with one of the inverters stands in for one. All cells are RVT
+(``_ASAP7_75t_R``), like 94.5% of the cells of the layout, which is also
+the flavour of least leakage. The flops are the kind that the registers
+use.
+
+Table 12. Cells of one island
+
+===========================  ======================  =======  ==========
+Kind                         Cell                    Count    Inputs
+===========================  ======================  =======  ==========
+scan flop                    SDFHx1                  2        4 each
+NAND2, NOR2                  NAND2x1, NOR2x1         1 each   2
+AND2, OR2                    AND2x2, OR2x2           1 each   2
+XOR2                         XOR2x2                  1        2
+AOI21, OAI21, AO21, OA21     AOI21x1, OAI21x1,       1 each   3
+                             AO21x1, OA21x2
+AOI22, OAI22, AO22, OA22     AOI22x1, OAI22x1,       1 each   4
+                             AO22x1, OA22x2
+inverter                     INVx2, INVx4            1 each   1
+buffer                       BUFx2, BUFx4            1 each   1
+tie high (spare)             TIEHIx1                 1        none
+tie low (holds the inputs)   TIELOx1                 2        none
+===========================  ======================  =======  ==========
+
+An island thus has 22 cells of 2.68 um2 and 50 inputs. Every input, the
+flops' clock, data, scan input and scan enable included, is held low by one
+of the island's two tie cells, 25 inputs each, and every output is open.
+The kit gives the tie cells no fanout or load limit and the SDC sets none,
+so the stage only keeps each tie net under 32 pins. Sign-off's electrical
+check passes with them. The spare flops take no clock and draw no clock
+power, and since no clock reaches their tie net, the tree builder never
+meets them. They are on no scan chain, and the scan chain trace counts them
+apart by their names.
+
+Twelve islands go to the units where late fixes are most likely: the
+registers that software sees, the bus and its crossing, the BIST control,
+and the admission and send control of the header stream. They are set at
+the centres of k-means clusters of each unit's registers, found by their
+instance names. The register block gets four, and the AHB-Lite slave, the
+BIST controller and the control of the distributor and of the collector two
+each. The header data registers of the distributor and the collector are
+left out of the clusters. The islands already placed count as fixed
+centres, so the AHB-Lite slave, whose registers lie in the same column as
+the register block's, gets its two islands where the register block's four
+serve it least. The other islands spread over the standard-cell area. One
+goes to the centroid of the cells of each bin of 22.1 x 22.6 um that holds
+at least 20 um2 of cells and no unit island, and one more wherever a cell
+would still be farther than 30 um from every island. Each island then
+takes the emptiest 5 um tile (cells, macros and halos counted) within 6 um
+of its place, to stay out of the full channels. The legalizer moves the
+island's cells into the free sites around it, and every cell ends within
+2.6 um of its island's centroid.
+
+The base layout with spares (runs 26 and 27) has 58 islands and 1,276 spare
+cells of 155.6 um2, which is 1.75% of its standard-cell area. Every logic
+cell of the placed design lies within 28.9 um of an island (Manhattan
+distance to the island's centroid), 95% of them within 18.6 um, and each
+island holds every kind. On the final layout the 95th percentile is the
+same, and only 8 cells lie farther than 30 um. They are four SRAM clock
+buffers at the north edge and four hold and repair buffers, all added after
+the spare stage. Each register of the register block lies within 14.1 um of
+an island, of the AHB-Lite slave within 18.3 um and of the BIST controller
+within 10.8 um.
+
+Every spare and tie net is under ``set_dont_touch``, so that no repair
+resizes, removes or rewires it. The flops are held too, since the tree
+builder never reaches them. The spares stay movable, because with the same
+islands fixed the timing repair after the tree once gave up its whole
+result. Later legalization moved 67 of them, by at most 0.65 um. The finish stage checks
+every spare against the stage's listing and fails if one is missing, has
+another cell, has moved more than 2 um, or has an input off its island's
+tie nets or an output in use. Fill and decap take only the sites around
+them.
+
+A spare is named ``spare_iNN_KIND_N``, for example ``spare_i07_nand2_0``,
+and its island's tie cells and nets ``spare_iNN_tielo_N`` and
+``spare_iNN_tie_N``. The stage lists every spare with its cell and place in
+``build/layout/spares.txt``, and every island with its centroid and the
+unit's registers that it serves in ``build/layout/spare_islands.txt``.
+Table 13 compares the final layout of release 1.0 (run 24) with the base
+layout with spares (run 26, the same layout as run 27).
+
+Table 13. Final layout without and with spares
+
+========================================  ==============  ==============
+Figure                                    Run 24          With spares
+========================================  ==============  ==============
+standard cells (placed)                   54,932          55,728
+standard-cell area                        8,792.2 um2     8,908.6 um2
+hold buffers (share of cell area)         3.13%           2.69%
+utilization, cells and macros             54.5%           54.8%
+utilization with taps (sign-off's)        55.0%           55.3%
+========================================  ==============  ==============
+
+The spares move utilization 0.3 points toward the target of 56%.
+
 6 Power
 =======
 
@@ -375,9 +484,9 @@ flip-chip bumps at a 50 um pitch over the block, alternating VDD and VSS.
 The bumps stand at (25 + 50i, 25 + 50j) um from the block's lower-left corner,
 which places the block on the chip's bump grid, and each feeds the M9 straps
 under its pad. The macros' M4 pins join the grid through straps over them.
-Table 12 gives the straps.
+Table 14 gives the straps.
 
-Table 12. Power straps
+Table 14. Power straps
 
 =====  ========  =========  =========================================
 Layer  Width     Pitch      Role
@@ -392,22 +501,22 @@ M9     3.0 um    8.0 um     the bump pads' straps, the block's pins
 The specification allows 3% of static drop on each rail at 1.25 times each
 mode's power. The drop of a resistive grid scales with the current, so the
 functional workload is held to 2.4% at its own power, which is sign-off's
-bar. Table 13 gives the final figures. Sign-off's figure is at 1x, and the
+bar. Table 15 gives the final figures. Sign-off's figure is at 1x, and the
 project's own checks at 1.25x, with the activity of the bench's workload run
 and with the shift fill. All rest on the SRAMs' typical-only views and are
 estimates.
 
-Table 13. Static drop, final layout
+Table 15. Static drop, final layout
 
 =================================  =============  ==========  ==================
 Workload                           Power          Worst drop  Source
 =================================  =============  ==========  ==================
-functional, 1x                     85.1 mW        1.36%       sign-off run 24
-functional, 1.25x                  70.1 mW        1.34% VSS   own check, run 24
-shift, 1.25x                       24.5 mW        0.43% VDD   own check, run 24
+functional, 1x                     85.0 mW        1.37% VSS   sign-off run 29
+functional, 1.25x                  70.0 mW        1.31% VSS   own check, run 29
+shift, 1.25x                       24.7 mW        0.52% VSS   own check, run 29
 =================================  =============  ==========  ==================
 
-The worst figure, 1.36% at 1x against the 2.4% bar, leaves 1.0 point of the
+The worst figure, 1.37% at 1x against the 2.4% bar, leaves 1.0 point of the
 specification's budget, or about 7 mV at 1.25x. That margin is the share that
 the chip can spend on its own grid above the bumps, where the two drops add.
 
@@ -467,3 +576,45 @@ a ``[frozen]`` table that keeps the base layers, pins and outline of the base
 layout, and goals of its own: no cell added, removed, moved or resized.
 ``make signoff-base`` signs off the base layout with
 ``signoff/mau_cluster.toml``.
+
+8.2 BIST-end interrupt, release 1.1
+-----------------------------------
+
+Release 1.1 adds ``STATUS.BIST_END`` and ``CTRL.BIST_IRQ_EN``
+(``eco/bist_end_irq.patch``). The register block gains three registers,
+``bist_irq_en``, ``bist_done_seen`` and ``bist_end``, and the next-state logic
+of ``irq`` and of read data bits 2 and 3 is widened by one term each. The
+map in ``flow/settings/metal_eco.tcl`` names each spare and its function.
+Table 16 gives what the change takes.
+
+Table 16. Metal ECO of release 1.1
+
+==========================================  ==========================================
+Item                                        Count
+==========================================  ==========================================
+spare flip-flops                            3 of 116
+spare gates                                 17: NOR2 4, AND2 3, INV 3, OR2 2,
+                                            AO21 2, OA21, AOI21, OAI22
+islands                                     6 of 58 (i00, i01, i02, i03, i05, i07)
+new nets                                    20
+base register pins moved to new logic       3 (D of irq, core_rdata[2] and [3])
+nets routed again, new ones included        46
+cells added, removed, moved or resized      0
+==========================================  ==========================================
+
+Each new register is clocked from the leaf of the core tree whose buffer is
+nearest, 5.0 to 5.8 um away, so the three join two existing leaves. The
+longest new wires run from the islands beside the CTRL and STATUS registers
+(y 99 um) to the read data registers (y 12 um), driven by the spare
+inverters of i00. The stage's own timing after the change is +130 ps of
+setup at SS, against +125.5 ps on the base layout, and +12.9 ps of hold at
+FF, as on the base layout. Sign-off's figures by mode are in the release
+note (run 29).
+
+The spare flip-flops keep their scan pins on the tie cells, so the three new
+registers are on no chain and the sixteen chains keep their lengths. Their
+state can be neither loaded nor observed by scan, and the faults of the 20
+cells (about 130 stuck-at fault sites, against about 400,000 in the design,
+or 0.03%) go untested by scan. No ATPG was run, so that is a count of fault
+sites, not a coverage figure. The function is covered by the bench run
+``bist_irq`` on the RTL and on the final netlist.

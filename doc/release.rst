@@ -1,23 +1,171 @@
 ..
    ==========================================================================
-   release.rst : release 1.0 of mau_cluster
+   release.rst : releases of mau_cluster
    ==========================================================================
 
 ==========================
-mau_cluster release 1.0
+mau_cluster releases
 ==========================
 
-Release 1.0 is the signed-off hard block of the match-action processor
-cluster: five processors, thirteen SRAM macros and 46,563 synthesized
-cells, routed in ASAP7 in a die of 227.07 x 162.27 um at 1.0 GHz, with
-staggered-shift full scan in sixteen chains and a March C- memory BIST.
+The cluster is a hard block of the match-action processor cluster: five
+processors, thirteen SRAM macros and 46,550 synthesized cells, routed in
+ASAP7 in a die of 227.07 x 162.27 um at 1.0 GHz, with staggered-shift full
+scan in sixteen chains and a March C- memory BIST. Release 1.1 is the
+current one. It keeps the RTL and outline of release 1.0, adds spare cells
+to the base layers, and adds the BIST-end interrupt in metal alone.
 
-1 Sign-off
-==========
+1 Release 1.1
+=============
 
-Table 1 gives the commits and runs of the release.
+1.1 Sign-off
+------------
 
-.. table:: Table 1. Release
+Table 1 gives the commits and runs of release 1.1.
+
+.. table:: Table 1. Release 1.1
+
+   ==========================  ===================================================
+   Item                        Value
+   ==========================  ===================================================
+   version                     1.1
+   base commit                 4e9bada: the flow of release 1.0 with the spare
+                               stage, the frozen RTL and constraints
+   base sign-off run           run 27: ``make signoff`` from a clean checkout of
+                               4e9bada, ``SIGNOFF PASS`` (30 passed), own
+                               checks pass
+   design commit               48f5b4e: the change in ``eco/``, the metal ECO
+                               stage and its configuration
+   sign-off run                run 29: ``make signoff`` from a clean checkout of
+                               the design commit, ``SIGNOFF PASS`` (31 passed)
+                               on ``signoff/mau_cluster_eco.toml``, own checks
+                               pass
+   release commit              the commit that first carries this section
+   release run                 run 30: ``signoff run
+                               signoff/mau_cluster_eco.toml --release`` at the
+                               release commit, on run 29's build
+   ==========================  ===================================================
+
+``make signoff`` builds the base layout from the frozen RTL and the flow
+before anything else, so run 29's base is run 27's to the byte of
+``final.def``. It then applies ``eco/bist_end_irq.patch`` to a copy of the
+sources in ``build/eco``, synthesizes that copy as the reference netlist,
+runs the metal ECO stage into ``build/eco/layout`` and signs off the result.
+``make signoff-base`` signs off the base layout alone with
+``signoff/mau_cluster.toml``. The release commit adds documents, run
+records and the figures that run 29 recorded to the design commit.
+
+1.2 Base layers
+---------------
+
+The base layers are those of release 1.0's flow with one new stage, which
+places 58 islands of spare cells after the scan chains are stitched: 1,276
+cells of 155.6 um2, 1.75% of the cell area, with every logic cell within
+28.9 um of an island (plan, section 5.5). M4 keeps 0.10 of its tracks back
+from the global router in place of 0.15, which leaves no overflowed edge
+with the islands in place. The RTL, constraints, outline and pins are
+those of release 1.0. The clock tree and the repairs after it were built
+anew around the islands, so the cells and wires differ from release 1.0's,
+with the same targets met (``runs/signoff_base_spares.rst``).
+
+1.3 Change in metal
+-------------------
+
+``STATUS.BIST_END`` sets at the end of every BIST run and ``CTRL.BIST_IRQ_EN``
+lets it drive ``ahb_irq`` (interface specification, section 5.5). The metal
+ECO stage makes the change on 3 spare flip-flops and 17 spare gates of six
+islands, moves the data inputs of three registers to the new logic and
+routes 46 nets again, on M2 to M7. No cell is added, removed, moved or
+resized, fill and taps stay in place, and sign-off's frozen check finds the
+base layers, pins and outline unchanged (plan, section 8). The three new
+registers are on no scan chain.
+
+1.4 Results
+-----------
+
+Table 2 gives the main figures of run 29 and of the own checks on its
+layout. The README gives every target.
+
+.. table:: Table 2. Main results of release 1.1
+
+   ==================================  ==============================================
+   Figure                              Run 29
+   ==================================  ==============================================
+   setup, SS                           +0.144 ns func and bist, +0.174 ns shift and capture
+   hold, FF                            +0.012 ns func and bist, +0.006 ns shift and capture
+   static drop, functional, 1x         1.37% (limit 2.4%), 85.0 mW
+   static drop at 1.25x, own checks    functional 1.31%, shift 0.52% (limit 3%)
+   DRC, LVS                            0 beyond the stock markers, pass
+   utilization                         54.8% cells and macros, 55.3% with taps
+   die area                            36,847 um2 (goal at most 36,847)
+   cells added, removed, moved,        0, 0, 0, 0; 46 nets routed again
+   resized
+   SLVT share, hold buffer share       1.84%, 2.73%
+   scan chains                         16 of 695 to 724 flops (4.2%)
+   ==================================  ==============================================
+
+Table 3 gives setup and hold by mode and corner after the change.
+
+.. table:: Table 3. Slack of the ECO layout by mode, run 29
+
+   =======  ==========  ==========  ==========  ==========  ==========  ==========
+   Mode     Setup SS    Setup TT    Setup FF    Hold SS     Hold TT     Hold FF
+   =======  ==========  ==========  ==========  ==========  ==========  ==========
+   func     +0.144 ns   +0.267 ns   +0.318 ns   +0.033 ns   +0.022 ns   +0.012 ns
+   bist     +0.144 ns   +0.267 ns   +0.318 ns   +0.033 ns   +0.022 ns   +0.012 ns
+   shift    +0.174 ns   +0.277 ns   +0.329 ns   +0.033 ns   +0.017 ns   +0.006 ns
+   capture  +0.174 ns   +0.277 ns   +0.329 ns   +0.033 ns   +0.017 ns   +0.006 ns
+   =======  ==========  ==========  ==========  ==========  ==========  ==========
+
+1.5 Views delivered
+-------------------
+
+The views are built from the ECO layout in ``build/eco/layout`` by ``make
+eco-final``: GDS, LEF, slow and fast Liberty, the netlists with and without
+physical cells, SPEF of both corners and the SDC of each mode. The LEF and
+both Liberty views are committed in ``views/`` (``make eco-views-commit``),
+and sign-off's rebuilt check holds them equal to run 29's. The LEF is that
+of release 1.0. Liberty arcs moved by up to 11 ps on the reset and a few
+bus inputs.
+
+1.6 Known limitations
+---------------------
+
+* The three registers of the change are on no scan chain. Their state can be
+  neither loaded nor observed by scan, and about 130 stuck-at fault sites of
+  the 20 cells, 0.03% of the design's, go untested by scan. No ATPG was run.
+* The same-cycle rule of ``BIST_END`` is checked from the ports under the
+  assumption that writes to ``BIST_CTRL`` and ``STATUS`` with the same
+  address phase reach the core in the same cycle (``tb/README.rst``,
+  section 4). The same-cycle rule of ``CONFLICT`` is checked by no run.
+* The frozen bench of release 1.0, which ``signoff/mau_cluster.toml`` runs,
+  leaves the mutant of the BIST comparator's fail flag alive. The patched
+  bench of release 1.1 catches it.
+* Setup, hold and drop figures through the SRAMs rest on typical-only views
+  and are estimates, as in release 1.0.
+* The global route's tightest column, beside the M5 strap at x 95.3 um, ends
+  with no track to spare. A larger change in the base layers may overflow
+  there first.
+* The SRAM clock pins' offset from the registers was not read again on the
+  layout of release 1.1.
+
+1.7 Rebuilding release 1.0
+--------------------------
+
+Release 1.0 is rebuilt from its design commit 26d9ee1: ``make signoff`` in a
+clean checkout of that commit gives run 24's layout, as run 24 did, and the
+release commit 0d21525 holds its documents and figures. The flow of release
+1.1 places spare cells, so later commits no longer build release 1.0's
+layout.
+
+2 Release 1.0
+=============
+
+2.1 Sign-off
+------------
+
+Table 4 gives the commits and runs of release 1.0.
+
+.. table:: Table 4. Release 1.0
 
    ==========================  ===================================================
    Item                        Value
@@ -44,8 +192,8 @@ port's edge, one verdict for the drop checks). The flow rebuilt after them
 gives run 24's ``final.def``, LEF and Liberty byte for byte. No RTL, constraint, flow or configuration file
 differs between the two, so the layout of run 24 is the released layout.
 
-2 Views delivered
-=================
+2.2 Views delivered
+-------------------
 
 ``make final`` builds the views from the final database, and the
 integration notes give each with its corner or mode. The LEF abstract and
@@ -54,13 +202,13 @@ rebuilt check holds them equal to the ones that run 24 built. The GDS, the
 netlists with and without physical cells, the SPEF of both corners and the
 SDC of each of the four modes are built, not committed.
 
-3 Results
-=========
+2.3 Results
+-----------
 
-Table 2 gives the main figures of run 24 and of the own checks on its
+Table 5 gives the main figures of run 24 and of the own checks on its
 layout. The README gives every target.
 
-.. table:: Table 2. Main results
+.. table:: Table 5. Main results of release 1.0
 
    ==================================  ==============================================
    Figure                              Run 24
@@ -76,8 +224,8 @@ layout. The README gives every target.
    scan chains                         16 of 695 to 724 flops (4.2%)
    ==================================  ==============================================
 
-4 Known limitations
-===================
+2.4 Known limitations
+---------------------
 
 * The SRAM macros have typical-only Liberty views. Every timing figure of a
   path into or out of a macro and every power and drop figure is an

@@ -40,6 +40,16 @@ Its overflow is that of its own global route stage. Run 25 is the release
 run, ``signoff run --release`` at the release commit 0d21525 on run 24's
 layout, which passes.
 
+Runs 26 on make release 1.1. Run 26 adds the spare cell stage to run 24's
+flow and runs it from that stage to the views, in a build of its own, after
+the trials of global route that ``spare_cells`` gives. Run 27 is ``make
+signoff`` from a clean checkout of commit 4e9bada, which builds the same
+base layout and ends ``SIGNOFF PASS``. Runs 28 and 29 sign off the metal ECO
+on that base: run 28 in the working tree, stopped in its timing checks for
+memory, and run 29 as ``make signoff`` from a clean checkout of commit
+48f5b4e, which ends ``SIGNOFF PASS``. The timing of runs 27 and 29 is
+sign-off's, and their overflow that of the base layout's global route.
+
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
 on, with the functional SDC, in 177 s; it stops only on the scan group
 balance. Area is standard-cell area at the run's last stage, without taps,
@@ -81,6 +91,10 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 23     5 processors, 46,563 cells  sign-off      +0.136    0        +0.012  \-        0      8,792       signoff_clean_checkout
 24     5 processors, 46,563 cells  sign-off      +0.136    0        +0.012  0         0      8,792       signoff_clean_checkout
 25     5 processors, 46,563 cells  release       +0.136    0        +0.012  \-        0      8,792       signoff_clean_checkout
+26     5 processors, 46,563 cells  final         +0.126    0        +0.013  0         0      8,909       spare_cells
+27     5 processors, 46,563 cells  sign-off      +0.142    0        +0.006  0         0      8,909       signoff_base_spares
+28     metal ECO on run 27's base  sign-off      \-        \-       \-      \-        0      8,909       metal_eco
+29     metal ECO on run 27's base  sign-off      +0.144    0        +0.006  0         0      8,909       metal_eco
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the
@@ -89,9 +103,9 @@ run or commit that its figures come from.
 =============================  ===============================================================  ==================
 Record                         Change                                                           Figures from
 =============================  ===============================================================  ==================
-constraint_reader              every mode's constraints read through the flow's query check    run 22
+constraint_reader              every mode's constraints read through the flow's query check     run 22
 content_stamps                 stages redone when their inputs' content changes                 stand-in tools
-tool_presence                  the tool check behind the make include                          CI at 26d9ee1
+tool_presence                  the tool check behind the make include                           CI at 26d9ee1
 utilization                    the layout's own utilization figure                              runs 22 and 24
 drop_maps                      shared drop code, functional and shift drop at 1.25x             run 22
 final_netlist_scan_bist        scan shift and memory BIST on the final netlist, planted fault   run 24

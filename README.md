@@ -12,67 +12,74 @@ is one flat ASAP7 layout at 1.0 GHz with staggered-shift full scan, about
 
 ![Routed layout, cells and macros](doc/mau_cluster_layout.png)
 
-**Release 1.0, signed off.** `make signoff` from a clean checkout of commit
-26d9ee1 rebuilt every stage to GDS, ran the whole sign-off command, which
-ended `SIGNOFF PASS` (run 24), and ran the project's own checks, which all
-passed. The release run, `signoff run signoff/mau_cluster.toml --release`
-at the release commit 0d21525, also ended `SIGNOFF PASS` with nothing open
-(run 25). The release note is `doc/release.rst`. The RTL and the outline
-are frozen.
+**Release 1.1, signed off.** Release 1.1 keeps the frozen RTL and outline
+of release 1.0, adds islands of spare cells to the base layers, and adds an
+interrupt at the end of a BIST run (`STATUS.BIST_END`, `CTRL.BIST_IRQ_EN`)
+in metal alone, on those spares. The base layout with spares was signed off
+by itself: `make signoff` from a clean checkout of commit 4e9bada ended
+`SIGNOFF PASS` and its own checks passed (run 27). `make signoff` from a
+clean checkout of commit 48f5b4e rebuilt that base exactly, applied the
+change in `eco/` to a copy of the sources, ran the metal ECO stage, signed
+off the ECO layout with `signoff/mau_cluster_eco.toml`, which ended `SIGNOFF
+PASS`, and ran the project's own checks, which all passed (run 29). The
+release run is given in `doc/release.rst`, with release 1.0.
 
 ## Targets and results
 
-Figures come from run 24 (commit 26d9ee1, `make signoff` from a clean
-checkout), from sign-off's report or, where the source says so, from the
-project's own checks on the same layout. The run table and the records are
-in `runs/`, and the recorded figures in `runs/signoff.csv`. Figures that
-pass through the SRAMs rest on their typical-only Liberty, derated by 10%,
-and are estimates, as are all power and drop figures.
+Figures come from run 29 (commit 48f5b4e, `make signoff` from a clean
+checkout), from sign-off's report on the ECO layout or, where the source
+says so, from the project's own checks on the same layout. The run table and
+the records are in `runs/`, and the recorded figures in `runs/signoff.csv`.
+Figures that pass through the SRAMs rest on their typical-only Liberty,
+derated by 10%, and are estimates, as are all power and drop figures.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 1.0 GHz | +0.137 ns func and bist, +0.136 ns shift and capture | sign-off run 24 | met |
-| Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.012 ns in every mode (FF), +0.032 ns at SS | sign-off run 24 | met |
-| Fabric clock | 250 MHz, asynchronous | timed in every mode; 16 crossings listed | sign-off run 24 | met |
-| Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 24 | met |
-| Scan chains | 16, balanced within 5% | 695 to 724 flops (4.2%), groups 2,780 to 2,894 | own scan-sim, run 24; floorplan check in CI at dab2bb6 | met |
-| Port budgets and drivers | specification's limits | sdc and constrained checks pass | sign-off run 24 | met |
-| Outline | 1.4:1, die at most 36,847 um2 | die 227.07 x 162.27 um (1.399:1), 36,847 um2 | sign-off run 24 (goal) | met, fixed at RTL freeze |
-| Utilization | 56% within 2 points | 54.5% cells and macros over core, 55.0% with taps (sign-off's 55.0%) | finish stage and sign-off, run 24 | met |
-| Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south | LEF check of the views, run 24; floorplan check in CI at dab2bb6 | met |
-| Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7 | sign-off run 24 | met |
-| Global route overflow | none before detailed routing | 0 gcell edges at both passes | global route stage, run 24 | met |
-| SLVT share | at most 35% of cells | 1.47% (806 of 54,932) | own vt-share, run 24 | met |
-| Hold buffers | under 8% of cell area, all modes | 3.16% (3,523 cells, 277.7 of 8,792.2 um2) | own hold-buffers, run 24 | met |
-| Static drop, functional workload | 3% at 1.25x | 1.34% VSS, 1.19% VDD at 1.25x (70.1 mW); sign-off 1.36% at 1x (85.1 mW) | own func-ir and sign-off, run 24 | met |
-| Static drop, shift | 3% at 1.25x | 0.43% VDD, 0.42% VSS (24.5 mW) | own shift-ir, run 24 | met |
-| Throughput | 2.0 cycles a packet | 2.0 | sign-off run 24 (bench workload run) | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 15 of 15 items; 99.7% and 99.6%; 29 of 30 and 20 of 20 | sign-off run 24 | met |
-| Gate-level bench (BIST included) | synthesized and final netlists, four starts | 22 of 22 | sign-off run 24 | met |
-| Memory BIST | passes on the final netlist | 13 of 13 macros; a planted stuck bit fails action bank 2 alone | own bist-sim, sign-off faults, run 24 | met |
-| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off); placed netlist proved equal to the RTL | sign-off run 24, equivalence check in CI at dab2bb6 | met |
-| DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 24 | met |
-| LVS | clean | pass | sign-off run 24 | met |
-| Structure | no latch, loop or unlisted unread input | 7 of 7 (burst, protection and HTRANS[0] listed with reasons) | sign-off run 24 | met |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | built; committed LEF and Liberty equal the rebuilt ones | sign-off run 24 (rebuilt) | met |
-| Size | about 50,000 cells | 46,550 synthesized, 54,932 placed | sign-off run 24 | five processors, see the plan |
+| Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 1.0 GHz | +0.144 ns func and bist, +0.174 ns shift and capture | sign-off run 29 | met |
+| Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.012 ns func and bist, +0.006 ns shift and capture (FF); +0.033 ns at SS | sign-off run 29 | met |
+| Fabric clock | 250 MHz, asynchronous | timed in every mode; 16 crossings listed | sign-off run 29 | met |
+| Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 29 | met |
+| Scan chains | 16, balanced within 5% | 695 to 724 flops (4.2%), groups 2,780 to 2,894; 116 spare flops on no chain, 3 of them used by the metal ECO | own scan-sim, run 29 | met |
+| Port budgets and drivers | specification's limits | sdc and constrained checks pass | sign-off run 29 | met |
+| Outline | 1.4:1, die at most 36,847 um2 | die 227.07 x 162.27 um (1.399:1), 36,847 um2 | sign-off run 29 (goal) | met, fixed at RTL freeze |
+| Utilization | 56% within 2 points | 54.8% cells and macros over core, 55.3% with taps (sign-off's 55.3%) | finish stage and sign-off, run 29 | met |
+| Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south | LEF check of the views, run 29 | met |
+| Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7 | sign-off run 29 | met |
+| Global route overflow | none before detailed routing | 0 gcell edges at both passes, and in the metal ECO's incremental route | global route stage and metal ECO stage, run 29 | met |
+| Spare cells | about 1 to 2% of cell area, each kind within reach | 58 islands, 1,276 cells, 155.6 um2 (1.75%); every logic cell within 28.9 um of an island | spare stage, run 27 | met |
+| Metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0; base layers, pins and outline unchanged; 46 nets routed again | sign-off run 29 (frozen, goals) | met |
+| SLVT share | at most 35% of cells | 1.84% (1,025 of 55,728) | own vt-share, run 29 | met |
+| Hold buffers | under 8% of cell area, all modes | 2.73% (3,132 cells, 243.0 of 8,908.6 um2) | own hold-buffers, run 29 | met |
+| Static drop, functional workload | 3% at 1.25x | 1.31% VSS, 1.16% VDD at 1.25x (70.0 mW); sign-off 1.37% at 1x (85.0 mW) | own func-ir and sign-off, run 29 | met |
+| Static drop, shift | 3% at 1.25x | 0.45% VDD, 0.52% VSS (24.7 mW) | own shift-ir, run 29 | met |
+| Throughput | 2.0 cycles a packet | 2.0 | sign-off run 29 (bench workload run) | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items (12 runs); 99.7% and 99.7%; 30 of 30 and 20 of 20 | sign-off run 29 | met |
+| Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 29 | met |
+| Memory BIST | passes on the final netlist | 13 of 13 macros; a planted stuck bit fails action bank 2 alone | own bist-sim, sign-off faults, run 29 | met |
+| Equivalence | final netlist equal to synthesis and RTL | equiv against the patched RTL's netlist and rtl checks pass (functional mode, scan held off); base placed netlist proved equal to the frozen RTL | sign-off run 29, equivalence check in CI | met |
+| DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 29 | met |
+| LVS | clean | pass | sign-off run 29 | met |
+| Structure | no latch, loop or unlisted unread input | 7 of 7 (burst, protection and HTRANS[0] listed with reasons) | sign-off run 29 | met |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | built from the ECO layout; committed LEF and Liberty equal the rebuilt ones | sign-off run 29 (rebuilt) | met |
+| Size | about 50,000 cells | 46,755 synthesized from the patched RTL, 55,728 placed, spares included | sign-off run 29 | five processors, see the plan |
 
-The record `runs/signoff_clean_checkout.rst` gives the report lines of runs
-23 and 24. The maps `doc/ir_map_func.png` and `doc/ir_map_shift.png` show the
-static drop of both workloads at 1.25 times their power on the final layout.
-The pictures in `doc/` are generated and committed: the layout by `make
-doc/mau_cluster_layout.png` and the maps by `make own-checks-final`.
+The records `runs/signoff_base_spares.rst` and `runs/metal_eco.rst` give the
+report lines of runs 27 and 29. The maps `doc/ir_map_func.png` and
+`doc/ir_map_shift.png` show the static drop of both workloads at 1.25 times
+their power on the ECO layout. The pictures in `doc/` are generated and
+committed: the layout by `make doc/mau_cluster_layout.png` and the maps by
+`make eco-own-checks`.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
 | `doc/interface.rst` | the specification: ports, framing, processing, tables, registers, resets, test |
-| `doc/plan.rst` | units, pipeline, memories, clocks, clock tree and scan chains, floorplan, channels and power budget, from the final figures |
-| `doc/release.rst` | release 1.0: commits, sign-off and release runs, views and known limitations |
+| `doc/plan.rst` | units, pipeline, memories, clocks, clock tree and scan chains, floorplan, channels, spare cells, power budget and metal-only changes, from the final figures |
+| `doc/release.rst` | releases 1.1 and 1.0: commits, sign-off and release runs, views and known limitations |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/integration.rst` | views, placement on the bump grid, clocks, test and drop share for the chip |
-| `tb/README.rst` | testbench runs and what they check |
+| `tb/README.rst` | testbench runs and what they check, the frozen ones and those of the change in `eco/` |
 | `runs/index.rst` | the table of layout runs and the record of each run that decided something |
 | `tools/README.rst` | the synthesis, layout, simulation and equivalence tools, their versions and steps |
 
@@ -88,8 +95,9 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the RTL, synthesis through global placement with the floorplan and
-scan check, every mode's constraints read through the flow's query check,
+checks on the frozen RTL, and the design, bench, coverage and mutant checks
+on the RTL with the change in `eco/` applied, synthesis through global
+placement with the floorplan and scan check, every mode's constraints read through the flow's query check,
 the trial global route and the drop estimate, the equivalence check of the
 placed netlist against the RTL, and the early sign-off of every mode on the
 placed layout. It ends with a count of passed and failed steps.
@@ -100,10 +108,13 @@ Other targets:
 |---|---|
 | `make synth` | synthesized netlist in `build/synth` |
 | `make layout` | floorplan, scan swap, grid, placement and chain stitching |
-| `make final` | clock tree, routing, the ECO stage, fill, GDS and the hand-off views |
-| `make views-commit` | copies the built LEF and Liberty into `views/`, after a final run |
-| `make signoff` | everything to GDS, the whole sign-off command with `--record`, and the own checks |
-| `make own-checks-final` | scan shift, reset X check, memory BIST, SLVT share, hold buffers and the drop of both workloads on the routed layout |
+| `make final` | spare cells, clock tree, routing, the post-route repair stage, fill, GDS and the views of the base layout |
+| `make eco-final` | the base layout, then the change in `eco/` made in metal on its spare cells, with its GDS and views in `build/eco/layout` |
+| `make synth-eco` | the netlist of the RTL with the change in `eco/`, the metal ECO's equivalence reference |
+| `make eco-views-commit` | copies the ECO layout's LEF and Liberty into `views/`, after a final run |
+| `make signoff` | the base and the ECO layout to GDS, the whole sign-off command on `signoff/mau_cluster_eco.toml` with `--record`, and the own checks on the ECO layout |
+| `make signoff-base` | the base layout to GDS, the whole sign-off command on `signoff/mau_cluster.toml`, and the own checks on it |
+| `make own-checks-final` | scan shift, reset X check, memory BIST, SLVT share, hold buffers and the drop of both workloads on the routed base layout (`make eco-own-checks` on the ECO layout) |
 | `make check-faults` | each own check on a faulty input, where it must fail |
 | `make tools-check` | the commands that the build calls and the ASAP7 platform are present |
 
@@ -112,9 +123,15 @@ Other targets:
 Every target in the table is met, and no `signoff/pending` or
 `tb/pending` file is needed, since nothing fails. What stays open is below.
 
-- One mutant (the reset value of a BIST comparator's flag) survives, and no
-  port behaviour can show it (`tb/README.rst`, section 5).
+- The three registers of the metal ECO are spare flip-flops on no scan
+  chain, so about 130 stuck-at fault sites (0.03%) go untested by scan.
+- The frozen bench of release 1.0 leaves one mutant (a BIST comparator's
+  fail flag) alive; the bench run `bist_irq` of the change catches it
+  (`tb/README.rst`, section 5). The same-cycle rule of `BIST_END` is checked
+  from the ports under one stated assumption, and that of `CONFLICT` by no
+  run (`tb/README.rst`, section 4).
 - Figures through the SRAMs, and all power and drop figures, rest on the
   macros' typical-only views and are estimates.
-- The global route's tightest area is 122% of what detailed routing can
-  fill, in the crossbar channel; it routes clean today.
+- The global route's tightest column, beside the M5 strap at x 95.3 um,
+  ends with no track to spare; the spare islands needed M4 to keep fewer
+  tracks back (`runs/spare_cells.rst`).
