@@ -39,10 +39,15 @@ Table 1 gives the commits and runs of release 1.1.
                                the design commit, ``SIGNOFF PASS`` (31 passed)
                                on ``signoff/mau_cluster_eco.toml``, own checks
                                pass
-   release commit              the commit that first carries this section
+   release commit              6e61a4b, the commit that first carried this section
    release run                 run 30: ``signoff run
-                               signoff/mau_cluster_eco.toml --release`` at the
-                               release commit, on run 29's build
+                               signoff/mau_cluster_eco.toml --release`` at
+                               6e61a4b on run 29's build, ``SIGNOFF PASS``, 32
+                               checks passed, nothing open
+   base release run            run 31: ``signoff run signoff/mau_cluster.toml
+                               --release`` at 6e61a4b on the same build's
+                               base layout, ``SIGNOFF PASS``, 30 checks
+                               passed, nothing open
    ==========================  ===================================================
 
 ``make signoff`` builds the base layout from the frozen RTL and the flow

@@ -47,7 +47,11 @@ signoff`` from a clean checkout of commit 4e9bada, which builds the same
 base layout and ends ``SIGNOFF PASS``. Runs 28 and 29 sign off the metal ECO
 on that base: run 28 in the working tree, stopped in its timing checks for
 memory, and run 29 as ``make signoff`` from a clean checkout of commit
-48f5b4e, which ends ``SIGNOFF PASS``. The timing of runs 27 and 29 is
+48f5b4e, which ends ``SIGNOFF PASS``. Run 30 is the release run of the ECO
+layout, ``signoff run signoff/mau_cluster_eco.toml --release`` at the
+release commit 6e61a4b on run 29's build, which passes, and run 31 the
+release run of that build's base layout with ``signoff/mau_cluster.toml``,
+which passes too. The timing of runs 27 and 29 is
 sign-off's, and their overflow that of the base layout's global route.
 
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
@@ -95,6 +99,8 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 27     5 processors, 46,563 cells  sign-off      +0.142    0        +0.006  0         0      8,909       signoff_base_spares
 28     metal ECO on run 27's base  sign-off      \-        \-       \-      \-        0      8,909       metal_eco
 29     metal ECO on run 27's base  sign-off      +0.144    0        +0.006  0         0      8,909       metal_eco
+30     metal ECO on run 27's base  release       +0.144    0        +0.006  \-        0      8,909       metal_eco
+31     5 processors, 46,563 cells  release       +0.142    0        +0.006  \-        0      8,909       metal_eco
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

@@ -138,3 +138,40 @@ block's drop counter, near the nets that the change loads. It moved from
 path, the header input ``hdr_in_data[118]`` into the distributor, is the
 same in both layouts. The 24 more endpoints under the existing exceptions
 were not examined one by one.
+
+5 Release run
+=============
+
+Run 30 is ``signoff run signoff/mau_cluster_eco.toml --release`` at the
+release commit 6e61a4b, which adds documents, records and run 29's
+``runs/signoff.csv`` to the design commit, on run 29's build. It passed
+every check with nothing open, the record check among them, which held 16
+figures of the run within 2% of run 29's.
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 3 s
+   PASS  frozen       3 of 3 items passed, 478 s
+   PASS  equiv        6 of 6 items passed, 677 s
+   PASS  slack        84 of 84 items passed, 1051 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 17 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mau_cluster_eco: 32 passed; not applicable: antenna, levels
+
+Run 31 is ``signoff run signoff/mau_cluster.toml --release`` at the same
+commit on the same build's base layout, the frozen design's own
+configuration. It also passed with nothing open. Its record check held the
+base layout's figures within 2% of run 29's, and the base configuration
+lists no committed views, which are the ECO layout's.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  slack        84 of 84 items passed, 901 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mau_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+``make check-faults`` at the same commit, on the same build, saw each of
+its 14 faulty inputs fail as it must.

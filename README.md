@@ -22,7 +22,11 @@ clean checkout of commit 48f5b4e rebuilt that base exactly, applied the
 change in `eco/` to a copy of the sources, ran the metal ECO stage, signed
 off the ECO layout with `signoff/mau_cluster_eco.toml`, which ended `SIGNOFF
 PASS`, and ran the project's own checks, which all passed (run 29). The
-release run is given in `doc/release.rst`, with release 1.0.
+release run, `signoff run signoff/mau_cluster_eco.toml --release` at the
+release commit 6e61a4b, ended `SIGNOFF PASS` with nothing open (run 30),
+as did `signoff run signoff/mau_cluster.toml --release` on the same build's
+base layout (run 31).
+The release note is `doc/release.rst`, which also keeps release 1.0.
 
 ## Targets and results
 
