@@ -140,13 +140,15 @@ $(LAYOUT)/8_eco.odb: $(LAYOUT)/8_eco.md5
 	$(call run_stage,8_eco,flow/eco.tcl)
 
 ifeq ($(ECO_BASE),)
-$(LAYOUT)/final.md5: flow/finish.tcl flow/settings/finish.tcl flow/settings/spares.tcl $(LATE_SETTINGS) $(LAYOUT)/8_eco.odb
+$(LAYOUT)/final.md5: flow/finish.tcl flow/final_files.tcl flow/settings/finish.tcl flow/settings/spares.tcl $(LATE_SETTINGS) \
+                     $(LAYOUT)/8_eco.odb
 $(LAYOUT)/final.odb $(LAYOUT)/final.def &: $(LAYOUT)/final.md5
 	$(call run_stage,9_finish,flow/finish.tcl)
 else
 # In a metal ECO's layout folder the final database is the base layout's
 # final one with the change made in metal, and the GDS and views follow it
-$(LAYOUT)/final.md5: flow/metal_eco.tcl flow/settings/metal_eco.tcl flow/settings/finish.tcl flow/settings/route.tcl \
+$(LAYOUT)/final.md5: flow/metal_eco.tcl flow/final_files.tcl flow/settings/metal_eco.tcl flow/settings/spares.tcl \
+                     flow/settings/finish.tcl flow/settings/route.tcl \
                      $(LATE_SETTINGS) $(ECO_BASE)/final.odb
 $(LAYOUT)/final.odb $(LAYOUT)/final.def &: $(LAYOUT)/final.md5
 	$(call run_stage,metal_eco,flow/metal_eco.tcl,BASE_LAYOUT_DIR=$(ECO_BASE))
@@ -598,7 +600,7 @@ DESIGN_FILES   = $(RTL_FILES) $(BENCH_FILES)
 
 $(ECO_DIR).md5: design.json $(DESIGN_FILES) $(ECO_PATCHES) scripts/eco_design.py
 $(ECO_DESIGN) $(ECO_RTL_FILES) &: $(ECO_DIR).md5
-	rm -rf $(ECO_DIR)/design.json $(ECO_DIR)/rtl $(ECO_DIR)/model $(ECO_DIR)/tb
+	rm -rf $(addprefix $(ECO_DIR)/,design.json $(sort $(foreach file,$(DESIGN_FILES),$(firstword $(subst /, ,$(file))))))
 	mkdir -p $(ECO_DIR)
 	cp --parents design.json $(DESIGN_FILES) $(ECO_DIR)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; done

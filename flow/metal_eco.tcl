@@ -7,6 +7,7 @@ source $flow_dir/corners.tcl
 source $flow_dir/settings/cts.tcl
 source $flow_dir/settings/route.tcl
 source $flow_dir/settings/finish.tcl
+source $flow_dir/settings/spares.tcl
 source $flow_dir/settings/metal_eco.tcl
 set_thread_count $stage_threads
 
@@ -114,7 +115,7 @@ proc map_net {reference inst_name} {
 # repair takes them; a spare that the change takes is released here.
 proc reconnect {iterm net} {
   set inst [$iterm getInst]
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match $::spare_prefix* [$inst getName]]} {
     $inst setDoNotTouch 0
   }
   foreach wire [list [$iterm getNet] $net] {
@@ -136,7 +137,7 @@ global_route -start_incremental
 
 # Spare pins leave their tie net for the nets of the map
 foreach {spare pins} $eco_spares {
-  if {![string match spare_* $spare]} {
+  if {![string match $spare_prefix* $spare]} {
     stage_failed "$spare is not a spare cell"
   }
   foreach {pin reference} $pins {
@@ -236,36 +237,4 @@ check_placement
 # Final files
 # ------------------------------------------------------------------------------
 
-set views_dir $layout_dir/views
-file mkdir $views_dir
-
-# Written before extraction, which drops the router's patches
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-
-# Netlists without and with the taps, fill and decap. The second keeps the
-# supply pins, since those cells connect to nothing else.
-write_verilog -remove_cells $netlist_skip_cells $views_dir/$view_name.v
-write_verilog -include_pwr_gnd $views_dir/${view_name}_physical.v
-
-# ------------------------------------------------------------------------------
-# Parasitics
-# ------------------------------------------------------------------------------
-
-# The kit has one set of extraction rules, so both corners get the same
-# parasitics, one file each.
-extract_parasitics -ext_model_file $extraction_rules
-foreach corner {slow fast} {
-  write_spef $views_dir/${view_name}_$corner.spef
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $views_dir/${view_name}_$corner.spef
-}
-
-report_corners final
-report_clock_skew -setup
-report_clock_skew -hold
-report_checks -path_delay max -corner slow -group_path_count 5 -format end
-report_checks -path_delay min -corner fast -group_path_count 5 -format end
-report_checks -path_delay max -corner slow -fields {slew capacitance fanout}
-report_checks -path_delay min -corner fast -fields {slew capacitance fanout}
+source $flow_dir/final_files.tcl
