@@ -613,8 +613,10 @@ note (run 29).
 
 The spare flip-flops keep their scan pins on the tie cells, so the three new
 registers are on no chain and the sixteen chains keep their lengths. Their
-state can be neither loaded nor observed by scan, and the faults of the 20
-cells (about 130 stuck-at fault sites, against about 400,000 in the design,
-or 0.03%) go untested by scan. No ATPG was run, so that is a count of fault
-sites, not a coverage figure. The function is covered by the bench run
+state can be neither loaded nor observed by scan, so the change costs at
+most the 138 stuck-at fault sites of the 69 pins of its 20 cells, against
+517,624 on the pins of the logic cells of the ECO netlist (0.03%). Sites on
+inputs from scanned registers may still be tested through the three widened
+registers. No ATPG was run, so that is a count of fault sites, not a
+coverage figure. The function is covered by the bench run
 ``bist_irq`` on the RTL and on the final netlist.

@@ -57,7 +57,13 @@ sources in ``build/eco``, synthesizes that copy as the reference netlist,
 runs the metal ECO stage into ``build/eco/layout`` and signs off the result.
 ``make signoff-base`` signs off the base layout alone with
 ``signoff/mau_cluster.toml``. The release commit adds documents, run
-records and the figures that run 29 recorded to the design commit.
+records and the figures that run 29 recorded to the design commit. A later
+commit moves the final-files block that the finish and metal ECO stages
+shared into ``flow/final_files.tcl`` and derives the spare prefix and the
+copied source folders from their settings. Rebuilt from run 29's build, the
+base and ECO layouts' ``final.def``, netlists, SPEF, LEF and Liberty views
+equal run 29's byte for byte, and the GDS files differ only in the dates of
+their headers.
 
 1.2 Base layers
 ---------------
@@ -129,15 +135,18 @@ eco-final``: GDS, LEF, slow and fast Liberty, the netlists with and without
 physical cells, SPEF of both corners and the SDC of each mode. The LEF and
 both Liberty views are committed in ``views/`` (``make eco-views-commit``),
 and sign-off's rebuilt check holds them equal to run 29's. The LEF is that
-of release 1.0. Liberty arcs moved by up to 11 ps on the reset and a few
-bus inputs.
+of release 1.0. In the Liberty views, 19 slow and 12 fast entries differ
+from the base layout's beyond sign-off's tolerance, among them 11 ps on the
+fall constraint of ``rst_n`` (slow) and about 0.6 ps on ``ahb_hwdata[15]``
+(fast); the others were not read one by one.
 
 1.6 Known limitations
 ---------------------
 
 * The three registers of the change are on no scan chain. Their state can be
-  neither loaded nor observed by scan, and about 130 stuck-at fault sites of
-  the 20 cells, 0.03% of the design's, go untested by scan. No ATPG was run.
+  neither loaded nor observed by scan, so at most the 138 stuck-at fault
+  sites of the 20 cells, 0.03% of the netlist's, lose scan coverage. No ATPG
+  was run.
 * The same-cycle rule of ``BIST_END`` is checked from the ports under the
   assumption that writes to ``BIST_CTRL`` and ``STATUS`` with the same
   address phase reach the core in the same cycle (``tb/README.rst``,

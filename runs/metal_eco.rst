@@ -15,8 +15,8 @@ whose RTL and base layers are frozen. The change stands as
 ``eco/bist_end_irq.patch``, and the metal ECO stage
 (``flow/metal_eco.tcl``) makes it on 20 spare cells of the signed-off base
 layout of run 27 (plan, section 8). The map was first checked without a
-layout: the same 20 cells, added to the netlist of run 24's layout by a
-scratch script, passed sign-off's equiv check against the patched RTL's
+layout: the same logic, as 20 new cells of the same kinds added to the
+netlist of run 24's layout by a scratch script, passed sign-off's equiv check against the patched RTL's
 netlist (6 of 6 items, 82 s).
 
 2 Routing the changed nets alone

@@ -42,9 +42,9 @@ of release 1.1.
    shift-ir       PASS  shift-ir PASS  VDD 0.45%, VSS 0.52% at 1.25 times the shift power, limit 3.0%
    func-ir        PASS  func-ir PASS  VDD 1.16%, VSS 1.31% at 1.25 times the workload power, limit 3.0%
 
-Structure needed no listing for the spares: their outputs are read by
-nothing, and sign-off's structure check counts neither them nor the tie
-cells' constant outputs. Equivalence with the synthesized netlist passed
+Structure needed no listing for the spares: with their open outputs and
+the tie cells in the layout, the check found no unlisted constant output,
+unread input or undriven net. Equivalence with the synthesized netlist passed
 with the spare flip-flops in the layout, and the scan trace counts the 116
 spare flip-flops apart from the 16 chains, which are unchanged.
 

@@ -128,7 +128,8 @@ Every target in the table is met, and no `signoff/pending` or
 `tb/pending` file is needed, since nothing fails. What stays open is below.
 
 - The three registers of the metal ECO are spare flip-flops on no scan
-  chain, so about 130 stuck-at fault sites (0.03%) go untested by scan.
+  chain, so at most 138 stuck-at fault sites (0.03%) lose scan coverage; no
+  ATPG was run.
 - The frozen bench of release 1.0 leaves one mutant (a BIST comparator's
   fail flag) alive; the bench run `bist_irq` of the change catches it
   (`tb/README.rst`, section 5). The same-cycle rule of `BIST_END` is checked
