@@ -50,7 +50,7 @@ derated by 10%, and are estimates, as are all power and drop figures.
 | Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south | LEF check of the views, run 29 | met |
 | Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7 | sign-off run 29 | met |
 | Global route overflow | none before detailed routing | 0 gcell edges at both passes, and in the metal ECO's incremental route | global route stage and metal ECO stage, run 29 | met |
-| Spare cells | about 1 to 2% of cell area, each kind within reach | 58 islands, 1,276 cells, 155.6 um2 (1.75%); every logic cell within 28.9 um of an island | spare stage, run 27 | met |
+| Spare cells | about 1 to 2% of cell area, each kind within reach | 58 islands, 1,276 cells, 155.6 um2 (1.75%); every logic cell within 28.9 um of an island | spare stage, run 27 (commit 4e9bada) | met |
 | Metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0; base layers, pins and outline unchanged; 46 nets routed again | sign-off run 29 (frozen, goals) | met |
 | SLVT share | at most 35% of cells | 1.84% (1,025 of 55,728) | own vt-share, run 29 | met |
 | Hold buffers | under 8% of cell area, all modes | 2.73% (3,132 cells, 243.0 of 8,908.6 um2) | own hold-buffers, run 29 | met |
@@ -60,7 +60,7 @@ derated by 10%, and are estimates, as are all power and drop figures.
 | Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items (12 runs); 99.7% and 99.7%; 30 of 30 and 20 of 20 | sign-off run 29 | met |
 | Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 29 | met |
 | Memory BIST | passes on the final netlist | 13 of 13 macros; a planted stuck bit fails action bank 2 alone | own bist-sim, sign-off faults, run 29 | met |
-| Equivalence | final netlist equal to synthesis and RTL | equiv against the patched RTL's netlist and rtl checks pass (functional mode, scan held off); base placed netlist proved equal to the frozen RTL | sign-off run 29, equivalence check in CI | met |
+| Equivalence | final netlist equal to synthesis and RTL | equiv against the patched RTL's netlist and rtl checks pass (functional mode, scan held off); base placed netlist proved equal to the frozen RTL | sign-off run 29, equivalence check in CI at 91f4194 | met |
 | DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 29 | met |
 | LVS | clean | pass | sign-off run 29 | met |
 | Structure | no latch, loop or unlisted unread input | 7 of 7 (burst, protection and HTRANS[0] listed with reasons) | sign-off run 29 | met |
