@@ -30,7 +30,7 @@ EQUIV := eqcheck
 
 # Verilator is called by the sign-off command, not by the make files.
 REQUIRED_COMMANDS := $(foreach tool,SYNTH PNR SIM EQUIV,$(firstword $($(tool)))) \
-                     signoff openroad klayout verilator python3 perl md5sum cmp
+                     signoff openroad klayout verilator python3 perl md5sum cmp patch
 
 .PHONY: tools-check
 tools-check:
