@@ -74,7 +74,8 @@
       "+test=fabric_reset",
       "+test=registers",
       "+test=bist",
-      "+test=scan"
+      "+test=scan",
+      "+test=bist_irq"
     ],
     "timescale": "1ns/1ps"
   },

@@ -38,9 +38,12 @@ package mau_model_pkg;
   localparam logic [31:0] ID_VALUE           = 32'h4D41_5500 | NUM_PROCESSORS;
   localparam logic [31:0] CTRL_RUN           = 32'h1;
   localparam logic [31:0] CTRL_IRQ_EN        = 32'h2;
+  localparam logic [31:0] CTRL_BIST_IRQ_EN   = 32'h4;
+  localparam logic [31:0] CTRL_FIELDS        = 32'h7;
   localparam logic [31:0] STATUS_CONFLICT    = 32'h1;
   localparam logic [31:0] STATUS_IDLE        = 32'h2;
   localparam logic [31:0] STATUS_BIST_BUSY   = 32'h4;
+  localparam logic [31:0] STATUS_BIST_END    = 32'h8;
   localparam logic [31:0] SCHED_FIELDS       = 32'h80FF_FFFF;
   localparam logic [31:0] SCHED_LOOKUP       = 32'h8000_0000;
 
@@ -420,6 +423,69 @@ package mau_model_pkg;
     end
     return lost;
   endfunction
+
+  // ==========================================================================
+  //  Control and status
+  // ==========================================================================
+
+  // CTRL and the two sticky bits of STATUS, as the core holds them. IDLE and
+  // BIST_BUSY follow the traffic and the memory test, so the caller gives them.
+  class control_state;
+
+    logic [31:0] ctrl;
+    bit          conflict;
+    bit          bist_end;
+
+    function new();
+      reset();
+    endfunction
+
+    // Core reset
+    function void reset();
+      ctrl     = '0;
+      conflict = 1'b0;
+      bist_end = 1'b0;
+    endfunction
+
+    function void write_ctrl(logic [31:0] data);
+      ctrl = data & CTRL_FIELDS;
+    endfunction
+
+    // One core cycle. A lost lookup or the end of a BIST run in the cycle of
+    // a write of 1 to its bit leaves the bit set.
+    function void cycle(bit status_write, logic [31:0] data, bit lost, bit run_end);
+      if (status_write && data[0])
+        conflict = 1'b0;
+      if (status_write && data[3])
+        bist_end = 1'b0;
+      if (lost)
+        conflict = 1'b1;
+      if (run_end)
+        bist_end = 1'b1;
+    endfunction
+
+    function void write_status(logic [31:0] data);
+      cycle(1'b1, data, 1'b0, 1'b0);
+    endfunction
+
+    function void lookup_lost();
+      cycle(1'b0, '0, 1'b1, 1'b0);
+    endfunction
+
+    function void bist_ended();
+      cycle(1'b0, '0, 1'b0, 1'b1);
+    endfunction
+
+    function logic [31:0] status(bit idle, bit bist_busy);
+      return {28'h0, bist_end, bist_busy, idle, conflict};
+    endfunction
+
+    // Level that ahb_irq follows
+    function bit irq();
+      return (conflict && ctrl[1]) || (bist_end && ctrl[2]);
+    endfunction
+
+  endclass
 
   // ==========================================================================
   //  Beat framing

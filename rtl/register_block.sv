@@ -75,7 +75,10 @@ module register_block #(
   logic         table_pending;
   logic         table_read_done;
   logic         irq_en;
+  logic         bist_irq_en;
   logic         conflict;
+  logic         bist_done_seen;
+  logic         bist_end;
   logic         idle;
   logic [31:0]  conflict_count;
   logic [32:0]  conflict_sum;
@@ -177,12 +180,14 @@ module register_block #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run    <= 1'b0;
-      irq_en <= 1'b0;
+      run         <= 1'b0;
+      irq_en      <= 1'b0;
+      bist_irq_en <= 1'b0;
     end
     else if (write_access & select_ctrl) begin
-      run    <= core_wdata[0];
-      irq_en <= core_wdata[1];
+      run         <= core_wdata[0];
+      irq_en      <= core_wdata[1];
+      bist_irq_en <= core_wdata[2];
     end
   end
 
@@ -204,6 +209,25 @@ module register_block #(
     end
   end
 
+  // BIST_END sets in the cycle after BIST_STATUS.DONE rises, which is the
+  // end of every run. As for CONFLICT, the end of a run in the cycle of a
+  // write of 1 leaves the bit set.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_done_seen <= 1'b0;
+      bist_end       <= 1'b0;
+    end
+    else begin
+      bist_done_seen <= bist_done;
+      if (bist_done & ~bist_done_seen) begin
+        bist_end <= 1'b1;
+      end
+      else if (write_access & select_status & core_wdata[3]) begin
+        bist_end <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       idle <= 1'b1;
@@ -211,7 +235,7 @@ module register_block #(
     end
     else begin
       idle <= distributor_idle & (&processor_idle) & collector_idle;
-      irq  <= conflict & irq_en;
+      irq  <= (conflict & irq_en) | (bist_end & bist_irq_en);
     end
   end
 
@@ -291,10 +315,10 @@ module register_block #(
   always_comb begin
     read_value = 32'd0;
     if (select_ctrl) begin
-      read_value = {30'd0, irq_en, run};
+      read_value = {29'd0, bist_irq_en, irq_en, run};
     end
     if (select_status) begin
-      read_value = {29'd0, bist_busy, idle, conflict};
+      read_value = {28'd0, bist_end, bist_busy, idle, conflict};
     end
     if (select_conflict_count) begin
       read_value = conflict_count;
