@@ -68,14 +68,14 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=tables",
-      "+test=conflict",
+      "+test=conflict +hclk_ns=3.96",
       "+test=pipeline",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=registers",
       "+test=bist",
       "+test=scan",
-      "+test=bist_irq"
+      "+test=bist_irq +hclk_ns=4.04"
     ],
     "timescale": "1ns/1ps"
   },

@@ -348,6 +348,17 @@ write-only register returns 0.
 has wait states while it crosses to the core clock. Reserved bits read 0 and
 are ignored on write.
 
+A core register transfer crosses to ``clk`` through a two-flop synchronizer
+and is taken by the core at one rising edge of ``clk``. A write changes the
+register at that edge, together with the events of the cycle that the edge
+ends, and a read returns the value that the register holds in that cycle.
+The edge is the fourth or the fifth rising edge of ``clk`` after the rising
+edge of ``hclk`` that launches the transfer, which is the last edge of the
+address phase for a read and the first edge of the data phase for a write.
+Which of the two it is depends on the phase of the clocks at the
+synchronizer. In a simulation with ideal clocks it is the fourth, unless the
+two edges coincide.
+
 5.2 Reset of each domain
 ------------------------
 

@@ -42,6 +42,7 @@ module ahb_master
   int           data_waits      = 0;
   bit           data_error_first = 1'b0;
   realtime      data_address_time = 0;
+  bit           address_closing = 1'b0;
   bit           wdata_due       = 1'b0;
   int           foreign_left    = 0;
   bit           force_low       = 1'b0;
@@ -71,10 +72,16 @@ module ahb_master
     hwdata  = '0;
   end
 
+  // The bench may stretch a low phase of hclk, so the end of an address
+  // phase is taken from the edge itself and not from the last period.
   always @(posedge hclk) begin
     if (posedge_time > 0)
       period = $realtime - posedge_time;
     posedge_time = $realtime;
+    if (address_closing) begin
+      data_address_time = $realtime;
+      address_closing   = 1'b0;
+    end
   end
 
   function automatic void fail(string message);
@@ -254,6 +261,7 @@ module ahb_master
         data_waits        = 0;
         data_error_first  = 1'b0;
         data_address_time = next_edge();
+        address_closing   = 1'b1;
         foreign_left      = address_request.foreign_waits;
         wdata_due         = address_request.kind == KIND_TRANSFER || address_request.kind == KIND_FOREIGN;
         address_pending   = 1'b0;

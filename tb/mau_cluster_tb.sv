@@ -17,9 +17,9 @@ module mau_cluster_tb;
   string   test_name   = "workload";
   int      seed        = 1;
 
-  logic    clk       = 1'b0;
-  logic    hclk      = 1'b0;
-  int      hclk_slip = 0;
+  logic    clk          = 1'b0;
+  logic    hclk         = 1'b0;
+  realtime hclk_rise_at = 0;
 
   bench_random test_random;
   bench_random traffic_random;
@@ -33,7 +33,8 @@ module mau_cluster_tb;
     return value;
   endfunction
 
-  // hclk starts off the clk grid so that the two edges never coincide
+  // hclk starts off the clk grid. A transfer placed on a chosen clk cycle
+  // sets hclk_rise_at, which stretches one low phase of hclk.
   initial begin
     real value;
     if ($value$plusargs("period_ns=%f", value))
@@ -50,9 +51,10 @@ module mau_cluster_tb;
         #(0.37 * clk_period);
         forever begin
           #(hclk_period / 2) hclk = ~hclk;
-          if (hclk === 1'b0 && hclk_slip > 0) begin
-            #(hclk_slip * clk_period);
-            hclk_slip = 0;
+          if (hclk === 1'b0 && hclk_rise_at > 0) begin
+            if (hclk_rise_at - $realtime > hclk_period / 2)
+              #(hclk_rise_at - $realtime - hclk_period / 2);
+            hclk_rise_at = 0;
           end
         end
       end
@@ -229,8 +231,14 @@ module mau_cluster_tb;
   longint  test_mode_left_edge = 0;
   logic    scan_phase_prev     = 1'b0;
 
-  always @(posedge clk)
+  // A pair of headers is let go at the edge before its arrival
+  longint pair_arrival = -1;
+
+  always @(posedge clk) begin
     edge_count++;
+    if (edge_count == pair_arrival - 1)
+      source_enable = 1'b1;
+  end
 
   // Inputs change at the falling edge; outputs seen here are those of the
   // last rising edge and hold until the next one.
@@ -792,11 +800,14 @@ module mau_cluster_tb;
     return pointer;
   endfunction
 
-  // Match entries for one key, in free ways at its index
-  function automatic void plan_entry(logic [63:0] key, logic [7:0] table_id, int row, int copies);
+  // Match entries for one key, in free ways at its index. Nothing is placed,
+  // and 0 returned, where fewer ways are free than copies.
+  function automatic bit plan_entry(logic [63:0] key, logic [7:0] table_id, int row, int copies);
     int index;
     int free [$];
     index = int'(lookup_index(key, table_id));
+    if (copies > WAYS - $countones(ways_used[index]))
+      return 1'b0;
     for (int c = 0; c < copies; c++) begin
       int           way;
       logic [127:0] entry;
@@ -815,22 +826,43 @@ module mau_cluster_tb;
       ways_used[index][way] = 1'b1;
       plan_add(TARGET_MATCH + way, index, entry);
     end
+    return 1'b1;
   endfunction
 
   // Adds count templates for the current schedule. duplicate_pct gives the
-  // share of keys that also get an entry in a second way.
+  // share of keys that also get an entry in a second way. A template whose
+  // entries do not all fit is taken back and another one drawn.
   task automatic plan_tables(input int count, input int duplicate_pct);
     plan_target.delete();
     plan_index.delete();
     plan_value.delete();
     for (int n = 0; n < count; n++) begin
-      header_t header;
-      header = test_random.header();
-      for (int r = 0; r <= LAST_LOOKUP_ROW; r++)
-        if (sb.sched[r][31])
-          plan_entry(lookup_key(header, sb.sched[r]), sb.sched[r][23:16], r,
-                     test_random.percent(duplicate_pct) ? 2 : 1);
-      templates.push_back(header);
+      header_t  header;
+      bit [3:0] ways_before [256];
+      int       planned_before;
+      bit       placed;
+      for (int draw = 0; draw < 16; draw++) begin
+        header         = test_random.header();
+        ways_before    = ways_used;
+        planned_before = plan_target.size();
+        placed         = 1'b1;
+        for (int r = 0; r <= LAST_LOOKUP_ROW && placed; r++)
+          if (sb.sched[r][31])
+            placed = plan_entry(lookup_key(header, sb.sched[r]), sb.sched[r][23:16], r,
+                                test_random.percent(duplicate_pct) ? 2 : 1);
+        if (placed)
+          break;
+        ways_used = ways_before;
+        while (plan_target.size() > planned_before) begin
+          void'(plan_target.pop_back());
+          void'(plan_index.pop_back());
+          void'(plan_value.pop_back());
+        end
+      end
+      if (!placed)
+        fail("bench: plan_tables found no free ways for a template's entries in 16 draws");
+      else
+        templates.push_back(header);
     end
     foreach (plan_target[i])
       table_write(plan_target[i], plan_index[i], plan_value[i]);
@@ -1425,6 +1457,143 @@ module mau_cluster_tb;
     end
     reg_write(REG_STATUS, STATUS_CONFLICT);
     reg_check(REG_STATUS, regs.status(1'b1, 1'b0), 32'hFFFF_FFFF, "STATUS");
+    test_conflict_same_cycle();
+  endtask
+
+  // ==========================================================================
+  //  Same-cycle rules of CONFLICT and CONFLICT_COUNT
+  // ==========================================================================
+
+  // Two headers back to back under lookups in rows 0 and 2 lose one lookup,
+  // where row 2 of the first meets row 0 of the second. Beat 0 of the first
+  // is taken at a clk edge of one phase to the slot grid, so that lookup is
+  // lost in the same cycle of every pair. Offsets count clk edges from that
+  // edge to the launch of a placed transfer.
+  longint pair_phase = -1;
+
+  task automatic send_pair(input int offset, input logic [11:0] addr, input bit write,
+                           input logic [31:0] wdata, output ahb_result_t result);
+    longint       arrival;
+    int           period;
+    burst_segment segment;
+    period  = 2 * NUM_PROCESSORS;
+    arrival = placement_lead() + 16;
+    if (pair_phase < 0)
+      pair_phase = arrival % period;
+    arrival += (pair_phase - arrival % period + period) % period;
+    source_enable = 1'b0;
+    pair_arrival  = arrival;
+    sb.begin_burst(1'b1);
+    send_header(make_header(test_random.below(1 << 16), 0));
+    send_header(make_header(test_random.below(1 << 16), 0));
+    place_transfer(arrival + offset, addr, write, wdata, result);
+    if (result.resp != RESP_OKAY)
+      fail($sformatf("%s of 0x%03h at pair offset %0d got %s", write ? "write" : "read", addr,
+                     offset, result.resp.name()));
+    wait_drain();
+    sb.end_burst();
+    segment = sb.segments[sb.segments.size() - 1];
+    if (segment.packets.size() != 2 || segment.packets[0].accept_edge != arrival + 1)
+      fail("bench: the pair was not taken at its planned edge");
+    if (!sb.burst_lost(segment, 1))
+      fail("bench: the model does not lose exactly one lookup in the pair");
+  endtask
+
+  // One pair with CONFLICT and CONFLICT_COUNT cleared before it. Returns
+  // the placed read's data, or STATUS and CONFLICT_COUNT after a placed write.
+  task automatic conflict_pair(input int offset, input logic [11:0] addr, input bit write,
+                               input logic [31:0] wdata, output logic [31:0] seen,
+                               output logic [31:0] status, output logic [31:0] count);
+    ahb_result_t result;
+    reg_write(REG_STATUS, STATUS_CONFLICT);
+    reg_write(REG_CONFLICT_COUNT, 32'h0);
+    send_pair(offset, addr, write, wdata, result);
+    seen = result.rdata;
+    reg_read(REG_STATUS, status);
+    reg_read(REG_CONFLICT_COUNT, count);
+  endtask
+
+  // First offset at which a read of addr sees the lost lookup, halving the
+  // gap with one read a pair. The field under mask reads 0 before it and
+  // value from then on.
+  task automatic find_conflict_cycle(input logic [11:0] addr, input logic [31:0] mask,
+                                     input logic [31:0] value, output int first);
+    int          low;
+    int          high;
+    int          offset;
+    logic [31:0] seen;
+    logic [31:0] status;
+    logic [31:0] count;
+    low  = -2;
+    high = 64;
+    first = high;
+    for (int n = 0; n < 2; n++) begin
+      offset = n == 0 ? low : high;
+      conflict_pair(offset, addr, 1'b0, '0, seen, status, count);
+      if ((seen & mask) !== (n == 0 ? 32'h0 : value)) begin
+        fail($sformatf("0x%03h reads 0x%08h at pair offset %0d", addr, seen, offset));
+        return;
+      end
+    end
+    while (high - low > 1) begin
+      offset = (low + high) / 2;
+      conflict_pair(offset, addr, 1'b0, '0, seen, status, count);
+      if ((seen & mask) === value) begin
+        high = offset;
+      end else if ((seen & mask) === 32'h0) begin
+        low = offset;
+      end else begin
+        fail($sformatf("0x%03h reads 0x%08h at pair offset %0d", addr, seen, offset));
+        return;
+      end
+    end
+    first = high;
+  endtask
+
+  task automatic test_conflict_same_cycle();
+    int          flag_first;
+    int          count_first;
+    logic [31:0] seen;
+    logic [31:0] status;
+    logic [31:0] count;
+
+    set_ctrl(32'h0);
+    wait_idle();
+    write_schedule(random_schedule(row_mask_t'(5), 1'b1));
+    set_ctrl(CTRL_RUN);
+
+    // The lost lookup sets CONFLICT in the cycle before flag_first. A W1C
+    // before that cycle or in it leaves the bit set, and one after clears it.
+    find_conflict_cycle(REG_STATUS, STATUS_CONFLICT, STATUS_CONFLICT, flag_first);
+    for (int offset = flag_first - 2; offset <= flag_first; offset++) begin
+      conflict_pair(offset, REG_STATUS, 1'b1, STATUS_CONFLICT, seen, status, count);
+      if (offset < flag_first - 1) begin
+        regs.write_status(STATUS_CONFLICT);
+        regs.lookup_lost();
+      end else if (offset == flag_first - 1) begin
+        regs.cycle(1'b1, STATUS_CONFLICT, 1'b1, 1'b0);
+      end else begin
+        regs.lookup_lost();
+        regs.write_status(STATUS_CONFLICT);
+      end
+      if (status !== regs.status(1'b1, 1'b0) || count !== 32'h1)
+        fail($sformatf("STATUS 0x%08h and CONFLICT_COUNT %0d after a W1C at pair offset %0d, expected 0x%08h and 1",
+                       status, count, offset, regs.status(1'b1, 1'b0)));
+    end
+
+    // A write to CONFLICT_COUNT in the cycle of the lost lookup wins
+    find_conflict_cycle(REG_CONFLICT_COUNT, 32'hFFFF_FFFF, 32'h1, count_first);
+    for (int offset = count_first - 2; offset <= count_first; offset++) begin
+      conflict_pair(offset, REG_CONFLICT_COUNT, 1'b1, 32'h0, seen, status, count);
+      regs.lookup_lost();
+      if (status !== regs.status(1'b1, 1'b0) || count !== (offset < count_first - 1 ? 32'h1 : 32'h0))
+        fail($sformatf("STATUS 0x%08h and CONFLICT_COUNT %0d after a write of 0 at pair offset %0d",
+                       status, count, offset));
+    end
+    $display("  pairs: CONFLICT first reads 1 at offset %0d, CONFLICT_COUNT at %0d", flag_first,
+             count_first);
+    reg_write(REG_STATUS, STATUS_CONFLICT);
+    reg_write(REG_CONFLICT_COUNT, 32'h0);
   endtask
 
   // ==========================================================================
@@ -1447,8 +1616,18 @@ module mau_cluster_tb;
     for (int row = 0; row < 2; row++) begin
       table_id[row] = 8'(8'hC0 + 16 * row + test_random.below(16));
       for (int n = 0; n < 6; n++) begin
-        keys[row].push_back(test_random.next64());
-        plan_entry(keys[row][n], table_id[row], row, 1);
+        logic [63:0] key;
+        bit          placed;
+        placed = 1'b0;
+        for (int draw = 0; draw < 16 && !placed; draw++) begin
+          key    = test_random.next64();
+          placed = plan_entry(key, table_id[row], row, 1);
+        end
+        if (!placed)
+          fail($sformatf("bench: select sweep found no free way for a key of row %0d in 16 draws",
+                         row));
+        else
+          keys[row].push_back(key);
       end
     end
     foreach (plan_target[i])
@@ -2190,40 +2369,117 @@ module mau_cluster_tb;
   endtask
 
   // ==========================================================================
+  //  Placed transfers
+  // ==========================================================================
+
+  // Rising edges of both clocks. A core transfer is timed by the clk edges
+  // before the hclk edge that launches it (the end of the address phase of a
+  // read, the first edge of the data phase of a write), so two transfers
+  // launched between the same two clk edges reach the core in one cycle.
+  realtime clk_rises  [$];
+  realtime hclk_rises [$];
+
+  always @(posedge clk)
+    clk_rises.push_back($realtime);
+
+  always @(posedge hclk)
+    hclk_rises.push_back($realtime);
+
+  // clk edges before time t. tie is set where an edge falls on t, since the
+  // synchronizer may then take the transfer one cycle later.
+  function automatic longint clk_edges_before(realtime t, output bit tie);
+    int low;
+    int high;
+    low  = 0;
+    high = clk_rises.size();
+    while (low < high) begin
+      int middle;
+      middle = (low + high) / 2;
+      if (clk_rises[middle] < t - 0.0005)
+        low = middle + 1;
+      else
+        high = middle;
+    end
+    tie = low < clk_rises.size() && clk_rises[low] <= t + 0.0005;
+    return longint'(low);
+  endfunction
+
+  function automatic realtime launch_time(ahb_result_t result, bit write);
+    for (int i = hclk_rises.size() - 1; i >= 0; i--)
+      if (hclk_rises[i] > result.address_time - 0.0005 && hclk_rises[i] < result.address_time + 0.0005) begin
+        if (!write)
+          return hclk_rises[i];
+        if (i + 1 < hclk_rises.size())
+          return hclk_rises[i + 1];
+      end
+    fail($sformatf("bench: no hclk edge launches the transfer with address phase at %0t",
+                   result.address_time));
+    return 0;
+  endfunction
+
+  function automatic longint launch_count(ahb_result_t result, bit write, output bit tie);
+    return clk_edges_before(launch_time(result, write), tie);
+  endfunction
+
+  // Earliest clk edge count that a placed transfer can be launched after
+  function automatic longint placement_lead();
+    return longint'(edge_count) + longint'($ceil(5.0 * hclk_period / clk_period)) + 2;
+  endfunction
+
+  // A transfer launched half a clk period after clk edge number count. The
+  // low phase of hclk before its address phase is stretched by up to one
+  // hclk period to put the edges there.
+  task automatic place_transfer(input longint count, input logic [11:0] addr, input bit write,
+                                input logic [31:0] wdata, output ahb_result_t result);
+    realtime clk_step;
+    realtime launch_at;
+    realtime address_at;
+    longint  launched;
+    bit      tie;
+    int      id;
+    clk_step   = clk_rises[clk_rises.size() - 1] - clk_rises[clk_rises.size() - 2];
+    launch_at  = clk_rises[clk_rises.size() - 1] + (count - clk_rises.size()) * clk_step +
+                 clk_step / 2;
+    address_at = write ? launch_at - hclk_period : launch_at;
+    if (address_at < $realtime + 3 * hclk_period)
+      fail($sformatf("bench: transfer placed on clk edge %0d, too close to edge %0d", count,
+                     edge_count));
+    do
+      @(posedge hclk);
+    while ($realtime < address_at - 3 * hclk_period);
+    if ($realtime > address_at - 2 * hclk_period)
+      fail("bench: no hclk edge left to stretch before a placed transfer");
+    hclk_rise_at = address_at - hclk_period;
+    @(posedge hclk);
+    u_ahb.issue(request(addr, write, wdata), id);
+    u_ahb.wait_result(id, result);
+    launched = launch_count(result, write, tie);
+    if (launched != count || tie)
+      fail($sformatf("bench: transfer meant for clk edge %0d launched at %0d%s", count, launched,
+                     tie ? " on a clk edge" : ""));
+  endtask
+
+  // ==========================================================================
   //  Test: BIST end flag and its interrupt
   // ==========================================================================
 
-  // Offsets count clk cycles from the address phase of the BIST_CTRL write
-  // that starts a run to the address phase of a later transfer. The run
-  // length is fixed, and a transfer whose address phase keeps the phase of
-  // the start's to clk crosses in the same number of cycles, so an offset
-  // reaches the core in the same cycle of every run. A write may cross later
-  // than a read, since its data follow its address, so read offsets and
-  // write offsets are not compared.
-  int      status_seen [int];
-  int      done_seen   [int];
-  int      start_seen  [int];
-  realtime run_edge  = -1;
-  int      run_count = 0;
+  // Offsets count clk edges from the launch of the BIST_CTRL write that
+  // started the run to the launch of a later transfer. The run length is
+  // fixed, so one offset meets the same cycle of every run, for reads and
+  // writes alike.
+  int     status_seen [int];
+  int     done_seen   [int];
+  longint run_count_at = -1;
+  int     run_count    = 0;
 
-  task automatic bist_start(output realtime start_edge);
+  task automatic bist_start(output longint start_count);
     ahb_result_t result;
-    bus(REG_BIST_CTRL, 1'b1, 32'h1, result);
+    start_count = placement_lead();
+    place_transfer(start_count, REG_BIST_CTRL, 1'b1, 32'h1, result);
     if (result.resp != RESP_OKAY)
       fail($sformatf("BIST start got %s", result.resp.name()));
-    start_edge = result.address_time;
     run_count++;
   endtask
-
-  function automatic int offset_of(realtime start_edge, realtime address_time);
-    real cycles;
-    int  whole;
-    cycles = (address_time - start_edge) / clk_period;
-    whole  = $rtoi($floor(cycles + 0.5));
-    if (cycles - whole > 0.01 || whole - cycles > 0.01)
-      fail($sformatf("bench: address phase %0.3f clk cycles after the BIST start", cycles));
-    return whole;
-  endfunction
 
   // STATUS around the end of a run: 0 running, 1 ended with BIST_END still
   // clear, 2 BIST_END set
@@ -2252,15 +2508,15 @@ module mau_cluster_tb;
                      above));
   endfunction
 
-  // The run that a taken probe started, else a new one, with BIST_END clear
-  task automatic run_start(output realtime start_edge);
+  // The run that a taken start began, else a new one, with BIST_END clear
+  task automatic run_start(output longint start_count);
     if (regs.bist_end)
       irq_write(REG_STATUS, STATUS_BIST_END);
-    if (run_edge >= 0)
-      start_edge = run_edge;
+    if (run_count_at >= 0)
+      start_count = run_count_at;
     else
-      bist_start(start_edge);
-    run_edge = -1;
+      bist_start(start_count);
+    run_count_at = -1;
   endtask
 
   task automatic run_finish();
@@ -2278,43 +2534,39 @@ module mau_cluster_tb;
     sb.table_zero();
   endtask
 
-  // A transfer whose address phase falls `offset` cycles after start_edge.
-  // The next low phase of hclk is stretched by whole clk cycles, which moves
-  // the later hclk edges onto the offset and keeps their phase to clk. The
-  // interrupt is free from there on, since the flag may change.
-  task automatic probe(input realtime start_edge, input int offset, input logic [11:0] addr,
-                       input bit write, input logic [31:0] wdata, input bit refusable,
-                       output ahb_result_t result);
-    realtime target;
-    int      id;
-    target    = start_edge + offset * clk_period;
-    hclk_slip = offset % $rtoi(hclk_period / clk_period + 0.5);
-    do
-      @(posedge hclk);
-    while ($realtime < target - hclk_period - 0.25 * clk_period);
+  // One transfer placed at offset in a run. The interrupt is free from
+  // there on, since the flag may change.
+  task automatic probe(input int offset, input logic [11:0] addr, input bit write,
+                       input logic [31:0] wdata, input bit refusable, output ahb_result_t result);
+    longint start_count;
+    run_start(start_count);
     irq_expect = -1;
-    u_ahb.issue(request(addr, write, wdata), id);
-    u_ahb.wait_result(id, result);
+    place_transfer(start_count + offset, addr, write, wdata, result);
     if (result.resp != RESP_OKAY && !(refusable && result.resp == RESP_ERROR))
       fail($sformatf("%s of 0x%03h at offset %0d got %s", write ? "write" : "read", addr, offset,
                      result.resp.name()));
-    if (offset_of(start_edge, result.address_time) != offset)
-      fail($sformatf("bench: transfer meant for offset %0d went out at offset %0d", offset,
-                     offset_of(start_edge, result.address_time)));
+  endtask
+
+  // A read placed at offset, with the run then finished
+  task automatic probe_read(input int offset, input logic [11:0] addr, output logic [31:0] data);
+    ahb_result_t result;
+    probe(offset, addr, 1'b0, '0, 1'b0, result);
+    data = result.rdata;
+    regs.bist_ended();
+    run_finish();
   endtask
 
   // A start taken at the end of a run begins the next one. The flag is set
-  // by then, so ahb_irq must be high within four hclk cycles.
-  task automatic probe_start(input int offset);
-    realtime     start_edge;
+  // by then, so ahb_irq must follow within four hclk cycles.
+  task automatic probe_start(input int offset, output bit taken);
     ahb_result_t result;
-    run_start(start_edge);
-    probe(start_edge, offset, REG_BIST_CTRL, 1'b1, 32'h1, 1'b1, result);
-    start_seen[offset] = result.resp == RESP_OKAY;
+    bit          tie;
+    probe(offset, REG_BIST_CTRL, 1'b1, 32'h1, 1'b1, result);
+    taken = result.resp == RESP_OKAY;
     regs.bist_ended();
-    if (start_seen[offset]) begin
+    if (taken) begin
       expect_irq(int'(regs.irq()));
-      run_edge = result.address_time;
+      run_count_at = launch_count(result, 1'b1, tie);
       run_count++;
       sb.table_zero();
     end else begin
@@ -2323,12 +2575,10 @@ module mau_cluster_tb;
   endtask
 
   // The model takes the write and the end in the order in which they reach
-  // the core. end_offset is the write offset of the first cycle after the run.
+  // the core. end_offset is the offset of the cycle that sets BIST_END.
   task automatic probe_clear(input int offset, input int end_offset);
-    realtime     start_edge;
     ahb_result_t result;
-    run_start(start_edge);
-    probe(start_edge, offset, REG_STATUS, 1'b1, STATUS_BIST_END, 1'b0, result);
+    probe(offset, REG_STATUS, 1'b1, STATUS_BIST_END, 1'b0, result);
     if (offset < end_offset) begin
       regs.write_status(STATUS_BIST_END);
       regs.bist_ended();
@@ -2339,17 +2589,18 @@ module mau_cluster_tb;
       regs.write_status(STATUS_BIST_END);
     end
     run_finish();
-    $display("  W1C at write offset %0d: BIST_END %0d", offset, regs.bist_end);
+    $display("  W1C at offset %0d: BIST_END %0d", offset - end_offset, regs.bist_end);
   endtask
 
   task automatic test_bist_irq();
-    realtime     start_edge;
-    real         ratio;
+    longint      start_count;
     ahb_result_t result;
     logic [11:0] addr;
     logic [31:0] data;
     int          offset;
+    bit          tie;
     int          reads;
+    int          ties;
     bit          seen_done;
     bit          seen_flag;
     int          running;
@@ -2358,12 +2609,7 @@ module mau_cluster_tb;
     int          done;
     int          unflagged;
     int          flagged;
-    int          refused;
-    int          taken;
-
-    ratio = hclk_period / clk_period;
-    if (ratio - $floor(ratio + 0.5) > 0.001 || $floor(ratio + 0.5) - ratio > 0.001)
-      fail("bench: test bist_irq needs an hclk period of whole clk periods");
+    bit          taken;
 
     // set by the first run, and sticky
     reg_check(REG_STATUS, regs.status(1'b1, 1'b0), 32'hFFFF_FFFF, "STATUS after the first run");
@@ -2383,11 +2629,12 @@ module mau_cluster_tb;
     end
 
     // Masked run, with IRQ_EN alone: STATUS and BIST_STATUS read in turn
-    // through the end. BIST_END must read 1 only from the cycle after DONE
-    // rises and BIST_BUSY falls, and ahb_irq stays low.
+    // through the end, and ahb_irq stays low. A read launched on a clk edge
+    // is not counted.
     set_ctrl(CTRL_IRQ_EN);
-    bist_start(start_edge);
+    bist_start(start_count);
     reads     = 0;
+    ties      = 0;
     seen_done = 1'b0;
     seen_flag = 1'b0;
     do begin
@@ -2395,8 +2642,10 @@ module mau_cluster_tb;
       bus(addr, 1'b0, '0, result);
       if (result.resp != RESP_OKAY)
         fail($sformatf("read of 0x%03h during the BIST got %s", addr, result.resp.name()));
-      offset = offset_of(start_edge, result.address_time);
-      if (addr == REG_STATUS) begin
+      offset = int'(launch_count(result, 1'b0, tie) - start_count);
+      if (tie) begin
+        ties++;
+      end else if (addr == REG_STATUS) begin
         status_seen[offset] = status_class(result.rdata);
         seen_flag           = seen_flag || result.rdata[3] === 1'b1;
       end else begin
@@ -2406,7 +2655,7 @@ module mau_cluster_tb;
         seen_done         = seen_done || result.rdata[0] === 1'b1;
       end
       reads++;
-    end while (!(seen_done && seen_flag) && result.done_time < start_edge + 3200 * clk_period);
+    end while (!(seen_done && seen_flag) && edge_count < start_count + 3200);
     regs.bist_ended();
     reg_check(REG_BIST_STATUS, 32'h3, 32'hFFFF_FFFF, "BIST_STATUS after the masked run");
     reg_check(REG_STATUS, regs.status(1'b1, 1'b0), 32'hFFFF_FFFF, "STATUS after the masked run");
@@ -2414,13 +2663,13 @@ module mau_cluster_tb;
     bracket(status_seen, 1, running, ended);
     bracket(done_seen, 1, undone, done);
     bracket(status_seen, 2, unflagged, flagged);
-    $display("  masked run: %0d reads; by read offset, BIST_BUSY falls in (%0d, %0d],",
-             reads, running, ended);
+    $display("  masked run: %0d reads (%0d launched on a clk edge); BIST_BUSY falls in (%0d, %0d],",
+             reads, ties, running, ended);
     $display("  DONE rises in (%0d, %0d] and BIST_END sets in (%0d, %0d]", undone, done,
              unflagged, flagged);
     if (running >= done || undone >= ended)
       fail("BIST_BUSY and BIST_STATUS.DONE disagree on the end of the run");
-    if (flagged < undone + 2 || unflagged > done)
+    if (flagged <= undone + 1 || unflagged > done)
       fail("BIST_END does not set in the cycle after DONE rises");
 
     // enables over the set flag
@@ -2438,38 +2687,65 @@ module mau_cluster_tb;
     irq_write(REG_STATUS, STATUS_BIST_END);
     reg_check(REG_STATUS, regs.status(1'b1, 1'b0), 32'hFFFF_FFFF, "STATUS after the W1C");
 
-    // Starts written back to back from well before the end. They are
-    // refused while the run lasts, and the first one taken begins the next.
-    bist_start(start_edge);
-    while ($realtime < start_edge + (unflagged - 100) * clk_period)
+    // Starts written back to back from well before the end are refused
+    // while the run lasts, and the first one taken begins the next run.
+    bist_start(start_count);
+    while (edge_count < start_count + undone - 100)
       @(posedge hclk);
     irq_expect = -1;
-    do begin
+    do
       bus(REG_BIST_CTRL, 1'b1, 32'h1, result);
-      start_seen[offset_of(start_edge, result.address_time)] = result.resp == RESP_OKAY;
-    end while (result.resp != RESP_OKAY && result.done_time < start_edge + 3200 * clk_period);
+    while (result.resp != RESP_OKAY && edge_count < start_count + 3200);
     if (result.resp != RESP_OKAY)
       fail("BIST_CTRL still refused 3,200 cycles after the start");
     regs.bist_ended();
     expect_irq(int'(regs.irq()));
-    run_edge = result.address_time;
     run_count++;
     sb.table_zero();
+    run_finish();
 
-    // one start per run from there, halving the gap
-    forever begin
-      bracket(start_seen, 1, refused, taken);
-      if (taken - refused < 2)
-        break;
-      probe_start((refused + taken) / 2);
+    // The first read offset at which DONE reads 1, halving the gap with one
+    // read a run
+    while (done - undone > 1) begin
+      offset = (undone + done) / 2;
+      probe_read(offset, REG_BIST_STATUS, data);
+      if (data !== 32'h0 && data !== 32'h3)
+        fail($sformatf("BIST_STATUS 0x%08h around the end of a run", data));
+      if (data[0] === 1'b1)
+        done = offset;
+      else
+        undone = offset;
     end
-    $display("  write offsets: start refused at %0d, taken at %0d", refused, taken);
+    $display("  DONE first reads 1 at offset %0d", done);
 
-    // Write 1 to BIST_END one cycle after the end, one before, and in the
-    // cycle of the end, which must leave it set
-    probe_clear(taken + 1, taken);
-    probe_clear(taken - 1, taken);
-    probe_clear(taken, taken);
+    // BIST_BUSY falls with DONE, and BIST_END sets in the next cycle
+    probe_read(done - 1, REG_STATUS, data);
+    if (data !== (STATUS_IDLE | STATUS_BIST_BUSY))
+      fail($sformatf("STATUS 0x%08h in the last cycle of a run, expected 0x%08h", data,
+                     STATUS_IDLE | STATUS_BIST_BUSY));
+    probe_read(done, REG_STATUS, data);
+    if (data !== STATUS_IDLE)
+      fail($sformatf("STATUS 0x%08h in the cycle in which DONE rises, expected 0x%08h", data,
+                     STATUS_IDLE));
+    probe_read(done + 1, REG_STATUS, data);
+    if (data !== (STATUS_IDLE | STATUS_BIST_END))
+      fail($sformatf("STATUS 0x%08h in the cycle after DONE rises, expected 0x%08h", data,
+                     STATUS_IDLE | STATUS_BIST_END));
+
+    // A start is refused in the last cycle of a run and taken in the next
+    probe_start(done - 1, taken);
+    if (taken)
+      fail("BIST_CTRL start taken in the last cycle of a run");
+    probe_start(done, taken);
+    if (!taken)
+      fail("BIST_CTRL start refused in the cycle in which DONE rises");
+
+    // A W1C of BIST_END in the cycle after the one that sets it, in the
+    // cycle before, and in that cycle, which must leave it set for the
+    // interrupt checks that follow
+    probe_clear(done + 1, done);
+    probe_clear(done - 1, done);
+    probe_clear(done, done);
     $display("  %0d BIST runs after the first", run_count);
 
     // Both sources. Lookups in rows 0 to 3 are lost to conflicts, and all
