@@ -379,6 +379,25 @@ bist-sim: tests/cases/bist_macros_tb.sv $(SIM_CELLS) $(CHECK_DELAYED_CELLS) $(CH
 	fi
 
 # ------------------------------------------------------------------------------
+# Testbench at other clock ratios
+# ------------------------------------------------------------------------------
+
+# Every run of the design's list, and the random run at more seeds, at each
+# pair of core and fabric periods. A run's own fabric period gives way to
+# the pair's. Outside sign-off and CI.
+RATIO_CLOCKS ?= 1.0 0.833 0.8
+RATIO_HCLKS  ?= 3.96 4.0 4.04
+RATIO_SEEDS  ?= 3 4 5
+
+.PHONY: bench-ratios
+bench-ratios: scripts/bench_ratios.py design.json $(SIM_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(CHECKS)/ratios
+	@printf '%s\n' $(SIM_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) > $(CHECKS)/ratios/files.f
+	python3 scripts/bench_ratios.py --out $(CHECKS)/ratios --jobs 4 \
+	  --clocks $(RATIO_CLOCKS) --hclks $(RATIO_HCLKS) --seeds $(RATIO_SEEDS) \
+	  --sim '$(call bench_sim_template,$(CHECKS)/ratios/files.f)'
+
+# ------------------------------------------------------------------------------
 # Cells
 # ------------------------------------------------------------------------------
 
