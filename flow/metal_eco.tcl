@@ -133,7 +133,14 @@ proc reconnect {iterm net} {
 # Change
 # ------------------------------------------------------------------------------
 
-global_route -start_incremental
+# With an empty map nothing is routed, so the final files are the base
+# layout's
+set map_empty [expr {[llength $eco_spares] == 0 && [llength $eco_rewires] == 0}]
+if {$map_empty} {
+  puts "metal eco: the map is empty, the base layout is written unchanged"
+} else {
+  global_route -start_incremental
+}
 
 # Spare pins leave their tie net for the nets of the map
 foreach {spare pins} $eco_spares {
@@ -166,37 +173,40 @@ dict for {name net} $touched {
   }
 }
 
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+if {!$map_empty} {
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-file delete -force $layout_dir/metal_eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $layout_dir/metal_eco_congestion.rpt
-if {[file exists $layout_dir/metal_eco_congestion.rpt] && [file size $layout_dir/metal_eco_congestion.rpt] > 0} {
-  stage_failed "incremental global route overflows, see $layout_dir/metal_eco_congestion.rpt"
-}
-
-# The router moves the wires of sound nets to make way, even under
-# don't-touch, so every other signal net is marked special while the changed
-# nets are routed. Its wires then stand as fixed shapes and keep their masks.
-set held {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-    $net setSpecial
-    lappend held $net
+  file delete -force $layout_dir/metal_eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $layout_dir/metal_eco_congestion.rpt
+  if {[file exists $layout_dir/metal_eco_congestion.rpt] && [file size $layout_dir/metal_eco_congestion.rpt] > 0} {
+    stage_failed "incremental global route overflows, see $layout_dir/metal_eco_congestion.rpt"
   }
-}
 
-detailed_route \
-  -bottom_routing_layer $route_bottom_layer \
-  -top_routing_layer $route_top_layer \
-  -droute_end_iter $droute_end_iteration \
-  -output_drc $layout_dir/metal_eco_drc.rpt \
-  -verbose 1
+  # The router moves the wires of sound nets to make way, even under
+  # don't-touch, so every other signal net is marked special while the
+  # changed nets are routed. Its wires then stand as fixed shapes and keep
+  # their masks.
+  set held {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+      $net setSpecial
+      lappend held $net
+    }
+  }
 
-foreach net $held {
-  $net clearSpecial
+  detailed_route \
+    -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer \
+    -droute_end_iter $droute_end_iteration \
+    -output_drc $layout_dir/metal_eco_drc.rpt \
+    -verbose 1
+
+  foreach net $held {
+    $net clearSpecial
+  }
 }
 
 # ------------------------------------------------------------------------------
