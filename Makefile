@@ -592,10 +592,13 @@ signoff-base: final
 # Metal ECO
 # ==============================================================================
 
-# The frozen RTL, model and bench stay as released. The patches in eco/ are
-# applied to a copy in build/eco, whose design description names the copies.
-# The metal ECO stage then makes the same change on the base layout's spare
-# cells in build/eco/layout, and the GDS and views are built from there.
+# A change after sign-off is a patch in eco/, applied to a copy of the RTL,
+# model and bench in build/eco, whose design description names the copies.
+# The metal ECO stage makes the same change on the base layout's spare cells
+# in build/eco/layout, and the GDS and views are built from there. With no
+# patch the copy equals the sources, and the stage's empty map leaves the
+# base layout as it is. A patch that does not apply exactly stops the copy,
+# and its design description is removed so that the next run starts again.
 DESIGN_FILES   = $(RTL_FILES) $(BENCH_FILES)
 
 $(ECO_DIR).md5: design.json $(DESIGN_FILES) $(ECO_PATCHES) scripts/eco_design.py
@@ -603,7 +606,9 @@ $(ECO_DESIGN) $(ECO_RTL_FILES) &: $(ECO_DIR).md5
 	rm -rf $(addprefix $(ECO_DIR)/,design.json $(sort $(foreach file,$(DESIGN_FILES),$(firstword $(subst /, ,$(file))))))
 	mkdir -p $(ECO_DIR)
 	cp --parents design.json $(DESIGN_FILES) $(ECO_DIR)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 --fuzz=0 -d $(ECO_DIR) < $$patch || { echo "$$patch does not apply"; rm -f $(ECO_DESIGN); exit 1; }; \
+	done
 	python3 scripts/eco_design.py $(ECO_DIR)
 
 .PHONY: eco-sources eco-final eco-views-commit eco-own-checks
@@ -613,7 +618,7 @@ eco-sources: $(ECO_DESIGN)
 eco-final: final $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory LAYOUT=$(ECO_LAYOUT) ECO_BASE=$(LAYOUT) final
 
-# The ECO layout's LEF and timing views are the ones committed for the chip
+# A release that carries a change ships the ECO layout's LEF and timing views
 eco-views-commit: eco-final
 	@$(MAKE) --no-print-directory LAYOUT=$(ECO_LAYOUT) ECO_BASE=$(LAYOUT) views-commit
 
