@@ -1,12 +1,12 @@
 # ==============================================================================
-# mau_cluster.toml : sign-off configuration of the cluster's base layout
+# mau_cluster.toml : sign-off configuration of the cluster
 # ==============================================================================
 
 include = "signoff/mau_cluster.common.toml"
 design  = "design.json"
 
-# The frozen design, placed and routed with spare cells. Release 1.1 adds a
-# change in metal on it, signed off by signoff/mau_cluster_eco.toml.
+# The design placed and routed with spare cells. A change in metal on this
+# layout is signed off by signoff/mau_cluster_eco.toml.
 [files]
 synth = "build/synth/mau_cluster.v"
 def   = "build/layout/final.def"
@@ -24,3 +24,19 @@ patch   = "tests/cases/bist_stuck_bit.patch"
 command = "make bist-sim"
 says    = "failing macros: action2 (1 of 13)"
 needs   = ["build/layout/views/mau_cluster.v"]
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# The LEF abstract and the two timing views are committed for the chip, and
+# 'make views-commit' copies them from a final run. A release that carries a
+# metal ECO ships that layout's views, and these tables then move to its
+# configuration.
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/layout/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/layout/views/*.lib"

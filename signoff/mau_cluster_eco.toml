@@ -1,13 +1,13 @@
 # ==============================================================================
-# mau_cluster_eco.toml : sign-off of the metal ECO, release 1.1
+# mau_cluster_eco.toml : sign-off configuration of the metal ECO
 # ==============================================================================
 
 include = "signoff/mau_cluster.common.toml"
 design  = "build/eco/design.json"
 
-# The base layout with the BIST-end interrupt made in metal on its spare
-# cells. The design is the frozen one with eco/bist_end_irq.patch applied,
-# and the netlist is compared with the one synthesized from it.
+# The base layout with the change in eco/ made in metal on its spare cells.
+# The design is the copy of the sources with the patches applied, and the
+# netlist is compared with the one synthesized from that copy.
 [files]
 synth = "build/synth_eco/mau_cluster.v"
 def   = "build/eco/layout/final.def"
@@ -22,8 +22,8 @@ reason = "the change is made in metal on spare cells of the signed-off base layo
 # Targets of the metal ECO
 # ------------------------------------------------------------------------------
 
-# No cell is added, removed, moved or resized. The change rewires 46 nets,
-# so a larger figure means that the router took up nets that did not change.
+# No change is present, so nothing may differ from the base layout. A change
+# sets its own count of nets routed again, from the stage's list of them.
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -42,7 +42,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 46
+max    = 0
 
 # ------------------------------------------------------------------------------
 # Faults
@@ -56,17 +56,3 @@ patch   = "tests/cases/bist_stuck_bit.patch"
 command = "make bist-sim BIST_NETLIST=build/eco/layout/views/mau_cluster.v"
 says    = "failing macros: action2 (1 of 13)"
 needs   = ["build/eco/layout/views/mau_cluster.v"]
-
-# ------------------------------------------------------------------------------
-# Views
-# ------------------------------------------------------------------------------
-
-# The LEF abstract and the two timing views of release 1.1 are committed for
-# the chip, and 'make views-commit' copies them from a final run.
-[[rebuilt]]
-committed = "views/*.lef"
-built     = "build/eco/layout/views/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built     = "build/eco/layout/views/*.lib"
