@@ -533,13 +533,17 @@ check-faults: scripts/scan_shift_break.py
 CI_OUT    := build/ci
 CI_LAYOUT := ci-place ci-equiv ci-early
 
-.PHONY: ci ci-function ci-equiv ci-early signoff signoff-base
+.PHONY: ci ci-function ci-equiv ci-early signoff signoff-eco
 
-# Lock, design description, bench, coverage and mutants on the frozen RTL,
-# then on the RTL with the metal ECO's patch
-ci-function: $(ECO_DESIGN)
+# Lock, design description, bench, coverage and mutants on the sources, and
+# the same less the lock on the metal ECO's copy while eco/ holds a change.
+# Without one the copy equals the sources, and its configuration is only read.
+ci-function: $(if $(ECO_PATCHES),$(ECO_DESIGN))
 	signoff run signoff/mau_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	signoff validate signoff/mau_cluster_eco.toml
+ifneq ($(ECO_PATCHES),)
 	signoff run signoff/mau_cluster_eco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/function_eco
+endif
 
 # The stitched, placed netlist against the RTL
 ci-equiv: $(LAYOUT)/5_place.odb
@@ -574,19 +578,22 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Everything from a clean checkout to GDS and the views, the whole sign-off
-# command, and the project's own checks on the routed layout
-# The run writes its figures to runs/signoff.csv, which later runs are held
-# to, so a sign-off run's file is committed with its record. The released
-# layout is the metal ECO's, and the base layout has a sign-off of its own.
+# command, and the project's own checks on the routed layout. The run writes
+# its figures to runs/signoff.csv, which later runs are held to, so a
+# sign-off run's file is committed with its record. While eco/ holds a
+# change, the metal ECO's layout is signed off after the base layout.
 SIGNOFF_ARGS ?= --record
 
-signoff: eco-final $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
-	signoff run signoff/mau_cluster_eco.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory eco-own-checks
-
-signoff-base: final
+signoff: final
 	signoff run signoff/mau_cluster.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks-final
+ifneq ($(ECO_PATCHES),)
+	$(MAKE) --no-print-directory signoff-eco
+endif
+
+signoff-eco: eco-final $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+	signoff run signoff/mau_cluster_eco.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco-own-checks
 
 # ==============================================================================
 # Metal ECO
