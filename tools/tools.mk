@@ -51,8 +51,8 @@ ECO_SYNTH_DIR := build/synth_eco
 SYNTH_SDC     ?= constraints/func.sdc
 
 # The layout's netlist comes from the design's RTL. The metal ECO's reference
-# netlist comes from ECO_RTL_FILES, the RTL with the ECO's patch applied,
-# which the Makefile gives.
+# netlist comes from ECO_RTL_FILES, the copy of the RTL with the patches of
+# eco/ applied, which the Makefile gives.
 # $(call synth_rule,FOLDER,RTL_FILES)
 define synth_rule
 $(1)/$(DESIGN_TOP).v: $(1)/$(DESIGN_TOP).md5
