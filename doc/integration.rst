@@ -20,14 +20,15 @@ specification. These notes give what the chip must provide and respect.
 1.1 Files
 ---------
 
-``make eco-final`` builds every view of release 1.1 from the final database
-of the metal ECO, the base layout with the change made in metal on its spare
-cells. Table 1 lists them. The GDS is written to ``build/eco/layout`` and the
-others to ``build/eco/layout/views``. The LEF and the two timing views are
-also committed in ``views/``, and the sign-off run fails when the committed
-copies differ from the ones just built. ``make eco-views-commit`` copies
-them there after a final run. ``make final`` builds the same views of the
-base layout in ``build/layout``.
+``make final`` builds every view from the final database of the layout.
+Table 1 lists them. The GDS is written to ``build/layout`` and the others to
+``build/layout/views``. The LEF and the two timing views are also committed
+in ``views/``, and the sign-off run fails when the committed copies differ
+from the ones just built. ``make views-commit`` copies them there after a
+final run. The committed views are those of release 1.1, whose layout was
+the metal ECO's: ``make eco-final`` at its release commit builds them in
+``build/eco/layout``. A later release that carries a metal ECO ships that
+layout's views in the same way (``make eco-views-commit``).
 
 Table 1. Hand-off views
 
@@ -209,9 +210,10 @@ Port                  Clock          Use
 ``scan_phase``        group 0        toggles at each group 0 rising edge
 ====================  =============  ==========================================
 
-The sixteen chains hold 695 to 724 flip-flops each in the final layout (run 29).
-The 116 spare flip-flops are on no chain, three of them in use since release
-1.1.
+The sixteen chains hold 695 to 724 flip-flops each in the final layout of
+release 1.1 (run 29). The 116 spare flip-flops are on no chain, three of
+them in use in release 1.1. The present sources make those three registers
+ordinary ones, which join the chains at the next layout.
 Some chains invert their data, as the scan report of the final netlist gives.
 Group 0 samples ``scan_en`` at its edge, and each later group takes it from
 the group before at its own edge, 1 ns later. A change of ``scan_en`` thus

@@ -540,83 +540,85 @@ their power.
 8.1 Flow
 --------
 
-A change after the base layout is signed off is made in metal alone. The
-frozen RTL, model and bench stay as they are, so that make rebuilds the base
-database, and the change stands as a patch in ``eco/``. Make applies the
-patches to a copy of the sources in ``build/eco`` and synthesizes the copy's
-RTL. That netlist is the reference of the change's equivalence check. The
-metal ECO stage (``flow/metal_eco.tcl``) then makes the same logic on the
-base layout's spare cells, in a layout folder of its own, ``build/eco/layout``,
-from which the GDS and the hand-off views are built. It is not the post-route
-repair stage ``8_eco`` of the base flow, which adds hold and setup buffers
-before fill and had nothing to repair on the final layouts.
+A change after the base layout is signed off can be made in metal alone.
+The signed-off RTL, model and bench then stay as they are, so that make
+rebuilds the base database, and the change stands as one or more patches in
+``eco/``, whose README says how one is added. Make applies the patches in the
+order of their names to a copy of the sources in ``build/eco`` and
+synthesizes the copy's RTL. That netlist is the reference of the change's
+equivalence check. The metal ECO stage (``flow/metal_eco.tcl``) then makes
+the same logic on the base layout's spare cells, in a layout folder of its
+own, ``build/eco/layout``, from which the GDS and the hand-off views are
+built. It is not the post-route repair stage ``8_eco`` of the base flow,
+which adds hold and setup buffers before fill.
 
 The map from the change to spare cells is written by hand in
-``flow/settings/metal_eco.tcl``, with each spare cell, its function and the
-nets of its pins. A base net is named by a pin of a synthesized cell or a
-register on it, so that the map does not depend on the names that repair
-gave to buffered nets. The stage releases each spare that it takes from the
-tie net and the don't-touch mark of the base flow, moves the listed register
-pins to the new logic, and clocks each new register from the leaf of the
-core tree whose buffer is nearest. It then takes up the wires of every net
-whose pins changed, the islands' tie nets among them, and routes them again
-on M2 to M7 by an incremental global route and a detailed route. While they
-are routed, every other signal net is marked special, because the router
-otherwise moves the wires of sound nets to make way. The stage stops if any
-cell was added, removed, moved, resized or turned, if a new net lacks its
-driver or a load, or if the global route overflows. Fill, decap and taps are
-not touched.
+``flow/settings/metal_eco.tcl``, with each spare cell and the nets of its
+pins. A base net is named by a pin of a synthesized cell or a register on
+it, so that the map does not depend on the names that repair gave to
+buffered nets. The stage releases each spare that it takes from the tie net
+and the don't-touch mark of the base flow, moves the listed register pins to
+the new logic, and clocks each new register from the leaf of the core tree
+whose buffer is nearest. It then takes up the wires of every net whose pins
+changed, the islands' tie nets among them, and routes them again on M2 to M7
+by an incremental global route and a detailed route. While they are routed,
+every other signal net is marked special, because the router otherwise moves
+the wires of sound nets to make way. The stage stops if any cell was added,
+removed, moved, resized or turned, if a new net lacks its driver or a load,
+or if the global route overflows. Fill, decap and taps are not touched.
 
-``make signoff`` from a clean checkout builds the base layout from the frozen
-sources exactly as it was signed off, then the ECO's sources, its reference
-netlist and the ECO layout, and runs the sign-off command on the ECO's
-configuration, ``signoff/mau_cluster_eco.toml``. That configuration holds the
-same limits and settings as the base's (``signoff/mau_cluster.common.toml``),
-a ``[frozen]`` table that keeps the base layers, pins and outline of the base
-layout, and goals of its own: no cell added, removed, moved or resized.
-``make signoff-base`` signs off the base layout with
-``signoff/mau_cluster.toml``.
+With no patch in ``eco/`` the copy equals the sources and the map is empty.
+The stage then connects and routes nothing and writes the base database out
+again, so the ECO layout is the base layout.
 
-8.2 BIST-end interrupt, release 1.1
------------------------------------
+8.2 Configuration and checks
+----------------------------
 
-Release 1.1 adds ``STATUS.BIST_END`` and ``CTRL.BIST_IRQ_EN``
-(``eco/bist_end_irq.patch``). The register block gains three registers,
-``bist_irq_en``, ``bist_done_seen`` and ``bist_end``, and the next-state logic
-of ``irq`` and of read data bits 2 and 3 is widened by one term each. The
-map in ``flow/settings/metal_eco.tcl`` names each spare and its function.
-Table 16 gives what the change takes.
+The change is signed off with ``signoff/mau_cluster_eco.toml``. It holds the
+same limits and settings as the base configuration
+(``signoff/mau_cluster.common.toml``), a ``[frozen]`` table that keeps the
+base layers, pins and outline of ``build/layout/final.def``, and goals of
+its own. Table 16 gives the goals.
 
-Table 16. Metal ECO of release 1.1
+Table 16. Goals of the metal ECO
 
-==========================================  ==========================================
-Item                                        Count
-==========================================  ==========================================
-spare flip-flops                            3 of 116
-spare gates                                 17: NOR2 4, AND2 3, INV 3, OR2 2,
-                                            AO21 2, OA21, AOI21, OAI22
-islands                                     6 of 58 (i00, i01, i02, i03, i05, i07)
-new nets                                    20
-base register pins moved to new logic       3 (D of irq, core_rdata[2] and [3])
-nets routed again, new ones included        46
-cells added, removed, moved or resized      0
-==========================================  ==========================================
+================  ===========  ======================================
+Figure            No change    With a change
+================  ===========  ======================================
+cells_added       0            0
+cells_removed     0            0
+cells_moved       0            0
+cells_resized     0            0
+nets_rerouted     0            the count of nets that the stage lists
+                               in ``metal_eco_nets.txt``
+================  ===========  ======================================
 
-Each new register is clocked from the leaf of the core tree whose buffer is
-nearest, 5.0 to 5.8 um away, so the three join two existing leaves. The
-longest new wires run from the islands beside the CTRL and STATUS registers
-(y 99 um) to the read data registers (y 12 um), driven by the spare
-inverters of i00. The stage's own timing after the change is +130 ps of
-setup at SS, against +125.5 ps on the base layout, and +12.9 ps of hold at
-FF, as on the base layout. Sign-off's figures by mode are in the release
-note (run 29).
+Without a patch, ``make ci`` runs the lock, design, bench, coverage and
+mutant checks on ``signoff/mau_cluster.toml`` alone and only reads the ECO's
+configuration (``signoff validate``), and ``make signoff`` signs off the base
+layout alone. ``make signoff-eco`` still builds the ECO layout and signs it
+off against the goals of no change. With a patch, ``make ci`` also runs the
+design, bench, coverage and mutant checks on the patched copy, and ``make
+signoff`` follows the base layout's sign-off with ``make signoff-eco``:
+the reference netlist, the ECO layout with its GDS and views, the whole
+sign-off command on the ECO's configuration and the own checks on the ECO
+layout (``make eco-own-checks``).
 
-The spare flip-flops keep their scan pins on the tie cells, so the three new
-registers are on no chain and the sixteen chains keep their lengths. Their
-state can be neither loaded nor observed by scan, so the change costs at
-most the 138 stuck-at fault sites of the 69 pins of its 20 cells, against
-517,624 on the pins of the logic cells of the ECO netlist (0.03%). Sites on
-inputs from scanned registers may still be tested through the three widened
-registers. No ATPG was run, so that is a count of fault sites, not a
-coverage figure. The function is covered by the bench run
-``bist_irq`` on the RTL and on the final netlist.
+The committed LEF and timing views are held to the base layout by the
+``[[rebuilt]]`` tables of ``signoff/mau_cluster.toml``. A release that
+carries a change ships the ECO layout's views instead, so those tables move
+to the ECO's configuration and ``make eco-views-commit`` copies the views.
+
+8.3 Release 1.1
+---------------
+
+Release 1.1 made ``STATUS.BIST_END`` and ``CTRL.BIST_IRQ_EN`` in metal. Its
+map took 3 spare flip-flops and 17 spare gates of six islands, moved the
+data inputs of three registers and routed 46 nets again (release note,
+section 1.3, and ``runs/metal_eco.rst``). The patch, map and goals of that change are kept in the
+release commit 6e61a4b. The sources have since held the same logic in the
+register block, where ``bist_irq_en``, ``bist_done_seen`` and ``bist_end``
+are ordinary registers. Synthesis maps them to flip-flops like any other,
+and the scan swap and stitch steps put them on the chains. The chain figures of section 4.6 are
+those of release 1.1, with the three registers on spare flip-flops and off
+the chains. No layout of the present sources is signed off yet.

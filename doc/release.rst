@@ -12,7 +12,9 @@ processors, thirteen SRAM macros and 46,550 synthesized cells, routed in
 ASAP7 in a die of 227.07 x 162.27 um at 1.0 GHz, with staggered-shift full
 scan in sixteen chains and a March C- memory BIST. Release 1.1 is the
 current one. It keeps the RTL and outline of release 1.0, adds spare cells
-to the base layers, and adds the BIST-end interrupt in metal alone.
+to the base layers, and adds the BIST-end interrupt in metal alone. Later
+commits hold that interrupt in the RTL itself (plan, section 8.3), and no
+layout of those sources has been signed off or released.
 
 1 Release 1.1
 =============
@@ -171,15 +173,62 @@ release commit 0d21525 holds its documents and figures. The flow of release
 1.1 places spare cells, so later commits no longer build release 1.0's
 layout.
 
+1.8 Rebuilding release 1.1
+--------------------------
+
+Release 1.1 is rebuilt from its release commit 6e61a4b. Later commits no
+longer build its layouts, because their RTL holds the change and their
+``eco/`` holds no patch. The checkout needs an empty build folder, the
+installed sign-off command and tools, the ASAP7 platform under
+``$FLOW_HOME`` and the ``patch`` command, which that commit's tool check does
+not yet look for. From any clone of the repository:
+
+.. code-block:: sh
+
+   git worktree add --detach ../mau_cluster-1.1 6e61a4b
+   cd ../mau_cluster-1.1
+   make eco-final
+   make signoff SIGNOFF_ARGS=
+   make signoff-base SIGNOFF_ARGS=
+
+Table 4 gives what each command does at that commit.
+
+.. table:: Table 4. Commands at the release commit
+
+   ======================================================  ============================================
+   Command                                                 Result
+   ======================================================  ============================================
+   ``make eco-final``                                      the base layout in ``build/layout``, then
+                                                           the released ECO layout with its GDS and
+                                                           views in ``build/eco/layout``
+   ``make signoff SIGNOFF_ARGS=``                          the patched sources and their reference
+                                                           netlist, the whole sign-off command on
+                                                           ``signoff/mau_cluster_eco.toml`` and the own
+                                                           checks on the ECO layout, as run 29
+   ``make signoff-base SIGNOFF_ARGS=``                     the same on the base layout with
+                                                           ``signoff/mau_cluster.toml``
+   ``signoff run signoff/mau_cluster_eco.toml --release``  the release run of the ECO layout, as run
+                                                           30, after ``make signoff``
+   ``signoff run signoff/mau_cluster.toml --release``      the release run of the base layout, as run
+                                                           31
+   ======================================================  ============================================
+
+With ``SIGNOFF_ARGS`` empty, sign-off's record check holds the figures to the
+ones that run 29 recorded in ``runs/signoff.csv``, where the default
+``--record`` would write them again. ``make eco-final`` alone is enough for
+the GDS and views. Run 29, the whole ``make signoff`` from a clean checkout,
+took 55 minutes. Two sign-off runs side by side left 1 GB of 47 GB free in
+run 28, so the two are run one after the other.
+
 2 Release 1.0
 =============
 
 2.1 Sign-off
 ------------
 
-Table 4 gives the commits and runs of release 1.0.
+Table 5 gives the commits and runs of release 1.0.
 
-.. table:: Table 4. Release 1.0
+.. table:: Table 5. Release 1.0
 
    ==========================  ===================================================
    Item                        Value
@@ -219,10 +268,10 @@ SDC of each of the four modes are built, not committed.
 2.3 Results
 -----------
 
-Table 5 gives the main figures of run 24 and of the own checks on its
+Table 6 gives the main figures of run 24 and of the own checks on its
 layout. The README gives every target.
 
-.. table:: Table 5. Main results of release 1.0
+.. table:: Table 6. Main results of release 1.0
 
    ==================================  ==============================================
    Figure                              Run 24
