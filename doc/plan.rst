@@ -569,7 +569,7 @@ or if the global route overflows. Fill, decap and taps are not touched.
 
 With no patch in ``eco/`` the copy equals the sources and the map is empty.
 The stage then connects and routes nothing and writes the base database out
-again, so the ECO layout is the base layout.
+again, so the ECO layout is the base layout (run 33, on release 1.1's base).
 
 8.2 Configuration and checks
 ----------------------------
@@ -619,6 +619,7 @@ section 1.3, and ``runs/metal_eco.rst``). The patch, map and goals of that chang
 release commit 6e61a4b. The sources have since held the same logic in the
 register block, where ``bist_irq_en``, ``bist_done_seen`` and ``bist_end``
 are ordinary registers. Synthesis maps them to flip-flops like any other,
-and the scan swap and stitch steps put them on the chains. The chain figures of section 4.6 are
+and the scan swap and stitch steps put them on the chains (run 32, a trial
+that stopped at global route). The chain figures of section 4.6 are
 those of release 1.1, with the three registers on spare flip-flops and off
 the chains. No layout of the present sources is signed off yet.

@@ -54,6 +54,12 @@ release run of that build's base layout with ``signoff/mau_cluster.toml``,
 which passes too. The timing of runs 27 and 29 is
 sign-off's, and their overflow that of the base layout's global route.
 
+Runs 32 and 33 follow the fold of the BIST-end interrupt into the sources.
+Run 32 is ``make final`` on those sources, which stops at global route, and
+its timing is that of the stage before. Run 33 is the metal ECO stage with
+an empty map on run 29's base layout, which writes that layout out
+unchanged. Neither is signed off.
+
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
 on, with the functional SDC, in 177 s; it stops only on the scan group
 balance. Area is standard-cell area at the run's last stage, without taps,
@@ -101,6 +107,8 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 29     metal ECO on run 27's base  sign-off      +0.144    0        +0.006  0         0      8,909       metal_eco
 30     metal ECO on run 27's base  release       +0.144    0        +0.006  \-        0      8,909       metal_eco
 31     5 processors, 46,563 cells  release       +0.142    0        +0.006  \-        0      8,909       metal_eco
+32     5 processors, 46,768 cells  7_groute      +0.132    0        +0.015  3         \-     8,916       folded_sources
+33     empty map on run 29's base  metal_eco     \-        \-       \-      \-        0      8,909       folded_sources
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the
