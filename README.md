@@ -12,21 +12,30 @@ is one flat ASAP7 layout at 1.0 GHz with staggered-shift full scan, about
 
 ![Routed layout, cells and macros](doc/mau_cluster_layout.png)
 
-**Release 1.1, signed off.** Release 1.1 keeps the frozen RTL and outline
-of release 1.0, adds islands of spare cells to the base layers, and adds an
+**Release 1.1, signed off.** Release 1.1 keeps the frozen RTL and outline of
+release 1.0, adds islands of spare cells to the base layers, and adds an
 interrupt at the end of a BIST run (`STATUS.BIST_END`, `CTRL.BIST_IRQ_EN`)
 in metal alone, on those spares. The base layout with spares was signed off
 by itself: `make signoff` from a clean checkout of commit 4e9bada ended
 `SIGNOFF PASS` and its own checks passed (run 27). `make signoff` from a
 clean checkout of commit 48f5b4e rebuilt that base exactly, applied the
-change in `eco/` to a copy of the sources, ran the metal ECO stage, signed
-off the ECO layout with `signoff/mau_cluster_eco.toml`, which ended `SIGNOFF
-PASS`, and ran the project's own checks, which all passed (run 29). The
-release run, `signoff run signoff/mau_cluster_eco.toml --release` at the
-release commit 6e61a4b, ended `SIGNOFF PASS` with nothing open (run 30),
-as did `signoff run signoff/mau_cluster.toml --release` on the same build's
-base layout (run 31).
-The release note is `doc/release.rst`, which also keeps release 1.0.
+change, then kept as a patch in `eco/`, to a copy of the sources, ran the
+metal ECO stage, signed off the ECO layout with
+`signoff/mau_cluster_eco.toml`, which ended `SIGNOFF PASS`, and ran the
+project's own checks, which all passed (run 29). The release run, `signoff
+run signoff/mau_cluster_eco.toml --release` at the release commit 6e61a4b,
+ended `SIGNOFF PASS` with nothing open (run 30), as did `signoff run
+signoff/mau_cluster.toml --release` on the same build's base layout (run
+31).
+The release note is `doc/release.rst`, which also keeps release 1.0 and
+says how release 1.1 is rebuilt from its release commit.
+
+**Present sources, not signed off.** The sources now hold the BIST-end
+interrupt in the RTL, model and bench, and `eco/` holds no change. The next
+release will be a new layout of these sources, in which the interrupt's
+three registers are ordinary scanned registers. No layout of them is signed
+off yet, so every figure below is release 1.1's. A trial of the base flow
+on them stops at global route (run 32).
 
 ## Targets and results
 
@@ -80,10 +89,11 @@ committed: the layout by `make doc/mau_cluster_layout.png` and the maps by
 |---|---|
 | `doc/interface.rst` | the specification: ports, framing, processing, tables, registers, resets, test |
 | `doc/plan.rst` | units, pipeline, memories, clocks, clock tree and scan chains, floorplan, channels, spare cells, power budget and metal-only changes, from the final figures |
-| `doc/release.rst` | releases 1.1 and 1.0: commits, sign-off and release runs, views and known limitations |
+| `doc/release.rst` | releases 1.1 and 1.0: commits, sign-off and release runs, views, known limitations and how each is rebuilt |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/integration.rst` | views, placement on the bump grid, clocks, test and drop share for the chip |
-| `tb/README.rst` | testbench runs and what they check, the frozen ones and those of the change in `eco/` |
+| `tb/README.rst` | testbench runs and what they check |
+| `eco/README.rst` | how a change in metal is added: patches, spare cell map and targets |
 | `runs/index.rst` | the table of layout runs and the record of each run that decided something |
 | `tools/README.rst` | the synthesis, layout, simulation and equivalence tools, their versions and steps |
 
@@ -99,10 +109,12 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks on the frozen RTL, and the design, bench, coverage and mutant checks
-on the RTL with the change in `eco/` applied, synthesis through global
-placement with the floorplan and scan check, every mode's constraints read through the flow's query check,
-the trial global route and the drop estimate, the equivalence check of the
+checks with `signoff/mau_cluster.toml`, and reads the metal ECO's
+configuration. While `eco/` holds a patch it also runs the design, bench,
+coverage and mutant checks on the patched copy of the sources. Beside those
+it runs synthesis through global placement with the floorplan and scan
+check, every mode's constraints read through the flow's query check, the
+trial global route and the drop estimate, the equivalence check of the
 placed netlist against the RTL, and the early sign-off of every mode on the
 placed layout. It ends with a count of passed and failed steps.
 
@@ -113,23 +125,35 @@ Other targets:
 | `make synth` | synthesized netlist in `build/synth` |
 | `make layout` | floorplan, scan swap, grid, placement and chain stitching |
 | `make final` | spare cells, clock tree, routing, the post-route repair stage, fill, GDS and the views of the base layout |
-| `make eco-final` | the base layout, then the change in `eco/` made in metal on its spare cells, with its GDS and views in `build/eco/layout` |
-| `make synth-eco` | the netlist of the RTL with the change in `eco/`, the metal ECO's equivalence reference |
-| `make eco-views-commit` | copies the ECO layout's LEF and Liberty into `views/`, after a final run |
-| `make signoff` | the base and the ECO layout to GDS, the whole sign-off command on `signoff/mau_cluster_eco.toml` with `--record`, and the own checks on the ECO layout |
-| `make signoff-base` | the base layout to GDS, the whole sign-off command on `signoff/mau_cluster.toml`, and the own checks on it |
+| `make views-commit` | copies the base layout's LEF and Liberty into `views/`, after a final run |
+| `make signoff` | the base layout to GDS, the whole sign-off command on `signoff/mau_cluster.toml` with `--record`, and the own checks on it; then `make signoff-eco` while `eco/` holds a patch |
+| `make eco-sources` | the copy of the sources in `build/eco` with the patches of `eco/` applied |
+| `make synth-eco` | the netlist of that copy, the metal ECO's equivalence reference |
+| `make eco-final` | the base layout, then the metal ECO stage on its spare cells with the map in `flow/settings/metal_eco.tcl`, with its GDS and views in `build/eco/layout`; with no change it is the base layout |
+| `make signoff-eco` | the ECO layout to GDS, the whole sign-off command on `signoff/mau_cluster_eco.toml` with `--record`, and the own checks on it |
+| `make eco-views-commit` | copies the ECO layout's LEF and Liberty into `views/`, for a release that carries a change |
 | `make own-checks-final` | scan shift, reset X check, memory BIST, SLVT share, hold buffers and the drop of both workloads on the routed base layout (`make eco-own-checks` on the ECO layout) |
 | `make check-faults` | each own check on a faulty input, where it must fail |
 | `make tools-check` | the commands that the build calls and the ASAP7 platform are present |
 
 ## Open items
 
-Every target in the table is met, and no `signoff/pending` or
-`tb/pending` file is needed, since nothing fails. What stays open is below.
+Every target in the table is met by release 1.1, and no `signoff/pending`
+or `tb/pending` file is needed, since nothing fails. What stays open is
+below.
 
-- The three registers of the metal ECO are spare flip-flops on no scan
-  chain, so at most 138 stuck-at fault sites (0.03%) lose scan coverage; no
-  ATPG was run.
+- In release 1.1 the three registers of the metal ECO are spare
+  flip-flops on no scan chain, so at most 138 stuck-at fault sites (0.03%)
+  lose scan coverage; no ATPG was run. In the present sources they are
+  ordinary registers of the register block, which synthesis and the stitch
+  step put on the chains. A trial of the base flow on these sources (run
+  32, `runs/folded_sources.rst`) put them on the chains of group 1 (695 to
+  725 flops a chain) and stopped at global route, with 3 gcell edges one
+  track over capacity. No layout of these sources is routed, and neither
+  the scan shift simulation nor sign-off has been run on one.
+- The LEF and Liberty in `views/` are release 1.1's. Sign-off's rebuilt
+  check on a layout of the present sources fails until `make views-commit`
+  copies that layout's views.
 - The frozen bench of release 1.0 leaves one mutant (a BIST comparator's
   fail flag) alive; the bench run `bist_irq` of the change catches it
   (`tb/README.rst`, section 5). The same-cycle rule of `BIST_END` is checked
