@@ -52,9 +52,9 @@ Table 1 gives the commits and runs of release 1.1.
                                passed, nothing open
    ==========================  ===================================================
 
-``make signoff`` builds the base layout from the frozen RTL and the flow
-before anything else, so run 29's base is run 27's to the byte of
-``final.def``. It then applies ``eco/bist_end_irq.patch`` to a copy of the
+At the design and release commits, ``make signoff`` builds the base layout
+from the frozen RTL and the flow before anything else, so run 29's base is
+run 27's to the byte of ``final.def``. It then applies ``eco/bist_end_irq.patch`` to a copy of the
 sources in ``build/eco``, synthesizes that copy as the reference netlist,
 runs the metal ECO stage into ``build/eco/layout`` and signs off the result.
 ``make signoff-base`` signs off the base layout alone with
