@@ -552,13 +552,17 @@ check-faults: scripts/scan_shift_break.py
 CI_OUT    := build/ci
 CI_LAYOUT := ci-place ci-equiv ci-early
 
-.PHONY: ci ci-function ci-equiv ci-early signoff signoff-base
+.PHONY: ci ci-function ci-equiv ci-early signoff signoff-eco
 
-# Lock, design description, bench, coverage and mutants on the frozen RTL,
-# then on the RTL with the metal ECO's patch
-ci-function: $(ECO_DESIGN)
+# Lock, design description, bench, coverage and mutants on the sources, and
+# the same less the lock on the metal ECO's copy while eco/ holds a change.
+# Without one the copy equals the sources, and its configuration is only read.
+ci-function: $(if $(ECO_PATCHES),$(ECO_DESIGN))
 	signoff run signoff/mau_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	signoff validate signoff/mau_cluster_eco.toml
+ifneq ($(ECO_PATCHES),)
 	signoff run signoff/mau_cluster_eco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/function_eco
+endif
 
 # The stitched, placed netlist against the RTL
 ci-equiv: $(LAYOUT)/5_place.odb
@@ -593,28 +597,34 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Everything from a clean checkout to GDS and the views, the whole sign-off
-# command, and the project's own checks on the routed layout
-# The run writes its figures to runs/signoff.csv, which later runs are held
-# to, so a sign-off run's file is committed with its record. The released
-# layout is the metal ECO's, and the base layout has a sign-off of its own.
+# command, and the project's own checks on the routed layout. The run writes
+# its figures to runs/signoff.csv, which later runs are held to, so a
+# sign-off run's file is committed with its record. While eco/ holds a
+# change, the metal ECO's layout is signed off after the base layout.
 SIGNOFF_ARGS ?= --record
 
-signoff: eco-final $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
-	signoff run signoff/mau_cluster_eco.toml $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory eco-own-checks
-
-signoff-base: final
+signoff: final
 	signoff run signoff/mau_cluster.toml $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks-final
+ifneq ($(ECO_PATCHES),)
+	$(MAKE) --no-print-directory signoff-eco
+endif
+
+signoff-eco: eco-final $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v
+	signoff run signoff/mau_cluster_eco.toml $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco-own-checks
 
 # ==============================================================================
 # Metal ECO
 # ==============================================================================
 
-# The frozen RTL, model and bench stay as released. The patches in eco/ are
-# applied to a copy in build/eco, whose design description names the copies.
-# The metal ECO stage then makes the same change on the base layout's spare
-# cells in build/eco/layout, and the GDS and views are built from there.
+# A change after sign-off is a patch in eco/, applied to a copy of the RTL,
+# model and bench in build/eco, whose design description names the copies.
+# The metal ECO stage makes the same change on the base layout's spare cells
+# in build/eco/layout, and the GDS and views are built from there. With no
+# patch the copy equals the sources, and the stage's empty map leaves the
+# base layout as it is. A patch that does not apply exactly stops the copy,
+# and its design description is removed so that the next run starts again.
 DESIGN_FILES   = $(RTL_FILES) $(BENCH_FILES)
 
 $(ECO_DIR).md5: design.json $(DESIGN_FILES) $(ECO_PATCHES) scripts/eco_design.py
@@ -622,7 +632,9 @@ $(ECO_DESIGN) $(ECO_RTL_FILES) &: $(ECO_DIR).md5
 	rm -rf $(addprefix $(ECO_DIR)/,design.json $(sort $(foreach file,$(DESIGN_FILES),$(firstword $(subst /, ,$(file))))))
 	mkdir -p $(ECO_DIR)
 	cp --parents design.json $(DESIGN_FILES) $(ECO_DIR)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; done
+	for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 --fuzz=0 -d $(ECO_DIR) < $$patch || { echo "$$patch does not apply"; rm -f $(ECO_DESIGN); exit 1; }; \
+	done
 	python3 scripts/eco_design.py $(ECO_DIR)
 
 .PHONY: eco-sources eco-final eco-views-commit eco-own-checks
@@ -632,7 +644,7 @@ eco-sources: $(ECO_DESIGN)
 eco-final: final $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory LAYOUT=$(ECO_LAYOUT) ECO_BASE=$(LAYOUT) final
 
-# The ECO layout's LEF and timing views are the ones committed for the chip
+# A release that carries a change ships the ECO layout's LEF and timing views
 eco-views-commit: eco-final
 	@$(MAKE) --no-print-directory LAYOUT=$(ECO_LAYOUT) ECO_BASE=$(LAYOUT) views-commit
 
