@@ -1929,8 +1929,10 @@ module mau_cluster_tb;
     if (result.rdata !== ID_VALUE)
       fail($sformatf("ID read after the fabric reset gave 0x%08h", result.rdata));
 
-    // mid-traffic with a table command in flight
-    value = random_schedule(row_mask_t'(3), 1'b1);
+    // Mid-traffic with a table command in flight. Lookups in rows 7 and 8
+    // keep the match banks busy longest once loads stop, so the command is
+    // still open when the write after the reset wants to launch.
+    value = random_schedule(row_mask_t'(9'h180), 1'b1);
     write_schedule(value);
     plan_tables(12, 0);
     set_ctrl(CTRL_RUN);
@@ -1940,7 +1942,7 @@ module mau_cluster_tb;
     join_none
     clk_cycles(150);
 
-    target    = TARGET_ACTION + 1;
+    target    = TARGET_MATCH + 1;
     index     = used_entry(target);
     old_value = sb.tables.entry[target][index];
     new_value = changed_entry(target, index);
