@@ -397,6 +397,39 @@ bench-ratios: scripts/bench_ratios.py design.json $(SIM_CELLS) $(MACRO_MODELS) $
 	  --clocks $(RATIO_CLOCKS) --hclks $(RATIO_HCLKS) --seeds $(RATIO_SEEDS) \
 	  --sim '$(call bench_sim_template,$(CHECKS)/ratios/files.f)'
 
+# Faults planted in a copy of the RTL, each of which one run must fail on:
+# the same-cycle rules, the cycle of BIST_END and a write held back by a
+# request from before a fabric reset, at a ratio that is not whole
+BENCH_FAULTS := conflict_w1c_wins:conflict count_event_wins:conflict launch_held_write:fabric_reset \
+                bist_end_w1c_wins:bist_irq bist_end_late:bist_irq
+
+.PHONY: bench-faults
+bench-faults: design.json $(SIM_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) \
+              $(foreach entry,$(BENCH_FAULTS),tests/cases/bench_$(firstword $(subst :, ,$(entry))).patch)
+	@mkdir -p $(CHECKS)/bench_faults
+	@status=0; \
+	for entry in $(BENCH_FAULTS); do \
+	  name=$${entry%%:*}; run=$${entry#*:}; dir=$(CHECKS)/bench_faults/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/rtl; \
+	  if ! patch -s -p1 -d $$dir < tests/cases/bench_$$name.patch; then \
+	    echo "$$name: patch does not apply"; status=1; continue; \
+	  fi; \
+	  printf '%s\n' $(SIM_CELLS) $(MACRO_MODELS) $(addprefix $$dir/,$(RTL_FILES)) $(BENCH_FILES) > $$dir/files.f; \
+	  command=$$(echo '$(call bench_sim_template,@FILES@)' | \
+	    sed "s|@FILES@|$$dir/files.f|; s|@ARGS@|+test=$$run +hclk_ns=4.04 +period_ns=0.833|; s|@LOG@|$$dir/run.log|"); \
+	  sh -c "$$command"; \
+	  if grep -q "^BENCH FAIL" $$dir/run.log; then \
+	    echo "$$name: $$run failed as it must  $$(grep -m1 '^BENCH FAIL' $$dir/run.log)"; \
+	  elif grep -q "^BENCH PASS" $$dir/run.log; then \
+	    echo "$$name: $$run passed, a fault was missed"; status=1; \
+	  else \
+	    echo "$$name: $$run ended with no verdict, log in $$dir"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "bench-faults PASS  $(words $(BENCH_FAULTS)) planted faults caught"; \
+	else echo "bench-faults FAIL"; fi; \
+	exit $$status
+
 # ------------------------------------------------------------------------------
 # Cells
 # ------------------------------------------------------------------------------
@@ -557,9 +590,11 @@ CI_LAYOUT := ci-place ci-equiv ci-early
 # Lock, design description, bench, coverage and mutants on the sources, and
 # the same less the lock on the metal ECO's copy while eco/ holds a change.
 # Without one the copy equals the sources, and its configuration is only read.
+# The bench's planted faults follow.
 ci-function: $(if $(ECO_PATCHES),$(ECO_DESIGN))
 	signoff run signoff/mau_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	signoff validate signoff/mau_cluster_eco.toml
+	$(MAKE) --no-print-directory bench-faults CHECKS=$(CI_OUT)/checks
 ifneq ($(ECO_PATCHES),)
 	signoff run signoff/mau_cluster_eco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/function_eco
 endif
@@ -591,7 +626,7 @@ ci:
 	    failed=$$((failed + 1)); echo "$$step: FAIL"; tail -30 $(CI_OUT)/$$step.log; \
 	  fi; \
 	done; \
-	grep -h "^PASS\|^FAIL\|^SIGNOFF\|figures:" $(CI_OUT)/ci-function.log $(CI_OUT)/ci-early.log 2>/dev/null; \
+	grep -h "^PASS\|^FAIL\|^SIGNOFF\|figures:\|^bench-faults" $(CI_OUT)/ci-function.log $(CI_OUT)/ci-early.log 2>/dev/null; \
 	grep -h "^check\|^floorplan\|^drop" $(CI_OUT)/ci-place.log 2>/dev/null; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
