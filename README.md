@@ -35,7 +35,14 @@ interrupt in the RTL, model and bench, and `eco/` holds no change. The next
 release will be a new layout of these sources, in which the interrupt's
 three registers are ordinary scanned registers. No layout of them is signed
 off yet, so every figure below is release 1.1's. A trial of the base flow
-on them stops at global route (run 32).
+on them stops at global route (run 32). Their function checks pass:
+`signoff run signoff/mau_cluster.toml --only design,bench,coverage,mutants`
+gives 16 of 16 bench items, 99.68% of lines and 99.65% of branches, and 30
+of 30 and 20 of 20 mutants, and gives the same on a copy whose
+`design.json` sets the core clock to 0.833 ns. The bench passes every run at
+clk 0.80 to 1.0 ns and hclk 3.9 to 4.1 ns, and checks the same-cycle rules
+of `CONFLICT`, `CONFLICT_COUNT` and `BIST_END` exactly
+(`runs/bench_clock_ratios.rst`).
 
 ## Targets and results
 
@@ -109,8 +116,9 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks with `signoff/mau_cluster.toml`, and reads the metal ECO's
-configuration. While `eco/` holds a patch it also runs the design, bench,
+checks with `signoff/mau_cluster.toml`, reads the metal ECO's
+configuration, and plants five faults that the bench must catch
+(`make bench-faults`). While `eco/` holds a patch it also runs the design, bench,
 coverage and mutant checks on the patched copy of the sources. Beside those
 it runs synthesis through global placement with the floorplan and scan
 check, every mode's constraints read through the flow's query check, the
@@ -134,6 +142,8 @@ Other targets:
 | `make eco-views-commit` | copies the ECO layout's LEF and Liberty into `views/`, for a release that carries a change |
 | `make own-checks-final` | scan shift, reset X check, memory BIST, SLVT share, hold buffers and the drop of both workloads on the routed base layout (`make eco-own-checks` on the ECO layout) |
 | `make check-faults` | each own check on a faulty input, where it must fail |
+| `make bench-faults` | five faults planted in a copy of the RTL, each of which one bench run must fail on |
+| `make bench-ratios` | every bench run, and the random run at three more seeds, at nine pairs of clock periods |
 | `make tools-check` | the commands that the build calls and the ASAP7 platform are present |
 
 ## Open items
@@ -154,11 +164,14 @@ below.
 - The LEF and Liberty in `views/` are release 1.1's. Sign-off's rebuilt
   check on a layout of the present sources fails until `make views-commit`
   copies that layout's views.
-- The frozen bench of release 1.0 leaves one mutant (a BIST comparator's
-  fail flag) alive; the bench run `bist_irq` of the change catches it
-  (`tb/README.rst`, section 5). The same-cycle rule of `BIST_END` is checked
-  from the ports under one stated assumption, and that of `CONFLICT` by no
-  run (`tb/README.rst`, section 4).
+- Release 1.1's frozen bench (the base configuration of that release)
+  leaves one mutant alive that its patched bench catches; the present bench
+  is the patched one and catches every mutant of the draw. The present
+  bench takes the fourth edge of the crossing window for every transfer and
+  compares transfers only with each other; no run models a synchronizer
+  that resolves a cycle late, and the same-cycle rule of `DROP_COUNT` is
+  checked by no run (`tb/README.rst`, section 4). The gate-level runs of
+  the present bench wait for a layout of the present sources.
 - Figures through the SRAMs, and all power and drop figures, rest on the
   macros' typical-only views and are estimates.
 - The global route's tightest column, beside the M5 strap at x 95.3 um,
