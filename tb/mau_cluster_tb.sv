@@ -1577,8 +1577,8 @@ module mau_cluster_tb;
         regs.write_status(STATUS_CONFLICT);
       end
       if (status !== regs.status(1'b1, 1'b0) || count !== 32'h1)
-        fail($sformatf("STATUS 0x%08h and CONFLICT_COUNT %0d after a W1C at pair offset %0d, expected 0x%08h and 1",
-                       status, count, offset, regs.status(1'b1, 1'b0)));
+        fail($sformatf({"STATUS 0x%08h and CONFLICT_COUNT %0d after a W1C at pair offset %0d, ",
+                        "expected 0x%08h and 1"}, status, count, offset, regs.status(1'b1, 1'b0)));
     end
 
     // A write to CONFLICT_COUNT in the cycle of the lost lookup wins
@@ -1586,7 +1586,8 @@ module mau_cluster_tb;
     for (int offset = count_first - 2; offset <= count_first; offset++) begin
       conflict_pair(offset, REG_CONFLICT_COUNT, 1'b1, 32'h0, seen, status, count);
       regs.lookup_lost();
-      if (status !== regs.status(1'b1, 1'b0) || count !== (offset < count_first - 1 ? 32'h1 : 32'h0))
+      if (status !== regs.status(1'b1, 1'b0) ||
+          count !== (offset < count_first - 1 ? 32'h1 : 32'h0))
         fail($sformatf("STATUS 0x%08h and CONFLICT_COUNT %0d after a write of 0 at pair offset %0d",
                        status, count, offset));
     end
@@ -2408,7 +2409,8 @@ module mau_cluster_tb;
 
   function automatic realtime launch_time(ahb_result_t result, bit write);
     for (int i = hclk_rises.size() - 1; i >= 0; i--)
-      if (hclk_rises[i] > result.address_time - 0.0005 && hclk_rises[i] < result.address_time + 0.0005) begin
+      if (hclk_rises[i] > result.address_time - 0.0005 &&
+          hclk_rises[i] < result.address_time + 0.0005) begin
         if (!write)
           return hclk_rises[i];
         if (i + 1 < hclk_rises.size())
