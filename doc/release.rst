@@ -164,6 +164,12 @@ fall constraint of ``rst_n`` (slow) and about 0.6 ps on ``ahb_hwdata[15]``
 * The SRAM clock pins' offset from the registers was not read again on the
   layout of release 1.1.
 
+These limits hold for release 1.1 as released, with its bench. The present
+sources' bench checks the same-cycle rules of ``BIST_END``, ``CONFLICT`` and
+``CONFLICT_COUNT`` in exact core cycles at any clock ratio and catches every
+mutant of the draw, but no layout of those sources is signed off
+(``runs/bench_clock_ratios.rst``).
+
 1.7 Rebuilding release 1.0
 --------------------------
 
