@@ -163,8 +163,11 @@ and a held write taken as launched) and runs, at clk 0.833 ns and hclk
 
 The bench's clk at 0.833 ns runs at 0.834 ns, since its half period is
 rounded to the 1 ps time precision, as sign-off's bench check reports
-(``the runs applied 0.834 ns``). No layout of the present sources exists, so the gate-level runs of the
-bench (sign-off's gatesim) were not run with the new bench. The bench takes
+(``the runs applied 0.834 ns``). The twelve runs also passed on the netlist that run 32 synthesized from
+the present RTL, in the four-state simulator from an unknown start, at clk
+1.0 ns with hclk 4.0 ns and at 0.833 ns with 4.04 ns. No final netlist of
+the present sources exists, so sign-off's gate-level runs (both netlists,
+random starts) were not run with the new bench. The bench takes
 the fourth edge of the crossing window for every transfer and compares
 transfers only with each other. No run models a synchronizer that resolves
 a cycle late. The same-cycle rule of DROP_COUNT is checked by no run. The
