@@ -166,8 +166,8 @@ fall constraint of ``rst_n`` (slow) and about 0.6 ps on ``ahb_hwdata[15]``
 
 These limits hold for release 1.1 as released, with its bench. The present
 sources' bench checks the same-cycle rules of ``BIST_END``, ``CONFLICT`` and
-``CONFLICT_COUNT`` in exact core cycles at any clock ratio and catches every
-mutant of the draw, but no layout of those sources is signed off
+``CONFLICT_COUNT`` in exact core cycles, passes at the nine pairs of clock
+periods that were run, and catches every mutant of the draw, but no layout of those sources is signed off
 (``runs/bench_clock_ratios.rst``).
 
 1.7 Rebuilding release 1.0

@@ -123,5 +123,5 @@ tool_presence                  the tool check behind the make include           
 utilization                    the layout's own utilization figure                              runs 22 and 24
 drop_maps                      shared drop code, functional and shift drop at 1.25x             run 22
 final_netlist_scan_bist        scan shift and memory BIST on the final netlist, planted fault   run 24
-bench_clock_ratios             the bench at any clock ratio, same-cycle rules, planted faults   make bench-ratios at 337d184
+bench_clock_ratios             the bench at nine clock-period pairs, same-cycle rules, faults   make bench-ratios at 337d184
 =============================  ===============================================================  ==================

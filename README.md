@@ -35,14 +35,17 @@ interrupt in the RTL, model and bench, and `eco/` holds no change. The next
 release will be a new layout of these sources, in which the interrupt's
 three registers are ordinary scanned registers. No layout of them is signed
 off yet, so every figure below is release 1.1's. A trial of the base flow
-on them stops at global route (run 32). Their function checks pass:
-`signoff run signoff/mau_cluster.toml --only design,bench,coverage,mutants`
-gives 16 of 16 bench items, 99.68% of lines and 99.65% of branches, and 30
-of 30 and 20 of 20 mutants, and gives the same on a copy whose
-`design.json` sets the core clock to 0.833 ns. The bench passes every run at
-clk 0.80 to 1.0 ns and hclk 3.9 to 4.1 ns, and checks the same-cycle rules
-of `CONFLICT`, `CONFLICT_COUNT` and `BIST_END` exactly
-(`runs/bench_clock_ratios.rst`).
+on them stops at global route (run 32), and that miss stands in
+`signoff/pending`. Their function checks pass: `signoff run
+signoff/mau_cluster.toml --only design,bench,coverage,mutants` at commit
+337d184 gives 16 of 16 bench items, 99.68% of lines and 99.65% of branches,
+and 30 of 30 and 20 of 20 mutants, and gives the same on a copy whose
+`design.json` sets the core clock to 0.833 ns. `make bench-ratios` at the
+same commit passes every run at each of nine pairs of periods (clk 0.8,
+0.833 and 1.0 ns against hclk 3.96, 4.0 and 4.04 ns), and the bench checks
+the same-cycle rules of `CONFLICT`, `CONFLICT_COUNT` and `BIST_END` in exact
+core cycles (`runs/bench_clock_ratios.rst`). Periods between those pairs
+were not run.
 
 ## Targets and results
 
@@ -74,6 +77,7 @@ derated by 10%, and are estimates, as are all power and drop figures.
 | Static drop, shift | 3% at 1.25x | 0.45% VDD, 0.52% VSS (24.7 mW) | own shift-ir, run 29 | met |
 | Throughput | 2.0 cycles a packet | 2.0 | sign-off run 29 (bench workload run) | met |
 | Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items (12 runs); 99.7% and 99.7%; 30 of 30 and 20 of 20 | sign-off run 29 | met |
+| Bench at other clock ratios (present sources) | every run at clk 0.80 to 1.0 ns and hclk 3.9 to 4.1 ns | 135 of 135 runs at nine pairs of periods; function checks pass at clk 1.0 and 0.833 ns with 30 of 30 and 20 of 20 mutants | `make bench-ratios` and `signoff run --only design,bench,coverage,mutants`, commit 337d184 | met at the pairs run; periods between them not run |
 | Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 29 | met |
 | Memory BIST | passes on the final netlist | 13 of 13 macros; a planted stuck bit fails action bank 2 alone | own bist-sim, sign-off faults, run 29 | met |
 | Equivalence | final netlist equal to synthesis and RTL | equiv against the patched RTL's netlist and rtl checks pass (functional mode, scan held off); base placed netlist proved equal to the frozen RTL | sign-off run 29, equivalence check in CI at 91f4194 | met |
@@ -148,9 +152,9 @@ Other targets:
 
 ## Open items
 
-Every target in the table is met by release 1.1, and no `signoff/pending`
-or `tb/pending` file is needed, since nothing fails. What stays open is
-below.
+Every target in the table is met by release 1.1. The present sources miss
+one: their base flow stops at global route (run 32), which
+`signoff/pending` lists with its figure. What stays open is below.
 
 - In release 1.1 the three registers of the metal ECO are spare
   flip-flops on no scan chain, so at most 138 stuck-at fault sites (0.03%)
