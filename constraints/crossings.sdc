@@ -13,11 +13,11 @@
 # mode hclk clocks nothing and the fabric runs on scan_clk2.
 if {$sdc_mode in {func bist}} {
   # Bound core to fabric crossings
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
   # No hold between unrelated core and fabric edges
   set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
   # Bound fabric to core crossings
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
   # No hold between unrelated fabric and core edges
   set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 }
@@ -31,7 +31,7 @@ if {$sdc_mode in {func bist}} {
 # core period without clock latency and has no hold check.
 set_input_delay 0 -clock clk [get_ports rst_n]
 # Bound the asynchronous core reset
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # No hold on the asynchronous core reset
 set_false_path -hold -from [get_ports rst_n]
 
@@ -48,7 +48,7 @@ if {[llength [get_cells -quiet -hierarchical *u_fabric_reset_sync*]] > 0} {
     set core_clocks [get_clocks clk]
   }
   # Bound the fabric reset into the core clocks
-  set_max_delay 3200 -ignore_clock_latency -from [get_ports ahb_hresetn] -to $core_clocks
+  set_max_delay [expr {2200 + $core_period}] -ignore_clock_latency -from [get_ports ahb_hresetn] -to $core_clocks
   # No hold on the fabric reset into the core clocks
   set_false_path -hold -from [get_ports ahb_hresetn] -to $core_clocks
 }

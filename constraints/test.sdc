@@ -42,9 +42,9 @@ if {$sdc_mode in {shift capture}} {
   # hold check, as an asynchronous input.
   set_input_delay 0 -clock clk [get_ports scan_in*]
   # Bound the idle scan inputs
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_in*]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
   # No hold on the idle scan inputs
   set_false_path -hold -from [get_ports scan_in*]
   # Bound the idle scan outputs
-  set_max_delay 1000 -to [get_ports {scan_out* scan_phase}]
+  set_max_delay $core_period -to [get_ports {scan_out* scan_phase}]
 }

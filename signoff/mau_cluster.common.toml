@@ -45,10 +45,12 @@ sources.VSS = [
   ["M9", 224.036, 69.0], ["M9", 224.036, 73.0], ["M9", 224.036, 77.0], ["M9", 224.036, 81.0]
 ]
 
-# SRAM read power, each macro read every cycle
-macro_mw.fakeram_256x128 = 4.0
-macro_mw.fakeram_256x64  = 2.5
-macro_mw.fakeram7_128x64 = 1.5
+# SRAM read power, each macro read every cycle at 1.2 GHz. The energy per
+# read (4.0, 2.5 and 1.5 pJ) is the specification's 4.0, 2.5 and 1.5 mW at
+# 1.0 GHz, and the power scales with the clock.
+macro_mw.fakeram_256x128 = 4.8
+macro_mw.fakeram_256x64  = 3.0
+macro_mw.fakeram7_128x64 = 1.8
 
 # ------------------------------------------------------------------------------
 # Modes

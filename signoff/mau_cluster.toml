@@ -13,6 +13,17 @@ def   = "build/layout/final.def"
 gds   = "build/layout/final.gds"
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# The 1.2 GHz grade runs the core clock at 0.833 ns in functional and BIST
+# mode. The specification's limits keep 1.0 ns as the longest core period, so
+# the grade is held here on the main mode's period.
+[[goal]]
+figure = "period_ns"
+max    = 0.8334
+
+# ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------
 
