@@ -28,7 +28,9 @@ Table 1. Ports
 =================  =====  =====  ==============  ==========================================
 Port               Dir    Bits   Clock           Function
 =================  =====  =====  ==============  ==========================================
-clk                in     1      \-              core clock, 1.0 GHz
+clk                in     1      \-              core clock, 0.833 ns (1.2 GHz) in
+                                                 functional and BIST mode, 1.0 ns in test
+                                                 mode
 rst_n              in     1      async           core reset, active low
 hclk               in     1      \-              fabric clock, 250 MHz, asynchronous to clk
 hdr_in_valid       in     1      clk             header beat offered
@@ -147,7 +149,8 @@ no output stall.
 
 With a continuous input stream and ``hdr_out_ready`` held high, the mean
 interval between headers at ``hdr_out_`` is 2.0 cycles, whatever the
-schedule, including the case with one lookup in every cycle.
+schedule, including the case with one lookup in every cycle. At the
+functional clock of 1.2 GHz this is 600 million headers a second.
 
 3 Processing
 ============
@@ -467,9 +470,10 @@ set. Likewise, when the end of a BIST run and a write of 1 to
 ---------------
 
 Writing ``BIST_CTRL.START`` with ``CTRL.RUN`` clear and ``STATUS.IDLE`` set
-starts March C- over all thirteen macros at the core clock, with a solid
-background (all zeros, then all ones). A start while ``CTRL.RUN`` is set,
-while the cluster is not idle or while the BIST runs gets an ERROR response.
+starts March C- over all thirteen macros at the core clock of 1.2 GHz, with
+a solid background (all zeros, then all ones). A start while ``CTRL.RUN`` is
+set, while the cluster is not idle or while the BIST runs gets an ERROR
+response.
 The run ends within 3,000 ``clk`` cycles of the end of the ``BIST_CTRL``
 write and sets ``BIST_STATUS.DONE``, with ``PASS`` or the failing macros.
 In the next ``clk`` cycle it sets ``STATUS.BIST_END``, which stays set until
@@ -492,10 +496,10 @@ apart, and clears each by writing 1 to its bit.
 6 Test
 ======
 
-``test_mode`` high selects the test clocking. A two-bit phase counter on the
-ungated ``clk`` then opens the gate of scan group ``k`` in one cycle of four,
-so group ``k`` is clocked by ``scan_clkk`` at 250 MHz with its rising edge
-``k`` ns after group 0's. ``scan_phase`` toggles at each rising edge of
+``test_mode`` high selects the test clocking, and the tester then drives
+``clk`` at 1.0 GHz. A two-bit phase counter on the ungated ``clk`` opens the
+gate of scan group ``k`` in one cycle of four, so group ``k`` is clocked by
+``scan_clkk`` at 250 MHz with its rising edge ``k`` ns after group 0's. ``scan_phase`` toggles at each rising edge of
 ``scan_clk0``, which tells the tester the phase. Group ``k`` takes ``scan_en``
 one group edge after group ``k - 1``, starting with group 0 at its first edge
 after the port changes, so every group gets the same number of shift edges.
