@@ -11,10 +11,13 @@ The cluster is one of the 80 match-action processor clusters of a 12.8 Tb/s
 switch, 40 in each direction. It takes 256-bit packet header vectors from the
 parser, runs each through a compiled match-action schedule on one of five
 processors, and returns the updated vectors in order to the deparser. Packet
-bodies bypass it. The block is one flat ASAP7 layout with a 1.0 GHz core
-clock, about 50,000 standard cells and thirteen SRAM macros. Its behaviour at
-the ports and registers is given in the interface specification. This plan gives the structure, the clocking, the floorplan
-and the budgets from which the layout is built.
+bodies bypass it. The block is one flat ASAP7 layout with about 50,000
+standard cells and thirteen SRAM macros. Release 1.1 was signed off with a
+1.0 GHz core clock. Release 1.2 lays out the same block, on the same outline
+and pins, as a 1.2 GHz speed grade, with the core clock at 0.833 ns in
+functional and BIST mode. Its behaviour at the ports and registers is given
+in the interface specification. This plan gives the structure, the
+clocking, the floorplan and the budgets from which the layout is built.
 
 The match-action organisation follows "dRMT: Disaggregated Programmable
 Switching" (the slides "dRMT Architecture", "Match-Action Processor" and
@@ -125,15 +128,20 @@ sign-off derates them by 10% and every figure that rests on them is an
 estimate. The project has its own behavioural model of each, because the kit's
 either lacks one or ORs the written data into the word.
 
+The specification gives each macro's read power at 1.0 GHz. A read takes
+the same energy at any clock, so the power of a macro read in every cycle
+scales with the clock, and Table 4 gives it at 1.2 GHz. The shift power is
+that of the 250 MHz group clocks, which the grade does not change.
+
 Table 4. Macros
 
-=================  =====  ====================  =============  ==========  ======
-Macro              Count  Role                  Size (um)      Read power  Shift
-=================  =====  ====================  =============  ==========  ======
-fakeram_256x128    4      exact-match way       16.72 x 84.0   4.0 mW      0.2 mW
-fakeram_256x64     4      action bank           16.72 x 42.0   2.5 mW      0.2 mW
-fakeram7_128x64    5      instruction memory    16.72 x 21.6   1.5 mW      0.2 mW
-=================  =====  ====================  =============  ==========  ======
+=================  =====  ====================  =============  ===========  ===========  ======
+Macro              Count  Role                  Size (um)      Read energy  At 1.2 GHz   Shift
+=================  =====  ====================  =============  ===========  ===========  ======
+fakeram_256x128    4      exact-match way       16.72 x 84.0   4.0 pJ       4.8 mW       0.2 mW
+fakeram_256x64     4      action bank           16.72 x 42.0   2.5 pJ       3.0 mW       0.2 mW
+fakeram7_128x64    5      instruction memory    16.72 x 21.6   1.5 pJ       1.8 mW       0.2 mW
+=================  =====  ====================  =============  ===========  ===========  ======
 
 A table command waits for a cycle in which no lookup uses its macro. A lookup
 holds the match banks for one cycle and the action banks for the next, so a
@@ -150,18 +158,25 @@ memory is read at most twice in eight cycles and needs no such hold.
 4.1 Clocks
 ----------
 
-Table 5 lists the clocks. Their names are those of the specification's limits.
+The core clock runs at 1.2 GHz in the func and bist modes. In shift and
+capture the tester drives ``clk`` at 1.0 GHz, and the scan group clocks are
+derived from it, so they keep the 4 ns period and the 1 ns stagger of
+release 1.1. Release 1.1 ran ``clk`` at 1.0 ns in every mode. The constraints
+take the core period of each mode from one setting of the clock file, and
+every bound written as one core period follows it. Table 5 lists the clocks
+by mode. Their names are those of the specification's limits.
 
 Table 5. Clocks
 
-=====================  =================================  =======  =================
-Clock                  Source                             Period   Modes
-=====================  =================================  =======  =================
-clk                    port clk                           1.0 ns   all
-hclk                   port hclk, asynchronous to clk     4.0 ns   all
-scan_clk0..scan_clk3   group clock gate k, from clk       4.0 ns   shift, capture
-                       (rising edge at k ns)
-=====================  =================================  =======  =================
+=====================  =================================  =============  ======================
+Clock                  Source                             func, bist     shift, capture
+=====================  =================================  =============  ======================
+clk                    port clk                           0.833 ns       1.0 ns, from the
+                                                                         tester
+hclk                   port hclk, asynchronous to clk     4.0 ns         4.0 ns, clocks nothing
+scan_clk0..scan_clk3   group clock gate k, from clk       \-             4.0 ns, rising edge
+                                                                         at k ns
+=====================  =================================  =============  ======================
 
 Every flip-flop on a chain belongs to one of four scan groups, fixed in the
 RTL by the group clock that reaches it. Each group clock comes from its own
@@ -274,6 +289,117 @@ The longest chain (724) is 4.2% longer than the shortest (695), inside the
 specification's 5%. A shift takes 724 cycles of 4 ns, 2.9 us. No chain ends
 on a synchronizer's first stage.
 
+4.7 Crossings
+-------------
+
+``clk`` and ``hclk`` meet only at two-flop synchronizers and at words that a
+synchronized handshake holds still. Each crossing path and each asynchronous
+reset input is bounded by a maximum delay without clock latency and has no
+hold check. A bound of one core period means the core period of the mode,
+so it is 0.833 ns in func and bist. A held word thus settles within one core
+period of the toggle that qualifies it, and the receiving side takes the
+word only after that toggle has passed both stages of its synchronizer. The
+fabric reset keeps its 2.2 ns outside the block, so its bound into the core
+is 2.2 ns plus one core period. Table 9 gives the bounds by mode.
+
+Table 9. Crossing bounds
+
+=========================================  =======================  =============================
+Path                                       func, bist               shift, capture
+=========================================  =======================  =============================
+clk to hclk and hclk to clk                0.833 ns                 not timed, since hclk clocks
+                                                                    nothing
+rst_n into the core                        0.833 ns                 1.0 ns
+ahb_hresetn into the core clocks           3.033 ns (2.2 + 0.833)   3.2 ns (2.2 + 1.0)
+scan_in, scan_out and scan_phase, idle     0.833 ns                 \- (2 ns port budget)
+=========================================  =======================  =============================
+
+4.8 Synchronizers
+-----------------
+
+Every synchronizer is a ``sync_2ff`` of two LVT ``DFFHQNx1`` cells, except
+the release of the core reset, which passes through ``reset_sync`` of two
+LVT ``DFFASRHQNx1`` cells. The fabric reset copy in ``clock_reset`` drives
+nothing and is left out. Table 10 lists the synchronizers by the clock that
+samples them.
+
+Table 10. Synchronizers
+
+=================================  ======================================  ======  ===========
+Instance                           Crossing                                Clock   Cell
+=================================  ======================================  ======  ===========
+u_ahb_slave.u_request_sync         request toggle of a core transfer       clk     DFFHQNx1
+u_ahb_slave.u_fabric_reset_sync    ahb_hresetn                             clk     DFFHQNx1
+u_clock_reset.u_reset_sync         release of rst_n                        clk     DFFASRHQNx1
+u_ahb_slave.u_acknowledge_sync     acknowledge toggle of a core transfer   hclk    DFFHQNx1
+u_ahb_slave.u_irq_sync             interrupt level                         hclk    DFFHQNx1
+u_clock_reset.u_core_reset_sync    core reset, to the fabric               hclk    DFFHQNx1
+=================================  ======================================  ======  ===========
+
+The first flop of a synchronizer has one period of its clock to resolve,
+less its own clock-to-QN, the setup of the second flop and the 30 ps setup
+uncertainty. Table 11 reads the two cell figures from the SS Liberty of the
+kit (``asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib``, 0.63 V, 100 C). Each is
+the larger of the rise and fall entries at 20 ps of clock and data
+transition and 2.88 fF of load, the third index of each table, which stands
+for a first flop driving the second one beside it. The clock slew of the
+final layouts is at most 29 ps (Table 7), and the entries at 40 ps of clock
+transition add less than 4 ps to either sum. The 5% late derate adds about
+4 ps more to the clock-to-QN, which the table leaves out.
+
+Table 11. Resolution time of the core-clock synchronizers
+
+=======================================  =================================  ==========  =============
+Figure                                   Liberty entry                      DFFHQNx1    DFFASRHQNx1
+=======================================  =================================  ==========  =============
+clock-to-QN                              CLK to QN, cell_fall and           71.4 ps     79.0 ps
+                                         cell_rise at 20 ps, 2.88 fF
+setup of D                               setup_rising, D and CLK at 20 ps   12.2 ps     19.2 ps
+resolution time at 1.0 ns (release 1.1)  1,000 ps less the three figures    886 ps      872 ps
+resolution time at 0.833 ns              833 ps less the three figures      719 ps      705 ps
+=======================================  =================================  ==========  =============
+
+The grade thus takes 167 ps from the resolution time of every synchronizer
+on ``clk``. The synchronizers on ``hclk`` keep a 4.0 ns period in every mode
+and 3,886 ps to resolve.
+
+The kit gives no metastability time constant, so no MTBF is claimed for the
+block. For one synchronizer the MTBF is exp(t\ :sub:`r` / tau) /
+(T\ :sub:`w` f\ :sub:`clk` f\ :sub:`data`). Two assumptions are made here:
+the window T\ :sub:`w` is 30 ps, the setup of 12.2 ps and the hold of
+18.0 ps at the same entry, and the data changes at most once in two ``hclk``
+cycles (125 MHz), far more often than a core transfer or a reset does. An
+MTBF of 10,000 years, a yardstick and not a limit of the specification,
+then needs tau of at most 17.2 ps at 0.833 ns, against 21.3 ps at 1.0 ns.
+Whatever tau is, the grade divides the MTBF of each synchronizer on ``clk``
+by 1.2 exp(167 ps / tau), which is about 2 x 10\ :sup:`7` at tau = 10 ps.
+
+4.9 Port budgets
+----------------
+
+The port budgets stay in nanoseconds, because the delays of the parser, the
+deparser and the fabric do not shrink with this block's clock. Each budget
+counts from the mean clock arrival at the block's registers. At 0.833 ns
+the header ports therefore take a larger share of the period, as Table 12
+gives.
+
+Table 12. Port budgets as a share of the period
+
+============  ======  ==============================  ==========  ============
+Interface     Budget  Clock in func and bist          Share       At 1.0 ns
+============  ======  ==============================  ==========  ============
+header in     400 ps  clk, 0.833 ns                   48%         40%
+header out    450 ps  clk, 0.833 ns                   54%         45%
+AHB-Lite      2.2 ns  hclk, 4.0 ns                    55%         55%
+scan          2 ns    scan group clock, 4.0 ns        50%         50%
+                      (shift and capture)
+============  ======  ==============================  ==========  ============
+
+After the 30 ps uncertainty, a header input has 403 ps from the west pins to
+the setup of its first register, and a header output 353 ps from its last
+register's clock to the east pins. In shift and capture the header ports
+are timed against ``clk`` at 1.0 ns, as in release 1.1.
+
 5 Floorplan
 ===========
 
@@ -286,9 +412,9 @@ synthesis gave 6,890 um2 of standard cells. The scan flip-flops, the clock
 tree, timing repair and hold buffers were expected to add about 35% on the
 way to the final layout, which gives 9,300 um2 of cells and 19,530 um2 in
 all. That needs 34,900 um2 of core, about 221 x 158 um. The RTL is frozen,
-and the outline with it. Table 9 gives the outline.
+and the outline with it. Table 13 gives the outline.
 
-Table 9. Outline at RTL freeze
+Table 13. Outline at RTL freeze
 
 ===========  =========  ==========  ===========
 Outline      Width      Height      Area
@@ -309,9 +435,9 @@ section 5.5 compares the two.
 5.2 Regions
 -----------
 
-The units are placed from the data flow, as Table 10 gives.
+The units are placed from the data flow, as Table 14 gives.
 
-Table 10. Regions
+Table 14. Regions
 
 ================  =============================================================
 Region            Contents
@@ -335,12 +461,12 @@ south centre      register block, AHB-Lite slave, BIST, clock and reset control
 5.3 Channels
 ------------
 
-Table 11 gives the channels that the macro places leave. Each bank pair
+Table 15 gives the channels that the macro places leave. Each bank pair
 takes 2 x 16.72 um of macros and an 11.5 um channel between their pin
 edges, which holds the compare and the action read. The three gaps between
 the pairs share the rest of the core width.
 
-Table 11. Macro channels
+Table 15. Macro channels
 
 =============================  ==========  ==================================
 Channel                        Size        Holds
@@ -379,13 +505,13 @@ The base layers hold islands of spare cells, so that a late fix can be made
 by a change of the metal and via layers alone. The islands are placed by
 their own stage (``5_spares``), after the scan chains are stitched and
 before the clock tree, and every later stage keeps them. Every island
-contains the cells of Table 12. The kit has no 2:1 multiplexer, so an
+contains the cells of Table 16. The kit has no 2:1 multiplexer, so an
 ``AO22`` with one of the inverters stands in for one. All cells are RVT
 (``_ASAP7_75t_R``), like 94.5% of the cells of the layout, which is also
 the flavour of least leakage. The flops are the kind that the registers
 use.
 
-Table 12. Cells of one island
+Table 16. Cells of one island
 
 ===========================  ======================  =======  ==========
 Kind                         Cell                    Count    Inputs
@@ -459,10 +585,10 @@ and its island's tie cells and nets ``spare_iNN_tielo_N`` and
 ``spare_iNN_tie_N``. The stage lists every spare with its cell and place in
 ``build/layout/spares.txt``, and every island with its centroid and the
 unit's registers that it serves in ``build/layout/spare_islands.txt``.
-Table 13 compares the final layout of release 1.0 (run 24) with the base
+Table 17 compares the final layout of release 1.0 (run 24) with the base
 layout with spares (run 26, the same layout as run 27).
 
-Table 13. Final layout without and with spares
+Table 17. Final layout without and with spares
 
 ========================================  ==============  ==============
 Figure                                    Run 24          With spares
@@ -484,9 +610,9 @@ flip-chip bumps at a 50 um pitch over the block, alternating VDD and VSS.
 The bumps stand at (25 + 50i, 25 + 50j) um from the block's lower-left corner,
 which places the block on the chip's bump grid, and each feeds the M9 straps
 under its pad. The macros' M4 pins join the grid through straps over them.
-Table 14 gives the straps.
+Table 18 gives the straps.
 
-Table 14. Power straps
+Table 18. Power straps
 
 =====  ========  =========  =========================================
 Layer  Width     Pitch      Role
@@ -501,12 +627,12 @@ M9     3.0 um    8.0 um     the bump pads' straps, the block's pins
 The specification allows 3% of static drop on each rail at 1.25 times each
 mode's power. The drop of a resistive grid scales with the current, so the
 functional workload is held to 2.4% at its own power, which is sign-off's
-bar. Table 15 gives the final figures. Sign-off's figure is at 1x, and the
-project's own checks at 1.25x, with the activity of the bench's workload run
-and with the shift fill. All rest on the SRAMs' typical-only views and are
-estimates.
+bar. Table 19 gives the figures of release 1.1's final layout, at a 1.0 GHz
+core clock. Sign-off's figure is at 1x, and the project's own checks at
+1.25x, with the activity of the bench's workload run and with the shift
+fill. All rest on the SRAMs' typical-only views and are estimates.
 
-Table 15. Static drop, final layout
+Table 19. Static drop, release 1.1 final layout
 
 =================================  =============  ==========  ==================
 Workload                           Power          Worst drop  Source
@@ -516,9 +642,12 @@ functional, 1.25x                  70.0 mW        1.31% VSS   own check, run 29
 shift, 1.25x                       24.7 mW        0.52% VSS   own check, run 29
 =================================  =============  ==========  ==================
 
-The worst figure, 1.37% at 1x against the 2.4% bar, leaves 1.0 point of the
-specification's budget, or about 7 mV at 1.25x. That margin is the share that
-the chip can spend on its own grid above the bumps, where the two drops add.
+In release 1.1 the worst figure, 1.37% at 1x against the 2.4% bar, leaves
+1.0 point of the specification's budget, or about 7 mV at 1.25x. That margin
+is the share that the chip can spend on its own grid above the bumps, where
+the two drops add. At 1.2 GHz the cells switch and the macros are read 20%
+more often, so the power and the drop rise and the margin shrinks. The
+share of release 1.2 is taken from its release run.
 
 7 Verification
 ==============
@@ -578,9 +707,9 @@ The change is signed off with ``signoff/mau_cluster_eco.toml``. It holds the
 same limits and settings as the base configuration
 (``signoff/mau_cluster.common.toml``), a ``[frozen]`` table that keeps the
 base layers, pins and outline of ``build/layout/final.def``, and goals of
-its own. Table 16 gives the goals.
+its own. Table 20 gives the goals.
 
-Table 16. Goals of the metal ECO
+Table 20. Goals of the metal ECO
 
 ================  ===========  ======================================
 Figure            No change    With a change
