@@ -147,27 +147,44 @@ rail under its 16 um pad.
 3 Clocks and resets
 ===================
 
-Table 3 gives the clock and reset ports.
+The chip drives ``clk`` at 1.2 GHz in the functional and BIST modes. In the
+scan modes the tester drives ``clk`` at 1.0 GHz, and the block derives from
+it the four 250 MHz scan group clocks, whose edges fall 1 ns apart. Release
+1.1 takes ``clk`` at 1.0 GHz in every mode. Table 3 gives the clocks by
+mode.
 
-Table 3. Clock and reset ports
+Table 3. Clocks by mode
 
-===============  ========  ======================================================
-Port             Period    Note
-===============  ========  ======================================================
-``clk``          1.0 ns    core clock, driven by a buffer no stronger than BUFx8
-``hclk``         4.0 ns    AHB-Lite fabric clock, asynchronous to ``clk``
-``rst_n``        \-        core reset, asserted asynchronously and released inside
-                           the block through a synchronizer
-``ahb_hresetn``  \-        fabric reset, released synchronously to ``hclk`` as AHB
-                           requires, since the fabric domain uses it directly
-===============  ========  ======================================================
+=======  ==========================  ===================================  ==========================
+Mode     ``clk``                     Scan group clocks                    ``hclk``
+=======  ==========================  ===================================  ==========================
+func     0.833 ns (1.2 GHz)          \-                                   4.0 ns, asynchronous
+bist     0.833 ns (1.2 GHz)          \-                                   4.0 ns, asynchronous
+shift    1.0 ns (1.0 GHz), tester    4.0 ns, group ``k`` at ``k`` ns      clocks nothing
+capture  1.0 ns (1.0 GHz), tester    4.0 ns, group ``k`` at ``k`` ns      clocks nothing
+=======  ==========================  ===================================  ==========================
+
+Table 4 gives the clock and reset ports.
+
+Table 4. Clock and reset ports
+
+===============  ======================================================
+Port             Note
+===============  ======================================================
+``clk``          core clock, driven by a buffer no stronger than BUFx8
+``hclk``         AHB-Lite fabric clock, asynchronous to ``clk``
+``rst_n``        core reset, asserted asynchronously and released inside
+                 the block through a synchronizer
+``ahb_hresetn``  fabric reset, released synchronously to ``hclk`` as AHB
+                 requires, since the fabric domain uses it directly
+===============  ======================================================
 
 Each reset must be held low for at least four cycles of each clock. A reset
-of one domain alone leaves the other running, and Table 4 gives what it does
+of one domain alone leaves the other running, and Table 5 gives what it does
 at the ports. Its cycle bounds are those of the interface specification,
 section 5.2.
 
-Table 4. A reset of one domain alone
+Table 5. A reset of one domain alone
 
 =====================  ============================================================
 Reset                  Behaviour at the ports
@@ -184,7 +201,9 @@ Reset                  Behaviour at the ports
 =====================  ============================================================
 
 Port budgets count from the mean clock arrival at the block's registers, as
-the timing views give it.
+the timing views give it. They stay in nanoseconds at 1.2 GHz, so the header
+ports take 48% (in) and 54% (out) of the core period, against 40% and 45%
+at 1.0 GHz.
 
 4 Test
 ======
@@ -193,13 +212,14 @@ the timing views give it.
 --------
 
 ``test_mode`` selects the test clocking and must be static in each mode. With
-it high, the block divides ``clk`` into four scan group clocks of 250 MHz,
-whose rising edges fall 1 ns apart, group ``k`` at ``k`` ns after group 0.
+it high, the tester drives ``clk`` at 1.0 GHz and the block divides it into
+four scan group clocks of 250 MHz, whose rising edges fall 1 ns apart, group
+``k`` at ``k`` ns after group 0.
 They are not ports, so ``scan_phase`` shows their phase: it toggles at each
-rising edge of group 0's clock. Table 5 gives the scan ports. Their budget is
+rising edge of group 0's clock. Table 6 gives the scan ports. Their budget is
 2 ns outside the block each way, against the clock that the table names.
 
-Table 5. Scan ports
+Table 6. Scan ports
 
 ====================  =============  ==========================================
 Port                  Clock          Use
@@ -225,8 +245,8 @@ fabric flip-flops, with the AHB-Lite ports, run on group 2's clock instead of
 4.2 Memory BIST
 ---------------
 
-The BIST runs March C- over all thirteen macros at the core clock in the
-bist mode, started and read over AHB-Lite:
+The BIST runs March C- over all thirteen macros at the core clock of
+1.2 GHz in the bist mode, started and read over AHB-Lite:
 
 1. Clear ``CTRL.RUN`` and wait until ``STATUS.IDLE`` reads 1.
 2. Write 1 to ``BIST_CTRL.START``. A start while the cluster runs, is not
@@ -246,9 +266,10 @@ The block's sign-off measures the static drop from its bumps, taken as ideal
 sources, to every cell, and holds it to the specification's 3% per rail at
 1.25 times each mode's power. Drops in series add, so the drop in the bumps,
 the package and the supply above them comes on top, and the chip must budget
-it from what the block leaves. Table 6 gives the block's measured share.
+it from what the block leaves. Table 7 gives the block's share as release
+1.1 measured it, with a 1.0 GHz core clock.
 
-Table 6. Static drop of the block
+Table 7. Static drop of the block, release 1.1
 
 ===============================  ==========  ==================  ==========================
 Workload                         Power       Drop                Source
@@ -263,8 +284,14 @@ shift, at 1.25 times             24.7 mW     0.52% VSS, 0.45%    own shift-ir, r
 The two functional figures price the macros differently: sign-off takes
 70.3 mW for them, the own check the specification's 33.5 mW with the
 workload's own activity for the cells. Scaled by 1.25, sign-off's figure is
-1.71%. Of the specification's 3%, the block thus leaves at least 1.2 points
-to the chip's grid above the bumps.
+1.71%. Of the specification's 3%, release 1.1 thus leaves at least 1.2
+points to the chip's grid above the bumps.
+
+Release 1.2 runs the core clock at 1.2 GHz, where the cells switch and the
+macros are read 20% more often, so its power and drop are higher and it
+leaves less of the 3% to the chip. The share of release 1.2 is the one that
+its release run measures, and the chip budgets its grid from that figure,
+not from release 1.1's.
 
 6 Estimates
 ===========
