@@ -744,7 +744,7 @@ to the ECO's configuration and ``make eco-views-commit`` copies the views.
 Release 1.1 made ``STATUS.BIST_END`` and ``CTRL.BIST_IRQ_EN`` in metal. Its
 map took 3 spare flip-flops and 17 spare gates of six islands, moved the
 data inputs of three registers and routed 46 nets again (release note,
-section 1.3, and ``runs/metal_eco.rst``). The patch, map and goals of that change are kept in the
+section 2.3, and ``runs/metal_eco.rst``). The patch, map and goals of that change are kept in the
 release commit 6e61a4b. The sources have since held the same logic in the
 register block, where ``bist_irq_en``, ``bist_done_seen`` and ``bist_end``
 are ordinary registers. Synthesis maps them to flip-flops like any other,

@@ -14,17 +14,138 @@ scan in sixteen chains and a March C- memory BIST. Release 1.1 is the
 current one. It keeps the RTL and outline of release 1.0, adds spare cells
 to the base layers, and adds the BIST-end interrupt in metal alone. Later
 commits hold that interrupt in the RTL itself (plan, section 8.3), and no
-layout of those sources has been signed off or released.
+layout of those sources has been signed off or released. Release 1.2, a
+1.2 GHz speed grade of the same block on the same outline and pins, is
+being laid out from those sources.
 
-1 Release 1.1
+1 Release 1.2
 =============
 
-1.1 Sign-off
+1.1 Intent
+----------
+
+Release 1.2 is a 1.2 GHz speed grade of the same block. The core clock runs
+at 0.833 ns in the functional and BIST modes, at SS (0.63 V, 100 C) with
+30 ps of setup uncertainty and 5% OCV, and hold is checked with 10 ps of
+uncertainty at every corner in all four modes. In the scan modes the tester
+drives ``clk`` at 1.0 GHz, so shift and capture keep release 1.1's clocks.
+The outline, pins, layers, utilization target, spare-cell islands, fabric
+clock and port budgets stay those of release 1.1, and the throughput stays
+one header every two cycles, 600 million headers a second. The block is
+laid out anew from the present sources.
+
+No layout has yet been run with the grade's constraints, and release 1.2 is
+not signed off. The last trial of the base flow on the present sources,
+run 32, had release 1.1's 1.0 ns constraints and stopped at global route.
+
+1.2 Changes
+-----------
+
+Table 1 gives what release 1.2 changes against release 1.1. The
+constraints, design description, goal and SRAM power are in commit aa52d75.
+The specification's limits do not change.
+
+.. table:: Table 1. Changes of release 1.2
+
+   ===================  ============================================================
+   Item                 Change
+   ===================  ============================================================
+   constraints          the core period set by mode in the clock file, 833 ps in
+                        func and bist and 1,000 ps in shift and capture, and
+                        taken by every bound of one core period (plan, section
+                        4.7), with ``ahb_hresetn`` into the core bounded to
+                        2.2 ns plus one core period
+   design description   ``design.json`` clocks the core, and so the testbench,
+                        at 0.833 ns
+   goal                 ``signoff/mau_cluster.toml`` holds ``period_ns`` to at
+                        most 0.8334 ns, with its reason in the comment above it,
+                        since a goal takes no reason key
+   SRAM power           each macro read in every cycle is charged 4.8, 3.0 and
+                        1.8 mW, from 4.0, 2.5 and 1.5 pJ a read (plan, section 3)
+   RTL                  the BIST-end interrupt of release 1.1 is held in the
+                        register block as three scanned registers (commit
+                        f5ddc3b), and ``eco/`` holds no patch
+   testbench and model  those of commit 6458d2f, which passed every run at nine
+                        pairs of clock periods, 0.833 ns among them, and which do
+                        not change in this release
+   ===================  ============================================================
+
+1.3 Release 1.1
+---------------
+
+Release 1.1 stays buildable from its release commit 6e61a4b, as section 2.8
+gives. The sign-off command's lock check compares the testbench and model
+with the locked copies, which are now the present bench and model, so the
+lock check of release 1.1's sign-off fails at that commit. Nothing else in
+it changes: its layouts, views, other checks and figures are those of runs
+29 to 31.
+
+1.4 Release 1.1 against release 1.2
+-----------------------------------
+
+Table 2 compares the two releases. The figures of release 1.1 are those of
+its signed-off ECO layout, from the run that the table names. Release 1.2
+has no run yet. Every power and drop figure, and every slack through a
+macro, rests on the macros' typical-only views and is an estimate.
+
+.. table:: Table 2. Release 1.1 against release 1.2
+
+   ===================================  ===============================  ============================  ===========
+   Figure                               Release 1.1                      Source                        Release 1.2
+   ===================================  ===============================  ============================  ===========
+   core clock, func and bist            1.0 ns                           constraints at 6e61a4b        0.833 ns
+   core clock, shift and capture        1.0 ns                           constraints at 6e61a4b        1.0 ns
+   setup, func, SS / TT / FF            +0.144 / +0.267 / +0.318 ns      sign-off, run 29              not yet run
+   setup, bist, SS / TT / FF            +0.144 / +0.267 / +0.318 ns      sign-off, run 29              not yet run
+   setup, shift, SS / TT / FF           +0.174 / +0.277 / +0.329 ns      sign-off, run 29              not yet run
+   setup, capture, SS / TT / FF         +0.174 / +0.277 / +0.329 ns      sign-off, run 29              not yet run
+   hold, func, SS / TT / FF             +0.033 / +0.022 / +0.012 ns      sign-off, run 29              not yet run
+   hold, bist, SS / TT / FF             +0.033 / +0.022 / +0.012 ns      sign-off, run 29              not yet run
+   hold, shift, SS / TT / FF            +0.033 / +0.017 / +0.006 ns      sign-off, run 29              not yet run
+   hold, capture, SS / TT / FF          +0.033 / +0.017 / +0.006 ns      sign-off, run 29              not yet run
+   power, total at 1x                   84.97 mW                         sign-off, run 29              not yet run
+   power, macros                        not recorded                     \-                            not yet run
+   power, clock tree                    4.0 mW                           sign-off, run 29              not yet run
+   power, sequential cells              not recorded                     \-                            not yet run
+   power, combinational cells           not recorded                     \-                            not yet run
+   power, leakage                       not recorded                     \-                            not yet run
+   SLVT share                           1.84% (1,025 of 55,728 cells)    own vt-share, run 29          not yet run
+   LVT share                            not recorded                     \-                            not yet run
+   hold buffers                         2.73% (3,132 cells, 243.0 um2)   own hold-buffers, run 29      not yet run
+   standard-cell area                   8,908.6 um2                      sign-off, run 29              not yet run
+   utilization                          54.8% cells and macros, 55.3%    finish stage and sign-off,    not yet run
+                                        with taps                        run 29
+   drop, functional, 1x                 1.37% VSS (85.0 mW)              sign-off, run 29              not yet run
+   drop, functional, 1.25x              1.31% VSS, 1.16% VDD (70.0 mW)   own func-ir, run 29           not yet run
+   drop, shift, 1.25x                   0.52% VSS, 0.45% VDD (24.7 mW)   own shift-ir, run 29          not yet run
+   synthesized cells                    46,755 (patched RTL)             sign-off, run 29              not yet run
+                                        46,550 (frozen RTL)              sign-off, run 27
+   placed cells                         55,728, spares included          own vt-share, run 29          not yet run
+   RTL changes                          none in the base layers; the     design commit 48f5b4e         BIST-end
+                                        BIST-end interrupt in metal on                                 interrupt in
+                                        20 spare cells                                                 the RTL
+                                                                                                       (f5ddc3b)
+   ===================================  ===============================  ============================  ===========
+
+Run 29's records keep sign-off's total and clock tree power and the own
+functional drop check's total, but no split by macros, sequential and
+combinational cells or leakage. The own vt-share check counts
+SLVT cells alone, so no run records the LVT share. For release 1.0's
+layout, with the same base RTL, run 24's own functional check split its
+56.1 mW at the typical corner into 33.5 mW of macros, 4.65 mW of clock
+tree, 10.93 mW of registers and 7.02 mW of logic, and sign-off priced the
+macros at 70.3 mW and the cells at 14.8 mW (run record "Static drop of both
+workloads", section 3).
+
+2 Release 1.1
+=============
+
+2.1 Sign-off
 ------------
 
-Table 1 gives the commits and runs of release 1.1.
+Table 3 gives the commits and runs of release 1.1.
 
-.. table:: Table 1. Release 1.1
+.. table:: Table 3. Release 1.1
 
    ==========================  ===================================================
    Item                        Value
@@ -67,7 +188,7 @@ base and ECO layouts' ``final.def``, netlists, SPEF, LEF and Liberty views
 equal run 29's byte for byte, and the GDS files differ only in the dates of
 their headers.
 
-1.2 Base layers
+2.2 Base layers
 ---------------
 
 The base layers are those of release 1.0's flow with one new stage, which
@@ -80,7 +201,7 @@ those of release 1.0. The clock tree and the repairs after it were built
 anew around the islands, so the cells and wires differ from release 1.0's,
 with the same targets met (``runs/signoff_base_spares.rst``).
 
-1.3 Change in metal
+2.3 Change in metal
 -------------------
 
 ``STATUS.BIST_END`` sets at the end of every BIST run and ``CTRL.BIST_IRQ_EN``
@@ -92,13 +213,13 @@ resized, fill and taps stay in place, and sign-off's frozen check finds the
 base layers, pins and outline unchanged (plan, section 8). The three new
 registers are on no scan chain.
 
-1.4 Results
+2.4 Results
 -----------
 
-Table 2 gives the main figures of run 29 and of the own checks on its
+Table 4 gives the main figures of run 29 and of the own checks on its
 layout. The README gives every target.
 
-.. table:: Table 2. Main results of release 1.1
+.. table:: Table 4. Main results of release 1.1
 
    ==================================  ==============================================
    Figure                              Run 29
@@ -116,9 +237,9 @@ layout. The README gives every target.
    scan chains                         16 of 695 to 724 flops (4.2%)
    ==================================  ==============================================
 
-Table 3 gives setup and hold by mode and corner after the change.
+Table 5 gives setup and hold by mode and corner after the change.
 
-.. table:: Table 3. Slack of the ECO layout by mode, run 29
+.. table:: Table 5. Slack of the ECO layout by mode, run 29
 
    =======  ==========  ==========  ==========  ==========  ==========  ==========
    Mode     Setup SS    Setup TT    Setup FF    Hold SS     Hold TT     Hold FF
@@ -129,7 +250,7 @@ Table 3 gives setup and hold by mode and corner after the change.
    capture  +0.174 ns   +0.277 ns   +0.329 ns   +0.033 ns   +0.017 ns   +0.006 ns
    =======  ==========  ==========  ==========  ==========  ==========  ==========
 
-1.5 Views delivered
+2.5 Views delivered
 -------------------
 
 The views are built from the ECO layout in ``build/eco/layout`` by ``make
@@ -142,7 +263,7 @@ from the base layout's beyond sign-off's tolerance, among them 11 ps on the
 fall constraint of ``rst_n`` (slow) and about 0.6 ps on ``ahb_hwdata[15]``
 (fast); the others were not read one by one.
 
-1.6 Known limitations
+2.6 Known limitations
 ---------------------
 
 * The three registers of the change are on no scan chain. Their state can be
@@ -170,7 +291,7 @@ sources' bench checks the same-cycle rules of ``BIST_END``, ``CONFLICT`` and
 periods that were run, and catches every mutant of the draw, but no layout of those sources is signed off
 (``runs/bench_clock_ratios.rst``).
 
-1.7 Rebuilding release 1.0
+2.7 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 is rebuilt from its design commit 26d9ee1: ``make signoff`` in a
@@ -179,7 +300,7 @@ release commit 0d21525 holds its documents and figures. The flow of release
 1.1 places spare cells, so later commits no longer build release 1.0's
 layout.
 
-1.8 Rebuilding release 1.1
+2.8 Rebuilding release 1.1
 --------------------------
 
 Release 1.1 is rebuilt from its release commit 6e61a4b. Later commits no
@@ -197,9 +318,9 @@ not yet look for. From any clone of the repository:
    make signoff SIGNOFF_ARGS=
    make signoff-base SIGNOFF_ARGS=
 
-Table 4 gives what each command does at that commit.
+Table 6 gives what each command does at that commit.
 
-.. table:: Table 4. Commands at the release commit
+.. table:: Table 6. Commands at the release commit
 
    ======================================================  ============================================
    Command                                                 Result
@@ -221,20 +342,21 @@ Table 4 gives what each command does at that commit.
 
 With ``SIGNOFF_ARGS`` empty, sign-off's record check holds the figures to the
 ones that run 29 recorded in ``runs/signoff.csv``, where the default
-``--record`` would write them again. ``make eco-final`` alone is enough for
+``--record`` would write them again. The lock check of both sign-off runs
+now fails, as section 1.3 gives. ``make eco-final`` alone is enough for
 the GDS and views. Run 29, the whole ``make signoff`` from a clean checkout,
 took 55 minutes. Two sign-off runs side by side left 1 GB of 47 GB free in
 run 28, so the two are run one after the other.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
-2.1 Sign-off
+3.1 Sign-off
 ------------
 
-Table 5 gives the commits and runs of release 1.0.
+Table 7 gives the commits and runs of release 1.0.
 
-.. table:: Table 5. Release 1.0
+.. table:: Table 7. Release 1.0
 
    ==========================  ===================================================
    Item                        Value
@@ -261,7 +383,7 @@ port's edge, one verdict for the drop checks). The flow rebuilt after them
 gives run 24's ``final.def``, LEF and Liberty byte for byte. No RTL, constraint, flow or configuration file
 differs between the two, so the layout of run 24 is the released layout.
 
-2.2 Views delivered
+3.2 Views delivered
 -------------------
 
 ``make final`` builds the views from the final database, and the
@@ -271,13 +393,13 @@ rebuilt check holds them equal to the ones that run 24 built. The GDS, the
 netlists with and without physical cells, the SPEF of both corners and the
 SDC of each of the four modes are built, not committed.
 
-2.3 Results
+3.3 Results
 -----------
 
-Table 6 gives the main figures of run 24 and of the own checks on its
+Table 8 gives the main figures of run 24 and of the own checks on its
 layout. The README gives every target.
 
-.. table:: Table 6. Main results of release 1.0
+.. table:: Table 8. Main results of release 1.0
 
    ==================================  ==============================================
    Figure                              Run 24
@@ -293,7 +415,7 @@ layout. The README gives every target.
    scan chains                         16 of 695 to 724 flops (4.2%)
    ==================================  ==============================================
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 * The SRAM macros have typical-only Liberty views. Every timing figure of a
