@@ -9,8 +9,9 @@ Design review findings
 
 The plan was reviewed against the requirements alone, before design work,
 by working concrete cases through it. A second reading of the plan and the
-requirements later gave six more cases. Each finding below was shown with a
-failing case. The plan and the interface specification carry every fix, and
+requirements later gave six more cases, and the plan of the 1.2 GHz speed
+grade was reviewed against the requirements and release 1.1. Each finding
+below was shown with a failing case. The plan and the interface specification carry every fix, and
 each row names the bench run (``+test=NAME`` of the top-level testbench), the
 flow step or the script that covers it.
 
@@ -85,4 +86,35 @@ S5    A core reset between two header beats       serious   A beat with ``hdr_in
 S6    With lookups in rows 0 to 3 one empty       serious   The distributor loads nothing while a       ``conflict``: a table command under the
       slot frees no bank cycle, so a table                  match or action command is pending, for     conflicting schedule completes within
       command waits forever                                 any schedule                                the bound
+====  ==========================================  ========  ==========================================  ==========================================
+
+3 Speed grade review
+====================
+
+The review of the 1.2 GHz speed grade also found that the testbench failed
+two runs at clock ratios other than whole ones. Both were corrected in the
+bench before it was frozen for the grade (run record "Testbench at other
+clock ratios"). Table 3 lists its findings on the documents, the own checks
+and the sign-off configuration.
+
+Table 3. Speed grade review
+
+====  ==========================================  ========  ==========================================  ==========================================
+ID    Failing case                                Severity  Fix                                         Cover
+====  ==========================================  ========  ==========================================  ==========================================
+G1    The integration notes state the block's     serious   The notes give release 1.1's share as       Own ``func-ir`` on the 1.2 layout and the
+      share of the chip's 3% drop from 1.0 GHz              1.1's and take release 1.2's from the 1.2   drop figure of the 1.2 release run, which
+      figures, at least 1.2 points left to the              release run, and their clock table by       the notes' share must match
+      chip. At 1.2 GHz the power scales from 85             mode says that the tester drives ``clk``
+      to about 102 mW and the drop at 1.25                  at 1.0 GHz in shift and capture
+      times to about 2.1%, which leaves about
+      0.9 points
+G2    The own functional drop check runs the      moderate  The check passes the design's core period   ``make func-ir``, whose log gives the
+      workload bench at its default 1.0 ns, so              to the workload run, scales each macro's    period used, and the fault that ``make
+      the cells' activity stays that of 1.0 GHz             read power from its energy per read, and    check-faults`` plants for it, on which
+      and the drop is under-reported at 1.2 GHz             prints the period in its log                ``func-ir`` must fail
+G3    A goal takes no reason key, and an          minor     The reason of the period goal is a comment  ``signoff validate
+      unknown key ends the run SIGNOFF ERROR,               above it in ``signoff/mau_cluster.toml``    signoff/mau_cluster.toml``
+      so the period goal cannot carry its                   (commit aa52d75)
+      reason as a key
 ====  ==========================================  ========  ==========================================  ==========================================
