@@ -7,8 +7,12 @@ processors, and returns the updated vectors in order to the deparser, one
 header every two cycles. Lookups reach four exact-match ways and their action
 banks through a shared crossbar, and the tables, the schedule and a March C-
 memory BIST are reached over AHB-Lite on the 250 MHz fabric clock. The block
-is one flat ASAP7 layout at 1.0 GHz with staggered-shift full scan, about
-50,000 cells and 13 SRAM macros.
+is one flat ASAP7 layout with staggered-shift full scan, about 50,000 cells
+and 13 SRAM macros. Release 1.1 is signed off with a 1.0 GHz core clock. The
+block is now being re-implemented as a 1.2 GHz speed grade, release 1.2, on
+the same outline and pins, with the core clock at 0.833 ns in functional and
+BIST mode and at 1.0 GHz from the tester in the scan modes. Nothing of
+release 1.2 is signed off.
 
 ![Routed layout, cells and macros](doc/mau_cluster_layout.png)
 
@@ -27,20 +31,24 @@ run signoff/mau_cluster_eco.toml --release` at the release commit 6e61a4b,
 ended `SIGNOFF PASS` with nothing open (run 30), as did `signoff run
 signoff/mau_cluster.toml --release` on the same build's base layout (run
 31).
-The release note is `doc/release.rst`, which also keeps release 1.0 and
-says how release 1.1 is rebuilt from its release commit.
+The release note is `doc/release.rst`, which also gives what release 1.2
+changes, keeps release 1.0 and says how release 1.1 is rebuilt from its
+release commit.
 
 **Present sources, not signed off.** The sources now hold the BIST-end
-interrupt in the RTL, model and bench, and `eco/` holds no change. The next
-release will be a new layout of these sources, in which the interrupt's
-three registers are ordinary scanned registers. No layout of them is signed
-off yet, so every figure below is release 1.1's. A trial of the base flow
-on them stops at global route (run 32), and that miss stands in
-`signoff/pending`. Their function checks pass: `signoff run
-signoff/mau_cluster.toml --only design,bench,coverage,mutants` at commit
-337d184 gives 16 of 16 bench items, 99.68% of lines and 99.65% of branches,
-and 30 of 30 and 20 of 20 mutants, and gives the same on a copy whose
-`design.json` sets the core clock to 0.833 ns. `make bench-ratios` at the
+interrupt in the RTL, model and bench, and `eco/` holds no change. Their
+constraints, design description and sign-off configuration are those of the
+1.2 GHz grade (commit aa52d75). Release 1.2 will be a new layout of these
+sources, in which the interrupt's three registers are ordinary scanned
+registers. No layout of them is signed off yet, so every figure below is
+release 1.1's. A trial of the base flow on them, with release 1.1's 1.0 ns
+constraints, stops at global route (run 32), and that miss stands in
+`signoff/pending`. No layout has been run with the grade's constraints.
+Their function checks pass: `signoff run signoff/mau_cluster.toml --only
+design,bench,coverage,mutants` at commit 337d184 gives 16 of 16 bench
+items, 99.68% of lines and 99.65% of branches, and 30 of 30 and 20 of 20
+mutants, and gives the same on a copy whose `design.json` sets the core
+clock to 0.833 ns. `make bench-ratios` at the
 same commit passes every run at each of nine pairs of periods (clk 0.8,
 0.833 and 1.0 ns against hclk 3.96, 4.0 and 4.04 ns), and the bench checks
 the same-cycle rules of `CONFLICT`, `CONFLICT_COUNT` and `BIST_END` in exact
@@ -49,6 +57,8 @@ were not run.
 
 ## Targets and results
 
+The table gives release 1.1's targets and figures, with the core clock at
+1.0 GHz. Release 1.2 keeps every other target and has no figures yet.
 Figures come from run 29 (commit 48f5b4e, `make signoff` from a clean
 checkout), from sign-off's report on the ECO layout or, where the source
 says so, from the project's own checks on the same layout. The run table and
@@ -58,7 +68,8 @@ derated by 10%, and are estimates, as are all power and drop figures.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 1.0 GHz | +0.144 ns func and bist, +0.174 ns shift and capture | sign-off run 29 | met |
+| Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 1.0 GHz (release 1.1) | +0.144 ns func and bist, +0.174 ns shift and capture | sign-off run 29 | met |
+| Core clock of release 1.2, same conditions | 1.2 GHz (0.833 ns) in func and bist, 1.0 GHz in shift and capture | not yet run | | open |
 | Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.012 ns func and bist, +0.006 ns shift and capture (FF); +0.033 ns at SS | sign-off run 29 | met |
 | Fabric clock | 250 MHz, asynchronous | timed in every mode; 16 crossings listed | sign-off run 29 | met |
 | Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 29 | met |
@@ -75,7 +86,7 @@ derated by 10%, and are estimates, as are all power and drop figures.
 | Hold buffers | under 8% of cell area, all modes | 2.73% (3,132 cells, 243.0 of 8,908.6 um2) | own hold-buffers, run 29 | met |
 | Static drop, functional workload | 3% at 1.25x | 1.31% VSS, 1.16% VDD at 1.25x (70.0 mW); sign-off 1.37% at 1x (85.0 mW) | own func-ir and sign-off, run 29 | met |
 | Static drop, shift | 3% at 1.25x | 0.45% VDD, 0.52% VSS (24.7 mW) | own shift-ir, run 29 | met |
-| Throughput | 2.0 cycles a packet | 2.0 | sign-off run 29 (bench workload run) | met |
+| Throughput | 2.0 cycles a packet (600 Mpackets/s at 1.2 GHz) | 2.0 | sign-off run 29 (bench workload run) | met |
 | Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items (12 runs); 99.7% and 99.7%; 30 of 30 and 20 of 20 | sign-off run 29 | met |
 | Bench at other clock ratios (present sources) | every run at clk 0.80 to 1.0 ns and hclk 3.9 to 4.1 ns | 135 of 135 runs at nine pairs of periods; function checks pass at clk 1.0 and 0.833 ns with 30 of 30 and 20 of 20 mutants | `make bench-ratios` and `signoff run --only design,bench,coverage,mutants`, commit 337d184 | met at the pairs run; periods between them not run |
 | Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 29 | met |
@@ -99,8 +110,8 @@ committed: the layout by `make doc/mau_cluster_layout.png` and the maps by
 | Document | Contents |
 |---|---|
 | `doc/interface.rst` | the specification: ports, framing, processing, tables, registers, resets, test |
-| `doc/plan.rst` | units, pipeline, memories, clocks, clock tree and scan chains, floorplan, channels, spare cells, power budget and metal-only changes, from the final figures |
-| `doc/release.rst` | releases 1.1 and 1.0: commits, sign-off and release runs, views, known limitations and how each is rebuilt |
+| `doc/plan.rst` | units, pipeline, memories, clocks by mode, crossings, synchronizers and port budgets, clock tree and scan chains, floorplan, channels, spare cells, power budget and metal-only changes, from the final figures |
+| `doc/release.rst` | release 1.2 in preparation, releases 1.1 and 1.0: commits, sign-off and release runs, views, known limitations and how each is rebuilt |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/integration.rst` | views, placement on the bump grid, clocks, test and drop share for the chip |
 | `tb/README.rst` | testbench runs and what they check |
@@ -154,7 +165,9 @@ Other targets:
 
 Every target in the table is met by release 1.1. The present sources miss
 one: their base flow stops at global route (run 32), which
-`signoff/pending` lists with its figure. What stays open is below.
+`signoff/pending` lists with its figure. Release 1.2 has no layout at its
+1.2 GHz constraints yet, so none of its figures is known. What stays open
+is below.
 
 - In release 1.1 the three registers of the metal ECO are spare
   flip-flops on no scan chain, so at most 138 stuck-at fault sites (0.03%)
