@@ -36,6 +36,9 @@ check_sim = $(SIM) -nospecify $(if $(5),+incdir+$(5)) --top $(1) --seed 1 -f $(2
 # $(call bench_sim_template,FILE_LIST)
 bench_sim_template = $(SIM) -nospecify --timescale 1ns/1ps --top mau_cluster_tb --seed 1 -f $(1) @ARGS@ > @LOG@ 2>&1
 
+# A failed concurrent assertion in a simulation log
+sim_assertion_failed = grep -q "\[ProcAssertFail\]" $(1)
+
 # Four-state run of a testbench with a second top beside it:
 # $(call check_sim_beside,TOP,SECOND_TOP,FILE_LIST,LOG,PLUSARGS)
 check_sim_beside = $(SIM) -nospecify --top $(1) --top $(2) --seed 1 -f $(3) $(5) > $(4) 2>&1
