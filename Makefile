@@ -398,10 +398,12 @@ bench-ratios: scripts/bench_ratios.py design.json $(SIM_CELLS) $(MACRO_MODELS) $
 	  --sim '$(call bench_sim_template,$(CHECKS)/ratios/files.f)'
 
 # Faults planted in a copy of the RTL, each of which one run must fail on:
-# the same-cycle rules, the cycle of BIST_END and a write held back by a
-# request from before a fabric reset, at a ratio that is not whole
+# the same-cycle rules, the cycle of BIST_END, a write held back by a
+# request from before a fabric reset, at a ratio that is not whole, and an
+# input ready register high in reset, which the assertion at the core reset
+# gates must catch
 BENCH_FAULTS := conflict_w1c_wins:conflict count_event_wins:conflict launch_held_write:fabric_reset \
-                bist_end_w1c_wins:bist_irq bist_end_late:bist_irq
+                bist_end_w1c_wins:bist_irq bist_end_late:bist_irq ready_in_reset:core_reset
 
 .PHONY: bench-faults
 bench-faults: design.json $(SIM_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) \
@@ -420,6 +422,8 @@ bench-faults: design.json $(SIM_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILE
 	  sh -c "$$command"; \
 	  if grep -q "^BENCH FAIL" $$dir/run.log; then \
 	    echo "$$name: $$run failed as it must  $$(grep -m1 '^BENCH FAIL' $$dir/run.log)"; \
+	  elif $(call sim_assertion_failed,$$dir/run.log); then \
+	    echo "$$name: $$run failed as it must  on an assertion of the RTL"; \
 	  elif grep -q "^BENCH PASS" $$dir/run.log; then \
 	    echo "$$name: $$run passed, a fault was missed"; status=1; \
 	  else \
