@@ -290,6 +290,7 @@ FUNC_IR_NETLIST ?= $(LAYOUT)/views/$(DESIGN_TOP).v
 FUNC_IR_SPEF  ?= $(LAYOUT)/views/$(DESIGN_TOP)_slow.spef
 FUNC_IR_SDC   ?= constraints/func.sdc
 FUNC_IR_BUMPS ?=
+FUNC_IR_PERIOD_NS ?= $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
 RUN_LABEL     ?= commit $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),$(comma) with local changes)
 BIST_NETLIST  ?= $(LAYOUT)/views/$(DESIGN_TOP).v
 BIST_MODELS   ?= $(MACRO_MODELS)
@@ -472,24 +473,31 @@ build/checks/sim/%_read_hold.v: models/%.v
 	@grep -q "rd_out <= rd_out;" $@ || { echo "$<: no unknown read word replaced"; rm -f $@; exit 1; }
 
 # The bench's workload run on the netlist of the database gives the activity
-# of every cell pin over 1,000 headers in steady state.
+# of every cell pin over 1,000 headers in steady state. It runs at the clk
+# period of design.json, or of FUNC_IR_PERIOD_NS where given, and states the
+# period that it measured, which func_ir.tcl holds to the period of clk in the
+# constraints. The workload's file sets the time unit of the bench, which
+# sets none, so it comes just before the bench's files.
 func-ir: scripts/func_ir.tcl scripts/ir_map.py flow/drop.tcl flow/settings/pdn.tcl tests/power/workload_activity.sv \
-         $(CHECK_DELAYED_CELLS) $(CHECK_PHYSICAL_CELLS) $(READ_HOLD_MODELS)
+         design.json $(CHECK_DELAYED_CELLS) $(CHECK_PHYSICAL_CELLS) $(READ_HOLD_MODELS)
 	@mkdir -p $(CHECKS)/func_ir
-	@rm -f $(CHECKS)/func_ir/workload.vcd $(CHECKS)/func_ir/voltage_*.csv
+	@rm -f $(CHECKS)/func_ir/workload.vcd $(CHECKS)/func_ir/voltage_*.csv $(CHECKS)/func_ir/sim.log
+	@[ -n "$(FUNC_IR_PERIOD_NS)" ] || { echo "func-ir FAIL  no clk period in design.json"; exit 1; }
 	@printf '%s\n' $(CHECK_DELAYED_CELLS) $(CHECK_PHYSICAL_CELLS) $(READ_HOLD_MODELS) $(FUNC_IR_NETLIST) \
-	  $(BENCH_FILES) tests/power/workload_activity.sv > $(CHECKS)/func_ir/files.f
+	  tests/power/workload_activity.sv $(BENCH_FILES) > $(CHECKS)/func_ir/files.f
+	@echo "workload at a clk period of $(FUNC_IR_PERIOD_NS) ns"
 	@$(call check_sim_beside,mau_cluster_tb,workload_activity,$(CHECKS)/func_ir/files.f,$(CHECKS)/func_ir/sim.log, \
-	  +test=workload +activity_vcd=$(CHECKS)/func_ir/workload.vcd); simulated=$$?; \
+	  +test=workload +period_ns=$(FUNC_IR_PERIOD_NS) +activity_vcd=$(CHECKS)/func_ir/workload.vcd); simulated=$$?; \
 	grep -h "^activity\|^ERROR\|error" $(CHECKS)/func_ir/sim.log | head -8; \
 	if [ $$simulated -ne 0 ] || ! grep -q "^activity: 1000 headers" $(CHECKS)/func_ir/sim.log; then \
 	  echo "func-ir FAIL  no workload activity from $(FUNC_IR_NETLIST), log in $(CHECKS)/func_ir/sim.log"; exit 1; \
 	fi
 	@FUNC_IR_DIR=$(CHECKS)/func_ir FUNC_IR_DB=$(FUNC_IR_DB) FUNC_IR_SDC=$(FUNC_IR_SDC) FUNC_IR_SPEF=$(FUNC_IR_SPEF) \
 	FUNC_IR_VCD=$(CHECKS)/func_ir/workload.vcd FUNC_IR_SCOPE=mau_cluster_tb/dut FUNC_IR_BUMPS=$(FUNC_IR_BUMPS) \
+	FUNC_IR_SIM_LOG=$(CHECKS)/func_ir/sim.log \
 	  $(call check_pnr,scripts/func_ir.tcl,$(CHECKS)/func_ir/func_ir.log); \
 	status=$$?; \
-	grep -h "^activity\|^power\|^drop\|^func-ir\|ERROR\|FLOW-FAIL" $(CHECKS)/func_ir/func_ir.log; \
+	grep -h "^period\|^activity\|^power\|^drop\|^func-ir\|ERROR\|FLOW-FAIL" $(CHECKS)/func_ir/func_ir.log; \
 	grep -q "^func-ir PASS" $(CHECKS)/func_ir/func_ir.log || status=1; \
 	if [ -f $(CHECKS)/func_ir/voltage_VSS.csv ]; then \
 	  python3 scripts/ir_map.py --dir $(CHECKS)/func_ir --bumps $(or $(FUNC_IR_BUMPS),$(CHECKS)/func_ir) \
@@ -524,8 +532,10 @@ own-checks-final:
 # nothing; a stuck bit in the model of action bank 2, which must be the one
 # macro named; every cell made SLVT; every buffer listed as a hold cell; and
 # a single bump for each rail, at the south-west corner, for both drop
-# checks, each of which must fail on its drop figures; the LEF abstract with
-# its supply pins on M8; and the slow timing view given as the fast one.
+# checks, each of which must fail on its drop figures; the functional
+# workload run at 1.0 ns, which the functional drop check must fail on its
+# period; the LEF abstract with its supply pins on M8; and the slow timing
+# view given as the fast one.
 FAULTS := $(CHECKS)/faults
 
 check-faults: scripts/scan_shift_break.py
@@ -561,6 +571,8 @@ check-faults: scripts/scan_shift_break.py
 	grep -q "^shift-ir FAIL  VDD" $(FAULTS)/$$name.log || { echo "$$name: not failed on the drop"; status=1; }; \
 	name=func-ir-one-bump; expect_fail func-ir FUNC_IR_BUMPS=$(FAULTS)/bumps; \
 	grep -q "^func-ir FAIL  VDD" $(FAULTS)/$$name.log || { echo "$$name: not failed on the drop"; status=1; }; \
+	name=func-ir-period; expect_fail func-ir FUNC_IR_PERIOD_NS=1.0; \
+	grep -q "^func-ir FAIL  workload clk period" $(FAULTS)/$$name.log || { echo "$$name: not failed on the period"; status=1; }; \
 	mkdir -p $(FAULTS)/lef; ln -sf $(abspath $(LAYOUT))/final.odb $(FAULTS)/lef/final.odb; \
 	sed 's/LAYER M9 ;/LAYER M8 ;/' $(VIEWS)/$(DESIGN_TOP).lef > $(FAULTS)/lef/supply_m8.lef; \
 	name=lef-supply-m8; \

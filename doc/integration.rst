@@ -266,6 +266,13 @@ workload's own activity for the cells. Scaled by 1.25, sign-off's figure is
 1.71%. Of the specification's 3%, the block thus leaves at least 1.2 points
 to the chip's grid above the bumps.
 
+These figures are of run 29, whose ``clk`` ran at 1.0 ns. The own check now
+runs the bench's workload at the ``clk`` period of ``design.json``, and fails
+unless the period that the run measured is within 1 ps of the period of
+``clk`` in the functional constraints. It takes each macro's energy per read,
+4.0, 2.5 and 1.5 pJ (the specification's read power at 1.0 GHz), once in
+that period.
+
 6 Estimates
 ===========
 

@@ -135,6 +135,12 @@ fakeram_256x64     4      action bank           16.72 x 42.0   2.5 mW      0.2 m
 fakeram7_128x64    5      instruction memory    16.72 x 21.6   1.5 mW      0.2 mW
 =================  =====  ====================  =============  ==========  ======
 
+The read power is the specification's at 1.0 GHz with each macro read in
+every cycle, so 4.0, 2.5 and 1.5 pJ per read. The drop estimate of
+``make ir`` and the own check ``func-ir`` take that energy once in every
+period of ``clk`` in the functional constraints. The shift power is the
+specification's own figure for shift mode.
+
 A table command waits for a cycle in which no lookup uses its macro. A lookup
 holds the match banks for one cycle and the action banks for the next, so a
 schedule with a lookup in every cycle leaves no free cycle. While a command to
@@ -503,8 +509,11 @@ mode's power. The drop of a resistive grid scales with the current, so the
 functional workload is held to 2.4% at its own power, which is sign-off's
 bar. Table 15 gives the final figures. Sign-off's figure is at 1x, and the
 project's own checks at 1.25x, with the activity of the bench's workload run
-and with the shift fill. All rest on the SRAMs' typical-only views and are
-estimates.
+and with the shift fill. The workload runs at the ``clk`` period of
+``design.json``, which the check holds to the period of ``clk`` in the
+functional constraints, and the macros' read power is taken at that period.
+The figures of run 29 are at a 1.0 ns ``clk``. All rest on the SRAMs'
+typical-only views and are estimates.
 
 Table 15. Static drop, final layout
 

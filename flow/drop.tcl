@@ -111,6 +111,27 @@ proc format_groups {groups} {
     [expr {[dict get $groups registers] * 1e3}] [expr {[dict get $groups logic] * 1e3}]]
 }
 
+# Period in s of the one clock of that name in the constraints read. A missing
+# or repeated clock raises an error.
+proc clock_period {name} {
+  set clocks [get_clocks -quiet $name]
+  if {[llength $clocks] != 1} {
+    error "[llength $clocks] clocks named $name in the constraints"
+  }
+  return [sta::time_ui_sta [get_property $clocks period]]
+}
+
+# Read power in W of a macro instance read once in every period, in s, from
+# its energy per read. A macro without one raises an error.
+proc macro_read_power {inst period} {
+  global macro_read_energy
+  set master [[$inst getMaster] getName]
+  if {![dict exists $macro_read_energy $master]} {
+    error "no read energy for macro $master"
+  }
+  return [expr {[dict get $macro_read_energy $master] / $period}]
+}
+
 proc set_grid_power {power scale} {
   dict for {inst watts} $power {
     set_pdnsim_inst_power -inst [$inst getName] -power [expr {$watts * $scale}]

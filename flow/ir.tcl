@@ -25,10 +25,16 @@ set_power_activity -global -activity $switching_activity
 set_power_activity -input -activity $switching_activity
 set power [cell_power 1]
 
-# Macros draw their read power from the specification's table
+# Macros draw their energy per read in every period of clk in the
+# constraints, each macro read every cycle
+if {[catch {clock_period clk} period]} {
+  stage_failed "no core period in $::env(SDC): $period"
+}
 set macro_total 0.0
 foreach inst [macro_instances] {
-  set watts [dict get $macro_power [[$inst getMaster] getName]]
+  if {[catch {macro_read_power $inst $period} watts]} {
+    stage_failed $watts
+  }
   set_pdnsim_inst_power -inst [$inst getName] -power $watts
   set macro_total [expr {$macro_total + $watts}]
 }
@@ -41,8 +47,8 @@ set core_um2 [expr {[$core dx] * [$core dy] / double([[ord::get_db_block] getDbU
 set plan_total [expr {$plan_power_density * $core_um2 / 1e6}]
 set scale [expr {max(1.0, ($plan_total - $macro_total) / $cell_total)}]
 set_grid_power $power $scale
-puts [format "power: cells %.1f mW, macros %.1f mW, plan %.1f mW, cells scaled by %.2f to %.1f mW in all" \
-  [expr {$cell_total * 1e3}] [expr {$macro_total * 1e3}] [expr {$plan_total * 1e3}] $scale \
+puts [format "power: cells %.1f mW, macros %.1f mW at a clk period of %.1f ps, plan %.1f mW, cells scaled by %.2f to %.1f mW in all" \
+  [expr {$cell_total * 1e3}] [expr {$macro_total * 1e3}] [expr {$period * 1e12}] [expr {$plan_total * 1e3}] $scale \
   [expr {($cell_total * $scale + $macro_total) * 1e3}]]
 
 # ------------------------------------------------------------------------------

@@ -53,9 +53,12 @@ set switching_activity  0.2
 # Power density of the plan in W/mm2, the least that the grid is judged at
 set plan_power_density  3.0
 
-# Macro read power in functional mode, in W, each macro read every cycle
-set macro_power {
-  fakeram_256x128   4.0e-3
-  fakeram_256x64    2.5e-3
-  fakeram7_128x64   1.5e-3
+# Macro energy per read in J: the specification's read power of 4.0, 2.5 and
+# 1.5 mW at 1.0 GHz, each macro read every cycle. The drop estimate and the
+# functional drop check divide it by the period of clk in the constraints
+# that they read, so the power follows the core clock.
+set macro_read_energy {
+  fakeram_256x128   4.0e-12
+  fakeram_256x64    2.5e-12
+  fakeram7_128x64   1.5e-12
 }

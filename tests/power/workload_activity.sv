@@ -4,7 +4,16 @@
 
 // Runs beside mau_cluster_tb as a second top. The first headers at the output
 // are skipped, the cluster's cells are dumped over the next headers, and the
-// run ends there, so the dump holds no reset, BIST or drain.
+// run ends there, so the dump holds no reset, BIST or drain. The activity line
+// states the clk period measured over the window, from the falling edges of
+// mau_cluster_tb.clk, which the drop check holds to the constraints' period.
+//
+// The bench sets no time unit and takes the last one set before it. This file
+// is listed just before the bench's, so that the bench runs in fs steps. In
+// the cell models' 10 ps a half period of 0.4165 ns would be 0.42 ns, and in
+// 1 ps 0.417 ns.
+`timescale 1ns/1fs
+
 module workload_activity;
 
   string   vcd_file       = "workload.vcd";
@@ -40,8 +49,9 @@ module workload_activity;
 
       if (headers == skip_headers + window_headers) begin
         $dumpflush;
-        $display("activity: %0d headers in %0d clk cycles, %0.3f to %0.3f ns, in %s",
-                 window_headers, cycle - first_cycle, first_time, $realtime, vcd_file);
+        $display("activity: %0d headers in %0d clk cycles, clk period %0.4f ns, %0.3f to %0.3f ns, in %s",
+                 window_headers, cycle - first_cycle, ($realtime - first_time) / (cycle - first_cycle),
+                 first_time, $realtime, vcd_file);
         $finish;
       end
     end
