@@ -293,6 +293,13 @@ leaves less of the 3% to the chip. The share of release 1.2 is the one that
 its release run measures, and the chip budgets its grid from that figure,
 not from release 1.1's.
 
+These figures are of run 29, whose ``clk`` ran at 1.0 ns. The own check now
+runs the bench's workload at the ``clk`` period of ``design.json``, and fails
+unless the period that the run measured is within 1 ps of the period of
+``clk`` in the functional constraints. It takes each macro's energy per read,
+4.0, 2.5 and 1.5 pJ (the specification's read power at 1.0 GHz), once in
+that period.
+
 6 Estimates
 ===========
 
