@@ -106,11 +106,11 @@ $(LAYOUT)/3_pdn.md5: flow/pdn.tcl flow/settings/pdn.tcl $(SETTINGS) $(LAYOUT)/2_
 $(LAYOUT)/3_pdn.odb: $(LAYOUT)/3_pdn.md5
 	$(call run_stage,3_pdn,flow/pdn.tcl)
 
-$(LAYOUT)/4_place.md5: flow/place.tcl flow/settings/place.tcl $(SETTINGS) $(LAYOUT)/3_pdn.odb
+$(LAYOUT)/4_place.md5: flow/place.tcl flow/settings/place.tcl flow/settings/route.tcl $(SETTINGS) $(LAYOUT)/3_pdn.odb
 $(LAYOUT)/4_place.odb: $(LAYOUT)/4_place.md5
 	$(call run_stage,4_place,flow/place.tcl)
 
-$(LAYOUT)/5_place.md5: flow/scan_stitch.tcl flow/settings/scan.tcl flow/settings/place.tcl $(SETTINGS) $(LAYOUT)/4_place.odb
+$(LAYOUT)/5_place.md5: flow/scan_stitch.tcl flow/settings/scan.tcl flow/settings/place.tcl flow/settings/route.tcl $(SETTINGS) $(LAYOUT)/4_place.odb
 $(LAYOUT)/5_place.odb: $(LAYOUT)/5_place.md5
 	$(call run_stage,5_place,flow/scan_stitch.tcl)
 

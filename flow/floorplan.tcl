@@ -109,6 +109,49 @@ foreach {p orient side inset} $instruction_place {
 check_macros $macro_channel_min
 
 # ------------------------------------------------------------------------------
+# Corner keep-outs
+# ------------------------------------------------------------------------------
+
+puts "corner keep-outs:"
+set block [ord::get_db_block]
+foreach {kind edge inside outside depth} $corner_keepouts {
+  set master [set ${kind}_master]
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+
+    # Pins on the west edge in R0, on the east edge when mirrored
+    set east [expr {([$inst getOrient] eq "MY") == ($edge eq "pin")}]
+    if {$east} {
+      set left [expr {$x1 - $inside}]
+      set right [expr {$x1 + $outside}]
+    } else {
+      set left [expr {$x0 - $outside}]
+      set right [expr {$x0 + $inside}]
+    }
+    if {$kind eq "match_bank"} {
+      set bottom [expr {$y0 - $depth}]
+      set top $y0
+    } else {
+      set bottom $y1
+      set top [expr {$y1 + $depth}]
+    }
+
+    set blockage [odb::dbBlockage_create $block \
+      [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+      [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]]
+    $blockage setSoft
+    puts [format "  %-56s %-4s %8.3f %8.3f %8.3f %8.3f" [$inst getName] $edge $left $bottom $right $top]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 

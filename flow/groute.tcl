@@ -72,7 +72,24 @@ close $file
 puts "hold repair on global routes: $added cells added"
 
 detailed_placement
-global_route -end_incremental -congestion_report_file $layout_dir/7_congestion_repair.rpt
+global_route -end_incremental
+
+# The incremental route keeps the wires of unchanged nets, so after the
+# hold cells of repair it left one or two edges one track over that a
+# whole route with congestion iterations can clear. The design is routed
+# again from scratch. A route without overflow stores no markers and would
+# report the incremental route's, so those are removed first.
+set block [ord::get_db_block]
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
+if {[$block findMarkerCategory "Global route"] ne "NULL"} {
+  stage_failed "the incremental route's congestion markers were not removed"
+}
+file delete -force $layout_dir/7_congestion_repair.rpt
+global_route -verbose -congestion_iterations $congestion_iterations \
+  -congestion_report_file $layout_dir/7_congestion_repair.rpt
 check_overflow $layout_dir/7_congestion_repair.rpt
 
 estimate_parasitics -global_routing

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/settings/scan.tcl
 source $flow_dir/settings/place.tcl
+source $flow_dir/settings/route.tcl
 source $flow_dir/settings/floorplan.tcl
 
 read_views slow
@@ -166,6 +167,10 @@ global_connect
 # Placement again
 # ------------------------------------------------------------------------------
 
+# The placer's routability estimate takes the router's layer adjustments
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_placement -incremental -timing_driven -routability_driven \
   -density $place_density -random_seed $place_seed
 

@@ -317,9 +317,12 @@ foreach island $islands {
 }
 
 # A cell out of reach gets an island at the centroid of the cells within
-# reach of it that lie farther than half the reach from every island.
+# reach of it that lie farther than half the reach from every island. The
+# islands are planned to a reach short of the limit by the distance that
+# legalization may move a spare, which once left a cell 30.1 um away.
+set plan_reach [expr {$spare_reach_max - $spare_move_max}]
 set added 0
-while {[lindex [set worst [farthest $reach]] 1] > $spare_reach_max} {
+while {[lindex [set worst [farthest $reach]] 1] > $plan_reach} {
   set far [lindex $worst 0]
   set fx [lindex $cell_x $far]
   set fy [lindex $cell_y $far]
@@ -329,7 +332,7 @@ while {[lindex [set worst [farthest $reach]] 1] > $spare_reach_max} {
   for {set i 0} {$i < $cell_count} {incr i} {
     set x [lindex $cell_x $i]
     set y [lindex $cell_y $i]
-    if {abs($x - $fx) + abs($y - $fy) <= $spare_reach_max && [lindex $reach $i] > $spare_reach_max / 2.0} {
+    if {abs($x - $fx) + abs($y - $fy) <= $plan_reach && [lindex $reach $i] > $plan_reach / 2.0} {
       lappend around $i
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
@@ -337,7 +340,7 @@ while {[lindex [set worst [farthest $reach]] 1] > $spare_reach_max} {
   }
   set i [island_cell $around [expr {$sum_x / [llength $around]}] [expr {$sum_y / [llength $around]}]]
   if {$i eq "" || [incr added] > 100} {
-    stage_failed "no island brings [lindex $cell_name $far] within $spare_reach_max um"
+    stage_failed "no island brings [lindex $cell_name $far] within $plan_reach um"
   }
   lappend islands [list [lindex $cell_x $i] [lindex $cell_y $i] reach]
   set reach [lower_reach $reach [lindex $cell_x $i] [lindex $cell_y $i]]

@@ -65,6 +65,19 @@ set region_density_max      60.0
 set macro_halo_x            2.0
 set macro_halo_y            2.16
 
+# Soft placement blockages at the corner where a macro's pin edge meets the
+# middle band: the south end of each match bank's pin edge and the north end
+# of each instruction memory's. Trials at 0.833 ns overflowed 2 to 7 gcell
+# edges there, one track each, below match bank 2 (x 136 um, y 68 to 76 um)
+# and above instruction memory 2 (x 116 um, y 42 um), where the rd_out wires
+# leave the macro beside the cells of a processor. Macro, edge (the pin edge
+# or the far one), width along the edge under or over the macro, width out
+# from it, and depth into the band (um).
+set corner_keepouts {
+  match_bank   pin  6.0  4.0  8.0
+  instruction  pin  4.0  4.0  6.0
+}
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------

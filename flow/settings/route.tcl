@@ -18,18 +18,18 @@ set route_top_layer        M7
 # Share of each layer's tracks kept back from the global router. Half of M2,
 # for the pin access of the rows, overflowed 411 horizontal gcell edges in the
 # crossbar channel, where M2, M4 and M6 carry the east-west crossbar wires,
-# so the horizontal layers keep less back than that. At 0.30 on M2 and 0.25
-# on M3, four edges were left over, one on each of M2, M3, M4 and M6. With
-# 0.15 on M4, every placement of the spare islands that was tried left one
-# to three edges over, most of them on M2 beside the M5 strap at x 95.3 um
-# above the instruction memory row, and 0.20 on M2 still left one. At 0.10
-# on M4 none is left, with or without the spares.
+# so the horizontal layers keep less back than that. The edges left over
+# stand in the gcell columns of the M5 straps (x 95.3 and 116.9 um), whose
+# via stacks down to the M2 rails take M2 and M4 tracks at every row. At
+# 0.833 ns the repaired netlist left 2 to 7 such edges one track over with
+# 0.25 on M2 and 0.10 on M4 and M6, and 2 with 0.20 on M2. M4 and M6 hold
+# no cell pins, so they keep back 0.05, and M2 0.20.
 set layer_adjustments {
-  M2     0.25
+  M2     0.20
   M3     0.20
-  M4     0.10
+  M4     0.05
   M5     0.15
-  M6     0.10
+  M6     0.05
   M7     0.10
 }
 
