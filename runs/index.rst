@@ -60,6 +60,14 @@ its timing is that of the stage before. Run 33 is the metal ECO stage with
 an empty map on run 29's base layout, which writes that layout out
 unchanged. Neither is signed off.
 
+Runs 34 on make release 1.2, with the core clock at 0.833 ns in functional
+and BIST mode. Run 34 is the first trial of the grade, read after the tree
+for its worst paths and stopped at global route, and runs 35 to 43 are the
+global route trials of ``speed_grade_layout``, each from the floorplan in a
+build of its own. Their timing is the flow's after the tree and the scan
+hold repair, and their overflow that of the first route and, where reached,
+the route after repair. Run 43 goes on to the routed layout.
+
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
 on, with the functional SDC, in 177 s; it stops only on the scan group
 balance. Area is standard-cell area at the run's last stage, without taps,
@@ -109,6 +117,16 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 31     5 processors, 46,563 cells  release       +0.142    0        +0.006  \-        0      8,909       metal_eco
 32     5 processors, 46,768 cells  7_groute      +0.132    0        +0.015  3         \-     8,916       folded_sources
 33     empty map on run 29's base  metal_eco     \-        \-       \-      \-        0      8,909       folded_sources
+34     5 processors, 46,932 cells  7_groute      +0.016    0        +0.015  7         \-     \-          speed_grade_layout
+35     5 processors, 46,932 cells  7_groute      +0.033    0        \-      2         \-     \-          speed_grade_layout
+36     5 processors, 46,932 cells  7_groute      +0.016    0        \-      4         \-     \-          speed_grade_layout
+37     5 processors, 47,815 cells  7_groute      +0.025    0        +0.015  1         \-     \-          speed_grade_layout
+38     5 processors, 47,815 cells  7_groute      \-        \-       \-      6         \-     \-          speed_grade_layout
+39     5 processors, 47,815 cells  7_groute      \-        \-       \-      2         \-     \-          speed_grade_layout
+40     5 processors, 47,815 cells  7_groute      +0.039    0        +0.015  0, 2      \-     \-          speed_grade_layout
+41     5 processors, 47,815 cells  7_groute      +0.026    0        +0.015  0, 6      \-     \-          speed_grade_layout
+42     5 processors, 47,815 cells  7_groute      +0.027    0        +0.015  3         \-     \-          speed_grade_layout
+43     5 processors, 47,815 cells  final         +0.055    0        +0.012  0, 0      0      \-          speed_grade_layout
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

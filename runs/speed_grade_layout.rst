@@ -1,0 +1,133 @@
+..
+   ==========================================================================
+   speed_grade_layout.rst : first layouts at the 1.2 GHz core clock
+   ==========================================================================
+
+======================================
+First layouts at the 1.2 GHz core clock
+======================================
+
+1 Trial at 0.833 ns
+===================
+
+Run 34 took the present sources through synthesis, placement, the clock
+tree and the test-mode hold repair with the core clock at 833 ps in
+functional and BIST mode (commit aa52d75), before any other change. The
+synthesized netlist has 46,932 cells (27.3% LVT, 1.6% SLVT by count).
+Synthesis reports its own paths with ideal clocks, wires by fan-out and no
+repair, so its worst figure (-222 ps, from ``hdr_out_ready`` through a
+130-load OR gate into the collector) only shows where to look.
+
+``scripts/path_groups.tcl`` read the database after the tree and the scan
+hold repair (``6_scan_hold``) with both corners and placement parasitics.
+Table 1 gives the worst path of each group at SS.
+
+Table 1. Worst setup paths of run 34 after the clock tree, SS
+
+====================  ==================================================================  ========
+Group                 Path                                                                Slack
+====================  ==================================================================  ========
+port to register      ``hdr_out_ready`` to ``u_collector.hdr_out_data[107]``              +16.5 ps
+register to port      ``u_clock_reset.u_reset_sync.u_second`` to ``hdr_in_ready``        -4.2 ps
+from SRAM outputs     match bank 0 to ``u_match_compare.fail`` (BIST compare)             +18.5 ps
+to SRAM inputs        ``u_mbist.busy`` to match bank 3's write data                       +46.9 ps
+register to register  ``g_processor[0].u_processor.req_valid`` to a bank's compare key    +33.9 ps
+====================  ==================================================================  ========
+
+The path to ``hdr_in_ready`` runs from the core reset synchronizer through
+the reset gate at the port. The release of that reset cannot reach the
+port, because the register behind the gate is low in the cycle after it,
+which the assertion beside the gates checks in every bench run. The path is
+now false in functional and BIST mode (``constraints/header.sdc``), and
+``make bench-faults`` plants an input ready register that is high in reset,
+which the core_reset run fails on that assertion. The ready input of the
+collector met with 16.5 ps after the tree, so its RTL was left as it is.
+
+The endpoint slack at SS after the tree, in 20 ps bins, was:
+
+.. code-block:: text
+
+   -20 to   0 ps       1      140 to 160 ps     571
+     0 to  20 ps       5      160 to 180 ps   1,122
+    20 to  40 ps      52      180 to 200 ps   1,098
+    40 to  60 ps      87      200 to 220 ps   1,249
+    60 to  80 ps     106      220 to 400 ps   4,746
+    80 to 100 ps     145      above 400 ps   14,776
+   100 to 140 ps     577      (24,535 timed endpoints)
+
+Fifty-eight endpoints lay within 40 ps of a miss. No structure missed the
+period by more than the reset path above, so no RTL change was called for.
+
+2 Global route overflow
+=======================
+
+Run 34 then stopped at global route with 7 gcell edges over the adjusted
+capacity, all horizontal and one track over, under the south-east corner of
+match bank 2 (x 136.2 to 137.4 um, y 68 to 76 um) and at the north-west
+corner of instruction memory 2 (x 116.3 um, y 41.6 um). These are the
+corners where the pin edges meet the middle band, and the rd_out wires of
+the macros leave beside the cells of processor 3. Run 32, at 1.0 ns, had
+stopped at the same two places. The placer's own estimate ended with the
+top 5% of horizontal gcells at 1.08 of their capacity.
+
+Each trial below ran from the floorplan to global route in a build of its
+own. Table 2 gives them.
+
+Table 2. Global route trials
+
+===  =====================================================================  ================  ==============
+Run  Change over run 34                                                     Overflow          Setup, SS,
+                                                                            (first, repair)   after the tree
+===  =====================================================================  ================  ==============
+34   none                                                                   7, not reached    +15.9 ps
+35   layer adjustments set before global placement                          2, not reached    +32.8 ps
+36   M2 adjustment 0.20 in place of 0.25                                    4, not reached    +15.9 ps
+37   run 35 and soft blockages at the pin corners                           1, not reached    +24.7 ps
+38   run 37 and blockages at the far corners of the match banks as well     6, not reached    \-
+39   run 37 and M2 at 0.20                                                  2, not reached    \-
+40   run 39 and M4 and M6 at 0.05                                           0, 2              +38.8 ps
+41   run 40 with M2 at 0.25                                                 0, 6              +25.7 ps
+42   run 39 and a routability target of 0.9 in global placement              3, not reached    +26.9 ps
+43   run 40 and a whole global route after the repair                       0, 0              +38.8 ps
+===  =====================================================================  ================  ==============
+
+The placer had judged routability with no layer adjustments, so it saw more
+capacity than the router has. With the adjustments set before placement
+(run 35) it spread cells where the router overflows, and the slack after
+the tree rose as well. The soft blockages at the pin corners (run 37) took
+the overflow off those corners, but blocking the far corners as well (run
+38) pushed the cells into the middle band and made it worse.
+
+The edges left in runs 37 and 39 lay in the gcell columns of the M5 straps
+at x 95.3 and 116.9 um. Each strap drops to the M2 rails through via
+stacks at every row, which take M2 and M4 tracks. M4 and M6 hold no cell
+pins, so keeping 0.05 of their tracks back in place of 0.10, with 0.20 on
+M2, cleared the first route (run 40). With 0.25 on M2 the repair pass left
+6 edges (run 41). A first try of run 39's spare stage stopped with a cell
+30.1 um from its island against the limit of 30, because legalization had
+moved the island, so the islands are now planned 2 um short of the limit.
+
+In run 40 the route after repair left 2 edges one track over. That route is
+incremental and keeps the wires of every unchanged net. The stage now routes
+the repaired design again whole (run 43), which ends with no overflow. A
+route with no overflow stores no congestion markers, and the router then
+reports the markers of the route before it, so those are removed first.
+
+3 Run 43 to the routed layout
+=============================
+
+Run 43 went on through detailed routing, the post-route ECO stage and the
+finish stage. The stages' own timing, in functional mode with the flow's
+extraction, is given in Table 3.
+
+Table 3. Run 43 by stage
+
+===================  ==========  ==========  ==============================
+Stage                Setup, SS   Hold, FF    Note
+===================  ==========  ==========  ==============================
+after the tree       +38.8 ps    +15.0 ps    scan hold repair after it
+global route         +6.0 ps     +5.5 ps     before repair
+repair on routes     +51.5 ps    +13.4 ps    1,099 hold cells added
+detailed route       +55.4 ps    +11.9 ps    0 router violations
+final                +55.4 ps    +11.9 ps    0 antenna violations
+===================  ==========  ==========  ==============================
