@@ -125,17 +125,6 @@ from   = ["rst_n"]
 to     = ["u_clock_reset.u_reset_sync.u_first", "u_clock_reset.u_reset_sync.u_second"]
 reason = "the core reset asserts asynchronously and is released through its reset synchronizer"
 
-# The reset synchronizer clears at once when rst_n falls, so the assertion
-# reaches the synchronous resets of the core flops without a clock. A flop that
-# takes it metastable is reset again at the next edges, since the reset lasts
-# at least four cycles; only the release is synchronous, and the entry above
-# covers it.
-[[crossing]]
-scheme = "other"
-modes  = ["func", "bist"]
-from   = ["rst_n"]
-reason = "the core reset asserts asynchronously through its synchronizer's clear into synchronous resets held for at least four cycles, and is released synchronously"
-
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "bist"]
