@@ -14,7 +14,7 @@ CHAINS_PER_GROUP = 4
 SCAN_FLOP = re.compile(r"^SDFH")
 SPARE = re.compile(r"^spare_")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINVDC)")
 SCAN_OUT_PORT = re.compile(r"^scan_out\[\d+\]$")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bh][0-9a-fA-FxXzZ]+|[()\[\].,;=:{}]|\S")
@@ -250,6 +250,10 @@ def main():
             group, length, invert, flops = chains[chain]
             last = flops[-1] if flops else "-"
             file.write(f"{chain:>5}  {group:>5}  {len(flops):>6}  {'odd' if invert else 'even':>7}  {last}\n")
+        file.write("# flops by chain, from scan_in (position 0) to scan_out\n")
+        for chain in range(CHAINS):
+            for position, name in enumerate(chains[chain][3]):
+                file.write(f"{chain:>5}  {position:>5}  {name}\n")
 
     lengths = [len(chains[c][3]) for c in range(CHAINS)]
     summary = f"{len(on_chain - spares)} of {len(scan_flops)} scan flops on {CHAINS} chains, {min(lengths)} to {max(lengths)} long"
