@@ -249,6 +249,21 @@ constraints-check: $(LAYOUT)/5_place.odb scripts/constraints_check.tcl
 	done; \
 	exit $$status
 
+# Worst paths of each group and the endpoint slack histogram of a stage,
+# and the SRAM clock pins against the registers on the routed layout
+PATHS_DB     ?= $(LAYOUT)/6_scan_hold.odb
+PATHS_REPORT ?= $(LAYOUT)/path_groups.rpt
+
+.PHONY: path-groups sram-offsets
+path-groups: scripts/path_groups.tcl
+	PATHS_DB=$(PATHS_DB) PATHS_REPORT=$(PATHS_REPORT) $(PNR) scripts/path_groups.tcl > $(LAYOUT)/path_groups.log 2>&1
+	@sed -n '/=== endpoint/,$$p' $(PATHS_REPORT)
+
+sram-offsets: scripts/sram_clock_offsets.tcl
+	OFFSETS_DB=$(LAYOUT)/final.odb OFFSETS_SPEF=$(VIEWS)/$(DESIGN_TOP)_slow.spef \
+	  $(PNR) scripts/sram_clock_offsets.tcl > $(LAYOUT)/sram_offsets.log 2>&1
+	@grep -h "^registers\|^SRAM" $(LAYOUT)/sram_offsets.log
+
 picture: $(PICTURE)
 
 $(PICTURE): $(LAYOUT)/5_place.odb flow/picture.tcl

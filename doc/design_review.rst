@@ -91,11 +91,8 @@ S6    With lookups in rows 0 to 3 one empty       serious   The distributor load
 3 Speed grade review
 ====================
 
-The review of the 1.2 GHz speed grade also found that the testbench failed
-two runs at clock ratios other than whole ones. Both were corrected in the
-bench before it was frozen for the grade (run record "Testbench at other
-clock ratios"). Table 3 lists its findings on the documents, the own checks
-and the sign-off configuration.
+The review of the 1.2 GHz speed grade found three faults in the documents,
+the own checks and the sign-off configuration. Table 3 lists them.
 
 Table 3. Speed grade review
 
@@ -110,9 +107,10 @@ G1    The integration notes state the block's     serious   The notes give relea
       times to about 2.1%, which leaves about
       0.9 points
 G2    The own functional drop check runs the      moderate  The check passes the design's core period   ``make func-ir``, whose log gives the
-      workload bench at its default 1.0 ns, so              to the workload run, scales each macro's    period used, and the fault that ``make
-      the cells' activity stays that of 1.0 GHz             read power from its energy per read, and    check-faults`` plants for it, on which
-      and the drop is under-reported at 1.2 GHz             prints the period in its log                ``func-ir`` must fail
+      workload bench at its default 1.0 ns, so              to the workload run, scales each macro's    period used, and the fault
+      the cells' activity stays that of 1.0 GHz             read power from its energy per read, and    ``func-ir-period`` of ``make
+      and the drop is under-reported at 1.2 GHz             prints the period in its log                check-faults`` (the workload at 1.0 ns),
+                                                                                                        on which ``func-ir`` must fail
 G3    A goal takes no reason key, and an          minor     The reason of the period goal is a comment  ``signoff validate
       unknown key ends the run SIGNOFF ERROR,               above it in ``signoff/mau_cluster.toml``    signoff/mau_cluster.toml``
       so the period goal cannot carry its                   (commit aa52d75)

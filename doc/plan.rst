@@ -496,6 +496,22 @@ tightest area is still 122% of what detailed routing can fill, and 4.5% of
 the die is above 100%. Signals route on M2 to M7, and M8 and M9 carry only
 power.
 
+At the 1.2 GHz grade the repaired netlist has more cells in the middle
+channel, and the first trial left 7 horizontal gcell edges one track over,
+under the pin corner of match bank 2 and over that of instruction memory 2,
+where the rd_out wires leave the macros. Three changes clear the first
+route, and a second route of the whole design after the repair on global
+routes clears the last edges that the incremental route left (run record
+"First layouts at the 1.2 GHz core clock", section 2). Soft placement
+blockages keep cells out of the corner where each match bank's pin edge
+meets the middle channel (10 x 8 um) and where each instruction memory's
+does (8 x 6 um). The placer takes the router's layer adjustments, so that
+it spreads cells where the router is short of tracks. The router keeps back
+20% of M2, whose tracks also give the rows their pin access, and 5% of M4
+and M6, which hold no cell pins. The edges that remained lay in the columns
+of the M5 straps, whose via stacks down to the rails take M2 and M4 tracks
+at every row.
+
 5.4 Pins
 --------
 
