@@ -99,10 +99,10 @@ Table 3. Speed grade review
 ====  ==========================================  ========  ==========================================  ==========================================
 ID    Failing case                                Severity  Fix                                         Cover
 ====  ==========================================  ========  ==========================================  ==========================================
-G1    The integration notes state the block's     serious   The notes give release 1.1's share as       Own ``func-ir`` on the 1.2 layout and the
-      share of the chip's 3% drop from 1.0 GHz              1.1's and take release 1.2's from the 1.2   drop figure of the 1.2 release run, which
-      figures, at least 1.2 points left to the              release run, and their clock table by       the notes' share must match
-      chip. At 1.2 GHz the power scales from 85             mode says that the tester drives ``clk``
+G1    The integration notes state the block's     serious   The notes give release 1.1's share as       Own ``func-ir`` and sign-off's ``ir`` on
+      share of the chip's 3% drop from 1.0 GHz              1.1's and take release 1.2's from the 1.2   run 45's layout (1.86% at 1.25 times;
+      figures, at least 1.2 points left to the              release run, and their clock table by       1.70% at 102.2 mW, 2.12% at 1.25 times,
+      chip. At 1.2 GHz the power scales from 85             mode says that the tester drives ``clk``    0.88 points left to the chip)
       to about 102 mW and the drop at 1.25                  at 1.0 GHz in shift and capture
       times to about 2.1%, which leaves about
       0.9 points

@@ -267,38 +267,35 @@ sources, to every cell, and holds it to the specification's 3% per rail at
 1.25 times each mode's power. Drops in series add, so the drop in the bumps,
 the package and the supply above them comes on top, and the chip must budget
 it from what the block leaves. Table 7 gives the block's share as release
-1.1 measured it, with a 1.0 GHz core clock.
+1.2 measured it, with the core clock at 1.2 GHz, and release 1.1's at
+1.0 GHz beside it.
 
-Table 7. Static drop of the block, release 1.1
+Table 7. Static drop of the block
 
-===============================  ==========  ==================  ==========================
-Workload                         Power       Drop                Source
-===============================  ==========  ==================  ==========================
-functional, at its own power     85.0 mW     1.37%               sign-off run 29
-functional, at 1.25 times        70.0 mW     1.31% VSS, 1.16%    own func-ir, run 29
-                                             VDD
-shift, at 1.25 times             24.7 mW     0.52% VSS, 0.45%    own shift-ir, run 29
-                                             VDD
-===============================  ==========  ==================  ==========================
+===============================  ==========================  ==========================  ==========================
+Workload                         Release 1.2 (run 45)        Release 1.1 (run 29)        Source
+===============================  ==========================  ==========================  ==========================
+functional, at its own power     1.70% VSS (102.2 mW)        1.37% VSS (85.0 mW)         sign-off
+functional, at 1.25 times        1.86% VSS, 1.85% VDD        1.31% VSS, 1.16% VDD        own func-ir
+                                 (85.3 mW)                   (70.0 mW)
+shift, at 1.25 times             0.38% VSS, 0.43% VDD        0.52% VSS, 0.45% VDD        own shift-ir
+                                 (25.8 mW)                   (24.7 mW)
+===============================  ==========================  ==========================  ==========================
 
-The two functional figures price the macros differently: sign-off takes
-70.3 mW for them, the own check the specification's 33.5 mW with the
-workload's own activity for the cells. Scaled by 1.25, sign-off's figure is
-1.71%. Of the specification's 3%, release 1.1 thus leaves at least 1.2
-points to the chip's grid above the bumps.
+The two functional figures price the macros differently. Sign-off takes
+84.0 mW for them in release 1.2, and the own check the specification's
+energy per read, 4.0, 2.5 and 1.5 pJ, once in each 0.833 ns cycle
+(40.2 mW), with the workload's own activity for the cells. Scaled by 1.25,
+sign-off's figure of release 1.2 is 2.12%. Of the specification's 3%,
+release 1.2 thus leaves at least 0.88 points to the chip's grid above the
+bumps, against 1.2 points for release 1.1, and the chip budgets its grid
+from the figure of the release that it uses.
 
-Release 1.2 runs the core clock at 1.2 GHz, where the cells switch and the
-macros are read 20% more often, so its power and drop are higher and it
-leaves less of the 3% to the chip. The share of release 1.2 is the one that
-its release run measures, and the chip budgets its grid from that figure,
-not from release 1.1's.
-
-These figures are of run 29, whose ``clk`` ran at 1.0 ns. The own check now
-runs the bench's workload at the ``clk`` period of ``design.json``, and fails
-unless the period that the run measured is within 1 ps of the period of
-``clk`` in the functional constraints. It takes each macro's energy per read,
-4.0, 2.5 and 1.5 pJ (the specification's read power at 1.0 GHz), once in
-that period.
+The own check runs the bench's workload at the ``clk`` period of
+``design.json`` and fails unless the period that the run measured is
+within 1 ps of the period of ``clk`` in the functional constraints. Run 45
+measured 0.833 ns. In the scan modes the tester's 1.0 GHz clock and the
+250 MHz shift are those of release 1.1, and each macro draws 0.2 mW.
 
 6 Estimates
 ===========

@@ -247,38 +247,43 @@ them a tree of their own clocked well before the registers, and each is
 hung after it on the register tree by a buffer beside its pin. That buffer
 is fed from the leaf's parent net or the net above it, and sized, to bring
 the pin nearest the registers' mean arrival. Table 7 gives the tree of the
-final layouts of release 1.0 (run 24) and release 1.1 (run 29): arrival,
-skew, slew and power from sign-off's reports, and the SRAM pins read on the
-layout of release 1.0 with the slow corner's extracted parasitics. They were
-not read on the layout of release 1.1. The spare islands moved the cells
-that the tree builder clusters, and its tree of release 1.1 arrives 35 ps
-earlier.
+final layouts of release 1.0 (run 24), release 1.1 (run 29) and release 1.2
+(run 45): arrival, skew, slew and power from sign-off's reports, and the
+SRAM pins read with the slow corner's extracted parasitics (``make
+sram-offsets``). They were not read on the layout of release 1.1. The spare
+islands moved the cells that the tree builder clusters, and its tree of
+release 1.1 arrives 35 ps earlier. Release 1.2's tree arrives 80 ps later
+than release 1.1's, and its cause was not looked into, since only the skew
+and the port registers' spread around the mean enter the budgets.
 
 Table 7. Core clock tree, final layouts
 
-=====================================  ===================  ===================
-Figure                                 Release 1.0, run 24  Release 1.1, run 29
-=====================================  ===================  ===================
-mean register arrival, SS / FF         264 ps / 155 ps      229 ps / 134 ps
-skew (sign-off's figure)               52 ps                54 ps
-clock slew, worst                      26 ps                29 ps
-SRAM pins against the registers' mean  -22 to +12 ps (SS)   \-
-clock tree power (sign-off)            4.2 mW               4.0 mW
-=====================================  ===================  ===================
+=====================================  ===================  ===================  ===================
+Figure                                 Release 1.0, run 24  Release 1.1, run 29  Release 1.2, run 45
+=====================================  ===================  ===================  ===================
+mean register arrival, SS / FF         264 ps / 155 ps      229 ps / 134 ps      309 ps / 182 ps
+skew (sign-off's figure)               52 ps                54 ps                56 ps
+clock slew, worst                      26 ps                29 ps                26 ps
+SRAM pins against the registers' mean  -22 to +12 ps (SS)   \-                   -15 to +16 ps (SS)
+clock tree power (sign-off)            4.2 mW               4.0 mW               5.3 mW
+=====================================  ===================  ===================  ===================
 
-The SRAM paths keep at least 185 ps of setup at SS both ways, so no offset
-of the SRAM clocks is kept as deliberate skew. The hold time of the SRAM
-inputs (50 ps in their Liberty) is met by 6 hold cells in all, and their
-worst hold slack at FF is 19 ps.
+In release 1.0 the SRAM paths kept at least 185 ps of setup at SS both ways,
+so no offset of the SRAM clocks is kept as deliberate skew, and the hold
+time of the SRAM inputs (50 ps in their Liberty) was met by 6 hold cells in
+all. At 0.833 ns the first trial of release 1.2 kept 18 ps of setup out of
+the SRAMs (into a BIST compare flag) and 47 ps into them, after the tree.
 
 4.6 Scan chains
 ---------------
 
-The 11,417 scan flip-flops form sixteen chains, four in each scan group.
+The 11,420 scan flip-flops form sixteen chains, four in each scan group.
 The groups are set by the group clock that reaches each flop, so their
-sizes follow the RTL (2,780 to 2,894 flops). The chains of one group are
+sizes follow the RTL (2,780 to 2,897 flops). The chains of one group are
 balanced to within one flop and stitched by location after global
-placement. Table 8 gives the chains.
+placement. The three registers of the BIST-end interrupt, which release 1.1
+built in metal from spare flops off the chains, are on chain 6. Table 8
+gives the chains of release 1.2 (run 45).
 
 Table 8. Scan chains, final layout
 
@@ -286,13 +291,13 @@ Table 8. Scan chains, final layout
 Group    Chains    Flops       Per chain
 =======  ========  ==========  ==========
 0        0 to 3    2,852       713
-1        4 to 7    2,894       723 to 724
+1        4 to 7    2,897       724 to 725
 2        8 to 11   2,891       722 to 723
 3        12 to 15  2,780       695
 =======  ========  ==========  ==========
 
-The longest chain (724) is 4.2% longer than the shortest (695), inside the
-specification's 5%. A shift takes 724 cycles of 4 ns, 2.9 us. No chain ends
+The longest chain (725) is 4.3% longer than the shortest (695), inside the
+specification's 5%. A shift takes 725 cycles of 4 ns, 2.9 us. No chain ends
 on a synchronizer's first stage.
 
 4.7 Crossings
@@ -319,6 +324,15 @@ rst_n into the core                        0.833 ns                 1.0 ns
 ahb_hresetn into the core clocks           3.033 ns (2.2 + 0.833)   3.2 ns (2.2 + 1.0)
 scan_in, scan_out and scan_phase, idle     0.833 ns                 \- (2 ns port budget)
 =========================================  =======================  =============================
+
+The synchronized core reset also gates ``hdr_in_ready`` and
+``hdr_out_valid`` at the ports, so that both are low through a reset that
+asserts before any clock edge. Its release cannot reach either port,
+because the registers behind both gates are still low in the cycle after
+it, and the assertion beside the gates checks this in every bench run. The
+path from the synchronizer's second flop to the two ports is therefore
+false in func and bist. Its assertion reaches the ports through the
+synchronizer's asynchronous set, within the bound on ``rst_n``.
 
 4.8 Synchronizers
 -----------------
@@ -431,12 +445,12 @@ core         221.02 um  157.95 um   34,910 um2
 
 The core margin is eight rows (2.16 um) at the top and bottom and 56 sites
 (3.02 um) at the sides, which keeps the die at the core's ratio. The final
-layout of release 1.1 has 8,909 um2 of standard cells, spare cells included,
-30% more than the first synthesis, so cells and macros fill 54.8% of the
-core, and 55.3% with the taps, which is sign-off's figure. That is 0.7
-points under the target and inside the band of 2 points. Fill and decap
-take the remaining 12,500 um2. Release 1.0 had 8,792 um2, 54.5% and 55.0%;
-section 5.5 compares the two.
+layout of release 1.2 (run 45) has 9,194 um2 of standard cells, spare cells
+included, 33% more than the first synthesis, so cells and macros fill 55.6%
+of the core, and 56.2% with the taps, which is sign-off's figure. That is
+0.2 points over the target and inside the band of 2 points. Fill and decap
+take the remaining 12,215 um2. Release 1.1 had 8,909 um2, 54.8% and 55.3%,
+and release 1.0 8,792 um2, 54.5% and 55.0%; section 5.5 compares those two.
 
 5.2 Regions
 -----------
@@ -649,30 +663,30 @@ M9     3.0 um    8.0 um     the bump pads' straps, the block's pins
 The specification allows 3% of static drop on each rail at 1.25 times each
 mode's power. The drop of a resistive grid scales with the current, so the
 functional workload is held to 2.4% at its own power, which is sign-off's
-bar. Table 19 gives the figures of release 1.1's final layout, at a 1.0 GHz
-core clock. Sign-off's figure is at 1x, and the project's own checks at
-1.25x, with the activity of the bench's workload run and with the shift
-fill. The functional workload now runs at the ``clk`` period of
-``design.json``, which the check holds to the period of ``clk`` in the
-functional constraints, and the macros' read power is taken at that period.
-All rest on the SRAMs' typical-only views and are estimates.
+bar. Table 19 gives the figures of release 1.2's final layout (run 45),
+with the core clock at 1.2 GHz, and those of release 1.1 at 1.0 GHz.
+Sign-off's figure is at 1x, and the project's own checks at 1.25x, with the
+activity of the bench's workload run and with the shift fill. The
+functional workload runs at the ``clk`` period of ``design.json``, which
+the check holds to the period of ``clk`` in the functional constraints, and
+the macros' read power is taken at that period. All rest on the SRAMs'
+typical-only views and are estimates.
 
-Table 19. Static drop, release 1.1 final layout
+Table 19. Static drop, final layouts
 
-=================================  =============  ==========  ==================
-Workload                           Power          Worst drop  Source
-=================================  =============  ==========  ==================
-functional, 1x                     85.0 mW        1.37% VSS   sign-off run 29
-functional, 1.25x                  70.0 mW        1.31% VSS   own check, run 29
-shift, 1.25x                       24.7 mW        0.52% VSS   own check, run 29
-=================================  =============  ==========  ==================
+=================================  =====================  =====================  ==================
+Workload                           Release 1.2, run 45    Release 1.1, run 29    Source
+=================================  =====================  =====================  ==================
+functional, 1x                     1.70% VSS, 102.2 mW    1.37% VSS, 85.0 mW     sign-off
+functional, 1.25x                  1.86% VSS, 85.3 mW     1.31% VSS, 70.0 mW     own check
+shift, 1.25x                       0.43% VDD, 25.8 mW     0.52% VSS, 24.7 mW     own check
+=================================  =====================  =====================  ==================
 
-In release 1.1 the worst figure, 1.37% at 1x against the 2.4% bar, leaves
-1.0 point of the specification's budget, or about 7 mV at 1.25x. That margin
-is the share that the chip can spend on its own grid above the bumps, where
-the two drops add. At 1.2 GHz the cells switch and the macros are read 20%
-more often, so the power and the drop rise and the margin shrinks. The
-share of release 1.2 is taken from its release run.
+In release 1.2 the worst figure, 1.70% at 1x against the 2.4% bar, is 2.12%
+at 1.25 times and leaves 0.88 points of the specification's 3%, about 6 mV,
+against 1.29 points in release 1.1. That margin is the share that the chip can spend
+on its own grid above the bumps, where the two drops add (integration
+notes, section 5).
 
 7 Verification
 ==============
@@ -773,7 +787,6 @@ section 2.3, and ``runs/metal_eco.rst``). The patch, map and goals of that chang
 release commit 6e61a4b. The sources have since held the same logic in the
 register block, where ``bist_irq_en``, ``bist_done_seen`` and ``bist_end``
 are ordinary registers. Synthesis maps them to flip-flops like any other,
-and the scan swap and stitch steps put them on the chains (run 32, a trial
-that stopped at global route). The chain figures of section 4.6 are
-those of release 1.1, with the three registers on spare flip-flops and off
-the chains. No layout of the present sources is signed off yet.
+and the scan swap and stitch steps put them on the chains. In release 1.2
+(run 45) they stand on chain 6 of group 1, and section 4.6 gives that
+release's chains.

@@ -13,10 +13,9 @@ ASAP7 in a die of 227.07 x 162.27 um at 1.0 GHz, with staggered-shift full
 scan in sixteen chains and a March C- memory BIST. Release 1.1 is the
 current one. It keeps the RTL and outline of release 1.0, adds spare cells
 to the base layers, and adds the BIST-end interrupt in metal alone. Later
-commits hold that interrupt in the RTL itself (plan, section 8.3), and no
-layout of those sources has been signed off or released. Release 1.2, a
-1.2 GHz speed grade of the same block on the same outline and pins, is
-being laid out from those sources.
+commits hold that interrupt in the RTL itself (plan, section 8.3). Release
+1.2, a 1.2 GHz speed grade of the same block on the same outline and pins,
+is laid out from those sources and signed off.
 
 1 Release 1.2
 =============
@@ -34,16 +33,21 @@ clock and port budgets stay those of release 1.1, and the throughput stays
 one header every two cycles, 600 million headers a second. The block is
 laid out anew from the present sources.
 
-No layout has yet been run with the grade's constraints, and release 1.2 is
-not signed off. The last trial of the base flow on the present sources,
-run 32, had release 1.1's 1.0 ns constraints and stopped at global route.
+``make signoff`` from a clean checkout of commit 4f66f92 built the layout
+and ended ``SIGNOFF PASS`` with the period goal met, and the project's own
+checks passed (run 45). No RTL was changed for the faster clock: the worst
+paths after the first trial's clock tree were within 5 ps of the period,
+and the layout work closed them (run record "First layouts at the 1.2 GHz
+core clock").
 
 1.2 Changes
 -----------
 
 Table 1 gives what release 1.2 changes against release 1.1. The
-constraints, design description, goal and SRAM power are in commit aa52d75.
-The specification's limits do not change.
+constraints, design description, goal and SRAM power are in commit aa52d75,
+the layout changes in commits b92c275 and c0d7f0b, and the sign-off
+configuration's last change in commit 5ca4448. The specification's limits
+do not change.
 
 .. table:: Table 1. Changes of release 1.2
 
@@ -62,9 +66,22 @@ The specification's limits do not change.
                         since a goal takes no reason key
    SRAM power           each macro read in every cycle is charged 4.8, 3.0 and
                         1.8 mW, from 4.0, 2.5 and 1.5 pJ a read (plan, section 3)
+   false path           the synchronized core reset into ``hdr_in_ready`` and
+                        ``hdr_out_valid``, whose release cannot reach the ports,
+                        as the assertion beside the reset gates checks (-4.2 ps
+                        after the first trial's tree, plan, section 4.7)
+   layout               soft blockages at the macros' pin corners in the middle
+                        band, the router's layer adjustments seen by the placer,
+                        20% of M2 and 5% of M4 and M6 kept back, and a whole
+                        global route after the repair on global routes (plan,
+                        section 5.3)
+   crossings            the entry of ``rst_n`` into the core flops in functional
+                        mode removed, since the new netlist's case analysis
+                        holds the reset bypass
    RTL                  the BIST-end interrupt of release 1.1 is held in the
                         register block as three scanned registers (commit
-                        f5ddc3b), and ``eco/`` holds no patch
+                        f5ddc3b), and ``eco/`` holds no patch; no RTL change for
+                        the clock
    testbench and model  those of commit 6458d2f, which passed every run at nine
                         pairs of clock periods, 0.833 ns among them, and which do
                         not change in this release
@@ -84,58 +101,72 @@ it changes: its layouts, views, other checks and figures are those of runs
 -----------------------------------
 
 Table 2 compares the two releases. The figures of release 1.1 are those of
-its signed-off ECO layout, from the run that the table names. Release 1.2
-has no run yet. Every power and drop figure, and every slack through a
-macro, rests on the macros' typical-only views and is an estimate.
+its signed-off ECO layout, from the run that the table names, and those of
+release 1.2 come from run 45, sign-off's report or the own checks on its
+layout. Every power and drop figure, and every slack through a macro, rests
+on the macros' typical-only views and is an estimate. Sign-off prices the
+macros from their Liberty and the configured read power, 4.8, 3.0 and
+1.8 mW at 1.2 GHz, and the own functional check from the energy per read
+alone (40.2 mW at 1.2 GHz).
 
 .. table:: Table 2. Release 1.1 against release 1.2
 
-   ===================================  ===============================  ============================  ===========
-   Figure                               Release 1.1                      Source                        Release 1.2
-   ===================================  ===============================  ============================  ===========
-   core clock, func and bist            1.0 ns                           constraints at 6e61a4b        0.833 ns
-   core clock, shift and capture        1.0 ns                           constraints at 6e61a4b        1.0 ns
-   setup, func, SS / TT / FF            +0.144 / +0.267 / +0.318 ns      sign-off, run 29              not yet run
-   setup, bist, SS / TT / FF            +0.144 / +0.267 / +0.318 ns      sign-off, run 29              not yet run
-   setup, shift, SS / TT / FF           +0.174 / +0.277 / +0.329 ns      sign-off, run 29              not yet run
-   setup, capture, SS / TT / FF         +0.174 / +0.277 / +0.329 ns      sign-off, run 29              not yet run
-   hold, func, SS / TT / FF             +0.033 / +0.022 / +0.012 ns      sign-off, run 29              not yet run
-   hold, bist, SS / TT / FF             +0.033 / +0.022 / +0.012 ns      sign-off, run 29              not yet run
-   hold, shift, SS / TT / FF            +0.033 / +0.017 / +0.006 ns      sign-off, run 29              not yet run
-   hold, capture, SS / TT / FF          +0.033 / +0.017 / +0.006 ns      sign-off, run 29              not yet run
-   power, total at 1x                   84.97 mW                         sign-off, run 29              not yet run
-   power, macros                        not recorded                     \-                            not yet run
-   power, clock tree                    4.0 mW                           sign-off, run 29              not yet run
-   power, sequential cells              not recorded                     \-                            not yet run
-   power, combinational cells           not recorded                     \-                            not yet run
-   power, leakage                       not recorded                     \-                            not yet run
-   SLVT share                           1.84% (1,025 of 55,728 cells)    own vt-share, run 29          not yet run
-   LVT share                            not recorded                     \-                            not yet run
-   hold buffers                         2.73% (3,132 cells, 243.0 um2)   own hold-buffers, run 29      not yet run
-   standard-cell area                   8,908.6 um2                      sign-off, run 29              not yet run
-   utilization                          54.8% cells and macros, 55.3%    finish stage and sign-off,    not yet run
-                                        with taps                        run 29
-   drop, functional, 1x                 1.37% VSS (85.0 mW)              sign-off, run 29              not yet run
-   drop, functional, 1.25x              1.31% VSS, 1.16% VDD (70.0 mW)   own func-ir, run 29           not yet run
-   drop, shift, 1.25x                   0.52% VSS, 0.45% VDD (24.7 mW)   own shift-ir, run 29          not yet run
-   synthesized cells                    46,755 (patched RTL)             sign-off, run 29              not yet run
-                                        46,550 (frozen RTL)              sign-off, run 27
-   placed cells                         55,728, spares included          own vt-share, run 29          not yet run
-   RTL changes                          none in the base layers; the     design commit 48f5b4e         BIST-end
-                                        BIST-end interrupt in metal on                                 interrupt in
-                                        20 spare cells                                                 the RTL
-                                                                                                       (f5ddc3b)
-   ===================================  ===============================  ============================  ===========
+   =============================  =================================================  =================================  ===============================================================
+   Figure                         Release 1.1                                        Source of 1.1                      Release 1.2, run 45
+   =============================  =================================================  =================================  ===============================================================
+   core clock, func and bist      1.0 ns                                             constraints at 6e61a4b             0.833 ns
+   core clock, shift and capture  1.0 ns                                             constraints at 6e61a4b             1.0 ns, from the tester
+   setup, func, SS / TT / FF      +0.144 / +0.267 / +0.318 ns                        sign-off, run 29                   +0.063 / +0.146 / +0.189 ns
+   setup, bist, SS / TT / FF      +0.144 / +0.267 / +0.318 ns                        sign-off, run 29                   +0.063 / +0.146 / +0.189 ns
+   setup, shift, SS / TT / FF     +0.174 / +0.277 / +0.329 ns                        sign-off, run 29                   +0.224 / +0.310 / +0.355 ns
+   setup, capture, SS / TT / FF   +0.174 / +0.277 / +0.329 ns                        sign-off, run 29                   +0.224 / +0.310 / +0.355 ns
+   hold, func, SS / TT / FF       +0.033 / +0.022 / +0.012 ns                        sign-off, run 29                   +0.041 / +0.023 / +0.010 ns
+   hold, bist, SS / TT / FF       +0.033 / +0.022 / +0.012 ns                        sign-off, run 29                   +0.041 / +0.023 / +0.010 ns
+   hold, shift, SS / TT / FF      +0.033 / +0.017 / +0.006 ns                        sign-off, run 29                   +0.041 / +0.023 / +0.010 ns
+   hold, capture, SS / TT / FF    +0.033 / +0.017 / +0.006 ns                        sign-off, run 29                   +0.041 / +0.023 / +0.010 ns
+   power, total at 1x (TT)        84.97 mW                                           sign-off, run 29                   102.2 mW
+   power, macros                  not recorded                                       \-                                 84.0 mW
+   power, clock tree              4.0 mW                                             sign-off, run 29                   5.27 mW
+   power, sequential cells        not recorded                                       \-                                 9.61 mW
+   power, combinational cells     not recorded                                       \-                                 3.36 mW
+   power, leakage (in the above)  not recorded                                       \-                                 1.71 mW
+   SLVT share                     1.84% (1,025 of 55,728)                            own vt-share, run 29               2.92% (1,725 of 59,072)
+   LVT share                      not recorded                                       \-                                 4.4% (2,580 of 59,072)
+   hold buffers                   2.73% (3,132 cells, 243.0 um2)                     own hold-buffers, run 29           3.87% (4,291 cells, 356.0 um2)
+   standard-cell area             8,908.6 um2                                        sign-off, run 29                   9,193.8 um2
+   utilization, cells and macros  54.8%, 55.3% with taps                             finish stage and sign-off, run 29  55.6%, 56.2% with taps
+   drop, functional, 1x           1.37% VSS (85.0 mW)                                sign-off, run 29                   1.70% VSS (102.2 mW)
+   drop, functional, 1.25x        1.31% VSS, 1.16% VDD (70.0 mW)                     own func-ir, run 29, clk 1.0 ns    1.86% VSS, 1.85% VDD (85.3 mW), clk 0.833 ns
+   drop, shift, 1.25x             0.52% VSS, 0.45% VDD (24.7 mW)                     own shift-ir, run 29               0.38% VSS, 0.43% VDD (25.8 mW)
+   synthesized cells              46,755 (patched RTL)                               sign-off, run 29                   47,802
+   placed cells                   55,728, spares included                            own vt-share, run 29               59,072, spares included
+   RTL changes                    the BIST-end interrupt in metal on 20 spare cells  design commit 48f5b4e              the BIST-end interrupt in the RTL (f5ddc3b), none for the clock
+   =============================  =================================================  =================================  ===============================================================
 
 Run 29's records keep sign-off's total and clock tree power and the own
 functional drop check's total, but no split by macros, sequential and
-combinational cells or leakage. The own vt-share check counts
-SLVT cells alone, so no run records the LVT share. For release 1.0's
-layout, with the same base RTL, run 24's own functional check split its
-56.1 mW at the typical corner into 33.5 mW of macros, 4.65 mW of clock
-tree, 10.93 mW of registers and 7.02 mW of logic, and sign-off priced the
-macros at 70.3 mW and the cells at 14.8 mW (run record "Static drop of both
-workloads", section 3).
+combinational cells or leakage, and no run of release 1.1 records the LVT
+share. For release 1.0's layout, with the same base RTL, sign-off's release
+run (run 25) priced the macros at 70.3 mW, the clock tree at 4.17 mW, the
+sequential cells at 8.10 mW and the combinational cells at 2.52 mW, with
+1.70 mW of leakage among them, and its LVT share was 3.8% (2,105 of 54,932
+cells). At 1.2 GHz the macros' power rises by the clock ratio, and the
+cells' by a little more, since repair and the hold buffers added cells.
+
+1.5 Sign-off
+------------
+
+Run 44, ``make signoff`` from a clean checkout of commit 6205def, built the
+layout of run 43 byte for byte and ended ``SIGNOFF FAIL`` on the crossings
+check alone, whose entry for ``rst_n`` into the core flops in functional
+mode matched nothing in the new netlist. The own scan check's trace also
+stopped at a clock inverter that repair had put on chain 9. Both were
+mended (commits 5ca4448 and d461ef5). Run 45, ``make signoff`` from a clean
+checkout of commit 4f66f92, ended ``SIGNOFF PASS`` and its own checks
+passed. The run record "First layouts at the 1.2 GHz core clock" gives the
+report lines. The LEF and timing views in ``views/`` are those of this
+layout, which sign-off's rebuilt check confirmed, and ``runs/signoff.csv``
+holds the run's figures.
 
 2 Release 1.1
 =============
@@ -288,8 +319,9 @@ fall constraint of ``rst_n`` (slow) and about 0.6 ps on ``ahb_hwdata[15]``
 These limits hold for release 1.1 as released, with its bench. The present
 sources' bench checks the same-cycle rules of ``BIST_END``, ``CONFLICT`` and
 ``CONFLICT_COUNT`` in exact core cycles, passes at the nine pairs of clock
-periods that were run, and catches every mutant of the draw, but no layout of those sources is signed off
-(``runs/bench_clock_ratios.rst``).
+periods that were run, and catches every mutant of the draw
+(``runs/bench_clock_ratios.rst``). Release 1.2 is the signed-off layout of
+those sources.
 
 2.7 Rebuilding release 1.0
 --------------------------

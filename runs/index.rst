@@ -66,7 +66,11 @@ for its worst paths and stopped at global route, and runs 35 to 43 are the
 global route trials of ``speed_grade_layout``, each from the floorplan in a
 build of its own. Their timing is the flow's after the tree and the scan
 hold repair, and their overflow that of the first route and, where reached,
-the route after repair. Run 43 goes on to the routed layout.
+the route after repair. Run 43 goes on to the routed layout, with the
+flow's own timing. Runs 44 and 45 are ``make signoff`` from clean checkouts
+of commits 6205def and 4f66f92, which rebuild run 43's layout; run 44 fails
+sign-off's crossings check and the own scan trace, and run 45 ends
+``SIGNOFF PASS``. Their timing is sign-off's, setup at SS and hold at FF.
 
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
 on, with the functional SDC, in 177 s; it stops only on the scan group
@@ -127,6 +131,8 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 41     5 processors, 47,815 cells  7_groute      +0.026    0        +0.015  0, 6      \-     \-          speed_grade_layout
 42     5 processors, 47,815 cells  7_groute      +0.027    0        +0.015  3         \-     \-          speed_grade_layout
 43     5 processors, 47,815 cells  final         +0.055    0        +0.012  0, 0      0      \-          speed_grade_layout
+44     5 processors, 47,815 cells  sign-off      +0.063    0        +0.010  0, 0      0      9,194       speed_grade_layout
+45     5 processors, 47,815 cells  sign-off      +0.063    0        +0.010  0, 0      0      9,194       speed_grade_layout
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

@@ -3,9 +3,9 @@
    speed_grade_layout.rst : first layouts at the 1.2 GHz core clock
    ==========================================================================
 
-======================================
+=======================================
 First layouts at the 1.2 GHz core clock
-======================================
+=======================================
 
 1 Trial at 0.833 ns
 ===================
@@ -24,15 +24,15 @@ Table 1 gives the worst path of each group at SS.
 
 Table 1. Worst setup paths of run 34 after the clock tree, SS
 
-====================  ==================================================================  ========
-Group                 Path                                                                Slack
-====================  ==================================================================  ========
-port to register      ``hdr_out_ready`` to ``u_collector.hdr_out_data[107]``              +16.5 ps
-register to port      ``u_clock_reset.u_reset_sync.u_second`` to ``hdr_in_ready``        -4.2 ps
-from SRAM outputs     match bank 0 to ``u_match_compare.fail`` (BIST compare)             +18.5 ps
-to SRAM inputs        ``u_mbist.busy`` to match bank 3's write data                       +46.9 ps
-register to register  ``g_processor[0].u_processor.req_valid`` to a bank's compare key    +33.9 ps
-====================  ==================================================================  ========
+====================  ================================================================  ========
+Group                 Path                                                              Slack
+====================  ================================================================  ========
+port to register      ``hdr_out_ready`` to ``u_collector.hdr_out_data[107]``            +16.5 ps
+register to port      ``u_clock_reset.u_reset_sync.u_second`` to ``hdr_in_ready``       -4.2 ps
+from SRAM outputs     match bank 0 to ``u_match_compare.fail`` (BIST compare)           +18.5 ps
+to SRAM inputs        ``u_mbist.busy`` to match bank 3's write data                     +46.9 ps
+register to register  ``g_processor[0].u_processor.req_valid`` to a bank's compare key  +33.9 ps
+====================  ================================================================  ========
 
 The path to ``hdr_in_ready`` runs from the core reset synchronizer through
 the reset gate at the port. The release of that reset cannot reach the
@@ -131,3 +131,122 @@ repair on routes     +51.5 ps    +13.4 ps    1,099 hold cells added
 detailed route       +55.4 ps    +11.9 ps    0 router violations
 final                +55.4 ps    +11.9 ps    0 antenna violations
 ===================  ==========  ==========  ==============================
+
+On run 43's routed layout, ``make sram-offsets`` read the SRAM clock pins
+against the mean clock arrival of the 11,452 registers of ``clk`` at SS with
+the extracted parasitics. The mean is 330.4 ps, and the thirteen pins lie
+from -15.4 to +15.6 ps of it (mean +2.8 ps, spread 31.1 ps), against -21.9
+to +12.3 ps on release 1.0's final layout. The tree stage's own choice of
+buffer for each SRAM still holds at the faster clock.
+
+4 Run 44, sign-off from a clean checkout
+========================================
+
+Run 44 was ``make signoff`` in a clean clone of commit 6205def, with an
+empty build folder. It rebuilt run 43's layout exactly (``final.def`` and
+both timing views byte for byte), and the whole sign-off command ended:
+
+.. code-block:: text
+
+   FAIL  crossings    15 of 16 items passed, 312 s
+           fail other/rst_n: rst_n: matches no crossing that an earlier entry has not taken
+   SIGNOFF FAIL mau_cluster (not signed off): 29 passed; failed: crossings; not applicable: frozen, antenna, levels, record
+
+In release 1.1's release run (run 31), 1,340 core flops counted as
+crossings from ``rst_n`` in functional and BIST mode, through the test-mode
+bypass of the core reset, and the entry covered them. The netlist
+synthesized at 0.833 ns builds that bypass with an OR of ``rst_n`` and the
+inverted ``test_mode``, which the functional case analysis holds at 1, so
+``rst_n`` reaches no core flop in functional and BIST mode except through
+the reset synchronizer, which the reset entry lists. The entry was removed
+(commit 5ca4448), and ``signoff run --only crossings`` on the same layout
+then passed with 15 of 15 items.
+
+The project's own checks on the layout (``make own-checks-final``) passed,
+except the scan shift check. Its simulation shifted all 16 chains without a
+wrong bit, but its trace of the chains stopped in chain 9:
+
+.. code-block:: text
+
+   chain 9: 0 chain successors after g_bank_pair[2].u_bank_pair.u_action_compare.fail$_DFFE_PP_
+   scan-chains FAIL  11384 of 11420 scan flops on 16 chains, 687 to 725 long, 130 of 130 spare flops off the chains
+
+Timing repair had put a ``CKINVDCx16`` cell on that chain, and the trace
+followed ``INV`` cells only. It now takes ``CKINVDC`` cells as inverters,
+and its chain table lists every flop with its chain and place (commit
+d461ef5). On the same netlist it traces all 11,420 scan flops, 695 to 725
+on a chain (4.3%), and the three registers of the BIST-end interrupt stand
+on chain 6 of group 1:
+
+.. code-block:: text
+
+   scan-chains PASS  11420 of 11420 scan flops on 16 chains, 695 to 725 long, 130 of 130 spare flops off the chains
+       6    238  u_register_block.bist_irq_en$_DFFE_PP_
+       6    290  u_register_block.bist_end$_DFFE_PP_
+       6    291  u_register_block.bist_done_seen$_DFF_P_
+
+5 Run 45, sign-off
+==================
+
+Run 45 was ``make signoff`` in a clean clone of commit 4f66f92, with an
+empty build folder. It rebuilt the same layout (47,815 synthesized cells,
+0 gcell edges over capacity at both global routes, 0 router violations),
+and the whole sign-off command on
+``signoff/mau_cluster.toml`` ended:
+
+.. code-block:: text
+
+   PASS  crossings    15 of 15 items passed, 880 s
+   PASS  slack        84 of 84 items passed, 651 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_cycles_per_packet=2 synth_cells=47802 die_area_um2=36847 core_area_um2=34910 cell_area_um2=9193.8 wire_length_um=7.9347e+05 power_mw=102.2 period_ns=0.833 setup_slack_ns=0.063384 hold_slack_ns=0.010185 timed_endpoints=1.2e+05 exceptions=19 excepted_endpoints=3262 max_delays_ns=8.066
+   SIGNOFF PASS mau_cluster: 30 passed; not applicable: frozen, antenna, levels, record
+
+The own checks that follow passed:
+
+.. code-block:: text
+
+   scan-sim       PASS  scan-sim PASS  build/layout/views/mau_cluster.v
+   reset-xcheck   PASS  reset-xcheck PASS  RTL and build/layout/views/mau_cluster.v
+   bist-sim       PASS  bist-sim PASS  13 macros on RTL and build/layout/views/mau_cluster.v
+   vt-share       PASS  vt-share PASS  SLVT 1725 of 59072 cells, 2.92%, limit 35%
+   hold-buffers   PASS  hold-buffers PASS  4291 cells, 356.0 of 9193.8 um2 of cells, 3.87%, limit under 8%
+   shift-ir       PASS  shift-ir PASS  VDD 0.43%, VSS 0.38% at 1.25 times the shift power, limit 3.0%
+   func-ir        PASS  func-ir PASS  VDD 1.85%, VSS 1.86% at 1.25 times the workload power, limit 3.0%
+
+The functional drop check ran the workload at the core period
+(``activity: 1000 headers in 2000 clk cycles, clk period 0.8330 ns``) and
+priced the macros at 40.22 mW. The drop maps in ``doc/`` come from this
+run; their label says "with local changes" because the run had rewritten
+``runs/signoff.csv`` before the own checks started. ``make
+doc/mau_cluster_layout.png`` drew the layout picture from the same build.
+
+Table 4 gives sign-off's slack by mode and corner. The worst setup path at
+SS starts at ``hdr_out_ready`` (450 ps outside the block, 54% of the period)
+and ends at the collector's ``offered`` flag, and the next ones at
+``hdr_in_valid`` into the distributor's frame state (+64.8 ps). The worst
+hold paths at FF are scan paths between neighbouring flops of the
+collector's output buffer.
+
+Table 4. Sign-off slack of run 45
+
+=======  ==========================  ==========================
+Mode     Setup, SS / TT / FF         Hold, SS / TT / FF
+=======  ==========================  ==========================
+func     +0.063 / +0.146 / +0.189    +0.041 / +0.023 / +0.010
+bist     +0.063 / +0.146 / +0.189    +0.041 / +0.023 / +0.010
+shift    +0.224 / +0.310 / +0.355    +0.041 / +0.023 / +0.010
+capture  +0.224 / +0.310 / +0.355    +0.041 / +0.023 / +0.010
+=======  ==========================  ==========================
+
+On the same layout in the working tree, ``make check-faults`` planted each
+own check's fault on the final netlist, database and views, and every one
+failed as it must, the workload at 1.0 ns among them:
+
+.. code-block:: text
+
+   func-ir-period: failed as it must  func-ir FAIL  workload clk period 1000.0 ps differs from the 833.0 ps of clk in constraints/func.sdc by 167.0 ps, more than 1 ps
+
+Not run: no ATPG, and no drop analysis with a real package model. The
+macros' timing, power and drop rest on typical-only views and are
+estimates.
