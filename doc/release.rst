@@ -168,6 +168,13 @@ report lines. The LEF and timing views in ``views/`` are those of this
 layout, which sign-off's rebuilt check confirmed, and ``runs/signoff.csv``
 holds the run's figures.
 
+The release run, ``signoff run signoff/mau_cluster.toml --release`` at the
+release commit 777a50c on run 45's build, ended ``SIGNOFF PASS`` with 31
+checks passed and nothing open, and its record check found all 16 figures
+equal to ``runs/signoff.csv`` (run 46). Commit 777a50c holds the sources,
+records and views of release 1.2. CI at that commit, from a clean clone with
+an empty ``HOME``, passed its 4 steps in 988 s.
+
 2 Release 1.1
 =============
 

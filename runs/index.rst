@@ -70,7 +70,9 @@ the route after repair. Run 43 goes on to the routed layout, with the
 flow's own timing. Runs 44 and 45 are ``make signoff`` from clean checkouts
 of commits 6205def and 4f66f92, which rebuild run 43's layout; run 44 fails
 sign-off's crossings check and the own scan trace, and run 45 ends
-``SIGNOFF PASS``. Their timing is sign-off's, setup at SS and hold at FF.
+``SIGNOFF PASS``. Run 46 is the release run at the release commit 777a50c
+on run 45's build, which passes. Their timing is sign-off's, setup at SS and
+hold at FF.
 
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
 on, with the functional SDC, in 177 s; it stops only on the scan group
@@ -133,6 +135,7 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 43     5 processors, 47,815 cells  final         +0.055    0        +0.012  0, 0      0      \-          speed_grade_layout
 44     5 processors, 47,815 cells  sign-off      +0.063    0        +0.010  0, 0      0      9,194       speed_grade_layout
 45     5 processors, 47,815 cells  sign-off      +0.063    0        +0.010  0, 0      0      9,194       speed_grade_layout
+46     5 processors, 47,815 cells  release       +0.063    0        +0.010  \-        0      9,194       speed_grade_layout
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

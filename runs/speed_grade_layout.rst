@@ -250,3 +250,17 @@ failed as it must, the workload at 1.0 ns among them:
 Not run: no ATPG, and no drop analysis with a real package model. The
 macros' timing, power and drop rest on typical-only views and are
 estimates.
+
+6 Run 46, release
+=================
+
+``signoff run signoff/mau_cluster.toml --release`` at the release commit
+777a50c, on run 45's build, took 42 minutes and ended:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS mau_cluster: 31 passed; not applicable: frozen, antenna, levels
+
+CI at the same commit (``.ci/run`` in a clean clone, empty ``HOME``,
+``CI=true``) passed its 4 steps in 988 s, beside the release run.

@@ -19,7 +19,10 @@ in the scan modes. Outline, pins and every other target are those of release
 4f66f92 synthesized the present sources, built the layout to GDS and its
 views, and ran the whole sign-off command on `signoff/mau_cluster.toml`,
 which ended `SIGNOFF PASS` with the period goal met, and the project's own
-checks, which all passed (run 45). The three registers of the BIST-end
+checks, which all passed (run 45). The release run, `signoff run
+signoff/mau_cluster.toml --release` at the release commit 777a50c on run
+45's build, ended `SIGNOFF PASS` with nothing open and every recorded
+figure equal to `runs/signoff.csv` (run 46). The three registers of the BIST-end
 interrupt, which release 1.1 built in metal from spare flip-flops, are now
 ordinary scanned registers of the register block, on scan chain 6. No RTL
 was changed for the faster clock. The layout work is in
