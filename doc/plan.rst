@@ -339,7 +339,8 @@ synchronizer's asynchronous set, within the bound on ``rst_n``.
 
 Every synchronizer is a ``sync_2ff`` of two LVT ``DFFHQNx1`` cells, except
 the release of the core reset, which passes through ``reset_sync`` of two
-LVT ``DFFASRHQNx1`` cells. The fabric reset copy in ``clock_reset`` drives
+``DFFASRHQNx1`` cells. In release 1.2's final netlist (run 45) timing
+repair left the first of those in RVT and the second in SLVT. The fabric reset copy in ``clock_reset`` drives
 nothing and is left out. Table 10 lists the synchronizers by the clock that
 samples them.
 
@@ -359,7 +360,8 @@ u_clock_reset.u_core_reset_sync    core reset, to the fabric               hclk 
 The first flop of a synchronizer has one period of its clock to resolve,
 less its own clock-to-QN, the setup of the second flop and the 30 ps setup
 uncertainty. Table 11 reads the two cell figures from the SS Liberty of the
-kit (``asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib``, 0.63 V, 100 C). Each is
+kit (``asap7sc7p5t_SEQ_*_SS_nldm_220123.lib`` of each cell's Vt, 0.63 V,
+100 C). Each is
 the larger of the rise and fall entries at 20 ps of clock and data
 transition and 2.88 fF of load, the third index of each table, which stands
 for a first flop driving the second one beside it. The clock slew of the
@@ -369,15 +371,16 @@ transition add less than 4 ps to either sum. The 5% late derate adds about
 
 Table 11. Resolution time of the core-clock synchronizers
 
-=======================================  =================================  ==========  =============
-Figure                                   Liberty entry                      DFFHQNx1    DFFASRHQNx1
-=======================================  =================================  ==========  =============
-clock-to-QN                              CLK to QN, cell_fall and           71.4 ps     79.0 ps
+=======================================  =================================  ==========  ====================
+Figure                                   Liberty entry                      DFFHQNx1,   DFFASRHQNx1, RVT
+                                                                            LVT         first, SLVT second
+=======================================  =================================  ==========  ====================
+clock-to-QN of the first flop            CLK to QN, cell_fall and           71.4 ps     109.4 ps
                                          cell_rise at 20 ps, 2.88 fF
-setup of D                               setup_rising, D and CLK at 20 ps   12.2 ps     19.2 ps
-resolution time at 1.0 ns (release 1.1)  1,000 ps less the three figures    886 ps      872 ps
-resolution time at 0.833 ns              833 ps less the three figures      719 ps      705 ps
-=======================================  =================================  ==========  =============
+setup of D of the second flop            setup_rising, D and CLK at 20 ps   12.2 ps     17.5 ps
+resolution time at 1.0 ns                1,000 ps less the three figures    886 ps      843 ps
+resolution time at 0.833 ns              833 ps less the three figures      719 ps      676 ps
+=======================================  =================================  ==========  ====================
 
 The grade thus takes 167 ps from the resolution time of every synchronizer
 on ``clk``. The synchronizers on ``hclk`` keep a 4.0 ns period in every mode

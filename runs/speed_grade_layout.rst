@@ -67,8 +67,10 @@ match bank 2 (x 136.2 to 137.4 um, y 68 to 76 um) and at the north-west
 corner of instruction memory 2 (x 116.3 um, y 41.6 um). These are the
 corners where the pin edges meet the middle band, and the rd_out wires of
 the macros leave beside the cells of processor 3. Run 32, at 1.0 ns, had
-stopped at the same two places. The placer's own estimate ended with the
-top 5% of horizontal gcells at 1.08 of their capacity.
+stopped at the same two places. In run 37, with the router's adjustments
+set before placement, the placer's own estimate put the top 5% of
+horizontal gcells at 1.08 and then 1.05 of their capacity, and run 43's at
+1.08 and 1.05 as well.
 
 Each trial below ran from the floorplan to global route in a build of its
 own. Table 2 gives them.

@@ -75,7 +75,7 @@ and are estimates, as are all power and drop figures.
 | Bench at other clock ratios | every run at clk 0.80 to 1.0 ns and hclk 3.9 to 4.1 ns | 135 of 135 runs at nine pairs of periods | `make bench-ratios`, commit 337d184 | met at the pairs run; periods between them not run |
 | Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 45 | met |
 | Memory BIST | passes on the final netlist | 13 of 13 macros; a planted stuck bit fails action bank 2 alone | own bist-sim, sign-off faults, run 45 | met |
-| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off); the placed netlist is proved equal to the RTL in CI | sign-off run 45, CI | met |
+| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off); the placed netlist is proved equal to the RTL in CI | sign-off run 45; ci-equiv of CI at 777a50c and e7e237b | met |
 | DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 45 | met |
 | LVS | clean | pass | sign-off run 45 | met |
 | Structure | no latch, loop or unlisted unread input | 7 of 7 (burst, protection and HTRANS[0] listed with reasons) | sign-off run 45 | met |
