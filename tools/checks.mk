@@ -43,6 +43,10 @@ sim_assertion_failed = grep -q "\[ProcAssertFail\]" $(1)
 # $(call check_sim_beside,TOP,SECOND_TOP,FILE_LIST,LOG,PLUSARGS)
 check_sim_beside = $(SIM) -nospecify --top $(1) --top $(2) --seed 1 -f $(3) $(5) > $(4) 2>&1
 
+# The same with two tops beside it:
+# $(call check_sim_beside3,TOP,SECOND_TOP,THIRD_TOP,FILE_LIST,LOG,PLUSARGS)
+check_sim_beside3 = $(SIM) -nospecify --top $(1) --top $(2) --top $(3) --seed 1 -f $(4) $(6) > $(5) 2>&1
+
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
