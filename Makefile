@@ -415,11 +415,12 @@ bench-ratios: scripts/bench_ratios.py design.json $(SIM_CELLS) $(MACRO_MODELS) $
 
 # Faults planted in a copy of the RTL, each of which one run must fail on:
 # the same-cycle rules, the cycle of BIST_END, a write held back by a
-# request from before a fabric reset, at a ratio that is not whole, and an
+# request from before a fabric reset, at a ratio that is not whole, an
 # input ready register high in reset, which the assertion at the core reset
-# gates must catch
+# gates must catch, and schedule row gates that stay shut in reset
 BENCH_FAULTS := conflict_w1c_wins:conflict count_event_wins:conflict launch_held_write:fabric_reset \
-                bist_end_w1c_wins:bist_irq bist_end_late:bist_irq ready_in_reset:core_reset
+                bist_end_w1c_wins:bist_irq bist_end_late:bist_irq ready_in_reset:core_reset \
+                gate_without_reset:core_reset
 
 .PHONY: bench-faults
 bench-faults: design.json $(SIM_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) \

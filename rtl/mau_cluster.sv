@@ -354,6 +354,7 @@ module mau_cluster #(
   ) u_schedule_table (
     .clk        (clk_group[1]),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en_group[1]),
     .write_en   (schedule_write_en),
     .write_row  (schedule_write_row),
     .write_data (schedule_write_data),
@@ -369,6 +370,7 @@ module mau_cluster #(
   ) u_table_engine (
     .clk              (clk_group[3]),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en_group[3]),
     .cmd_start        (cmd_start),
     .cmd_target       (cmd_target),
     .cmd_index        (cmd_index),
@@ -419,6 +421,7 @@ module mau_cluster #(
   ) u_register_block (
     .clk                 (clk_group[1]),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en_group[1]),
     .core_req            (core_req),
     .core_write          (core_write),
     .core_addr           (core_addr),

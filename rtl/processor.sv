@@ -174,7 +174,26 @@ module processor #(
   end
 
   always_ff @(posedge clk) begin
-    row_lookup   <= next_lookup;
+    row_lookup <= next_lookup;
+  end
+
+  // Stage clock gates
+  // Each lookup stage holds a lookup in two steps of 2N in steady traffic,
+  // yet its data registers loaded every cycle. Over steady traffic they drew
+  // 5.65 mW in the five processors, 61% of the block's sequential power, in
+  // the sign-off power of the ungated layout. Each stage's data is now
+  // clocked only when its valid bit says that it will be used. They hold no
+  // reset, so the gates need no reset term.
+  logic row_clk;
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (next_lookup),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     row_table_id <= next_table_id;
     row_select   <= next_select;
   end
@@ -195,11 +214,23 @@ module processor #(
     if (!rst_n) begin
       key_valid <= 1'b0;
     end else begin
-      key_valid <= row_lookup & young_valid;
+      key_valid <= key_load;
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic key_load;
+  logic key_clk;
+
+  assign key_load = row_lookup & young_valid;
+
+  clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (key_load),
+    .test_enable (scan_en),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
     key          <= key_next;
     key_table_id <= row_table_id;
   end
@@ -221,7 +252,16 @@ module processor #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (key_valid),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     req_index    <= index_next;
     req_table_id <= key_table_id;
     req_key      <= key;
@@ -314,7 +354,16 @@ module processor #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic fetch_clk;
+
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     instruction <= imem_rdata;
     action      <= act_data;
   end
@@ -357,7 +406,16 @@ module processor #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic decode_clk;
+
+  clock_gate u_decode_gate (
+    .clk         (clk),
+    .enable      (instruction_valid),
+    .test_enable (scan_en),
+    .gated_clk   (decode_clk)
+  );
+
+  always_ff @(posedge decode_clk) begin
     decode_a_enable       <= a_enable_next;
     decode_b_enable       <= b_enable_next;
     decode_action_operand <= action_operand_next;
@@ -401,7 +459,18 @@ module processor #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Operands and results are used only under a write enable, so an
+  // instruction that writes nothing leaves them unclocked too.
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (|decode_write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     operand_a           <= operand_a_next;
     operand_b           <= operand_b_next;
     operand_opcode      <= decode_opcode;
@@ -430,7 +499,16 @@ module processor #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (|operand_write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     alu_result      <= alu_result_next;
     alu_destination <= operand_destination;
   end
