@@ -306,6 +306,9 @@ FUNC_IR_SPEF  ?= $(LAYOUT)/views/$(DESIGN_TOP)_slow.spef
 FUNC_IR_SDC   ?= constraints/func.sdc
 FUNC_IR_BUMPS ?=
 FUNC_IR_PERIOD_NS ?= $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
+POWER_CONFIG  ?= signoff/mau_cluster.common.toml
+POWER_WINDOW  ?= $(shell python3 -c 'import tomllib; p = tomllib.load(open("$(POWER_CONFIG)", "rb"))["power"]; print(p["from_ns"], p["to_ns"])' 2>/dev/null)
+WINDOW_NETLIST ?= $(FUNC_IR_NETLIST)
 RUN_LABEL     ?= commit $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),$(comma) with local changes)
 BIST_NETLIST  ?= $(LAYOUT)/views/$(DESIGN_TOP).v
 BIST_MODELS   ?= $(MACRO_MODELS)
@@ -313,7 +316,7 @@ BIST_MODELS   ?= $(MACRO_MODELS)
 MACRO_MODELS  := models/fakeram_256x128.v models/fakeram_256x64.v models/fakeram7_128x64.v
 CHECK_LEFS    := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(ASAP7)/lef/$(macro).lef)
-OWN_CHECKS    := scan-sim reset-xcheck bist-sim vt-share hold-buffers shift-ir func-ir
+OWN_CHECKS    := scan-sim reset-xcheck bist-sim vt-share hold-buffers shift-ir func-ir power-window
 
 .PHONY: $(OWN_CHECKS) own-checks own-checks-final check-faults
 
@@ -503,14 +506,19 @@ func-ir: scripts/func_ir.tcl scripts/ir_map.py flow/drop.tcl flow/settings/pdn.t
 	@mkdir -p $(CHECKS)/func_ir
 	@rm -f $(CHECKS)/func_ir/workload.vcd $(CHECKS)/func_ir/voltage_*.csv $(CHECKS)/func_ir/sim.log
 	@[ -n "$(FUNC_IR_PERIOD_NS)" ] || { echo "func-ir FAIL  no clk period in design.json"; exit 1; }
+	@[ -n "$(POWER_WINDOW)" ] || { echo "func-ir FAIL  no power window read from $(POWER_CONFIG)"; exit 1; }
 	@printf '%s\n' $(CHECK_DELAYED_CELLS) $(CHECK_PHYSICAL_CELLS) $(READ_HOLD_MODELS) $(FUNC_IR_NETLIST) \
-	  tests/power/workload_activity.sv $(BENCH_FILES) > $(CHECKS)/func_ir/files.f
-	@echo "workload at a clk period of $(FUNC_IR_PERIOD_NS) ns"
-	@$(call check_sim_beside,mau_cluster_tb,workload_activity,$(CHECKS)/func_ir/files.f,$(CHECKS)/func_ir/sim.log, \
-	  +test=workload +period_ns=$(FUNC_IR_PERIOD_NS) +activity_vcd=$(CHECKS)/func_ir/workload.vcd); simulated=$$?; \
-	grep -h "^activity\|^ERROR\|error" $(CHECKS)/func_ir/sim.log | head -8; \
-	if [ $$simulated -ne 0 ] || ! grep -q "^activity: 1000 headers" $(CHECKS)/func_ir/sim.log; then \
+	  tests/power/steady_window.sv tests/power/workload_activity.sv $(BENCH_FILES) > $(CHECKS)/func_ir/files.f
+	@echo "workload at a clk period of $(FUNC_IR_PERIOD_NS) ns, power window $(POWER_WINDOW) ns"
+	@$(call check_sim_beside3,mau_cluster_tb,workload_activity,steady_window,$(CHECKS)/func_ir/files.f,$(CHECKS)/func_ir/sim.log, \
+	  +test=workload +period_ns=$(FUNC_IR_PERIOD_NS) +activity_vcd=$(CHECKS)/func_ir/workload.vcd \
+	  +window_from_ns=$(word 1,$(POWER_WINDOW)) +window_to_ns=$(word 2,$(POWER_WINDOW))); simulated=$$?; \
+	grep -h "^activity\|^window\|^ERROR\|error" $(CHECKS)/func_ir/sim.log | head -8; \
+	if [ $$simulated -ne 0 ] || ! grep -q "^activity: [0-9]* headers" $(CHECKS)/func_ir/sim.log; then \
 	  echo "func-ir FAIL  no workload activity from $(FUNC_IR_NETLIST), log in $(CHECKS)/func_ir/sim.log"; exit 1; \
+	fi; \
+	if ! grep -q "^window: steady traffic throughout" $(CHECKS)/func_ir/sim.log; then \
+	  echo "func-ir FAIL  the power window holds more than steady traffic, log in $(CHECKS)/func_ir/sim.log"; exit 1; \
 	fi
 	@FUNC_IR_DIR=$(CHECKS)/func_ir FUNC_IR_DB=$(FUNC_IR_DB) FUNC_IR_SDC=$(FUNC_IR_SDC) FUNC_IR_SPEF=$(FUNC_IR_SPEF) \
 	FUNC_IR_VCD=$(CHECKS)/func_ir/workload.vcd FUNC_IR_SCOPE=mau_cluster_tb/dut FUNC_IR_BUMPS=$(FUNC_IR_BUMPS) \
@@ -525,6 +533,29 @@ func-ir: scripts/func_ir.tcl scripts/ir_map.py flow/drop.tcl flow/settings/pdn.t
 	    --label "$(RUN_LABEL), $(FUNC_IR_DB)" --out $(CHECKS)/func_ir/ir_map_func.png || status=1; \
 	fi; \
 	exit $$status
+
+# The power window of the sign-off configuration, on the workload run of the
+# final netlist as sign-off runs it, in 1 ps steps: a header out every two clk
+# cycles and all eight match and action banks read in every cycle throughout.
+power-window: tests/power/steady_window.sv design.json $(CHECK_DELAYED_CELLS) $(CHECK_PHYSICAL_CELLS) $(READ_HOLD_MODELS)
+	@mkdir -p $(CHECKS)/power_window
+	@[ -n "$(POWER_WINDOW)" ] || { echo "power-window FAIL  no power window read from $(POWER_CONFIG)"; exit 1; }
+	@printf '%s\n' $(CHECK_DELAYED_CELLS) $(CHECK_PHYSICAL_CELLS) $(READ_HOLD_MODELS) $(WINDOW_NETLIST) \
+	  tests/power/steady_window.sv $(BENCH_FILES) > $(CHECKS)/power_window/files.f
+	@echo "power window $(POWER_WINDOW) ns of $(POWER_CONFIG), workload at $(FUNC_IR_PERIOD_NS) ns on $(WINDOW_NETLIST)"
+	@$(call check_sim_beside,mau_cluster_tb,steady_window,$(CHECKS)/power_window/files.f,$(CHECKS)/power_window/sim.log, \
+	  +test=workload +period_ns=$(FUNC_IR_PERIOD_NS) \
+	  +window_from_ns=$(word 1,$(POWER_WINDOW)) +window_to_ns=$(word 2,$(POWER_WINDOW))); simulated=$$?; \
+	grep -h "^window\|^BENCH\|^ERROR\|error" $(CHECKS)/power_window/sim.log | head -8; \
+	if [ $$simulated -ne 0 ] || ! grep -q "^BENCH PASS" $(CHECKS)/power_window/sim.log; then \
+	  echo "power-window FAIL  the workload did not pass on $(WINDOW_NETLIST), log in $(CHECKS)/power_window/sim.log"; exit 1; \
+	elif [ $$(grep -c "^window: " $(CHECKS)/power_window/sim.log) -ne 4 ]; then \
+	  echo "power-window FAIL  no window report in $(CHECKS)/power_window/sim.log"; exit 1; \
+	elif ! grep -q "^window: steady traffic throughout" $(CHECKS)/power_window/sim.log; then \
+	  echo "power-window FAIL  the window holds more than steady traffic"; exit 1; \
+	else \
+	  echo "power-window PASS  steady traffic throughout $(POWER_WINDOW) ns"; \
+	fi
 
 # ------------------------------------------------------------------------------
 # All
@@ -554,7 +585,8 @@ own-checks-final:
 # a single bump for each rail, at the south-west corner, for both drop
 # checks, each of which must fail on its drop figures; the functional
 # workload run at 1.0 ns, which the functional drop check must fail on its
-# period; the LEF abstract with its supply pins on M8; and the slow timing
+# period; power windows that take in the BIST and loading, or the drain after
+# the last header; the LEF abstract with its supply pins on M8; and the slow timing
 # view given as the fast one.
 FAULTS := $(CHECKS)/faults
 
@@ -593,6 +625,10 @@ check-faults: scripts/scan_shift_break.py
 	grep -q "^func-ir FAIL  VDD" $(FAULTS)/$$name.log || { echo "$$name: not failed on the drop"; status=1; }; \
 	name=func-ir-period; expect_fail func-ir FUNC_IR_PERIOD_NS=1.0; \
 	grep -q "^func-ir FAIL  workload clk period" $(FAULTS)/$$name.log || { echo "$$name: not failed on the period"; status=1; }; \
+	name=power-window-bist; expect_fail power-window POWER_WINDOW="2000 12300"; \
+	grep -q "^power-window FAIL  the window holds more" $(FAULTS)/$$name.log || { echo "$$name: not failed on the window"; status=1; }; \
+	name=power-window-drain; expect_fail power-window POWER_WINDOW="10450 12500"; \
+	grep -q "^power-window FAIL  the window holds more" $(FAULTS)/$$name.log || { echo "$$name: not failed on the window"; status=1; }; \
 	mkdir -p $(FAULTS)/lef; ln -sf $(abspath $(LAYOUT))/final.odb $(FAULTS)/lef/final.odb; \
 	sed 's/LAYER M9 ;/LAYER M8 ;/' $(VIEWS)/$(DESIGN_TOP).lef > $(FAULTS)/lef/supply_m8.lef; \
 	name=lef-supply-m8; \

@@ -12,7 +12,17 @@ patience = 3
 # Each flip-chip bump at (25 + 50i, 25 + 50j) um feeds the M9 straps of its
 # rail under its 16 um pad, VDD where i + j is even. The points lie on the
 # two straps under each pad, 4 um apart along them.
+#
+# Power is taken over steady traffic alone. The workload begins with the
+# BIST and the schedule and table loading, which its whole-run average would
+# take in. In the bench's 1 ps time step its clk period is 0.834 ns, and at
+# that period headers leave from 10,396 to 12,396 ns, one every two cycles,
+# and all eight match and action banks are read in every cycle from the
+# first lookup to 12,381 ns. The window leaves about 65 cycles after the
+# first header out and 95 before the last bank read (make power-window).
 [power]
+from_ns = 10450
+to_ns   = 12300
 sources.VDD = [
   ["M9", 20.036, 19.0], ["M9", 20.036, 23.0], ["M9", 20.036, 27.0], ["M9", 20.036, 31.0],
   ["M9", 28.036, 19.0], ["M9", 28.036, 23.0], ["M9", 28.036, 27.0], ["M9", 28.036, 31.0],
