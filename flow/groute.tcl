@@ -24,25 +24,26 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Any gcell edge over its adjusted capacity stops the stage, since detailed
-# routing must not start on it. The router only warns where tracks remain
-# free, so its congestion report is read: it is written only with overflow.
-proc check_overflow {report} {
+# Any gcell edge over its adjusted capacity after the last route stops the
+# stage, since detailed routing must not start on it. The router only warns
+# where tracks remain free, so its congestion report is read: it is written
+# only with overflow. The first route serves only the parasitics of repair,
+# and the whole route after repair is judged, so a few edges over here are
+# reported and left to it.
+proc overflow_edges {report} {
   if {![file exists $report]} {
-    return
+    return 0
   }
   set file [open $report]
   set edges [regexp -all {violation type} [read $file]]
   close $file
-  if {$edges > 0} {
-    stage_failed "global route leaves $edges gcell edges over capacity, listed in $report"
-  }
+  return $edges
 }
 
 file delete -force $layout_dir/7_congestion.rpt $layout_dir/7_congestion_repair.rpt
-global_route -verbose -congestion_iterations $congestion_iterations \
+global_route -verbose -allow_congestion -congestion_iterations $congestion_iterations \
   -congestion_report_file $layout_dir/7_congestion.rpt
-check_overflow $layout_dir/7_congestion.rpt
+puts "first global route: [overflow_edges $layout_dir/7_congestion.rpt] gcell edges over capacity"
 
 estimate_parasitics -global_routing
 report_corners groute
@@ -90,7 +91,10 @@ if {[$block findMarkerCategory "Global route"] ne "NULL"} {
 file delete -force $layout_dir/7_congestion_repair.rpt
 global_route -verbose -congestion_iterations $congestion_iterations \
   -congestion_report_file $layout_dir/7_congestion_repair.rpt
-check_overflow $layout_dir/7_congestion_repair.rpt
+set edges [overflow_edges $layout_dir/7_congestion_repair.rpt]
+if {$edges > 0} {
+  stage_failed "global route leaves $edges gcell edges over capacity, listed in $layout_dir/7_congestion_repair.rpt"
+}
 
 estimate_parasitics -global_routing
 report_corners repair

@@ -72,9 +72,13 @@ set macro_halo_y            2.16
 # and above instruction memory 2 (x 116 um, y 42 um), where the rd_out wires
 # leave the macro beside the cells of a processor. Macro, edge (the pin edge
 # or the far one), width along the edge under or over the macro, width out
-# from it, and depth into the band (um).
+# from it, and depth into the band (um). With the stage clock gates, bank
+# 0's read data passing east under match bank 1 to the crossbar left one or
+# two edges over at both south corners of that bank (x 61 and 78 um, y 76
+# um), so the far corners of the match banks are kept clear too.
 set corner_keepouts {
   match_bank   pin  6.0  4.0  8.0
+  match_bank   far  4.0  4.0  6.0
   instruction  pin  4.0  4.0  6.0
 }
 

@@ -22,14 +22,18 @@ set route_top_layer        M7
 # stand in the gcell columns of the M5 straps (x 95.3 and 116.9 um), whose
 # via stacks down to the M2 rails take M2 and M4 tracks at every row. At
 # 0.833 ns the repaired netlist left 2 to 7 such edges one track over with
-# 0.25 on M2 and 0.10 on M4 and M6, and 2 with 0.20 on M2. M4 and M6 hold
-# no cell pins, so they keep back 0.05, and M2 0.20.
+# 0.25 on M2 and 0.10 on M4 and M6, and 2 with 0.20 on M2. M4 holds no cell
+# pins, so it keeps back 0.05, and M2 0.20. Over the match banks M6 is the
+# only east-west layer. With the stage clock gates, bank 0's read data on
+# their way east to the crossbar left 4 edges one track over at match bank
+# 1's south corners with M6 at 0.05, and 2 with M6 at 0.00, which the
+# corner keep-outs then cleared. M6 keeps nothing back.
 set layer_adjustments {
   M2     0.20
   M3     0.20
   M4     0.05
   M5     0.15
-  M6     0.05
+  M6     0.00
   M7     0.10
 }
 
