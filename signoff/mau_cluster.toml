@@ -23,6 +23,23 @@ gds   = "build/layout/final.gds"
 figure = "period_ns"
 max    = 0.8334
 
+# The clock-gated release keeps the margins of the ungated one. Worst setup
+# at the slow corner stays at least 30 ps in every mode, one clock
+# uncertainty, so that the power work spends none of the timing margin.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.030
+
+# Power of the cells alone over steady traffic, in the power window. The
+# ungated layout of release 1.2 drew 17.34 mW there (power_mw 101.16 less
+# macro_power_mw 83.82), and the clock-gated one must draw at least 15%
+# less, 14.74 mW. The macros are read only when used already, and steady
+# traffic reads every bank in every cycle, so their power is left out.
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 14.74
+
 # ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------
