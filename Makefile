@@ -93,7 +93,7 @@ $(SYNTH_DIR)/$(DESIGN_TOP).md5: private STAMP_VARIABLES := SYNTH_SDC
 $(ECO_SYNTH_DIR)/$(DESIGN_TOP).md5: tools/synth.tcl $(ECO_RTL_FILES) $(wildcard constraints/*.sdc)
 $(ECO_SYNTH_DIR)/$(DESIGN_TOP).md5: private STAMP_VARIABLES := SYNTH_SDC
 
-$(LAYOUT)/1_floorplan.md5: flow/floorplan.tcl flow/settings/floorplan.tcl $(SETTINGS) $(NETLIST) $(SDC_FILES)
+$(LAYOUT)/1_floorplan.md5: flow/floorplan.tcl flow/settings/floorplan.tcl flow/settings/pins.tcl $(SETTINGS) $(NETLIST) $(SDC_FILES)
 $(LAYOUT)/1_floorplan.md5: private STAMP_VARIABLES := NETLIST SDC
 $(LAYOUT)/1_floorplan.odb: $(LAYOUT)/1_floorplan.md5
 	$(call run_stage,1_floorplan,flow/floorplan.tcl)

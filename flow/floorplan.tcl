@@ -155,16 +155,42 @@ foreach {kind edge inside outside depth} $corner_keepouts {
 # Pins
 # ------------------------------------------------------------------------------
 
-array set edge_ports {west {} east {} south {}}
+# Each signal pin stands where the abstract of the last release put it
+# (settings/pins.tcl), so that a release is a drop-in for the chip's routing
+# and for the parser and deparser that abut the block. A port that the list
+# lacks, or a listed pin off its planned edge or layer, stops the stage.
+source $flow_dir/settings/pins.tcl
+set die [[ord::get_db_block] getDieArea]
+set die_width  [ord::dbu_to_microns [$die xMax]]
+array set listed {}
+foreach {name layer x y width height} [concat {*}$pin_positions] {
+  set listed($name) 1
+  if {[[ord::get_db_block] findBTerm $name] eq "NULL"} {
+    stage_failed "pins.tcl lists $name, which the netlist has no port for"
+  }
+  set edge [port_edge $name]
+  set planned [expr {$edge eq "south" ? $pin_layer_vertical : $pin_layer_horizontal}]
+  switch $edge {
+    west    {set on_edge [expr {$x < 0.1}]}
+    east    {set on_edge [expr {$x > $die_width - 0.1}]}
+    south   {set on_edge [expr {$y < 0.1}]}
+    default {set on_edge 0}
+  }
+  if {$layer ne $planned || !$on_edge} {
+    stage_failed "pins.tcl puts $name on $layer at ($x, $y), off its planned $edge edge on $planned"
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set name [$bterm getName]
-  lappend edge_ports([port_edge $name]) $name
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![info exists listed($name)]} {
+    stage_failed "port $name has no position in pins.tcl"
+  }
 }
-
-set_io_pin_constraint -pin_names $edge_ports(west)  -region left:[join $west_pin_span -]
-set_io_pin_constraint -pin_names $edge_ports(east)  -region right:[join $east_pin_span -]
-set_io_pin_constraint -pin_names $edge_ports(south) -region bottom:[join $south_pin_span -]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+puts "signal pins placed from pins.tcl: [array size listed]"
 
 # ------------------------------------------------------------------------------
 # Taps
