@@ -203,6 +203,10 @@ module processor #(
   logic [63:0] key;
   logic [63:0] key_next;
   logic [7:0]  key_table_id;
+  logic        key_load;
+  logic        key_clk;
+
+  assign key_load = row_lookup & young_valid;
 
   key_crossbar u_key_crossbar (
     .header      (young_header),
@@ -217,11 +221,6 @@ module processor #(
       key_valid <= key_load;
     end
   end
-
-  logic key_load;
-  logic key_clk;
-
-  assign key_load = row_lookup & young_valid;
 
   clock_gate u_key_gate (
     .clk         (clk),
