@@ -36,14 +36,27 @@ check_sim = $(SIM) -nospecify $(if $(5),+incdir+$(5)) --top $(1) --seed 1 -f $(2
 # $(call bench_sim_template,FILE_LIST)
 bench_sim_template = $(SIM) -nospecify --timescale 1ns/1ps --top mau_cluster_tb --seed 1 -f $(1) @ARGS@ > @LOG@ 2>&1
 
+# The bench's workload run as the sign-off command runs it for its power, for
+# the power window check: built by Verilator in 1 ps steps and run with
+# Verilator's seed 1. The bench passes several random draws as the arguments
+# of one call (instructions, schedule rows), whose order of evaluation the
+# language leaves open. Verilator evaluates them from the last to the first
+# and Poppy from the first (seen on a call with three), so in Poppy the same
+# run loads other tables and programs and reaches steady traffic at
+# 10,375 ns instead of 19,350 ns. The window is set from sign-off's run, so
+# it is checked in Verilator.
+# $(call window_build,FILE_LIST,OBJECT_DIR,LOG)
+window_build = verilator --binary --timing --timescale 1ns/1ps --top-module mau_cluster_tb \
+               --x-initial unique --x-assign unique -DSTEADY_WINDOW_RTL -Wno-fatal -Wno-lint -Wno-style \
+               -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 8 \
+               -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(2) -o bench -f $(1) > $(3) 2>&1
+# $(call window_run,OBJECT_DIR,LOG,PLUSARGS)
+window_run = $(1)/bench +verilator+seed+1 $(3) > $(2) 2>&1
+
 # A failed concurrent assertion in a simulation log
 sim_assertion_failed = grep -q "\[ProcAssertFail\]" $(1)
 
-# Four-state run of a testbench with a second top beside it:
-# $(call check_sim_beside,TOP,SECOND_TOP,FILE_LIST,LOG,PLUSARGS)
-check_sim_beside = $(SIM) -nospecify --top $(1) --top $(2) --seed 1 -f $(3) $(5) > $(4) 2>&1
-
-# The same with two tops beside it:
+# Four-state run of a testbench with two more tops beside it:
 # $(call check_sim_beside3,TOP,SECOND_TOP,THIRD_TOP,FILE_LIST,LOG,PLUSARGS)
 check_sim_beside3 = $(SIM) -nospecify --top $(1) --top $(2) --top $(3) --seed 1 -f $(4) $(6) > $(5) 2>&1
 
