@@ -308,7 +308,12 @@ FUNC_IR_BUMPS ?=
 FUNC_IR_PERIOD_NS ?= $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
 POWER_CONFIG  ?= signoff/mau_cluster.common.toml
 POWER_WINDOW  ?= $(shell python3 -c 'import tomllib; p = tomllib.load(open("$(POWER_CONFIG)", "rb"))["power"]; print(p["from_ns"], p["to_ns"])' 2>/dev/null)
-WINDOW_NETLIST ?= $(FUNC_IR_NETLIST)
+# The functional drop check runs the workload in the project's simulator,
+# which draws the bench's tables in another order than sign-off's and reaches
+# steady traffic at 10,375 ns instead of 19,350 ns (tools/README.rst). It
+# takes the same span of that traffic as sign-off's window, 1,800 ns from
+# 75 ns after its start, in its own run.
+FUNC_IR_WINDOW ?= 10450 12250
 RUN_LABEL     ?= commit $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),$(comma) with local changes)
 BIST_NETLIST  ?= $(LAYOUT)/views/$(DESIGN_TOP).v
 BIST_MODELS   ?= $(MACRO_MODELS)
@@ -496,7 +501,8 @@ build/checks/sim/%_read_hold.v: models/%.v
 	@grep -q "rd_out <= rd_out;" $@ || { echo "$<: no unknown read word replaced"; rm -f $@; exit 1; }
 
 # The bench's workload run on the netlist of the database gives the activity
-# of every cell pin over 1,000 headers in steady state. It runs at the clk
+# of every cell pin over steady traffic (FUNC_IR_WINDOW), which the run must
+# find throughout. It runs at the clk
 # period of design.json, or of FUNC_IR_PERIOD_NS where given, and states the
 # period that it measured, which func_ir.tcl holds to the period of clk in the
 # constraints. The workload's file sets the time unit of the bench, which
@@ -506,19 +512,19 @@ func-ir: scripts/func_ir.tcl scripts/ir_map.py flow/drop.tcl flow/settings/pdn.t
 	@mkdir -p $(CHECKS)/func_ir
 	@rm -f $(CHECKS)/func_ir/workload.vcd $(CHECKS)/func_ir/voltage_*.csv $(CHECKS)/func_ir/sim.log
 	@[ -n "$(FUNC_IR_PERIOD_NS)" ] || { echo "func-ir FAIL  no clk period in design.json"; exit 1; }
-	@[ -n "$(POWER_WINDOW)" ] || { echo "func-ir FAIL  no power window read from $(POWER_CONFIG)"; exit 1; }
+	@[ -n "$(FUNC_IR_WINDOW)" ] || { echo "func-ir FAIL  no window given"; exit 1; }
 	@printf '%s\n' $(CHECK_DELAYED_CELLS) $(CHECK_PHYSICAL_CELLS) $(READ_HOLD_MODELS) $(FUNC_IR_NETLIST) \
 	  tests/power/steady_window.sv tests/power/workload_activity.sv $(BENCH_FILES) > $(CHECKS)/func_ir/files.f
-	@echo "workload at a clk period of $(FUNC_IR_PERIOD_NS) ns, power window $(POWER_WINDOW) ns"
+	@echo "workload at a clk period of $(FUNC_IR_PERIOD_NS) ns, window $(FUNC_IR_WINDOW) ns"
 	@$(call check_sim_beside3,mau_cluster_tb,workload_activity,steady_window,$(CHECKS)/func_ir/files.f,$(CHECKS)/func_ir/sim.log, \
 	  +test=workload +period_ns=$(FUNC_IR_PERIOD_NS) +activity_vcd=$(CHECKS)/func_ir/workload.vcd \
-	  +window_from_ns=$(word 1,$(POWER_WINDOW)) +window_to_ns=$(word 2,$(POWER_WINDOW))); simulated=$$?; \
+	  +window_from_ns=$(word 1,$(FUNC_IR_WINDOW)) +window_to_ns=$(word 2,$(FUNC_IR_WINDOW))); simulated=$$?; \
 	grep -h "^activity\|^window\|^ERROR\|error" $(CHECKS)/func_ir/sim.log | head -8; \
 	if [ $$simulated -ne 0 ] || ! grep -q "^activity: [0-9]* headers" $(CHECKS)/func_ir/sim.log; then \
 	  echo "func-ir FAIL  no workload activity from $(FUNC_IR_NETLIST), log in $(CHECKS)/func_ir/sim.log"; exit 1; \
 	fi; \
 	if ! grep -q "^window: steady traffic throughout" $(CHECKS)/func_ir/sim.log; then \
-	  echo "func-ir FAIL  the power window holds more than steady traffic, log in $(CHECKS)/func_ir/sim.log"; exit 1; \
+	  echo "func-ir FAIL  the window holds more than steady traffic, log in $(CHECKS)/func_ir/sim.log"; exit 1; \
 	fi
 	@FUNC_IR_DIR=$(CHECKS)/func_ir FUNC_IR_DB=$(FUNC_IR_DB) FUNC_IR_SDC=$(FUNC_IR_SDC) FUNC_IR_SPEF=$(FUNC_IR_SPEF) \
 	FUNC_IR_VCD=$(CHECKS)/func_ir/workload.vcd FUNC_IR_SCOPE=mau_cluster_tb/dut FUNC_IR_BUMPS=$(FUNC_IR_BUMPS) \
@@ -534,24 +540,36 @@ func-ir: scripts/func_ir.tcl scripts/ir_map.py flow/drop.tcl flow/settings/pdn.t
 	fi; \
 	exit $$status
 
-# The power window of the sign-off configuration, on the workload run of the
-# final netlist as sign-off runs it, in 1 ps steps: a header out every two clk
-# cycles and all eight match and action banks read in every cycle throughout.
-power-window: tests/power/steady_window.sv design.json $(CHECK_DELAYED_CELLS) $(CHECK_PHYSICAL_CELLS) $(READ_HOLD_MODELS)
-	@mkdir -p $(CHECKS)/power_window
+# The power window of the sign-off configuration, on the workload run as
+# sign-off runs it for its power: in Verilator, in 1 ps steps, with the
+# window module bound into the bench (tools/README.rst). It runs the RTL,
+# whose run there takes the course of sign-off's run of the final netlist
+# (19,350 ns to the first header in, 206 table commands, 21,620 ns in all),
+# with behavioural models of the five cells that the RTL instantiates. The
+# final netlist with the platform's cell models takes another course there
+# (180 table commands, 17,000 ns), so it is not used. The window must hold a
+# header out every two clk cycles and all eight match and action banks read
+# in every cycle throughout.
+WINDOW_DIR   := $(CHECKS)/power_window
+WINDOW_FILES  = $(BENCH_FILES) tests/power/window_cells.sv $(MACRO_MODELS) $(RTL_FILES) \
+                tests/power/steady_window.sv tests/power/window_binds.sv
+
+power-window: tests/power/steady_window.sv tests/power/window_binds.sv tests/power/window_cells.sv design.json
+	@rm -rf $(WINDOW_DIR) && mkdir -p $(WINDOW_DIR)
 	@[ -n "$(POWER_WINDOW)" ] || { echo "power-window FAIL  no power window read from $(POWER_CONFIG)"; exit 1; }
-	@printf '%s\n' $(CHECK_DELAYED_CELLS) $(CHECK_PHYSICAL_CELLS) $(READ_HOLD_MODELS) $(WINDOW_NETLIST) \
-	  tests/power/steady_window.sv $(BENCH_FILES) > $(CHECKS)/power_window/files.f
-	@echo "power window $(POWER_WINDOW) ns of $(POWER_CONFIG), workload at $(FUNC_IR_PERIOD_NS) ns on $(WINDOW_NETLIST)"
-	@$(call check_sim_beside,mau_cluster_tb,steady_window,$(CHECKS)/power_window/files.f,$(CHECKS)/power_window/sim.log, \
+	@printf '%s\n' -Imodel -Itb -Irtl $(WINDOW_FILES) > $(WINDOW_DIR)/files.f
+	@echo "power window $(POWER_WINDOW) ns of $(POWER_CONFIG), workload at $(FUNC_IR_PERIOD_NS) ns"
+	@$(call window_build,$(WINDOW_DIR)/files.f,$(WINDOW_DIR)/obj,$(WINDOW_DIR)/build.log) \
+	  || { grep -h "%Error" $(WINDOW_DIR)/build.log | head -10; echo "power-window FAIL  no build, log in $(WINDOW_DIR)/build.log"; exit 1; }
+	@$(call window_run,$(WINDOW_DIR)/obj,$(WINDOW_DIR)/sim.log, \
 	  +test=workload +period_ns=$(FUNC_IR_PERIOD_NS) \
 	  +window_from_ns=$(word 1,$(POWER_WINDOW)) +window_to_ns=$(word 2,$(POWER_WINDOW))); simulated=$$?; \
-	grep -h "^window\|^BENCH\|^ERROR\|error" $(CHECKS)/power_window/sim.log | head -8; \
-	if [ $$simulated -ne 0 ] || ! grep -q "^BENCH PASS" $(CHECKS)/power_window/sim.log; then \
-	  echo "power-window FAIL  the workload did not pass on $(WINDOW_NETLIST), log in $(CHECKS)/power_window/sim.log"; exit 1; \
-	elif [ $$(grep -c "^window: " $(CHECKS)/power_window/sim.log) -ne 4 ]; then \
-	  echo "power-window FAIL  no window report in $(CHECKS)/power_window/sim.log"; exit 1; \
-	elif ! grep -q "^window: steady traffic throughout" $(CHECKS)/power_window/sim.log; then \
+	grep -h "^window\|^BENCH\|workload:\|table commands\|finish at\|^ERROR\|error" $(WINDOW_DIR)/sim.log | head -12; \
+	if [ $$simulated -ne 0 ] || ! grep -q "^BENCH PASS" $(WINDOW_DIR)/sim.log; then \
+	  echo "power-window FAIL  the workload did not pass, log in $(WINDOW_DIR)/sim.log"; exit 1; \
+	elif [ $$(grep -c "^window: " $(WINDOW_DIR)/sim.log) -ne 4 ]; then \
+	  echo "power-window FAIL  no window report in $(WINDOW_DIR)/sim.log"; exit 1; \
+	elif ! grep -q "^window: steady traffic throughout" $(WINDOW_DIR)/sim.log; then \
 	  echo "power-window FAIL  the window holds more than steady traffic"; exit 1; \
 	else \
 	  echo "power-window PASS  steady traffic throughout $(POWER_WINDOW) ns"; \
@@ -585,8 +603,8 @@ own-checks-final:
 # a single bump for each rail, at the south-west corner, for both drop
 # checks, each of which must fail on its drop figures; the functional
 # workload run at 1.0 ns, which the functional drop check must fail on its
-# period; power windows that take in the BIST and loading, or the drain after
-# the last header; the LEF abstract with its supply pins on M8; and the slow timing
+# period; a functional drop check window, and power windows, that take in
+# the BIST and loading, or the drain after the last header; the LEF abstract with its supply pins on M8; and the slow timing
 # view given as the fast one.
 FAULTS := $(CHECKS)/faults
 
@@ -625,9 +643,11 @@ check-faults: scripts/scan_shift_break.py
 	grep -q "^func-ir FAIL  VDD" $(FAULTS)/$$name.log || { echo "$$name: not failed on the drop"; status=1; }; \
 	name=func-ir-period; expect_fail func-ir FUNC_IR_PERIOD_NS=1.0; \
 	grep -q "^func-ir FAIL  workload clk period" $(FAULTS)/$$name.log || { echo "$$name: not failed on the period"; status=1; }; \
-	name=power-window-bist; expect_fail power-window POWER_WINDOW="2000 12300"; \
+	name=func-ir-window; expect_fail func-ir FUNC_IR_WINDOW="2000 12250"; \
+	grep -q "^func-ir FAIL  the window holds more" $(FAULTS)/$$name.log || { echo "$$name: not failed on the window"; status=1; }; \
+	name=power-window-bist; expect_fail power-window POWER_WINDOW="2000 21250"; \
 	grep -q "^power-window FAIL  the window holds more" $(FAULTS)/$$name.log || { echo "$$name: not failed on the window"; status=1; }; \
-	name=power-window-drain; expect_fail power-window POWER_WINDOW="10450 12500"; \
+	name=power-window-drain; expect_fail power-window POWER_WINDOW="19450 21500"; \
 	grep -q "^power-window FAIL  the window holds more" $(FAULTS)/$$name.log || { echo "$$name: not failed on the window"; status=1; }; \
 	mkdir -p $(FAULTS)/lef; ln -sf $(abspath $(LAYOUT))/final.odb $(FAULTS)/lef/final.odb; \
 	sed 's/LAYER M9 ;/LAYER M8 ;/' $(VIEWS)/$(DESIGN_TOP).lef > $(FAULTS)/lef/supply_m8.lef; \

@@ -15,14 +15,17 @@ patience = 3
 #
 # Power is taken over steady traffic alone. The workload begins with the
 # BIST and the schedule and table loading, which its whole-run average would
-# take in. In the bench's 1 ps time step its clk period is 0.834 ns, and at
-# that period headers leave from 10,396 to 12,396 ns, one every two cycles,
-# and all eight match and action banks are read in every cycle from the
-# first lookup to 12,381 ns. The window leaves about 65 cycles after the
-# first header out and 95 before the last bank read (make power-window).
+# take in. Sign-off runs the bench in Verilator in 1 ps steps, where its clk
+# period is 0.834 ns. In that run hdr_in_valid is high from 19,350 to
+# 21,352 ns, every match and action bank is read in every cycle from 19,355
+# to 21,357 ns, and headers leave one every two cycles in between. The
+# window leaves about 95 ns after the first bank read and 107 ns before the
+# last (make power-window). The project's simulator draws the bench's tables
+# in another order and reaches traffic at 10,375 ns instead, so the window
+# is read from sign-off's run alone.
 [power]
-from_ns = 10450
-to_ns   = 12300
+from_ns = 19450
+to_ns   = 21250
 sources.VDD = [
   ["M9", 20.036, 19.0], ["M9", 20.036, 23.0], ["M9", 20.036, 27.0], ["M9", 20.036, 31.0],
   ["M9", 28.036, 19.0], ["M9", 28.036, 23.0], ["M9", 28.036, 27.0], ["M9", 28.036, 31.0],

@@ -2,11 +2,11 @@
 // steady_window.sv : steady-traffic check of the power window
 // ==============================================================================
 
-// Runs beside mau_cluster_tb on a netlist, as a second top. The power window
-// must hold steady traffic alone: a header out every two clk cycles, and
-// every match and action bank read in every cycle. Each is counted at the
-// falling edge, as the bench reads the outputs. Listed just before the
-// bench's files, it gives the bench sign-off's 1 ps time step.
+// Beside mau_cluster_tb, as a second top on a netlist in the functional drop
+// check, or bound into it on the RTL in the power window check
+// (window_binds.sv). The window must hold steady traffic alone: a header out
+// every two clk cycles, and every match and action bank read in every cycle.
+// Each is counted at the falling edge, as the bench reads the outputs.
 `timescale 1ns/1ps
 
 module steady_window;
@@ -37,7 +37,18 @@ module steady_window;
       $display("window: ERROR no +window_from_ns and +window_to_ns given");
   end
 
-  // Bank reads, by the netlist's names of the macros
+  // Bank reads, by the macros' names in the RTL (STEADY_WINDOW_RTL, the power
+  // window check) or in the netlist (the functional drop check)
+`ifdef STEADY_WINDOW_RTL
+  assign match_read[0]  = mau_cluster_tb.dut.g_bank_pair[0].u_bank_pair.u_match.u_ram.ce_in & ~mau_cluster_tb.dut.g_bank_pair[0].u_bank_pair.u_match.u_ram.we_in;
+  assign match_read[1]  = mau_cluster_tb.dut.g_bank_pair[1].u_bank_pair.u_match.u_ram.ce_in & ~mau_cluster_tb.dut.g_bank_pair[1].u_bank_pair.u_match.u_ram.we_in;
+  assign match_read[2]  = mau_cluster_tb.dut.g_bank_pair[2].u_bank_pair.u_match.u_ram.ce_in & ~mau_cluster_tb.dut.g_bank_pair[2].u_bank_pair.u_match.u_ram.we_in;
+  assign match_read[3]  = mau_cluster_tb.dut.g_bank_pair[3].u_bank_pair.u_match.u_ram.ce_in & ~mau_cluster_tb.dut.g_bank_pair[3].u_bank_pair.u_match.u_ram.we_in;
+  assign action_read[0] = mau_cluster_tb.dut.g_bank_pair[0].u_bank_pair.u_action.u_ram.ce_in & ~mau_cluster_tb.dut.g_bank_pair[0].u_bank_pair.u_action.u_ram.we_in;
+  assign action_read[1] = mau_cluster_tb.dut.g_bank_pair[1].u_bank_pair.u_action.u_ram.ce_in & ~mau_cluster_tb.dut.g_bank_pair[1].u_bank_pair.u_action.u_ram.we_in;
+  assign action_read[2] = mau_cluster_tb.dut.g_bank_pair[2].u_bank_pair.u_action.u_ram.ce_in & ~mau_cluster_tb.dut.g_bank_pair[2].u_bank_pair.u_action.u_ram.we_in;
+  assign action_read[3] = mau_cluster_tb.dut.g_bank_pair[3].u_bank_pair.u_action.u_ram.ce_in & ~mau_cluster_tb.dut.g_bank_pair[3].u_bank_pair.u_action.u_ram.we_in;
+`else
   assign match_read[0]  = mau_cluster_tb.dut.\g_bank_pair[0].u_bank_pair.u_match.u_ram .ce_in & ~mau_cluster_tb.dut.\g_bank_pair[0].u_bank_pair.u_match.u_ram .we_in;
   assign match_read[1]  = mau_cluster_tb.dut.\g_bank_pair[1].u_bank_pair.u_match.u_ram .ce_in & ~mau_cluster_tb.dut.\g_bank_pair[1].u_bank_pair.u_match.u_ram .we_in;
   assign match_read[2]  = mau_cluster_tb.dut.\g_bank_pair[2].u_bank_pair.u_match.u_ram .ce_in & ~mau_cluster_tb.dut.\g_bank_pair[2].u_bank_pair.u_match.u_ram .we_in;
@@ -46,6 +57,7 @@ module steady_window;
   assign action_read[1] = mau_cluster_tb.dut.\g_bank_pair[1].u_bank_pair.u_action.u_ram .ce_in & ~mau_cluster_tb.dut.\g_bank_pair[1].u_bank_pair.u_action.u_ram .we_in;
   assign action_read[2] = mau_cluster_tb.dut.\g_bank_pair[2].u_bank_pair.u_action.u_ram .ce_in & ~mau_cluster_tb.dut.\g_bank_pair[2].u_bank_pair.u_action.u_ram .we_in;
   assign action_read[3] = mau_cluster_tb.dut.\g_bank_pair[3].u_bank_pair.u_action.u_ram .ce_in & ~mau_cluster_tb.dut.\g_bank_pair[3].u_bank_pair.u_action.u_ram .we_in;
+`endif
 
   // Window cycles
   always @(negedge mau_cluster_tb.clk) begin
