@@ -31,14 +31,15 @@ figure = "setup_slack_ns"
 min    = 0.030
 
 # Power of the cells alone over steady traffic, in the power window. The
-# ungated layout of release 1.2 drew 17.34 mW there (power_mw 101.16 less
-# macro_power_mw 83.82), and the clock-gated one must draw at least 15%
-# less, 14.74 mW. The macros are read only when used already, and steady
-# traffic reads every bank in every cycle, so their power is left out.
+# ungated layout of release 1.2 drew 27.52 mW there (power_mw 112.69 less
+# macro_power_mw 85.17, sign-off's power alone on that layout with this
+# window), and the clock-gated one must draw at least 15% less, 23.39 mW.
+# The macros are read only when used already, and steady traffic reads
+# every bank in every cycle, so their power is left out.
 [[goal]]
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 14.74
+max    = 23.39
 
 # ------------------------------------------------------------------------------
 # Faults
