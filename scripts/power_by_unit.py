@@ -113,6 +113,8 @@ def main():
     parser.add_argument("--instances", required=True, help="per-instance power of the sign-off run")
     parser.add_argument("--netlist", required=True, help="final netlist of the same layout")
     parser.add_argument("--groups", default="", help="register groups to list, comma separated patterns")
+    parser.add_argument("--sum", action="append", default=[],
+                        help="LABEL=REGEX: total of the registers and clock gates whose name matches, repeatable")
     parser.add_argument("--label", default="")
     args = parser.parse_args()
 
@@ -123,6 +125,12 @@ def main():
 
     by_unit = collections.defaultdict(lambda: collections.defaultdict(float))
     by_group = collections.defaultdict(lambda: [0, 0.0])
+    sums = []
+    for item in args.sum:
+        label, _, pattern = item.partition("=")
+        if not pattern:
+            sys.exit(f"power-by-unit FAIL  --sum {item!r} is not LABEL=REGEX")
+        sums.append((label, re.compile(pattern), [0, 0, 0.0]))
     leakage = collections.defaultdict(float)
     missing = 0
     rows = 0
@@ -149,6 +157,10 @@ def main():
                 group = group_of(name)
                 by_group[group][0] += 1
                 by_group[group][1] += total
+                for label, pattern, sum_row in sums:
+                    if pattern.search(name):
+                        sum_row[1 if CLOCK_GATE.search(cell) else 0] += 1
+                        sum_row[2] += total
     if missing:
         sys.exit(f"power-by-unit FAIL  {missing} powered instances of {args.instances} not in {args.netlist}")
 
@@ -174,6 +186,13 @@ def main():
             if any(p.search(group) for p in patterns):
                 count, power = by_group[group]
                 print(f"{group:58s}{count:8d}{power:10.3f}")
+    if sums:
+        print("\nregister sums, mW (registers and clock gates whose name matches)")
+        print(f"{'sum':40s}{'registers':>10s}{'gates':>8s}{'power':>10s}")
+        for label, pattern, (registers, gates, power) in sums:
+            if registers + gates == 0:
+                sys.exit(f"power-by-unit FAIL  --sum {label} matches no register or clock gate")
+            print(f"{label:40s}{registers:10d}{gates:8d}{power:10.3f}")
     print(f"power-by-unit PASS  {rows} instances read")
 
 
