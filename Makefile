@@ -603,9 +603,11 @@ own-checks-final:
 # a single bump for each rail, at the south-west corner, for both drop
 # checks, each of which must fail on its drop figures; the functional
 # workload run at 1.0 ns, which the functional drop check must fail on its
-# period; a functional drop check window, and power windows, that take in
-# the BIST and loading, or the drain after the last header; the LEF abstract with its supply pins on M8; and the slow timing
-# view given as the fast one.
+# period (with a window over that run's steady traffic, which starts at
+# 10,791 ns there); a functional drop check window, and power windows, that
+# take in the BIST and loading, or the drain after the last header; the LEF
+# abstract with its supply pins on M8; and the slow timing view given as the
+# fast one.
 FAULTS := $(CHECKS)/faults
 
 check-faults: scripts/scan_shift_break.py
@@ -641,7 +643,7 @@ check-faults: scripts/scan_shift_break.py
 	grep -q "^shift-ir FAIL  VDD" $(FAULTS)/$$name.log || { echo "$$name: not failed on the drop"; status=1; }; \
 	name=func-ir-one-bump; expect_fail func-ir FUNC_IR_BUMPS=$(FAULTS)/bumps; \
 	grep -q "^func-ir FAIL  VDD" $(FAULTS)/$$name.log || { echo "$$name: not failed on the drop"; status=1; }; \
-	name=func-ir-period; expect_fail func-ir FUNC_IR_PERIOD_NS=1.0; \
+	name=func-ir-period; expect_fail func-ir FUNC_IR_PERIOD_NS=1.0 FUNC_IR_WINDOW="10900 12900"; \
 	grep -q "^func-ir FAIL  workload clk period" $(FAULTS)/$$name.log || { echo "$$name: not failed on the period"; status=1; }; \
 	name=func-ir-window; expect_fail func-ir FUNC_IR_WINDOW="2000 12250"; \
 	grep -q "^func-ir FAIL  the window holds more" $(FAULTS)/$$name.log || { echo "$$name: not failed on the window"; status=1; }; \
