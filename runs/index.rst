@@ -74,6 +74,29 @@ sign-off's crossings check and the own scan trace, and run 45 ends
 on run 45's build, which passes. Their timing is sign-off's, setup at SS and
 hold at FF.
 
+Runs 47 on make release 1.3, which lowers the power of the 1.2 GHz grade
+(record ``power_recovery``). Runs 47 to 54 were made on an earlier machine
+and their build folders are gone. Run 47 is sign-off's power and drop with a
+first power window on run 45's layout, which held no traffic in sign-off's
+run. Runs 48 to 53 are global route trials of the clock-gated netlist, each
+from synthesis in a build of its own, with the flow's timing after the tree
+and the scan hold repair; run 53 goes on to the routed layout. Run 54, the
+whole sign-off of run 53's layout, was cut off when its machine stopped.
+Runs 55 on were made on the present machine. Run 55 repeats run 47's power
+on release 1.2's layout rebuilt at commit 258652e. Run 56 is ``make
+signoff`` from a clean checkout of commit e790c61, which rebuilt run 53's
+layout (the same views) and was stopped in sign-off when the moved pins
+were seen; its timing is the flow's, as for runs 53 and 57. Run 57 is ``make final`` with the pins held at
+release 1.2's positions. Run 58 is ``make signoff`` from a clean checkout of
+commit c20c507, which ends ``SIGNOFF PASS`` with its power over the first,
+idle window. Run 59 is sign-off's power and drop with the window over
+steady traffic on release 1.2's layout, run 60 sign-off's power with that
+window on run 58's layout, and run 61 ``make signoff`` from a clean
+checkout of commit 06445ad, which rebuilds run 58's layout, ends ``SIGNOFF
+PASS`` with every goal met and passes the own checks. Run 62 is sign-off's
+lock check alone at release 1.2's release commit 777a50c. Overflow gives the
+first global route and the route after repair where both were read.
+
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
 on, with the functional SDC, in 177 s; it stops only on the scan group
 balance. Area is standard-cell area at the run's last stage, without taps,
@@ -136,6 +159,22 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 44     5 processors, 47,815 cells  sign-off      +0.063    0        +0.010  0, 0      0      9,194       speed_grade_layout
 45     5 processors, 47,815 cells  sign-off      +0.063    0        +0.010  0, 0      0      9,194       speed_grade_layout
 46     5 processors, 47,815 cells  release       +0.063    0        +0.010  \-        0      9,194       speed_grade_layout
+47     release 1.2, run 45         power, ir     \-        \-       \-      \-        \-     9,194       power_recovery
+48     gated, 47,828 cells         7_groute      \-        \-       \-      4         \-     \-          power_recovery
+49     gated, 47,828 cells         7_groute      \-        \-       \-      4         \-     \-          power_recovery
+50     gated, 47,828 cells         7_groute      \-        \-       \-      \-, 2     \-     \-          power_recovery
+51     gated, 47,828 cells         7_groute      \-        \-       \-      1, 2      \-     \-          power_recovery
+52     gated, 47,828 cells         7_groute      \-        \-       \-      \-, 1     \-     \-          power_recovery
+53     gated, 47,828 cells         final         +0.042    0        +0.012  1, 0      0      \-          power_recovery
+54     gated, run 53               sign-off      \-        \-       \-      \-        \-     \-          power_recovery
+55     release 1.2, 47,815 cells   power         \-        \-       \-      \-        \-     9,194       power_recovery
+56     gated, 47,828 cells         sign-off      +0.042    0        +0.012  1, 0      0      \-          power_recovery
+57     gated, 47,828 cells         final         +0.060    0        +0.012  1, 0      0      \-          power_recovery
+58     gated, 47,828 cells         sign-off      +0.074    0        +0.010  1, 0      0      9,107       power_recovery
+59     release 1.2, 47,815 cells   power, ir     \-        \-       \-      \-        \-     9,194       power_recovery
+60     gated, run 58               power         \-        \-       \-      \-        \-     9,107       power_recovery
+61     gated, 47,828 cells         sign-off      +0.074    0        +0.010  1, 0      0      9,107       power_recovery
+62     release 1.2 at 777a50c      lock          \-        \-       \-      \-        \-     \-          power_recovery
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the
