@@ -9,8 +9,9 @@ Design review findings
 
 The plan was reviewed against the requirements alone, before design work,
 by working concrete cases through it. A second reading of the plan and the
-requirements later gave six more cases, and the plan of the 1.2 GHz speed
-grade was reviewed against the requirements and release 1.1. Each finding
+requirements later gave six more cases, the plan of the 1.2 GHz speed
+grade was reviewed against the requirements and release 1.1, and the plan
+of the power recovery of release 1.3 against release 1.2. Each finding
 below was shown with a failing case. The plan and the interface specification carry every fix, and
 each row names the bench run (``+test=NAME`` of the top-level testbench), the
 flow step or the script that covers it.
@@ -115,4 +116,51 @@ G3    A goal takes no reason key, and an          minor     The reason of the pe
       unknown key ends the run SIGNOFF ERROR,               above it in ``signoff/mau_cluster.toml``    signoff/mau_cluster.toml``
       so the period goal cannot carry its                   (commit aa52d75)
       reason as a key
+====  ==========================================  ========  ==========================================  ==========================================
+
+4 Power recovery review
+=======================
+
+The review of release 1.3's plan, which lowers the functional power of the
+1.2 GHz grade on the same outline, pins and clock, found five faults.
+Table 4 lists them. The run record "Functional power of the 1.2 GHz grade"
+gives the runs.
+
+Table 4. Power recovery review
+
+====  ==========================================  ========  ==========================================  ==========================================
+ID    Failing case                                Severity  Fix                                         Cover
+====  ==========================================  ========  ==========================================  ==========================================
+P1    Sign-off's 102.2 mW averages the whole      serious   Sign-off's power window is set to steady    ``make power-window`` (sign-off's run in
+      workload run, BIST and loading included.              traffic in sign-off's own run, 19,450 to    Verilator: 2,158 cycles, 1,079 headers,
+      The own check gives the cells 28.0 mW                 21,250 ns; the own drop check takes the     every bank read in every cycle), failing
+      over steady traffic against sign-off's                same span of steady traffic in its own      on windows over the BIST and the drain;
+      18.2 mW, so traffic is nearer 112 mW and              run. A first window read from the           ``func-ir`` and its fault
+      the chip keeps about 0.67 points, not                 project's simulator held no traffic in      ``func-ir-window``; run 59: release 1.2
+      0.88                                                  sign-off's run (runs 47 and 55), since      at 112.69 mW, 1.82% at 1x, 0.72 points
+                                                            the two simulators draw the bench's         left to the chip
+                                                            tables in another order
+P2    Gating only registers with a load enable    serious   The processors' stage registers are gated   Run 60: the gated groups fall from 7.92
+      reaches about 600 flip-flops, at most                 by their stage's valid bit (20% of the      to 2.32 mW with their gates, and the
+      about 1.55 mW, short of the target                    cycles in steady traffic), besides the      cells from 27.52 to 18.16 mW (-34%);
+                                                            command-only groups: 4,400 registers        goal ``cell_power_mw`` at most 23.39 mW
+                                                            behind 50 gates                             in run 61
+P3    The chip balances its trees to the          serious   The changes are stated in the integration   ``scripts/tree_insertion.py`` on the
+      block's insertion delay. Shortened by                 and release notes as ones that the chip     views against release 1.2's; port
+      80 ps, the block's registers would clock              must rebalance to, with the views'          budgets follow the routed tree's mean
+      80 ps early at the chip, and the header               figures against release 1.2's (``clk``      arrival, and setup at SS in run 61
+      ports fall to about -15 ps with the                   50 to 59 ps earlier at SS, ``hclk`` 43 ps
+      neighbours' full budgets                              later)
+P4    A slack rule for RVT also catches cells     moderate  No Vt swap was made: its budget was at      \- (no swap, so no exclusion list or hold
+      that are LVT by design: synchronizer                  most 0.05 mW (run 60). A later swap must    check after it)
+      flops, clock buffers and gates, where                 leave out clock-network cells, clock
+      three swapped buffers add 10 to 19 ps at              gates, synchronizer flops and spare cells
+      FF against +10 ps of hold                             by name, and check hold at FF in every
+                                                            mode
+P5    Every core flip-flop has a synchronous      moderate  Each gate in front of registers with a      ``core_reset`` on the RTL and in sign-off's
+      reset, so a gate opened only by its load              reset also opens from ``reset_open``, a     gate-level runs; bench fault
+      condition stops the clock in reset, and               local registered copy of the core reset;    ``gate_without_reset`` caught by
+      the reset never reaches the schedule rows             the gate enables are timed in every mode    ``core_reset``; every gate's ``ENA`` a
+      and counters                                                                                      timed endpoint in all four modes of run
+                                                                                                        61's timing audit
 ====  ==========================================  ========  ==========================================  ==========================================

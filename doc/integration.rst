@@ -25,10 +25,11 @@ Table 1 lists them. The GDS is written to ``build/layout`` and the others to
 ``build/layout/views``. The LEF and the two timing views are also committed
 in ``views/``, and the sign-off run fails when the committed copies differ
 from the ones just built. ``make views-commit`` copies them there after a
-final run. The committed views are those of release 1.1, whose layout was
-the metal ECO's: ``make eco-final`` at its release commit builds them in
-``build/eco/layout``. A later release that carries a metal ECO ships that
-layout's views in the same way (``make eco-views-commit``).
+final run. The committed views are those of release 1.3's layout (run 61).
+Release 1.1's were those of its metal ECO layout: ``make eco-final`` at its
+release commit builds them in ``build/eco/layout``. A later release that
+carries a metal ECO ships that layout's views in the same way (``make
+eco-views-commit``).
 
 Table 1. Hand-off views
 
@@ -106,16 +107,38 @@ macro without a flip-flop between them. Note the following:
   ``sdf_cond`` holds the early delays and the other the late ones.
 * ``clk`` and ``hclk`` carry the insertion delay of the block's trees
   (``min_clock_tree_path`` and ``max_clock_tree_path``), to which the chip's
-  trees are balanced.
+  trees are balanced. Release 1.3 changes both by more than 10 ps against
+  release 1.2, as Table 2a gives, and the chip must balance its trees to
+  release 1.3's views again: with release 1.2's balance the block's
+  registers would clock up to 59 ps early on ``clk``, and the header ports
+  would lose that from their margin.
 * ``test_mode`` and ``scan_en`` are held low in the functional mode and have
   no arc. Neither have ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``,
   which the slave does not read.
+* The pins of release 1.3 stand where release 1.2's abstract has them, and
+  its LEF equals release 1.2's.
 * Exceptions that end at a clock are left out of the model. ``ahb_hresetn``
   therefore has setup and hold arcs to ``clk`` besides those to ``hclk``. It
   reaches the core only through a synchronizer, so the chip times it against
   ``hclk`` alone.
 * ``hdr_in_ready`` and ``hdr_out_valid`` have an arc from ``rst_n``, because
   the core reset gates them.
+
+Table 2a. Insertion delay of the timing views, rising, at the smallest
+input slew (ps)
+
+=====  ======  ====================  ====================  ============
+Clock  Corner  Release 1.2, min/max  Release 1.3, min/max  Change
+=====  ======  ====================  ====================  ============
+clk    SS      274.6 / 344.7         224.8 / 285.3         -49.8 / -59.4
+clk    FF      165.4 / 201.7         132.1 / 171.8         -33.3 / -29.9
+hclk   SS      102.2 / 109.2         144.8 / 152.1         +42.6 / +42.9
+hclk   FF      61.2 / 65.3           82.9 / 90.6           +21.7 / +25.3
+=====  ======  ====================  ====================  ============
+
+``scripts/tree_insertion.py`` reads these arcs from any two sets of views.
+The port budgets count from the mean arrival of the routed tree, so they
+keep their meaning against the new figures.
 
 1.4 Constraints
 ---------------
@@ -267,33 +290,41 @@ sources, to every cell, and holds it to the specification's 3% per rail at
 1.25 times each mode's power. Drops in series add, so the drop in the bumps,
 the package and the supply above them comes on top, and the chip must budget
 it from what the block leaves. Table 7 gives the block's share as release
-1.2 measured it, with the core clock at 1.2 GHz, and release 1.1's at
-1.0 GHz beside it.
+1.3 measured it over steady traffic, the specification's functional
+workload, beside release 1.2's over the same traffic and over the whole
+workload run, all with the core clock at 1.2 GHz.
 
 Table 7. Static drop of the block
 
-===============================  ==========================  ==========================  ==========================
-Workload                         Release 1.2 (run 45)        Release 1.1 (run 29)        Source
-===============================  ==========================  ==========================  ==========================
-functional, at its own power     1.70% VSS (102.2 mW)        1.37% VSS (85.0 mW)         sign-off
-functional, at 1.25 times        1.86% VSS, 1.85% VDD        1.31% VSS, 1.16% VDD        own func-ir
-                                 (85.3 mW)                   (70.0 mW)
-shift, at 1.25 times             0.38% VSS, 0.43% VDD        0.52% VSS, 0.45% VDD        own shift-ir
-                                 (25.8 mW)                   (24.7 mW)
-===============================  ==========================  ==========================  ==========================
+===============================  ==========================  ==========================  ==========================  ===============
+Workload                         Release 1.3 (run 61),       Release 1.2 (run 59),       Release 1.2 (run 45),       Source
+                                 steady traffic              steady traffic              whole run
+===============================  ==========================  ==========================  ==========================  ===============
+functional, at its own power     1.62% VSS (103.31 mW)       1.82% VSS (112.69 mW)       1.70% VSS (102.2 mW)        sign-off
+functional, at 1.25 times        2.03% VSS, scaled           2.28% VSS, scaled           2.12% VSS, scaled           sign-off x 1.25
+functional, at 1.25 times        1.53% VSS, 1.42% VDD        \-                          1.86% VSS, 1.85% VDD        own func-ir
+                                 (73.2 mW)                                               (85.3 mW)
+shift, at 1.25 times             0.45% VSS, 0.47% VDD        \-                          0.38% VSS, 0.43% VDD        own shift-ir
+                                 (25.1 mW)                                               (25.8 mW)
+===============================  ==========================  ==========================  ==========================  ===============
+
+Release 1.2's notes gave its share from the whole-run average, which takes
+in the BIST and the table loading: 2.12% at 1.25 times and 0.88 points
+left. Over steady traffic release 1.2 draws 112.69 mW and leaves 0.72
+points. Release 1.3 leaves 0.97 points of the specification's 3% to the
+chip's grid above the bumps, and the chip budgets its grid from the figure
+of the release that it uses.
 
 The two functional figures price the macros differently. Sign-off takes
-84.0 mW for them in release 1.2, and the own check the specification's
-energy per read, 4.0, 2.5 and 1.5 pJ, once in each 0.833 ns cycle
-(40.2 mW), with the workload's own activity for the cells. Scaled by 1.25,
-sign-off's figure of release 1.2 is 2.12%. Of the specification's 3%,
-release 1.2 thus leaves at least 0.88 points to the chip's grid above the
-bumps, against 1.2 points for release 1.1, and the chip budgets its grid
-from the figure of the release that it uses.
+85.1 mW for them, and the own check the specification's energy per read,
+4.0, 2.5 and 1.5 pJ, once in each 0.833 ns cycle (40.2 mW), with the
+workload's own activity for the cells. The own check runs the workload in
+the project's simulator, which reaches steady traffic at another time than
+sign-off's run, and takes the same span of it in its own run.
 
 The own check runs the bench's workload at the ``clk`` period of
 ``design.json`` and fails unless the period that the run measured is
-within 1 ps of the period of ``clk`` in the functional constraints. Run 45
+within 1 ps of the period of ``clk`` in the functional constraints. Run 61
 measured 0.833 ns. In the scan modes the tester's 1.0 GHz clock and the
 250 MHz shift are those of release 1.1, and each macro draws 0.2 mW.
 

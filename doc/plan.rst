@@ -15,8 +15,11 @@ bodies bypass it. The block is one flat ASAP7 layout with about 50,000
 standard cells and thirteen SRAM macros. Release 1.1 was signed off with a
 1.0 GHz core clock. Release 1.2 lays out the same block, on the same outline
 and pins, as a 1.2 GHz speed grade, with the core clock at 0.833 ns in
-functional and BIST mode. Its behaviour at the ports and registers is given
-in the interface specification. This plan gives the structure, the
+functional and BIST mode. Release 1.3 is the same grade on the same outline,
+pins and clock, with the processors' stage registers and the command-only
+registers behind clock gates, for a third less power in the cells over
+steady traffic (section 6.1). Its behaviour at the ports and registers is
+given in the interface specification. This plan gives the structure, the
 clocking, the floorplan and the budgets from which the layout is built.
 
 The match-action organisation follows "dRMT: Disaggregated Programmable
@@ -241,32 +244,46 @@ bist     0            0          clk, hclk                    BIST owns every ma
 The core tree is built once for all modes, with the four group clock gates on
 its root net so that their branches are balanced with every gate open, as in
 the functional mode. Its buffers are LVT ``BUFx4`` to ``BUFx12``, its wires
-are estimated on M5, where it is routed, and its skew is bounded at 30 ps.
-The thirteen SRAM clock pins are kept off the tree builder, which would give
-them a tree of their own clocked well before the registers, and each is
-hung after it on the register tree by a buffer beside its pin. That buffer
-is fed from the leaf's parent net or the net above it, and sized, to bring
-the pin nearest the registers' mean arrival. Table 7 gives the tree of the
-final layouts of release 1.0 (run 24), release 1.1 (run 29) and release 1.2
-(run 45): arrival, skew, slew and power from sign-off's reports, and the
-SRAM pins read with the slow corner's extracted parasitics (``make
-sram-offsets``). They were not read on the layout of release 1.1. The spare
-islands moved the cells that the tree builder clusters, and its tree of
-release 1.1 arrives 35 ps earlier. Release 1.2's tree arrives 80 ps later
-than release 1.1's, and its cause was not looked into, since only the skew
-and the port registers' spread around the mean enter the budgets.
+are estimated on M5, where it is routed, and its skew is bounded at 54 ps
+(30 ps up to release 1.2). The thirteen SRAM clock pins are kept off the
+tree builder, which would give them a tree of their own clocked well before
+the registers, and each is hung after it on the register tree by a buffer
+beside its pin. That buffer is fed from the leaf's parent net or the net
+above it, and sized, to bring the pin nearest the registers' mean arrival.
+Table 7 gives the tree of the final layouts of release 1.0 (run 24),
+release 1.1 (run 29), release 1.2 (run 45) and release 1.3 (run 61):
+arrival, skew, slew and power from sign-off's reports, and the SRAM pins
+read with the slow corner's extracted parasitics (``make sram-offsets``).
+They were not read on the layout of release 1.1. The spare islands moved the
+cells that the tree builder clusters, and its tree of release 1.1 arrives
+35 ps earlier.
+
+Release 1.2's tree arrived 80 ps later than release 1.1's. The tree builder
+keeps 43 to 47 ps of the skew bound back for what legalizing and routing
+may add, and at 30 ps it padded the whole tree by one level, 44 ps and
+about 174 buffers, for a skew that routing and the derates undo anyway. The
+bound is now 54 ps, above that reserve. The rest of the 80 ps lies in the
+shorter period, the placement of the collector and processors, the spare
+islands' legalization and the clock pin, which moved from x 141.6 to
+78.4 um between releases 1.1 and 1.2 and stays there (section 5.4). The
+chip balances its trees to the block's insertion delay, so a change of it
+is stated for the chip (integration notes, section 1.3).
 
 Table 7. Core clock tree, final layouts
 
-=====================================  ===================  ===================  ===================
-Figure                                 Release 1.0, run 24  Release 1.1, run 29  Release 1.2, run 45
-=====================================  ===================  ===================  ===================
-mean register arrival, SS / FF         264 ps / 155 ps      229 ps / 134 ps      309 ps / 182 ps
-skew (sign-off's figure)               52 ps                54 ps                56 ps
-clock slew, worst                      26 ps                29 ps                26 ps
-SRAM pins against the registers' mean  -22 to +12 ps (SS)   \-                   -15 to +16 ps (SS)
-clock tree power (sign-off)            4.2 mW               4.0 mW               5.3 mW
-=====================================  ===================  ===================  ===================
+=====================================  ===================  ===================  ===================  ===================
+Figure                                 Release 1.0, run 24  Release 1.1, run 29  Release 1.2, run 45  Release 1.3, run 61
+=====================================  ===================  ===================  ===================  ===================
+mean register arrival, SS / FF         264 ps / 155 ps      229 ps / 134 ps      309 ps / 182 ps      261 ps / 153 ps
+skew (sign-off's figure)               52 ps                54 ps                56 ps                46 ps
+clock slew, worst                      26 ps                29 ps                26 ps                27 ps
+SRAM pins against the registers' mean  -22 to +12 ps (SS)   \-                   -15 to +16 ps (SS)   -17 to +25 ps (SS)
+clock tree power (sign-off)            4.2 mW               4.0 mW               5.3 mW               3.7 mW
+=====================================  ===================  ===================  ===================  ===================
+
+The tree power of releases 1.0 to 1.2 is the average over the whole
+workload run, and that of release 1.3 over steady traffic alone (section
+6.1), where release 1.2's tree draws 5.8 mW.
 
 In release 1.0 the SRAM paths kept at least 185 ps of setup at SS both ways,
 so no offset of the SRAM clocks is kept as deliberate skew, and the hold
@@ -536,6 +553,12 @@ Header inputs are on the west edge and header outputs on the east edge,
 each spread over y 6 to 64 um so that the first and last registers sit
 beside them. AHB-Lite, clocks, resets and test ports are on the south edge,
 over x 70 to 150 um. Pins are on M4 at the sides and on M5 at the south.
+From release 1.3 each signal pin stands where release 1.2's abstract has it
+(``flow/settings/pins.tcl``, generated by ``scripts/pin_positions.py`` from
+that LEF), so that a release is a drop-in for the chip's routing and for
+the parser and deparser that abut the block. Up to release 1.2 the pins
+were placed from the netlist within those spans, and moved between
+releases.
 
 5.5 Spare cells
 ---------------
@@ -663,33 +686,92 @@ M8     2.0 um    6.0 um     mesh under the bump pads
 M9     3.0 um    8.0 um     the bump pads' straps, the block's pins
 =====  ========  =========  =========================================
 
+6.1 Functional power
+--------------------
+
+The functional workload is the sustained traffic, so sign-off's power is
+taken over steady traffic alone, 19,450 to 21,250 ns of its workload run
+(the power window of ``signoff/mau_cluster.common.toml``, checked by ``make
+power-window``). There release 1.2's layout drew 112.69 mW, 85.17 mW of it
+in the macros and 27.52 mW in the cells (run 59), and release 1.3's draws
+103.31 mW, 18.16 mW in the cells (run 61), which the goal holds to at most
+23.39 mW. Table 18a gives the cells by class and unit.
+
+Table 18a. Cells' power over steady traffic (mW)
+
+=======================  ===================  ===================
+Class or unit            Release 1.2, run 59  Release 1.3, run 61
+=======================  ===================  ===================
+clock (tree and gates)   5.77                 3.74
+sequential               12.90                7.12
+combinational            8.85                 7.30
+processors 0 to 4        13.99                8.16
+collector                2.81                 2.55
+distributor              1.14                 1.14
+clock tree unit          5.65                 3.41
+command-only units       0.97                 0.14
+other                    2.96                 2.76
+=======================  ===================  ===================
+
+The processors' stage registers hold a lookup in a fifth of the cycles of
+steady traffic, yet loaded in every cycle. Each stage (row, key, request,
+fetch, decode, operand, result) is now clocked through ``clock_gate`` when
+its valid bit or write enable says that its data will be used, and the
+schedule rows, the register block's counters, ``TBL_DATA`` and read data,
+and the table engine's entry, which change only on a command, are clocked
+only then. ``scan_en`` is every gate's test enable. Table 18b lists the
+groups. Gates in front of registers with a synchronous reset also open
+from ``reset_open``, a registered copy of the core reset in the unit, or
+the reset would never reach them. The run record "Functional power of the
+1.2 GHz grade" gives each step's budget against its measured saving.
+
+Table 18b. Clock gates of release 1.3
+
+==========================  =========  =====  =============================  ===================
+Group                       Registers  Gates  Enable                         Power, 1.2 to 1.3
+==========================  =========  =====  =============================  ===================
+processor stages            3,800      35     stage valid or write enable    7.04 to 2.29 mW
+schedule rows               250        10     row write or reset             0.36 to 0.02 mW
+counters, ``TBL_DATA``,     352        5      write, event, table read,      0.52 to 0.01 mW
+read data, table entry                        request or command, or reset
+==========================  =========  =====  =============================  ===================
+
+6.2 Static drop
+---------------
+
 The specification allows 3% of static drop on each rail at 1.25 times each
 mode's power. The drop of a resistive grid scales with the current, so the
 functional workload is held to 2.4% at its own power, which is sign-off's
-bar. Table 19 gives the figures of release 1.2's final layout (run 45),
-with the core clock at 1.2 GHz, and those of release 1.1 at 1.0 GHz.
+bar. Table 19 gives the figures of release 1.3's final layout (run 61) and
+release 1.2's, over steady traffic, with the core clock at 1.2 GHz.
 Sign-off's figure is at 1x, and the project's own checks at 1.25x, with the
-activity of the bench's workload run and with the shift fill. The
-functional workload runs at the ``clk`` period of ``design.json``, which
-the check holds to the period of ``clk`` in the functional constraints, and
-the macros' read power is taken at that period. All rest on the SRAMs'
-typical-only views and are estimates.
+activity of the bench's workload run and with the shift fill. The own
+functional check runs the workload in the project's simulator, whose run
+reaches steady traffic at another time than sign-off's, and takes the same
+span of steady traffic in its own run (10,450 to 12,250 ns). It runs at the
+``clk`` period of ``design.json``, which the check holds to the period of
+``clk`` in the functional constraints, and the macros' read power is taken
+at that period. All rest on the SRAMs' typical-only views and are
+estimates.
 
 Table 19. Static drop, final layouts
 
-=================================  =====================  =====================  ==================
-Workload                           Release 1.2, run 45    Release 1.1, run 29    Source
-=================================  =====================  =====================  ==================
-functional, 1x                     1.70% VSS, 102.2 mW    1.37% VSS, 85.0 mW     sign-off
-functional, 1.25x                  1.86% VSS, 85.3 mW     1.31% VSS, 70.0 mW     own check
-shift, 1.25x                       0.43% VDD, 25.8 mW     0.52% VSS, 24.7 mW     own check
-=================================  =====================  =====================  ==================
+=================================  =======================  =======================  ==================
+Workload                           Release 1.3, run 61      Release 1.2, runs 59/45  Source
+=================================  =======================  =======================  ==================
+functional, 1x                     1.62% VSS, 103.31 mW     1.82% VSS, 112.69 mW     sign-off
+functional, 1.25x                  1.53% VSS, 73.2 mW       1.86% VSS, 85.3 mW       own check
+shift, 1.25x                       0.47% VDD, 25.1 mW       0.43% VDD, 25.8 mW       own check
+=================================  =======================  =======================  ==================
 
-In release 1.2 the worst figure, 1.70% at 1x against the 2.4% bar, is 2.12%
-at 1.25 times and leaves 0.88 points of the specification's 3%, about 6 mV,
-against 1.29 points in release 1.1. That margin is the share that the chip can spend
-on its own grid above the bumps, where the two drops add (integration
-notes, section 5).
+Release 1.2's sign-off figure is run 59's, over steady traffic; its notes
+gave 1.70% at 102.2 mW, the average over the whole workload run (run 45).
+Its own checks are run 45's. In release 1.3 the worst figure, 1.62% at 1x
+against the 2.4% bar, is 2.03% at 1.25 times and leaves 0.97 points of the
+specification's 3%, about 7 mV, against 0.72 points for release 1.2 over
+steady traffic. That margin is the share that the chip can spend on its own
+grid above the bumps, where the two drops add (integration notes, section
+5).
 
 7 Verification
 ==============
@@ -702,8 +784,8 @@ prints the mean interval between headers at ``hdr_out_`` as
 ``signoff/mau_cluster.toml``. The project's own scripts cover the scan shift
 simulation and the memory BIST on the final netlist, the four-state reset
 check, utilization and outline, pin sides, scan chain balance, the SLVT
-share, hold buffers and the static drop of both workloads at 1.25 times
-their power.
+share, hold buffers, the static drop of both workloads at 1.25 times
+their power, and the power window on sign-off's workload run.
 
 8 Metal-only changes
 ====================

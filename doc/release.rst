@@ -8,19 +8,161 @@ mau_cluster releases
 ==========================
 
 The cluster is a hard block of the match-action processor cluster: five
-processors, thirteen SRAM macros and 46,550 synthesized cells, routed in
-ASAP7 in a die of 227.07 x 162.27 um at 1.0 GHz, with staggered-shift full
-scan in sixteen chains and a March C- memory BIST. Release 1.1 is the
-current one. It keeps the RTL and outline of release 1.0, adds spare cells
-to the base layers, and adds the BIST-end interrupt in metal alone. Later
-commits hold that interrupt in the RTL itself (plan, section 8.3). Release
-1.2, a 1.2 GHz speed grade of the same block on the same outline and pins,
-is laid out from those sources and signed off.
+processors, thirteen SRAM macros and about 47,800 synthesized cells, routed
+in ASAP7 in a die of 227.07 x 162.27 um, with staggered-shift full scan in
+sixteen chains and a March C- memory BIST. Releases 1.0 and 1.1 run the core
+at 1.0 GHz, and release 1.1 adds spare cells and the BIST-end interrupt in
+metal. Release 1.2 is a 1.2 GHz speed grade of the same block on the same
+outline and pins, with that interrupt in the RTL. Release 1.3, the current
+one, is the same grade with clock gates that lower the cells' power over
+steady traffic by a third.
 
-1 Release 1.2
+1 Release 1.3
 =============
 
 1.1 Intent
+----------
+
+Release 1.3 lowers the functional power of release 1.2's block at the same
+clock, on the same outline, pins and port budgets, against the same locked
+bench. Every limit and goal of release 1.2 holds, and worst setup at SS
+stays at least +30 ps in every mode, which a goal holds. It is a full
+implementation from synthesis to GDS.
+
+``make signoff`` from a clean clone of commit 06445ad, with an empty build
+folder, built the layout and ended ``SIGNOFF PASS`` with every goal met,
+and the project's own checks passed (run 61).
+
+1.2 Changes
+-----------
+
+Table 1 gives what release 1.3 changes against release 1.2. The
+specification's limits do not change.
+
+.. table:: Table 1. Changes of release 1.3
+
+   ===================  ============================================================
+   Item                 Change
+   ===================  ============================================================
+   RTL                  35 clock gates on the processors' seven pipeline stages
+                        (row, key, request, fetch, decode, operand, result),
+                        enabled by each stage's valid bit or write enable, and 15
+                        on the schedule rows, the register block's counters,
+                        ``TBL_DATA`` and read data, and the table engine's entry,
+                        all through ``clock_gate`` with ``scan_en`` as test
+                        enable; gates in front of registers with a synchronous
+                        reset also open from ``reset_open``, a registered copy of
+                        the core reset (commits 76f86e0 and bc5f49a)
+   power window         sign-off's power over steady traffic alone, 19,450 to
+                        21,250 ns of its workload run, checked by ``make
+                        power-window`` (commit a64c65b)
+   goals                worst setup at SS at least +30 ps, and the cells' power
+                        (``power_mw`` less ``macro_power_mw``) at most 23.39 mW,
+                        15% below release 1.2's 27.52 mW over the same traffic
+                        (commits 9ae360c and b4837e2)
+   clock tree           skew bound 54 ps instead of 30 ps, above the tree
+                        builder's reserve for routing, so that the tree is not
+                        padded by a level (commit 5eda57c)
+   pins                 every signal pin at release 1.2's position, from
+                        ``flow/settings/pins.tcl`` (commit b541f2e)
+   global route         M6 keeps no tracks back, keep-outs at the far corners of
+                        the match banks, and only the route after repair is
+                        judged (commit 4ea4ebd)
+   testbench and model  those of commit 6458d2f, unchanged; one more bench fault,
+                        row gates without the reset term, which ``core_reset``
+                        catches
+   ===================  ============================================================
+
+1.3 How power is measured
+-------------------------
+
+Release 1.2's notes gave its power, 102.2 mW, and its drop share, 0.88
+points of the 3% left to the chip, as sign-off's average over the whole
+``workload`` run, which begins with the memory BIST and the schedule and
+table loading. The specification's functional workload is the sustained
+traffic. From release 1.3 sign-off's power is taken over steady traffic
+alone, and over that traffic release 1.2 draws 112.69 mW and leaves 0.72
+points (run 59, sign-off's power and drop on release 1.2's layout with the
+window). Sign-off runs the bench in Verilator, and the project's simulator
+evaluates the bench's random draws in another order and reaches traffic
+at another time; the window is therefore read from sign-off's run, and the
+own functional drop check takes the same span of steady traffic in its own
+run (run record "Functional power of the 1.2 GHz grade", section 1).
+
+1.4 Release 1.2 against release 1.3
+-----------------------------------
+
+Table 2 compares the two releases over steady traffic: release 1.2 on its
+own layout (run 59 for power and drop, run 45 for the rest), release 1.3
+from run 61. Power and drop rest on the macros' typical-only views and are
+estimates.
+
+.. table:: Table 2. Release 1.2 against release 1.3
+
+   ==================================  ===================================  ===================================
+   Figure                              Release 1.2                          Release 1.3
+   ==================================  ===================================  ===================================
+   power, total, steady traffic        112.69 mW                            103.31 mW
+   macros                              85.17 mW                             85.15 mW
+   cells                               27.52 mW                             18.16 mW (-34.0%)
+   clock (tree and gates)              5.77 mW                              3.74 mW
+   sequential cells                    12.90 mW                             7.12 mW
+   combinational cells                 8.85 mW                              7.30 mW
+   leakage (in the above)              1.71 mW                              1.71 mW
+   processors 0 to 4 (cells)           13.99 mW                             8.16 mW
+   drop at 1x, sign-off                1.82% VSS                            1.62% VSS, 1.48% VDD
+   drop at 1.25 times (scaled)         2.28%                                2.03%
+   share of the 3% left to the chip    0.72 points                          0.97 points
+   setup at SS, func and bist          +63.4 ps                             +74.0 ps (``hdr_out_ready`` into
+                                                                            ``u_collector.offered``)
+   setup at SS, shift and capture      +224 ps                              +193.8 ps (core reset synchronizer
+                                                                            to ``hdr_out_valid``)
+   hold at FF, func and bist           +10.2 ps                             +11.3 ps (a collector entry's scan
+                                                                            input)
+   hold at FF, shift and capture       +10.2 ps                             +10.2 ps (``ahb_hresetn`` into
+                                                                            ``u_ahb_slave.launched``)
+   ``clk`` insertion, SS, min/max      274.6 / 344.7 ps                     224.8 / 285.3 ps
+   ``clk`` insertion, FF, min/max      165.4 / 201.7 ps                     132.1 / 171.8 ps
+   ``hclk`` insertion, SS, min/max     102.2 / 109.2 ps                     144.8 / 152.1 ps
+   ``hclk`` insertion, FF, min/max     61.2 / 65.3 ps                       82.9 / 90.6 ps
+   hold cells                          4,291 (3.87% of cell area)           3,844 (3.35%)
+   hold cells on scan paths            3,348                                3,129
+   LVT / SLVT share                    4.4% / 2.92%                         4.1% / 2.32%
+   standard-cell area                  9,193.8 um2                          9,107.4 um2
+   synthesized cells (sign-off)        47,802                               47,815
+   pins and LEF                        \-                                   equal to release 1.2's
+   ==================================  ===================================  ===================================
+
+Every insertion delay changes by more than 10 ps. The chip balances its
+trees to the block's views, so it must balance them to release 1.3's
+(integration notes, section 1.3): with release 1.2's balance the block's
+registers would clock up to 59 ps early on ``clk``, and its ``hclk``
+registers up to 43 ps late.
+
+1.5 Known limitations
+---------------------
+
+* The own functional drop check's window is the same span of steady
+  traffic as sign-off's in its own run, not the same ns, because the two
+  simulators take the bench's random draws in opposite orders.
+* Two budgeted steps were not made, each under 1% of the cells' power:
+  fewer hold cells on scan paths (0.14 mW) and a post-route Vt swap (at
+  most 0.05 mW). No cell's Vt was changed after routing.
+* The later ``hclk`` insertion delay was not traced to its cause.
+* ``make bench-ratios`` was not run on the gated RTL.
+
+1.6 Release 1.2
+---------------
+
+Release 1.2 stays buildable from its release commit 777a50c. Its lock
+check passes there (run 62), since the lock did not change. Its layout,
+rebuilt from commit 258652e in this release's work, gave views equal to the
+committed ones byte for byte.
+
+2 Release 1.2
+=============
+
+2.1 Intent
 ----------
 
 Release 1.2 is a 1.2 GHz speed grade of the same block. The core clock runs
@@ -40,16 +182,16 @@ paths after the first trial's clock tree were within 5 ps of the period,
 and the layout work closed them (run record "First layouts at the 1.2 GHz
 core clock").
 
-1.2 Changes
+2.2 Changes
 -----------
 
-Table 1 gives what release 1.2 changes against release 1.1. The
+Table 4 gives what release 1.2 changes against release 1.1. The
 constraints, design description, goal and SRAM power are in commit aa52d75,
 the layout changes in commits b92c275 and c0d7f0b, and the sign-off
 configuration's last change in commit 5ca4448. The specification's limits
 do not change.
 
-.. table:: Table 1. Changes of release 1.2
+.. table:: Table 4. Changes of release 1.2
 
    ===================  ============================================================
    Item                 Change
@@ -87,20 +229,20 @@ do not change.
                         not change in this release
    ===================  ============================================================
 
-1.3 Release 1.1
+2.3 Release 1.1
 ---------------
 
-Release 1.1 stays buildable from its release commit 6e61a4b, as section 2.8
+Release 1.1 stays buildable from its release commit 6e61a4b, as section 3.8
 gives. The sign-off command's lock check compares the testbench and model
 with the locked copies, which are now the present bench and model, so the
 lock check of release 1.1's sign-off fails at that commit. Nothing else in
 it changes: its layouts, views, other checks and figures are those of runs
 29 to 31.
 
-1.4 Release 1.1 against release 1.2
+2.4 Release 1.1 against release 1.2
 -----------------------------------
 
-Table 2 compares the two releases. The figures of release 1.1 are those of
+Table 5 compares the two releases. The figures of release 1.1 are those of
 its signed-off ECO layout, from the run that the table names, and those of
 release 1.2 come from run 45, sign-off's report or the own checks on its
 layout. Every power and drop figure, and every slack through a macro, rests
@@ -109,7 +251,7 @@ macros from their Liberty and the configured read power, 4.8, 3.0 and
 1.8 mW at 1.2 GHz, and the own functional check from the energy per read
 alone (40.2 mW at 1.2 GHz).
 
-.. table:: Table 2. Release 1.1 against release 1.2
+.. table:: Table 5. Release 1.1 against release 1.2
 
    =============================  =================================================  =================================  ===============================================================
    Figure                         Release 1.1                                        Source of 1.1                      Release 1.2, run 45
@@ -153,7 +295,7 @@ sequential cells at 8.10 mW and the combinational cells at 2.52 mW, with
 cells). At 1.2 GHz the macros' power rises by the clock ratio, and the
 cells' by a little more, since repair and the hold buffers added cells.
 
-1.5 Sign-off
+2.5 Sign-off
 ------------
 
 Run 44, ``make signoff`` from a clean checkout of commit 6205def, built the
@@ -175,15 +317,15 @@ equal to ``runs/signoff.csv`` (run 46). Commit 777a50c holds the sources,
 records and views of release 1.2. CI at that commit, from a clean clone with
 an empty ``HOME``, passed its 4 steps in 988 s.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
-2.1 Sign-off
+3.1 Sign-off
 ------------
 
-Table 3 gives the commits and runs of release 1.1.
+Table 6 gives the commits and runs of release 1.1.
 
-.. table:: Table 3. Release 1.1
+.. table:: Table 6. Release 1.1
 
    ==========================  ===================================================
    Item                        Value
@@ -226,7 +368,7 @@ base and ECO layouts' ``final.def``, netlists, SPEF, LEF and Liberty views
 equal run 29's byte for byte, and the GDS files differ only in the dates of
 their headers.
 
-2.2 Base layers
+3.2 Base layers
 ---------------
 
 The base layers are those of release 1.0's flow with one new stage, which
@@ -239,7 +381,7 @@ those of release 1.0. The clock tree and the repairs after it were built
 anew around the islands, so the cells and wires differ from release 1.0's,
 with the same targets met (``runs/signoff_base_spares.rst``).
 
-2.3 Change in metal
+3.3 Change in metal
 -------------------
 
 ``STATUS.BIST_END`` sets at the end of every BIST run and ``CTRL.BIST_IRQ_EN``
@@ -251,13 +393,13 @@ resized, fill and taps stay in place, and sign-off's frozen check finds the
 base layers, pins and outline unchanged (plan, section 8). The three new
 registers are on no scan chain.
 
-2.4 Results
+3.4 Results
 -----------
 
-Table 4 gives the main figures of run 29 and of the own checks on its
+Table 7 gives the main figures of run 29 and of the own checks on its
 layout. The README gives every target.
 
-.. table:: Table 4. Main results of release 1.1
+.. table:: Table 7. Main results of release 1.1
 
    ==================================  ==============================================
    Figure                              Run 29
@@ -275,9 +417,9 @@ layout. The README gives every target.
    scan chains                         16 of 695 to 724 flops (4.2%)
    ==================================  ==============================================
 
-Table 5 gives setup and hold by mode and corner after the change.
+Table 8 gives setup and hold by mode and corner after the change.
 
-.. table:: Table 5. Slack of the ECO layout by mode, run 29
+.. table:: Table 8. Slack of the ECO layout by mode, run 29
 
    =======  ==========  ==========  ==========  ==========  ==========  ==========
    Mode     Setup SS    Setup TT    Setup FF    Hold SS     Hold TT     Hold FF
@@ -288,7 +430,7 @@ Table 5 gives setup and hold by mode and corner after the change.
    capture  +0.174 ns   +0.277 ns   +0.329 ns   +0.033 ns   +0.017 ns   +0.006 ns
    =======  ==========  ==========  ==========  ==========  ==========  ==========
 
-2.5 Views delivered
+3.5 Views delivered
 -------------------
 
 The views are built from the ECO layout in ``build/eco/layout`` by ``make
@@ -301,7 +443,7 @@ from the base layout's beyond sign-off's tolerance, among them 11 ps on the
 fall constraint of ``rst_n`` (slow) and about 0.6 ps on ``ahb_hwdata[15]``
 (fast); the others were not read one by one.
 
-2.6 Known limitations
+3.6 Known limitations
 ---------------------
 
 * The three registers of the change are on no scan chain. Their state can be
@@ -330,7 +472,7 @@ periods that were run, and catches every mutant of the draw
 (``runs/bench_clock_ratios.rst``). Release 1.2 is the signed-off layout of
 those sources.
 
-2.7 Rebuilding release 1.0
+3.7 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 is rebuilt from its design commit 26d9ee1: ``make signoff`` in a
@@ -339,7 +481,7 @@ release commit 0d21525 holds its documents and figures. The flow of release
 1.1 places spare cells, so later commits no longer build release 1.0's
 layout.
 
-2.8 Rebuilding release 1.1
+3.8 Rebuilding release 1.1
 --------------------------
 
 Release 1.1 is rebuilt from its release commit 6e61a4b. Later commits no
@@ -357,9 +499,9 @@ not yet look for. From any clone of the repository:
    make signoff SIGNOFF_ARGS=
    make signoff-base SIGNOFF_ARGS=
 
-Table 6 gives what each command does at that commit.
+Table 9 gives what each command does at that commit.
 
-.. table:: Table 6. Commands at the release commit
+.. table:: Table 9. Commands at the release commit
 
    ======================================================  ============================================
    Command                                                 Result
@@ -382,20 +524,20 @@ Table 6 gives what each command does at that commit.
 With ``SIGNOFF_ARGS`` empty, sign-off's record check holds the figures to the
 ones that run 29 recorded in ``runs/signoff.csv``, where the default
 ``--record`` would write them again. The lock check of both sign-off runs
-now fails, as section 1.3 gives. ``make eco-final`` alone is enough for
+now fails, as section 2.3 gives. ``make eco-final`` alone is enough for
 the GDS and views. Run 29, the whole ``make signoff`` from a clean checkout,
 took 55 minutes. Two sign-off runs side by side left 1 GB of 47 GB free in
 run 28, so the two are run one after the other.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Sign-off
+4.1 Sign-off
 ------------
 
-Table 7 gives the commits and runs of release 1.0.
+Table 10 gives the commits and runs of release 1.0.
 
-.. table:: Table 7. Release 1.0
+.. table:: Table 10. Release 1.0
 
    ==========================  ===================================================
    Item                        Value
@@ -422,7 +564,7 @@ port's edge, one verdict for the drop checks). The flow rebuilt after them
 gives run 24's ``final.def``, LEF and Liberty byte for byte. No RTL, constraint, flow or configuration file
 differs between the two, so the layout of run 24 is the released layout.
 
-3.2 Views delivered
+4.2 Views delivered
 -------------------
 
 ``make final`` builds the views from the final database, and the
@@ -432,13 +574,13 @@ rebuilt check holds them equal to the ones that run 24 built. The GDS, the
 netlists with and without physical cells, the SPEF of both corners and the
 SDC of each of the four modes are built, not committed.
 
-3.3 Results
+4.3 Results
 -----------
 
-Table 8 gives the main figures of run 24 and of the own checks on its
+Table 11 gives the main figures of run 24 and of the own checks on its
 layout. The README gives every target.
 
-.. table:: Table 8. Main results of release 1.0
+.. table:: Table 11. Main results of release 1.0
 
    ==================================  ==============================================
    Figure                              Run 24
@@ -454,7 +596,7 @@ layout. The README gives every target.
    scan chains                         16 of 695 to 724 flops (4.2%)
    ==================================  ==============================================
 
-3.4 Known limitations
+4.4 Known limitations
 ---------------------
 
 * The SRAM macros have typical-only Liberty views. Every timing figure of a
