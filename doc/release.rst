@@ -31,7 +31,14 @@ implementation from synthesis to GDS.
 
 ``make signoff`` from a clean clone of commit 06445ad, with an empty build
 folder, built the layout and ended ``SIGNOFF PASS`` with every goal met,
-and the project's own checks passed (run 61).
+and the project's own checks passed (run 61). The release run, ``signoff
+run signoff/mau_cluster.toml --release`` at the release commit 73a33d3 on
+run 61's build, ended ``SIGNOFF PASS`` with 31 checks passed and nothing
+open, and its record check found all 17 figures equal to
+``runs/signoff.csv`` (run 63). Commit 73a33d3 holds the sources, records
+and views of release 1.3. At that commit ``make check-faults`` made all 18
+of its faulty inputs fail as they must, and CI, from a clean clone with an
+empty ``HOME``, passed its 4 steps in 658 s.
 
 1.2 Changes
 -----------

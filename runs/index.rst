@@ -94,7 +94,9 @@ steady traffic on release 1.2's layout, run 60 sign-off's power with that
 window on run 58's layout, and run 61 ``make signoff`` from a clean
 checkout of commit 06445ad, which rebuilds run 58's layout, ends ``SIGNOFF
 PASS`` with every goal met and passes the own checks. Run 62 is sign-off's
-lock check alone at release 1.2's release commit 777a50c. Overflow gives the
+lock check alone at release 1.2's release commit 777a50c, and run 63 the
+release run at the release commit 73a33d3 on run 61's build, which passes.
+Overflow gives the
 first global route and the route after repair where both were read.
 
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
@@ -175,6 +177,7 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 60     gated, run 58               power         \-        \-       \-      \-        \-     9,107       power_recovery
 61     gated, 47,828 cells         sign-off      +0.074    0        +0.010  1, 0      0      9,107       power_recovery
 62     release 1.2 at 777a50c      lock          \-        \-       \-      \-        \-     \-          power_recovery
+63     gated, run 61               release       +0.074    0        +0.010  \-        0      9,107       power_recovery
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

@@ -12,7 +12,7 @@ clock, on the same outline and pins. This record gives the power window,
 the baseline, each step's budget against its measurement, the clock tree,
 the pins and the routing of the gated layout, and the results. Runs 47 to
 54 were made on an earlier machine, whose build folders are gone; their
-figures are quoted as that session wrote them down. Runs 55 on were made on
+figures are quoted as they were written down at the time. Runs 55 on were made on
 the present machine.
 
 1 The power window
@@ -380,3 +380,19 @@ The mutant check caught 30 of 30 mutants and 20 of 20 control mutants; one
 more, a gate's test enable held at 0, was proved equivalent, since
 ``scan_en`` is low in the functional mode. No mutant of a gate enable
 survived. ``runs/signoff.csv`` holds the run's figures.
+
+Run 63 is the release run, ``signoff run signoff/mau_cluster.toml
+--release`` at the release commit 73a33d3 on run 61's build (28 min):
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 10 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS mau_cluster: 31 passed; not applicable: frozen, antenna, levels
+
+At the same commit ``make check-faults`` made all 18 faulty inputs fail as
+they must, among them the power windows from 2,000 ns and to 21,500 ns, the
+functional drop check's window over the BIST and its run at 1.0 ns, which
+failed on its period (167 ps off). CI (``.ci/run`` on a clean clone with an
+empty ``HOME``) passed its 4 steps in 658 s.

@@ -22,7 +22,10 @@ steady traffic.
 layout to GDS and its views, and ran the whole sign-off command on
 `signoff/mau_cluster.toml`, which ended `SIGNOFF PASS` with every goal met
 (period, setup at SS at least +30 ps, cells' power at most 23.39 mW), and
-the project's own checks, which all passed (run 61).
+the project's own checks, which all passed (run 61). The release run,
+`signoff run signoff/mau_cluster.toml --release` at the release commit
+73a33d3 on run 61's build, ended `SIGNOFF PASS` with nothing open and all 17
+recorded figures equal to `runs/signoff.csv` (run 63).
 Sign-off's power is now taken over steady traffic alone, 19,450 to
 21,250 ns of its workload run: there the cells draw 18.16 mW against
 release 1.2's 27.52 mW (-34.0%), and the block 103.31 mW against 112.69 mW.
