@@ -155,7 +155,10 @@ registers up to 43 ps late.
 * Two budgeted steps were not made, each under 1% of the cells' power:
   fewer hold cells on scan paths (0.14 mW) and a post-route Vt swap (at
   most 0.05 mW). No cell's Vt was changed after routing.
-* The later ``hclk`` insertion delay was not traced to its cause.
+* The later ``hclk`` insertion delay comes from the AHB slave's placement,
+  now at a mean of (54, 62) um against (84, 10) um next to its pins in
+  release 1.2, which lengthens the fabric tree's wires. Why the placer
+  moved it was not traced.
 * ``make bench-ratios`` was not run on the gated RTL.
 
 1.6 Release 1.2

@@ -105,7 +105,7 @@ each unnamed logic cell to the unit of the nearest named register or macro
 that it drives. Its class sums equal sign-off's figures. Its macro column
 holds the macros' Liberty power alone, 44.97 mW; sign-off adds the
 configured read power to ``macro_power_mw``. Table 2 gives the cells by unit
-in run 59 and, for release 1.3, run 60 (section 7).
+in run 59 and, for release 1.3, run 60 (section 8).
 
 Table 2. Cells' power by unit over the window (mW)
 
@@ -242,9 +242,15 @@ hclk   FF      61.2 / 65.3           82.9 / 90.6           +21.7 / +25.3
 =====  ======  ====================  ====================  ============
 
 Every change is over 10 ps, so the chip must balance its trees to these
-views again (integration notes, section 3). The cause of the later
-``hclk`` arrival, in a tree of 426 fabric registers that no step changed
-on purpose, was not traced. The port budgets follow each clock's mean
+views again (integration notes, section 1.3). The later ``hclk`` arrival
+comes from the fabric registers' placement, not from the tree's structure:
+from the ``hclk`` pin the path to a fabric register has the same four cells
+in both releases (root buffer, the test clock mux, two tree buffers), but
+the AHB slave's 135 cells now lie at a mean of (54, 62) um, up to y 102 um,
+against (84, 10) um in release 1.2, next to their south-edge pins, so the
+fabric tree's root buffer stands at (67, 44) um and its wires are longer.
+Why the placer moved the slave away from its pins was not traced; the AHB
+ports meet their budgets at the 4 ns fabric clock. The port budgets follow each clock's mean
 arrival on the routed tree, so the ports' timing holds with the new
 figures.
 
@@ -282,9 +288,9 @@ none after the last.
 =========
 
 Run 60 is sign-off's power alone with the window on run 58's layout, the
-release candidate built from a clean checkout of commit c20c507. Run 61 is
-``make signoff`` from a clean checkout of the release candidate (section
-9). Table 6 compares the classes.
+layout built from a clean checkout of commit c20c507. Run 61 is ``make
+signoff`` from a clean checkout of commit 06445ad, which rebuilt that
+layout (section 9). Table 6 compares the classes.
 
 Table 6. Release 1.2 against release 1.3 over the window (mW)
 

@@ -116,7 +116,7 @@ doc/mau_cluster_layout.png` and the maps by `make own-checks-final`.
 |---|---|
 | `doc/interface.rst` | the specification: ports, framing, processing, tables, registers, resets, test |
 | `doc/plan.rst` | units, pipeline, memories, clocks by mode, crossings, synchronizers and port budgets, clock tree and scan chains, floorplan, channels, spare cells, power budget and metal-only changes, from the final figures |
-| `doc/release.rst` | releases 1.2, 1.1 and 1.0: commits, sign-off and release runs, views, known limitations and how each is rebuilt |
+| `doc/release.rst` | releases 1.3, 1.2, 1.1 and 1.0: commits, sign-off and release runs, views, known limitations and how each is rebuilt |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/integration.rst` | views, placement on the bump grid, clocks, test and drop share for the chip |
 | `tb/README.rst` | testbench runs and what they check |
@@ -199,8 +199,11 @@ empty. What stays open is below.
 - The views' `clk` insertion delay fell by 50 to 59 ps at SS and 30 to
   33 ps at FF, and `hclk`'s rose by 43 ps at SS and 22 to 25 ps at FF,
   against release 1.2; the chip must balance its trees to release 1.3's
-  views (`doc/integration.rst`, section 1.3). The cause of the later
-  `hclk` arrival was not traced.
+  views (`doc/integration.rst`, section 1.3). The later `hclk` arrival
+  comes from the AHB slave's placement, now at a mean of (54, 62) um
+  against (84, 10) um next to its south-edge pins in release 1.2, which
+  lengthens the fabric tree's wires; why the placer moved it was not
+  traced.
 - `make bench-ratios` was last run at commit 337d184, before the clock
   gates; the gated RTL was run at the sign-off configuration's pairs only.
 - Figures through the SRAMs, and all power and drop figures, rest on the
