@@ -22,31 +22,9 @@ import collections
 import re
 import sys
 
-OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
+from netlist_cells import plain, read_netlist
+
 HOLD = re.compile(r"^hold\d+$")
-
-
-def plain(name):
-    return name[1:] if name.startswith("\\") else name
-
-
-def read_netlist(path):
-    text = re.sub(r"//[^\n]*", "", open(path).read())
-    body = text[text.index(";") + 1:]
-    cells = {}
-    pattern = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
-    pin_pattern = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", re.S)
-    for match in pattern.finditer(body):
-        cell, name, pins = match.groups()
-        if cell in ("input", "output", "wire", "inout", "assign", "module", "endmodule"):
-            continue
-        inputs, outputs = [], []
-        for pin, net in pin_pattern.findall(pins):
-            nets = [n.strip() for n in net.strip("{}").split(",") if n.strip()]
-            for n in nets:
-                (outputs if pin in OUTPUT_PINS else inputs).append((pin, n))
-        cells[plain(name)] = (cell, inputs, outputs)
-    return cells
 
 
 def main():

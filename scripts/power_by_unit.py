@@ -8,8 +8,7 @@ import collections
 import re
 import sys
 
-# Cell outputs of the kit and the macros; every other pin is an input
-OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
+from netlist_cells import plain, read_netlist as read_pins
 
 FLOW_UNITS = [
     (re.compile(r"^hold\d+$"),                   "hold cells"),
@@ -22,10 +21,6 @@ FLOW_UNITS = [
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC)")
 CLOCK_GATE = re.compile(r"^ICG")
 MACRO      = re.compile(r"^fakeram")
-
-
-def plain(name):
-    return name[1:] if name.startswith("\\") else name
 
 
 def unit_of(name):
@@ -47,22 +42,8 @@ def group_of(name):
 
 def read_netlist(path):
     """Instances with their cell and the nets on their inputs and outputs."""
-    text = open(path).read()
-    text = re.sub(r"//[^\n]*", "", text)
-    body = text[text.index(";") + 1:]
-    cells = {}
-    pattern = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
-    pin_pattern = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", re.S)
-    for match in pattern.finditer(body):
-        cell, name, pins = match.groups()
-        if cell in ("input", "output", "wire", "inout", "assign", "module", "endmodule"):
-            continue
-        inputs, outputs = [], []
-        for pin, net in pin_pattern.findall(pins):
-            nets = [n.strip() for n in net.strip("{}").split(",") if n.strip()]
-            (outputs if pin in OUTPUT_PINS else inputs).extend(nets)
-        cells[plain(name)] = (cell, inputs, outputs)
-    return cells
+    return {name: (cell, [net for _, net in inputs], [net for _, net in outputs])
+            for name, (cell, inputs, outputs) in read_pins(path).items()}
 
 
 def attribute(cells):
