@@ -180,7 +180,7 @@ module processor #(
   // Stage clock gates
   // Each lookup stage holds a lookup in two steps of 2N in steady traffic,
   // yet its data registers loaded every cycle. Over steady traffic they drew
-  // 5.65 mW in the five processors, 61% of the block's sequential power, in
+  // 7.04 mW in the five processors, 55% of the block's sequential power, in
   // the sign-off power of the ungated layout. Each stage's data is now
   // clocked only when its valid bit says that it will be used. They hold no
   // reset, so the gates need no reset term.

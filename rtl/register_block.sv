@@ -250,7 +250,7 @@ module register_block #(
 
   // Counter and data gates
   // The counters, TBL_DATA and the read data change only on an event or a
-  // command, yet drew 0.32 mW over steady traffic when clocked every cycle,
+  // command, yet drew 0.33 mW over steady traffic when clocked every cycle,
   // so each group is clocked through a gate. Each gate with a reset behind it
   // also opens in reset, from a local copy of the reset, or the synchronous
   // reset would never reach the group.

@@ -109,7 +109,7 @@ module table_engine #(
   // One register holds the write data while the command waits and then the
   // read data, because a read has no use for write data and the macros
   // ignore table_wdata once chip enable has dropped.
-  // The entry changes only for a command, yet drew 0.18 mW over steady
+  // The entry changes only for a command, yet drew 0.19 mW over steady
   // traffic when clocked every cycle, so it is clocked through a gate
   logic entry_load;
   logic entry_clk;
