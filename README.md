@@ -72,9 +72,9 @@ and are estimates, as are all power and drop figures.
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
 | Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 0.833 ns (1.2 GHz) in func and bist; 1.0 GHz from the tester in shift and capture | +0.074 ns func and bist (`hdr_out_ready` into the collector), +0.194 ns shift and capture; `period_ns` 0.833 against the goal of 0.8334 | sign-off run 61 | met |
-| Setup margin kept | at least +30 ps at SS in every mode (goal) | +74.0 ps (release 1.2: +63.4 ps) | sign-off run 61 (goal) | met |
+| Setup margin kept | at least +30 ps at SS in every mode (goal) | +74.0 ps (release 1.2: +63.4 ps, run 45 at commit 4f66f92) | sign-off run 61 (goal) | met |
 | Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.011 ns func and bist, +0.010 ns shift and capture (FF); +0.030 ns at SS | sign-off run 61 | met |
-| Cells' power over steady traffic | at least 15% below release 1.2's 27.52 mW: at most 23.39 mW (goal) | 18.16 mW (-34.0%); block 103.31 mW, macros 85.15 mW | sign-off runs 59 and 61 | met |
+| Cells' power over steady traffic | at least 15% below release 1.2's 27.52 mW: at most 23.39 mW (goal) | 18.16 mW (-34.0%); block 103.31 mW, macros 85.15 mW | sign-off run 61; baseline run 59 (release 1.2's layout rebuilt at commit 258652e, power window of commit a64c65b) | met |
 | Fabric clock | 250 MHz, asynchronous | timed in every mode; crossings check 15 of 15 | sign-off run 61 | met |
 | Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 61 | met |
 | Scan chains | 16, balanced within 5% | 11,422 scan flops, 695 to 725 on a chain (4.3%); 124 spare flops on no chain | own scan-sim, run 61 | met |
