@@ -27,6 +27,19 @@ $(CHECK_DELAYED_CELLS): $(SIM_CELLS)
 	sed 's/\bbuf (\(QN\?\), \(int_fwire_IQN\?\));/buf #0.01 (\1, \2);/' $(SIM_CELLS) > $@
 	@echo "$$(grep -c 'buf #0.01' $@) register and latch outputs delayed"
 
+# The platform's models of the logic cells alone, for a netlist in the power
+# window check, which takes its register models from the project
+WINDOW_LOGIC_CELLS := build/checks/sim/asap7_logic_cells.v
+
+$(WINDOW_LOGIC_CELLS):
+	@mkdir -p $(dir $@)
+	for vt in R L SL; do \
+	  for group in AO INVBUF OA SIMPLE; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(ASAP7)/verilog/stdcell/asap7sc7p5t_$${group}_RVT_TT_*.v; \
+	  done; \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $(ASAP7)/verilog/stdcell/empty.v; \
+	done > $@
+
 # Four-state run of a file list, with the cell models' timing off:
 # $(call check_sim,TOP,FILE_LIST,LOG,PLUSARGS,INCLUDE_DIR)
 check_sim = $(SIM) -nospecify $(if $(5),+incdir+$(5)) --top $(1) --seed 1 -f $(2) $(4) > $(3) 2>&1
@@ -38,16 +51,10 @@ bench_sim_template = $(SIM) -nospecify --timescale 1ns/1ps --top mau_cluster_tb 
 
 # The bench's workload run as the sign-off command runs it for its power, for
 # the power window check: built by Verilator in 1 ps steps and run with
-# Verilator's seed 1. The bench passes several random draws as the arguments
-# of one call (instructions, schedule rows), whose order of evaluation the
-# language leaves open. Verilator evaluates them from the last to the first
-# and Poppy from the first (seen on a call with three), so in Poppy the same
-# run loads other tables and programs and reaches steady traffic at
-# 10,375 ns instead of 19,350 ns. The window is set from sign-off's run, so
-# it is checked in Verilator.
-# $(call window_build,FILE_LIST,OBJECT_DIR,LOG)
+# Verilator's seed 1, on the RTL (STEADY_WINDOW_RTL) or on a netlist.
+# $(call window_build,FILE_LIST,OBJECT_DIR,LOG,DEFINES)
 window_build = verilator --binary --timing --timescale 1ns/1ps --top-module mau_cluster_tb \
-               --x-initial unique --x-assign unique -DSTEADY_WINDOW_RTL -Wno-fatal -Wno-lint -Wno-style \
+               --x-initial unique --x-assign unique $(4) -Wno-fatal -Wno-lint -Wno-style \
                -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -j 8 \
                -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir $(2) -o bench -f $(1) > $(3) 2>&1
 # $(call window_run,OBJECT_DIR,LOG,PLUSARGS)
