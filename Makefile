@@ -308,12 +308,8 @@ FUNC_IR_BUMPS ?=
 FUNC_IR_PERIOD_NS ?= $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
 POWER_CONFIG  ?= signoff/mau_cluster.common.toml
 POWER_WINDOW  ?= $(shell python3 -c 'import tomllib; p = tomllib.load(open("$(POWER_CONFIG)", "rb"))["power"]; print(p["from_ns"], p["to_ns"])' 2>/dev/null)
-# The functional drop check runs the workload in the project's simulator,
-# which draws the bench's tables in another order than sign-off's and reaches
-# steady traffic at 10,375 ns instead of 19,350 ns (tools/README.rst). It
-# takes the same span of that traffic as sign-off's window, 1,800 ns from
-# 75 ns after its start, in its own run.
-FUNC_IR_WINDOW ?= 10450 12250
+# The functional drop check takes sign-off's power window
+FUNC_IR_WINDOW ?= $(POWER_WINDOW)
 RUN_LABEL     ?= commit $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain --untracked-files=no),$(comma) with local changes)
 BIST_NETLIST  ?= $(LAYOUT)/views/$(DESIGN_TOP).v
 BIST_MODELS   ?= $(MACRO_MODELS)
@@ -543,37 +539,51 @@ func-ir: scripts/func_ir.tcl scripts/ir_map.py flow/drop.tcl flow/settings/pdn.t
 # The power window of the sign-off configuration, on the workload run as
 # sign-off runs it for its power: in Verilator, in 1 ps steps, with the
 # window module bound into the bench (tools/README.rst). It runs the RTL,
-# whose run there takes the course of sign-off's run of the final netlist
-# (19,350 ns to the first header in, 206 table commands, 21,620 ns in all),
-# with behavioural models of the five cells that the RTL instantiates. The
-# final netlist with the platform's cell models takes another course there
-# (180 table commands, 17,000 ns), so it is not used. The window must hold a
-# header out every two clk cycles and all eight match and action banks read
-# in every cycle throughout.
-WINDOW_DIR   := $(CHECKS)/power_window
-WINDOW_FILES  = $(BENCH_FILES) tests/power/window_cells.sv $(MACRO_MODELS) $(RTL_FILES) \
-                tests/power/steady_window.sv tests/power/window_binds.sv
+# with models of the five cells that the RTL instantiates, and the final
+# netlist, with the project's register models beside the platform's logic
+# cells. Both runs must take one course (the same table commands and first
+# header in), and the window must hold a header out every two clk cycles and
+# all eight match and action banks read in every cycle throughout.
+WINDOW_DIR      := $(CHECKS)/power_window
+WINDOW_NETLIST  ?= $(LAYOUT)/views/$(DESIGN_TOP).v
+WINDOW_RTL       = tests/power/window_cells.sv $(RTL_FILES)
+WINDOW_GATES     = $(WINDOW_LOGIC_CELLS) tests/power/window_netlist_cells.sv $(WINDOW_NETLIST)
 
-power-window: tests/power/steady_window.sv tests/power/window_binds.sv tests/power/window_cells.sv design.json
-	@rm -rf $(WINDOW_DIR) && mkdir -p $(WINDOW_DIR)
-	@[ -n "$(POWER_WINDOW)" ] || { echo "power-window FAIL  no power window read from $(POWER_CONFIG)"; exit 1; }
-	@printf '%s\n' -Imodel -Itb -Irtl $(WINDOW_FILES) > $(WINDOW_DIR)/files.f
-	@echo "power window $(POWER_WINDOW) ns of $(POWER_CONFIG), workload at $(FUNC_IR_PERIOD_NS) ns"
-	@$(call window_build,$(WINDOW_DIR)/files.f,$(WINDOW_DIR)/obj,$(WINDOW_DIR)/build.log) \
-	  || { grep -h "%Error" $(WINDOW_DIR)/build.log | head -10; echo "power-window FAIL  no build, log in $(WINDOW_DIR)/build.log"; exit 1; }
-	@$(call window_run,$(WINDOW_DIR)/obj,$(WINDOW_DIR)/sim.log, \
+# $(call window_check,NAME,DESIGN_FILES,DEFINES)
+define window_check
+	@rm -rf $(WINDOW_DIR)/$(1) && mkdir -p $(WINDOW_DIR)/$(1)
+	@printf '%s\n' -Imodel -Itb -Irtl $(BENCH_FILES) $(MACRO_MODELS) $(2) \
+	  tests/power/steady_window.sv tests/power/window_binds.sv > $(WINDOW_DIR)/$(1)/files.f
+	@$(call window_build,$(WINDOW_DIR)/$(1)/files.f,$(WINDOW_DIR)/$(1)/obj,$(WINDOW_DIR)/$(1)/build.log,$(3)) \
+	  || { grep -h "%Error" $(WINDOW_DIR)/$(1)/build.log | head -10; \
+	       echo "power-window FAIL  no build of the $(1), log in $(WINDOW_DIR)/$(1)/build.log"; exit 1; }
+	@$(call window_run,$(WINDOW_DIR)/$(1)/obj,$(WINDOW_DIR)/$(1)/sim.log, \
 	  +test=workload +period_ns=$(FUNC_IR_PERIOD_NS) \
 	  +window_from_ns=$(word 1,$(POWER_WINDOW)) +window_to_ns=$(word 2,$(POWER_WINDOW))); simulated=$$?; \
-	grep -h "^window\|^BENCH\|workload:\|table commands\|finish at\|^ERROR\|error" $(WINDOW_DIR)/sim.log | head -12; \
-	if [ $$simulated -ne 0 ] || ! grep -q "^BENCH PASS" $(WINDOW_DIR)/sim.log; then \
-	  echo "power-window FAIL  the workload did not pass, log in $(WINDOW_DIR)/sim.log"; exit 1; \
-	elif [ $$(grep -c "^window: " $(WINDOW_DIR)/sim.log) -ne 4 ]; then \
-	  echo "power-window FAIL  no window report in $(WINDOW_DIR)/sim.log"; exit 1; \
-	elif ! grep -q "^window: steady traffic throughout" $(WINDOW_DIR)/sim.log; then \
-	  echo "power-window FAIL  the window holds more than steady traffic"; exit 1; \
-	else \
-	  echo "power-window PASS  steady traffic throughout $(POWER_WINDOW) ns"; \
+	echo "$(1):"; \
+	grep -h "^window\|^BENCH\|workload:\|table commands\|finish at\|^ERROR\|error" $(WINDOW_DIR)/$(1)/sim.log | head -12; \
+	if [ $$simulated -ne 0 ] || ! grep -q "^BENCH PASS" $(WINDOW_DIR)/$(1)/sim.log; then \
+	  echo "power-window FAIL  the workload did not pass on the $(1), log in $(WINDOW_DIR)/$(1)/sim.log"; exit 1; \
+	elif [ $$(grep -c "^window: " $(WINDOW_DIR)/$(1)/sim.log) -ne 5 ]; then \
+	  echo "power-window FAIL  no window report in $(WINDOW_DIR)/$(1)/sim.log"; exit 1; \
+	elif ! grep -q "^window: steady traffic throughout" $(WINDOW_DIR)/$(1)/sim.log; then \
+	  echo "power-window FAIL  the window holds more than steady traffic on the $(1)"; exit 1; \
 	fi
+endef
+
+power-window: tests/power/steady_window.sv tests/power/window_binds.sv tests/power/window_cells.sv \
+              tests/power/window_netlist_cells.sv design.json $(WINDOW_LOGIC_CELLS)
+	@[ -n "$(POWER_WINDOW)" ] || { echo "power-window FAIL  no power window read from $(POWER_CONFIG)"; exit 1; }
+	@[ -f "$(WINDOW_NETLIST)" ] || { echo "power-window FAIL  no netlist $(WINDOW_NETLIST)"; exit 1; }
+	@echo "power window $(POWER_WINDOW) ns of $(POWER_CONFIG), workload at $(FUNC_IR_PERIOD_NS) ns"
+	$(call window_check,rtl,$(WINDOW_RTL),-DSTEADY_WINDOW_RTL)
+	$(call window_check,netlist,$(WINDOW_GATES),)
+	@rtl_course="$$(grep -h "^window: course\|table commands" $(WINDOW_DIR)/rtl/sim.log)"; \
+	netlist_course="$$(grep -h "^window: course\|table commands" $(WINDOW_DIR)/netlist/sim.log)"; \
+	if [ -z "$$rtl_course" ] || [ "$$rtl_course" != "$$netlist_course" ]; then \
+	  echo "power-window FAIL  the RTL and the netlist $(WINDOW_NETLIST) took two courses"; exit 1; \
+	fi
+	@echo "power-window PASS  one course on the RTL and $(WINDOW_NETLIST), steady traffic throughout $(POWER_WINDOW) ns"
 
 # ------------------------------------------------------------------------------
 # All
@@ -647,9 +657,9 @@ check-faults: scripts/scan_shift_break.py
 	grep -q "^func-ir FAIL  workload clk period" $(FAULTS)/$$name.log || { echo "$$name: not failed on the period"; status=1; }; \
 	name=func-ir-window; expect_fail func-ir FUNC_IR_WINDOW="2000 12250"; \
 	grep -q "^func-ir FAIL  the window holds more" $(FAULTS)/$$name.log || { echo "$$name: not failed on the window"; status=1; }; \
-	name=power-window-bist; expect_fail power-window POWER_WINDOW="2000 21250"; \
+	name=power-window-bist; expect_fail power-window POWER_WINDOW="2000 12250"; \
 	grep -q "^power-window FAIL  the window holds more" $(FAULTS)/$$name.log || { echo "$$name: not failed on the window"; status=1; }; \
-	name=power-window-drain; expect_fail power-window POWER_WINDOW="19450 21500"; \
+	name=power-window-drain; expect_fail power-window POWER_WINDOW="10450 12500"; \
 	grep -q "^power-window FAIL  the window holds more" $(FAULTS)/$$name.log || { echo "$$name: not failed on the window"; status=1; }; \
 	mkdir -p $(FAULTS)/lef; ln -sf $(abspath $(LAYOUT))/final.odb $(FAULTS)/lef/final.odb; \
 	sed 's/LAYER M9 ;/LAYER M8 ;/' $(VIEWS)/$(DESIGN_TOP).lef > $(FAULTS)/lef/supply_m8.lef; \

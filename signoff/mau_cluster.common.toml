@@ -16,16 +16,14 @@ patience = 3
 # Power is taken over steady traffic alone. The workload begins with the
 # BIST and the schedule and table loading, which its whole-run average would
 # take in. Sign-off runs the bench in Verilator in 1 ps steps, where its clk
-# period is 0.834 ns. In that run hdr_in_valid is high from 19,350 to
-# 21,352 ns, every match and action bank is read in every cycle from 19,355
-# to 21,357 ns, and headers leave one every two cycles in between. The
-# window leaves about 95 ns after the first bank read and 107 ns before the
-# last (make power-window). The project's simulator draws the bench's tables
-# in another order and reaches traffic at 10,375 ns instead, so the window
-# is read from sign-off's run alone.
+# period is 0.834 ns. In that run hdr_in_valid is high from 10,350.8 to
+# 12,353.2 ns, and every match and action bank is read in every cycle from
+# 10,357.0 to 12,357.8 ns. The window leaves 93 ns after the first bank read
+# and 108 ns before the last. make power-window checks it on the RTL and the
+# final netlist, and the functional drop check takes the same window.
 [power]
-from_ns = 19450
-to_ns   = 21250
+from_ns = 10450
+to_ns   = 12250
 sources.VDD = [
   ["M9", 20.036, 19.0], ["M9", 20.036, 23.0], ["M9", 20.036, 27.0], ["M9", 20.036, 31.0],
   ["M9", 28.036, 19.0], ["M9", 28.036, 23.0], ["M9", 28.036, 27.0], ["M9", 28.036, 31.0],

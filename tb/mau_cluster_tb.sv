@@ -22,29 +22,41 @@ module mau_cluster_tb;
   realtime hclk_rise_at = 0;
 
   bench_random test_random;
+  bench_random bus_random;
   bench_random traffic_random;
 
-  // Each run draws its own schedules and tables, also under one seed
+  // Each run draws its own schedules and tables, also under one seed. The
+  // multiplier is sized because Verilator reads the unsized 41-bit literal
+  // as a negative number.
   function automatic longint name_hash(string name);
     longint value;
     value = 1469598103;
     for (int i = 0; i < name.len(); i++)
-      value = (value ^ longint'(name[i])) * 1099511628211;
+      value = (value ^ longint'(name[i])) * 64'd1099511628211;
     return value;
   endfunction
 
   // hclk starts off the clk grid. A transfer placed on a chosen clk cycle
-  // sets hclk_rise_at, which stretches one low phase of hclk.
+  // sets hclk_rise_at, which stretches one low phase of hclk. The seeds are
+  // computed before the generators are made, because Verilator drops a
+  // function call inside the argument of new.
   initial begin
-    real value;
+    real    value;
+    longint test_seed;
+    longint bus_seed;
+    longint traffic_seed;
     if ($value$plusargs("period_ns=%f", value))
       clk_period = value;
     if ($value$plusargs("hclk_ns=%f", value))
       hclk_period = value;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    test_random    = new(longint'(seed) ^ name_hash(test_name));
-    traffic_random = new(longint'(seed) * 7919 + 17);
+    test_seed      = longint'(seed) ^ name_hash(test_name);
+    bus_seed       = longint'(seed) ^ name_hash({"bus ", test_name});
+    traffic_seed   = longint'(seed) * 7919 + 17;
+    test_random    = new(test_seed);
+    bus_random     = new(bus_seed);
+    traffic_random = new(traffic_seed);
     fork
       forever #(clk_period / 2) clk = ~clk;
       begin
@@ -336,7 +348,8 @@ module mau_cluster_tb;
         hdr_in_data = source_beat.data;
       end else begin
         hdr_in_last = traffic_random.next32() % 2 == 1;
-        hdr_in_data = {traffic_random.next64(), traffic_random.next64()};
+        hdr_in_data[127:64] = traffic_random.next64();
+        hdr_in_data[63:0]   = traffic_random.next64();
       end
       if (source_valid && in_ready === 1'b1) begin
         accepted_beats++;
@@ -413,11 +426,13 @@ module mau_cluster_tb;
   //  Register access
   // ==========================================================================
 
+  // The burst and protection fields draw from a stream of their own. The
+  // number of status polls follows the clocks, and must move no table.
   function automatic ahb_request_t request(logic [11:0] addr, bit write, logic [31:0] wdata);
     ahb_request_t value;
     value       = ahb_transfer(addr, write, wdata);
-    value.burst = 3'(test_random.next32());
-    value.prot  = 4'(test_random.next32());
+    value.burst = 3'(bus_random.next32());
+    value.prot  = 4'(bus_random.next32());
     return value;
   endfunction
 
@@ -582,7 +597,10 @@ module mau_cluster_tb;
       if (!rows[r])
         continue;
       for (int k = 0; k < 4; k++) begin
-        select[k] = distinct ? 4'(words[next % 16]) : 4'(test_random.below(16));
+        if (distinct)
+          select[k] = 4'(words[next % 16]);
+        else
+          select[k] = 4'(test_random.below(16));
         next++;
       end
       value[r] = sched_row(1'b1, 8'(16 * r + 1 + test_random.below(15)), select[3], select[2],
@@ -783,20 +801,31 @@ module mau_cluster_tb;
     return pointer;
   endfunction
 
+  // In Verilator, push_back on an element of imem_pool, and a write through
+  // a reference to it, kept one entry. The pool is copied, extended and
+  // written back.
   function automatic int pick_instruction(int row);
     int pool;
     int pointer;
+    int pointers [$];
     pool = imem_by_row ? row : 0;
     if (imem_pool[pool].size() < (imem_by_row ? 2 : 6)) begin
-      pointer = test_random.below(128);
-      imem_pool[pool].push_back(pointer);
+      pointer  = test_random.below(128);
+      pointers = imem_pool[pool];
+      pointers.push_back(pointer);
+      imem_pool[pool] = pointers;
     end else begin
       pointer = imem_pool[pool][test_random.below(imem_pool[pool].size())];
     end
     for (int p = 0; p < NUM_PROCESSORS; p++)
-      if (!planned(TARGET_IMEM + p, pointer) && !wrote[TARGET_IMEM + p][pointer])
-        plan_add(TARGET_IMEM + p, pointer,
-                 {64'h0, structured ? structured_instruction(row, p) : test_random.instruction()});
+      if (!planned(TARGET_IMEM + p, pointer) && !wrote[TARGET_IMEM + p][pointer]) begin
+        logic [63:0] instruction;
+        if (structured)
+          instruction = structured_instruction(row, p);
+        else
+          instruction = test_random.instruction();
+        plan_add(TARGET_IMEM + p, pointer, {64'h0, instruction});
+      end
     return pointer;
   endfunction
 
@@ -810,6 +839,8 @@ module mau_cluster_tb;
       return 1'b0;
     for (int c = 0; c < copies; c++) begin
       int           way;
+      int           action;
+      int           instruction;
       logic [127:0] entry;
       free.delete();
       for (int w = 0; w < WAYS; w++)
@@ -817,8 +848,10 @@ module mau_cluster_tb;
           free.push_back(w);
       if (free.size() == 0)
         break;
-      way   = free[test_random.below(free.size())];
-      entry = match_entry(key, table_id, 8'(pick_action(way)), 7'(pick_instruction(row)), 1'b1);
+      way         = free[test_random.below(free.size())];
+      action      = pick_action(way);
+      instruction = pick_instruction(row);
+      entry       = match_entry(key, table_id, 8'(action), 7'(instruction), 1'b1);
       if (test_random.percent(30)) begin
         entry[127:96] = test_random.next32();
         entry[94:87]  = 8'(test_random.next32());
@@ -1003,9 +1036,15 @@ module mau_cluster_tb;
     for (int n = 0; n < count; n++) begin
       header_t header;
       int idle_cycles;
-      header = rotate ? make_header(n, 0) : make_header(test_random.below(1 << 16), 15);
+      if (rotate)
+        header = make_header(n, 0);
+      else
+        header = make_header(test_random.below(1 << 16), 15);
       send_header(header);
-      idle_cycles = gap < 0 ? test_random.below(4) : gap;
+      if (gap < 0)
+        idle_cycles = test_random.below(4);
+      else
+        idle_cycles = gap;
       // idle cycles are made by holding the source back
       while (source_queue.size() > 0 || source_valid)
         @(posedge clk);
@@ -1024,7 +1063,10 @@ module mau_cluster_tb;
                              input int miss_pct);
     sb.begin_burst(check_latency);
     for (int n = 0; n < count; n++)
-      send_header(rotate ? make_header(n, 0) : make_header(test_random.below(1 << 16), miss_pct));
+      if (rotate)
+        send_header(make_header(n, 0));
+      else
+        send_header(make_header(test_random.below(1 << 16), miss_pct));
     wait_drain();
     sb.end_burst();
   endtask
@@ -2065,8 +2107,12 @@ module mau_cluster_tb;
     end
     for (int n = 0; n < 8; n++) begin
       logic [11:0] addr;
-      addr = 12'(test_random.below(1024 - 44) * 4 + 176);
-      reg_error(addr, test_random.percent(50), test_random.next32(), "unmapped");
+      bit          write;
+      logic [31:0] wdata;
+      addr  = 12'(test_random.below(1024 - 44) * 4 + 176);
+      write = test_random.percent(50);
+      wdata = test_random.next32();
+      reg_error(addr, write, wdata, "unmapped");
     end
     check_schedule();
 
@@ -2145,8 +2191,9 @@ module mau_cluster_tb;
     for (int target = 0; target < TARGETS; target++) begin
       int           index;
       logic [127:0] entry;
-      index = test_random.below(target_depth(target));
-      entry = {test_random.next64(), test_random.next64()};
+      index         = test_random.below(target_depth(target));
+      entry[127:64] = test_random.next64();
+      entry[63:0]   = test_random.next64();
       table_write(target, index, entry);
       table_write(target, (index + 1) % target_depth(target), ~entry);
       table_read_check(target, index);
@@ -2169,9 +2216,12 @@ module mau_cluster_tb;
 
     // entries to be cleared
     for (int target = 0; target < TARGETS; target++) begin
-      int index;
-      index = test_random.below(target_depth(target));
-      table_write(target, index, {test_random.next64(), test_random.next64() | 64'h1});
+      int           index;
+      logic [127:0] entry;
+      index         = test_random.below(target_depth(target));
+      entry[127:64] = test_random.next64();
+      entry[63:0]   = test_random.next64() | 64'h1;
+      table_write(target, index, entry);
       table_write(target, target_depth(target) - 1, {128{1'b1}});
     end
 

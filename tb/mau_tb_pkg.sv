@@ -10,7 +10,10 @@ package mau_tb_pkg;
   //  Random numbers
   // ==========================================================================
 
-  // xorshift64*, so that every simulator draws the same stimulus for a seed
+  // xorshift64*, so that every simulator draws the same stimulus for a seed.
+  // The language leaves open the order in which the arguments of one call
+  // are evaluated, and Verilator also calls a function in the arm of ?: that
+  // is not taken, so each draw is a statement of its own.
   class bench_random;
 
     bit [63:0] state;
@@ -54,6 +57,9 @@ package mau_tb_pkg;
     // times in four so that most B_ACT selects read real action words.
     function logic [63:0] instruction();
       logic [63:0] value;
+      logic [2:0]  op;
+      logic [3:0]  dest;
+      logic [3:0]  src_a;
       logic [3:0]  src_b;
       bit          b_act;
       for (int i = 0; i < 4; i++) begin
@@ -61,7 +67,10 @@ package mau_tb_pkg;
         src_b = 4'(next32());
         if (b_act && below(4) != 0)
           src_b[3:2] = 2'b00;
-        value[16*i +: 16] = alu_slot(3'(next32()), 4'(next32()), 4'(next32()), b_act, src_b);
+        op    = 3'(next32());
+        dest  = 4'(next32());
+        src_a = 4'(next32());
+        value[16*i +: 16] = alu_slot(op, dest, src_a, b_act, src_b);
       end
       return value;
     endfunction

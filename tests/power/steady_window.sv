@@ -26,6 +26,7 @@ module steady_window;
   logic    action_read  [BANKS];
   realtime first_edge;
   realtime last_edge;
+  realtime first_header_in = -1.0;
   bit      reported      = 1'b0;
 
   initial begin
@@ -58,6 +59,11 @@ module steady_window;
   assign action_read[2] = mau_cluster_tb.dut.\g_bank_pair[2].u_bank_pair.u_action.u_ram .ce_in & ~mau_cluster_tb.dut.\g_bank_pair[2].u_bank_pair.u_action.u_ram .we_in;
   assign action_read[3] = mau_cluster_tb.dut.\g_bank_pair[3].u_bank_pair.u_action.u_ram .ce_in & ~mau_cluster_tb.dut.\g_bank_pair[3].u_bank_pair.u_action.u_ram .we_in;
 `endif
+
+  // First header in, which marks the workload's course
+  always @(negedge mau_cluster_tb.clk)
+    if (first_header_in < 0.0 && mau_cluster_tb.hdr_in_valid === 1'b1 && mau_cluster_tb.hdr_in_ready === 1'b1)
+      first_header_in = $realtime;
 
   // Window cycles
   always @(negedge mau_cluster_tb.clk) begin
@@ -106,6 +112,7 @@ module steady_window;
       steady &= match_reads[bank] == cycles && action_reads[bank] == cycles;
     end
 
+    $display("window: course with the first header in at %0.3f ns", first_header_in);
     $display("window: %0.3f to %0.3f ns, %0d clk cycles from %0.3f to %0.3f ns", from_ns, to_ns, cycles,
              first_edge, last_edge);
     $display("window: %0d headers out, longest run without one %0d cycles", headers, longest_gap);
