@@ -31,15 +31,23 @@ figure = "setup_slack_ns"
 min    = 0.030
 
 # Power of the cells alone over steady traffic, in the power window. The
-# ungated layout of release 1.2 drew 27.52 mW there (power_mw 112.69 less
-# macro_power_mw 85.17, sign-off's power alone on that layout with this
-# window), and the clock-gated one must draw at least 15% less, 23.39 mW.
-# The macros are read only when used already, and steady traffic reads
-# every bank in every cycle, so their power is left out.
+# macros are read only when used already, and steady traffic reads every
+# bank in every cycle, so their power is left out. Over this window
+# sign-off's power alone gave release 1.2's layout 112.75 mW with 85.26 mW
+# of macros (run 65), 27.49 mW of cells, and the clock-gated grade draws at
+# most 85% of that, 23.36 mW.
 [[goal]]
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 23.39
+max    = 23.36
+
+# Release 1.3's layout drew 103.40 mW with 85.38 mW of macros over the same
+# window (run 66), 18.03 mW of cells. A release that keeps its RTL may draw
+# at most 2% more, 18.38 mW.
+[[goal]]
+figure = "cell_power_held_mw"
+value  = "power_mw - macro_power_mw"
+max    = 18.38
 
 # ------------------------------------------------------------------------------
 # Faults
