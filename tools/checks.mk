@@ -49,6 +49,13 @@ check_sim = $(SIM) -nospecify $(if $(5),+incdir+$(5)) --top $(1) --seed 1 -f $(2
 # $(call bench_sim_template,FILE_LIST)
 bench_sim_template = $(SIM) -nospecify --timescale 1ns/1ps --top mau_cluster_tb --seed 1 -f $(1) @ARGS@ > @LOG@ 2>&1
 
+# One bench run with a synchronizer of the RTL resolving late, the late-sync
+# model beside the bench as a second top, with @SYNC@ (its instance under the
+# cluster), @KIND@ (DATA or RESET), @ARGS@ and @LOG@ left for the runner:
+# $(call late_sync_sim_template,FILE_LIST)
+late_sync_sim_template = $(SIM) -nospecify --timescale 1ns/1ps --top mau_cluster_tb --top late_sync \
+                         -DLATE_SYNC=@SYNC@ -DLATE_SYNC_@KIND@ --seed 1 -f $(1) @ARGS@ > @LOG@ 2>&1
+
 # The bench's workload run as the sign-off command runs it for its power, for
 # the power window check: built by Verilator in 1 ps steps and run with
 # Verilator's seed 1, on the RTL (STEADY_WINDOW_RTL) or on a netlist.
