@@ -417,14 +417,41 @@ bench-ratios: scripts/bench_ratios.py design.json $(SIM_CELLS) $(MACRO_MODELS) $
 	  --clocks $(RATIO_CLOCKS) --hclks $(RATIO_HCLKS) --seeds $(RATIO_SEEDS) \
 	  --sim '$(call bench_sim_template,$(CHECKS)/ratios/files.f)'
 
+# ------------------------------------------------------------------------------
+# Testbench with a late synchronizer
+# ------------------------------------------------------------------------------
+
+# Every run of the design's list once for each synchronizer of the RTL, with
+# its first flop taking each new value one destination edge late
+# (tests/late_sync/late_sync.sv). The force names RTL nets, so netlists are
+# not run. Outside sign-off and CI.
+LATE_SYNCS ?= u_clock_reset.u_reset_sync:RESET u_clock_reset.u_fabric_reset_sync:DATA \
+              u_clock_reset.u_core_reset_sync:DATA u_ahb_slave.u_request_sync:DATA \
+              u_ahb_slave.u_acknowledge_sync:DATA u_ahb_slave.u_irq_sync:DATA \
+              u_ahb_slave.u_fabric_reset_sync:DATA
+LATE_SYNC_RTL   ?= $(RTL_FILES)
+LATE_SYNC_ONLY  ?=
+LATE_SYNC_TESTS ?=
+
+.PHONY: late-sync
+late-sync: scripts/late_sync.py tests/late_sync/late_sync.sv design.json $(SIM_CELLS) $(MACRO_MODELS) \
+           $(LATE_SYNC_RTL) $(BENCH_FILES)
+	@mkdir -p $(CHECKS)/late_sync
+	@printf '%s\n' $(SIM_CELLS) $(MACRO_MODELS) $(LATE_SYNC_RTL) $(BENCH_FILES) tests/late_sync/late_sync.sv \
+	  > $(CHECKS)/late_sync/files.f
+	@python3 scripts/late_sync.py --out $(CHECKS)/late_sync --jobs 4 --rtl $(LATE_SYNC_RTL) \
+	  --crossings $(LATE_SYNCS) $(if $(LATE_SYNC_ONLY),--only $(LATE_SYNC_ONLY)) \
+	  $(if $(LATE_SYNC_TESTS),--tests $(LATE_SYNC_TESTS)) \
+	  --sim '$(call late_sync_sim_template,$(CHECKS)/late_sync/files.f)'
+
 # Faults planted in a copy of the RTL, each of which one run must fail on:
 # the same-cycle rules, the cycle of BIST_END, a write held back by a
 # request from before a fabric reset, at a ratio that is not whole, an
 # input ready register high in reset, which the assertion at the core reset
 # gates must catch, and schedule row gates that stay shut in reset
-BENCH_FAULTS := conflict_w1c_wins:conflict count_event_wins:conflict launch_held_write:fabric_reset \
-                bist_end_w1c_wins:bist_irq bist_end_late:bist_irq ready_in_reset:core_reset \
-                gate_without_reset:core_reset
+BENCH_FAULTS := conflict_w1c_wins:conflict count_event_wins:conflict drop_event_wins:conflict \
+                launch_held_write:fabric_reset bist_end_w1c_wins:bist_irq bist_end_late:bist_irq \
+                ready_in_reset:core_reset gate_without_reset:core_reset
 
 .PHONY: bench-faults
 bench-faults: design.json $(SIM_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) \
@@ -616,8 +643,11 @@ own-checks-final:
 # period (with a window over that run's steady traffic, which starts at
 # 10,791 ns there); a functional drop check window, and power windows, that
 # take in the BIST and loading, or the drain after the last header; the LEF
-# abstract with its supply pins on M8; and the slow timing view given as the
-# fast one.
+# abstract with its supply pins on M8; the slow timing view given as the
+# fast one; and an RTL whose read data last for the acknowledge's two-flop
+# latency alone, which the late-sync runs must fail on with that synchronizer
+# late and pass on with the request's. That check stays here and not in
+# bench-faults, which CI runs, because the late-sync runs are kept out of CI.
 FAULTS := $(CHECKS)/faults
 
 check-faults: scripts/scan_shift_break.py
@@ -661,6 +691,15 @@ check-faults: scripts/scan_shift_break.py
 	grep -q "^power-window FAIL  the window holds more" $(FAULTS)/$$name.log || { echo "$$name: not failed on the window"; status=1; }; \
 	name=power-window-drain; expect_fail power-window POWER_WINDOW="10450 12500"; \
 	grep -q "^power-window FAIL  the window holds more" $(FAULTS)/$$name.log || { echo "$$name: not failed on the window"; status=1; }; \
+	rm -rf $(FAULTS)/late_sync_rtl; mkdir -p $(FAULTS)/late_sync_rtl; cp -r rtl $(FAULTS)/late_sync_rtl/ || status=1; \
+	patch -s -p1 -d $(FAULTS)/late_sync_rtl < tests/cases/late_sync_read_window.patch || status=1; \
+	name=late-sync-read-window; \
+	expect_fail late-sync LATE_SYNC_RTL="$(addprefix $(FAULTS)/late_sync_rtl/,$(RTL_FILES))" \
+	  LATE_SYNC_ONLY=u_ahb_slave.u_acknowledge_sync LATE_SYNC_TESTS=registers; \
+	grep -q "^test=registers  *FAIL" $(FAULTS)/$$name.log || { echo "$$name: not failed on the registers run"; status=1; }; \
+	$(MAKE) --no-print-directory late-sync LATE_SYNC_RTL="$(addprefix $(FAULTS)/late_sync_rtl/,$(RTL_FILES))" \
+	  LATE_SYNC_ONLY=u_ahb_slave.u_request_sync LATE_SYNC_TESTS=registers CHECKS=$(FAULTS)/$$name-request \
+	  > $(FAULTS)/$$name-request.log 2>&1 || { echo "$$name: failed without a late acknowledge"; status=1; }; \
 	mkdir -p $(FAULTS)/lef; ln -sf $(abspath $(LAYOUT))/final.odb $(FAULTS)/lef/final.odb; \
 	sed 's/LAYER M9 ;/LAYER M8 ;/' $(VIEWS)/$(DESIGN_TOP).lef > $(FAULTS)/lef/supply_m8.lef; \
 	name=lef-supply-m8; \

@@ -319,7 +319,10 @@ module mau_cluster_tb;
         fail("hdr_out_valid unknown");
       if (out_valid === 1'b1 && ($isunknown(out_last) || $isunknown(out_data)))
         fail("hdr_out_last or hdr_out_data unknown while valid");
-      if ($isunknown(ahb_irq))
+      // The reset sets the core's bits within a clk cycle, and ahb_irq
+      // follows them within four hclk cycles. The first core reset is
+      // shorter than that, so the copy may still be unknown at its release.
+      if ($isunknown(ahb_irq) && $realtime > reset_assert_time + clk_period + 4 * hclk_period)
         fail("ahb_irq unknown");
     end
 
@@ -1500,6 +1503,7 @@ module mau_cluster_tb;
     reg_write(REG_STATUS, STATUS_CONFLICT);
     reg_check(REG_STATUS, regs.status(1'b1, 1'b0), 32'hFFFF_FFFF, "STATUS");
     test_conflict_same_cycle();
+    test_drop_same_cycle();
   endtask
 
   // ==========================================================================
@@ -2837,6 +2841,101 @@ module mau_cluster_tb;
     irq_write(REG_STATUS, STATUS_CONFLICT);
     reg_check(REG_STATUS, regs.status(1'b1, 1'b0), 32'hFFFF_FFFF, "STATUS after clearing both");
     set_ctrl(32'h0);
+  endtask
+
+  // ==========================================================================
+  //  Same-cycle rule of DROP_COUNT
+  // ==========================================================================
+
+  // A lone beat 1 offered at idle is discarded at the edge that takes it.
+  // Offsets count clk edges from that edge to the launch of a placed
+  // transfer, so a transfer launched before the beat has a negative offset.
+  localparam int DROP_LEAD = 24;
+
+  task automatic send_drop(input int offset, input logic [11:0] addr, input bit write,
+                           input logic [31:0] wdata, output ahb_result_t result);
+    longint arrival;
+    longint beats;
+    beat_t  beat;
+    arrival = placement_lead() + DROP_LEAD;
+    beats   = accepted_beats;
+    source_enable = 1'b0;
+    pair_arrival  = arrival;
+    beat.last = 1'b1;
+    beat.data = '1;
+    source_queue.push_back(beat);
+    place_transfer(arrival + offset, addr, write, wdata, result);
+    if (result.resp != RESP_OKAY)
+      fail($sformatf("%s of 0x%03h at drop offset %0d got %s", write ? "write" : "read", addr,
+                     offset, result.resp.name()));
+    while (edge_count < arrival + 8)
+      @(posedge clk);
+    if (accepted_beats != beats + 1 || framer.state != beat_framer::EXPECT0 ||
+        drop_time[drop_time.size() - 1] - clk_rises[arrival - 1] > clk_period / 4 ||
+        clk_rises[arrival - 1] - drop_time[drop_time.size() - 1] > clk_period / 4)
+      fail("bench: the lone beat 1 was not taken at its planned edge");
+  endtask
+
+  // One discarded beat with DROP_COUNT cleared before it. Returns the placed
+  // read's data, or the data of a placed write, and DROP_COUNT afterwards.
+  task automatic drop_probe(input int offset, input bit write, input logic [31:0] wdata,
+                            output logic [31:0] seen, output logic [31:0] count);
+    ahb_result_t result;
+    reg_write(REG_DROP_COUNT, 32'h0);
+    framer.drops = 0;
+    send_drop(offset, REG_DROP_COUNT, write, wdata, result);
+    seen = result.rdata;
+    reg_read(REG_DROP_COUNT, count);
+  endtask
+
+  // The first offset at which a read sees the drop, found by halving the gap
+  // with one read a beat. A write of DROP_COUNT one offset before it meets
+  // the drop in its cycle and must win, one two offsets before it comes
+  // first and leaves 1, and one at that offset comes after it.
+  task automatic test_drop_same_cycle();
+    int          low;
+    int          high;
+    int          offset;
+    logic [31:0] seen;
+    logic [31:0] count;
+    logic [31:0] expected;
+
+    low  = -DROP_LEAD / 2;
+    high = DROP_LEAD / 2;
+    for (int n = 0; n < 2; n++) begin
+      offset = n == 0 ? low : high;
+      drop_probe(offset, 1'b0, '0, seen, count);
+      if (seen !== 32'(n) || count !== 32'h1) begin
+        fail($sformatf("DROP_COUNT reads %0d at drop offset %0d and %0d afterwards", seen,
+                       offset, count));
+        return;
+      end
+    end
+    while (high - low > 1) begin
+      offset = (low + high) / 2;
+      drop_probe(offset, 1'b0, '0, seen, count);
+      if (count !== 32'h1 || (seen !== 32'h0 && seen !== 32'h1)) begin
+        fail($sformatf("DROP_COUNT reads %0d at drop offset %0d and %0d afterwards", seen,
+                       offset, count));
+        return;
+      end
+      if (seen === 32'h1)
+        high = offset;
+      else
+        low = offset;
+    end
+
+    for (offset = high - 2; offset <= high; offset++) begin
+      drop_probe(offset, 1'b1, 32'hFFFF_FFFF, seen, count);
+      expected = offset < high - 1 ? 32'h1 : 32'h0;
+      framer.drops = longint'(expected);
+      if (count !== expected)
+        fail($sformatf("DROP_COUNT %0d after a write at drop offset %0d, expected %0d", count,
+                       offset, expected));
+    end
+    $display("  lone beats 1: DROP_COUNT first reads 1 at drop offset %0d", high);
+    reg_write(REG_DROP_COUNT, 32'h0);
+    framer.drops = 0;
   endtask
 
   // ==========================================================================

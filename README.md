@@ -137,7 +137,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks with `signoff/mau_cluster.toml`, reads the metal ECO's
-configuration, and plants seven faults that the bench or an RTL assertion
+configuration, and plants eight faults that the bench or an RTL assertion
 must catch (`make bench-faults`). While `eco/` holds a patch it also runs the design, bench,
 coverage and mutant checks on the patched copy of the sources. Beside those
 it runs synthesis through global placement with the floorplan and scan
@@ -163,7 +163,8 @@ Other targets:
 | `make own-checks-final` | scan shift, reset X check, memory BIST, SLVT share, hold buffers, the drop of both workloads and the power window on the routed base layout (`make eco-own-checks` on the ECO layout) |
 | `make power-window` | the workload run as sign-off makes it for its power, in Verilator, which must hold steady traffic throughout the power window of the sign-off configuration |
 | `make check-faults` | each own check on a faulty input, where it must fail |
-| `make bench-faults` | seven faults planted in a copy of the RTL, each of which one bench run must fail on |
+| `make bench-faults` | eight faults planted in a copy of the RTL, each of which one bench run must fail on |
+| `make late-sync` | every bench run once for each synchronizer of the RTL, with that synchronizer's first flop one destination edge late, on the RTL alone, outside sign-off and CI |
 | `make path-groups` | the worst paths of each group and the endpoint slack histogram of a stage (`PATHS_DB`) |
 | `make sram-offsets` | each SRAM clock pin against the registers' mean clock arrival at SS on the routed layout |
 | `make bench-ratios` | every bench run, and the random run at three more seeds, at nine pairs of clock periods |
@@ -174,11 +175,12 @@ Other targets:
 Every target in the table is met by release 1.3, and `signoff/pending` is
 empty. What stays open is below.
 
-- The bench and model are those of commit 6458d2f and did not change. The
-  bench takes the fourth edge of the crossing window for every transfer and
-  compares transfers only with each other. No run models a synchronizer
-  that resolves one `clk` edge late, and the same-cycle rule of
-  `DROP_COUNT` is checked by no run (`tb/README.rst`, section 4).
+- The bench takes the fourth edge of the crossing window for every
+  transfer and compares transfers only with each other. A synchronizer
+  that resolves one edge late is run on the RTL alone (`make late-sync`),
+  and netlists are not run with it. There the pipeline run fails with the
+  acknowledge synchronizer late, on the bench's table plan, which the same
+  run also misses at seed 6 with no late edge (`tb/README.rst`, section 7).
 - The bench passes several random draws as the arguments of one call,
   whose order of evaluation the language leaves open. The project's
   simulator and sign-off's Verilator take them in opposite orders, so the
