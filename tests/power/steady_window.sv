@@ -60,8 +60,9 @@ module steady_window;
   assign action_read[3] = mau_cluster_tb.dut.\g_bank_pair[3].u_bank_pair.u_action.u_ram .ce_in & ~mau_cluster_tb.dut.\g_bank_pair[3].u_bank_pair.u_action.u_ram .we_in;
 `endif
 
-  // First header in, which marks the workload's course
-  always @(negedge mau_cluster_tb.clk)
+  // First header in, which marks the workload's course. The bench drives
+  // its inputs at the falling edge, so they are read at the rising one.
+  always @(posedge mau_cluster_tb.clk)
     if (first_header_in < 0.0 && mau_cluster_tb.hdr_in_valid === 1'b1 && mau_cluster_tb.hdr_in_ready === 1'b1)
       first_header_in = $realtime;
 
