@@ -11,11 +11,155 @@ read_db $layout_dir/3_pdn.odb
 read_constraints $::env(SDC)
 source $rc_script
 
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
 # The placer's routability estimate takes the router's layer adjustments
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_placement -timing_driven -routability_driven \
+  -density $place_density -random_seed $place_seed
+
+# ------------------------------------------------------------------------------
+# Fabric interface region
+# ------------------------------------------------------------------------------
+
+# Box from the AHB pins to the window at the clock pins, and over it
+set port_xs   {}
+set window_xs {}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  if {[string match $fabric_region_ports [$bterm getName]]} {
+    lappend port_xs $x
+  }
+  if {[$bterm getName] in $clock_window_ports} {
+    lappend window_xs $x
+  }
+}
+if {[llength $port_xs] == 0 || [llength $window_xs] != [llength $clock_window_ports]} {
+  stage_failed "fabric region: [llength $port_xs] ports match $fabric_region_ports,\
+    [llength $window_xs] of $clock_window_ports found"
+}
+
+set south      [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set region_x0  [expr {[tcl::mathfunc::min {*}$port_xs] - $fabric_region_west}]
+set region_y1  [expr {$south + $fabric_region_depth}]
+set window_mid [expr {([tcl::mathfunc::min {*}$window_xs] + [tcl::mathfunc::max {*}$window_xs]) / 2.0}]
+set window_x0  [expr {$window_mid - $clock_window_width / 2.0}]
+set window_x1  [expr {$window_mid + $clock_window_width / 2.0}]
+set window_y1  [expr {$south + $clock_window_depth}]
+
+# A region of the given boxes (um) whose group holds the given cells
+proc make_region {name boxes insts} {
+  set region [odb::dbRegion_create $::block $name]
+  foreach {x0 y0 x1 y1} $boxes {
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+  }
+  set group [odb::dbGroup_create $region $name]
+  set area 0.0
+  foreach inst $insts {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc matching_cells {patterns} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    foreach pattern $patterns {
+      if {[regexp $pattern [plain_name $inst]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+# Members: the named cells, the registers of the fabric clock, and then the
+# logic whose every load is a member, found backwards from the registers
+array set member {}
+foreach inst [matching_cells $fabric_region_cells] {
+  set member($inst) 1
+}
+foreach cell [all_registers -clock $fabric_region_clock] {
+  set member([sta::sta_to_db_inst $cell]) 1
+}
+set registers [array size member]
+if {$registers == 0} {
+  stage_failed "fabric region: no cells match $fabric_region_cells or clock $fabric_region_clock"
+}
+
+proc feeds_only_members {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![info exists ::member([$load getInst])]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set pending [array names member]
+while {[llength $pending] > 0} {
+  set inst [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" ||
+        [set driver [$net getFirstOutput]] eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    set master [$source getMaster]
+    if {[info exists member($source)] || [$master isSequential] || [$master getType] ne "CORE"} {
+      continue
+    }
+    if {[feeds_only_members $source]} {
+      set member($source) 1
+      lappend pending $source
+    }
+  }
+}
+
+set members [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [array names member]]
+set area [make_region fabric_interface [list \
+    $region_x0 $south     $window_x0 $region_y1 \
+    $window_x0 $window_y1 $window_x1 $region_y1] $members]
+puts [format "fabric region: %d registers, %d cells, %.1f um2, x %.1f to %.1f um, y to %.1f um" \
+  $registers [llength $members] $area $region_x0 $window_x1 $region_y1]
+
+set roots [matching_cells $clock_window_cells]
+if {[llength $roots] == 0} {
+  stage_failed "clock window: no cells match $clock_window_cells"
+}
+set area [make_region clock_window [list $window_x0 $south $window_x1 $window_y1] $roots]
+puts [format "clock window: %d cells, %.1f um2, x %.1f to %.1f um, y to %.1f um" \
+  [llength $roots] $area $window_x0 $window_x1 $window_y1]
+
+# ------------------------------------------------------------------------------
+# Placement with the regions
+# ------------------------------------------------------------------------------
+
+# The regions act on a second, incremental pass. It moved the cells
+# of release 1.3's netlist by a mean of 7.2 um, where a placement with a
+# region from the start moved them by 16.8 um.
+global_placement -incremental -timing_driven -routability_driven \
   -density $place_density -random_seed $place_seed
 
 save_stage 4_place

@@ -174,6 +174,15 @@ foreach {layer adjustment} $layer_adjustments {
 global_placement -incremental -timing_driven -routability_driven \
   -density $place_density -random_seed $place_seed
 
+# The regions of the first placement end with global placement, so that the
+# clock tree, the repairs and the spares may use the room beside the pins
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 check_endpoints
 check_macros $macro_channel_min
 check_supplies
