@@ -164,3 +164,54 @@ P5    Every core flip-flop has a synchronous      moderate  Each gate in front o
       and counters                                                                                      timed endpoint in all four modes of run
                                                                                                         61's timing audit
 ====  ==========================================  ========  ==========================================  ==========================================
+
+5 Integration drop review
+=========================
+
+The review of release 1.4's plan, which keeps release 1.3's RTL, outline,
+pins and clocks, gives the workload one course, closes two bench holes and
+puts the fabric interface back at its pins, found five faults. Table 5
+lists them. The run record "Integration drop of the clock-gated grade"
+gives the runs.
+
+Table 5. Integration drop review
+
+====  ==========================================  ========  ==========================================  ==========================================
+ID    Failing case                                Severity  Fix                                         Cover
+====  ==========================================  ========  ==========================================  ==========================================
+I1    Every bus transfer drew its burst and       serious   The course was traced first: six causes,    ``make power-window`` on the RTL and the
+      protection fields from the table stream,              five in how Verilator ran the bench (the    final netlist, failing unless both take
+      so the number of status polls moved every             seed without the test's name, a negative    one course; the course table of the run
+      table, and the netlist with the                       literal, arguments and ``?:`` arms, a       record: 86 table commands and the first
+      platform's cell models took a third                   queue that kept one entry) and the          header in at 10,351.191 ns in both
+      course (180 table commands), so a window              platform's register models, which took      simulators, on the RTL and both
+      check on the netlist would fail                       new data in both flops of a synchronizer    netlists; sign-off's activity run gives
+                                                            at one edge. Each draw is a statement of    the same course (runs 66 and 70)
+                                                            its own, bus fields draw from a stream of
+                                                            their own, and the window is read again
+                                                            from sign-off's counts, 10,450 to
+                                                            12,250 ns
+I2    A bench change and a placement change in    serious   The bench landed first. Both releases       Runs 65 and 66 (27.49 and 18.03 mW of
+      one release fall in one 2% band of                    were measured again over the new window     cells); run 70 repeats run 66 to the last
+      cells' power, and the goal rests on the               on their own layouts, the goals follow      digit after the DROP_COUNT and
+      old workload                                          them (at most 23.36 and 18.38 mW), and      late-synchronizer changes; goals in the
+                                                            each later bench change is followed by      sign-off run
+                                                            sign-off's power alone on release 1.3's
+                                                            layout
+I3    A delay bound onto a synchronizer's first   serious   ``make late-sync`` runs the twelve runs     84 of 84 runs pass; planted fault
+      flop has no instance in the flat                      with each of the seven synchronizers late   ``late_sync_read_window`` in ``make
+      netlists, and six more runs in the list               in turn, on the RTL alone, outside          check-faults``; ``DROP_COUNT`` rule in
+      would add half to CI's bench time                     sign-off and CI; the bench's notes say      the conflict run, planted fault
+                                                            that netlists are not run with it           ``drop_event_wins`` in ``make
+                                                                                                        bench-faults``
+I4    With the bench and model out of the lock,   moderate  The lock check was run again at each        Runs 67 to 69: the lock check passes at
+      the notes on the lock check at release                release commit                              6e61a4b (1.1), 777a50c (1.2) and
+      1.1's and 1.2's commits go out of date                                                            73a33d3 (1.3)
+I5    A region at the south centre sits on the    moderate  The slave's region leaves a window at the   ``scripts/tree_insertion.py`` on the
+      clock pins and could push out the clock               clock pins with a region of its own for     views against releases 1.2 and 1.3;
+      root and group gates, moving ``clk``'s                the fabric clock mux and the group gates,   sign-off's drop
+      insertion delay; the drop share moves                 and both regions go after placement. The
+      with the layout                                       ``clk`` change at SS (-12.4 / +21.5 ps)
+                                                            misses the 10 ps bound and is published
+                                                            with the drop share
+====  ==========================================  ========  ==========================================  ==========================================

@@ -107,16 +107,17 @@ macro without a flip-flop between them. Note the following:
   ``sdf_cond`` holds the early delays and the other the late ones.
 * ``clk`` and ``hclk`` carry the insertion delay of the block's trees
   (``min_clock_tree_path`` and ``max_clock_tree_path``), to which the chip's
-  trees are balanced. Release 1.3 changes both by more than 10 ps against
-  release 1.2, as Table 2a gives, and the chip must balance its trees to
-  release 1.3's views again: with release 1.2's balance the block's
-  registers would clock up to 59 ps early on ``clk``, and the header ports
-  would lose that from their margin.
+  trees are balanced. Release 1.4 changes both by more than 10 ps against
+  release 1.3, as Table 2a gives, and the chip must balance its trees to
+  release 1.4's views: ``hclk`` is 53 to 55 ps earlier at SS, back below
+  release 1.2's, and ``clk``'s range at SS widens, its earliest register
+  12.4 ps earlier and its latest 21.5 ps later. At FF ``clk`` moves by
+  less than 4 ps.
 * ``test_mode`` and ``scan_en`` are held low in the functional mode and have
   no arc. Neither have ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``,
   which the slave does not read.
-* The pins of release 1.3 stand where release 1.2's abstract has them, and
-  its LEF equals release 1.2's.
+* The pins of release 1.4 stand where release 1.2's abstract has them, and
+  its LEF equals those of releases 1.2 and 1.3.
 * Exceptions that end at a clock are left out of the model. ``ahb_hresetn``
   therefore has setup and hold arcs to ``clk`` besides those to ``hclk``. It
   reaches the core only through a synchronizer, so the chip times it against
@@ -127,14 +128,14 @@ macro without a flip-flop between them. Note the following:
 Table 2a. Insertion delay of the timing views, rising, at the smallest
 input slew (ps)
 
-=====  ======  ====================  ====================  ============
-Clock  Corner  Release 1.2, min/max  Release 1.3, min/max  Change
-=====  ======  ====================  ====================  ============
-clk    SS      274.6 / 344.7         224.8 / 285.3         -49.8 / -59.4
-clk    FF      165.4 / 201.7         132.1 / 171.8         -33.3 / -29.9
-hclk   SS      102.2 / 109.2         144.8 / 152.1         +42.6 / +42.9
-hclk   FF      61.2 / 65.3           82.9 / 90.6           +21.7 / +25.3
-=====  ======  ====================  ====================  ============
+=====  ======  ====================  ====================  ====================  =============
+Clock  Corner  Release 1.2, min/max  Release 1.3, min/max  Release 1.4, min/max  1.3 to 1.4
+=====  ======  ====================  ====================  ====================  =============
+clk    SS      274.6 / 344.7         224.8 / 285.3         212.4 / 306.8         -12.4 / +21.5
+clk    FF      165.4 / 201.7         132.1 / 171.8         129.2 / 175.4         -2.9 / +3.5
+hclk   SS      102.2 / 109.2         144.8 / 152.1         90.0 / 99.4           -54.8 / -52.7
+hclk   FF      61.2 / 65.3           82.9 / 90.6           52.9 / 58.5           -30.0 / -32.1
+=====  ======  ====================  ====================  ====================  =============
 
 ``scripts/tree_insertion.py`` reads these arcs from any two sets of views.
 The port budgets count from the mean arrival of the routed tree, so they
@@ -290,41 +291,41 @@ sources, to every cell, and holds it to the specification's 3% per rail at
 1.25 times each mode's power. Drops in series add, so the drop in the bumps,
 the package and the supply above them comes on top, and the chip must budget
 it from what the block leaves. Table 7 gives the block's share as release
-1.3 measured it over steady traffic, the specification's functional
-workload, beside release 1.2's over the same traffic and over the whole
-workload run, all with the core clock at 1.2 GHz.
+1.4 measured it over steady traffic, the specification's functional
+workload, beside releases 1.3 and 1.2 over the same window of the same
+course, all with the core clock at 1.2 GHz.
 
 Table 7. Static drop of the block
 
 ===============================  ==========================  ==========================  ==========================  ===============
-Workload                         Release 1.3 (run 61),       Release 1.2 (run 59),       Release 1.2 (run 45),       Source
-                                 steady traffic              steady traffic              whole run
+Workload                         Release 1.4 (run 78)        Release 1.3 (run 79)        Release 1.2 (run 59),       Source
+                                                                                         earlier window
 ===============================  ==========================  ==========================  ==========================  ===============
-functional, at its own power     1.62% VSS (103.31 mW)       1.82% VSS (112.69 mW)       1.70% VSS (102.2 mW)        sign-off
-functional, at 1.25 times        2.03% VSS, scaled           2.28% VSS, scaled           2.12% VSS, scaled           sign-off x 1.25
-functional, at 1.25 times        1.53% VSS, 1.42% VDD        \-                          1.86% VSS, 1.85% VDD        own func-ir
-                                 (73.2 mW)                                               (85.3 mW)
-shift, at 1.25 times             0.45% VSS, 0.47% VDD        \-                          0.38% VSS, 0.43% VDD        own shift-ir
-                                 (25.1 mW)                                               (25.8 mW)
+functional, at its own power     1.70% VSS (103.51 mW)       1.62% VSS (103.40 mW)                       1.82% VSS (112.69 mW)       sign-off
+functional, at 1.25 times        2.12% VSS, scaled           2.03% VSS, scaled                      2.28% VSS, scaled           sign-off x 1.25
+functional, at 1.25 times        1.73% VSS, 1.64% VDD        1.53% VSS, 1.44% VDD        \-                          own func-ir
+                                 (73.6 mW)                   (73.5 mW)
+shift, at 1.25 times             0.43% VSS, 0.43% VDD        0.45% VSS, 0.47% VDD        \-                          own shift-ir
+                                 (25.2 mW)                   (25.1 mW, run 61)
 ===============================  ==========================  ==========================  ==========================  ===============
 
-Release 1.2's notes gave its share from the whole-run average, which takes
-in the BIST and the table loading: 2.12% at 1.25 times and 0.88 points
-left. Over steady traffic release 1.2 draws 112.69 mW and leaves 0.72
-points. Release 1.3 leaves 0.97 points of the specification's 3% to the
-chip's grid above the bumps, and the chip budgets its grid from the figure
-of the release that it uses.
+Release 1.4 leaves 0.88 points of the specification's 3% to the chip's
+grid above the bumps, 0.09 points less than release 1.3 (0.97 points), and the chip budgets its grid from the
+figure of the release that it uses. The functional drop rose with the new
+placement, its worst cell now the clock buffer of bank pair 2's match
+memory; the cause was not traced. Release 1.2's notes gave its share from
+the whole-run average, 0.88 points, and over steady traffic of the earlier
+window it left 0.72 points.
 
 The two functional figures price the macros differently. Sign-off takes
-85.1 mW for them, and the own check the specification's energy per read,
+85.4 mW for them, and the own check the specification's energy per read,
 4.0, 2.5 and 1.5 pJ, once in each 0.833 ns cycle (40.2 mW), with the
-workload's own activity for the cells. The own check runs the workload in
-the project's simulator, which reaches steady traffic at another time than
-sign-off's run, and takes the same span of it in its own run.
+workload's own activity for the cells. Both take the same window of the
+same course of the workload run.
 
 The own check runs the bench's workload at the ``clk`` period of
 ``design.json`` and fails unless the period that the run measured is
-within 1 ps of the period of ``clk`` in the functional constraints. Run 61
+within 1 ps of the period of ``clk`` in the functional constraints. Run 78
 measured 0.833 ns. In the scan modes the tester's 1.0 GHz clock and the
 250 MHz shift are those of release 1.1, and each macro draws 0.2 mW.
 

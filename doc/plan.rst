@@ -251,7 +251,8 @@ the registers, and each is hung after it on the register tree by a buffer
 beside its pin. That buffer is fed from the leaf's parent net or the net
 above it, and sized, to bring the pin nearest the registers' mean arrival.
 Table 7 gives the tree of the final layouts of release 1.0 (run 24),
-release 1.1 (run 29), release 1.2 (run 45) and release 1.3 (run 61):
+release 1.1 (run 29), release 1.2 (run 45), release 1.3 (run 61) and
+release 1.4 (run 78):
 arrival, skew, slew and power from sign-off's reports, and the SRAM pins
 read with the slow corner's extracted parasitics (``make sram-offsets``).
 They were not read on the layout of release 1.1. The spare islands moved the
@@ -271,19 +272,24 @@ is stated for the chip (integration notes, section 1.3).
 
 Table 7. Core clock tree, final layouts
 
-=====================================  ===================  ===================  ===================  ===================
-Figure                                 Release 1.0, run 24  Release 1.1, run 29  Release 1.2, run 45  Release 1.3, run 61
-=====================================  ===================  ===================  ===================  ===================
-mean register arrival, SS / FF         264 ps / 155 ps      229 ps / 134 ps      309 ps / 182 ps      261 ps / 153 ps
-skew (sign-off's figure)               52 ps                54 ps                56 ps                46 ps
-clock slew, worst                      26 ps                29 ps                26 ps                27 ps
-SRAM pins against the registers' mean  -22 to +12 ps (SS)   \-                   -15 to +16 ps (SS)   -17 to +25 ps (SS)
-clock tree power (sign-off)            4.2 mW               4.0 mW               5.3 mW               3.7 mW
-=====================================  ===================  ===================  ===================  ===================
+=====================================  ===================  ===================  ===================  ===================  ===================
+Figure                                 Release 1.0, run 24  Release 1.1, run 29  Release 1.2, run 45  Release 1.3, run 61  Release 1.4, run 78
+=====================================  ===================  ===================  ===================  ===================  ===================
+mean register arrival, SS / FF         264 ps / 155 ps      229 ps / 134 ps      309 ps / 182 ps      261 ps / 153 ps      250 ps / 147 ps
+skew (sign-off's figure)               52 ps                54 ps                56 ps                46 ps                79 ps
+clock slew, worst                      26 ps                29 ps                26 ps                27 ps                26 ps
+SRAM pins against the registers' mean  -22 to +12 ps (SS)   \-                   -15 to +16 ps (SS)   -17 to +25 ps (SS)   -6 to +31 ps (SS)
+clock tree power (sign-off)            4.2 mW               4.0 mW               5.3 mW               3.7 mW               3.8 mW
+=====================================  ===================  ===================  ===================  ===================  ===================
 
 The tree power of releases 1.0 to 1.2 is the average over the whole
-workload run, and that of release 1.3 over steady traffic alone (section
-6.1), where release 1.2's tree draws 5.8 mW.
+workload run, and that of releases 1.3 and 1.4 over steady traffic alone
+(section 6.1), where release 1.2's tree draws 5.8 mW. In release 1.4 the
+AHB-Lite slave is placed beside its pins again (section 5.2), which brings
+``hclk``'s mean arrival from 152 to 98 ps at SS. The placement pass that
+follows moves the other cells a little, and the tree built on them spans
+212 to 307 ps at SS against release 1.3's 225 to 285 ps, which the chip
+balances to (integration notes, section 1.3).
 
 In release 1.0 the SRAM paths kept at least 185 ps of setup at SS both ways,
 so no offset of the SRAM clocks is kept as deliberate skew, and the hold
@@ -498,6 +504,17 @@ east edge         the collector and its output buffer, beside the hdr_out pins
 south centre      register block, AHB-Lite slave, BIST, clock and reset control
 ================  =============================================================
 
+The AHB-Lite slave is a chain of two-pin nets from its south pins to about
+520 registers of the register block, schedule table and table engine, and
+the placer puts it wherever those go. After the first global placement,
+the slave, the other ``hclk`` registers and the logic that feeds only them
+are therefore held in a region of about 180 um2 at the south centre, from
+8 um west of the westmost AHB pin to the clock pins and 12 um deep, for an
+incremental pass. The placer keeps every other cell out of a region, so a
+window of 9 x 8 um at the ``clk``, ``hclk`` and ``rst_n`` pins has a region
+of its own for the fabric clock mux and the group clock gates. Both regions
+are removed after the placement that follows scan stitching.
+
 5.3 Channels
 ------------
 
@@ -690,28 +707,32 @@ M9     3.0 um    8.0 um     the bump pads' straps, the block's pins
 --------------------
 
 The functional workload is the sustained traffic, so sign-off's power is
-taken over steady traffic alone, 19,450 to 21,250 ns of its workload run
+taken over steady traffic alone, 10,450 to 12,250 ns of its workload run
 (the power window of ``signoff/mau_cluster.common.toml``, checked by ``make
-power-window``). There release 1.2's layout drew 112.69 mW, 85.17 mW of it
-in the macros and 27.52 mW in the cells (run 59), and release 1.3's draws
-103.31 mW, 18.16 mW in the cells (run 61), which the goal holds to at most
-23.39 mW. Table 18a gives the cells by class and unit.
+power-window`` on the RTL and the final netlist). The bench's workload run
+takes one course in every simulator. Over that window release 1.2's layout
+draws 112.75 mW, 85.26 mW of it in the macros and 27.49 mW in the cells
+(run 65), release 1.3's 103.40 mW with 18.03 mW in the cells (run 66), and
+release 1.4's 103.51 mW with 18.11 mW in the cells (run 78). The goals hold
+the cells to at most 85% of release 1.2's figure, 23.36 mW, and at most 2%
+above release 1.3's, 18.38 mW. Table 18a gives the cells by class and unit
+(``scripts/power_by_unit.py`` on sign-off's per-instance power).
 
 Table 18a. Cells' power over steady traffic (mW)
 
-=======================  ===================  ===================
-Class or unit            Release 1.2, run 59  Release 1.3, run 61
-=======================  ===================  ===================
-clock (tree and gates)   5.77                 3.74
-sequential               12.90                7.12
-combinational            8.85                 7.30
-processors 0 to 4        13.99                8.16
-collector                2.81                 2.55
-distributor              1.14                 1.14
-clock tree unit          5.65                 3.41
-command-only units       0.97                 0.14
-other                    2.96                 2.76
-=======================  ===================  ===================
+=======================  ===================  ===================  ===================
+Class or unit            Release 1.2, run 65  Release 1.3, run 66  Release 1.4, run 78
+=======================  ===================  ===================  ===================
+clock (tree and gates)   5.77                 3.74                 3.77
+sequential               12.89                7.06                 7.08
+combinational            8.82                 7.23                 7.26
+processors 0 to 4        13.95                8.02                 8.04
+collector                2.81                 2.55                 2.61
+distributor              1.14                 1.14                 1.15
+clock tree unit          5.65                 3.41                 3.41
+command-only units       0.98                 0.15                 0.13
+other                    2.96                 2.76                 2.78
+=======================  ===================  ===================  ===================
 
 The processors' stage registers hold a lookup in a fifth of the cycles of
 steady traffic, yet loaded in every cycle. Each stage (row, key, request,
@@ -742,36 +763,33 @@ read data, table entry                        request or command, or reset
 The specification allows 3% of static drop on each rail at 1.25 times each
 mode's power. The drop of a resistive grid scales with the current, so the
 functional workload is held to 2.4% at its own power, which is sign-off's
-bar. Table 19 gives the figures of release 1.3's final layout (run 61) and
-release 1.2's, over steady traffic, with the core clock at 1.2 GHz.
-Sign-off's figure is at 1x, and the project's own checks at 1.25x, with the
-activity of the bench's workload run and with the shift fill. The own
-functional check runs the workload in the project's simulator, whose run
-reaches steady traffic at another time than sign-off's, and takes the same
-span of steady traffic in its own run (10,450 to 12,250 ns). It runs at the
-``clk`` period of ``design.json``, which the check holds to the period of
-``clk`` in the functional constraints, and the macros' read power is taken
-at that period. All rest on the SRAMs' typical-only views and are
-estimates.
+bar. Table 19 gives the figures of release 1.4's final layout (run 78) and
+release 1.3's (run 79 and the own checks on its layout), over the same
+window of steady traffic, with the core clock at 1.2 GHz. Sign-off's figure
+is at 1x, and the project's own checks at 1.25x, with the activity of the
+bench's workload run and with the shift fill. The own functional check
+runs the workload in the project's simulator, on the same course and over
+the same window as sign-off (10,450 to 12,250 ns). It runs at the ``clk``
+period of ``design.json``, which the check holds to the period of ``clk``
+in the functional constraints, and the macros' read power is taken at that
+period. All rest on the SRAMs' typical-only views and are estimates.
 
 Table 19. Static drop, final layouts
 
 =================================  =======================  =======================  ==================
-Workload                           Release 1.3, run 61      Release 1.2, runs 59/45  Source
+Workload                           Release 1.4, run 78      Release 1.3              Source
 =================================  =======================  =======================  ==================
-functional, 1x                     1.62% VSS, 103.31 mW     1.82% VSS, 112.69 mW     sign-off
-functional, 1.25x                  1.53% VSS, 73.2 mW       1.86% VSS, 85.3 mW       own check
-shift, 1.25x                       0.47% VDD, 25.1 mW       0.43% VDD, 25.8 mW       own check
+functional, 1x                     1.70% VSS, 103.51 mW     1.62% VSS, 103.40 mW                   sign-off
+functional, 1.25x                  1.73% VSS, 73.6 mW       1.53% VSS, 73.5 mW       own check
+shift, 1.25x                       0.43% VDD, 25.2 mW       0.47% VDD, 25.1 mW       own check
 =================================  =======================  =======================  ==================
 
-Release 1.2's sign-off figure is run 59's, over steady traffic; its notes
-gave 1.70% at 102.2 mW, the average over the whole workload run (run 45).
-Its own checks are run 45's. In release 1.3 the worst figure, 1.62% at 1x
-against the 2.4% bar, is 2.03% at 1.25 times and leaves 0.97 points of the
-specification's 3%, about 7 mV, against 0.72 points for release 1.2 over
-steady traffic. That margin is the share that the chip can spend on its own
-grid above the bumps, where the two drops add (integration notes, section
-5).
+In release 1.4 the worst figure, 1.70% at 1x against the 2.4% bar, is
+2.12% at 1.25 times and leaves 0.88 points of the specification's 3%,
+about 6 mV, against 0.97 points for release 1.3. That margin is the share that the chip can spend on
+its own grid above the bumps, where the two drops add (integration notes,
+section 5). Release 1.2 left 0.72 points over steady traffic of the
+earlier window (run 59).
 
 7 Verification
 ==============
@@ -785,7 +803,10 @@ prints the mean interval between headers at ``hdr_out_`` as
 simulation and the memory BIST on the final netlist, the four-state reset
 check, utilization and outline, pin sides, scan chain balance, the SLVT
 share, hold buffers, the static drop of both workloads at 1.25 times
-their power, and the power window on sign-off's workload run.
+their power, and the power window on sign-off's workload run, on the RTL
+and the final netlist. The workload takes one course from one seed in both
+simulators. ``make late-sync`` runs the bench with each synchronizer of
+Table 10 one destination edge late, on the RTL alone.
 
 8 Metal-only changes
 ====================

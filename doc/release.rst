@@ -13,14 +13,144 @@ in ASAP7 in a die of 227.07 x 162.27 um, with staggered-shift full scan in
 sixteen chains and a March C- memory BIST. Releases 1.0 and 1.1 run the core
 at 1.0 GHz, and release 1.1 adds spare cells and the BIST-end interrupt in
 metal. Release 1.2 is a 1.2 GHz speed grade of the same block on the same
-outline and pins, with that interrupt in the RTL. Release 1.3, the current
-one, is the same grade with clock gates that lower the cells' power over
-steady traffic by a third.
+outline and pins, with that interrupt in the RTL. Release 1.3 is the same
+grade with clock gates that lower the cells' power over steady traffic by a
+third. Release 1.4, the current one, is release 1.3's RTL for chip
+integration: the bench's workload takes one course in every simulator,
+two more bench rules are checked, and the AHB-Lite slave is placed back at
+its pins.
 
-1 Release 1.3
+1 Release 1.4
 =============
 
 1.1 Intent
+----------
+
+Release 1.4 keeps release 1.3's RTL, outline, pins, layers, clocks, port
+budgets and every target and goal. The synthesized netlist equals release
+1.3's. It closes what release 1.3 left open where the chip, or a second
+simulator, would meet it. The bench and model were out of the lock for this
+release, and the specification's limits did not change.
+
+``make signoff`` from a clean clone of commit 530788c, with an empty build
+folder, built the layout and ended ``SIGNOFF PASS`` with every goal met,
+and the project's own checks passed (run 78).
+
+1.2 Changes
+-----------
+
+Table 1 gives what release 1.4 changes against release 1.3.
+
+.. table:: Table 1. Changes of release 1.4
+
+   ===================  ============================================================
+   Item                 Change
+   ===================  ============================================================
+   testbench            seeds computed before the generators are made, the name
+                        hash's multiplier sized, each random draw a statement of
+                        its own, and the bus transfers' burst and protection
+                        fields on a generator of their own, so that the workload
+                        takes one course in both simulators and on the RTL and
+                        both netlists (commit ccc6a0d); the same-cycle rule of
+                        ``DROP_COUNT`` in the conflict run, and ``ahb_irq``
+                        checked from four hclk cycles after a core reset (commit
+                        30ee873)
+   power window         10,450 to 12,250 ns of the new course, read from
+                        sign-off's counts; ``make power-window`` runs the RTL
+                        and the final netlist and fails unless they take one
+                        course; the functional drop check takes the same window
+                        (commits ccc6a0d and ce50811)
+   goals                cells' power at most 23.36 mW (85% of release 1.2's
+                        27.49 mW over the new window) and at most 18.38 mW (2%
+                        above release 1.3's 18.03 mW) (commit 61681ed)
+   placement            the AHB-Lite slave, the other ``hclk`` registers and the
+                        logic that feeds only them held in a region at the south
+                        centre during global placement, beside a window for the
+                        clock root and the group clock gates (commit 5e3bdf5)
+   late synchronizer    ``make late-sync``: the twelve runs with each of the seven
+                        synchronizers one destination edge late, on the RTL
+                        alone (commit 30ee873)
+   ===================  ============================================================
+
+1.3 Release 1.3 against release 1.4
+-----------------------------------
+
+Table 2 compares the two releases over the same window of the same course:
+release 1.3 on its own layout (runs 66 and 79 for power and drop, run 61 for
+the rest), release 1.4 from run 78. Power and drop rest on the macros'
+typical-only views and are estimates.
+
+.. table:: Table 2. Release 1.3 against release 1.4
+
+   ==================================  ===================================  ===================================
+   Figure                              Release 1.3                          Release 1.4
+   ==================================  ===================================  ===================================
+   power, total, steady traffic        103.40 mW                            103.51 mW
+   macros                              85.38 mW                             85.39 mW
+   cells                               18.03 mW                             18.11 mW (+0.5%)
+   clock (tree and gates)              3.74 mW                              3.77 mW
+   sequential cells                    7.06 mW                              7.08 mW
+   combinational cells                 7.23 mW                              7.26 mW
+   leakage (in the above)              1.71 mW                              1.71 mW
+   drop at 1x, sign-off                1.62% VSS, 1.47% VDD                                1.70% VSS, 1.64% VDD
+   drop at 1.25 times (scaled)         2.03% VSS                               2.12% VSS
+   share of the 3% left to the chip    0.97 points                               0.88 points
+   setup at SS, func and bist          +74.0 ps (``hdr_out_ready`` into     +65.0 ps (``operand_b`` to
+                                       ``u_collector.offered``)             ``alu_result`` in processor 2)
+   setup at SS, shift and capture      +193.8 ps                            +148.2 ps (core reset synchronizer
+                                                                            to ``hdr_out_valid``)
+   hold at FF, every mode              +10.2 ps                             +10.2 ps (a collector entry's scan
+                                                                            input)
+   ``clk`` insertion, SS, min/max      224.8 / 285.3 ps                     212.4 / 306.8 ps
+   ``clk`` insertion, FF, min/max      132.1 / 171.8 ps                     129.2 / 175.4 ps
+   ``hclk`` insertion, SS, min/max     144.8 / 152.1 ps                     90.0 / 99.4 ps
+   ``hclk`` insertion, FF, min/max     82.9 / 90.6 ps                       52.9 / 58.5 ps
+   AHB-Lite slave, mean position       (54.3, 62.3) um                      (69.0, 9.3) um
+   hold cells                          3,844 (3.35% of cell area)           3,397 (2.92%)
+   SLVT share                          2.32%                                2.56%
+   standard-cell area                  9,107.4 um2                          9,097.4 um2
+   placed cells, spares included       58,030                               57,820
+   synthesized cells (sign-off)        47,815                               47,815
+   pins and LEF                        \-                                   equal to release 1.3's
+   ==================================  ===================================  ===================================
+
+``hclk``'s insertion delay is back below release 1.2's (102.2 / 109.2 ps at
+SS, 61.2 / 65.3 ps at FF). ``clk``'s moves by -12.4 / +21.5 ps at SS and
+-2.9 / +3.5 ps at FF against release 1.3, so the chip must balance both
+trees to release 1.4's views (integration notes, section 1.3). The goal of
+holding ``clk`` within 10 ps of release 1.3 was missed: the region's
+incremental placement pass moves the other cells by a mean of 7.2 um, and
+the tree builder builds another tree on them.
+
+1.4 Known limitations
+---------------------
+
+* ``clk``'s insertion delay at SS misses the 10 ps bound against release
+  1.3 after four placement attempts (run record "Integration drop of the
+  clock-gated grade", section 7).
+* With the platform's register models Verilator gives both flops of a
+  synchronizer new data at one edge. Netlist runs in Verilator therefore
+  use the project's register models.
+* The pipeline run fails on its table plan at ``+seed=7``, a seed outside
+  the list (``tb/README.rst``, section 4).
+* The late-synchronizer runs force nets of the RTL and are not run on
+  netlists.
+* Two budgeted power steps of release 1.3 were not made: fewer hold cells
+  on scan paths and a post-route Vt swap.
+
+1.5 Release 1.3
+---------------
+
+Release 1.3 stays buildable from its release commit 73a33d3: rebuilt there
+in this release's work, it gave a DEF, LEF and timing views equal to run
+61's. Its lock check passes there (run 69), as it does at release 1.2's
+commit 777a50c (run 68) and release 1.1's commit 6e61a4b (run 67), since
+the lock now holds the specification's limits alone.
+
+2 Release 1.3
+=============
+
+2.1 Intent
 ----------
 
 Release 1.3 lowers the functional power of release 1.2's block at the same
@@ -40,13 +170,13 @@ and views of release 1.3. At that commit ``make check-faults`` made all 18
 of its faulty inputs fail as they must, and CI, from a clean clone with an
 empty ``HOME``, passed its 4 steps in 658 s.
 
-1.2 Changes
+2.2 Changes
 -----------
 
-Table 1 gives what release 1.3 changes against release 1.2. The
+Table 3 gives what release 1.3 changes against release 1.2. The
 specification's limits do not change.
 
-.. table:: Table 1. Changes of release 1.3
+.. table:: Table 3. Changes of release 1.3
 
    ===================  ============================================================
    Item                 Change
@@ -80,7 +210,7 @@ specification's limits do not change.
                         catches
    ===================  ============================================================
 
-1.3 How power is measured
+2.3 How power is measured
 -------------------------
 
 Release 1.2's notes gave its power, 102.2 mW, and its drop share, 0.88
@@ -96,15 +226,15 @@ at another time; the window is therefore read from sign-off's run, and the
 own functional drop check takes the same span of steady traffic in its own
 run (run record "Functional power of the 1.2 GHz grade", section 1).
 
-1.4 Release 1.2 against release 1.3
+2.4 Release 1.2 against release 1.3
 -----------------------------------
 
-Table 2 compares the two releases over steady traffic: release 1.2 on its
+Table 4 compares the two releases over steady traffic: release 1.2 on its
 own layout (run 59 for power and drop, run 45 for the rest), release 1.3
 from run 61. Power and drop rest on the macros' typical-only views and are
 estimates.
 
-.. table:: Table 2. Release 1.2 against release 1.3
+.. table:: Table 4. Release 1.2 against release 1.3
 
    ==================================  ===================================  ===================================
    Figure                              Release 1.2                          Release 1.3
@@ -146,7 +276,7 @@ trees to the block's views, so it must balance them to release 1.3's
 registers would clock up to 59 ps early on ``clk``, and its ``hclk``
 registers up to 43 ps late.
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
 * The own functional drop check's window is the same span of steady
@@ -161,18 +291,19 @@ registers up to 43 ps late.
   moved it was not traced.
 * ``make bench-ratios`` was not run on the gated RTL.
 
-1.6 Release 1.2
+2.6 Release 1.2
 ---------------
 
 Release 1.2 stays buildable from its release commit 777a50c. Its lock
-check passes there (run 62), since the lock did not change. Its layout,
+check passed there (run 62), and passes again with the lock of release 1.4
+(run 68). Its layout,
 rebuilt from commit 258652e in this release's work, gave views equal to the
 committed ones byte for byte.
 
-2 Release 1.2
+3 Release 1.2
 =============
 
-2.1 Intent
+3.1 Intent
 ----------
 
 Release 1.2 is a 1.2 GHz speed grade of the same block. The core clock runs
@@ -192,16 +323,16 @@ paths after the first trial's clock tree were within 5 ps of the period,
 and the layout work closed them (run record "First layouts at the 1.2 GHz
 core clock").
 
-2.2 Changes
+3.2 Changes
 -----------
 
-Table 4 gives what release 1.2 changes against release 1.1. The
+Table 6 gives what release 1.2 changes against release 1.1. The
 constraints, design description, goal and SRAM power are in commit aa52d75,
 the layout changes in commits b92c275 and c0d7f0b, and the sign-off
 configuration's last change in commit 5ca4448. The specification's limits
 do not change.
 
-.. table:: Table 4. Changes of release 1.2
+.. table:: Table 6. Changes of release 1.2
 
    ===================  ============================================================
    Item                 Change
@@ -239,20 +370,20 @@ do not change.
                         not change in this release
    ===================  ============================================================
 
-2.3 Release 1.1
+3.3 Release 1.1
 ---------------
 
-Release 1.1 stays buildable from its release commit 6e61a4b, as section 3.8
-gives. The sign-off command's lock check compares the testbench and model
-with the locked copies, which are now the present bench and model, so the
-lock check of release 1.1's sign-off fails at that commit. Nothing else in
-it changes: its layouts, views, other checks and figures are those of runs
-29 to 31.
+Release 1.1 stays buildable from its release commit 6e61a4b, as section 4.8
+gives. While the lock held the present testbench and model, the lock
+check of release 1.1's sign-off failed at that commit. The lock now holds
+the specification's limits alone, and the check passes there (run 67).
+Nothing else in it changes: its layouts, views, other checks and figures
+are those of runs 29 to 31.
 
-2.4 Release 1.1 against release 1.2
+3.4 Release 1.1 against release 1.2
 -----------------------------------
 
-Table 5 compares the two releases. The figures of release 1.1 are those of
+Table 7 compares the two releases. The figures of release 1.1 are those of
 its signed-off ECO layout, from the run that the table names, and those of
 release 1.2 come from run 45, sign-off's report or the own checks on its
 layout. Every power and drop figure, and every slack through a macro, rests
@@ -261,7 +392,7 @@ macros from their Liberty and the configured read power, 4.8, 3.0 and
 1.8 mW at 1.2 GHz, and the own functional check from the energy per read
 alone (40.2 mW at 1.2 GHz).
 
-.. table:: Table 5. Release 1.1 against release 1.2
+.. table:: Table 7. Release 1.1 against release 1.2
 
    =============================  =================================================  =================================  ===============================================================
    Figure                         Release 1.1                                        Source of 1.1                      Release 1.2, run 45
@@ -305,7 +436,7 @@ sequential cells at 8.10 mW and the combinational cells at 2.52 mW, with
 cells). At 1.2 GHz the macros' power rises by the clock ratio, and the
 cells' by a little more, since repair and the hold buffers added cells.
 
-2.5 Sign-off
+3.5 Sign-off
 ------------
 
 Run 44, ``make signoff`` from a clean checkout of commit 6205def, built the
@@ -327,15 +458,15 @@ equal to ``runs/signoff.csv`` (run 46). Commit 777a50c holds the sources,
 records and views of release 1.2. CI at that commit, from a clean clone with
 an empty ``HOME``, passed its 4 steps in 988 s.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Sign-off
+4.1 Sign-off
 ------------
 
-Table 6 gives the commits and runs of release 1.1.
+Table 8 gives the commits and runs of release 1.1.
 
-.. table:: Table 6. Release 1.1
+.. table:: Table 8. Release 1.1
 
    ==========================  ===================================================
    Item                        Value
@@ -378,7 +509,7 @@ base and ECO layouts' ``final.def``, netlists, SPEF, LEF and Liberty views
 equal run 29's byte for byte, and the GDS files differ only in the dates of
 their headers.
 
-3.2 Base layers
+4.2 Base layers
 ---------------
 
 The base layers are those of release 1.0's flow with one new stage, which
@@ -391,7 +522,7 @@ those of release 1.0. The clock tree and the repairs after it were built
 anew around the islands, so the cells and wires differ from release 1.0's,
 with the same targets met (``runs/signoff_base_spares.rst``).
 
-3.3 Change in metal
+4.3 Change in metal
 -------------------
 
 ``STATUS.BIST_END`` sets at the end of every BIST run and ``CTRL.BIST_IRQ_EN``
@@ -403,13 +534,13 @@ resized, fill and taps stay in place, and sign-off's frozen check finds the
 base layers, pins and outline unchanged (plan, section 8). The three new
 registers are on no scan chain.
 
-3.4 Results
+4.4 Results
 -----------
 
-Table 7 gives the main figures of run 29 and of the own checks on its
+Table 9 gives the main figures of run 29 and of the own checks on its
 layout. The README gives every target.
 
-.. table:: Table 7. Main results of release 1.1
+.. table:: Table 9. Main results of release 1.1
 
    ==================================  ==============================================
    Figure                              Run 29
@@ -427,9 +558,9 @@ layout. The README gives every target.
    scan chains                         16 of 695 to 724 flops (4.2%)
    ==================================  ==============================================
 
-Table 8 gives setup and hold by mode and corner after the change.
+Table 10 gives setup and hold by mode and corner after the change.
 
-.. table:: Table 8. Slack of the ECO layout by mode, run 29
+.. table:: Table 10. Slack of the ECO layout by mode, run 29
 
    =======  ==========  ==========  ==========  ==========  ==========  ==========
    Mode     Setup SS    Setup TT    Setup FF    Hold SS     Hold TT     Hold FF
@@ -440,7 +571,7 @@ Table 8 gives setup and hold by mode and corner after the change.
    capture  +0.174 ns   +0.277 ns   +0.329 ns   +0.033 ns   +0.017 ns   +0.006 ns
    =======  ==========  ==========  ==========  ==========  ==========  ==========
 
-3.5 Views delivered
+4.5 Views delivered
 -------------------
 
 The views are built from the ECO layout in ``build/eco/layout`` by ``make
@@ -453,7 +584,7 @@ from the base layout's beyond sign-off's tolerance, among them 11 ps on the
 fall constraint of ``rst_n`` (slow) and about 0.6 ps on ``ahb_hwdata[15]``
 (fast); the others were not read one by one.
 
-3.6 Known limitations
+4.6 Known limitations
 ---------------------
 
 * The three registers of the change are on no scan chain. Their state can be
@@ -482,7 +613,7 @@ periods that were run, and catches every mutant of the draw
 (``runs/bench_clock_ratios.rst``). Release 1.2 is the signed-off layout of
 those sources.
 
-3.7 Rebuilding release 1.0
+4.7 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 is rebuilt from its design commit 26d9ee1: ``make signoff`` in a
@@ -491,7 +622,7 @@ release commit 0d21525 holds its documents and figures. The flow of release
 1.1 places spare cells, so later commits no longer build release 1.0's
 layout.
 
-3.8 Rebuilding release 1.1
+4.8 Rebuilding release 1.1
 --------------------------
 
 Release 1.1 is rebuilt from its release commit 6e61a4b. Later commits no
@@ -509,9 +640,9 @@ not yet look for. From any clone of the repository:
    make signoff SIGNOFF_ARGS=
    make signoff-base SIGNOFF_ARGS=
 
-Table 9 gives what each command does at that commit.
+Table 11 gives what each command does at that commit.
 
-.. table:: Table 9. Commands at the release commit
+.. table:: Table 11. Commands at the release commit
 
    ======================================================  ============================================
    Command                                                 Result
@@ -534,20 +665,21 @@ Table 9 gives what each command does at that commit.
 With ``SIGNOFF_ARGS`` empty, sign-off's record check holds the figures to the
 ones that run 29 recorded in ``runs/signoff.csv``, where the default
 ``--record`` would write them again. The lock check of both sign-off runs
-now fails, as section 2.3 gives. ``make eco-final`` alone is enough for
+failed while the lock held the present bench and model, and passes since
+it holds the limits alone, as section 3.3 gives. ``make eco-final`` alone is enough for
 the GDS and views. Run 29, the whole ``make signoff`` from a clean checkout,
 took 55 minutes. Two sign-off runs side by side left 1 GB of 47 GB free in
 run 28, so the two are run one after the other.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Sign-off
+5.1 Sign-off
 ------------
 
-Table 10 gives the commits and runs of release 1.0.
+Table 12 gives the commits and runs of release 1.0.
 
-.. table:: Table 10. Release 1.0
+.. table:: Table 12. Release 1.0
 
    ==========================  ===================================================
    Item                        Value
@@ -574,7 +706,7 @@ port's edge, one verdict for the drop checks). The flow rebuilt after them
 gives run 24's ``final.def``, LEF and Liberty byte for byte. No RTL, constraint, flow or configuration file
 differs between the two, so the layout of run 24 is the released layout.
 
-4.2 Views delivered
+5.2 Views delivered
 -------------------
 
 ``make final`` builds the views from the final database, and the
@@ -584,13 +716,13 @@ rebuilt check holds them equal to the ones that run 24 built. The GDS, the
 netlists with and without physical cells, the SPEF of both corners and the
 SDC of each of the four modes are built, not committed.
 
-4.3 Results
+5.3 Results
 -----------
 
-Table 11 gives the main figures of run 24 and of the own checks on its
+Table 13 gives the main figures of run 24 and of the own checks on its
 layout. The README gives every target.
 
-.. table:: Table 11. Main results of release 1.0
+.. table:: Table 13. Main results of release 1.0
 
    ==================================  ==============================================
    Figure                              Run 24
@@ -606,7 +738,7 @@ layout. The README gives every target.
    scan chains                         16 of 695 to 724 flops (4.2%)
    ==================================  ==============================================
 
-4.4 Known limitations
+5.4 Known limitations
 ---------------------
 
 * The SRAM macros have typical-only Liberty views. Every timing figure of a

@@ -96,6 +96,21 @@ checkout of commit 06445ad, which rebuilds run 58's layout, ends ``SIGNOFF
 PASS`` with every goal met and passes the own checks. Run 62 is sign-off's
 lock check alone at release 1.2's release commit 777a50c, and run 63 the
 release run at the release commit 73a33d3 on run 61's build, which passes.
+Runs 64 and 71 are sign-off's design, bench, coverage and mutant checks on
+the bench of commits ccc6a0d and 30ee873. Runs 65, 66 and 70 are sign-off's
+power alone with the new window on release 1.2's and release 1.3's layouts,
+rebuilt at their release commits, run 70 after the later bench change, and
+run 79 sign-off's power and drop on release 1.3's layout. Runs 67 to 69 are
+the lock check alone at the release commits of releases 1.1, 1.2 and 1.3.
+Runs 72 to 74 and 77 are the four placement attempts for the AHB-Lite
+slave, each from synthesis in a build of its own, with the flow's timing
+for run 74; runs 72, 73 and 77 stopped at global route. Run 75 is
+sign-off's power alone and run 76 the whole sign-off on run 74's build,
+stopped by hand when run 78 started. Its first 13 checks had ended, and all
+passed but the rebuilt check, since the new views were not yet committed.
+Run 78 is ``make signoff`` from a clean checkout of commit 530788c, which
+rebuilds run 74's layout (the same DEF), ends ``SIGNOFF PASS`` with every
+goal met, and passes the own checks.
 Overflow gives the
 first global route and the route after repair where both were read.
 
@@ -178,6 +193,22 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 61     gated, 47,828 cells         sign-off      +0.074    0        +0.010  1, 0      0      9,107       power_recovery
 62     release 1.2 at 777a50c      lock          \-        \-       \-      \-        \-     \-          power_recovery
 63     gated, run 61               release       +0.074    0        +0.010  \-        0      9,107       power_recovery
+64     release 1.3 sources         bench         \-        \-       \-      \-        \-     \-          integration_drop
+65     release 1.2 at 777a50c      power         \-        \-       \-      \-        \-     9,194       integration_drop
+66     release 1.3 at 73a33d3      power         \-        \-       \-      \-        \-     9,107       integration_drop
+67     release 1.1 at 6e61a4b      lock          \-        \-       \-      \-        \-     \-          integration_drop
+68     release 1.2 at 777a50c      lock          \-        \-       \-      \-        \-     \-          integration_drop
+69     release 1.3 at 73a33d3      lock          \-        \-       \-      \-        \-     \-          integration_drop
+70     release 1.3, run 66         power         \-        \-       \-      \-        \-     9,107       integration_drop
+71     release 1.3 sources         bench         \-        \-       \-      \-        \-     \-          integration_drop
+72     slave region, 47,815 cells  7_groute      \-        \-       \-      \-, 2     \-     \-          integration_drop
+73     slave region, 47,815 cells  7_groute      \-        \-       \-      \-, 2     \-     \-          integration_drop
+74     slave region, 47,815 cells  final         +0.065    0        +0.010  2, 0      0      9,097       integration_drop
+75     run 74                      power         \-        \-       \-      \-        \-     9,097       integration_drop
+76     run 74                      sign-off      \-        \-       \-      \-        \-     9,097       integration_drop
+77     slave region, 47,815 cells  7_groute      \-        \-       \-      \-, 1     \-     \-          integration_drop
+78     slave region, 47,815 cells  sign-off      +0.065    0        +0.010  2, 0      0      9,097       integration_drop
+79     release 1.3 at 73a33d3      power, ir     \-        \-       \-      \-        \-     9,107       integration_drop
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the
@@ -193,4 +224,5 @@ utilization                    the layout's own utilization figure              
 drop_maps                      shared drop code, functional and shift drop at 1.25x             run 22
 final_netlist_scan_bist        scan shift and memory BIST on the final netlist, planted fault   run 24
 bench_clock_ratios             the bench at nine clock-period pairs, same-cycle rules, faults   make bench-ratios at 337d184
+integration_drop               one workload course, window, bench holes, late synchronizers     runs 64 to 71, bench-ratios at ce50811
 =============================  ===============================================================  ==================

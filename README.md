@@ -8,61 +8,62 @@ header every two cycles. Lookups reach four exact-match ways and their action
 banks through a shared crossbar, and the tables, the schedule and a March C-
 memory BIST are reached over AHB-Lite on the 250 MHz fabric clock. The block
 is one flat ASAP7 layout with staggered-shift full scan, about 50,000 cells
-and 13 SRAM macros. Release 1.3 is the current one: release 1.2's 1.2 GHz
-speed grade (the core clock at 0.833 ns in functional and BIST mode, 1.0 GHz
-from the tester in the scan modes) on the same outline, pins and port
-budgets, with the processors' pipeline registers and the command-only
-registers behind clock gates, for a third less power in the cells over
-steady traffic.
+and 13 SRAM macros. Release 1.4 is the current one: release 1.3's RTL and
+1.2 GHz grade (the core clock at 0.833 ns in functional and BIST mode,
+1.0 GHz from the tester in the scan modes, clock gates on the processors'
+pipeline registers) on the same outline, pins and port budgets, as a drop
+for chip integration. Its bench takes one course from one seed in every
+simulator, it checks two more rules, and the AHB-Lite slave sits at its pins
+again.
 
 ![Routed layout, cells and macros](doc/mau_cluster_layout.png)
 
-**Release 1.3, signed off.** `make signoff` from a clean clone of commit
-06445ad, with an empty build folder, synthesized the sources, built the
+**Release 1.4, signed off.** `make signoff` from a clean clone of commit
+530788c, with an empty build folder, synthesized the sources, built the
 layout to GDS and its views, and ran the whole sign-off command on
 `signoff/mau_cluster.toml`, which ended `SIGNOFF PASS` with every goal met
-(period, setup at SS at least +30 ps, cells' power at most 23.39 mW), and
-the project's own checks, which all passed (run 61). The release run,
-`signoff run signoff/mau_cluster.toml --release` at the release commit
-73a33d3 on run 61's build, ended `SIGNOFF PASS` with nothing open and all 17
-recorded figures equal to `runs/signoff.csv` (run 63).
-Sign-off's power is now taken over steady traffic alone, 19,450 to
-21,250 ns of its workload run: there the cells draw 18.16 mW against
-release 1.2's 27.52 mW (-34.0%), and the block 103.31 mW against 112.69 mW.
-Fifty clock gates carry the saving: 35 on the processors' seven pipeline
-stages, which hold a lookup in a fifth of the cycles, and 15 on registers
-that change only on a command. The tree's skew bound no longer pads it by a
-level, and the `clk` insertion delay fell by 50 to 59 ps at SS, to which
-the chip must balance its trees again; `hclk`'s rose by 43 ps. Every signal
-pin stands where release 1.2 has it, and the LEF is release 1.2's byte for
-byte. The record is `runs/power_recovery.rst`, and the release note, with
-release 1.2 over steady traffic against release 1.3, is `doc/release.rst`.
-Release 1.2's notes gave its power (102.2 mW) and drop share (0.88 points)
-averaged over the whole workload run, BIST and loading included; over
-steady traffic it draws 112.69 mW and leaves 0.72 points.
+(period, setup at SS at least +30 ps, cells' power at most 23.36 mW and at
+most 18.38 mW), and the project's own checks, which all passed (run 78).
+The workload run now draws the same schedule, tables and headers in the
+project's simulator and in sign-off's Verilator, on the RTL and on both
+netlists (86 table commands, first header in at 10,351.191 ns). Six causes
+were traced: five in how Verilator ran the bench (a seed without the
+test's name, a negative literal, the order of a call's arguments, the arms
+of `?:`, and a queue that kept one entry) and the platform's register
+models, which took new data in both flops of a synchronizer at one edge.
+Sign-off's power is taken over 10,450 to 12,250 ns of that course, where
+the cells draw 18.11 mW (release 1.3: 18.03 mW, release 1.2: 27.49 mW,
+each on its own layout over the same window). The AHB-Lite slave is held
+beside its pins during placement, and `hclk`'s insertion delay is back to
+90.0 / 99.4 ps at SS, below release 1.2's; `clk`'s moved by -12.4 / +21.5 ps
+at SS against release 1.3, more than the 10 ps aimed at, so the chip must
+balance both trees to release 1.4's views. The drop leaves 0.88 points of
+the 3% to the chip. The record is `runs/integration_drop.rst`, and the
+release note, with release 1.3 against release 1.4 on one window, is
+`doc/release.rst`.
 
-**Release 1.2.** Release 1.2 is signed off at 1.2 GHz (runs 45 and 46) and
-stays buildable from its release commit 777a50c, where its lock check
-still passes (`signoff run --only lock` there, run 62), since the lock did
-not change.
+**Release 1.3.** Release 1.3 is signed off (runs 61 and 63) and stays
+buildable from its release commit 73a33d3, whose rebuild gave run 61's DEF,
+LEF and views again. `signoff run --only lock` passes at the release
+commits of releases 1.1, 1.2 and 1.3 (runs 67 to 69), since the lock now
+holds the specification's limits alone.
 
-**Release 1.1.** Release 1.1 kept release 1.0's RTL and outline, added
-spare-cell islands to the base layers, and added the BIST-end interrupt in
-metal alone (runs 27 to 31). It stays buildable from its release commit
-6e61a4b (`doc/release.rst`, section 3.8). Its sign-off's lock check now
-fails there, because the lock holds the present bench and model, which
-neither later release changed.
+**Release 1.2 and 1.1.** Release 1.2 is signed off at 1.2 GHz (runs 45 and
+46) and stays buildable from its release commit 777a50c. Release 1.1 kept
+release 1.0's RTL and outline, added spare-cell islands to the base layers,
+and added the BIST-end interrupt in metal alone (runs 27 to 31). It stays
+buildable from its release commit 6e61a4b (`doc/release.rst`, section 4.8).
 
-The bench and model are those of commit 6458d2f. `make bench-ratios` at
-commit 337d184 passed every run at nine pairs of periods (clk 0.8, 0.833
-and 1.0 ns against hclk 3.96, 4.0 and 4.04 ns), and the bench checks the
-same-cycle rules of `CONFLICT`, `CONFLICT_COUNT` and `BIST_END` in exact
-core cycles (`runs/bench_clock_ratios.rst`). Periods between those pairs
-were not run.
+The bench checks the same-cycle rules of `CONFLICT`, `CONFLICT_COUNT`,
+`DROP_COUNT` and `BIST_END` in exact core cycles, and `make bench-ratios`
+at commit ce50811 passed all 135 runs at nine pairs of periods (clk 0.8,
+0.833 and 1.0 ns against hclk 3.96, 4.0 and 4.04 ns). `make late-sync`
+passed all 84 runs with each synchronizer of the RTL one edge late. Periods
+between those pairs were not run.
 
 ## Targets and results
 
-Figures come from run 61 (commit 06445ad, `make signoff` from a clean
+Figures come from run 78 (commit 530788c, `make signoff` from a clean
 checkout), from sign-off's report or, where the source says so, from the
 project's own checks on the same layout. The run table and the records are
 in `runs/`, and the recorded figures in `runs/signoff.csv`. Figures that
@@ -71,42 +72,45 @@ and are estimates, as are all power and drop figures.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 0.833 ns (1.2 GHz) in func and bist; 1.0 GHz from the tester in shift and capture | +0.074 ns func and bist (`hdr_out_ready` into the collector), +0.194 ns shift and capture; `period_ns` 0.833 against the goal of 0.8334 | sign-off run 61 | met |
-| Setup margin kept | at least +30 ps at SS in every mode (goal) | +74.0 ps (release 1.2: +63.4 ps, run 45 at commit 4f66f92) | sign-off run 61 (goal) | met |
-| Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.011 ns func and bist, +0.010 ns shift and capture (FF); +0.030 ns at SS | sign-off run 61 | met |
-| Cells' power over steady traffic | at least 15% below release 1.2's 27.52 mW: at most 23.39 mW (goal) | 18.16 mW (-34.0%); block 103.31 mW, macros 85.15 mW | sign-off run 61; baseline run 59 (release 1.2's layout rebuilt at commit 258652e, power window of commit a64c65b) | met |
-| Fabric clock | 250 MHz, asynchronous | timed in every mode; crossings check 15 of 15 | sign-off run 61 | met |
-| Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 61 | met |
-| Scan chains | 16, balanced within 5% | 11,422 scan flops, 695 to 725 on a chain (4.3%); 124 spare flops on no chain | own scan-sim, run 61 | met |
-| Port budgets and drivers | specification's limits, in ns | sdc and constrained checks pass | sign-off run 61 | met |
-| Outline | 1.4:1, die at most 36,847 um2 | die 227.07 x 162.27 um (1.399:1), 36,847 um2 | sign-off run 61 (goal) | met, fixed at RTL freeze |
-| Utilization | 56% within 2 points | 55.9% (sign-off) | sign-off run 61 | met |
-| Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south; every signal pin at release 1.2's position, LEF equal to release 1.2's | LEF check of the views, run 61 | met |
-| Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7 | sign-off run 61 | met |
-| Global route overflow | none before detailed routing | 0 gcell edges after the route that follows repair (1 after the first, which only feeds repair) | global route stage, run 61 | met |
-| Spare cells | about 1 to 2% of cell area, each kind within reach | 62 islands, 1,364 cells, 166.3 um2 (1.97%); every logic cell within 25.3 um of an island | spare stage, run 61 | met |
-| SLVT share | at most 35% of cells | 2.32% (1,349 of 58,030) | own vt-share, run 61 | met |
-| Hold buffers | under 8% of cell area, all modes | 3.35% (3,844 cells, 305.4 of 9,107.4 um2) | own hold-buffers, run 61 | met |
-| Static drop, functional workload | 3% at 1.25x | sign-off 1.62% VSS at 1x (103.31 mW, steady traffic), 2.03% scaled to 1.25x, 0.97 points left to the chip; own check 1.53% VSS, 1.42% VDD at 1.25x | sign-off and own func-ir, run 61 | met |
-| Static drop, shift | 3% at 1.25x | 0.47% VDD, 0.45% VSS | own shift-ir, run 61 | met |
-| Power window | steady traffic alone | 2,158 cycles, 1,079 headers, every bank read in every cycle, in sign-off's run | own power-window, run 61 | met |
-| Throughput | 2.0 cycles a packet (600 Mpackets/s at 1.2 GHz) | 2.0 | sign-off run 61 (bench workload run) | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items (12 runs); 99.7% and 99.0%; 30 of 30 and 20 of 20 | sign-off run 61 | met |
-| Bench at other clock ratios | every run at clk 0.80 to 1.0 ns and hclk 3.9 to 4.1 ns | 135 of 135 runs at nine pairs of periods | `make bench-ratios`, commit 337d184 (before the gates) | met at the pairs run; not run on the gated RTL |
-| Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 61 | met |
-| Memory BIST | passes on the final netlist | 13 of 13 macros | own bist-sim, run 61 | met |
-| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off) | sign-off run 61 | met |
-| DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 61 | met |
-| LVS | clean | pass | sign-off run 61 | met |
-| Structure | no latch, loop or unlisted unread input | 7 of 7 | sign-off run 61 | met |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | committed LEF and Liberty equal the rebuilt ones | sign-off run 61 (rebuilt) | met |
-| Size | about 50,000 cells | 47,815 synthesized (sign-off's count), 58,030 placed, spares included | sign-off run 61 | five processors, see the plan |
+| Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 0.833 ns (1.2 GHz) in func and bist; 1.0 GHz from the tester in shift and capture | +0.065 ns func and bist (`operand_b` to `alu_result` in processor 2), +0.148 ns shift and capture; `period_ns` 0.833 against the goal of 0.8334 | sign-off run 78 | met |
+| Setup margin kept | at least +30 ps at SS in every mode (goal) | +65.0 ps (release 1.3: +74.0 ps, run 61) | sign-off run 78 (goal) | met |
+| Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.010 ns in every mode (FF); +0.031 ns at SS | sign-off run 78 | met |
+| `hclk` insertion delay | within 10 ps of release 1.2 or lower: at most 112.2 / 119.2 ps at SS, 71.2 / 75.3 ps at FF | 90.0 / 99.4 ps at SS, 52.9 / 58.5 ps at FF | timing views of run 78, `scripts/tree_insertion.py` | met |
+| `clk` insertion delay | within 10 ps of release 1.3: 224.8 / 285.3 ps at SS, 132.1 / 171.8 ps at FF | 212.4 / 306.8 ps at SS (-12.4 / +21.5), 129.2 / 175.4 ps at FF | timing views of run 78 | missed at SS, published for the chip |
+| Late synchronizers | register, interrupt and handshake protocol hold with each synchronizer one edge late | 84 of 84 runs, 7 synchronizers | `make late-sync`, commit 30ee873 | met on the RTL; netlists not run |
+| Cells' power over steady traffic | at most 85% of release 1.2's 27.49 mW, 23.36 mW, and at most 2% above release 1.3's 18.03 mW, 18.38 mW (goals) | 18.11 mW; block 103.51 mW, macros 85.39 mW | sign-off run 78; baselines runs 65 and 66 (releases 1.2 and 1.3 rebuilt at their release commits, power window of commit ccc6a0d) | met |
+| Fabric clock | 250 MHz, asynchronous | timed in every mode; crossings check 15 of 15 | sign-off run 78 | met |
+| Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 78 | met |
+| Scan chains | 16, balanced within 5% | 695 to 725 flops on a chain (4.3%) | own scan-sim, run 78 | met |
+| Port budgets and drivers | specification's limits, in ns | sdc and constrained checks pass | sign-off run 78 | met |
+| Outline | 1.4:1, die at most 36,847 um2 | die 227.07 x 162.27 um (1.399:1), 36,847 um2 | sign-off run 78 (goal) | met, fixed at RTL freeze |
+| Utilization | 56% within 2 points | 55.9% (sign-off) | sign-off run 78 | met |
+| Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south; every signal pin at release 1.2's position, LEF equal to release 1.3's | LEF check of the views, run 78 | met |
+| Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7 | sign-off run 78 | met |
+| Global route overflow | none before detailed routing | 0 gcell edges after the route that follows repair (2 after the first, which only feeds repair) | global route stage, run 78 | met |
+| Spare cells | about 1 to 2% of cell area, each kind within reach | 62 islands, 1,364 cells, 166.3 um2 (1.97%); every logic cell within 27.0 um of an island | spare stage, run 78 | met |
+| SLVT share | at most 35% of cells | 2.56% (1,483 of 57,820) | own vt-share, run 78 | met |
+| Hold buffers | under 8% of cell area, all modes | 2.92% (3,397 cells, 265.3 of 9,097.4 um2) | own hold-buffers, run 78 | met |
+| Static drop, functional workload | 3% at 1.25x | sign-off 1.70% VSS at 1x (103.51 mW, steady traffic), 2.12% scaled to 1.25x, 0.88 points left to the chip; own check 1.73% VSS, 1.64% VDD at 1.25x | sign-off and own func-ir, run 78 | met |
+| Static drop, shift | 3% at 1.25x | 0.43% VDD, 0.43% VSS | own shift-ir, run 78 | met |
+| Power window | steady traffic alone, one course | 2,159 cycles, 1,079 headers, every bank read in every cycle, on the RTL and the final netlist, which take one course | own power-window, run 78 | met |
+| Throughput | 2.0 cycles a packet (600 Mpackets/s at 1.2 GHz) | 2.0 | sign-off run 78 (bench workload run) | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items (12 runs); 99.7% and 99.0%; 30 of 30 and 20 of 20 | sign-off run 78 | met |
+| Bench at other clock ratios | every run at clk 0.80 to 1.0 ns and hclk 3.9 to 4.1 ns | 135 of 135 runs at nine pairs of periods | `make bench-ratios`, commit ce50811 | met at the pairs run |
+| Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 78 | met |
+| Memory BIST | passes on the final netlist | 13 of 13 macros | own bist-sim, run 78 | met |
+| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off) | sign-off run 78 | met |
+| DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 78 | met |
+| LVS | clean | pass | sign-off run 78 | met |
+| Structure | no latch, loop or unlisted unread input | 7 of 7 | sign-off run 78 | met |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | committed LEF and Liberty equal the rebuilt ones | sign-off run 78 (rebuilt) | met |
+| Size | about 50,000 cells | 47,815 synthesized (sign-off's count), 57,820 placed, spares included | sign-off run 78 | five processors, see the plan |
 
-The record `runs/power_recovery.rst` gives the report lines of run 61. The
-maps `doc/ir_map_func.png` and `doc/ir_map_shift.png` show the static drop
-of both workloads at 1.25 times their power on run 61's layout; their label
-reads "with local changes" because the run had just written its figures to
-`runs/signoff.csv`.
+The record `runs/integration_drop.rst` gives the report lines of run 78.
+The maps `doc/ir_map_func.png` and `doc/ir_map_shift.png` show the static
+drop of both workloads at 1.25 times their power on run 78's layout; their
+label reads "with local changes" because the run had just written its
+figures to `runs/signoff.csv`.
 The pictures in `doc/` are generated and committed: the layout by `make
 doc/mau_cluster_layout.png` and the maps by `make own-checks-final`.
 
@@ -116,7 +120,7 @@ doc/mau_cluster_layout.png` and the maps by `make own-checks-final`.
 |---|---|
 | `doc/interface.rst` | the specification: ports, framing, processing, tables, registers, resets, test |
 | `doc/plan.rst` | units, pipeline, memories, clocks by mode, crossings, synchronizers and port budgets, clock tree and scan chains, floorplan, channels, spare cells, power budget and metal-only changes, from the final figures |
-| `doc/release.rst` | releases 1.3, 1.2, 1.1 and 1.0: commits, sign-off and release runs, views, known limitations and how each is rebuilt |
+| `doc/release.rst` | releases 1.4, 1.3, 1.2, 1.1 and 1.0: commits, sign-off and release runs, views, known limitations and how each is rebuilt |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/integration.rst` | views, placement on the bump grid, clocks, test and drop share for the chip |
 | `tb/README.rst` | testbench runs and what they check |
@@ -161,7 +165,7 @@ Other targets:
 | `make signoff-eco` | the ECO layout to GDS, the whole sign-off command on `signoff/mau_cluster_eco.toml` with `--record`, and the own checks on it |
 | `make eco-views-commit` | copies the ECO layout's LEF and Liberty into `views/`, for a release that carries a change |
 | `make own-checks-final` | scan shift, reset X check, memory BIST, SLVT share, hold buffers, the drop of both workloads and the power window on the routed base layout (`make eco-own-checks` on the ECO layout) |
-| `make power-window` | the workload run as sign-off makes it for its power, in Verilator, which must hold steady traffic throughout the power window of the sign-off configuration |
+| `make power-window` | the workload run as sign-off makes it for its power, in Verilator, on the RTL and the final netlist (`WINDOW_NETLIST`), which must take one course and hold steady traffic throughout the power window of the sign-off configuration |
 | `make check-faults` | each own check on a faulty input, where it must fail |
 | `make bench-faults` | eight faults planted in a copy of the RTL, each of which one bench run must fail on |
 | `make late-sync` | every bench run once for each synchronizer of the RTL, with that synchronizer's first flop one destination edge late, on the RTL alone, outside sign-off and CI |
@@ -172,54 +176,46 @@ Other targets:
 
 ## Open items
 
-Every target in the table is met by release 1.3, and `signoff/pending` is
-empty. What stays open is below.
+Every target in the table is met by release 1.4 but `clk`'s insertion
+delay at SS, and `signoff/pending` is empty. What stays open is below.
 
-- The bench takes the fourth edge of the crossing window for every
-  transfer and compares transfers only with each other. A synchronizer
-  that resolves one edge late is run on the RTL alone (`make late-sync`),
-  and netlists are not run with it. There the pipeline run fails with the
-  acknowledge synchronizer late, on the bench's table plan, which the same
-  run also misses at seed 6 with no late edge (`tb/README.rst`, section 7).
-- The bench passes several random draws as the arguments of one call,
-  whose order of evaluation the language leaves open. The project's
-  simulator and sign-off's Verilator take them in opposite orders, so the
-  same seed loads other schedules, tables and programs in each (86 against
-  206 table commands), and the workload reaches steady traffic at 10,375 ns
-  in one and 19,350 ns in the other. The power window is read from
-  sign-off's run and checked there (`make power-window`, in Verilator);
-  the own functional drop check takes the same span of steady traffic in
-  its own run, 10,450 to 12,250 ns, not the same ns as sign-off's window.
-- The power window check runs the RTL with two-state models of the five
-  cells that the RTL instantiates, which takes sign-off's course exactly.
-  The final netlist, or the RTL, with the platform's cell models took
-  another course in Verilator (180 table commands, 17 us), which was not
-  traced.
-- Two steps of the power plan were not made, each budgeted under 1% of the
-  cells' power: fewer hold cells on scan paths (3,129 cells, 0.14 mW over
-  steady traffic) and a post-route Vt swap to RVT (at most 0.05 mW).
-- The views' `clk` insertion delay fell by 50 to 59 ps at SS and 30 to
-  33 ps at FF, and `hclk`'s rose by 43 ps at SS and 22 to 25 ps at FF,
-  against release 1.2; the chip must balance its trees to release 1.3's
-  views (`doc/integration.rst`, section 1.3). The later `hclk` arrival
-  comes from the AHB slave's placement, now at a mean of (54, 62) um
-  against (84, 10) um next to its south-edge pins in release 1.2, which
-  lengthens the fabric tree's wires; why the placer moved it was not
-  traced.
-- `make bench-ratios` was last run at commit 337d184, before the clock
-  gates; the gated RTL was run at the sign-off configuration's pairs only.
+- `clk`'s insertion delay at SS moved by -12.4 / +21.5 ps against release
+  1.3 (212.4 / 306.8 ps), more than the 10 ps aimed at, after four
+  placement attempts; at FF it moved by less than 4 ps. The region's
+  placement pass moves the other cells by a mean of 7.2 um, and the tree
+  built on them is wider (sign-off's skew 79 ps against 46 ps). A pass
+  that held every other cell kept the tree but left one gcell edge over at
+  match bank 1's south-east corner. The chip must balance both trees to
+  release 1.4's views (`doc/integration.rst`, section 1.3).
+- The functional drop rose from 1.62% to 1.70% at 1x with the new
+  placement, and the chip's share from 0.97 to 0.88 points; the cause was
+  not traced. Why the gated netlist placed the register block, schedule
+  table and table engine in the north west, which drew the slave there in
+  release 1.3, was not traced either.
+- With the platform's register models Verilator gives both flops of a
+  synchronizer new data at one edge, so netlist runs in Verilator take the
+  project's register models (`tests/power/window_netlist_cells.sv`).
+- The late-synchronizer runs force nets of the RTL and are not run on
+  netlists; sign-off's gate-level runs have every synchronizer resolve at
+  once. The bench compares transfers only with each other, and the count
+  from a launching edge to the core edge is not checked against a port.
+- The pipeline run fails on its table plan at `+seed=7`, outside the run
+  list: the schedule it draws selects key words whose bytes cancel in the
+  lookup index (`tb/README.rst`, section 4).
+- The bench's first core reset lasts 10 clk cycles, shorter than the four
+  hclk cycles that the interface asks of a reset.
+- Two steps of release 1.3's power plan were not made, each budgeted under
+  1% of the cells' power: fewer hold cells on scan paths and a post-route
+  Vt swap to RVT.
 - Figures through the SRAMs, and all power and drop figures, rest on the
   macros' typical-only views and are estimates. Sign-off prices the macros
-  at 85.1 mW of its 103.31 mW, the own functional check at the
+  at 85.4 mW of its 103.51 mW, the own functional check at the
   specification's read energy, 40.2 mW at 1.2 GHz.
-- The setup margin of the grade is set by the header ports: `hdr_out_ready`
-  into the collector (+74 ps), where the neighbours' budgets take more
-  than half of the 0.833 ns period. The hold margin at FF is 10 to 11 ps,
-  on a collector entry's scan input in func and bist and on `ahb_hresetn`
-  into the AHB slave in shift and capture.
+- The hold margin at FF is 10 ps in every mode, on a collector entry's
+  scan input.
 - The global route ends with no overflow only after the whole route that
-  follows the repair on global routes; the first route leaves one gcell
-  edge one track over (at x 82 um, y 85 um in run 61).
+  follows the repair on global routes; the first route leaves two gcell
+  edges one track over in run 78.
 - In release 1.1 the three registers of the metal ECO are spare flip-flops
   on no scan chain, so at most 138 stuck-at fault sites (0.03%) lose scan
   coverage there. No ATPG was run in any release.
