@@ -34,7 +34,14 @@ release, and the specification's limits did not change.
 
 ``make signoff`` from a clean clone of commit 530788c, with an empty build
 folder, built the layout and ended ``SIGNOFF PASS`` with every goal met,
-and the project's own checks passed (run 78).
+and the project's own checks passed (run 78). The release run, ``signoff
+run signoff/mau_cluster.toml --release`` at the release commit bc85e1a on
+run 78's build, ended ``SIGNOFF PASS`` with 31 checks passed and nothing
+open, and its record check found all 18 figures equal to
+``runs/signoff.csv`` (run 80). Commit bc85e1a holds the sources, records
+and views of release 1.4. At that commit ``make check-faults`` made all 19
+of its faulty inputs fail as they must. CI, from a clean clone with an empty ``HOME``, passed its 4
+steps in 6 min 24 s.
 
 1.2 Changes
 -----------

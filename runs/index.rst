@@ -110,7 +110,8 @@ stopped by hand when run 78 started. Its first 13 checks had ended, and all
 passed but the rebuilt check, since the new views were not yet committed.
 Run 78 is ``make signoff`` from a clean checkout of commit 530788c, which
 rebuilds run 74's layout (the same DEF), ends ``SIGNOFF PASS`` with every
-goal met, and passes the own checks.
+goal met, and passes the own checks. Run 80 is the release run at the
+release commit bc85e1a on run 78's build, which passes.
 Overflow gives the
 first global route and the route after repair where both were read.
 
@@ -209,6 +210,7 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 77     slave region, 47,815 cells  7_groute      \-        \-       \-      \-, 1     \-     \-          integration_drop
 78     slave region, 47,815 cells  sign-off      +0.065    0        +0.010  2, 0      0      9,097       integration_drop
 79     release 1.3 at 73a33d3      power, ir     \-        \-       \-      \-        \-     9,107       integration_drop
+80     run 78                      release       +0.065    0        +0.010  \-        0      9,097       integration_drop
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

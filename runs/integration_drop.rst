@@ -422,6 +422,22 @@ The goals: ``period_ns`` 0.833 (at most 0.8334), ``setup_slack_ns`` 0.065
 most 23.36 and 18.38), the die area and 2.0 cycles a packet.
 ``runs/signoff.csv`` holds the run's figures.
 
+Run 80 is the release run, ``signoff run signoff/mau_cluster.toml
+--release`` at the release commit bc85e1a on run 78's build (28 min 31 s):
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 9 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mau_cluster: 31 passed; not applicable: frozen, antenna, levels
+
+At the same commit ``make check-faults`` made all 19 faulty inputs fail as
+they must (11 min 51 s), among them the power windows over the BIST and the
+drain, the functional drop check's window over the BIST and its run at
+1.0 ns, and the late-synchronizer fault. CI (``.ci/run`` on a clean clone with an empty ``HOME``)
+passed its 4 steps in 6 min 24 s.
+
 10 Not checked
 ==============
 
