@@ -172,7 +172,9 @@ The review of release 1.4's plan, which keeps release 1.3's RTL, outline,
 pins and clocks, gives the workload one course, closes two bench holes and
 puts the fabric interface back at its pins, found five faults. Table 5
 lists them. The run record "Integration drop of the clock-gated grade"
-gives the runs.
+gives the runs. For I5, a fifth placement attempt also held every other
+cell during the region's pass and brought ``clk`` within 10 ps, but its
+sign-off failed on slew (run 83), so the release keeps the third.
 
 Table 5. Integration drop review
 

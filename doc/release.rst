@@ -133,8 +133,9 @@ the tree builder builds another tree on them.
 ---------------------
 
 * ``clk``'s insertion delay at SS misses the 10 ps bound against release
-  1.3 after four placement attempts (run record "Integration drop of the
-  clock-gated grade", section 7).
+  1.3. Of five placement attempts, the fifth held it within 10 ps but failed
+  sign-off on slew at SS, and was taken back (run record "Integration drop
+  of the clock-gated grade", section 7).
 * With the platform's register models Verilator gives both flops of a
   synchronizer new data at one edge. Netlist runs in Verilator therefore
   use the project's register models.

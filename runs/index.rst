@@ -111,7 +111,15 @@ passed but the rebuilt check, since the new views were not yet committed.
 Run 78 is ``make signoff`` from a clean checkout of commit 530788c, which
 rebuilds run 74's layout (the same DEF), ends ``SIGNOFF PASS`` with every
 goal met, and passes the own checks. Run 80 is the release run at the
-release commit bc85e1a on run 78's build, which passes.
+release commit bc85e1a on run 78's build, which passes. Runs 81 and 82 are
+the fifth placement attempt, every other cell held during the region's pass
+and the match banks' pin-corner keep-outs raised, by 3 um in run 81, which
+stopped at global route, and by 1.08 um in run 82, which went on to the
+views, with sign-off's timing and clock checks. Run 83 is ``make signoff``
+from a clean checkout of commit 3389ca9, which rebuilds run 82's layout and
+ends ``SIGNOFF FAIL`` on the electrical check alone (11 pins over the slew
+limit at SS); commit af3de17 takes that attempt back, and runs 78 and 80
+stay release 1.4's.
 Overflow gives the
 first global route and the route after repair where both were read.
 
@@ -211,6 +219,9 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 78     slave region, 47,815 cells  sign-off      +0.065    0        +0.010  2, 0      0      9,097       integration_drop
 79     release 1.3 at 73a33d3      power, ir     \-        \-       \-      \-        \-     9,107       integration_drop
 80     run 78                      release       +0.065    0        +0.010  \-        0      9,097       integration_drop
+81     slave region, cells held    7_groute      \-        \-       \-      \-, 1     \-     \-          integration_drop
+82     slave region, cells held    final         +0.040    0        +0.011  4, 0      0      \-          integration_drop
+83     slave region, cells held    sign-off      +0.040    0        +0.011  4, 0      0      9,107       integration_drop
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

@@ -265,56 +265,74 @@ it the group gates were pushed 16 um west. An incremental global placement
 follows, and both regions are removed after the placement that follows scan
 stitching, so the tree, the repairs and the spares use the room.
 
-Table 5 gives the four attempts.
+Table 5 gives the five attempts.
 
 Table 5. Attempts at the slave's placement
 
 ====================  ===================  ===================  =====================  =====================
-Attempt               Slave mean, max y    ``hclk`` at SS       Global route           Outcome
+Attempt               Slave mean, max y    ``clk`` at SS        Global route           Outcome
 ====================  ===================  ===================  =====================  =====================
-1: region of 350 um2  (68.0, 10.6) um,     90.6 to 107.1 ps     2 edges over after     stopped
-from the start        15.9 um              (builder's log)      repair
-2: the same region,   (68.3, 10.5) um,     93.2 to 113.8 ps     2 edges over below     stopped
-incremental pass      15.9 um              (builder's log)      match bank 1
-3: 180 um2 and the    (69.0, 9.3) um,      90.0 / 99.4 ps       0 after repair         the layout of
-clock window,         13.8 um              (views)                                     release 1.4
-incremental pass
-4: as 3, every other  (68.9, 9.2) um,      \-                   1 edge over at the     stopped
-cell held during the  13.9 um                                   south-east corner of
+1: region of 350 um2  (68.0, 10.6) um,     \-                   2 edges over after     stopped (run 72)
+from the start        15.9 um                                   repair
+2: the same region,   (68.3, 10.5) um,     \-                   2 edges over below     stopped (run 73)
+incremental pass      15.9 um                                   match bank 1
+3: 180 um2 and the    (69.0, 9.3) um,      212.4 / 306.8 ps     0 after repair         the layout of
+clock window,         13.8 um              (views)                                     release 1.4 (runs
+incremental pass                                                                       74, 78 and 80)
+4: as 3, every other  (68.9, 9.2) um,      251.4 to 277.8 ps    1 edge over at the     stopped (run 77)
+cell held during the  13.9 um              (builder's log)      south-east corner of
 incremental pass                                                match bank 1
+5: as 4, the match    (69.2, 9.0) um,      218.7 / 283.3 ps     0 after repair         sign-off failed on
+banks' pin-corner     13.8 um              (views)                                     slew (runs 81 to
+keep-outs 1.08 um                                                                      83), taken back
+higher
 ====================  ===================  ===================  =====================  =====================
 
-Attempt 3 meets the ``hclk`` target and misses the ``clk`` one at SS.
-The incremental pass moves the other cells by a mean of 7.2 um, and the
-tree builder builds another ``clk`` tree on them: the earliest register
-went from 213.5 to 201.8 ps on the routed SS parasitics (collector entry
-11), and the latest from 299.5 to 322.1 ps (a compare flop beside
-processor 2's instruction memory at (87.5, 60.2) um, far from the region).
-Attempt 4 held every cell outside the regions (FIRM) during the incremental
-pass, and none of the 50,346 moved, but the placement after scan stitching
-moved them again, and one gcell edge in the channel at the south-east corner
-of match bank 1's memory (78.1, 75.8 um; 18 wires on 17 tracks, east-west
-nets of the register block's table data and the match banks' read data)
-stayed over in every version tried. Clearing it would change the route
-settings or the keep-out at that corner, which release 1.3's layout shares,
-so attempt 4 was stopped. The ``clk`` target stays missed, and the change
-is published in the integration and release notes.
+Attempt 3 met the ``hclk`` target and missed the ``clk`` one at SS. Its
+incremental pass moved the other cells by a mean of 7.2 um, and the tree
+builder built another ``clk`` tree on them: the earliest register went from
+213.5 to 201.8 ps on the routed SS parasitics (collector entry 11), and the
+latest from 299.5 to 322.1 ps (a compare flop beside processor 2's
+instruction memory at (87.5, 60.2) um, far from the region). Attempt 4 held
+every cell outside the regions during the incremental pass, and none of the
+50,346 moved. Without ``-keep_resize_below_overflow 0`` that pass also added
+744 cells over the whole die. Global route then left one gcell edge over at
+the south-east corner of match bank 1's memory (x 78.1 to 78.7 um, y 75.8
+to 76.4 um, 18 wires on 17 tracks): cells in a row at y 76.3 um east of the
+bank, just above the corner keep-out, sent their wires west across that
+edge, which the bank half covers. A route setting limited to the spot only
+takes capacity away and did not clear it. Attempt 5 raises the match banks'
+pin-corner keep-outs by four rows, which clears the edge; a rise of 3 um
+moved the overflow further up the channel (run 81). With the cells held,
+``clk`` came back within 10 ps of release 1.3 at both corners (Table 6),
+setup at SS was +40.2 ps and the cells drew 17.93 mW. Its sign-off from a
+clean checkout of commit 3389ca9 (run 83) failed on the electrical check
+alone: 11 input pins over the 0.32 ns slew limit at SS in every mode, on
+the net ``_012607_`` of an INVx1 at (76.4, 17.0) um whose eleven loads reach
+up to (49.9, 88.8) um (worst ``_049285_/A2``, 0.354 ns). The flow's
+post-route check found no slew violation there, and a repair with 15% of
+the limit in hand found nothing to do, so the flow and sign-off disagree on
+that net by more than 10%; the cause was not traced in time. Attempt 5 was
+taken back (commit af3de17), and release 1.4 keeps attempt 3 with its
+``clk`` miss, which the chip must balance to.
 
 Table 6. Insertion delay of the timing views, rising, at the smallest
 input slew (ps)
 
-=====  ======  ==============  ==============  ==============  ===============  =========
-Clock  Corner  Release 1.2     Release 1.3     Release 1.4     Target           Met
-=====  ======  ==============  ==============  ==============  ===============  =========
-clk    SS      274.6 / 344.7   224.8 / 285.3   212.4 / 306.8   215-235 /        no (-12.4
-                                                               275-295          / +21.5)
-clk    FF      165.4 / 201.7   132.1 / 171.8   129.2 / 175.4   122-142 /        yes
-                                                               162-182
-hclk   SS      102.2 / 109.2   144.8 / 152.1   90.0 / 99.4     at most 112.2 /  yes
-                                                               119.2
-hclk   FF      61.2 / 65.3     82.9 / 90.6     52.9 / 58.5     at most 71.2 /   yes
-                                                               75.3
-=====  ======  ==============  ==============  ==============  ===============  =========
+=====  ======  ==============  ==============  ===============  ==============  ===============  ============
+Clock  Corner  Release 1.2     Release 1.3     Release 1.4      Attempt 5       Target           Release 1.4
+               (run 45)        (run 61)        (attempt 3, run  (run 82, taken                   met
+                                               78)              back)
+=====  ======  ==============  ==============  ===============  ==============  ===============  ============
+clk    SS      274.6 / 344.7   224.8 / 285.3   212.4 / 306.8    218.7 / 283.3   214.8-234.8 /    no (-12.4 /
+                                                                                275.3-295.3      +21.5)
+clk    FF      165.4 / 201.7   132.1 / 171.8   129.2 / 175.4    131.5 / 180.3   122.1-142.1 /    yes
+                                                                                161.8-181.8
+hclk   SS      102.2 / 109.2   144.8 / 152.1   90.0 / 99.4      91.8 / 99.2     at most 112.2 /  yes
+                                                                                119.2
+hclk   FF      61.2 / 65.3     82.9 / 90.6     52.9 / 58.5      53.4 / 58.4     at most 71.2 /   yes
+                                                                                75.3
+=====  ======  ==============  ==============  ===============  ==============  ===============  ============
 
 8 Results
 =========

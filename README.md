@@ -183,13 +183,16 @@ Every target in the table is met by release 1.4 but `clk`'s insertion
 delay at SS, and `signoff/pending` is empty. What stays open is below.
 
 - `clk`'s insertion delay at SS moved by -12.4 / +21.5 ps against release
-  1.3 (212.4 / 306.8 ps), more than the 10 ps aimed at, after four
-  placement attempts; at FF it moved by less than 4 ps. The region's
-  placement pass moves the other cells by a mean of 7.2 um, and the tree
-  built on them is wider (sign-off's skew 79 ps against 46 ps). A pass
-  that held every other cell kept the tree but left one gcell edge over at
-  match bank 1's south-east corner. The chip must balance both trees to
-  release 1.4's views (`doc/integration.rst`, section 1.3).
+  1.3 (212.4 / 306.8 ps), more than the 10 ps aimed at; at FF it moved by
+  less than 4 ps. The region's placement pass moves the other cells by a
+  mean of 7.2 um, and the tree built on them is wider (sign-off's skew
+  79 ps against 46 ps). A fifth attempt held every other cell during that
+  pass and raised the match banks' pin-corner keep-outs by four rows to
+  clear the gcell edge this left over. It brought `clk` within 10 ps
+  (218.7 / 283.3 ps at SS), but its sign-off (run 83) failed on 11 pins over
+  the slew limit at SS, which the flow's own check did not see, and it was
+  taken back. The chip must balance both trees to release 1.4's views
+  (`doc/integration.rst`, section 1.3).
 - The functional drop rose from 1.62% to 1.70% at 1x with the new
   placement, and the chip's share from 0.97 to 0.88 points; the cause was
   not traced. Why the gated netlist placed the register block, schedule
