@@ -301,8 +301,8 @@ Table 7. Static drop of the block
 Workload                         Release 1.4 (run 78)        Release 1.3 (run 79)        Release 1.2 (run 59),       Source
                                                                                          earlier window
 ===============================  ==========================  ==========================  ==========================  ===============
-functional, at its own power     1.70% VSS (103.51 mW)       1.62% VSS (103.40 mW)                       1.82% VSS (112.69 mW)       sign-off
-functional, at 1.25 times        2.12% VSS, scaled           2.03% VSS, scaled                      2.28% VSS, scaled           sign-off x 1.25
+functional, at its own power     1.70% VSS (103.51 mW)       1.62% VSS (103.40 mW)       1.82% VSS (112.69 mW)       sign-off
+functional, at 1.25 times        2.12% VSS, scaled           2.03% VSS, scaled           2.28% VSS, scaled           sign-off x 1.25
 functional, at 1.25 times        1.73% VSS, 1.64% VDD        1.53% VSS, 1.44% VDD        \-                          own func-ir
                                  (73.6 mW)                   (73.5 mW)
 shift, at 1.25 times             0.43% VSS, 0.43% VDD        0.45% VSS, 0.47% VDD        \-                          own shift-ir

@@ -779,7 +779,7 @@ Table 19. Static drop, final layouts
 =================================  =======================  =======================  ==================
 Workload                           Release 1.4, run 78      Release 1.3              Source
 =================================  =======================  =======================  ==================
-functional, 1x                     1.70% VSS, 103.51 mW     1.62% VSS, 103.40 mW                   sign-off
+functional, 1x                     1.70% VSS, 103.51 mW     1.62% VSS, 103.40 mW     sign-off
 functional, 1.25x                  1.73% VSS, 73.6 mW       1.53% VSS, 73.5 mW       own check
 shift, 1.25x                       0.43% VDD, 25.2 mW       0.47% VDD, 25.1 mW       own check
 =================================  =======================  =======================  ==================

@@ -40,8 +40,9 @@ run 78's build, ended ``SIGNOFF PASS`` with 31 checks passed and nothing
 open, and its record check found all 18 figures equal to
 ``runs/signoff.csv`` (run 80). Commit bc85e1a holds the sources, records
 and views of release 1.4. At that commit ``make check-faults`` made all 19
-of its faulty inputs fail as they must. CI, from a clean clone with an empty ``HOME``, passed its 4
-steps in 6 min 24 s.
+of its faulty inputs fail as they must. CI, from a clean clone with an
+empty ``HOME``, passed its 4 steps in 6 min 24 s. The synthesized netlist
+of run 78 equals, byte for byte, that of release 1.3 rebuilt at 73a33d3.
 
 1.2 Changes
 -----------
@@ -99,9 +100,9 @@ typical-only views and are estimates.
    sequential cells                    7.06 mW                              7.08 mW
    combinational cells                 7.23 mW                              7.26 mW
    leakage (in the above)              1.71 mW                              1.71 mW
-   drop at 1x, sign-off                1.62% VSS, 1.47% VDD                                1.70% VSS, 1.64% VDD
-   drop at 1.25 times (scaled)         2.03% VSS                               2.12% VSS
-   share of the 3% left to the chip    0.97 points                               0.88 points
+   drop at 1x, sign-off                1.62% VSS, 1.47% VDD                 1.70% VSS, 1.64% VDD
+   drop at 1.25 times (scaled)         2.03% VSS                            2.12% VSS
+   share of the 3% left to the chip    0.97 points                          0.88 points
    setup at SS, func and bist          +74.0 ps (``hdr_out_ready`` into     +65.0 ps (``operand_b`` to
                                        ``u_collector.offered``)             ``alu_result`` in processor 2)
    setup at SS, shift and capture      +193.8 ps                            +148.2 ps (core reset synchronizer

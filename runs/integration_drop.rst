@@ -378,9 +378,9 @@ hold at FF, func and bist           +11.3 ps                             +10.2 p
                                                                          entry 5, scan input)
 hold at FF, shift and capture       +10.2 ps                             +10.2 ps (the same path)
 hold at SS, every mode              +30 ps                               +31.2 ps
-drop at 1x, sign-off                1.62% VSS, 1.47% VDD (103.40 mW)                                1.70% VSS, 1.64% VDD (103.51 mW)
-drop at 1.25 times (scaled)         2.03% VSS                               2.12% VSS
-share of the 3% left to the chip    0.97 points                               0.88 points
+drop at 1x, sign-off                1.62% VSS, 1.47% VDD (103.40 mW)     1.70% VSS, 1.64% VDD (103.51 mW)
+drop at 1.25 times (scaled)         2.03% VSS                            2.12% VSS
+share of the 3% left to the chip    0.97 points                          0.88 points
 own functional drop, 1.25 times     1.53% VSS, 1.44% VDD (cells          1.73% VSS, 1.64% VDD (cells
                                     18.54 mW, this window)               18.63 mW)
 own shift drop, 1.25 times          0.47% VDD, 0.45% VSS                 0.43% VDD, 0.43% VSS
@@ -453,8 +453,10 @@ Run 80 is the release run, ``signoff run signoff/mau_cluster.toml
 At the same commit ``make check-faults`` made all 19 faulty inputs fail as
 they must (11 min 51 s), among them the power windows over the BIST and the
 drain, the functional drop check's window over the BIST and its run at
-1.0 ns, and the late-synchronizer fault. CI (``.ci/run`` on a clean clone with an empty ``HOME``)
-passed its 4 steps in 6 min 24 s.
+1.0 ns, and the late-synchronizer fault. CI (``.ci/run`` on a clean clone
+with an empty ``HOME``) passed its 4 steps in 6 min 24 s. The synthesized
+netlist of run 78 equals, byte for byte, that of release 1.3 rebuilt at its
+release commit.
 
 10 Not checked
 ==============
