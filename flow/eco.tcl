@@ -27,7 +27,9 @@ proc extract {name} {
 }
 
 proc limit_violations {} {
-  with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+  with_held_ports_free {
+    with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+  }
   return [regexp -all -line {\(VIOLATED\)$} $text]
 }
 
@@ -53,7 +55,7 @@ set before [cell_state]
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+with_held_ports_free {repair_design}
 repair_timing -setup -setup_margin $eco_setup_margin
 set before_hold [dict create]
 foreach inst [$block getInsts] {

@@ -114,7 +114,7 @@ check_macros $macro_channel_min
 
 puts "corner keep-outs:"
 set block [ord::get_db_block]
-foreach {kind edge inside outside depth} $corner_keepouts {
+foreach {kind edge inside outside depth rise} $corner_keepouts {
   set master [set ${kind}_master]
   foreach inst [macro_instances] {
     if {[[$inst getMaster] getName] ne $master} {
@@ -137,9 +137,9 @@ foreach {kind edge inside outside depth} $corner_keepouts {
     }
     if {$kind eq "match_bank"} {
       set bottom [expr {$y0 - $depth}]
-      set top $y0
+      set top [expr {$y0 + $rise}]
     } else {
-      set bottom $y1
+      set bottom [expr {$y1 - $rise}]
       set top [expr {$y1 + $depth}]
     }
 

@@ -102,6 +102,36 @@ proc check_endpoints {} {
   }
 }
 
+# Ports that every mode's constraints hold by case analysis switch only
+# between modes. While they are held, the timer gives the nets behind them no
+# slew, so no repair or count sees them, while sign-off's electrical check
+# judges their slew in every mode: an INVx1 on test_mode whose ten loads reach
+# 72 um north of it gave 0.354 ns at the far ones there, against the limit of
+# 0.32 ns, unseen here. The repair on the routed layout and its counts run
+# with these ports free, and the held values are restored after. Done in the
+# tree, scan hold and global-route stages too, the repair added 8 buffers in
+# the tree stage and left two gcell edges over at the south-east corner of
+# match bank 1 after global route, so it runs on the routed layout alone,
+# where it touched only the nets that missed (one buffer, one resized
+# inverter).
+proc with_held_ports_free {script} {
+  set held {}
+  foreach name $::mode_held_ports {
+    set port [get_ports $name]
+    set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+    if {$value ni {0 1}} {
+      stage_failed "$name is not held by the constraints (value $value)"
+    }
+    unset_case_analysis $port
+    lappend held $value $port
+  }
+  set status [catch {uplevel 1 $script} result options]
+  foreach {value port} $held {
+    set_case_analysis $value $port
+  }
+  return -options $options $result
+}
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------

@@ -156,10 +156,45 @@ puts [format "clock window: %d cells, %.1f um2, x %.1f to %.1f um, y to %.1f um"
 # Placement with the regions
 # ------------------------------------------------------------------------------
 
-# The regions act on a second, incremental pass. It moved the cells
-# of release 1.3's netlist by a mean of 7.2 um, where a placement with a
-# region from the start moved them by 16.8 um.
+# The regions act on a second, incremental pass, in which every other cell
+# is held FIRM. Left free, the other cells moved by a mean of 7.2 um in that
+# pass, and the clk tree built on them came out 22 ps later at SS. The pass
+# also leaves the netlist alone, because its repair added about 740 cells
+# over the whole die.
+array set start {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getGroup] eq "NULL"} {
+    set start($inst) [$inst getLocation]
+    set start_master($inst) [[$inst getMaster] getName]
+    $inst setPlacementStatus FIRM
+  }
+}
+
+set cells_before [llength [$block getInsts]]
 global_placement -incremental -timing_driven -routability_driven \
-  -density $place_density -random_seed $place_seed
+  -density $place_density -random_seed $place_seed -keep_resize_below_overflow 0
+
+# Held cells back to PLACED, and how far any moved
+set moved    0
+set resized  0
+set total    0.0
+set farthest 0.0
+foreach inst [array names start] {
+  $inst setPlacementStatus PLACED
+  if {[[$inst getMaster] getName] ne $start_master($inst)} {
+    incr resized
+  }
+  lassign $start($inst) x y
+  lassign [$inst getLocation] new_x new_y
+  set distance [ord::dbu_to_microns [expr {abs($new_x - $x) + abs($new_y - $y)}]]
+  if {$distance > 0} {
+    incr moved
+    set total [expr {$total + $distance}]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+}
+puts [format "held cells: %d, %d moved, by %.2f um in all, %.2f um at most, %d resized" \
+  [array size start] $moved $total $farthest $resized]
+puts [format "cells: %d before the pass, %d after" $cells_before [llength [$block getInsts]]]
 
 save_stage 4_place

@@ -6,6 +6,9 @@ set platform_dir   $::env(FLOW_HOME)/platforms/asap7
 set lib_dir        $platform_dir/lib/NLDM
 set threads        4
 
+# Ports under case analysis in all four modes (see with_held_ports_free)
+set mode_held_ports {test_mode}
+
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------

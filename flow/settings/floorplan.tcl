@@ -75,11 +75,17 @@ set macro_halo_y            2.16
 # from it, and depth into the band (um). With the stage clock gates, bank
 # 0's read data passing east under match bank 1 to the crossbar left one or
 # two edges over at both south corners of that bank (x 61 and 78 um, y 76
-# um), so the far corners of the match banks are kept clear too.
+# um), so the far corners of the match banks are kept clear too. The last
+# column (um) raises the keep-out above the macro's lower edge, beside its
+# pins. Ending at that edge, it left cells in a row at y 76.3 um east of
+# match bank 1, whose wires west crossed the gcell edge at the bank's corner
+# (x 78.1 to 78.7 um, y 75.8 to 76.4 um), half covered by the bank, with 18
+# wires for 17 tracks after repair. Four rows more clear it. A rise of 3 um
+# left one edge over further up the channel instead.
 set corner_keepouts {
-  match_bank   pin  6.0  4.0  8.0
-  match_bank   far  4.0  4.0  6.0
-  instruction  pin  4.0  4.0  6.0
+  match_bank   pin  6.0  4.0  8.0  1.08
+  match_bank   far  4.0  4.0  6.0  0.0
+  instruction  pin  4.0  4.0  6.0  0.0
 }
 
 # ------------------------------------------------------------------------------
