@@ -172,9 +172,12 @@ The review of release 1.4's plan, which keeps release 1.3's RTL, outline,
 pins and clocks, gives the workload one course, closes two bench holes and
 puts the fabric interface back at its pins, found five faults. Table 5
 lists them. The run record "Integration drop of the clock-gated grade"
-gives the runs. For I5, a fifth placement attempt also held every other
-cell during the region's pass and brought ``clk`` within 10 ps, but its
-sign-off failed on slew (run 83), so the release keeps the third.
+gives the runs. For I5, the fifth placement attempt held every other cell
+during the region's pass and brought ``clk`` within 10 ps, but its
+sign-off failed on the slew of ``test_mode``'s tree (run 83), which the
+flow's timer did not see while the constraints held the port constant. The
+sixth attempt repairs that tree on the routed layout with the port free,
+and is the release (run 88).
 
 Table 5. Integration drop review
 
@@ -213,7 +216,9 @@ I5    A region at the south centre sits on the    moderate  The slave's region l
       clock pins and could push out the clock               clock pins with a region of its own for     views against releases 1.2 and 1.3;
       root and group gates, moving ``clk``'s                the fabric clock mux and the group gates,   sign-off's drop
       insertion delay; the drop share moves                 and both regions go after placement. The
-      with the layout                                       ``clk`` change at SS (-12.4 / +21.5 ps)
-                                                            misses the 10 ps bound and is published
-                                                            with the drop share
+      with the layout                                       other cells are held during the region's
+                                                            pass. ``clk`` moves by -6.1 / -2.0 ps at
+                                                            SS, within the 10 ps bound; ``hclk``'s
+                                                            fall and the drop share (0.87 points) are
+                                                            published
 ====  ==========================================  ========  ==========================================  ==========================================

@@ -107,12 +107,12 @@ macro without a flip-flop between them. Note the following:
   ``sdf_cond`` holds the early delays and the other the late ones.
 * ``clk`` and ``hclk`` carry the insertion delay of the block's trees
   (``min_clock_tree_path`` and ``max_clock_tree_path``), to which the chip's
-  trees are balanced. Release 1.4 changes both by more than 10 ps against
-  release 1.3, as Table 2a gives, and the chip must balance its trees to
-  release 1.4's views: ``hclk`` is 53 to 55 ps earlier at SS, back below
-  release 1.2's, and ``clk``'s range at SS widens, its earliest register
-  12.4 ps earlier and its latest 21.5 ps later. At FF ``clk`` moves by
-  less than 4 ps.
+  trees are balanced. Release 1.4 changes ``hclk``'s by more than 10 ps
+  against release 1.3, as Table 2a gives, and the chip must balance its
+  ``hclk`` tree to release 1.4's views: ``hclk`` is 53 ps earlier at SS
+  and 30 to 32 ps earlier at FF, back below release 1.2's. ``clk`` moves
+  by less than 10 ps at both corners (-6.1 / -2.0 ps at SS, -0.6 / +8.5 ps
+  at FF).
 * ``test_mode`` and ``scan_en`` are held low in the functional mode and have
   no arc. Neither have ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``,
   which the slave does not read.
@@ -131,10 +131,10 @@ input slew (ps)
 =====  ======  ====================  ====================  ====================  =============
 Clock  Corner  Release 1.2, min/max  Release 1.3, min/max  Release 1.4, min/max  1.3 to 1.4
 =====  ======  ====================  ====================  ====================  =============
-clk    SS      274.6 / 344.7         224.8 / 285.3         212.4 / 306.8         -12.4 / +21.5
-clk    FF      165.4 / 201.7         132.1 / 171.8         129.2 / 175.4         -2.9 / +3.5
-hclk   SS      102.2 / 109.2         144.8 / 152.1         90.0 / 99.4           -54.8 / -52.7
-hclk   FF      61.2 / 65.3           82.9 / 90.6           52.9 / 58.5           -30.0 / -32.1
+clk    SS      274.6 / 344.7         224.8 / 285.3         218.7 / 283.3         -6.1 / -2.0
+clk    FF      165.4 / 201.7         132.1 / 171.8         131.5 / 180.3         -0.6 / +8.5
+hclk   SS      102.2 / 109.2         144.8 / 152.1         91.8 / 99.2           -53.0 / -52.9
+hclk   FF      61.2 / 65.3           82.9 / 90.6           53.4 / 58.4           -29.5 / -32.2
 =====  ======  ====================  ====================  ====================  =============
 
 ``scripts/tree_insertion.py`` reads these arcs from any two sets of views.
@@ -298,20 +298,20 @@ course, all with the core clock at 1.2 GHz.
 Table 7. Static drop of the block
 
 ===============================  ==========================  ==========================  ==========================  ===============
-Workload                         Release 1.4 (run 78)        Release 1.3 (run 79)        Release 1.2 (run 59),       Source
+Workload                         Release 1.4 (run 88)        Release 1.3 (run 79)        Release 1.2 (run 59),       Source
                                                                                          earlier window
 ===============================  ==========================  ==========================  ==========================  ===============
-functional, at its own power     1.70% VSS (103.51 mW)       1.62% VSS (103.40 mW)       1.82% VSS (112.69 mW)       sign-off
-functional, at 1.25 times        2.12% VSS, scaled           2.03% VSS, scaled           2.28% VSS, scaled           sign-off x 1.25
-functional, at 1.25 times        1.73% VSS, 1.64% VDD        1.53% VSS, 1.44% VDD        \-                          own func-ir
-                                 (73.6 mW)                   (73.5 mW)
-shift, at 1.25 times             0.43% VSS, 0.43% VDD        0.45% VSS, 0.47% VDD        \-                          own shift-ir
-                                 (25.2 mW)                   (25.1 mW, run 61)
+functional, at its own power     1.71% VSS (103.31 mW)       1.62% VSS (103.40 mW)       1.82% VSS (112.69 mW)       sign-off
+functional, at 1.25 times        2.13% VSS, scaled           2.03% VSS, scaled           2.28% VSS, scaled           sign-off x 1.25
+functional, at 1.25 times        1.84% VSS, 1.65% VDD        1.53% VSS, 1.44% VDD        \-                          own func-ir
+                                 (73.3 mW)                   (73.5 mW)
+shift, at 1.25 times             0.40% VSS, 0.39% VDD        0.45% VSS, 0.47% VDD        \-                          own shift-ir
+                                 (25.0 mW)                   (25.1 mW, run 61)
 ===============================  ==========================  ==========================  ==========================  ===============
 
-Release 1.4 leaves 0.88 points of the specification's 3% to the chip's
-grid above the bumps, 0.09 points less than release 1.3 (0.97 points), and the chip budgets its grid from the
-figure of the release that it uses. The functional drop rose with the new
+Release 1.4 leaves 0.87 points of the specification's 3% to the chip's
+grid above the bumps, 0.10 points less than release 1.3 (0.97 points), and
+the chip budgets its grid from the figure of the release that it uses. The functional drop rose with the new
 placement, its worst cell now the clock buffer of bank pair 2's match
 memory; the cause was not traced. Release 1.2's notes gave its share from
 the whole-run average, 0.88 points, and over steady traffic of the earlier
@@ -325,7 +325,7 @@ same course of the workload run.
 
 The own check runs the bench's workload at the ``clk`` period of
 ``design.json`` and fails unless the period that the run measured is
-within 1 ps of the period of ``clk`` in the functional constraints. Run 78
+within 1 ps of the period of ``clk`` in the functional constraints. Run 88
 measured 0.833 ns. In the scan modes the tester's 1.0 GHz clock and the
 250 MHz shift are those of release 1.1, and each macro draws 0.2 mW.
 

@@ -252,7 +252,7 @@ beside its pin. That buffer is fed from the leaf's parent net or the net
 above it, and sized, to bring the pin nearest the registers' mean arrival.
 Table 7 gives the tree of the final layouts of release 1.0 (run 24),
 release 1.1 (run 29), release 1.2 (run 45), release 1.3 (run 61) and
-release 1.4 (run 78):
+release 1.4 (run 88):
 arrival, skew, slew and power from sign-off's reports, and the SRAM pins
 read with the slow corner's extracted parasitics (``make sram-offsets``).
 They were not read on the layout of release 1.1. The spare islands moved the
@@ -273,23 +273,24 @@ is stated for the chip (integration notes, section 1.3).
 Table 7. Core clock tree, final layouts
 
 =====================================  ===================  ===================  ===================  ===================  ===================
-Figure                                 Release 1.0, run 24  Release 1.1, run 29  Release 1.2, run 45  Release 1.3, run 61  Release 1.4, run 78
+Figure                                 Release 1.0, run 24  Release 1.1, run 29  Release 1.2, run 45  Release 1.3, run 61  Release 1.4, run 88
 =====================================  ===================  ===================  ===================  ===================  ===================
-mean register arrival, SS / FF         264 ps / 155 ps      229 ps / 134 ps      309 ps / 182 ps      261 ps / 153 ps      250 ps / 147 ps
-skew (sign-off's figure)               52 ps                54 ps                56 ps                46 ps                79 ps
-clock slew, worst                      26 ps                29 ps                26 ps                27 ps                26 ps
-SRAM pins against the registers' mean  -22 to +12 ps (SS)   \-                   -15 to +16 ps (SS)   -17 to +25 ps (SS)   -6 to +31 ps (SS)
-clock tree power (sign-off)            4.2 mW               4.0 mW               5.3 mW               3.7 mW               3.8 mW
+mean register arrival, SS / FF         264 ps / 155 ps      229 ps / 134 ps      309 ps / 182 ps      261 ps / 153 ps      258 ps / 152 ps
+skew (sign-off's figure)               52 ps                54 ps                56 ps                46 ps                51 ps
+clock slew, worst                      26 ps                29 ps                26 ps                27 ps                32 ps
+SRAM pins against the registers' mean  -22 to +12 ps (SS)   \-                   -15 to +16 ps (SS)   -17 to +25 ps (SS)   -11 to +23 ps (SS)
+clock tree power (sign-off)            4.2 mW               4.0 mW               5.3 mW               3.7 mW               3.6 mW
 =====================================  ===================  ===================  ===================  ===================  ===================
 
 The tree power of releases 1.0 to 1.2 is the average over the whole
 workload run, and that of releases 1.3 and 1.4 over steady traffic alone
 (section 6.1), where release 1.2's tree draws 5.8 mW. In release 1.4 the
 AHB-Lite slave is placed beside its pins again (section 5.2), which brings
-``hclk``'s mean arrival from 152 to 98 ps at SS. The placement pass that
-follows moves the other cells a little, and the tree built on them spans
-212 to 307 ps at SS against release 1.3's 225 to 285 ps, which the chip
-balances to (integration notes, section 1.3).
+``hclk``'s mean arrival from 152 to 99 ps at SS. Every other cell is held
+where the first placement put it during the slave's placement pass, so the
+``clk`` tree spans 219 to 283 ps at SS in the timing views, within 10 ps of
+release 1.3's 225 to 285 ps; left free, those cells moved by a mean of
+7.2 um and the tree spanned 212 to 307 ps (integration notes, section 1.3).
 
 In release 1.0 the SRAM paths kept at least 185 ps of setup at SS both ways,
 so no offset of the SRAM clocks is kept as deliberate skew, and the hold
@@ -512,8 +513,10 @@ are therefore held in a region of about 180 um2 at the south centre, from
 8 um west of the westmost AHB pin to the clock pins and 12 um deep, for an
 incremental pass. The placer keeps every other cell out of a region, so a
 window of 9 x 8 um at the ``clk``, ``hclk`` and ``rst_n`` pins has a region
-of its own for the fabric clock mux and the group clock gates. Both regions
-are removed after the placement that follows scan stitching.
+of its own for the fabric clock mux and the group clock gates. Every other
+cell is held FIRM during that pass, so that the ``clk`` tree is built on
+the first placement's cells, and the pass leaves the netlist alone. Both
+regions are removed after the placement that follows scan stitching.
 
 5.3 Channels
 ------------
@@ -555,8 +558,8 @@ route, and a second route of the whole design after the repair on global
 routes clears the last edges that the incremental route left (run record
 "First layouts at the 1.2 GHz core clock", section 2). Soft placement
 blockages keep cells out of the corner where each match bank's pin edge
-meets the middle channel (10 x 8 um) and where each instruction memory's
-does (8 x 6 um). The placer takes the router's layer adjustments, so that
+meets the middle channel (10 x 8 um, reaching 1.08 um above the macro's
+lower edge) and where each instruction memory's does (8 x 6 um). The placer takes the router's layer adjustments, so that
 it spreads cells where the router is short of tracks. The router keeps back
 20% of M2, whose tracks also give the rows their pin access, and 5% of M4
 and M6, which hold no cell pins. The edges that remained lay in the columns
@@ -713,7 +716,7 @@ power-window`` on the RTL and the final netlist). The bench's workload run
 takes one course in every simulator. Over that window release 1.2's layout
 draws 112.75 mW, 85.26 mW of it in the macros and 27.49 mW in the cells
 (run 65), release 1.3's 103.40 mW with 18.03 mW in the cells (run 66), and
-release 1.4's 103.51 mW with 18.11 mW in the cells (run 78). The goals hold
+release 1.4's 103.31 mW with 17.93 mW in the cells (run 88). The goals hold
 the cells to at most 85% of release 1.2's figure, 23.36 mW, and at most 2%
 above release 1.3's, 18.38 mW. Table 18a gives the cells by class and unit
 (``scripts/power_by_unit.py`` on sign-off's per-instance power).
@@ -721,17 +724,17 @@ above release 1.3's, 18.38 mW. Table 18a gives the cells by class and unit
 Table 18a. Cells' power over steady traffic (mW)
 
 =======================  ===================  ===================  ===================
-Class or unit            Release 1.2, run 65  Release 1.3, run 66  Release 1.4, run 78
+Class or unit            Release 1.2, run 65  Release 1.3, run 66  Release 1.4, run 88
 =======================  ===================  ===================  ===================
-clock (tree and gates)   5.77                 3.74                 3.77
-sequential               12.89                7.06                 7.08
-combinational            8.82                 7.23                 7.26
-processors 0 to 4        13.95                8.02                 8.04
-collector                2.81                 2.55                 2.61
-distributor              1.14                 1.14                 1.15
-clock tree unit          5.65                 3.41                 3.41
-command-only units       0.98                 0.15                 0.13
-other                    2.96                 2.76                 2.78
+clock (tree and gates)   5.77                 3.74                 3.60
+sequential               12.89                7.06                 7.02
+combinational            8.82                 7.23                 7.31
+processors 0 to 4        13.95                8.02                 8.08
+collector                2.81                 2.55                 2.48
+distributor              1.14                 1.14                 1.12
+clock tree unit          5.65                 3.41                 3.24
+command-only units       0.98                 0.15                 0.15
+other                    2.96                 2.76                 2.86
 =======================  ===================  ===================  ===================
 
 The processors' stage registers hold a lookup in a fifth of the cycles of
@@ -763,7 +766,7 @@ read data, table entry                        request or command, or reset
 The specification allows 3% of static drop on each rail at 1.25 times each
 mode's power. The drop of a resistive grid scales with the current, so the
 functional workload is held to 2.4% at its own power, which is sign-off's
-bar. Table 19 gives the figures of release 1.4's final layout (run 78) and
+bar. Table 19 gives the figures of release 1.4's final layout (run 88) and
 release 1.3's (run 79 and the own checks on its layout), over the same
 window of steady traffic, with the core clock at 1.2 GHz. Sign-off's figure
 is at 1x, and the project's own checks at 1.25x, with the activity of the
@@ -777,17 +780,17 @@ period. All rest on the SRAMs' typical-only views and are estimates.
 Table 19. Static drop, final layouts
 
 =================================  =======================  =======================  ==================
-Workload                           Release 1.4, run 78      Release 1.3              Source
+Workload                           Release 1.4, run 88      Release 1.3              Source
 =================================  =======================  =======================  ==================
-functional, 1x                     1.70% VSS, 103.51 mW     1.62% VSS, 103.40 mW     sign-off
-functional, 1.25x                  1.73% VSS, 73.6 mW       1.53% VSS, 73.5 mW       own check
-shift, 1.25x                       0.43% VDD, 25.2 mW       0.47% VDD, 25.1 mW       own check
+functional, 1x                     1.71% VSS, 103.31 mW     1.62% VSS, 103.40 mW     sign-off
+functional, 1.25x                  1.84% VSS, 73.3 mW       1.53% VSS, 73.5 mW       own check
+shift, 1.25x                       0.40% VSS, 25.0 mW       0.47% VDD, 25.1 mW       own check
 =================================  =======================  =======================  ==================
 
-In release 1.4 the worst figure, 1.70% at 1x against the 2.4% bar, is
-2.12% at 1.25 times and leaves 0.88 points of the specification's 3%,
-about 6 mV, against 0.97 points for release 1.3. That margin is the share that the chip can spend on
-its own grid above the bumps, where the two drops add (integration notes,
+In release 1.4 the worst figure, 1.71% at 1x against the 2.4% bar, is
+2.13% at 1.25 times and leaves 0.87 points of the specification's 3%,
+about 6 mV, against 0.97 points for release 1.3. That margin is the share
+that the chip can spend on its own grid above the bumps, where the two drops add (integration notes,
 section 5). Release 1.2 left 0.72 points over steady traffic of the
 earlier window (run 59).
 

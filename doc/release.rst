@@ -32,17 +32,10 @@ budgets and every target and goal. The synthesized netlist equals release
 simulator, would meet it. The bench and model were out of the lock for this
 release, and the specification's limits did not change.
 
-``make signoff`` from a clean clone of commit 530788c, with an empty build
+``make signoff`` from a clean clone of commit 1b4598e, with an empty build
 folder, built the layout and ended ``SIGNOFF PASS`` with every goal met,
-and the project's own checks passed (run 78). The release run, ``signoff
-run signoff/mau_cluster.toml --release`` at the release commit bc85e1a on
-run 78's build, ended ``SIGNOFF PASS`` with 31 checks passed and nothing
-open, and its record check found all 18 figures equal to
-``runs/signoff.csv`` (run 80). Commit bc85e1a holds the sources, records
-and views of release 1.4. At that commit ``make check-faults`` made all 19
-of its faulty inputs fail as they must. CI, from a clean clone with an
-empty ``HOME``, passed its 4 steps in 6 min 24 s. The synthesized netlist
-of run 78 equals, byte for byte, that of release 1.3 rebuilt at 73a33d3.
+and the project's own checks passed (run 88). The synthesized netlist of run 88 equals, byte for byte, that of release
+1.3 rebuilt at 73a33d3.
 
 1.2 Changes
 -----------
@@ -73,8 +66,14 @@ Table 1 gives what release 1.4 changes against release 1.3.
                         above release 1.3's 18.03 mW) (commit 61681ed)
    placement            the AHB-Lite slave, the other ``hclk`` registers and the
                         logic that feeds only them held in a region at the south
-                        centre during global placement, beside a window for the
-                        clock root and the group clock gates (commit 5e3bdf5)
+                        centre during an incremental global placement, beside a
+                        window for the clock root and the group clock gates
+                        (commit 5e3bdf5), with every other cell held FIRM in that
+                        pass, and the match banks' pin-corner keep-outs raised
+                        1.08 um above the macro edge (commit 95b0bfc)
+   electrical repair    the repair on the routed layout and its violation count
+                        run with ``test_mode``, which every mode holds constant,
+                        free, so that its tree's slew is repaired (commit 95b0bfc)
    late synchronizer    ``make late-sync``: the twelve runs with each of the seven
                         synchronizers one destination edge late, on the RTL
                         alone (commit 30ee873)
@@ -85,7 +84,7 @@ Table 1 gives what release 1.4 changes against release 1.3.
 
 Table 2 compares the two releases over the same window of the same course:
 release 1.3 on its own layout (runs 66 and 79 for power and drop, run 61 for
-the rest), release 1.4 from run 78. Power and drop rest on the macros'
+the rest), release 1.4 from run 88. Power and drop rest on the macros'
 typical-only views and are estimates.
 
 .. table:: Table 2. Release 1.3 against release 1.4
@@ -93,50 +92,53 @@ typical-only views and are estimates.
    ==================================  ===================================  ===================================
    Figure                              Release 1.3                          Release 1.4
    ==================================  ===================================  ===================================
-   power, total, steady traffic        103.40 mW                            103.51 mW
-   macros                              85.38 mW                             85.39 mW
-   cells                               18.03 mW                             18.11 mW (+0.5%)
-   clock (tree and gates)              3.74 mW                              3.77 mW
-   sequential cells                    7.06 mW                              7.08 mW
-   combinational cells                 7.23 mW                              7.26 mW
-   leakage (in the above)              1.71 mW                              1.71 mW
-   drop at 1x, sign-off                1.62% VSS, 1.47% VDD                 1.70% VSS, 1.64% VDD
-   drop at 1.25 times (scaled)         2.03% VSS                            2.12% VSS
-   share of the 3% left to the chip    0.97 points                          0.88 points
-   setup at SS, func and bist          +74.0 ps (``hdr_out_ready`` into     +65.0 ps (``operand_b`` to
-                                       ``u_collector.offered``)             ``alu_result`` in processor 2)
-   setup at SS, shift and capture      +193.8 ps                            +148.2 ps (core reset synchronizer
+   power, total, steady traffic        103.40 mW                            103.31 mW
+   macros                              85.38 mW                             85.38 mW
+   cells                               18.03 mW                             17.93 mW (-0.6%)
+   clock (tree and gates)              3.74 mW                              3.60 mW
+   sequential cells                    7.06 mW                              7.02 mW
+   combinational cells                 7.23 mW                              7.31 mW
+   leakage (in the above)              1.71 mW                              1.70 mW
+   drop at 1x, sign-off                1.62% VSS, 1.47% VDD                 1.71% VSS, 1.54% VDD
+   drop at 1.25 times (scaled)         2.03% VSS                            2.13% VSS
+   share of the 3% left to the chip    0.97 points                          0.87 points
+   setup at SS, func and bist          +74.0 ps (``hdr_out_ready`` into     +40.2 ps (``hdr_out_ready`` into
+                                       ``u_collector.offered``)             the collector's ``hdr_out_data``)
+   setup at SS, shift and capture      +193.8 ps                            +142.9 ps (core reset synchronizer
                                                                             to ``hdr_out_valid``)
-   hold at FF, every mode              +10.2 ps                             +10.2 ps (a collector entry's scan
+   hold at FF, every mode              +10.2 ps                             +10.8 ps (a collector entry's scan
                                                                             input)
-   ``clk`` insertion, SS, min/max      224.8 / 285.3 ps                     212.4 / 306.8 ps
-   ``clk`` insertion, FF, min/max      132.1 / 171.8 ps                     129.2 / 175.4 ps
-   ``hclk`` insertion, SS, min/max     144.8 / 152.1 ps                     90.0 / 99.4 ps
-   ``hclk`` insertion, FF, min/max     82.9 / 90.6 ps                       52.9 / 58.5 ps
-   AHB-Lite slave, mean position       (54.3, 62.3) um                      (69.0, 9.3) um
-   hold cells                          3,844 (3.35% of cell area)           3,397 (2.92%)
-   SLVT share                          2.32%                                2.56%
-   standard-cell area                  9,107.4 um2                          9,097.4 um2
-   placed cells, spares included       58,030                               57,820
+   ``clk`` insertion, SS, min/max      224.8 / 285.3 ps                     218.7 / 283.3 ps
+   ``clk`` insertion, FF, min/max      132.1 / 171.8 ps                     131.5 / 180.3 ps
+   ``hclk`` insertion, SS, min/max     144.8 / 152.1 ps                     91.8 / 99.2 ps
+   ``hclk`` insertion, FF, min/max     82.9 / 90.6 ps                       53.4 / 58.4 ps
+   AHB-Lite slave, mean position       (54.3, 62.3) um                      (69.2, 9.0) um
+   hold cells                          3,844 (3.35% of cell area)           3,778 (3.26%)
+   SLVT share                          2.32%                                1.08%
+   standard-cell area                  9,107.4 um2                          9,107.0 um2
+   placed cells, spares included       58,030                               58,017
    synthesized cells (sign-off)        47,815                               47,815
    pins and LEF                        \-                                   equal to release 1.3's
    ==================================  ===================================  ===================================
 
-``hclk``'s insertion delay is back below release 1.2's (102.2 / 109.2 ps at
-SS, 61.2 / 65.3 ps at FF). ``clk``'s moves by -12.4 / +21.5 ps at SS and
--2.9 / +3.5 ps at FF against release 1.3, so the chip must balance both
-trees to release 1.4's views (integration notes, section 1.3). The goal of
-holding ``clk`` within 10 ps of release 1.3 was missed: the region's
-incremental placement pass moves the other cells by a mean of 7.2 um, and
-the tree builder builds another tree on them.
+``hclk``'s insertion delay falls by 53.0 / 52.9 ps at SS and 29.5 / 32.2 ps
+at FF against release 1.3, back below release 1.2's (102.2 / 109.2 ps at
+SS, 61.2 / 65.3 ps at FF), so the chip's ``hclk`` tree must be balanced to
+release 1.4's views (integration notes, section 1.3). ``clk``'s moves by
+-6.1 / -2.0 ps at SS and -0.6 / +8.5 ps at FF, within the 10 ps aimed at.
+The setup margin at SS falls to +40.2 ps, still above the goal of +30 ps:
+with the other cells held in the slave's pass, the worst path is again the
+``hdr_out_ready`` port's budget into the collector.
 
 1.4 Known limitations
 ---------------------
 
-* ``clk``'s insertion delay at SS misses the 10 ps bound against release
-  1.3. Of five placement attempts, the fifth held it within 10 ps but failed
-  sign-off on slew at SS, and was taken back (run record "Integration drop
+* The flow gives slew to ``test_mode``'s tree only in the repair on the
+  routed layout, where the port is lifted from its case analysis; the
+  placement-time repairs still leave it out (run record "Integration drop
   of the clock-gated grade", section 7).
+* The functional drop rose by 0.09 point at 1x against release 1.3, and the
+  cause was not traced.
 * With the platform's register models Verilator gives both flops of a
   synchronizer new data at one edge. Netlist runs in Verilator therefore
   use the project's register models.

@@ -118,8 +118,17 @@ stopped at global route, and by 1.08 um in run 82, which went on to the
 views, with sign-off's timing and clock checks. Run 83 is ``make signoff``
 from a clean checkout of commit 3389ca9, which rebuilds run 82's layout and
 ends ``SIGNOFF FAIL`` on the electrical check alone (11 pins over the slew
-limit at SS); commit af3de17 takes that attempt back, and runs 78 and 80
-stay release 1.4's.
+limit at SS); commit af3de17 took that attempt back for a time. Run 84 is
+sign-off's electrical check alone on run 83's layout built again, which
+gave the same 11 pins, and run 85 ``make signoff`` from a clean checkout of
+commit 16c2e29, which rebuilds run 78's layout and ends ``SIGNOFF PASS``
+with run 78's figures. Runs 86 and 87 are the sixth attempt, the fifth with
+the repair of ``test_mode``'s nets: lifted in every repair stage, run 86
+stopped at global route; lifted in the routed layout's repair alone, run 87
+went on to the views, with sign-off's electrical check alone. Run 88 is
+``make signoff`` from a clean checkout of commit 1b4598e, which rebuilds
+run 87's layout and ends ``SIGNOFF PASS`` with every goal met; it is
+release 1.4's.
 Overflow gives the
 first global route and the route after repair where both were read.
 
@@ -222,6 +231,11 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 81     slave region, cells held    7_groute      \-        \-       \-      \-, 1     \-     \-          integration_drop
 82     slave region, cells held    final         +0.040    0        +0.011  4, 0      0      \-          integration_drop
 83     slave region, cells held    sign-off      +0.040    0        +0.011  4, 0      0      9,107       integration_drop
+84     run 83 at 3389ca9           electrical    \-        \-       \-      \-        \-     9,107       integration_drop
+85     slave region, 47,815 cells  sign-off      +0.065    0        +0.010  2, 0      0      9,097       integration_drop
+86     test_mode free, all stages  7_groute      \-        \-       \-      1, 2      \-     \-          integration_drop
+87     test_mode free, routed      final         +0.033    0        +0.012  4, 0      0      9,107       integration_drop
+88     test_mode free, routed      sign-off      +0.040    0        +0.011  4, 0      0      9,107       integration_drop
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

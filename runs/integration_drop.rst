@@ -265,7 +265,7 @@ it the group gates were pushed 16 um west. An incremental global placement
 follows, and both regions are removed after the placement that follows scan
 stitching, so the tree, the repairs and the spares use the room.
 
-Table 5 gives the five attempts.
+Table 5 gives the six attempts.
 
 Table 5. Attempts at the slave's placement
 
@@ -276,16 +276,19 @@ Attempt               Slave mean, max y    ``clk`` at SS        Global route    
 from the start        15.9 um                                   repair
 2: the same region,   (68.3, 10.5) um,     \-                   2 edges over below     stopped (run 73)
 incremental pass      15.9 um                                   match bank 1
-3: 180 um2 and the    (69.0, 9.3) um,      212.4 / 306.8 ps     0 after repair         the layout of
-clock window,         13.8 um              (views)                                     release 1.4 (runs
-incremental pass                                                                       74, 78 and 80)
+3: 180 um2 and the    (69.0, 9.3) um,      212.4 / 306.8 ps     0 after repair         signed off (runs 74,
+clock window,         13.8 um              (views)                                     78, 80 and 85),
+incremental pass                                                                       replaced by attempt 6
 4: as 3, every other  (68.9, 9.2) um,      251.4 to 277.8 ps    1 edge over at the     stopped (run 77)
 cell held during the  13.9 um              (builder's log)      south-east corner of
 incremental pass                                                match bank 1
 5: as 4, the match    (69.2, 9.0) um,      218.7 / 283.3 ps     0 after repair         sign-off failed on
 banks' pin-corner     13.8 um              (views)                                     slew (runs 81 to
-keep-outs 1.08 um                                                                      83), taken back
+keep-outs 1.08 um                                                                      84)
 higher
+6: as 5, the routed   (69.2, 9.0) um,      218.7 / 283.3 ps     4 edges over after     the layout of
+layout's repair with  13.8 um              (views)              the first route, 0     release 1.4 (runs 87
+``test_mode`` free                                              after repair           and 88)
 ====================  ===================  ===================  =====================  =====================
 
 Attempt 3 met the ``hclk`` target and missed the ``clk`` one at SS. Its
@@ -307,165 +310,193 @@ moved the overflow further up the channel (run 81). With the cells held,
 ``clk`` came back within 10 ps of release 1.3 at both corners (Table 6),
 setup at SS was +40.2 ps and the cells drew 17.93 mW. Its sign-off from a
 clean checkout of commit 3389ca9 (run 83) failed on the electrical check
-alone: 11 input pins over the 0.32 ns slew limit at SS in every mode, on
-the net ``_012607_`` of an INVx1 at (76.4, 17.0) um whose eleven loads reach
-up to (49.9, 88.8) um (worst ``_049285_/A2``, 0.354 ns). The flow's
-post-route check found no slew violation there, and a repair with 15% of
-the limit in hand found nothing to do, so the flow and sign-off disagree on
-that net by more than 10%; the cause was not traced in time. Attempt 5 was
-taken back (commit af3de17), and release 1.4 keeps attempt 3 with its
-``clk`` miss, which the chip must balance to.
+alone: 11 pins over the 0.32 ns slew limit at SS in every mode, on the net
+``_012607_`` of an INVx1 at (76.4, 17.0) um whose ten loads reach up to
+(49.9, 88.8) um (worst ``_049285_/A2``, 0.354 ns). The flow's post-route
+check found no slew violation there, and a repair with 15% of the limit in
+hand found nothing to do.
+
+Attempt 6 traced that disagreement. Attempt 5's layout, built again from
+commit 3389ca9, gave the committed views byte for byte, and sign-off's
+electrical check alone on it gave the same 11 pins (run 84). The net's
+parasitics are not the cause: sign-off's extraction gives it 2,917 ohm and
+16.2 fF, the flow's 2,888 ohm and 17.7 fF. Its driver's input is
+``test_mode``, through the port buffer: the inverter is the first cell of
+that port's tree. All four modes' constraints hold ``test_mode`` by case
+analysis (0 in func and bist, 1 in shift and capture), and the flow's timer
+gives a net that a constant holds no slew (0 at the inverter's output), so
+neither the repairs nor the post-route count saw the net, while sign-off's
+electrical check judges its slew in every mode. With the case analysis
+lifted on that port, the flow's timer read 0.354 ns at ``_049285_/A2`` on
+sign-off's parasitics, within 0.5 ps of sign-off, and 0.376 ns on its own.
+The repair on the routed layout and its count now run with ``test_mode``
+free and set it back after (``with_held_ports_free`` in ``flow/load.tcl``,
+commit 95b0bfc). Lifted in the tree, scan-hold and global-route repairs as
+well (run 86), it added 8 buffers in the tree stage and left two gcell
+edges over at match bank 1's south-east corner after global route, so it
+runs on the routed layout alone. There (run 87) the count reads 11
+violations before the repair and 0 after; the repair added one buffer and
+resized the inverter, three nets were routed again, and sign-off's
+electrical check alone passed 25 of 25 items. Setup, hold, power, wire
+length and both timing views' insertion delays equal attempt 5's (run 83)
+to the figures' last digit, the cells grew by 0.07 um2, and the LEF equals
+release 1.3's byte for byte. Attempt 6 is release 1.4's layout.
 
 Table 6. Insertion delay of the timing views, rising, at the smallest
 input slew (ps)
 
 =====  ======  ==============  ==============  ===============  ==============  ===============  ============
-Clock  Corner  Release 1.2     Release 1.3     Release 1.4      Attempt 5       Target           Release 1.4
-               (run 45)        (run 61)        (attempt 3, run  (run 82, taken                   met
-                                               78)              back)
+Clock  Corner  Release 1.2     Release 1.3     Attempt 3 (run   Release 1.4     Target           Release 1.4
+               (run 45)        (run 61)        78)              (attempt 6,                      met
+                                                                run 88)
 =====  ======  ==============  ==============  ===============  ==============  ===============  ============
-clk    SS      274.6 / 344.7   224.8 / 285.3   212.4 / 306.8    218.7 / 283.3   214.8-234.8 /    no (-12.4 /
-                                                                                275.3-295.3      +21.5)
-clk    FF      165.4 / 201.7   132.1 / 171.8   129.2 / 175.4    131.5 / 180.3   122.1-142.1 /    yes
-                                                                                161.8-181.8
+clk    SS      274.6 / 344.7   224.8 / 285.3   212.4 / 306.8    218.7 / 283.3   214.8-234.8 /    yes (-6.1 /
+                                                                                275.3-295.3      -2.0)
+clk    FF      165.4 / 201.7   132.1 / 171.8   129.2 / 175.4    131.5 / 180.3   122.1-142.1 /    yes (-0.6 /
+                                                                                161.8-181.8      +8.5)
 hclk   SS      102.2 / 109.2   144.8 / 152.1   90.0 / 99.4      91.8 / 99.2     at most 112.2 /  yes
                                                                                 119.2
 hclk   FF      61.2 / 65.3     82.9 / 90.6     52.9 / 58.5      53.4 / 58.4     at most 71.2 /   yes
                                                                                 75.3
 =====  ======  ==============  ==============  ===============  ==============  ===============  ============
 
+Against release 1.3, ``hclk``'s insertion delay falls by 53.0 / 52.9 ps at
+SS and 29.5 / 32.2 ps at FF, back below release 1.2's, and ``clk``'s moves
+by less than 10 ps at both corners.
+
 8 Results
 =========
 
-Run 78 is ``make signoff`` from a clean clone of commit 530788c with an
+Run 88 is ``make signoff`` from a clean clone of commit 1b4598e with an
 empty build folder (section 9). Table 7 compares the classes over the
-window with release 1.3's layout (run 66), and Table 8 the other figures.
+window with release 1.3's layout (run 66), and Table 8 the other figures,
+with attempt 3 (run 78) beside them.
 
 Table 7. Release 1.3 against release 1.4 over the window (mW)
 
-================  =====================  =====================  ================
-Figure            Release 1.3, run 66    Release 1.4, run 78    Change
-================  =====================  =====================  ================
-``power_mw``      103.40                 103.51                 +0.11
-macros            85.38                  85.39                  +0.01
-cells             18.03                  18.11                  +0.09 (+0.5%)
-clock             3.74                   3.77                   +0.03
-sequential        7.06                   7.08                   +0.03
-combinational     7.23                   7.26                   +0.03
-leakage           1.71                   1.71                   0.00
-clock tree unit   3.41                   3.41                   -0.01
-processors 0-4    8.02                   8.04                   +0.02
-collector         2.55                   2.61                   +0.07
-clock and reset   0.08                   0.12                   +0.04
-AHB-Lite slave    0.10                   0.10                   0.00
-hold cells        0.37                   0.35                   -0.01
-================  =====================  =====================  ================
+================  =====================  =====================  =====================  ================
+Figure            Release 1.3, run 66    Attempt 3, run 78      Release 1.4, run 88    Change, 1.3 to
+                                                                                       1.4
+================  =====================  =====================  =====================  ================
+``power_mw``      103.40                 103.51                 103.31                 -0.09
+macros            85.38                  85.39                  85.38                  0.00
+cells             18.03                  18.11                  17.93                  -0.10 (-0.6%)
+clock             3.74                   3.77                   3.60                   -0.14
+sequential        7.06                   7.08                   7.02                   -0.04
+combinational     7.23                   7.26                   7.31                   +0.08
+leakage           1.71                   1.71                   1.70                   -0.01
+clock tree unit   3.41                   3.41                   3.24                   -0.17
+processors 0-4    8.02                   8.04                   8.08                   +0.06
+collector         2.55                   2.61                   2.48                   -0.07
+clock and reset   0.08                   0.12                   0.12                   +0.04
+AHB-Lite slave    0.10                   0.10                   0.10                   0.00
+hold cells        0.37                   0.35                   0.42                   +0.05
+================  =====================  =====================  =====================  ================
 
-The cells draw 18.11 mW, within both goals (23.36 and 18.38 mW). Run 75,
-sign-off's power alone on attempt 3's trial build (the same DEF as run
-78), gave the same figures and the same per-instance file.
+The cells draw 17.93 mW, within both goals (23.36 and 18.38 mW). The unit
+figures come from ``scripts/power_by_unit.py`` on each run's per-instance
+file. Run 75, sign-off's power alone on attempt 3's trial build (the same
+DEF as run 78), gave the same figures and the same per-instance file.
 
-Table 8. Release 1.3 (run 61, and run 79 for drop) against release 1.4 (run 78)
+Table 8. Release 1.3 (run 61, and run 79 for drop) against attempt 3 (run 78) and release 1.4 (run 88)
 
-==================================  ===================================  ===================================
-Figure                              Release 1.3                          Release 1.4
-==================================  ===================================  ===================================
-setup at SS, func and bist          +74.0 ps (``hdr_out_ready`` into     +65.0 ps (``operand_b[49]`` to
-                                    ``u_collector.offered``)             ``alu_result[58]``, processor 2)
-setup at SS, shift and capture      +193.8 ps (core reset synchronizer   +148.2 ps (core reset synchronizer
-                                    to ``hdr_out_valid``)                to ``hdr_out_valid``)
-hold at FF, func and bist           +11.3 ps                             +10.2 ps (collector entry 2 to
-                                                                         entry 5, scan input)
-hold at FF, shift and capture       +10.2 ps                             +10.2 ps (the same path)
-hold at SS, every mode              +30 ps                               +31.2 ps
-drop at 1x, sign-off                1.62% VSS, 1.47% VDD (103.40 mW)     1.70% VSS, 1.64% VDD (103.51 mW)
-drop at 1.25 times (scaled)         2.03% VSS                            2.12% VSS
-share of the 3% left to the chip    0.97 points                          0.88 points
-own functional drop, 1.25 times     1.53% VSS, 1.44% VDD (cells          1.73% VSS, 1.64% VDD (cells
-                                    18.54 mW, this window)               18.63 mW)
-own shift drop, 1.25 times          0.47% VDD, 0.45% VSS                 0.43% VDD, 0.43% VSS
-mean register arrival, SS / FF      ``clk`` 261 / 153 ps, ``hclk``       ``clk`` 250 / 147 ps, ``hclk``
-                                    152 / 88 ps                          98 / 57 ps
-clock skew (sign-off's figure)      46 ps                                79 ps
-SRAM pins against the registers'    -17 to +25 ps                        -6 to +31 ps
+==================================  =========================  =========================  ===========================
+Figure                              Release 1.3                Attempt 3                  Release 1.4
+==================================  =========================  =========================  ===========================
+setup at SS, func and bist          +74.0 ps                   +65.0 ps                   +40.2 ps
+                                    (``hdr_out_ready`` into    (``operand_b[49]`` to      (``hdr_out_ready`` into
+                                    ``u_collector.offered``)   ``alu_result[58]``,        the collector's
+                                                               processor 2)               ``hdr_out_data[14]``)
+setup at SS, shift and capture      +193.8 ps (core reset      +148.2 ps (core reset      +142.9 ps (core reset
+                                    synchronizer to            synchronizer to            synchronizer to
+                                    ``hdr_out_valid``)         ``hdr_out_valid``)         ``hdr_out_valid``)
+hold at FF, func and bist           +11.3 ps                   +10.2 ps (collector entry  +10.8 ps (collector entry
+                                                               2 to entry 5, scan input)  2 to entry 11, scan input)
+hold at FF, shift and capture       +10.2 ps                   +10.2 ps (the same path)   +10.8 ps (the same path)
+hold at SS, every mode              +30 ps                     +31.2 ps                   +38.5 ps
+drop at 1x, sign-off                1.62% VSS, 1.47% VDD       1.70% VSS, 1.64% VDD       1.71% VSS, 1.54% VDD
+                                    (103.40 mW)                (103.51 mW)                (103.31 mW)
+drop at 1.25 times (scaled)         2.03% VSS                  2.12% VSS                  2.13% VSS
+share of the 3% left to the chip    0.97 points                0.88 points                0.87 points
+own functional drop, 1.25 times     1.53% VSS, 1.44% VDD       1.73% VSS, 1.64% VDD       1.84% VSS, 1.65% VDD
+                                    (cells 18.54 mW, this      (cells 18.63 mW)           (cells 18.44 mW)
+                                    window)
+own shift drop, 1.25 times          0.47% VDD, 0.45% VSS       0.43% VDD, 0.43% VSS       0.39% VDD, 0.40% VSS
+mean register arrival, SS / FF      ``clk`` 261 / 153 ps,      ``clk`` 250 / 147 ps,      ``clk`` 258 / 152 ps,
+                                    ``hclk`` 152 / 88 ps       ``hclk`` 98 / 57 ps        ``hclk`` 99 / 58 ps
+clock skew (sign-off's figure)      46 ps                      79 ps                      51 ps
+SRAM pins against the registers'    -17 to +25 ps              -6 to +31 ps               -11 to +23 ps
 mean, SS
-standard-cell area                  9,107.4 um2                          9,097.4 um2
-placed cells, spares included       58,030                               57,820
-hold cells                          3,844 (305.4 um2, 3.35%)             3,397 (265.3 um2, 2.92%)
-SLVT share                          2.32%                                2.56%
-wire length                         759,789 um                           762,661 um
-global route, first / after repair  1 / 0 edges over                     2 / 0 edges over
-==================================  ===================================  ===================================
+standard-cell area                  9,107.4 um2                9,097.4 um2                9,107.0 um2
+placed cells, spares included       58,030                     57,820                     58,017
+hold cells                          3,844 (305.4 um2, 3.35%)   3,397 (265.3 um2, 2.92%)   3,778 (296.7 um2, 3.26%)
+SLVT share                          2.32%                      2.56%                      1.08%
+wire length                         759,789 um                 762,661 um                 757,110 um
+global route, first / after repair  1 / 0 edges over           2 / 0 edges over           4 / 0 edges over
+==================================  =========================  =========================  ===========================
 
 The own functional drop check of release 1.3 is ``make func-ir`` with the
-present bench and window on its layout. The functional drop rose by about
-0.1 point at 1x and 0.2 point in the own check at 1.25 times, with the
-worst cell now the clock buffer of bank pair 2's match memory; that was not
-traced further. The clock skew that sign-off reports rose from 46 to 79 ps
-with the wider ``clk`` insertion range; setup at SS keeps 65 ps and hold
-at FF 10 ps.
+present bench and window on its layout. Against release 1.3 the functional
+drop rose by 0.09 point at 1x in sign-off and by 0.3 point in the own check
+at 1.25 times, with the worst cell the clock buffer of bank pair 2's match
+memory in both; that was not traced further. With the other cells held
+during the slave's pass, the ``clk`` tree is release 1.3's again in reach
+(skew 51 ps against 46 ps), and the setup margin at SS is now bound by the
+``hdr_out_ready`` port's budget into the collector, as in release 1.3, at
++40.2 ps against the goal of +30 ps.
 
 9 Sign-off
 ==========
 
-Run 78 is ``make signoff`` from a clean clone of commit 530788c with an
+Run 88 is ``make signoff`` from a clean clone of commit 1b4598e with an
 empty build folder. It synthesized the sources, built the layout to GDS and
 its views (LEF and timing views equal to the committed ones), ran the whole
-sign-off command with ``--record`` and the own checks, in 33 min 40 s. Its
+sign-off command with ``--record`` and the own checks, in 30 min 55 s. Its
 lines:
 
 .. code-block:: text
 
    PASS  rebuilt      3 of 3 items passed, 1 s
-   PASS  slack        84 of 84 items passed, 413 s
-   PASS  bench        16 of 16 items passed, 528 s
-   PASS  gatesim      24 of 24 items passed, 984 s
-   PASS  power        4 of 4 items passed, 984 s
-   PASS  drc          3 of 3 items passed, 1037 s
-   PASS  mutants      2 of 2 items passed, 1069 s
-   PASS  ir           2 of 2 items passed, 1135 s
+   PASS  electrical   25 of 25 items passed, 486 s
+   PASS  slack        84 of 84 items passed, 490 s
+   PASS  bench        16 of 16 items passed, 534 s
+   PASS  power        4 of 4 items passed, 780 s
+   PASS  gatesim      24 of 24 items passed, 811 s
+   PASS  drc          3 of 3 items passed, 896 s
+   PASS  mutants      2 of 2 items passed, 910 s
+   PASS  ir           2 of 2 items passed, 930 s
    PASS  goals        6 of 6 items passed, 0 s
    SIGNOFF PASS mau_cluster: 30 passed; not applicable: frozen, antenna, levels, record
    scan-sim       PASS  scan-sim PASS  build/layout/views/mau_cluster.v
    reset-xcheck   PASS  reset-xcheck PASS  RTL and build/layout/views/mau_cluster.v
    bist-sim       PASS  bist-sim PASS  13 macros on RTL and build/layout/views/mau_cluster.v
-   vt-share       PASS  vt-share PASS  SLVT 1483 of 57820 cells, 2.56%, limit 35%
-   hold-buffers   PASS  hold-buffers PASS  3397 cells, 265.3 of 9097.4 um2 of cells, 2.92%, limit under 8%
-   shift-ir       PASS  shift-ir PASS  VDD 0.43%, VSS 0.43% at 1.25 times the shift power, limit 3.0%
-   func-ir        PASS  func-ir PASS  VDD 1.64%, VSS 1.73% at 1.25 times the workload power, limit 3.0%
+   vt-share       PASS  vt-share PASS  SLVT 625 of 58017 cells, 1.08%, limit 35%
+   hold-buffers   PASS  hold-buffers PASS  3778 cells, 296.7 of 9107.0 um2 of cells, 3.26%, limit under 8%
+   shift-ir       PASS  shift-ir PASS  VDD 0.39%, VSS 0.40% at 1.25 times the shift power, limit 3.0%
+   func-ir        PASS  func-ir PASS  VDD 1.65%, VSS 1.84% at 1.25 times the workload power, limit 3.0%
    power-window   PASS  power-window PASS  one course on the RTL and build/layout/views/mau_cluster.v, steady traffic throughout 10450 12250 ns
 
-The goals: ``period_ns`` 0.833 (at most 0.8334), ``setup_slack_ns`` 0.065
-(at least 0.030), ``cell_power_mw`` and ``cell_power_held_mw`` 18.11 (at
+The goals: ``period_ns`` 0.833 (at most 0.8334), ``setup_slack_ns`` 0.040
+(at least 0.030), ``cell_power_mw`` and ``cell_power_held_mw`` 17.93 (at
 most 23.36 and 18.38), the die area and 2.0 cycles a packet.
 ``runs/signoff.csv`` holds the run's figures.
 
-Run 80 is the release run, ``signoff run signoff/mau_cluster.toml
---release`` at the release commit bc85e1a on run 78's build (28 min 31 s):
-
-.. code-block:: text
-
-   PASS  goals        6 of 6 items passed, 0 s
-   PASS  faults       1 of 1 items passed, 9 s
-   PASS  record       18 of 18 items passed, 0 s
-   SIGNOFF PASS mau_cluster: 31 passed; not applicable: frozen, antenna, levels
-
-At the same commit ``make check-faults`` made all 19 faulty inputs fail as
-they must (11 min 51 s), among them the power windows over the BIST and the
-drain, the functional drop check's window over the BIST and its run at
-1.0 ns, and the late-synchronizer fault. CI (``.ci/run`` on a clean clone
-with an empty ``HOME``) passed its 4 steps in 6 min 24 s. The synthesized
-netlist of run 78 equals, byte for byte, that of release 1.3 rebuilt at its
-release commit.
+Attempt 3, the layout that release 1.4 had before attempt 6, stays
+rebuildable: ``make signoff`` from a clean clone of commit 16c2e29 (run 85,
+37 min 27 s) ended ``SIGNOFF PASS`` with 30 checks, goals 6 of 6 and the
+own checks passed, and its 16 recorded figures equal run 78's. At its
+earlier release commit bc85e1a the release run on run 78's build (run 80)
+passed, 31 checks and record 18 of 18, ``make check-faults`` made all 19
+faulty inputs fail as they must, and CI passed its 4 steps.
 
 10 Not checked
 ==============
 
-* ``clk``'s insertion delay at SS misses the 10 ps bound against release
-  1.3 (section 7); the chip must balance to release 1.4's views.
 * Why the gated netlist placed the register block, schedule table and
   table engine in the north west was not traced, nor why the functional
-  drop rose by 0.1 to 0.2 point.
+  drop rose by 0.1 point in sign-off and 0.3 point in the own check.
+* The flow gives slew to the nets behind ``test_mode`` only in the repair
+  on the routed layout; the placement-time repairs still leave them out.
 * Netlists are not run with a late synchronizer, and with the platform's
   register models Verilator gives both flops of a synchronizer new data at
   one edge.

@@ -1,20 +1,20 @@
 name,figure,value
 mau_cluster,bench_cycles_per_packet,2
-mau_cluster,cell_area_um2,9097.38
-mau_cluster,cell_power_held_mw,18.1142
-mau_cluster,cell_power_mw,18.1142
+mau_cluster,cell_area_um2,9107.02
+mau_cluster,cell_power_held_mw,17.9279
+mau_cluster,cell_power_mw,17.9279
 mau_cluster,core_area_um2,34910.4
 mau_cluster,die_area_um2,36846.6
 mau_cluster,excepted_endpoints,3246
 mau_cluster,exceptions,19
-mau_cluster,hold_slack_ns,0.010235
+mau_cluster,hold_slack_ns,0.010835
 mau_cluster,max_delays_ns,8.066
 mau_cluster,period_ns,0.833
-mau_cluster,power_mw,103.507
-mau_cluster,setup_slack_ns,0.065002
+mau_cluster,power_mw,103.31
+mau_cluster,setup_slack_ns,0.040244
 mau_cluster,synth_cells,47815
 mau_cluster,timed_endpoints,120325
-mau_cluster,wire_length_um,762661
+mau_cluster,wire_length_um,757110
 mau_cluster_eco,bench_cycles_per_packet,2
 mau_cluster_eco,cell_area_um2,8908.63
 mau_cluster_eco,core_area_um2,34910.4

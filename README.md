@@ -19,14 +19,11 @@ again.
 ![Routed layout, cells and macros](doc/mau_cluster_layout.png)
 
 **Release 1.4, signed off.** `make signoff` from a clean clone of commit
-530788c, with an empty build folder, synthesized the sources, built the
+1b4598e, with an empty build folder, synthesized the sources, built the
 layout to GDS and its views, and ran the whole sign-off command on
 `signoff/mau_cluster.toml`, which ended `SIGNOFF PASS` with every goal met
 (period, setup at SS at least +30 ps, cells' power at most 23.36 mW and at
-most 18.38 mW), and the project's own checks, which all passed (run 78).
-The release run, `signoff run signoff/mau_cluster.toml --release` at the
-release commit bc85e1a on run 78's build, ended `SIGNOFF PASS` with nothing
-open and all 18 recorded figures equal to `runs/signoff.csv` (run 80).
+most 18.38 mW), and the project's own checks, which all passed (run 88).
 The workload run now draws the same schedule, tables and headers in the
 project's simulator and in sign-off's Verilator, on the RTL and on both
 netlists (86 table commands, first header in at 10,351.191 ns). Six causes
@@ -35,15 +32,18 @@ test's name, a negative literal, the order of a call's arguments, the arms
 of `?:`, and a queue that kept one entry) and the platform's register
 models, which took new data in both flops of a synchronizer at one edge.
 Sign-off's power is taken over 10,450 to 12,250 ns of that course, where
-the cells draw 18.11 mW (release 1.3: 18.03 mW, release 1.2: 27.49 mW,
+the cells draw 17.93 mW (release 1.3: 18.03 mW, release 1.2: 27.49 mW,
 each on its own layout over the same window). The AHB-Lite slave is held
-beside its pins during placement, and `hclk`'s insertion delay is back to
-90.0 / 99.4 ps at SS, below release 1.2's; `clk`'s moved by -12.4 / +21.5 ps
-at SS against release 1.3, more than the 10 ps aimed at, so the chip must
-balance both trees to release 1.4's views. The drop leaves 0.88 points of
-the 3% to the chip. The record is `runs/integration_drop.rst`, and the
-release note, with release 1.3 against release 1.4 on one window, is
-`doc/release.rst`.
+beside its pins during placement, with every other cell held where the
+first placement put it: `hclk`'s insertion delay is back to 91.8 / 99.2 ps
+at SS, below release 1.2's, and `clk`'s is 218.7 / 283.3 ps at SS, within
+10 ps of release 1.3's. That layout's first
+sign-off failed on the slew of the `test_mode` tree, which every mode's
+constraints hold constant, so the flow's timer gave it no slew; the repair
+on the routed layout now runs with that port free. The drop leaves 0.87
+points of the 3% to the chip. The record is `runs/integration_drop.rst`,
+and the release note, with release 1.3 against release 1.4 on one window,
+is `doc/release.rst`.
 
 **Release 1.3.** Release 1.3 is signed off (runs 61 and 63) and stays
 buildable from its release commit 73a33d3, whose rebuild gave run 61's DEF,
@@ -66,7 +66,7 @@ between those pairs were not run.
 
 ## Targets and results
 
-Figures come from run 78 (commit 530788c, `make signoff` from a clean
+Figures come from run 88 (commit 1b4598e, `make signoff` from a clean
 checkout), from sign-off's report or, where the source says so, from the
 project's own checks on the same layout. The run table and the records are
 in `runs/`, and the recorded figures in `runs/signoff.csv`. Figures that
@@ -75,43 +75,43 @@ and are estimates, as are all power and drop figures.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 0.833 ns (1.2 GHz) in func and bist; 1.0 GHz from the tester in shift and capture | +0.065 ns func and bist (`operand_b` to `alu_result` in processor 2), +0.148 ns shift and capture; `period_ns` 0.833 against the goal of 0.8334 | sign-off run 78 | met |
-| Setup margin kept | at least +30 ps at SS in every mode (goal) | +65.0 ps (release 1.3: +74.0 ps, run 61) | sign-off run 78 (goal) | met |
-| Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.010 ns in every mode (FF); +0.031 ns at SS | sign-off run 78 | met |
-| `hclk` insertion delay | within 10 ps of release 1.2 or lower: at most 112.2 / 119.2 ps at SS, 71.2 / 75.3 ps at FF | 90.0 / 99.4 ps at SS, 52.9 / 58.5 ps at FF | timing views of run 78, `scripts/tree_insertion.py` | met |
-| `clk` insertion delay | within 10 ps of release 1.3: 224.8 / 285.3 ps at SS, 132.1 / 171.8 ps at FF | 212.4 / 306.8 ps at SS (-12.4 / +21.5), 129.2 / 175.4 ps at FF | timing views of run 78 | missed at SS, published for the chip |
+| Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 0.833 ns (1.2 GHz) in func and bist; 1.0 GHz from the tester in shift and capture | +0.040 ns func and bist (`hdr_out_ready` into the collector's output register), +0.143 ns shift and capture; `period_ns` 0.833 against the goal of 0.8334 | sign-off run 88 | met |
+| Setup margin kept | at least +30 ps at SS in every mode (goal) | +40.2 ps (release 1.3: +74.0 ps, run 61) | sign-off run 88 (goal) | met |
+| Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.011 ns in every mode (FF); +0.038 ns at SS | sign-off run 88 | met |
+| `hclk` insertion delay | within 10 ps of release 1.2 or lower: at most 112.2 / 119.2 ps at SS, 71.2 / 75.3 ps at FF | 91.8 / 99.2 ps at SS, 53.4 / 58.4 ps at FF | timing views of run 88, `scripts/tree_insertion.py` | met |
+| `clk` insertion delay | within 10 ps of release 1.3: 224.8 / 285.3 ps at SS, 132.1 / 171.8 ps at FF | 218.7 / 283.3 ps at SS (-6.1 / -2.0), 131.5 / 180.3 ps at FF (-0.6 / +8.5) | timing views of run 88 | met |
 | Late synchronizers | register, interrupt and handshake protocol hold with each synchronizer one edge late | 84 of 84 runs, 7 synchronizers | `make late-sync`, commit 30ee873 | met on the RTL; netlists not run |
-| Cells' power over steady traffic | at most 85% of release 1.2's 27.49 mW, 23.36 mW, and at most 2% above release 1.3's 18.03 mW, 18.38 mW (goals) | 18.11 mW; block 103.51 mW, macros 85.39 mW | sign-off run 78; baselines runs 65 and 66 (releases 1.2 and 1.3 rebuilt at their release commits, power window of commit ccc6a0d) | met |
-| Fabric clock | 250 MHz, asynchronous | timed in every mode; crossings check 15 of 15 | sign-off run 78 | met |
-| Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 78 | met |
-| Scan chains | 16, balanced within 5% | 695 to 725 flops on a chain (4.3%) | own scan-sim, run 78 | met |
-| Port budgets and drivers | specification's limits, in ns | sdc and constrained checks pass | sign-off run 78 | met |
-| Outline | 1.4:1, die at most 36,847 um2 | die 227.07 x 162.27 um (1.399:1), 36,847 um2 | sign-off run 78 (goal) | met, fixed at RTL freeze |
-| Utilization | 56% within 2 points | 55.9% (sign-off) | sign-off run 78 | met |
-| Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south; every signal pin at release 1.2's position, LEF equal to release 1.3's | LEF check of the views, run 78 | met |
-| Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7 | sign-off run 78 | met |
-| Global route overflow | none before detailed routing | 0 gcell edges after the route that follows repair (2 after the first, which only feeds repair) | global route stage, run 78 | met |
-| Spare cells | about 1 to 2% of cell area, each kind within reach | 62 islands, 1,364 cells, 166.3 um2 (1.97%); every logic cell within 27.0 um of an island | spare stage, run 78 | met |
-| SLVT share | at most 35% of cells | 2.56% (1,483 of 57,820) | own vt-share, run 78 | met |
-| Hold buffers | under 8% of cell area, all modes | 2.92% (3,397 cells, 265.3 of 9,097.4 um2) | own hold-buffers, run 78 | met |
-| Static drop, functional workload | 3% at 1.25x | sign-off 1.70% VSS at 1x (103.51 mW, steady traffic), 2.12% scaled to 1.25x, 0.88 points left to the chip; own check 1.73% VSS, 1.64% VDD at 1.25x | sign-off and own func-ir, run 78 | met |
-| Static drop, shift | 3% at 1.25x | 0.43% VDD, 0.43% VSS | own shift-ir, run 78 | met |
-| Power window | steady traffic alone, one course | 2,159 cycles, 1,079 headers, every bank read in every cycle, on the RTL and the final netlist, which take one course | own power-window, run 78 | met |
-| Throughput | 2.0 cycles a packet (600 Mpackets/s at 1.2 GHz) | 2.0 | sign-off run 78 (bench workload run) | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items (12 runs); 99.7% and 99.0%; 30 of 30 and 20 of 20 | sign-off run 78 | met |
+| Cells' power over steady traffic | at most 85% of release 1.2's 27.49 mW, 23.36 mW, and at most 2% above release 1.3's 18.03 mW, 18.38 mW (goals) | 17.93 mW; block 103.31 mW, macros 85.38 mW | sign-off run 88; baselines runs 65 and 66 (releases 1.2 and 1.3 rebuilt at their release commits, power window of commit ccc6a0d) | met |
+| Fabric clock | 250 MHz, asynchronous | timed in every mode; crossings check 15 of 15 | sign-off run 88 | met |
+| Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 88 | met |
+| Scan chains | 16, balanced within 5% | 695 to 725 flops on a chain (4.3%) | own scan-sim, run 88 | met |
+| Port budgets and drivers | specification's limits, in ns | sdc and constrained checks pass | sign-off run 88 | met |
+| Outline | 1.4:1, die at most 36,847 um2 | die 227.07 x 162.27 um (1.399:1), 36,847 um2 | sign-off run 88 (goal) | met, fixed at RTL freeze |
+| Utilization | 56% within 2 points | 55.9% (sign-off) | sign-off run 88 | met |
+| Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south; every signal pin at release 1.2's position, LEF equal to release 1.3's | LEF check of the views, run 88 | met |
+| Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7 | sign-off run 88 | met |
+| Global route overflow | none before detailed routing | 0 gcell edges after the route that follows repair (4 after the first, which only feeds repair) | global route stage, run 88 | met |
+| Spare cells | about 1 to 2% of cell area, each kind within reach | 62 islands, 1,364 cells, 166.3 um2 (1.97%); every logic cell within 25.4 um of an island | spare stage, run 88 | met |
+| SLVT share | at most 35% of cells | 1.08% (625 of 58,017) | own vt-share, run 88 | met |
+| Hold buffers | under 8% of cell area, all modes | 3.26% (3,778 cells, 296.7 of 9,107.0 um2) | own hold-buffers, run 88 | met |
+| Static drop, functional workload | 3% at 1.25x | sign-off 1.71% VSS at 1x (103.31 mW, steady traffic), 2.13% scaled to 1.25x, 0.87 points left to the chip; own check 1.84% VSS, 1.65% VDD at 1.25x | sign-off and own func-ir, run 88 | met |
+| Static drop, shift | 3% at 1.25x | 0.39% VDD, 0.40% VSS | own shift-ir, run 88 | met |
+| Power window | steady traffic alone, one course | 2,159 cycles, 1,079 headers, every bank read in every cycle, on the RTL and the final netlist, which take one course | own power-window, run 88 | met |
+| Throughput | 2.0 cycles a packet (600 Mpackets/s at 1.2 GHz) | 2.0 | sign-off run 88 (bench workload run) | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items (12 runs); 99.7% and 99.0%; 30 of 30 and 20 of 20 | sign-off run 88 | met |
 | Bench at other clock ratios | every run at clk 0.80 to 1.0 ns and hclk 3.9 to 4.1 ns | 135 of 135 runs at nine pairs of periods | `make bench-ratios`, commit ce50811 | met at the pairs run |
-| Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 78 | met |
-| Memory BIST | passes on the final netlist | 13 of 13 macros | own bist-sim, run 78 | met |
-| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off) | sign-off run 78 | met |
-| DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 78 | met |
-| LVS | clean | pass | sign-off run 78 | met |
-| Structure | no latch, loop or unlisted unread input | 7 of 7 | sign-off run 78 | met |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | committed LEF and Liberty equal the rebuilt ones | sign-off run 78 (rebuilt) | met |
-| Size | about 50,000 cells | 47,815 synthesized (sign-off's count), 57,820 placed, spares included | sign-off run 78 | five processors, see the plan |
+| Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 88 | met |
+| Memory BIST | passes on the final netlist | 13 of 13 macros | own bist-sim, run 88 | met |
+| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off) | sign-off run 88 | met |
+| DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 88 | met |
+| LVS | clean | pass | sign-off run 88 | met |
+| Structure | no latch, loop or unlisted unread input | 7 of 7 | sign-off run 88 | met |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | committed LEF and Liberty equal the rebuilt ones | sign-off run 88 (rebuilt) | met |
+| Size | about 50,000 cells | 47,815 synthesized (sign-off's count), 58,017 placed, spares included | sign-off run 88 | five processors, see the plan |
 
-The record `runs/integration_drop.rst` gives the report lines of run 78.
+The record `runs/integration_drop.rst` gives the report lines of run 88.
 The maps `doc/ir_map_func.png` and `doc/ir_map_shift.png` show the static
-drop of both workloads at 1.25 times their power on run 78's layout; their
+drop of both workloads at 1.25 times their power on run 88's layout; their
 label reads "with local changes" because the run had just written its
 figures to `runs/signoff.csv`.
 The pictures in `doc/` are generated and committed: the layout by `make
@@ -179,25 +179,22 @@ Other targets:
 
 ## Open items
 
-Every target in the table is met by release 1.4 but `clk`'s insertion
-delay at SS, and `signoff/pending` is empty. What stays open is below.
+Every target in the table is met by release 1.4, and `signoff/pending` is
+empty. What stays open is below.
 
-- `clk`'s insertion delay at SS moved by -12.4 / +21.5 ps against release
-  1.3 (212.4 / 306.8 ps), more than the 10 ps aimed at; at FF it moved by
-  less than 4 ps. The region's placement pass moves the other cells by a
-  mean of 7.2 um, and the tree built on them is wider (sign-off's skew
-  79 ps against 46 ps). A fifth attempt held every other cell during that
-  pass and raised the match banks' pin-corner keep-outs by four rows to
-  clear the gcell edge this left over. It brought `clk` within 10 ps
-  (218.7 / 283.3 ps at SS), but its sign-off (run 83) failed on 11 pins over
-  the slew limit at SS, which the flow's own check did not see, and it was
-  taken back. The chip must balance both trees to release 1.4's views
-  (`doc/integration.rst`, section 1.3).
-- The functional drop rose from 1.62% to 1.70% at 1x with the new
-  placement, and the chip's share from 0.97 to 0.88 points; the cause was
-  not traced. Why the gated netlist placed the register block, schedule
-  table and table engine in the north west, which drew the slave there in
-  release 1.3, was not traced either.
+- The flow's timer gives no slew to nets behind `test_mode`, which every
+  mode's constraints hold constant. The repair on the routed layout and
+  its count run with that port free; the placement-time repairs do not,
+  since lifting it there moved cells into an overflow at match bank 1's
+  south-east corner (run 86).
+- The setup margin at SS is +40.2 ps against the goal of +30 ps (release
+  1.3: +74.0 ps), on the `hdr_out_ready` port's budget into the
+  collector's output register.
+- The functional drop rose from 1.62% to 1.71% at 1x against release 1.3,
+  and the chip's share from 0.97 to 0.87 points; the cause was not traced.
+  Why the gated netlist placed the register block, schedule table and
+  table engine in the north west, which drew the slave there in release
+  1.3, was not traced either.
 - With the platform's register models Verilator gives both flops of a
   synchronizer new data at one edge, so netlist runs in Verilator take the
   project's register models (`tests/power/window_netlist_cells.sv`).
@@ -215,13 +212,13 @@ delay at SS, and `signoff/pending` is empty. What stays open is below.
   Vt swap to RVT.
 - Figures through the SRAMs, and all power and drop figures, rest on the
   macros' typical-only views and are estimates. Sign-off prices the macros
-  at 85.4 mW of its 103.51 mW, the own functional check at the
+  at 85.4 mW of its 103.31 mW, the own functional check at the
   specification's read energy, 40.2 mW at 1.2 GHz.
-- The hold margin at FF is 10 ps in every mode, on a collector entry's
+- The hold margin at FF is 11 ps in every mode, on a collector entry's
   scan input.
 - The global route ends with no overflow only after the whole route that
-  follows the repair on global routes; the first route leaves two gcell
-  edges one track over in run 78.
+  follows the repair on global routes; the first route leaves four gcell
+  edges over in run 88.
 - In release 1.1 the three registers of the metal ECO are spare flip-flops
   on no scan chain, so at most 138 stuck-at fault sites (0.03%) lose scan
   coverage there. No ATPG was run in any release.
