@@ -34,7 +34,13 @@ release, and the specification's limits did not change.
 
 ``make signoff`` from a clean clone of commit 1b4598e, with an empty build
 folder, built the layout and ended ``SIGNOFF PASS`` with every goal met,
-and the project's own checks passed (run 88). The synthesized netlist of run 88 equals, byte for byte, that of release
+and the project's own checks passed (run 88). The release run, ``signoff
+run signoff/mau_cluster.toml --release`` at the release commit 20a9c2b on
+run 88's build, ended ``SIGNOFF PASS`` with 31 checks passed and nothing
+open, and its record check found all 18 figures equal to
+``runs/signoff.csv`` (run 89). Commit 20a9c2b holds the sources, records
+and views of release 1.4. At that commit ``make check-faults`` made all 19
+of its faulty inputs fail as they must. The synthesized netlist of run 88 equals, byte for byte, that of release
 1.3 rebuilt at 73a33d3.
 
 1.2 Changes

@@ -127,8 +127,9 @@ the repair of ``test_mode``'s nets: lifted in every repair stage, run 86
 stopped at global route; lifted in the routed layout's repair alone, run 87
 went on to the views, with sign-off's electrical check alone. Run 88 is
 ``make signoff`` from a clean checkout of commit 1b4598e, which rebuilds
-run 87's layout and ends ``SIGNOFF PASS`` with every goal met; it is
-release 1.4's.
+run 87's layout and ends ``SIGNOFF PASS`` with every goal met, and run 89
+the release run at the release commit 20a9c2b on run 88's build, which
+passes; runs 88 and 89 are release 1.4's.
 Overflow gives the
 first global route and the route after repair where both were read.
 
@@ -236,6 +237,7 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 86     test_mode free, all stages  7_groute      \-        \-       \-      1, 2      \-     \-          integration_drop
 87     test_mode free, routed      final         +0.033    0        +0.012  4, 0      0      9,107       integration_drop
 88     test_mode free, routed      sign-off      +0.040    0        +0.011  4, 0      0      9,107       integration_drop
+89     run 88                      release       +0.040    0        +0.011  \-        0      9,107       integration_drop
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

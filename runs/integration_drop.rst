@@ -288,7 +288,7 @@ keep-outs 1.08 um                                                               
 higher
 6: as 5, the routed   (69.2, 9.0) um,      218.7 / 283.3 ps     4 edges over after     the layout of
 layout's repair with  13.8 um              (views)              the first route, 0     release 1.4 (runs 87
-``test_mode`` free                                              after repair           and 88)
+``test_mode`` free                                              after repair           to 89)
 ====================  ===================  ===================  =====================  =====================
 
 Attempt 3 met the ``hclk`` target and missed the ``clk`` one at SS. Its
@@ -480,6 +480,23 @@ The goals: ``period_ns`` 0.833 (at most 0.8334), ``setup_slack_ns`` 0.040
 (at least 0.030), ``cell_power_mw`` and ``cell_power_held_mw`` 17.93 (at
 most 23.36 and 18.38), the die area and 2.0 cycles a packet.
 ``runs/signoff.csv`` holds the run's figures.
+
+Run 89 is the release run, ``signoff run signoff/mau_cluster.toml
+--release`` at the release commit 20a9c2b on run 88's build (25 min 20 s):
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 21 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS mau_cluster: 31 passed; not applicable: frozen, antenna, levels
+
+At the same commit ``make check-faults``, on a copy of run 88's build, made
+all 19 faulty inputs fail as they must (9 min 21 s), among them the power
+windows over the BIST and the drain, the functional drop check's window
+over the BIST and its run at 1.0 ns, and the late-synchronizer fault. The
+synthesized netlist of run 88 equals, byte for byte, that of release 1.3
+rebuilt at its release commit.
 
 Attempt 3, the layout that release 1.4 had before attempt 6, stays
 rebuildable: ``make signoff`` from a clean clone of commit 16c2e29 (run 85,

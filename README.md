@@ -24,6 +24,9 @@ layout to GDS and its views, and ran the whole sign-off command on
 `signoff/mau_cluster.toml`, which ended `SIGNOFF PASS` with every goal met
 (period, setup at SS at least +30 ps, cells' power at most 23.36 mW and at
 most 18.38 mW), and the project's own checks, which all passed (run 88).
+The release run, `signoff run signoff/mau_cluster.toml --release` at the
+release commit 20a9c2b on run 88's build, ended `SIGNOFF PASS` with nothing
+open and all 18 recorded figures equal to `runs/signoff.csv` (run 89).
 The workload run now draws the same schedule, tables and headers in the
 project's simulator and in sign-off's Verilator, on the RTL and on both
 netlists (86 table commands, first header in at 10,351.191 ns). Six causes
