@@ -40,7 +40,9 @@ run 88's build, ended ``SIGNOFF PASS`` with 31 checks passed and nothing
 open, and its record check found all 18 figures equal to
 ``runs/signoff.csv`` (run 89). Commit 20a9c2b holds the sources, records
 and views of release 1.4. At that commit ``make check-faults`` made all 19
-of its faulty inputs fail as they must. The synthesized netlist of run 88 equals, byte for byte, that of release
+of its faulty inputs fail as they must. CI, from a clean clone of commit
+e505f2f, which adds only this record, with an empty ``HOME``, passed its 4
+steps in 6 min 54 s. The synthesized netlist of run 88 equals, byte for byte, that of release
 1.3 rebuilt at 73a33d3.
 
 1.2 Changes

@@ -494,7 +494,9 @@ Run 89 is the release run, ``signoff run signoff/mau_cluster.toml
 At the same commit ``make check-faults``, on a copy of run 88's build, made
 all 19 faulty inputs fail as they must (9 min 21 s), among them the power
 windows over the BIST and the drain, the functional drop check's window
-over the BIST and its run at 1.0 ns, and the late-synchronizer fault. The
+over the BIST and its run at 1.0 ns, and the late-synchronizer fault. CI
+(``.ci/run`` on a clean clone of commit e505f2f, which adds only that
+record, with an empty ``HOME``) passed its 4 steps in 6 min 54 s. The
 synthesized netlist of run 88 equals, byte for byte, that of release 1.3
 rebuilt at its release commit.
 
