@@ -134,9 +134,9 @@ at FF against release 1.3, back below release 1.2's (102.2 / 109.2 ps at
 SS, 61.2 / 65.3 ps at FF), so the chip's ``hclk`` tree must be balanced to
 release 1.4's views (integration notes, section 1.3). ``clk``'s moves by
 -6.1 / -2.0 ps at SS and -0.6 / +8.5 ps at FF, within the 10 ps aimed at.
-The setup margin at SS falls to +40.2 ps, still above the goal of +30 ps:
-with the other cells held in the slave's pass, the worst path is again the
-``hdr_out_ready`` port's budget into the collector.
+The setup margin at SS falls to +40.2 ps, still above the goal of +30 ps;
+the worst path is again, as in release 1.3, the ``hdr_out_ready`` port's
+budget into the collector, and why its margin fell was not traced.
 
 1.4 Known limitations
 ---------------------

@@ -125,7 +125,7 @@ proc with_held_ports_free {script} {
     unset_case_analysis $port
     lappend held $value $port
   }
-  set status [catch {uplevel 1 $script} result options]
+  catch {uplevel 1 $script} result options
   foreach {value port} $held {
     set_case_analysis $value $port
   }

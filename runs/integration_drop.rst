@@ -439,11 +439,11 @@ The own functional drop check of release 1.3 is ``make func-ir`` with the
 present bench and window on its layout. Against release 1.3 the functional
 drop rose by 0.09 point at 1x in sign-off and by 0.3 point in the own check
 at 1.25 times, with the worst cell the clock buffer of bank pair 2's match
-memory in both; that was not traced further. With the other cells held
-during the slave's pass, the ``clk`` tree is release 1.3's again in reach
-(skew 51 ps against 46 ps), and the setup margin at SS is now bound by the
-``hdr_out_ready`` port's budget into the collector, as in release 1.3, at
-+40.2 ps against the goal of +30 ps.
+memory, as in attempt 3; that was not traced further. Sign-off's clock skew
+is 51 ps, against 46 ps in release 1.3 and 79 ps in attempt 3. The worst
+setup path at SS is the ``hdr_out_ready`` port's budget into the
+collector, as in release 1.3, at +40.2 ps against the goal of +30 ps; why
+it binds lower than there was not traced.
 
 9 Sign-off
 ==========
