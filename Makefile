@@ -6,10 +6,19 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := layout
 
+# The base level builds in build/layout, the compact derivative in
+# build/compact/layout. Both take the one synthesized netlist.
+LEVEL       ?= mau_cluster
+LEVELS      := mau_cluster mau_cluster_compact
+LEVEL_BUILD := $(if $(filter mau_cluster,$(LEVEL)),build,build/$(patsubst mau_cluster_%,%,$(LEVEL)))
+LEVEL_FILE  := flow/settings/levels/$(LEVEL).tcl
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+export LEVEL
+
 NETLIST     ?= build/synth/mau_cluster.v
 SDC         ?= constraints/func.sdc
 TEST_SDC    ?= constraints/capture.sdc
-LAYOUT      ?= build/layout
+LAYOUT      ?= $(LEVEL_BUILD)/layout
 PICTURE     ?= $(LAYOUT)/mau_cluster_placed.png
 VIEWS       := $(LAYOUT)/views
 
@@ -18,7 +27,7 @@ export NETLIST
 export SDC
 export TEST_SDC
 
-SETTINGS    := flow/load.tcl flow/settings/common.tcl $(PNR_HOOKS)
+SETTINGS    := flow/load.tcl flow/settings/common.tcl $(LEVEL_FILE) $(PNR_HOOKS)
 LATE_SETTINGS := $(SETTINGS) flow/corners.tcl flow/settings/scan.tcl
 SDC_FILES   := $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
 
@@ -50,10 +59,11 @@ stamp_files = $(filter-out FORCE %.odb %.def,$^) $(sort $(addsuffix .md5,$(basen
 
 %.md5: FORCE
 	+@mkdir -p $(@D)
-	+@md5sum $(stamp_files) > $@.new
-	+@sed -i 's|  $(CURDIR)/|  |; s|  $(LAYOUT)/|  |' $@.new
-	+@$(foreach name,$(STAMP_VARIABLES),echo '$(name)=$($(name))' >> $@.new;)
-	+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== $(@F) changed"; fi
+	+@new=$@.$$$$.new; \
+	md5sum $(stamp_files) > $$new; \
+	sed -i 's|  $(CURDIR)/|  |; s|  $(LAYOUT)/|  |' $$new; \
+	$(foreach name,$(STAMP_VARIABLES),echo '$(name)=$($(name))' >> $$new;) \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "== $(@F) changed"; fi
 
 FORCE:
 
@@ -127,7 +137,8 @@ $(LAYOUT)/6_scan_hold.md5: private STAMP_VARIABLES := TEST_SDC
 $(LAYOUT)/6_scan_hold.odb: $(LAYOUT)/6_scan_hold.md5
 	$(call run_stage,6_scan_hold,flow/scan_hold.tcl)
 
-$(LAYOUT)/7_groute.md5: flow/groute.tcl flow/settings/route.tcl flow/settings/cts.tcl $(LATE_SETTINGS) $(LAYOUT)/6_scan_hold.odb
+$(LAYOUT)/7_groute.md5: flow/groute.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/settings/spares.tcl $(LATE_SETTINGS) \
+                     $(LAYOUT)/6_scan_hold.odb
 $(LAYOUT)/7_groute.odb: $(LAYOUT)/7_groute.md5
 	$(call run_stage,7_groute,flow/groute.tcl)
 
@@ -180,6 +191,7 @@ $(LAYOUT)/final.gds: $(LAYOUT)/gds.md5
 VIEW_MODES      := func shift capture bist
 VIEW_CHECKS     := $(LAYOUT)/views_lef_check.rpt $(LAYOUT)/views_liberty_check.rpt
 COMMITTED_VIEWS := $(DESIGN_TOP).lef $(DESIGN_TOP)_slow.lib $(DESIGN_TOP)_fast.lib
+VIEWS_COMMITTED := $(if $(filter mau_cluster,$(LEVEL)),views,views/$(LEVEL))
 
 views: $(VIEWS)/$(DESIGN_TOP).lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_TOP)_$(mode).sdc) $(VIEW_CHECKS)
 
@@ -213,8 +225,8 @@ $(LAYOUT)/views_liberty_check.rpt: $(LAYOUT)/views_liberty_check.md5
 # committed, after a final run
 .PHONY: views-commit
 views-commit: views
-	@mkdir -p views
-	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) $(VIEWS_COMMITTED)/
 
 # ------------------------------------------------------------------------------
 # Reports and checks
@@ -270,9 +282,14 @@ $(PICTURE): $(LAYOUT)/5_place.odb flow/picture.tcl
 	PICTURE_DEF=$(LAYOUT)/5_place.def PICTURE=$@ PICTURE_RESOLUTION=0.15 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/picture.tcl > $(LAYOUT)/picture.log 2>&1
 
-# The README's picture of the routed layout, with wires and fill hidden. It is
-# generated here and committed.
-doc/mau_cluster_layout.png: $(LAYOUT)/final.odb flow/picture.tcl
+# The README's picture of each level's routed layout, with wires and fill
+# hidden. It is generated here and committed.
+LAYOUT_PICTURE := doc/$(LEVEL)_layout.png
+
+.PHONY: layout-picture
+layout-picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(LAYOUT)/final.odb flow/picture.tcl
 	PICTURE_DEF=$(LAYOUT)/final.def PICTURE=$(LAYOUT)/final_picture.png PICTURE_RESOLUTION=0.25 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(LAYOUT)/final_picture.log 2>&1
 	convert $(LAYOUT)/final_picture.png -resize 640x $@
@@ -290,7 +307,7 @@ clean-layout:
 
 include tools/checks.mk
 
-CHECKS        ?= build/checks
+CHECKS        ?= $(LEVEL_BUILD)/checks
 SCAN_NETLIST  ?= $(LAYOUT)/5_place.v
 SCAN_REPORT   ?= $(LAYOUT)/5_place.log
 RESET_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -644,9 +661,10 @@ own-checks-final:
 # 10,791 ns there); a functional drop check window, and power windows, that
 # take in the BIST and loading, or the drain after the last header; the LEF
 # abstract with its supply pins on M8; the slow timing view given as the
-# fast one; and an RTL whose read data last for the acknowledge's two-flop
-# latency alone, which the late-sync runs must fail on with that synchronizer
-# late and pass on with the request's. That check stays here and not in
+# fast one; the placed layout checked against the other level's outline and
+# utilization target; and an RTL whose read data last for the acknowledge's
+# two-flop latency alone, which the late-sync runs must fail on with that
+# synchronizer late and pass on with the request's. That check stays here and not in
 # bench-faults, which CI runs, because the late-sync runs are kept out of CI.
 FAULTS := $(CHECKS)/faults
 
@@ -708,6 +726,14 @@ check-faults: scripts/scan_shift_break.py
 	else \
 	  echo "$$name: failed as it must  $$(grep -h 'FLOW-FAIL' $(FAULTS)/$$name.log | head -1)"; \
 	fi; \
+	name=floorplan-other-level; other=$(if $(filter mau_cluster,$(LEVEL)),mau_cluster_compact,mau_cluster); \
+	if LEVEL=$$other LAYOUT_DIR=$(FAULTS) CHECK_DB=$(LAYOUT)/5_place.odb $(PNR) scripts/floorplan_check.tcl > $(FAULTS)/$$name.log 2>&1; then \
+	  echo "$$name: passed, a fault was missed"; status=1; \
+	elif grep -q "^check outline .*FAIL" $(FAULTS)/$$name.log && grep -q "^check utilization .*FAIL" $(FAULTS)/$$name.log; then \
+	  echo "$$name: failed as it must  $$(grep -h '^check utilization' $(FAULTS)/$$name.log)"; \
+	else \
+	  echo "$$name: not failed on the outline and utilization"; status=1; \
+	fi; \
 	name=liberty-slow-as-fast; \
 	if python3 flow/liberty_check.py --slow $(VIEWS)/$(DESIGN_TOP)_slow.lib --fast $(VIEWS)/$(DESIGN_TOP)_slow.lib \
 	     --report $(FAULTS)/$$name.rpt > $(FAULTS)/$$name.log 2>&1; then \
@@ -724,15 +750,16 @@ check-faults: scripts/scan_shift_break.py
 CI_OUT    := build/ci
 CI_LAYOUT := ci-place ci-equiv ci-early
 
-.PHONY: ci ci-function ci-equiv ci-early signoff signoff-eco
+.PHONY: ci ci-function ci-equiv ci-early signoff signoff-level signoff-eco
 
 # Lock, design description, bench, coverage and mutants on the sources, and
 # the same less the lock on the metal ECO's copy while eco/ holds a change.
 # Without one the copy equals the sources, and its configuration is only read.
-# The bench's planted faults follow.
+# Every level's configuration is read. The bench's planted faults follow.
 ci-function: $(if $(ECO_PATCHES),$(ECO_DESIGN))
 	signoff run signoff/mau_cluster.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	signoff validate signoff/mau_cluster_eco.toml
+	$(foreach level,$(filter-out mau_cluster,$(LEVELS)),signoff validate signoff/$(level).toml &&) true
 	$(MAKE) --no-print-directory bench-faults CHECKS=$(CI_OUT)/checks
 ifneq ($(ECO_PATCHES),)
 	signoff run signoff/mau_cluster_eco.toml --only design,bench,coverage,mutants --out $(CI_OUT)/function_eco
@@ -744,44 +771,61 @@ ci-equiv: $(LAYOUT)/5_place.odb
 
 # Constraints and taps of every mode on the placed layout
 ci-early: $(LAYOUT)/5_place.odb
-	signoff run signoff/mau_cluster.toml --early $(LAYOUT)/5_place.def --out $(CI_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT)/5_place.def --out $(CI_OUT)/early_$(LEVEL)
 
-# The function checks run beside the layout steps. Each step's log and exit
-# status stay in build/ci, and the last line counts the steps.
+# The function checks run beside the layout steps of each level in turn.
+# Each step's log and exit status stay in build/ci, and the last line counts
+# the steps.
+CI_STEPS := ci-function $(foreach level,$(LEVELS),$(addprefix $(level):,$(CI_LAYOUT)))
+
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
 	@( $(MAKE) --no-print-directory ci-function > $(CI_OUT)/ci-function.log 2>&1; \
 	   echo $$? > $(CI_OUT)/ci-function.status ) & \
-	for step in $(CI_LAYOUT); do \
-	  $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; \
-	  echo $$? > $(CI_OUT)/$$step.status; \
+	for level in $(LEVELS); do \
+	  for step in $(CI_LAYOUT); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level $$step > $(CI_OUT)/$$level:$$step.log 2>&1; \
+	    echo $$? > $(CI_OUT)/$$level:$$step.status; \
+	  done; \
 	done; \
 	wait; \
 	passed=0; failed=0; \
-	for step in ci-function $(CI_LAYOUT); do \
+	for step in $(CI_STEPS); do \
 	  if [ "$$(cat $(CI_OUT)/$$step.status 2>/dev/null)" = 0 ]; then \
 	    passed=$$((passed + 1)); echo "$$step: PASS"; \
 	  else \
 	    failed=$$((failed + 1)); echo "$$step: FAIL"; tail -30 $(CI_OUT)/$$step.log; \
 	  fi; \
 	done; \
-	grep -h "^PASS\|^FAIL\|^SIGNOFF\|figures:\|^bench-faults" $(CI_OUT)/ci-function.log $(CI_OUT)/ci-early.log 2>/dev/null; \
-	grep -h "^check\|^floorplan\|^drop" $(CI_OUT)/ci-place.log 2>/dev/null; \
+	grep -h "^PASS\|^FAIL\|^SIGNOFF\|figures:\|^bench-faults" $(CI_OUT)/ci-function.log 2>/dev/null; \
+	for level in $(LEVELS); do \
+	  echo "$$level:"; \
+	  grep -h "^PASS\|^FAIL\|^SIGNOFF\|figures:" $(CI_OUT)/$$level:ci-early.log 2>/dev/null; \
+	  grep -h "^check\|^floorplan\|^drop" $(CI_OUT)/$$level:ci-place.log 2>/dev/null; \
+	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 # Everything from a clean checkout to GDS and the views, the whole sign-off
-# command, and the project's own checks on the routed layout. The run writes
-# its figures to runs/signoff.csv, which later runs are held to, so a
-# sign-off run's file is committed with its record. While eco/ holds a
-# change, the metal ECO's layout is signed off after the base layout.
+# command, and the project's own checks on the routed layout, for each level
+# in turn. The run writes its figures to runs/signoff.csv, which later runs
+# are held to, so a sign-off run's file is committed with its record. While
+# eco/ holds a change, the metal ECO's layout is signed off after the base
+# layout. Every level runs, and the target fails after them if any failed.
 SIGNOFF_ARGS ?= --record
 
-signoff: final
-	signoff run signoff/mau_cluster.toml $(SIGNOFF_ARGS)
+signoff:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level signoff-level || { echo "level $$level: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+signoff-level: final
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) --no-print-directory own-checks-final
 ifneq ($(ECO_PATCHES),)
-	$(MAKE) --no-print-directory signoff-eco
+	$(if $(filter mau_cluster,$(LEVEL)),$(MAKE) --no-print-directory signoff-eco)
 endif
 
 signoff-eco: eco-final $(ECO_SYNTH_DIR)/$(DESIGN_TOP).v

@@ -226,6 +226,61 @@ estimate_parasitics -placement
 report_clock_skew -setup
 
 # ------------------------------------------------------------------------------
+# Late branches
+# ------------------------------------------------------------------------------
+
+# The builder puts small buffers on some long hops, and now and then a level
+# more on one branch, whose registers then arrive 40 ps and more after the
+# registers' mean at the slow corner. The latest register sets the insertion
+# delay that the chip balances to, so every buffer on the clock path of a
+# register later than the mean by more than late_branch_margin is sized up
+# one step, in passes, until none is.
+proc late_branch_buffers {margin} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    lappend arrivals [list [get_property $pin arrival_max_rise] [sta::sta_to_db_pin $pin]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / [llength $arrivals]}]
+  set latest [tcl::mathfunc::max {*}[lmap item $arrivals {lindex $item 0}]]
+  set found [dict create]
+  foreach item $arrivals {
+    lassign $item arrival iterm
+    if {$arrival <= $mean + $margin} {
+      continue
+    }
+    while {[set driver [[$iterm getNet] getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $::late_branch_sizes $master]} {
+        dict set found $inst [dict get $::late_branch_sizes $master]
+        set iterm [$inst findITerm A]
+      } elseif {[string match BUF* $master]} {
+        set iterm [$inst findITerm A]
+      } elseif {[string match ICG* $master]} {
+        set iterm [$inst findITerm CLK]
+      } else {
+        break
+      }
+    }
+  }
+  return [list $mean $latest $found]
+}
+
+for {set pass 1} {$pass <= $late_branch_passes} {incr pass} {
+  lassign [late_branch_buffers $late_branch_margin] mean latest buffers
+  puts [format "late branches, pass %d: registers' mean %.1f ps, latest %.1f ps, %d buffers sized up" \
+    $pass $mean $latest [dict size $buffers]]
+  if {[dict size $buffers] == 0} {
+    break
+  }
+  dict for {inst master} $buffers {
+    replace_cell [$inst getName] $master
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
 # Scan enable trees
 # ------------------------------------------------------------------------------
 
@@ -326,7 +381,8 @@ dict for {name root} $scan_enable_roots {
 # Setup repair
 # ------------------------------------------------------------------------------
 
-repair_design
+with_held_ports_free {repair_design}
+puts "after electrical repair: [limit_violations] slew, capacitance and fanout violations"
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 estimate_parasitics -placement

@@ -142,21 +142,24 @@ proc set_grid_power {power scale} {
 # Bumps
 # ------------------------------------------------------------------------------
 
-# Sources of both rails on the bump grid, VDD where i + j is even
+# Sources of both rails on the bump grid from the level's first bump, every
+# bump whose centre lies on the die
 proc write_bump_files {dir} {
-  global bump_offset bump_pitch bump_pad supply_volts
+  global bump_origin bump_even_rail bump_pitch bump_pad supply_volts
   set die [[ord::get_db_block] getDieArea]
   set die_w [ord::dbu_to_microns [$die dx]]
   set die_h [ord::dbu_to_microns [$die dy]]
+  set odd_rail [expr {$bump_even_rail eq "VDD" ? "VSS" : "VDD"}]
+  lassign $bump_origin x0 y0
   foreach net {VDD VSS} {
     set sources($net) [open $dir/bumps_$net.csv w]
   }
-  for {set i 0} {$bump_offset + $i * $bump_pitch < $die_w} {incr i} {
-    for {set j 0} {$bump_offset + $j * $bump_pitch < $die_h} {incr j} {
-      set net [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
+  for {set i 0} {$x0 + $i * $bump_pitch < $die_w} {incr i} {
+    for {set j 0} {$y0 + $j * $bump_pitch < $die_h} {incr j} {
+      set net [expr {($i + $j) % 2 == 0 ? $bump_even_rail : $odd_rail}]
       set volts [expr {$net eq "VDD" ? $supply_volts : 0.0}]
       puts $sources($net) [format "%.3f, %.3f, %.1f, %.3f" \
-        [expr {$bump_offset + $i * $bump_pitch}] [expr {$bump_offset + $j * $bump_pitch}] $bump_pad $volts]
+        [expr {$x0 + $i * $bump_pitch}] [expr {$y0 + $j * $bump_pitch}] $bump_pad $volts]
     }
   }
   foreach net {VDD VSS} {
@@ -245,5 +248,5 @@ proc check_rails {bumps out_dir limit_pct workload} {
       set ok 0
     }
   }
-  verdict $ok "[join $results {, }] at $power_scale times the $workload power, limit [format %.1f $limit_pct]%"
+  verdict $ok "[join $results {, }] at $power_scale times the $workload power, limit [format %.2f $limit_pct]%"
 }

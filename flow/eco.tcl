@@ -26,13 +26,6 @@ proc extract {name} {
   }
 }
 
-proc limit_violations {} {
-  with_held_ports_free {
-    with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
-  }
-  return [regexp -all -line {\(VIOLATED\)$} $text]
-}
-
 proc cell_state {} {
   set state [dict create]
   foreach inst [$::block getInsts] {

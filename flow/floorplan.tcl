@@ -64,7 +64,7 @@ proc find_macro {master query index} {
 
 proc put_macro {inst x y orient} {
   set x [snap $x $::site_width]
-  set y [snap $y 0.048]
+  set y [snap $y $::macro_y_pitch]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   puts [format "  %-60s %-16s %8.3f %8.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orient]
 }
@@ -75,14 +75,25 @@ set action_h     [ord::dbu_to_microns [[[find_macro $action_bank_master $action_
 set imem_w       [ord::dbu_to_microns [[[find_macro $instruction_master $instruction_query 0] getMaster] getWidth]]
 set pair_gap     [expr {($core_w - 4 * (2 * $match_w + $pair_channel)) / 3.0}]
 
-# North band: bank pairs west to east, flush with the north edge
+# North band: bank pairs west to east, flush with the north edge. The match
+# banks' lower edge goes down onto the router's gcell grid, or the gcells
+# along it are half covered: at match bank 1's pin corner such a gcell had
+# 17 horizontal tracks against 27 in a free one, and took the wires that
+# turn round the corner, one over. A row left above the banks is blocked.
+set match_y [expr {floor(($core_y1 - $match_h) / $gcell_size + 1e-6) * $gcell_size}]
+set match_y [expr {ceil($match_y / $macro_y_pitch - 1e-6) * $macro_y_pitch}]
 puts "macros:"
 for {set b 0} {$b < 4} {incr b} {
   set x [expr {$core_x0 + $b * (2 * $match_w + $pair_channel + $pair_gap)}]
-  put_macro [find_macro $match_bank_master $match_bank_query $b] \
-    $x [expr {$core_y1 - $match_h}] $match_bank_orient
+  put_macro [find_macro $match_bank_master $match_bank_query $b] $x $match_y $match_bank_orient
   put_macro [find_macro $action_bank_master $action_bank_query $b] \
     [expr {$x + $match_w + $pair_channel}] [expr {$core_y1 - $action_h}] $action_bank_orient
+  set top [expr {$match_y + $match_h}]
+  if {$core_y1 - $top >= $row_height} {
+    set inst [find_macro $match_bank_master $match_bank_query $b]
+    set box [$inst getBBox]
+    odb::dbBlockage_create [ord::get_db_block] [$box xMin] [$box yMax] [$box xMax] [ord::microns_to_dbu $core_y1]
+  }
 }
 
 # South band: one column for each processor, with its instruction memory
@@ -93,6 +104,13 @@ foreach inst [macro_instances] {
   }
 }
 set column [expr {$core_w / $processors}]
+
+# The memories' upper edge goes down onto the gcell grid, as the match banks'
+# lower edge does: half covered gcells at instruction memory 1's pin corner
+# were over capacity on the compact outline.
+set imem_h [ord::dbu_to_microns [[[find_macro $instruction_master $instruction_query 0] getMaster] getHeight]]
+set imem_top [expr {floor(($core_y0 + $instruction_bottom + $imem_h) / $gcell_size + 1e-6) * $gcell_size}]
+set imem_y [expr {ceil(($imem_top - $imem_h) / $macro_y_pitch - 1e-6) * $macro_y_pitch}]
 foreach {p orient side inset} $instruction_place {
   if {$p >= $processors} {
     continue
@@ -102,8 +120,7 @@ foreach {p orient side inset} $instruction_place {
   } else {
     set x [expr {$core_x0 + ($p + 1) * $column - $inset - $imem_w}]
   }
-  put_macro [find_macro $instruction_master $instruction_query $p] \
-    $x [expr {$core_y0 + $instruction_bottom}] $orient
+  put_macro [find_macro $instruction_master $instruction_query $p] $x $imem_y $orient
 }
 
 check_macros $macro_channel_min
@@ -159,9 +176,20 @@ foreach {kind edge inside outside depth rise} $corner_keepouts {
 # (settings/pins.tcl), so that a release is a drop-in for the chip's routing
 # and for the parser and deparser that abut the block. A port that the list
 # lacks, or a listed pin off its planned edge or layer, stops the stage.
+# On a level whose die differs from that release's, each pin keeps its edge
+# and its order there, spread along the edge in proportion to its length and
+# kept on its track pitch.
 source $flow_dir/settings/pins.tcl
 set die [[ord::get_db_block] getDieArea]
 set die_width  [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+lassign $pin_list_die list_width list_height
+
+proc spread {value scale} {
+  set step $::pin_track_pitch
+  return [expr {$value + round(($value * $scale - $value) / $step) * $step}]
+}
+
 array set listed {}
 foreach {name layer x y width height} [concat {*}$pin_positions] {
   set listed($name) 1
@@ -169,6 +197,14 @@ foreach {name layer x y width height} [concat {*}$pin_positions] {
     stage_failed "pins.tcl lists $name, which the netlist has no port for"
   }
   set edge [port_edge $name]
+  if {$pin_spread} {
+    switch $edge {
+      west  {set y [spread $y [expr {$die_height / $list_height}]]}
+      east  {set x [expr {$x + $die_width - $list_width}]
+             set y [spread $y [expr {$die_height / $list_height}]]}
+      south {set x [spread $x [expr {$die_width / $list_width}]]}
+    }
+  }
   set planned [expr {$edge eq "south" ? $pin_layer_vertical : $pin_layer_horizontal}]
   switch $edge {
     west    {set on_edge [expr {$x < 0.1}]}
@@ -190,7 +226,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     stage_failed "port $name has no position in pins.tcl"
   }
 }
-puts "signal pins placed from pins.tcl: [array size listed]"
+puts "signal pins placed from pins.tcl: [array size listed][expr {$pin_spread ? {, spread along their edges} : {}}]"
 
 # ------------------------------------------------------------------------------
 # Taps

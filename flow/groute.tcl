@@ -5,6 +5,7 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/corners.tcl
 source $flow_dir/settings/cts.tcl
+source $flow_dir/settings/spares.tcl
 source $flow_dir/settings/route.tcl
 set_thread_count $stage_threads
 
@@ -53,7 +54,8 @@ report_corners groute
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+with_held_ports_free {repair_design}
+puts "after electrical repair: [limit_violations] slew, capacitance and fanout violations"
 repair_timing -setup -setup_margin $setup_margin
 
 set before [dict create]
@@ -72,7 +74,24 @@ foreach inst [[ord::get_db_block] getInsts] {
 close $file
 puts "hold repair on global routes: $added cells added"
 
+# The repair's cells are legalized one by one where they land. On a level
+# that sets anneal_effort, an annealing pass for wire length and room for
+# routes then takes back what they cost. Spares stay in their islands.
 detailed_placement
+if {$anneal_effort > 0} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [string match $spare_prefix* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  improve_placement -effort $anneal_effort
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  puts "annealing pass at effort $anneal_effort: [llength $held] spares held"
+}
 global_route -end_incremental
 
 # The incremental route keeps the wires of unchanged nets, so after the

@@ -5,6 +5,14 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings/common.tcl
 set layout_dir $::env(LAYOUT_DIR)
+
+# Outline, macro places, pins, regions and grid of the level built
+if {![info exists ::env(LEVEL)] || ![file readable $flow_dir/settings/levels/$::env(LEVEL).tcl]} {
+  puts "FLOW-FAIL: no settings for level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : {(LEVEL unset)}}]"
+  exit 1
+}
+set level $::env(LEVEL)
+source $flow_dir/settings/levels/$level.tcl
 set_thread_count $threads
 
 proc read_views {corner} {
@@ -107,13 +115,10 @@ proc check_endpoints {} {
 # slew, so no repair or count sees them, while sign-off's electrical check
 # judges their slew in every mode: an INVx1 on test_mode whose ten loads reach
 # 72 um north of it gave 0.354 ns at the far ones there, against the limit of
-# 0.32 ns, unseen here. The repair on the routed layout and its counts run
-# with these ports free, and the held values are restored after. Done in the
-# tree, scan hold and global-route stages too, the repair added 8 buffers in
-# the tree stage and left two gcell edges over at the south-east corner of
-# match bank 1 after global route, so it runs on the routed layout alone,
-# where it touched only the nets that missed (one buffer, one resized
-# inverter).
+# 0.32 ns. Every electrical repair and its count therefore runs with these
+# ports free, and the held values are restored after. Timing repair keeps
+# them held, since a free test_mode would time the functional and test paths
+# as one.
 proc with_held_ports_free {script} {
   set held {}
   foreach name $::mode_held_ports {
@@ -130,6 +135,14 @@ proc with_held_ports_free {script} {
     set_case_analysis $value $port
   }
   return -options $options $result
+}
+
+# Slew, capacitance and fanout violations, with the held ports free
+proc limit_violations {} {
+  with_held_ports_free {
+    sta::with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+  }
+  return [regexp -all -line {\(VIOLATED\)$} $text]
 }
 
 # ------------------------------------------------------------------------------

@@ -161,9 +161,66 @@ puts [format "clock window: %d cells, %.1f um2, x %.1f to %.1f um, y to %.1f um"
 # pass, and the clk tree built on them came out 22 ps later at SS. The pass
 # also leaves the netlist alone, because its repair added about 740 cells
 # over the whole die.
+# Other cells that the first placement put inside a region are held there
+# too, while the region's own cells fill at most region_fill_max of the room
+# that they leave. Past that they are left free, so that the pass moves them
+# out. On the compact outline they took 85 of the fabric region's 137 um2.
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+proc inside_region {inst region} {
+  lassign [$inst getLocation] x y
+  foreach box [$region getBoundaries] {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set release {}
+foreach region [$block getRegions] {
+  set room 0.0
+  foreach box [$region getBoundaries] {
+    set room [expr {$room + [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+  }
+  set own 0.0
+  set others {}
+  set taken 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      if {[$group getRegion] eq $region} {
+        set own [expr {$own + [cell_area $inst]}]
+      }
+    } elseif {[inside_region $inst $region]} {
+      set taken [expr {$taken + [cell_area $inst]}]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend others $inst
+      }
+    }
+  }
+  set fill [expr {$room > $taken ? $own / ($room - $taken) : 1e9}]
+  set free [expr {$fill > $region_fill_max}]
+  puts [format "region %s: %.1f um2 of its own cells, %d other cells of %.1f um2 in %.1f um2, fill %.0f%%%s" \
+    [$region getName] $own [llength $others] $taken $room [expr {min(100.0 * $fill, 1e4)}] \
+    [expr {$free ? ", other cells left free" : ""}]]
+  if {$free} {
+    lappend release {*}$others
+  }
+}
+foreach inst $release {
+  set released($inst) 1
+}
+
 array set start {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getGroup] eq "NULL"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getGroup] eq "NULL" && ![info exists released($inst)]} {
     set start($inst) [$inst getLocation]
     set start_master($inst) [[$inst getMaster] getName]
     $inst setPlacementStatus FIRM

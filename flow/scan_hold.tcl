@@ -35,7 +35,8 @@ report_corners test
 
 # The scan enable trees switch only in test mode, so their slew and load are
 # repaired here too.
-repair_design -slew_margin $test_slew_margin
+with_held_ports_free {repair_design -slew_margin $test_slew_margin}
+puts "after electrical repair: [limit_violations] slew, capacitance and fanout violations"
 
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {

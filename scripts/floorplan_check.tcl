@@ -33,8 +33,9 @@ proc verdict {name ok detail} {
 # ------------------------------------------------------------------------------
 
 set ratio [expr {double([$die dx]) / [$die dy]}]
-verdict outline [expr {abs($ratio / $aspect_ratio - 1.0) < 0.005}] \
-  [format "die %.3f x %.3f um, ratio %.4f, target %.2f" [um [$die dx]] [um [$die dy]] $ratio $aspect_ratio]
+verdict outline [expr {abs($ratio / $aspect_ratio - 1.0) < 0.005 && abs([um [$core dx]] - $core_width) < $site_width}] \
+  [format "level %s, die %.3f x %.3f um, ratio %.4f, target %.2f, core width %.3f um against %.3f" \
+     $level [um [$die dx]] [um [$die dy]] $ratio $aspect_ratio [um [$core dx]] $core_width]
 
 set cell_area 0.0
 set tap_area 0.0
@@ -131,7 +132,8 @@ foreach inst [macro_instances] {
   if {$orient ne $expected} {
     lappend wrong "[plain_name $inst] $orient, not $expected"
   }
-  if {$north && [$core yMax] - [$box yMax] > 0.05 * $dbu} {
+  # Match banks stand up to one gcell lower, on the router's grid
+  if {$north && [$core yMax] - [$box yMax] > $gcell_size * $dbu} {
     lappend wrong "[plain_name $inst] [format %.3f [um [expr {[$core yMax] - [$box yMax]}]]] um below the north edge"
   }
 }
@@ -439,7 +441,7 @@ verdict chain_balance [expr {$spread <= $chain_balance_pct && $group_spread <= $
 # ------------------------------------------------------------------------------
 
 verdict settings [expr {$pair_channel >= $macro_channel_min && $region_density_max <= 60.0 &&
-                        $utilization_target == 56.0 && $aspect_ratio == 1.4}] \
+                        $aspect_ratio == 1.4}] \
   "pair channel $pair_channel um, channel minimum $macro_channel_min um, utilization $utilization_target%, ratio $aspect_ratio"
 
 if {[llength $failed] > 0} {

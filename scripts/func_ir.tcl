@@ -11,7 +11,7 @@ set vcd          $::env(FUNC_IR_VCD)
 set spef         $::env(FUNC_IR_SPEF)
 set sim_log      $::env(FUNC_IR_SIM_LOG)
 set power_scale  1.25
-set limit_pct    3.0
+set limit_pct    $own_drop_limit_pct
 set check_name   func-ir
 
 # The dump is of the netlist of this database, so every pin should match

@@ -10,7 +10,7 @@ set out_dir      $::env(SHIFT_IR_DIR)
 set power_scale  1.25
 set activity     0.5
 set macro_watts  0.2e-3
-set limit_pct    3.0
+set limit_pct    $own_drop_limit_pct
 set check_name   shift-ir
 
 require_files [list $::env(SHIFT_IR_DB) $::env(SHIFT_IR_SDC)]

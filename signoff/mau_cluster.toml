@@ -2,7 +2,8 @@
 # mau_cluster.toml : sign-off configuration of the cluster
 # ==============================================================================
 
-include = "signoff/mau_cluster.common.toml"
+include = ["signoff/mau_cluster.limits.toml", "signoff/mau_cluster.common.toml",
+           "signoff/mau_cluster.bumps.toml"]
 design  = "design.json"
 
 # The design placed and routed with spare cells. A change in metal on this

@@ -2,7 +2,8 @@
 # mau_cluster_eco.toml : sign-off configuration of the metal ECO
 # ==============================================================================
 
-include = "signoff/mau_cluster.common.toml"
+include = ["signoff/mau_cluster.limits.toml", "signoff/mau_cluster.common.toml",
+           "signoff/mau_cluster.bumps.toml"]
 design  = "build/eco/design.json"
 
 # The base layout with the change in eco/ made in metal on its spare cells.

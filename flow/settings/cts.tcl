@@ -23,6 +23,16 @@ set macro_clock_buffer     BUFx8_ASAP7_75t_L
 set macro_clock_buffer_sizes {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set macro_clock_tap_levels 1
 
+# Late branches: each clock buffer size and the next one up, and the passes.
+# The most that a register may arrive after the registers' mean is the
+# level's.
+set late_branch_sizes {
+  BUFx4_ASAP7_75t_L   BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L   BUFx12_ASAP7_75t_L
+  BUFx12_ASAP7_75t_L  BUFx16f_ASAP7_75t_L
+}
+set late_branch_passes     3
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------

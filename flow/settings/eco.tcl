@@ -7,8 +7,11 @@ set stage_threads          8
 # Margins on extracted parasitics, in ps, with the modes' own 5% derate.
 # Hold is repaired only where it fails: the repair pads every end that meets
 # hold narrowly at any margin of zero or more (661 buffers on a layout whose
-# worst hold slack was 13 ps), so the margin is set a hair under zero.
-set eco_setup_margin       5
+# worst hold slack was 13 ps), so the margin is set a hair under zero. Setup
+# is repaired up to the sign-off goal of 30 ps. With 5 ps the earlier stages'
+# repairs left the collector's last gates on RVT on release 1.4's layout,
+# where the margin fell from 74 to 40 ps, and nothing held the goal.
+set eco_setup_margin       30
 set eco_hold_margin        -0.001
 
 # Most cells that one round may add before it stops, so that a far miss goes

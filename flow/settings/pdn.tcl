@@ -8,14 +8,7 @@ set supply_volts        0.70
 # Straps
 # ------------------------------------------------------------------------------
 
-# layer  width   spacing  pitch   offset
-set straps {
-  M5     0.120   0.072    5.400   0.300
-  M6     0.288   0.096    5.400   0.513
-  M7     0.544   0.096   10.800   1.000
-  M8     2.000   1.000    6.000   1.000
-  M9     3.000   1.000    8.000   1.000
-}
+# Widths and pitches are the level's
 
 # Via pitches that the sign-off deck needs above M6
 set cut_pitch(M6_M7)    0.078
@@ -28,10 +21,9 @@ set macro_grid_halo     2.0
 # Bumps
 # ------------------------------------------------------------------------------
 
-# Flip-chip bumps stand at (25 + 50i, 25 + 50j) um from the die's lower-left
-# corner, alternating VDD and VSS like a checkerboard, with VDD at (25, 25).
+# Flip-chip bumps on the chip's 50 um grid, alternating VDD and VSS like a
+# checkerboard. The level gives the first bump's place and rail.
 set bump_pitch          50.0
-set bump_offset         25.0
 set bump_pad            16.0
 
 # M8 and M9 wider than 1 um need 1 um of spacing, and M8 is at most 2 um wide.
@@ -47,7 +39,6 @@ set upper_layer_rc {
 # Drop
 # ------------------------------------------------------------------------------
 
-set drop_limit_pct      2.4
 set switching_activity  0.2
 
 # Power density of the plan in W/mm2, the least that the grid is judged at

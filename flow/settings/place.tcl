@@ -31,15 +31,6 @@ set fabric_region_cells {
 set fabric_region_clock hclk
 set fabric_region_ports ahb_*
 
-# Region box (um): from the core's south edge, and from past the westmost
-# AHB pin to the east side of the clock window. It is about 180 um2, for the
-# 75 um2 of registers and logic at the placer's density of 0.5, because every
-# other cell must leave it. Two trials with 350 um2, east of the clock pins
-# too, pushed out logic of processor 0 that release 1.3 had placed there,
-# and each ended global routing with two gcell edges over capacity.
-set fabric_region_depth 12.0
-set fabric_region_west  8.0
-
 # The placer and the legalizer keep every other cell out of a region, so the
 # region leaves a window at the clk, hclk and rst_n pins. A second region
 # holds the fabric clock mux, the root of the fabric tree, and the group
@@ -52,5 +43,7 @@ set clock_window_cells {
   {^u_clock_reset\.u_group_gate_[0-9]+\.}
   {^u_clock_reset\.u_fabric_clock_mux\.}
 }
-set clock_window_width  9.0
-set clock_window_depth  8.0
+
+# Most that a region's own cells may fill of the room that other cells, held
+# where the first placement put them, leave in it
+set region_fill_max     0.6

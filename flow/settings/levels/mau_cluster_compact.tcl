@@ -1,0 +1,129 @@
+# ==============================================================================
+# mau_cluster_compact.tcl : compact outline, macros, pins and grid
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Release 1.4's 19,515 um2 of cells and macros at 65% need 30,023 um2 of
+# core: 204.98 x 146.34 um on the site and row grid, die 211.03 x 150.66 um.
+set core_width          205.0
+set utilization_target  65.0
+
+set view_outline        "compact derivative, die 211.032 x 150.660 um, 1.4:1 at 65% utilization"
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Four pairs of two 16.72 um banks and a 10.25 um channel leave three gaps
+# of 10.08 um, and both stay above the 10 um minimum once the macros snap
+# to the site grid.
+set pair_channel        10.25
+
+# The south band and middle channel share 40.7 um beside the instruction
+# memories, against 52.3 um on the base. The middle channel keeps 30.8 um,
+# since the crossbar's east-west wires filled it at 26.7 um, and the south
+# strip 10 um for the fabric interface and the clock root at the pins.
+set instruction_bottom  10.0
+set instruction_place {
+  0  MY  west  12.0
+  1  MY  west   2.0
+  2  R0  east   2.0
+  3  R0  east   2.0
+  4  R0  east  12.0
+}
+set middle_channel_depth 20.0
+
+# Macro, edge, width along the edge, width out from it, depth into the band
+# and rise above the macro's lower edge (um), as on the base
+set corner_keepouts {
+  match_bank   pin  6.0  4.0  8.0  1.08
+  match_bank   far  4.0  4.0  6.0  0.0
+  instruction  pin  4.0  4.0  6.0  0.0
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Release 1.2's pins keep their edges and order, spread over the shorter edges
+set pin_spread          1
+
+# ------------------------------------------------------------------------------
+# Fabric interface region
+# ------------------------------------------------------------------------------
+
+# A shallower fabric region under the instruction memories, reaching further
+# west of the AHB pins
+set fabric_region_depth 7.5
+set fabric_region_west  18.0
+set clock_window_width  9.0
+set clock_window_depth  7.5
+
+# ------------------------------------------------------------------------------
+# Grid and bumps
+# ------------------------------------------------------------------------------
+
+# Derived on the floorplan from release 1.4's per-instance power (run 88,
+# 97 mW placed here), with the drop estimate (make ir IR_POWER=...). Macros
+# draw 85 mW, so the worst drop sat on the action banks, whose M4 supply bars
+# reach the grid only through the core's M5 straps over them: 1.98% on the
+# base's grid with bumps from (25, 25). Straps over the macros alone, at half
+# the M5 pitch, took it to 1.28% VDD and 1.23% VSS with M7 twice as wide.
+# Wider M5 or M6 straps everywhere did as well, but their via stacks and
+# tracks cut the middle channel's horizontal capacity, where global routing
+# then ended 27 to 46 gcell edges over.
+#
+# layer  width   spacing  pitch   offset
+set straps {
+  M5     0.120   0.072   10.800   0.300
+  M6     0.288   0.096    5.400   0.513
+  M7     1.088   0.096   10.800   1.000
+  M8     2.000   1.000    6.000   1.000
+  M9     3.000   1.000    8.000   1.000
+}
+
+set macro_straps        {
+  M5     0.120   0.072    2.700   0.300
+}
+
+# Bumps at (10.5 + 50i, 25 + 50j) um, VDD where i + j is even: five columns
+# where the base's first bump at x 25 leaves four, and no corner beyond x 186
+# um more than 25 um from a column. Every first bump from x 0 to 10.5 um and
+# y 10.5 to 40.5 um lands as much pad on its rail's M9 straps as any
+# (scripts/bump_offset.py), and of those x 10.5 and y 25 gave the least drop
+# in the estimate: 1.85% VSS on the base's grid against 2.03% at x 8.0 or
+# 5.5 um. VSS at the first bump gave the same drop, 1.83% VSS, so the
+# base's phase is kept.
+set bump_origin         {10.5 25.0}
+set bump_even_rail      VDD
+
+# Static drop at the workload's power, the specification's limit, and at
+# 1.25 times it in the own functional and shift checks
+set drop_limit_pct      1.84
+set own_drop_limit_pct  2.3
+
+# ------------------------------------------------------------------------------
+# Routing room
+# ------------------------------------------------------------------------------
+
+# The stacks from the rails to M5 keep M3 and M4 at their least width and on
+# the routing tracks. Left to the via rules, their M4 pads cut the
+# horizontal capacity of the middle channel's gcells at each M5 strap, from
+# 31 tracks to 20 to 28, and the route after repair ended 3 gcell edges over
+# there (run 100), one with them. The annealing pass after repair took it
+# to none at four times its usual moves, and left one at its usual effort.
+set rail_stack_options  {-ongrid {M3 M4} -min_width_layers {M3 M4}}
+set anneal_effort       4
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# Most that a register may arrive after the registers' mean at SS (ps)
+# before the buffers on its clock path are sized up. At 25 ps, with the
+# annealing pass after it, the latest register came to 294.1 ps at SS, over
+# the level's 293.3 ps.
+set late_branch_margin  20
