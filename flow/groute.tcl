@@ -58,6 +58,14 @@ with_held_ports_free {repair_design}
 puts "after electrical repair: [limit_violations] slew, capacitance and fanout violations"
 repair_timing -setup -setup_margin $setup_margin
 
+# On a level that sets power_recovery_pct, the cells of paths with setup
+# slack past power_recovery_margin are sized down for power before hold is
+# repaired
+if {$power_recovery_pct > 0} {
+  repair_timing -recover_power $power_recovery_pct -setup_margin $power_recovery_margin
+  report_corners recovery
+}
+
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before $inst 1
@@ -76,21 +84,37 @@ puts "hold repair on global routes: $added cells added"
 
 # The repair's cells are legalized one by one where they land. On a level
 # that sets anneal_effort, an annealing pass for wire length and room for
-# routes then takes back what they cost. Spares stay in their islands.
-detailed_placement
-if {$anneal_effort > 0} {
+# routes then takes back what they cost, and is made again where the route
+# after it is still over, up to anneal_rounds times. Spares stay in their
+# islands and the clock trees' cells where the tree stage put them: moved,
+# they made the compact's latest register 20 ps later.
+proc anneal {} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [string match $spare_prefix* [$inst getName]]} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set clock [string match $::spare_prefix* [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} {
       $inst setPlacementStatus FIRM
       lappend held $inst
     }
   }
-  improve_placement -effort $anneal_effort
+  improve_placement -effort $::anneal_effort
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
-  puts "annealing pass at effort $anneal_effort: [llength $held] spares held"
+  puts "annealing pass at effort $::anneal_effort: [llength $held] spares and clock tree cells held"
+}
+
+detailed_placement
+if {$anneal_effort > 0} {
+  anneal
 }
 global_route -end_incremental
 
@@ -99,18 +123,27 @@ global_route -end_incremental
 # whole route with congestion iterations can clear. The design is routed
 # again from scratch. A route without overflow stores no markers and would
 # report the incremental route's, so those are removed first.
-set block [ord::get_db_block]
-set markers [$block findMarkerCategory "Global route"]
-if {$markers ne "NULL"} {
-  odb::dbMarkerCategory_destroy $markers
+proc route_whole {} {
+  set block [ord::get_db_block]
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  if {[$block findMarkerCategory "Global route"] ne "NULL"} {
+    stage_failed "the earlier route's congestion markers were not removed"
+  }
+  file delete -force $::layout_dir/7_congestion_repair.rpt
+  global_route -verbose -congestion_iterations $::congestion_iterations \
+    -congestion_report_file $::layout_dir/7_congestion_repair.rpt
+  return [overflow_edges $::layout_dir/7_congestion_repair.rpt]
 }
-if {[$block findMarkerCategory "Global route"] ne "NULL"} {
-  stage_failed "the incremental route's congestion markers were not removed"
+
+set edges [route_whole]
+for {set round 1} {$edges > 0 && $anneal_effort > 0 && $round < $anneal_rounds} {incr round} {
+  puts "route after repair: $edges gcell edges over capacity, annealing again"
+  anneal
+  set edges [route_whole]
 }
-file delete -force $layout_dir/7_congestion_repair.rpt
-global_route -verbose -congestion_iterations $congestion_iterations \
-  -congestion_report_file $layout_dir/7_congestion_repair.rpt
-set edges [overflow_edges $layout_dir/7_congestion_repair.rpt]
 if {$edges > 0} {
   stage_failed "global route leaves $edges gcell edges over capacity, listed in $layout_dir/7_congestion_repair.rpt"
 }

@@ -118,6 +118,7 @@ set own_drop_limit_pct  3.0
 # base routes without either (run 93).
 set rail_stack_options  {}
 set anneal_effort       0
+set anneal_rounds       0
 
 # ------------------------------------------------------------------------------
 # Clock trees
@@ -126,3 +127,8 @@ set anneal_effort       0
 # Most that a register may arrive after the registers' mean at SS (ps)
 # before the buffers on its clock path are sized up
 set late_branch_margin  25
+
+# Share of the paths with setup slack whose cells the global route stage
+# sizes down for power, and the slack kept (ps); 0 leaves it out
+set power_recovery_pct    0
+set power_recovery_margin 40
