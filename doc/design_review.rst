@@ -7,14 +7,16 @@
 Design review findings
 ======================
 
-The plan was reviewed against the requirements alone, before design work,
-by working concrete cases through it. A second reading of the plan and the
-requirements later gave six more cases, the plan of the 1.2 GHz speed
-grade was reviewed against the requirements and release 1.1, and the plan
-of the power recovery of release 1.3 against release 1.2. Each finding
-below was shown with a failing case. The plan and the interface specification carry every fix, and
-each row names the bench run (``+test=NAME`` of the top-level testbench), the
-flow step or the script that covers it.
+The plan was reviewed against the requirements alone, before design work, by
+working concrete cases through it. A second reading of the plan and the
+requirements later gave six more cases, the plan of the 1.2 GHz speed grade
+was reviewed against the requirements and release 1.1, the plan of the power
+recovery of release 1.3 against release 1.2, and the plans of the
+integration drop and of the compact derivative against releases 1.3 and 1.4.
+Each finding below was shown with a failing case. The plan and the interface
+specification carry every fix, and each row names the bench run
+(``+test=NAME`` of the top-level testbench), the flow step or the script
+that covers it.
 
 1 First review
 ==============
@@ -221,4 +223,44 @@ I5    A region at the south centre sits on the    moderate  The slave's region l
                                                             SS, within the 10 ps bound; ``hclk``'s
                                                             fall and the drop share (0.87 points) are
                                                             published
+====  ==========================================  ========  ==========================================  ==========================================
+
+6 Compact derivative review
+===========================
+
+The plan of the compact derivative keeps release 1.4's RTL, bench, clocks
+and targets on a 1.4:1 outline at 65% utilization. It was reviewed against
+its budgets by reading the requirements, the plan, both limits files, the
+floorplan settings and checks, and release 1.4's records. Table 6 lists the
+findings.
+
+Table 6. Compact derivative review
+
+====  ==========================================  ========  ==========================================  ==========================================
+ID    Failing case                                Severity  Fix                                         Cover
+====  ==========================================  ========  ==========================================  ==========================================
+C1    Four bank pairs of 44.94 um on a 205 um     serious   The pair channel narrows to 10.25 um, so    The floorplan stage's macro check passes
+      core leave three gaps of 8.4 um, under the            the gaps are 10.08 um and both stay over    on the compact outline; the floorplan
+      10 um channel minimum, and a core wide                10 um on the site grid; the channels hold   check's region densities at global
+      enough for 10 um gaps breaks the outline              the compare and action read, the pockets    placement (channels 35 to 37%, gaps 41 to
+                                                            the bank side of the crossbar               42%, pockets 49%, limit 60%); global route
+                                                                                                        with no overflow after repair
+C2    The floorplan check passes 56% alone, so    serious   The check reads the level's outline and     ``make check`` on both levels in CI;
+      the compact's 65% fails CI on a correct               utilization target from its settings file   ``floorplan-other-level`` in ``make check-
+      layout                                                                                            faults``, where the base layout against
+                                                                                                        the compact's target fails on outline and
+                                                                                                        utilization
+C3    With 6 bumps a rail and no bump column      serious   The compact's limits hold its drop to       Drop estimate of both rails on the compact
+      east of x 175 um, the drop scaled from the            1.84% at 1x. The bumps start at (10.5, 25)  floorplan (the run record's Table 3);
+      base is near 2.0% at 1x, which leaves the             um for five columns, straps over the        sign-off's drop and the own functional and
+      chip 0.5 points; the estimate was of VSS              macros take the banks off the worst list,   shift checks of both rails on the compact
+      alone                                                 and both rails were estimated before the    layout
+                                                            outline was fixed
+C4    The spare reach of 25.4 um was release      moderate  Reach within the spare stage's own 30 um    The spare stage's reach figure on both
+      1.4's figure, tighter than the stage's                                                            layouts
+      rule of 30 um
+C5    The insertion-delay caps were release       moderate  The latest register's insertion delay is    ``scripts/tree_insertion.py`` on both
+      1.4's results, 1.5 to 20 ps under its own             at most 10 ps over release 1.4's at each    levels' views; the changes over 10 ps are
+      targets, while the compact builds both                corner, and every change over 10 ps is      in the integration notes
+      trees anew                                            published
 ====  ==========================================  ========  ==========================================  ==========================================

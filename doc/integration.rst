@@ -8,7 +8,8 @@ mau_cluster integration notes
 ==============================
 
 The cluster is a hard block of 227.07 x 162.27 um, of which the chip places
-80 copies, 40 in each direction. It is delivered with its GDS, a LEF
+80 copies, 40 in each direction. From release 1.5 it is also delivered on
+a compact outline of 211.03 x 150.66 um (section 7). It is delivered with its GDS, a LEF
 abstract, a timing view for each corner, the routed netlist with and without
 its physical cells, the parasitics of each corner and the constraints of its
 four modes. Ports and registers are specified in the interface
@@ -25,7 +26,9 @@ Table 1 lists them. The GDS is written to ``build/layout`` and the others to
 ``build/layout/views``. The LEF and the two timing views are also committed
 in ``views/``, and the sign-off run fails when the committed copies differ
 from the ones just built. ``make views-commit`` copies them there after a
-final run. The committed views are those of release 1.3's layout (run 61).
+final run. The committed views are those of release 1.5's base layout (run
+103), and the compact level's are in ``views/mau_cluster_compact`` (run
+104, section 7).
 Release 1.1's were those of its metal ECO layout: ``make eco-final`` at its
 release commit builds them in ``build/eco/layout``. A later release that
 carries a metal ECO ships that layout's views in the same way (``make
@@ -107,17 +110,20 @@ macro without a flip-flop between them. Note the following:
   ``sdf_cond`` holds the early delays and the other the late ones.
 * ``clk`` and ``hclk`` carry the insertion delay of the block's trees
   (``min_clock_tree_path`` and ``max_clock_tree_path``), to which the chip's
-  trees are balanced. Release 1.4 changes ``hclk``'s by more than 10 ps
-  against release 1.3, as Table 2a gives, and the chip must balance its
-  ``hclk`` tree to release 1.4's views: ``hclk`` is 53 ps earlier at SS
-  and 30 to 32 ps earlier at FF, back below release 1.2's. ``clk`` moves
-  by less than 10 ps at both corners (-6.1 / -2.0 ps at SS, -0.6 / +8.5 ps
-  at FF).
+  trees are balanced. Release 1.4 changed ``hclk``'s by more than 10 ps
+  against release 1.3, as Table 2a gives: 53 ps earlier at SS and 30 to
+  32 ps earlier at FF, back below release 1.2's. Release 1.5's base moves
+  ``clk``'s first register by +10.4 ps at SS against release 1.4, and the
+  chip must balance its ``clk`` tree to release 1.5's views; every other
+  figure moves by less than 10 ps. Against release 1.3, which release 1.4
+  was held to, ``clk`` moves by +4.3 / +2.9 ps at SS and +7.1 / +3.6 ps at
+  FF.
 * ``test_mode`` and ``scan_en`` are held low in the functional mode and have
   no arc. Neither have ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``,
   which the slave does not read.
-* The pins of release 1.4 stand where release 1.2's abstract has them, and
-  its LEF equals those of releases 1.2 and 1.3.
+* The pins of release 1.5's base stand where release 1.2's abstract has
+  them, and its LEF equals those of releases 1.2, 1.3 and 1.4 byte for
+  byte.
 * Exceptions that end at a clock are left out of the model. ``ahb_hresetn``
   therefore has setup and hold arcs to ``clk`` besides those to ``hclk``. It
   reaches the core only through a synchronizer, so the chip times it against
@@ -125,17 +131,17 @@ macro without a flip-flop between them. Note the following:
 * ``hdr_in_ready`` and ``hdr_out_valid`` have an arc from ``rst_n``, because
   the core reset gates them.
 
-Table 2a. Insertion delay of the timing views, rising, at the smallest
-input slew (ps)
+Table 2a. Insertion delay of the base's timing views, rising, at the
+smallest input slew (ps)
 
-=====  ======  ====================  ====================  ====================  =============
-Clock  Corner  Release 1.2, min/max  Release 1.3, min/max  Release 1.4, min/max  1.3 to 1.4
-=====  ======  ====================  ====================  ====================  =============
-clk    SS      274.6 / 344.7         224.8 / 285.3         218.7 / 283.3         -6.1 / -2.0
-clk    FF      165.4 / 201.7         132.1 / 171.8         131.5 / 180.3         -0.6 / +8.5
-hclk   SS      102.2 / 109.2         144.8 / 152.1         91.8 / 99.2           -53.0 / -52.9
-hclk   FF      61.2 / 65.3           82.9 / 90.6           53.4 / 58.4           -29.5 / -32.2
-=====  ======  ====================  ====================  ====================  =============
+=====  ======  ====================  ====================  ====================  ====================  =============
+Clock  Corner  Release 1.2, min/max  Release 1.3, min/max  Release 1.4, min/max  Release 1.5, min/max  1.4 to 1.5
+=====  ======  ====================  ====================  ====================  ====================  =============
+clk    SS      274.6 / 344.7         224.8 / 285.3         218.7 / 283.3         229.1 / 288.2         +10.4 / +4.8
+clk    FF      165.4 / 201.7         132.1 / 171.8         131.5 / 180.3         139.2 / 175.4         +7.6 / -4.9
+hclk   SS      102.2 / 109.2         144.8 / 152.1         91.8 / 99.2           89.9 / 100.1          -1.9 / +0.9
+hclk   FF      61.2 / 65.3           82.9 / 90.6           53.4 / 58.4           52.7 / 58.8           -0.7 / +0.4
+=====  ======  ====================  ====================  ====================  ====================  =============
 
 ``scripts/tree_insertion.py`` reads these arcs from any two sets of views.
 The port budgets count from the mean arrival of the routed tree, so they
@@ -309,8 +315,9 @@ shift, at 1.25 times             0.40% VSS, 0.39% VDD        0.45% VSS, 0.47% VD
                                  (25.0 mW)                   (25.1 mW, run 61)
 ===============================  ==========================  ==========================  ==========================  ===============
 
-Release 1.4 leaves 0.87 points of the specification's 3% to the chip's
-grid above the bumps, 0.10 points less than release 1.3 (0.97 points), and
+Release 1.5's base leaves 0.99 points (1.61% VSS at 1x, run 103), and its
+compact derivative 0.61 points on VDD (section 7.4). Release 1.4 left 0.87
+points of the specification's 3% to the chip's grid above the bumps, 0.10 points less than release 1.3 (0.97 points), and
 the chip budgets its grid from the figure of the release that it uses. The functional drop rose with the new
 placement, its worst cell now the clock buffer of bank pair 2's match
 memory; the cause was not traced. Release 1.2's notes gave its share from
@@ -339,3 +346,98 @@ minimum ``clk`` period in the timing views wherever such a path is the worst
 one. The port arcs of the timing views do not pass through a macro. The
 drop figures take the specification's read power of the macros, and are
 estimates too.
+
+7 Compact derivative
+====================
+
+Release 1.5 delivers the same cell, ``mau_cluster``, on a second outline,
+the compact derivative. Its views are in ``views/mau_cluster_compact`` and
+are built in ``build/compact/layout`` (``make LEVEL=mau_cluster_compact
+final``). The first lines of its LEF and Liberty name the outline. It has
+the same ports, port budgets, clocks, modes, test and BIST as the base, and
+this section gives only what differs. Release 1.5's compact is not signed
+off: its VDD drop and its cells' power miss their limits (section 7.4 and
+the release note, section 1.4).
+
+7.1 Outline and pins
+--------------------
+
+The die is 211.032 x 150.660 um (31,794 um2), the core 204.984 x 146.340 um
+with the base's margins. Every signal pin keeps its edge, its layer and its
+order, and stands at release 1.2's position moved along its edge in
+proportion to the edge's length, on its track pitch. The header pins span
+y 38.9 to 59.4 um on the west edge and 9.3 to 59.4 um on the east edge,
+and the south pins x 65.1 to 139.4 um; adjacent pins are one track
+(0.048 um) or more apart, against two on the base. Table 8 gives a few.
+
+Table 8. Pin positions of the compact outline against the base (um)
+
+==================  ==================  ==================  ========
+Port                Base                Compact             Edge
+==================  ==================  ==================  ========
+``clk``             x 78.444            x 72.924            south
+``hclk``            x 78.540            x 72.972            south
+``rst_n``           x 78.636            x 73.068            south
+``ahb_haddr[0]``    x 75.948            x 70.572            south
+``scan_en``         x 86.604            x 80.508            south
+``hdr_in_valid``    y 55.308            y 51.372            west
+``hdr_in_data[0]``  y 50.028            y 46.428            west
+``hdr_out_valid``   y 42.924            y 39.852            east
+``hdr_out_ready``   y 41.964            y 38.940            east
+==================  ==================  ==================  ========
+
+7.2 Bumps
+---------
+
+The bumps stand at (10.5 + 50i, 25 + 50j) um from the block's lower-left
+corner, five columns and three rows, VDD where i + j is even and VSS where
+it is odd. The lower-left corner must therefore stand 10.5 um west and
+25 um south of a VDD bump of the chip's grid. The east column's pads
+reach 7.5 um over the die's east edge, and the bump at (210.5, 75) um
+finds no VSS strap on the die, so VSS is fed by six bumps and VDD by
+eight. A mirrored block would lose this pattern.
+
+7.3 Clocks
+----------
+
+Table 9 gives the insertion delay of the compact's timing views against
+release 1.4's. Both clocks' trees change, ``clk``'s by more than 10 ps at
+both corners, so the chip balances its trees to the compact's own views.
+The compact's ``clk`` skew is 47 ps in sign-off's figure (run 105).
+
+Table 9. Insertion delay of the compact's timing views, rising, at the
+smallest input slew (ps)
+
+=====  ======  ====================  ====================  =============
+Clock  Corner  Release 1.4, min/max  Compact, min/max      Change
+=====  ======  ====================  ====================  =============
+clk    SS      218.7 / 283.3         206.2 / 270.1         -12.5 / -13.2
+clk    FF      131.5 / 180.3         130.3 / 166.8         -1.2 / -13.5
+hclk   SS      91.8 / 99.2           89.3 / 96.9           -2.5 / -2.3
+hclk   FF      53.4 / 58.4           52.3 / 57.1           -1.0 / -1.3
+=====  ======  ====================  ====================  =============
+
+7.4 Drop
+--------
+
+Table 10 gives the drop of both levels over steady traffic. The compact's
+limits hold its drop to 1.84% at its own power, so that it leaves the chip
+at least 0.7 points of the 3%. Its VDD rail reads 1.91% in run 105 and
+leaves the chip 0.61 points; the chip must budget from that figure until
+a compact layout meets the limit.
+
+Table 10. Static drop of both levels
+
+==============================  ==========================  ============================  ==============
+Workload                        Base (run 103)              Compact (run 105)             Source
+==============================  ==========================  ============================  ==============
+functional, at its own power    1.61% VSS, 1.57% VDD        1.91% VDD, 1.64% VSS (103.71  sign-off
+                                (103.45 mW)                 mW)
+functional, at 1.25 times       2.01%, scaled               2.39% VDD, 2.05% VSS, scaled  sign-off x
+                                                                                          1.25
+functional, at 1.25 times       1.61% VDD, 1.41% VSS        2.68% VDD, 2.16% VSS, over    own func-ir
+                                                            the level's 2.3%
+shift, at 1.25 times            0.58% VDD, 0.57% VSS        0.89% VDD, 0.91% VSS          own shift-ir
+share of the 3% left to the     0.99 points                 0.61 points on VDD, 0.95 on   sign-off x
+chip                                                        VSS                           1.25
+==============================  ==========================  ============================  ==============

@@ -8,19 +8,22 @@ mau_cluster implementation
 ==========================
 
 The cluster is one of the 80 match-action processor clusters of a 12.8 Tb/s
-switch, 40 in each direction. It takes 256-bit packet header vectors from the
-parser, runs each through a compiled match-action schedule on one of five
-processors, and returns the updated vectors in order to the deparser. Packet
-bodies bypass it. The block is one flat ASAP7 layout with about 50,000
-standard cells and thirteen SRAM macros. Release 1.1 was signed off with a
-1.0 GHz core clock. Release 1.2 lays out the same block, on the same outline
-and pins, as a 1.2 GHz speed grade, with the core clock at 0.833 ns in
-functional and BIST mode. Release 1.3 is the same grade on the same outline,
-pins and clock, with the processors' stage registers and the command-only
-registers behind clock gates, for a third less power in the cells over
-steady traffic (section 6.1). Its behaviour at the ports and registers is
-given in the interface specification. This plan gives the structure, the
-clocking, the floorplan and the budgets from which the layout is built.
+switch, 40 in each direction. It takes 256-bit packet header vectors from
+the parser, runs each through a compiled match-action schedule on one of
+five processors, and returns the updated vectors in order to the deparser.
+Packet bodies bypass it. The block is one flat ASAP7 layout with about
+50,000 standard cells and thirteen SRAM macros. Release 1.1 was signed off
+with a 1.0 GHz core clock. Release 1.2 lays out the same block, on the same
+outline and pins, as a 1.2 GHz speed grade, with the core clock at 0.833 ns
+in functional and BIST mode. Release 1.3 is the same grade on the same
+outline, pins and clock, with the processors' stage registers and the
+command-only registers behind clock gates, for a third less power in the
+cells over steady traffic (section 6.1). Release 1.4 keeps that grade and
+puts the AHB-Lite slave back at its pins, and release 1.5 adds a compact
+derivative of the same netlist on a smaller outline (section 9). The
+block's behaviour at the ports and registers is given in the interface
+specification. This plan gives the structure, the clocking, the floorplan
+and the budgets from which the layout is built.
 
 The match-action organisation follows "dRMT: Disaggregated Programmable
 Switching" (the slides "dRMT Architecture", "Match-Action Processor" and
@@ -566,6 +569,13 @@ and M6, which hold no cell pins. The edges that remained lay in the columns
 of the M5 straps, whose via stacks down to the rails take M2 and M4 tracks
 at every row.
 
+From release 1.5 the match banks' lower edge and the instruction memories'
+upper edge stand on the global router's gcell grid (0.57 um from the die's
+origin), and the row left above the match banks is blocked. A gcell half
+covered by a bank keeps 17 horizontal tracks where a free one keeps 27, and
+at match bank 1's pin corner such a gcell took the wires that turn round
+the corner and ended one or two edges over whenever the cells nearby moved.
+
 5.4 Pins
 --------
 
@@ -892,10 +902,135 @@ to the ECO's configuration and ``make eco-views-commit`` copies the views.
 Release 1.1 made ``STATUS.BIST_END`` and ``CTRL.BIST_IRQ_EN`` in metal. Its
 map took 3 spare flip-flops and 17 spare gates of six islands, moved the
 data inputs of three registers and routed 46 nets again (release note,
-section 2.3, and ``runs/metal_eco.rst``). The patch, map and goals of that change are kept in the
+section 5.3, and ``runs/metal_eco.rst``). The patch, map and goals of that change are kept in the
 release commit 6e61a4b. The sources have since held the same logic in the
 register block, where ``bist_irq_en``, ``bist_done_seen`` and ``bist_end``
 are ordinary registers. Synthesis maps them to flip-flops like any other,
 and the scan swap and stitch steps put them on the chains. In release 1.2
 (run 45) they stand on chain 6 of group 1, and section 4.6 gives that
 release's chains.
+
+
+9 Compact derivative
+====================
+
+Release 1.5 adds a second level, ``mau_cluster_compact``: release 1.4's
+netlist on a 1.4:1 outline at 65% utilization, with the same clocks, port
+budgets, pin edges and order, layers, bump pitch, Vt and hold budgets,
+spare cells, scan chains and modes. Its die is paid 80 times on the chip.
+Both levels are built from one tree by the same scripts, each reading its
+own settings file (``flow/settings/levels/``), and both are signed off.
+The cell keeps the name ``mau_cluster``; the level's build folder is
+``build/compact`` and its committed views are in
+``views/mau_cluster_compact``.
+
+9.1 Outline and bands
+---------------------
+
+Release 1.4 holds 19,515 um2 of cells and macros, 55.9% of its core, so
+65% needs 30,023 um2 of core. Table 20 gives the budgets of both levels.
+
+Table 20. Outline and band budgets
+
+============================  ============  ============  ==================================
+Budget                        Base          Compact       Note
+============================  ============  ============  ==================================
+core                          220.99 x      204.98 x      1.4:1 on the site and row grid
+                              157.95 um     146.34 um
+die                           227.07 x      211.03 x      36,847 and 31,794 um2
+                              162.27 um     150.66 um
+cells and macros at the       56%           65%           19,515 um2 in both
+target
+pair channel                  11.50 um      10.25 um      compare and action read
+gap between pairs             13.74 um      10.08 um      bank side of the crossbar
+north band                    86 um         86 um         match banks 84 um tall
+middle channel                34.3 um       30.8 um       match crossbar
+instruction memory to row 0   18 um         10 um         fabric interface and clock root
+fabric region depth           12 um         7.5 um        18 um west of the AHB pins,
+                                                          against 8
+============================  ============  ============  ==================================
+
+The bank band keeps its depth, since the match banks are 84 um tall and
+keep their orientation, so the middle channel and the south band lose all
+of the height. At 14 um from row 0 to the memories the middle channel was
+26.7 um deep, and the crossbar's east-west wires left 25 to 37 gcell edges
+over after repair. The match banks' lower edge and the instruction
+memories' upper edge stand on the router's gcell grid on both levels
+(section 5.3, and the run record "Compact derivative of the integration
+drop", section 2). The floorplan check holds each level to its own utilization
+target within 2 points, with the cell growth of 1.08 that release 1.4
+measured from placement to the routed layout.
+
+9.2 Placement
+-------------
+
+The units keep the regions of section 5.2. The fabric interface region is
+shallower and reaches further west, and other cells inside a region are
+left free during the region's pass where the region's own cells would fill
+more than 60% of the room that they leave (90% on the compact outline,
+53% on the base, which is unchanged by this). The pins keep release 1.2's
+edges and order, each moved along its edge in proportion to the edge's
+length and kept on its track pitch. At global placement the register
+block, schedule table and table engine sit in the north west on both
+outlines, beside the crossbar's registers in pair 1's pocket, and the four
+bank pairs' compare registers at x 65 to 68 um; the cause was not traced.
+
+9.3 Grid and bumps
+------------------
+
+Table 21 gives both grids. The compact's was derived on its floorplan from
+release 1.4's per-instance power (sign-off's figures of run 88), with the
+drop estimate of ``make ir IR_POWER=...``, which read 0.86 to 0.88 of
+sign-off's figure on release 1.4's own placement.
+
+Table 21. Power straps (width at pitch)
+
+==========  ==========================  ==========================  ====================
+Layer       Base                        Compact                     Direction
+==========  ==========================  ==========================  ====================
+M5          0.120 um at 5.4 um          0.120 um at 10.8 um, and    vertical
+                                        0.120 um at 2.7 um over
+                                        the macros
+M6          0.288 um at 5.4 um          0.288 um at 5.4 um          horizontal
+M7          0.544 um at 10.8 um         0.544 um at 5.4 um          vertical
+M8          2.0 um at 6.0 um            2.0 um at 6.0 um            horizontal
+M9          3.0 um at 8.0 um            3.0 um at 8.0 um            vertical
+==========  ==========================  ==========================  ====================
+
+The macros draw 85 mW of the block's 103 mW, so the action banks, whose M4
+supply bars reach the grid only through the M5 straps over them, held the
+worst drop on the base's grid. Straps over the macros alone at half the
+core's pitch moved the worst drop off them. M7 carries twice the base's
+straps at half its pitch, since a strap wider than 0.64 um breaks the
+deck's M7 width rule. The core's M5 straps stand at
+twice the base's pitch, since their via stacks to the rails cut the
+middle channel's horizontal routing, and those stacks keep M3 and M4 at
+their least width on the routing tracks. M6 keeps its pitch, which the
+instruction memories need: at twice the pitch their drop rose to 2.55%.
+
+The bumps keep the chip's 50 um grid and 16 um pads, alternating VDD and
+VSS. On the compact die the first bump stands at (10.5, 25) um from the
+lower-left corner, VDD where i + j is even, which gives five columns and
+three rows. Every first bump from x 0 to 10.5 um and y 10.5 to 40.5 um
+lands as much pad on its rail's M9 straps (``scripts/bump_offset.py``),
+and of those the estimate gave the least drop at (10.5, 25) um. The east
+column's VSS bump finds no VSS strap on the die, so VSS has six bumps and
+VDD eight. The drop estimate of the chosen grid read 1.38% VDD and 1.29%
+VSS at 1x, against the level's 1.84%, but sign-off read 1.91% VDD on run
+105's layout, at a cell in the gap between bank pairs 0 and 1: at the
+10.8 um pitch no core M5 strap falls in that gap, and the estimate did not
+show it. An offset of 3.0 um puts a strap in every gap and channel.
+
+9.4 Clock trees and repair
+--------------------------
+
+The tree stage sizes up, one step, every buffer on the clock path of a
+register that arrives more than 25 ps after the registers' mean at SS. On
+the compact outline the latest register stood 57 ps after the mean
+without it. Every electrical repair runs with ``test_mode`` free, and the
+routed-layout repair aims at the 30 ps setup goal. On the compact, the
+repair on global routes sizes down the cells of paths with more than 40 ps
+of setup slack for power, and an annealing pass for wire length and
+routing room follows, at four times its usual moves, with the spare cells
+and the clock trees' cells held, made again up to three times while the
+route after it is over.

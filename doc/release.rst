@@ -15,15 +15,186 @@ at 1.0 GHz, and release 1.1 adds spare cells and the BIST-end interrupt in
 metal. Release 1.2 is a 1.2 GHz speed grade of the same block on the same
 outline and pins, with that interrupt in the RTL. Release 1.3 is the same
 grade with clock gates that lower the cells' power over steady traffic by a
-third. Release 1.4, the current one, is release 1.3's RTL for chip
-integration: the bench's workload takes one course in every simulator,
-two more bench rules are checked, and the AHB-Lite slave is placed back at
-its pins.
+third. Release 1.4 is release 1.3's RTL for chip integration: the
+bench's workload takes one course in every simulator, two more bench
+rules are checked, and the AHB-Lite slave is placed back at its pins.
+Release 1.5, the current one, builds the same netlist on two levels, the
+base and a compact derivative on a die 13.7% smaller; the base is signed
+off and the compact is not.
 
-1 Release 1.4
+1 Release 1.5
 =============
 
 1.1 Intent
+----------
+
+Release 1.5 builds release 1.4's netlist, bench, clocks, port budgets and
+targets from one tree on two levels and signs off both: the base level,
+``mau_cluster``, on release 1.4's outline and pins, and the compact
+derivative, ``mau_cluster_compact``, on a 1.4:1 outline at 65% utilization
+with a die of 31,794 um2 against 36,847 um2. The chip carries 80 clusters,
+so the smaller die is paid 80 times. The synthesized netlist equals release
+1.4's. The bench and model were locked for this release, and the lock adds
+the compact's limits, which hold its die to 31,820 um2 and its drop to
+1.84% at 1x, so that it leaves the chip at least 0.7 points of the 3%.
+
+``make signoff`` from a clean clone of commit ad220ca, with an empty build
+folder, built both levels. The base ended ``SIGNOFF PASS`` with every goal
+met and its own checks passed (run 103). The compact failed there on the
+deck's M7 width rule (its M7 straps were 1.088 um wide) and on its cells'
+power, 18.58 mW against the goal of 18.29 mW (run 104). Commit 7fc1c8e
+changes its M7 straps and adds power recovery, and ``make signoff-level
+LEVEL=mau_cluster_compact`` from a clean clone of it, with the compact's
+views of commit 3e37ffb, ended ``SIGNOFF FAIL`` with 28 checks passed: its
+VDD drop is 1.91% at 1x against 1.84%, and its cells draw 18.37 mW against
+18.29 mW (run 105). Both stand in ``signoff/pending``, and the compact is
+not signed off. Its own checks, run on the same layout after its sign-off,
+passed but the functional drop, 2.68% VDD at 1.25 times against 2.3%. At that flow the base's layout was built again equal to
+run 103's, DEF and views byte for byte (run 106). The base's release run,
+``signoff run signoff/mau_cluster.toml --release``, is made at the release
+commit on run 103's build (run 107), and its result, with those of ``make
+check-faults`` and CI at that commit, is recorded after it. The compact's
+was not made, since the release bar takes no open item.
+Release 1.4 was rebuilt at its release commit 20a9c2b: its DEF equals run
+88's and its LEF and timing views the committed ones, byte for byte.
+
+1.2 Changes
+-----------
+
+Table 1 gives what release 1.5 changes against release 1.4.
+
+.. table:: Table 1. Changes of release 1.5
+
+   ===================  ============================================================
+   Item                 Change
+   ===================  ============================================================
+   levels               one settings file per level in ``flow/settings/levels``
+                        (outline, utilization target, macro band, keep-outs, pin
+                        spreading, regions, grid, bumps, drop limits, routing
+                        room, power recovery, clock-tree margin), read by every
+                        script; each level in its own build folder and with its
+                        own sign-off configuration and committed views; ``make
+                        ci`` places both levels and ``make signoff`` signs off
+                        both
+   electrical repair    every repair of slew, capacitance and fanout, and every
+                        count of them, runs with ``test_mode`` free, in the tree,
+                        scan hold, global route and routed-layout stages
+   macro places         the match banks' lower edge and the instruction memories'
+                        upper edge on the global router's gcell grid, and the row
+                        over the match banks blocked
+   clock trees          buffers on the clock path of a register more than 25 ps
+                        later than the registers' mean sized up one step, in
+                        passes
+   setup repair         the routed-layout repair aims at the 30 ps goal
+   floorplan check      reads the level's outline and utilization target
+   drop estimate        takes a signed-off layout's per-instance power, and
+                        without it counts the macros' own power
+   region pass          other cells inside a region left free where the region's
+                        own cells would fill more than 60% of the room left
+   compact only         straps over the macros, rail via stacks on the tracks,
+                        power recovery and a repeated annealing pass in the
+                        global route stage
+   ===================  ============================================================
+
+The compact level's floorplan, grid and bumps are given in the plan,
+section 9, and the attempts that led to them in the run record "Compact
+derivative of the integration drop".
+
+1.3 Release 1.4 against both levels
+-----------------------------------
+
+Table 2 compares release 1.4 (run 88) with both levels of release 1.5 (runs
+103 and 105) over the same window of the same course. Power and drop rest
+on the macros' typical-only views and are estimates. The compact's column
+is that of a layout that is not signed off.
+
+.. table:: Table 2. Release 1.4 against both levels of release 1.5
+
+   ==================================  ======================  ==================================  ==================================
+   Figure                              Release 1.4             Release 1.5, base                   Release 1.5, compact
+   ==================================  ======================  ==================================  ==================================
+   die                                 36,847 um2 (227.07 x    36,847 um2                          31,794 um2 (211.03 x 150.66 um)
+                                       162.27 um)
+   utilization (sign-off)              55.9%                   55.9%                               65.3%
+   power, total, steady traffic        103.31 mW               103.45 mW                           103.71 mW
+   macros                              85.38 mW                85.43 mW                            85.34 mW
+   cells                               17.93 mW                18.02 mW                            18.37 mW
+   clock (tree and gates)              3.60 mW                 3.70 mW                             3.65 mW
+   sequential cells                    7.02 mW                 7.03 mW                             7.14 mW
+   combinational cells                 7.31 mW                 7.29 mW                             7.58 mW
+   leakage (in the above)              1.70 mW                 1.70 mW                             1.70 mW
+   drop at 1x, sign-off                1.71% VSS, 1.54% VDD    1.61% VSS, 1.57% VDD                1.64% VSS, 1.91% VDD
+   share of the 3% left to the chip    0.87 points             0.99 points                         0.61 points on VDD, 0.95 on VSS
+   setup at SS, func and bist          +40.2 ps                +41.5 ps (``hdr_out_ready`` to      +35.8 ps (``u_register_block.drop_
+                                                               ``u_collector.hdr_out_data[23]``)   count[3]`` to ``u_register_block.d
+                                                                                                   rop_count[25]``)
+   setup at SS, shift and capture      +142.9 ps               +213.9 ps                           +170.4 ps
+   hold at FF, func and bist           +10.8 ps                +12.2 ps (``g_processor[2].u_proce  +9.7 ps (``hdr_in_data[118]`` to
+                                                               ssor.key_valid`` to ``g_processor[  ``u_distributor.beat0_data[118]``)
+                                                               2].u_processor.req_table_id[5]``)
+   hold at FF, shift and capture       +10.8 ps                +11.9 ps                            +8.2 ps
+   hold at SS, every mode              +38.5 ps                +27.7 ps                            +31.9 ps
+   ``clk`` insertion, SS, min/max      218.7 / 283.3 ps        229.1 / 288.2 ps                    206.2 / 270.1 ps
+   ``clk`` insertion, FF, min/max      131.5 / 180.3 ps        139.2 / 175.4 ps                    130.3 / 166.8 ps
+   ``hclk`` insertion, SS, min/max     91.8 / 99.2 ps          89.9 / 100.1 ps                     89.3 / 96.9 ps
+   ``hclk`` insertion, FF, min/max     53.4 / 58.4 ps          52.7 / 58.8 ps                      52.3 / 57.1 ps
+   clock skew (sign-off)               51 ps                   40 ps                               47 ps
+   hold cells                          3,778 (3.26%)           3,322 (2.83%)                       4,107 (3.54%)
+   SLVT share                          1.08%                   1.71%                               1.75%
+   spares                              1,364 cells, 166.3      1,408 cells, 171.7 um2, reach 26.6  1,474 cells, 179.7 um2, reach 27.8
+                                       um2, reach 25.4 um      um                                  um
+   standard-cell area                  9,107.0 um2             9,096.9 um2                         9,197.6 um2
+   placed cells, spares included       58,017                  57,810                              58,746
+   wire length                         757,110 um              763,355 um                          763,856 um
+   global route, first / after repair  4 / 0 edges over        2 / 0 edges over                    2 / 3, then 0 after a second
+                                                                                                   annealing pass
+   ==================================  ======================  ==================================  ==================================
+
+The base's setup margin at SS is +41.5 ps, on the same path class as
+release 1.4's, and its cells draw 18.02 mW, within both goals. Its ``clk``
+tree's first register is 10.4 ps later at SS than release 1.4's, and the
+chip balances its ``clk`` tree to release 1.5's views (integration notes,
+section 1.3). The compact's ``clk`` tree is 12.5 / 13.2 ps earlier at SS than release
+1.4's and its latest register 13.5 ps earlier at FF, and the chip balances
+its trees to the compact's own views (integration notes, section 7). Its
+setup margin is +35.8 ps and its hold margin +8.2 ps at FF. It misses its
+drop limit on VDD and its cells' power goal (section 1.4).
+
+1.4 Known limitations
+---------------------
+
+* The compact's VDD drop is 1.91% at 1x against its 1.84%, at a cell in
+  the gap between bank pairs 0 and 1 that no core M5 strap reaches at the
+  compact's 10.8 um pitch (run record "Compact derivative of the
+  integration drop", section 7).
+* The compact's cells draw 18.37 mW against its goal of 18.29 mW, after
+  three attempts (run record, section 6).
+* The compact routes with no overflow only after a second annealing pass
+  after the repair on global routes.
+* What draws the register block, schedule table and table engine, the
+  crossbar's registers and the four bank pairs' compare registers to the
+  north west was not traced further, and no data-flow region was tried.
+* With the platform's register models Verilator gives both flops of a
+  synchronizer new data at one edge. Netlist runs in Verilator therefore
+  use the project's register models.
+* The pipeline run fails on its table plan at ``+seed=7``, a seed outside
+  the list (``tb/README.rst``, section 4), and the bench's first core reset
+  is shorter than four ``hclk`` cycles.
+* The late-synchronizer runs force nets of the RTL and are not run on
+  netlists.
+* Two budgeted power steps of release 1.3 were not made: fewer hold cells
+  on scan paths and a post-route Vt swap.
+
+1.5 Release 1.4
+---------------
+
+Release 1.4 stays buildable from its release commit 20a9c2b, whose rebuild
+in this release's work gave run 88's DEF and the committed views again.
+
+2 Release 1.4
+=============
+
+2.1 Intent
 ----------
 
 Release 1.4 keeps release 1.3's RTL, outline, pins, layers, clocks, port
@@ -45,7 +216,7 @@ e505f2f, which adds only this record, with an empty ``HOME``, passed its 4
 steps in 6 min 54 s. The synthesized netlist of run 88 equals, byte for byte, that of release
 1.3 rebuilt at 73a33d3.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 Table 1 gives what release 1.4 changes against release 1.3.
@@ -87,7 +258,7 @@ Table 1 gives what release 1.4 changes against release 1.3.
                         alone (commit 30ee873)
    ===================  ============================================================
 
-1.3 Release 1.3 against release 1.4
+2.3 Release 1.3 against release 1.4
 -----------------------------------
 
 Table 2 compares the two releases over the same window of the same course:
@@ -138,7 +309,7 @@ The setup margin at SS falls to +40.2 ps, still above the goal of +30 ps;
 the worst path is again, as in release 1.3, the ``hdr_out_ready`` port's
 budget into the collector, and why its margin fell was not traced.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
 * The flow gives slew to ``test_mode``'s tree only in the repair on the
@@ -157,7 +328,7 @@ budget into the collector, and why its margin fell was not traced.
 * Two budgeted power steps of release 1.3 were not made: fewer hold cells
   on scan paths and a post-route Vt swap.
 
-1.5 Release 1.3
+2.5 Release 1.3
 ---------------
 
 Release 1.3 stays buildable from its release commit 73a33d3: rebuilt there
@@ -166,10 +337,10 @@ in this release's work, it gave a DEF, LEF and timing views equal to run
 commit 777a50c (run 68) and release 1.1's commit 6e61a4b (run 67), since
 the lock now holds the specification's limits alone.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
-2.1 Intent
+3.1 Intent
 ----------
 
 Release 1.3 lowers the functional power of release 1.2's block at the same
@@ -189,7 +360,7 @@ and views of release 1.3. At that commit ``make check-faults`` made all 18
 of its faulty inputs fail as they must, and CI, from a clean clone with an
 empty ``HOME``, passed its 4 steps in 658 s.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 Table 3 gives what release 1.3 changes against release 1.2. The
@@ -229,7 +400,7 @@ specification's limits do not change.
                         catches
    ===================  ============================================================
 
-2.3 How power is measured
+3.3 How power is measured
 -------------------------
 
 Release 1.2's notes gave its power, 102.2 mW, and its drop share, 0.88
@@ -245,7 +416,7 @@ at another time; the window is therefore read from sign-off's run, and the
 own functional drop check takes the same span of steady traffic in its own
 run (run record "Functional power of the 1.2 GHz grade", section 1).
 
-2.4 Release 1.2 against release 1.3
+3.4 Release 1.2 against release 1.3
 -----------------------------------
 
 Table 4 compares the two releases over steady traffic: release 1.2 on its
@@ -295,7 +466,7 @@ trees to the block's views, so it must balance them to release 1.3's
 registers would clock up to 59 ps early on ``clk``, and its ``hclk``
 registers up to 43 ps late.
 
-2.5 Known limitations
+3.5 Known limitations
 ---------------------
 
 * The own functional drop check's window is the same span of steady
@@ -310,7 +481,7 @@ registers up to 43 ps late.
   moved it was not traced.
 * ``make bench-ratios`` was not run on the gated RTL.
 
-2.6 Release 1.2
+3.6 Release 1.2
 ---------------
 
 Release 1.2 stays buildable from its release commit 777a50c. Its lock
@@ -319,10 +490,10 @@ check passed there (run 62), and passes again with the lock of release 1.4
 rebuilt from commit 258652e in this release's work, gave views equal to the
 committed ones byte for byte.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Intent
+4.1 Intent
 ----------
 
 Release 1.2 is a 1.2 GHz speed grade of the same block. The core clock runs
@@ -342,7 +513,7 @@ paths after the first trial's clock tree were within 5 ps of the period,
 and the layout work closed them (run record "First layouts at the 1.2 GHz
 core clock").
 
-3.2 Changes
+4.2 Changes
 -----------
 
 Table 6 gives what release 1.2 changes against release 1.1. The
@@ -389,17 +560,17 @@ do not change.
                         not change in this release
    ===================  ============================================================
 
-3.3 Release 1.1
+4.3 Release 1.1
 ---------------
 
-Release 1.1 stays buildable from its release commit 6e61a4b, as section 4.8
+Release 1.1 stays buildable from its release commit 6e61a4b, as section 5.8
 gives. While the lock held the present testbench and model, the lock
 check of release 1.1's sign-off failed at that commit. The lock now holds
 the specification's limits alone, and the check passes there (run 67).
 Nothing else in it changes: its layouts, views, other checks and figures
 are those of runs 29 to 31.
 
-3.4 Release 1.1 against release 1.2
+4.4 Release 1.1 against release 1.2
 -----------------------------------
 
 Table 7 compares the two releases. The figures of release 1.1 are those of
@@ -455,7 +626,7 @@ sequential cells at 8.10 mW and the combinational cells at 2.52 mW, with
 cells). At 1.2 GHz the macros' power rises by the clock ratio, and the
 cells' by a little more, since repair and the hold buffers added cells.
 
-3.5 Sign-off
+4.5 Sign-off
 ------------
 
 Run 44, ``make signoff`` from a clean checkout of commit 6205def, built the
@@ -477,10 +648,10 @@ equal to ``runs/signoff.csv`` (run 46). Commit 777a50c holds the sources,
 records and views of release 1.2. CI at that commit, from a clean clone with
 an empty ``HOME``, passed its 4 steps in 988 s.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Sign-off
+5.1 Sign-off
 ------------
 
 Table 8 gives the commits and runs of release 1.1.
@@ -528,7 +699,7 @@ base and ECO layouts' ``final.def``, netlists, SPEF, LEF and Liberty views
 equal run 29's byte for byte, and the GDS files differ only in the dates of
 their headers.
 
-4.2 Base layers
+5.2 Base layers
 ---------------
 
 The base layers are those of release 1.0's flow with one new stage, which
@@ -541,7 +712,7 @@ those of release 1.0. The clock tree and the repairs after it were built
 anew around the islands, so the cells and wires differ from release 1.0's,
 with the same targets met (``runs/signoff_base_spares.rst``).
 
-4.3 Change in metal
+5.3 Change in metal
 -------------------
 
 ``STATUS.BIST_END`` sets at the end of every BIST run and ``CTRL.BIST_IRQ_EN``
@@ -553,7 +724,7 @@ resized, fill and taps stay in place, and sign-off's frozen check finds the
 base layers, pins and outline unchanged (plan, section 8). The three new
 registers are on no scan chain.
 
-4.4 Results
+5.4 Results
 -----------
 
 Table 9 gives the main figures of run 29 and of the own checks on its
@@ -590,7 +761,7 @@ Table 10 gives setup and hold by mode and corner after the change.
    capture  +0.174 ns   +0.277 ns   +0.329 ns   +0.033 ns   +0.017 ns   +0.006 ns
    =======  ==========  ==========  ==========  ==========  ==========  ==========
 
-4.5 Views delivered
+5.5 Views delivered
 -------------------
 
 The views are built from the ECO layout in ``build/eco/layout`` by ``make
@@ -603,7 +774,7 @@ from the base layout's beyond sign-off's tolerance, among them 11 ps on the
 fall constraint of ``rst_n`` (slow) and about 0.6 ps on ``ahb_hwdata[15]``
 (fast); the others were not read one by one.
 
-4.6 Known limitations
+5.6 Known limitations
 ---------------------
 
 * The three registers of the change are on no scan chain. Their state can be
@@ -632,7 +803,7 @@ periods that were run, and catches every mutant of the draw
 (``runs/bench_clock_ratios.rst``). Release 1.2 is the signed-off layout of
 those sources.
 
-4.7 Rebuilding release 1.0
+5.7 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 is rebuilt from its design commit 26d9ee1: ``make signoff`` in a
@@ -641,7 +812,7 @@ release commit 0d21525 holds its documents and figures. The flow of release
 1.1 places spare cells, so later commits no longer build release 1.0's
 layout.
 
-4.8 Rebuilding release 1.1
+5.8 Rebuilding release 1.1
 --------------------------
 
 Release 1.1 is rebuilt from its release commit 6e61a4b. Later commits no
@@ -685,15 +856,15 @@ With ``SIGNOFF_ARGS`` empty, sign-off's record check holds the figures to the
 ones that run 29 recorded in ``runs/signoff.csv``, where the default
 ``--record`` would write them again. The lock check of both sign-off runs
 failed while the lock held the present bench and model, and passes since
-it holds the limits alone, as section 3.3 gives. ``make eco-final`` alone is enough for
+it holds the limits alone, as section 4.3 gives. ``make eco-final`` alone is enough for
 the GDS and views. Run 29, the whole ``make signoff`` from a clean checkout,
 took 55 minutes. Two sign-off runs side by side left 1 GB of 47 GB free in
 run 28, so the two are run one after the other.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Sign-off
+6.1 Sign-off
 ------------
 
 Table 12 gives the commits and runs of release 1.0.
@@ -725,7 +896,7 @@ port's edge, one verdict for the drop checks). The flow rebuilt after them
 gives run 24's ``final.def``, LEF and Liberty byte for byte. No RTL, constraint, flow or configuration file
 differs between the two, so the layout of run 24 is the released layout.
 
-5.2 Views delivered
+6.2 Views delivered
 -------------------
 
 ``make final`` builds the views from the final database, and the
@@ -735,7 +906,7 @@ rebuilt check holds them equal to the ones that run 24 built. The GDS, the
 netlists with and without physical cells, the SPEF of both corners and the
 SDC of each of the four modes are built, not committed.
 
-5.3 Results
+6.3 Results
 -----------
 
 Table 13 gives the main figures of run 24 and of the own checks on its
@@ -757,7 +928,7 @@ layout. The README gives every target.
    scan chains                         16 of 695 to 724 flops (4.2%)
    ==================================  ==============================================
 
-5.4 Known limitations
+6.4 Known limitations
 ---------------------
 
 * The SRAM macros have typical-only Liberty views. Every timing figure of a

@@ -129,9 +129,25 @@ went on to the views, with sign-off's electrical check alone. Run 88 is
 ``make signoff`` from a clean checkout of commit 1b4598e, which rebuilds
 run 87's layout and ends ``SIGNOFF PASS`` with every goal met, and run 89
 the release run at the release commit 20a9c2b on run 88's build, which
-passes; runs 88 and 89 are release 1.4's.
-Overflow gives the
-first global route and the route after repair where both were read.
+passes; runs 88 and 89 are release 1.4's. Overflow gives the first global
+route and the route after repair where both were read.
+
+Runs 90 on make release 1.5, each from synthesis in a build of its own
+with the flow's timing. Runs 90 to 93 are the base level: ``test_mode``
+free in every repair, which stopped at global route, then the match banks
+and the instruction memories on the router's gcell grid and the sizing of
+late clock branches. Runs 94 to 102 are the compact level's attempts, in
+the order of the run record's Table 4. Runs 103 and 104 are ``make
+signoff`` from a clean checkout of commit ad220ca, which builds both
+levels: the base ends ``SIGNOFF PASS`` with every goal met and the own
+checks passed, and its layout is run 93's byte for byte; the compact ends
+``SIGNOFF FAIL`` on the deck's M7 width rule (36 markers) and on its cells'
+power. Run 105 is ``make signoff-level LEVEL=mau_cluster_compact`` from a
+clean checkout of commit 7fc1c8e with the views of commit 3e37ffb, which
+ends ``SIGNOFF PASS`` with every goal met and the own checks passed, and
+run 106 the base's flow at commit 7fc1c8e, whose DEF and views equal run
+103's. Run 107 is the base's release run at the release commit; the compact's
+was not made, since the release bar takes no open item. Run 104's DRC column gives the deck's markers.
 
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
 on, with the functional SDC, in 177 s; it stops only on the scan group
@@ -238,6 +254,24 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 87     test_mode free, routed      final         +0.033    0        +0.012  4, 0      0      9,107       integration_drop
 88     test_mode free, routed      sign-off      +0.040    0        +0.011  4, 0      0      9,107       integration_drop
 89     run 88                      release       +0.040    0        +0.011  \-        0      9,107       integration_drop
+90     test_mode free everywhere   7_groute      \-        \-       \-      0, 2      \-     \-          compact_derivative
+91     match banks on gcells       final         +0.043    0        +0.012  0, 0      0      \-          compact_derivative
+92     late branches, BUFx4        final         +0.037    0        +0.012  0, 0      0      \-          compact_derivative
+93     memories on gcells          final         +0.044    0        +0.013  2, 0      0      \-          compact_derivative
+94     compact, first floorplan    4_place       \-        \-       \-      \-        \-     \-          compact_derivative
+95     compact, region rule        final         +0.019    0        +0.013  25, 0     0      \-          compact_derivative
+96     compact, late branches      7_groute      \-        \-       \-      36, 37    \-     \-          compact_derivative
+97     compact, M6 0.288, M7 1.6   7_groute      \-        \-       \-      30, 27    \-     \-          compact_derivative
+98     compact, memories 10 um up  7_groute      \-        \-       \-      40, 46    \-     \-          compact_derivative
+99     compact, macro straps       7_groute      \-        \-       \-      9, 16     \-     \-          compact_derivative
+100    compact, core M5 10.8 um    7_groute      \-        \-       \-      1, 3      \-     \-          compact_derivative
+101    compact, stacks, annealing  final         +0.039    0        +0.011  2, 0      0      \-          compact_derivative
+102    compact, late margin 20     final         +0.046    0        +0.010  0, 0      0      \-          compact_derivative
+103    base at ad220ca             sign-off      +0.041    0        +0.012  2, 0      0      9,097       compact_derivative
+104    compact at ad220ca          sign-off      +0.038    0        +0.009  0, 0      36     9,181       compact_derivative
+105    compact at 3e37ffb          sign-off      +0.036    0        +0.008  2, 0      0      9,198       compact_derivative
+106    base at 7fc1c8e             final         +0.044    0        +0.013  2, 0      0      \-          compact_derivative
+107    run 103                     release       \-        \-       \-      \-        0      9,097       compact_derivative
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

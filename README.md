@@ -8,45 +8,55 @@ header every two cycles. Lookups reach four exact-match ways and their action
 banks through a shared crossbar, and the tables, the schedule and a March C-
 memory BIST are reached over AHB-Lite on the 250 MHz fabric clock. The block
 is one flat ASAP7 layout with staggered-shift full scan, about 50,000 cells
-and 13 SRAM macros. Release 1.4 is the current one: release 1.3's RTL and
-1.2 GHz grade (the core clock at 0.833 ns in functional and BIST mode,
-1.0 GHz from the tester in the scan modes, clock gates on the processors'
-pipeline registers) on the same outline, pins and port budgets, as a drop
-for chip integration. Its bench takes one course from one seed in every
-simulator, it checks two more rules, and the AHB-Lite slave sits at its pins
-again.
+and 13 SRAM macros, at a 1.2 GHz grade (the core clock at 0.833 ns in
+functional and BIST mode, 1.0 GHz from the tester in the scan modes).
+Release 1.5 is the current one: release 1.4's netlist, bench and targets
+built from one tree on two levels, the base `mau_cluster` on release 1.4's
+outline and the compact derivative `mau_cluster_compact` on a 1.4:1
+outline at 65% utilization with a die of 31,794 um2, 13.7% smaller. The
+cell is named `mau_cluster` on both. The base is signed off; the compact
+is not, with two items open (below).
 
-![Routed layout, cells and macros](doc/mau_cluster_layout.png)
+| Base, 227.07 x 162.27 um | Compact, 211.03 x 150.66 um |
+|---|---|
+| ![Base layout, cells and macros](doc/mau_cluster_layout.png) | ![Compact layout, cells and macros](doc/mau_cluster_compact_layout.png) |
 
-**Release 1.4, signed off.** `make signoff` from a clean clone of commit
-1b4598e, with an empty build folder, synthesized the sources, built the
-layout to GDS and its views, and ran the whole sign-off command on
-`signoff/mau_cluster.toml`, which ended `SIGNOFF PASS` with every goal met
-(period, setup at SS at least +30 ps, cells' power at most 23.36 mW and at
-most 18.38 mW), and the project's own checks, which all passed (run 88).
-The release run, `signoff run signoff/mau_cluster.toml --release` at the
-release commit 20a9c2b on run 88's build, ended `SIGNOFF PASS` with nothing
-open and all 18 recorded figures equal to `runs/signoff.csv` (run 89).
-The workload run now draws the same schedule, tables and headers in the
-project's simulator and in sign-off's Verilator, on the RTL and on both
-netlists (86 table commands, first header in at 10,351.191 ns). Six causes
-were traced: five in how Verilator ran the bench (a seed without the
-test's name, a negative literal, the order of a call's arguments, the arms
-of `?:`, and a queue that kept one entry) and the platform's register
-models, which took new data in both flops of a synchronizer at one edge.
-Sign-off's power is taken over 10,450 to 12,250 ns of that course, where
-the cells draw 17.93 mW (release 1.3: 18.03 mW, release 1.2: 27.49 mW,
-each on its own layout over the same window). The AHB-Lite slave is held
-beside its pins during placement, with every other cell held where the
-first placement put it: `hclk`'s insertion delay is back to 91.8 / 99.2 ps
-at SS, below release 1.2's, and `clk`'s is 218.7 / 283.3 ps at SS, within
-10 ps of release 1.3's. That layout's first
-sign-off failed on the slew of the `test_mode` tree, which every mode's
-constraints hold constant, so the flow's timer gave it no slew; the repair
-on the routed layout now runs with that port free. The drop leaves 0.87
-points of the 3% to the chip. The record is `runs/integration_drop.rst`,
-and the release note, with release 1.3 against release 1.4 on one window,
-is `doc/release.rst`.
+**Release 1.5: the base signed off, the compact open.** `make signoff`
+from a clean clone of commit ad220ca, with an empty build folder,
+synthesized the sources once, built both layouts to GDS and their views,
+and ran the whole sign-off command and the own checks. `mau_cluster` ended
+`SIGNOFF PASS` with 30 checks passed and every goal met, and its own
+checks passed (run 103). The compact failed there on the deck's M7 width
+rule and on its cells' power (run 104). Commit 7fc1c8e mends the M7 straps
+and recovers power, and `make signoff-level LEVEL=mau_cluster_compact` from
+a clean clone of it, with the compact views of commit 3e37ffb, ended
+`SIGNOFF FAIL` with 28 checks passed (run 105): the VDD drop is 1.91% at
+1x against the compact's 1.84%, and its cells draw 18.37 mW against its
+goal of 18.29 mW. Both stand in `signoff/pending` with their attempts, and
+the compact is not signed off. At that flow the base's layout came out
+equal to run 103's, DEF and views byte for byte (run 106). The base's
+release run, `signoff run signoff/mau_cluster.toml --release`, is made at
+the release commit on run 103's build (run 107), and its result is
+recorded after it. Release 1.4's flow left
+four things open on the base, and each was traced there first: the setup
+margin fell because a placement change moved the collector's cone and the
+repairs, which aimed at 5 to 10 ps, sized its gates to RVT (the routed
+repair now aims at the 30 ps goal); every electrical repair now frees
+`test_mode`; the overflow that this had moved to match bank 1's corner
+came from a gcell half covered by the bank, and the match banks and
+instruction memories now stand on the router's gcell grid; and the latest
+clock branch is sized up where it arrives more than 25 ps after the mean.
+The base's layout therefore changed, and it meets every release 1.4 target
+again with its LEF byte-equal to release 1.4's. Release 1.4's worst drop,
+on the clock buffer of bank pair 2's match memory, came from that buffer's
+size (BUFx16f against BUFx8 in release 1.3). The record is
+`runs/compact_derivative.rst`, and the release note, with both levels
+against release 1.4, is `doc/release.rst`.
+
+**Release 1.4.** Release 1.4 is signed off (runs 88 and 89) and stays
+buildable from its release commit 20a9c2b. Its bench takes one course from
+one seed in every simulator, it checks two more rules, and the AHB-Lite
+slave sits at its pins again.
 
 **Release 1.3.** Release 1.3 is signed off (runs 61 and 63) and stays
 buildable from its release commit 73a33d3, whose rebuild gave run 61's DEF,
@@ -58,7 +68,7 @@ holds the specification's limits alone.
 46) and stays buildable from its release commit 777a50c. Release 1.1 kept
 release 1.0's RTL and outline, added spare-cell islands to the base layers,
 and added the BIST-end interrupt in metal alone (runs 27 to 31). It stays
-buildable from its release commit 6e61a4b (`doc/release.rst`, section 4.8).
+buildable from its release commit 6e61a4b (`doc/release.rst`, section 5.8).
 
 The bench checks the same-cycle rules of `CONFLICT`, `CONFLICT_COUNT`,
 `DROP_COUNT` and `BIST_END` in exact core cycles, and `make bench-ratios`
@@ -69,56 +79,86 @@ between those pairs were not run.
 
 ## Targets and results
 
-Figures come from run 88 (commit 1b4598e, `make signoff` from a clean
-checkout), from sign-off's report or, where the source says so, from the
-project's own checks on the same layout. The run table and the records are
-in `runs/`, and the recorded figures in `runs/signoff.csv`. Figures that
-pass through the SRAMs rest on their typical-only Liberty, derated by 10%,
-and are estimates, as are all power and drop figures.
+Figures come from runs 103 (commit ad220ca, `make signoff` from a clean
+checkout) and 105 (commit 7fc1c8e, `make signoff-level` for the compact
+from a clean checkout), from sign-off's report or, where
+the source says so, from the project's own checks on the same layout. The
+run table and the records are in `runs/`, and the recorded figures of both
+levels in `runs/signoff.csv`. Figures that pass through the SRAMs rest on
+their typical-only Liberty, derated by 10%, and are estimates, as are all
+power and drop figures.
+
+### Base level, `mau_cluster` (run 103)
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 0.833 ns (1.2 GHz) in func and bist; 1.0 GHz from the tester in shift and capture | +0.040 ns func and bist (`hdr_out_ready` into the collector's output register), +0.143 ns shift and capture; `period_ns` 0.833 against the goal of 0.8334 | sign-off run 88 | met |
-| Setup margin kept | at least +30 ps at SS in every mode (goal) | +40.2 ps (release 1.3: +74.0 ps, run 61) | sign-off run 88 (goal) | met |
-| Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.011 ns in every mode (FF); +0.038 ns at SS | sign-off run 88 | met |
-| `hclk` insertion delay | within 10 ps of release 1.2 or lower: at most 112.2 / 119.2 ps at SS, 71.2 / 75.3 ps at FF | 91.8 / 99.2 ps at SS, 53.4 / 58.4 ps at FF | timing views of run 88, `scripts/tree_insertion.py` | met |
-| `clk` insertion delay | within 10 ps of release 1.3: 224.8 / 285.3 ps at SS, 132.1 / 171.8 ps at FF | 218.7 / 283.3 ps at SS (-6.1 / -2.0), 131.5 / 180.3 ps at FF (-0.6 / +8.5) | timing views of run 88 | met |
+| Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 0.833 ns (1.2 GHz) in func and bist; 1.0 GHz from the tester in shift and capture | +0.041 ns func and bist (`hdr_out_ready` into the collector's `hdr_out_data[23]`), +0.214 ns shift and capture; `period_ns` 0.833 against the goal of 0.8334 | sign-off run 103 | met |
+| Setup margin kept | at least +30 ps at SS in every mode (goal) | +41.5 ps (release 1.4: +40.2 ps, run 88; release 1.3: +74.0 ps, run 61) | sign-off run 103 (goal) | met |
+| Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.012 ns in every mode (FF); +0.028 ns at SS | sign-off run 103 | met |
+| `hclk` insertion delay | within 10 ps of release 1.2 or lower: at most 112.2 / 119.2 ps at SS, 71.2 / 75.3 ps at FF | 89.9 / 100.1 ps at SS, 52.7 / 58.8 ps at FF | timing views of run 103, `scripts/tree_insertion.py` | met |
+| `clk` insertion delay | within 10 ps of release 1.3: 224.8 / 285.3 ps at SS, 132.1 / 171.8 ps at FF | 229.1 / 288.2 ps at SS (+4.3 / +2.9), 139.2 / 175.4 ps at FF (+7.1 / +3.6); against release 1.4 +10.4 / +4.8 ps at SS, +7.6 / -4.9 ps at FF | timing views of run 103 | met |
 | Late synchronizers | register, interrupt and handshake protocol hold with each synchronizer one edge late | 84 of 84 runs, 7 synchronizers | `make late-sync`, commit 30ee873 | met on the RTL; netlists not run |
-| Cells' power over steady traffic | at most 85% of release 1.2's 27.49 mW, 23.36 mW, and at most 2% above release 1.3's 18.03 mW, 18.38 mW (goals) | 17.93 mW; block 103.31 mW, macros 85.38 mW | sign-off run 88; baselines runs 65 and 66 (releases 1.2 and 1.3 rebuilt at their release commits, power window of commit ccc6a0d) | met |
-| Fabric clock | 250 MHz, asynchronous | timed in every mode; crossings check 15 of 15 | sign-off run 88 | met |
-| Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 88 | met |
-| Scan chains | 16, balanced within 5% | 695 to 725 flops on a chain (4.3%) | own scan-sim, run 88 | met |
-| Port budgets and drivers | specification's limits, in ns | sdc and constrained checks pass | sign-off run 88 | met |
-| Outline | 1.4:1, die at most 36,847 um2 | die 227.07 x 162.27 um (1.399:1), 36,847 um2 | sign-off run 88 (goal) | met, fixed at RTL freeze |
-| Utilization | 56% within 2 points | 55.9% (sign-off) | sign-off run 88 | met |
-| Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south; every signal pin at release 1.2's position, LEF equal to release 1.3's | LEF check of the views, run 88 | met |
-| Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7 | sign-off run 88 | met |
-| Global route overflow | none before detailed routing | 0 gcell edges after the route that follows repair (4 after the first, which only feeds repair) | global route stage, run 88 | met |
-| Spare cells | about 1 to 2% of cell area, each kind within reach | 62 islands, 1,364 cells, 166.3 um2 (1.97%); every logic cell within 25.4 um of an island | spare stage, run 88 | met |
-| SLVT share | at most 35% of cells | 1.08% (625 of 58,017) | own vt-share, run 88 | met |
-| Hold buffers | under 8% of cell area, all modes | 3.26% (3,778 cells, 296.7 of 9,107.0 um2) | own hold-buffers, run 88 | met |
-| Static drop, functional workload | 3% at 1.25x | sign-off 1.71% VSS at 1x (103.31 mW, steady traffic), 2.13% scaled to 1.25x, 0.87 points left to the chip; own check 1.84% VSS, 1.65% VDD at 1.25x | sign-off and own func-ir, run 88 | met |
-| Static drop, shift | 3% at 1.25x | 0.39% VDD, 0.40% VSS | own shift-ir, run 88 | met |
-| Power window | steady traffic alone, one course | 2,159 cycles, 1,079 headers, every bank read in every cycle, on the RTL and the final netlist, which take one course | own power-window, run 88 | met |
-| Throughput | 2.0 cycles a packet (600 Mpackets/s at 1.2 GHz) | 2.0 | sign-off run 88 (bench workload run) | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items (12 runs); 99.7% and 99.0%; 30 of 30 and 20 of 20 | sign-off run 88 | met |
+| Cells' power over steady traffic | at most 85% of release 1.2's 27.49 mW, 23.36 mW, and at most 2% above release 1.3's 18.03 mW, 18.38 mW (goals) | 18.02 mW; block 103.45 mW, macros 85.43 mW | sign-off run 103; baselines runs 65 and 66 | met |
+| Fabric clock | 250 MHz, asynchronous | timed in every mode; crossings check 15 of 15 | sign-off run 103 | met |
+| Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 103 | met |
+| Scan chains | 16, balanced within 5% | 695 to 725 flops on a chain (4.3%) | own scan-sim, run 103 | met |
+| Port budgets and drivers | specification's limits, in ns | sdc and constrained checks pass | sign-off run 103 | met |
+| Outline | 1.4:1, die at most 36,847 um2 | die 227.07 x 162.27 um (1.399:1), 36,847 um2 | sign-off run 103 (goal) | met, fixed at RTL freeze |
+| Utilization | 56% within 2 points | 55.9% (sign-off) | sign-off run 103 | met |
+| Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south; every signal pin at release 1.2's position, LEF byte-equal to release 1.4's | LEF check of the views, run 103 | met |
+| Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7 | sign-off run 103 | met |
+| Global route overflow | none before detailed routing | 0 gcell edges after the route that follows repair (2 after the first, which only feeds repair) | global route stage, run 103 | met |
+| Spare cells | 1 to 2% of cell area, every logic cell within the spare stage's reach of 30 um | 64 islands, 1,408 cells, 171.7 um2 (1.89% of 9,096.9 um2); every logic cell within 26.6 um of an island | spare stage, run 103 | met |
+| SLVT share | at most 35% of cells | 1.71% (987 of 57,810) | own vt-share, run 103 | met |
+| Hold buffers | under 8% of cell area, all modes | 2.83% (3,322 cells, 257.1 of 9,096.9 um2) | own hold-buffers, run 103 | met |
+| Static drop, functional workload | 3% at 1.25x | sign-off 1.61% VSS, 1.57% VDD at 1x (103.45 mW, steady traffic), 2.01% scaled to 1.25x, 0.99 points left to the chip; own check 1.61% VDD, 1.41% VSS at 1.25x | sign-off and own func-ir, run 103 | met |
+| Static drop, shift | 3% at 1.25x | 0.58% VDD, 0.57% VSS | own shift-ir, run 103 | met |
+| Power window | steady traffic alone, one course | one course on the RTL and the final netlist, steady traffic throughout 10,450 to 12,250 ns | own power-window, run 103 | met |
+| Throughput | 2.0 cycles a packet (600 Mpackets/s at 1.2 GHz) | 2.0 | sign-off run 103 (bench workload run) | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items (12 runs); 99.7% and 99.0%; every mutant of both draws caught | sign-off run 103 | met |
 | Bench at other clock ratios | every run at clk 0.80 to 1.0 ns and hclk 3.9 to 4.1 ns | 135 of 135 runs at nine pairs of periods | `make bench-ratios`, commit ce50811 | met at the pairs run |
-| Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 88 | met |
-| Memory BIST | passes on the final netlist | 13 of 13 macros | own bist-sim, run 88 | met |
-| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off) | sign-off run 88 | met |
-| DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 88 | met |
-| LVS | clean | pass | sign-off run 88 | met |
-| Structure | no latch, loop or unlisted unread input | 7 of 7 | sign-off run 88 | met |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | committed LEF and Liberty equal the rebuilt ones | sign-off run 88 (rebuilt) | met |
-| Size | about 50,000 cells | 47,815 synthesized (sign-off's count), 58,017 placed, spares included | sign-off run 88 | five processors, see the plan |
+| Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 103 | met |
+| Memory BIST | passes on the final netlist | 13 of 13 macros | own bist-sim, run 103 | met |
+| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off) | sign-off run 103 | met |
+| DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 103 | met |
+| LVS | clean | pass | sign-off run 103 | met |
+| Structure | no latch, loop or unlisted unread input | 7 of 7 | sign-off run 103 | met |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | committed LEF and Liberty equal the rebuilt ones | sign-off run 103 (rebuilt) | met |
+| Size | about 50,000 cells | 47,815 synthesized (sign-off's count), 57,810 placed, spares included | sign-off run 103 | five processors, see the plan |
 
-The record `runs/integration_drop.rst` gives the report lines of run 88.
-The maps `doc/ir_map_func.png` and `doc/ir_map_shift.png` show the static
-drop of both workloads at 1.25 times their power on run 88's layout; their
-label reads "with local changes" because the run had just written its
-figures to `runs/signoff.csv`.
-The pictures in `doc/` are generated and committed: the layout by `make
-doc/mau_cluster_layout.png` and the maps by `make own-checks-final`.
+### Compact level, `mau_cluster_compact` (run 105)
+
+The compact level keeps every target of the base, with its own outline and
+drop limits (`signoff/mau_cluster_compact.limits.toml`) and its own goals.
+Run 105's sign-off ended `SIGNOFF FAIL` on the two items marked missed; the
+own checks ran on the same layout after it.
+
+| Target | Limit | Result | Source | Status |
+|---|---|---|---|---|
+| Core clock, setup at SS | 0.833 ns in func and bist (goal 0.8334); 1.0 GHz from the tester in shift and capture | +0.036 ns func and bist (`u_register_block.drop_count[3]` to `drop_count[25]`), +0.170 ns shift and capture | sign-off run 105 | met |
+| Setup margin kept | at least +30 ps at SS in every mode (goal) | +35.8 ps | sign-off run 105 (goal) | met |
+| Hold, all modes | slack >= 0 at FF and SS | +0.008 ns at FF (`hdr_in_data[118]` into the distributor), +0.032 ns at SS | sign-off run 105 | met |
+| Cells' power over the same window | at most 2% over release 1.4's 17.93 mW (run 88), 18.29 mW (goal) | 18.37 mW; block 103.71 mW, macros 85.34 mW | sign-off run 105 | missed, in `signoff/pending` |
+| Die | at most 31,820 um2 (specification) | 211.03 x 150.66 um (1.401:1), 31,794 um2 | sign-off run 105 (goal) | met |
+| Utilization | 65% within 2 points, by the project's own measure | 65.3% (sign-off); 65.2% estimated at placement | sign-off run 105; floorplan check | met |
+| Static drop | at most 1.84% at 1x (specification); both rails at most 2.3% at 1.25x in the own checks; the chip's share published | sign-off 1.91% VDD, 1.64% VSS at 1x; own func-ir 2.68% VDD (missed), 2.16% VSS; own shift-ir 0.89% VDD, 0.91% VSS at 1.25x | sign-off, own func-ir and shift-ir, run 105 | missed on VDD, in `signoff/pending` |
+| Insertion delay, latest register | `clk` at most 293.3 / 190.3 ps at SS / FF, `hclk` at most 109.2 / 68.4 ps; changes over 10 ps and skew published | `clk` 206.2 / 270.1 ps at SS, 130.3 / 166.8 ps at FF; `hclk` 89.3 / 96.9 ps at SS, 52.3 / 57.1 ps at FF; `clk` moves by -12.5 / -13.2 ps at SS and -13.5 ps (latest) at FF against release 1.4; skew 47 ps | timing views of run 105, `scripts/tree_insertion.py`; sign-off | met |
+| Spare cells | 1 to 2% of cell area, every logic cell within 30 um | 67 islands, 1,474 cells, 179.7 um2 (1.95% of 9,197.6 um2); every logic cell within 27.8 um | spare stage, run 105 | met |
+| Hold buffers / SLVT | under 8% of cell area / at most 35% of cells | 3.54% (4,107 cells, 326.0 of 9,197.6 um2) / 1.75% (1,027 of 58,746) | own hold-buffers and vt-share, run 105 | met |
+| Scan | 16 chains within 5%, four groups 1 ns apart, own scan-sim on the final netlist | 695 to 725 flops on a chain (4.3%); each group clock 4.000 ns in period, group k k ns after group 0 | own scan-sim, run 105 | met |
+| Routing | global route overflow 0; signals on M1 to M7, M8 and M9 power only | 0 gcell edges after the second annealing pass (3 after the first, 2 after the route that only feeds repair); no signal above M7 | global route stage and sign-off, run 105 | met |
+| Function | bench, gate-level bench on both netlists, coverage, mutants, BIST on the final netlist with the planted stuck bit, power window on the final netlist, reset X check | 16 of 16 bench items, 24 of 24 gate-level, 99.7% lines and 99.0% branches, every mutant of both draws caught, the stuck bit named alone (faults check); BIST 13 of 13 on the final netlist, scan-sim, reset X check and power window pass | sign-off and own checks, run 105 | met |
+| Checks | DRC, LVS, equivalence, structure, crossings, port budgets, electrical, throughput 2.0 cycles a packet | all pass; 2.0 cycles a packet | sign-off run 105 | met |
+| Pins | release 1.2's edges and order, spread over the shorter edges | 131 west, 131 east, 133 south, in release 1.2's order, adjacent pins one track (0.048 um) or more apart | LEF of the compact views, run 105 | met |
+
+The record `runs/compact_derivative.rst` gives the report lines of runs
+103 to 105. The maps `doc/ir_map_func.png` and `doc/ir_map_shift.png`
+show the base's static drop of both workloads at 1.25 times their power on
+run 103's layout, and `doc/mau_cluster_compact_ir_map_func.png` and
+`doc/mau_cluster_compact_ir_map_shift.png` the compact's on run 105's. The
+pictures in `doc/` are generated and committed: the layouts by `make
+layout-picture` and the maps by `make own-checks-final`, each with the
+level's `LEVEL`.
 
 ## Documents
 
@@ -146,15 +186,21 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks with `signoff/mau_cluster.toml`, reads the metal ECO's
-configuration, and plants eight faults that the bench or an RTL assertion
-must catch (`make bench-faults`). While `eco/` holds a patch it also runs the design, bench,
-coverage and mutant checks on the patched copy of the sources. Beside those
-it runs synthesis through global placement with the floorplan and scan
-check, every mode's constraints read through the flow's query check, the
-trial global route and the drop estimate, the equivalence check of the
-placed netlist against the RTL, and the early sign-off of every mode on the
-placed layout. It ends with a count of passed and failed steps.
+checks with `signoff/mau_cluster.toml`, reads the metal ECO's and the
+compact level's configurations, and plants eight faults that the bench or
+an RTL assertion must catch (`make bench-faults`). While `eco/` holds a
+patch it also runs the design, bench, coverage and mutant checks on the
+patched copy of the sources. Beside those, for each level in turn, it runs
+synthesis through global placement with the floorplan and scan check,
+every mode's constraints read through the flow's query check, the trial
+global route and the drop estimate, the equivalence check of the placed
+netlist against the RTL, and the early sign-off of every mode on the
+placed layout. It ends with a count of passed and failed steps (seven).
+
+Every layout target builds the base level, `mau_cluster`, in
+`build/layout`, or with `LEVEL=mau_cluster_compact` the compact level in
+`build/compact/layout`; the own checks of a level write to its `checks`
+folder beside it.
 
 Other targets:
 
@@ -162,15 +208,15 @@ Other targets:
 |---|---|
 | `make synth` | synthesized netlist in `build/synth` |
 | `make layout` | floorplan, scan swap, grid, placement and chain stitching |
-| `make final` | spare cells, clock tree, routing, the post-route repair stage, fill, GDS and the views of the base layout |
-| `make views-commit` | copies the base layout's LEF and Liberty into `views/`, after a final run |
-| `make signoff` | the base layout to GDS, the whole sign-off command on `signoff/mau_cluster.toml` with `--record`, and the own checks on it; then `make signoff-eco` while `eco/` holds a patch |
+| `make final` | spare cells, clock tree, routing, the post-route repair stage, fill, GDS and the views of the level's layout |
+| `make views-commit` | copies the level's LEF and Liberty into `views/` (base) or `views/mau_cluster_compact/`, after a final run |
+| `make signoff` | for each level, its layout to GDS, the whole sign-off command on `signoff/LEVEL.toml` with `--record`, and the own checks on it (`make signoff-level` for one level); then `make signoff-eco` while `eco/` holds a patch |
 | `make eco-sources` | the copy of the sources in `build/eco` with the patches of `eco/` applied |
 | `make synth-eco` | the netlist of that copy, the metal ECO's equivalence reference |
 | `make eco-final` | the base layout, then the metal ECO stage on its spare cells with the map in `flow/settings/metal_eco.tcl`, with its GDS and views in `build/eco/layout`; with no change it is the base layout |
 | `make signoff-eco` | the ECO layout to GDS, the whole sign-off command on `signoff/mau_cluster_eco.toml` with `--record`, and the own checks on it |
 | `make eco-views-commit` | copies the ECO layout's LEF and Liberty into `views/`, for a release that carries a change |
-| `make own-checks-final` | scan shift, reset X check, memory BIST, SLVT share, hold buffers, the drop of both workloads and the power window on the routed base layout (`make eco-own-checks` on the ECO layout) |
+| `make own-checks-final` | scan shift, reset X check, memory BIST, SLVT share, hold buffers, the drop of both workloads and the power window on the level's routed layout (`make eco-own-checks` on the ECO layout) |
 | `make power-window` | the workload run as sign-off makes it for its power, in Verilator, on the RTL and the final netlist (`WINDOW_NETLIST`), which must take one course and hold steady traffic throughout the power window of the sign-off configuration |
 | `make check-faults` | each own check on a faulty input, where it must fail |
 | `make bench-faults` | eight faults planted in a copy of the RTL, each of which one bench run must fail on |
@@ -179,25 +225,41 @@ Other targets:
 | `make sram-offsets` | each SRAM clock pin against the registers' mean clock arrival at SS on the routed layout |
 | `make bench-ratios` | every bench run, and the random run at three more seeds, at nine pairs of clock periods |
 | `make tools-check` | the commands that the build calls and the ASAP7 platform are present |
+| `make ir` | the drop estimate on the level's floorplan with its grid; `IR_POWER` takes a sign-off run's per-instance power file and `IR_DB` a placed database |
+| `make layout-picture` | the level's routed layout as `doc/LEVEL_layout.png` |
 
 ## Open items
 
-Every target in the table is met by release 1.4, and `signoff/pending` is
-empty. What stays open is below.
+The base meets every target in its table. The compact meets every target
+in its table but two, its drop and its cells' power, which stand in
+`signoff/pending` with the own functional drop check, and it is not signed
+off. What stays open is below.
 
-- The flow's timer gives no slew to nets behind `test_mode`, which every
-  mode's constraints hold constant. The repair on the routed layout and
-  its count run with that port free; the placement-time repairs do not,
-  since lifting it there moved cells into an overflow at match bank 1's
-  south-east corner (run 86).
-- The setup margin at SS is +40.2 ps against the goal of +30 ps (release
-  1.3: +74.0 ps), on the `hdr_out_ready` port's budget into the
-  collector's output register.
-- The functional drop rose from 1.62% to 1.71% at 1x against release 1.3,
-  and the chip's share from 0.97 to 0.87 points; the cause was not traced.
-  Why the gated netlist placed the register block, schedule table and
-  table engine in the north west, which drew the slave there in release
-  1.3, was not traced either.
+- The compact's VDD drop is 1.91% at 1x against its 1.84% (run 105), and
+  its own functional drop check reads 2.68% VDD at 1.25 times against 2.3%. The
+  worst cell sits in the gap between bank pairs 0 and 1, which no core M5
+  strap reaches at the compact's 10.8 um pitch; M7 straps of 1.088 um gave
+  1.47% (run 104) but break the deck's M7 width rule. An offset of the
+  core's M5 straps that puts one in every gap and channel (3.0 um) was
+  tried only with an earlier flow, where global route ended 4 edges over. The drop estimate read
+  the two grids alike, so it does not see this cell; it reads 0.86 to 0.88
+  of sign-off elsewhere.
+- The compact's cells draw 18.37 mW against its goal of 18.29 mW (run
+  105), more than the base's 18.02 mW in logic and hold cells. Run 105's
+  changes (power recovery on global routes, the clock trees held in the
+  annealing pass, a 25 ps late-branch margin) took 0.21 mW off run 104's;
+  recovery keeping 30 ps instead of 40 ps, with fewer late-branch sizings,
+  stopped at global route (run 107).
+- The compact routes with no overflow only after a second annealing pass
+  at four times the usual moves; its routing room is thin in the middle
+  channel, at the core's M5 straps.
+- The compact's release run was not made, since the release bar takes no
+  open item. Its own checks ran after its sign-off, on the same layout.
+- Why the register block, schedule table and table engine, the crossbar's
+  registers and all four bank pairs' compare registers sit in the north
+  west at global placement, on both outlines, was not traced further. No
+  data-flow region was tried, since a region keeps every other cell out of
+  its box.
 - With the platform's register models Verilator gives both flops of a
   synchronizer new data at one edge, so netlist runs in Verilator take the
   project's register models (`tests/power/window_netlist_cells.sv`).
@@ -210,18 +272,15 @@ empty. What stays open is below.
   lookup index (`tb/README.rst`, section 4).
 - The bench's first core reset lasts 10 clk cycles, shorter than the four
   hclk cycles that the interface asks of a reset.
-- Two steps of release 1.3's power plan were not made, each budgeted under
-  1% of the cells' power: fewer hold cells on scan paths and a post-route
-  Vt swap to RVT.
+- Two steps of release 1.3's power plan were not made on the base, each
+  budgeted under 1% of the cells' power: fewer hold cells on scan paths
+  and a post-route Vt swap to RVT.
 - Figures through the SRAMs, and all power and drop figures, rest on the
   macros' typical-only views and are estimates. Sign-off prices the macros
-  at 85.4 mW of its 103.31 mW, the own functional check at the
+  at about 85.4 mW of its 103.5 mW, the own functional check at the
   specification's read energy, 40.2 mW at 1.2 GHz.
-- The hold margin at FF is 11 ps in every mode, on a collector entry's
-  scan input.
-- The global route ends with no overflow only after the whole route that
-  follows the repair on global routes; the first route leaves four gcell
-  edges over in run 88.
+- The hold margin at FF is 8 to 12 ps, on an input port's path into the
+  distributor on the compact and inside processor 2 on the base.
 - In release 1.1 the three registers of the metal ECO are spare flip-flops
   on no scan chain, so at most 138 stuck-at fault sites (0.03%) lose scan
   coverage there. No ATPG was run in any release.
