@@ -51,10 +51,14 @@ VDD drop is 1.91% at 1x against 1.84%, and its cells draw 18.37 mW against
 not signed off. Its own checks, run on the same layout after its sign-off,
 passed but the functional drop, 2.68% VDD at 1.25 times against 2.3%. At that flow the base's layout was built again equal to
 run 103's, DEF and views byte for byte (run 106). The base's release run,
-``signoff run signoff/mau_cluster.toml --release``, is made at the release
-commit on run 103's build (run 107), and its result, with those of ``make
-check-faults`` and CI at that commit, is recorded after it. The compact's
-was not made, since the release bar takes no open item.
+``signoff run signoff/mau_cluster.toml --release`` at the release commit
+4616ede on run 103's build, ended ``SIGNOFF PASS`` with 31 checks passed
+and all 18 recorded figures equal to ``runs/signoff.csv`` (run 107). At
+that commit ``make check-faults`` made all 20 of its faulty inputs fail as
+they must (11 min), and CI, from a clean clone with an empty ``HOME``,
+passed its 7 steps, both levels' trial flows among them, in 13 min 15 s.
+The compact's release run was not made, since the release bar takes no
+open item.
 Release 1.4 was rebuilt at its release commit 20a9c2b: its DEF equals run
 88's and its LEF and timing views the committed ones, byte for byte.
 

@@ -365,8 +365,36 @@ FF than release 1.4's, and its skew is 47 ps. Two targets are missed.
   0.11 mW more in sequential cells than the base, with 785 more hold cells
   (4,107 against 3,322). Run 104 drew 18.58 mW.
 
-Both are listed in ``signoff/pending``. The compact's release run was not
-made, since the release bar takes no open item.
+Table 6 gives the cells' power by unit over the power window
+(``scripts/power_by_unit.py`` on each run's per-instance file; the base's
+from its release run 107, which gave the same figures as run 103).
+
+Table 6. Cells' power by unit, base (run 107) and compact (run 105)
+
+==============================================  ============  ============
+Unit, cells' power (mW)                         Base          Compact
+==============================================  ============  ============
+clock tree                                      3.33          3.30
+collector                                       2.64          2.59
+processors 0 to 4                               8.10          8.16
+distributor                                     1.13          1.22
+match crossbar                                  0.46          0.54
+bank pairs 0 to 3                               1.34          1.44
+hold cells                                      0.32          0.39
+port buffers                                    0.28          0.27
+table engine, register block, schedule table    0.13          0.18
+clock and reset, AHB-Lite slave, BIST           0.24          0.23
+top level                                       0.05          0.06
+cells in all                                    18.02         18.37
+==============================================  ============  ============
+
+Both misses are listed in ``signoff/pending``, with the own functional
+drop check. The base's release run at the release commit 4616ede on run
+103's build ended ``SIGNOFF PASS`` with 31 checks and 18 of 18 recorded
+figures (run 107). The compact's release run was not made, since the
+release bar takes no open item. At 4616ede ``make check-faults`` made all
+20 faulty inputs fail as they must, and CI passed its 7 steps in 13 min
+15 s.
 
 8 Not checked
 =============

@@ -27,17 +27,21 @@ synthesized the sources once, built both layouts to GDS and their views,
 and ran the whole sign-off command and the own checks. `mau_cluster` ended
 `SIGNOFF PASS` with 30 checks passed and every goal met, and its own
 checks passed (run 103). The compact failed there on the deck's M7 width
-rule and on its cells' power (run 104). Commit 7fc1c8e mends the M7 straps
-and recovers power, and `make signoff-level LEVEL=mau_cluster_compact` from
+rule and on its cells' power (run 104). Commit 7fc1c8e changes its M7
+straps and adds power recovery, and `make signoff-level LEVEL=mau_cluster_compact` from
 a clean clone of it, with the compact views of commit 3e37ffb, ended
 `SIGNOFF FAIL` with 28 checks passed (run 105): the VDD drop is 1.91% at
 1x against the compact's 1.84%, and its cells draw 18.37 mW against its
 goal of 18.29 mW. Both stand in `signoff/pending` with their attempts, and
 the compact is not signed off. At that flow the base's layout came out
 equal to run 103's, DEF and views byte for byte (run 106). The base's
-release run, `signoff run signoff/mau_cluster.toml --release`, is made at
-the release commit on run 103's build (run 107), and its result is
-recorded after it. Release 1.4's flow left
+release run, `signoff run signoff/mau_cluster.toml --release` at the
+release commit 4616ede on run 103's build, ended `SIGNOFF PASS` with 31
+checks passed, nothing open for the base and all 18 recorded figures equal
+to `runs/signoff.csv` (run 107). At that commit `make check-faults` made
+all 20 of its faulty inputs fail as they must, and CI, from a clean clone
+with an empty `HOME`, passed its 7 steps in 13 min 15 s. The compact's
+release run was not made, since the release bar takes no open item. Release 1.4's flow left
 four things open on the base, and each was traced there first: the setup
 margin fell because a placement change moved the collector's cone and the
 repairs, which aimed at 5 to 10 ps, sized its gates to RVT (the routed
@@ -47,14 +51,16 @@ came from a gcell half covered by the bank, and the match banks and
 instruction memories now stand on the router's gcell grid; and the latest
 clock branch is sized up where it arrives more than 25 ps after the mean.
 The base's layout therefore changed, and it meets every release 1.4 target
-again with its LEF byte-equal to release 1.4's. Release 1.4's worst drop,
-on the clock buffer of bank pair 2's match memory, came from that buffer's
-size (BUFx16f against BUFx8 in release 1.3). The record is
+again with its LEF byte-equal to release 1.4's. Release 1.4's worst drop
+sat on the clock buffer of bank pair 2's match memory at the north edge, a
+BUFx16f where release 1.3 had a BUFx8; on run 103 it is a BUFx8 again and
+the base's drop is 1.61% against 1.71%. The record is
 `runs/compact_derivative.rst`, and the release note, with both levels
 against release 1.4, is `doc/release.rst`.
 
 **Release 1.4.** Release 1.4 is signed off (runs 88 and 89) and stays
-buildable from its release commit 20a9c2b. Its bench takes one course from
+buildable from its release commit 20a9c2b, whose rebuild in this release's
+work gave run 88's DEF and the committed views again, byte for byte. Its bench takes one course from
 one seed in every simulator, it checks two more rules, and the AHB-Lite
 slave sits at its pins again.
 
