@@ -69,7 +69,7 @@ and fanout violations after it now runs with the port free. On release
 1.4's placement the tree stage's repair then inserted 35 buffers where
 release 1.4's inserted 27, the eight more on ``test_mode``'s tree (run 90),
 and the routed layout's count reads 0 before its own repair on both levels
-(runs 103 and 104).
+(runs 103 and 105).
 
 Done alone (run 90), the change left two gcell edges over after global
 route, one track each, at match bank 1's south-east corner: x 78.09 to
