@@ -242,9 +242,9 @@ ID    Failing case                                Severity  Fix                 
 C1    Four bank pairs of 44.94 um on a 205 um     serious   The pair channel narrows to 10.25 um, so    The floorplan stage's macro check passes
       core leave three gaps of 8.4 um, under the            the gaps are 10.08 um and both stay over    on the compact outline; the floorplan
       10 um channel minimum, and a core wide                10 um on the site grid; the channels hold   check's region densities at global
-      enough for 10 um gaps breaks the outline              the compare and action read, the pockets    placement (channels 35 to 37%, gaps 41 to
-                                                            the bank side of the crossbar               42%, pockets 49%, limit 60%); global route
-                                                                                                        with no overflow after repair
+      enough for 10 um gaps breaks the outline              the compare and action read, the pockets    placement (channels 35 to 38%, gaps 41%,
+                                                            the bank side of the crossbar               pockets 49%, limit 60%); global route with
+                                                                                                        no overflow after repair
 C2    The floorplan check passes 56% alone, so    serious   The check reads the level's outline and     ``make check`` on both levels in CI;
       the compact's 65% fails CI on a correct               utilization target from its settings file   ``floorplan-other-level`` in ``make check-
       layout                                                                                            faults``, where the base layout against
@@ -254,8 +254,8 @@ C3    With 6 bumps a rail and no bump column      serious   The compact's limits
       east of x 175 um, the drop scaled from the            1.84% at 1x. The bumps start at (10.5, 25)  floorplan (the run record's Table 3);
       base is near 2.0% at 1x, which leaves the             um for five columns, straps over the        sign-off's drop and the own functional and
       chip 0.5 points; the estimate was of VSS              macros take the banks off the worst list,   shift checks of both rails on the compact
-      alone                                                 and both rails were estimated before the    layout
-                                                            outline was fixed
+      alone                                                 and both rails were estimated before the    layout, where VDD still misses (run 105,
+                                                            outline was fixed                           in the pending list)
 C4    The spare reach of 25.4 um was release      moderate  Reach within the spare stage's own 30 um    The spare stage's reach figure on both
       1.4's figure, tighter than the stage's                                                            layouts
       rule of 30 um

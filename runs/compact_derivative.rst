@@ -125,8 +125,9 @@ three gaps between pairs     13.74 um    10.08 um
 ===========================  ==========  ==========
 
 The macros snap to the site grid, so every gap and channel keeps at least
-10.0 um. At global placement (run 101) the pair channels were 35 to 37%
-full, the gaps 41 to 42% and the pockets under the action banks 49%,
+10.0 um. At global placement (CI at 4616ede, the flow of run 105) the pair
+channels were 35 to 38% full, the gaps 41% and the pockets under the
+action banks 49%,
 against 10 to 30%, 27 to 40% and 41 to 54% on the base, all under the 60%
 that any region may reach before the tree.
 
@@ -141,8 +142,10 @@ westmost AHB pin, against 12 and 8 um.
 
 The pins keep release 1.2's edges and order. On the compact die each is
 moved along its edge in proportion to the edge's length and kept on its
-track pitch, so the header pins span 5.6 to 59.5 um on the west and east
-edges, and the south pins keep their order and pitch of 0.089 um or more.
+track pitch, so the header pins span y 38.9 to 59.4 um on the west edge
+and 9.3 to 59.4 um on the east edge, the south pins x 65.1 to 139.4 um,
+and adjacent pins are one track (0.048 um) or more apart, against two on
+the base.
 
 The first placement put the other cells over 85 of the fabric region's
 137 um2, where the base left 37 of 179 um2 to them, and the region's own
@@ -185,7 +188,8 @@ M5 0.216 um, M7 1.632 um wide                              1.06%        1.34%   
 M7 1.632 um wide alone                                     1.32%        1.64%        action bank 3
 straps over the macros at half the M5 pitch, M7 1.088 um   1.28%        1.23%        a cell at (75.7, 147.7) um
 as above, core M5 at 10.8 um                               1.28%        1.23%        the same
-as above, stacks on tracks at least width (chosen)         1.38%        1.29%        the same, and the collector
+as above, stacks on tracks at least width                  1.38%        1.29%        the same, and the collector
+as above, M7 0.544 um at 5.4 um (chosen, run 105)          1.38%        1.29%        the same, and the collector
 as above, core M6 at 10.8 um                               2.55%        1.81%        instruction memories
 =========================================================  ===========  ===========  =============================
 
@@ -196,7 +200,7 @@ to the core's M6, take the banks off the worst list. Wider core straps on
 M5 or M6 did as well for the drop, but their via stacks and tracks cut the
 middle channel's horizontal capacity, and global routing ended 27 to 46
 edges over (runs 97 and 98). The core M5 pitch is doubled to 10.8 um, which
-left the drop alone and took the route after repair to 3 edges over, at
+left the estimate alone and took the route after repair to 3 edges over, at
 the M5 straps in the middle channel. M6 is needed at its pitch by the
 instruction memories.
 
