@@ -919,7 +919,9 @@ netlist on a 1.4:1 outline at 65% utilization, with the same clocks, port
 budgets, pin edges and order, layers, bump pitch, Vt and hold budgets,
 spare cells, scan chains and modes. Its die is paid 80 times on the chip.
 Both levels are built from one tree by the same scripts, each reading its
-own settings file (``flow/settings/levels/``), and both are signed off.
+own settings file (``flow/settings/levels/``), and both go through the
+whole sign-off; in release 1.5 the base passes and the compact misses its
+drop limit on VDD and its cells' power goal (release note, section 1.4).
 The cell keeps the name ``mau_cluster``; the level's build folder is
 ``build/compact`` and its committed views are in
 ``views/mau_cluster_compact``.
