@@ -403,10 +403,15 @@ release bar takes no open item. At 4616ede ``make check-faults`` made all
 8 Not checked
 =============
 
-* A third legal compact layout for the drop: the core's M5 straps offset to
-  3.0 um, which puts a strap in every gap and channel, was tried only with
-  the flow of run 100, where global route ended 4 edges over and the
-  estimate read 1.69% VDD.
+* A compact layout that meets the drop. With the core's M5 straps offset
+  to 3.0 um, which puts a strap in every gap and channel, run 108 (the
+  flow of run 105, then sign-off's drop, power and DRC alone) routed with
+  no overflow after three routes and read 1.91% VDD and 2.00% VSS, now at
+  match bank 1's SRAM clock buffer on the north edge and a clock leaf
+  buffer at (183.5, 65.9) um, with the cells at 18.32 mW. The grids of
+  runs 104 and 105 differ only in M7 (1.088 um at 10.8 um against 0.544 um
+  at 5.4 um) and read 1.47% and 1.91% VDD, so M7's part in the drop, which
+  the estimate did not show, is the next thing to trace.
 * What draws the register block, schedule table and table engine, the
   crossbar's registers and the four pairs' compare registers to the north
   west, on both outlines, and a data-flow region for them.

@@ -148,7 +148,9 @@ ends ``SIGNOFF PASS`` with every goal met and the own checks passed, and
 run 106 the base's flow at commit 7fc1c8e, whose DEF and views equal run
 103's. Run 107 is the base's release run at the release commit 4616ede on run
 103's build, which passes; the compact's was not made, since the release
-bar takes no open item. Run 104's DRC column gives the deck's markers.
+bar takes no open item. Run 108 is the compact's flow at commit 72115f9
+with the core's M5 straps offset to 3.0 um, and sign-off's drop, power and
+DRC checks alone on it. Run 104's DRC column gives the deck's markers.
 
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
 on, with the functional SDC, in 177 s; it stops only on the scan group
@@ -273,6 +275,7 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 105    compact at 3e37ffb          sign-off      +0.036    0        +0.008  2, 0      0      9,198       compact_derivative
 106    base at 7fc1c8e             final         +0.044    0        +0.013  2, 0      0      \-          compact_derivative
 107    run 103 at 4616ede          release       +0.041    0        +0.012  \-        0      9,097       compact_derivative
+108    compact, core M5 at 3.0 um  drop, power   \-        \-       \-      2, 0      0      \-          compact_derivative
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

@@ -245,9 +245,10 @@ off. What stays open is below.
   its own functional drop check reads 2.68% VDD at 1.25 times against 2.3%. The
   worst cell sits in the gap between bank pairs 0 and 1, which no core M5
   strap reaches at the compact's 10.8 um pitch; M7 straps of 1.088 um gave
-  1.47% (run 104) but break the deck's M7 width rule. An offset of the
-  core's M5 straps that puts one in every gap and channel (3.0 um) was
-  tried only with an earlier flow, where global route ended 4 edges over. The drop estimate read
+  1.47% (run 104) but break the deck's M7 width rule. With the core's M5
+  straps offset to 3.0 um, a strap in every gap and channel, run 108 read
+  1.91% VDD and 2.00% VSS (its drop, power and DRC alone), so M7's part in
+  the drop is the next thing to trace. The drop estimate read
   the two grids alike, so it does not see this cell; it reads 0.86 to 0.88
   of sign-off elsewhere.
 - The compact's cells draw 18.37 mW against its goal of 18.29 mW (run
