@@ -164,7 +164,7 @@ puts [format "clock window: %d cells, %.1f um2, x %.1f to %.1f um, y to %.1f um"
 # Other cells that the first placement put inside a region are held there
 # too, while the region's own cells fill at most region_fill_max of the room
 # that they leave. Past that they are left free, so that the pass moves them
-# out. On the compact outline they took 85 of the fabric region's 137 um2.
+# out. On the compact outline they took 88.4 of the fabric region's 172.2 um2.
 proc cell_area {inst} {
   set master [$inst getMaster]
   return [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]

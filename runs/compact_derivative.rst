@@ -147,8 +147,8 @@ and 9.3 to 59.4 um on the east edge, the south pins x 65.1 to 139.4 um,
 and adjacent pins are one track (0.048 um) or more apart, against two on
 the base.
 
-The first placement put the other cells over 85 of the fabric region's
-137 um2, where the base left 37 of 179 um2 to them, and the region's own
+The first placement put 88.4 um2 of other cells into the fabric region's
+172.2 um2, where the base put 36.8 of 179.4 um2, and the region's own
 cells could not be placed (run 94). Other cells inside a region are now left
 free in the region pass where the region's cells would fill more than 60%
 of the room that they leave: 90% on the compact, 53% on the base, whose

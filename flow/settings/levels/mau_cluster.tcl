@@ -21,45 +21,8 @@ set view_outline        ""
 # North band, per bank pair, in um from the pair's west edge
 set pair_channel        11.5
 
-# South band: one column per processor. Each instruction memory is raised off
-# the south edge, which stays free for the control logic at the pins, and
-# stands at the column's west side with pins east, or from the middle column
-# on at its east side with pins west, so that the south centre stays open.
-# With the middle one at the west side, the header and crossbar wires that
-# pass over it filled 4 to 8 gcell edges above its west end and at its pin
-# corner; at the east side global routing ends with no overflow.
+# Instruction memories' lower edge above the core's (um)
 set instruction_bottom  18.0
-set instruction_place {
-  0  MY  west  12.0
-  1  MY  west   2.0
-  2  R0  east   2.0
-  3  R0  east   2.0
-  4  R0  east  12.0
-}
-set middle_channel_depth 20.0
-
-# Soft placement blockages at the corner where a macro's pin edge meets the
-# middle band: the south end of each match bank's pin edge and the north end
-# of each instruction memory's. Trials at 0.833 ns overflowed 2 to 7 gcell
-# edges there, one track each, below match bank 2 (x 136 um, y 68 to 76 um)
-# and above instruction memory 2 (x 116 um, y 42 um), where the rd_out wires
-# leave the macro beside the cells of a processor. Macro, edge (the pin edge
-# or the far one), width along the edge under or over the macro, width out
-# from it, and depth into the band (um). With the stage clock gates, bank
-# 0's read data passing east under match bank 1 to the crossbar left one or
-# two edges over at both south corners of that bank (x 61 and 78 um, y 76
-# um), so the far corners of the match banks are kept clear too. The last
-# column (um) raises the keep-out above the macro's lower edge, beside its
-# pins. Ending at that edge, it left cells in a row at y 76.3 um east of
-# match bank 1, whose wires west crossed the gcell edge at the bank's corner
-# (x 78.1 to 78.7 um, y 75.8 to 76.4 um), half covered by the bank, with 18
-# wires for 17 tracks after repair. Four rows more clear it. A rise of 3 um
-# left one edge over further up the channel instead.
-set corner_keepouts {
-  match_bank   pin  6.0  4.0  8.0  1.08
-  match_bank   far  4.0  4.0  6.0  0.0
-  instruction  pin  4.0  4.0  6.0  0.0
-}
 
 # ------------------------------------------------------------------------------
 # Pins

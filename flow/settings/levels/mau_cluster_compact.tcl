@@ -27,22 +27,6 @@ set pair_channel        10.25
 # since the crossbar's east-west wires filled it at 26.7 um, and the south
 # strip 10 um for the fabric interface and the clock root at the pins.
 set instruction_bottom  10.0
-set instruction_place {
-  0  MY  west  12.0
-  1  MY  west   2.0
-  2  R0  east   2.0
-  3  R0  east   2.0
-  4  R0  east  12.0
-}
-set middle_channel_depth 20.0
-
-# Macro, edge, width along the edge, width out from it, depth into the band
-# and rise above the macro's lower edge (um), as on the base
-set corner_keepouts {
-  match_bank   pin  6.0  4.0  8.0  1.08
-  match_bank   far  4.0  4.0  6.0  0.0
-  instruction  pin  4.0  4.0  6.0  0.0
-}
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -117,8 +101,10 @@ set own_drop_limit_pct  2.3
 # the routing tracks. Left to the via rules, their M4 pads cut the
 # horizontal capacity of the middle channel's gcells at each M5 strap, from
 # 31 tracks to 20 to 28, and the route after repair ended 3 gcell edges over
-# there (run 100), one with them. The annealing pass after repair took it
-# to none at four times its usual moves, and left one at its usual effort.
+# there (run 100), one with them. The annealing pass after repair, with the
+# spares and the clock trees' cells held, left one edge at its usual effort
+# and 1 to 3 at four times its moves; made again, it ended with none after
+# the second route in run 105.
 set rail_stack_options  {-ongrid {M3 M4} -min_width_layers {M3 M4}}
 set anneal_effort       4
 set anneal_rounds       3
