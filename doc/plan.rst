@@ -955,8 +955,8 @@ fabric region depth           12 um         7.5 um        18 um west of the AHB 
 The bank band keeps its depth, since the match banks are 84 um tall and
 keep their orientation, so the middle channel and the south band lose all
 of the height. At 14 um from row 0 to the memories the middle channel was
-26.7 um deep, and the crossbar's east-west wires left 25 to 37 gcell edges
-over after repair. The match banks' lower edge and the instruction
+26.7 um deep, and the crossbar's east-west wires left 25 to 36 gcell edges
+over at the first global route and 37 after repair in run 96. The match banks' lower edge and the instruction
 memories' upper edge stand on the router's gcell grid on both levels
 (section 5.3, and the run record "Compact derivative of the integration
 drop", section 2). The floorplan check holds each level to its own utilization

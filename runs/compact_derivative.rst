@@ -136,7 +136,8 @@ The bank band keeps its 86 um. The middle channel and the south band share
 10 um above the core's lower edge (18 um on the base), which leaves the
 middle channel 30.8 um from the memories' upper edge, on the gcell grid at
 33.63 um, to the match banks at 64.41 um. At 14 um the channel was 26.7 um
-deep and global routing ended 25 to 37 edges over (runs 95 and 96). The
+deep, the first global route was 25 and 36 edges over (runs 95 and 96),
+and run 96's route after repair 37. The
 fabric interface region is 7.5 um deep and reaches 18 um west of the
 westmost AHB pin, against 12 and 8 um.
 
