@@ -59,14 +59,22 @@ set clock_window_depth  7.5
 # takes at half the pitch, since straps over 0.64 um wide break the deck's M7
 # width rule (run 104). Wider M5 or M6 straps everywhere did as well, but
 # their via stacks and tracks cut the middle channel's horizontal capacity,
-# where global routing then ended 27 to 46 gcell edges over. For the same
-# reason the core's M5 straps stand at twice the base's pitch, which took the
-# route after repair from 16 edges over to 3 (runs 99 and 100) and left the
-# drop estimate alone.
+# where global routing then ended 27 to 46 gcell edges over.
+#
+# The core's M5 straps stand at the base's pitch of 5.4 um. At twice it
+# (runs 100 to 105), rows that end at a macro's halo were fed from one strap
+# up to 8 um away: sign-off read 1.91% VDD at a clock buffer beside bank pair
+# 1's match memory (run 105), and with the straps offset, 2.00% VSS at the
+# memories' clock buffers on the north edge (run 108). On run 105's placed
+# and routed layout, with its sign-off power, the estimate read 2.16% VDD
+# and 1.80% VSS at 10.8 um and 1.59% and 1.61% at 5.4 um. The stacks from
+# the rails now keep M3 and M4 on their tracks (below), and the route at 5.4
+# um closed after the third annealing pass (run 109), where at 10.8 um with
+# the stacks off the tracks it had ended 16 edges over (run 99).
 #
 # layer  width   spacing  pitch   offset
 set straps {
-  M5     0.120   0.072   10.800   0.300
+  M5     0.120   0.072    5.400   0.300
   M6     0.288   0.096    5.400   0.513
   M7     0.544   0.096    5.400   1.000
   M8     2.000   1.000    6.000   1.000
@@ -104,10 +112,12 @@ set own_drop_limit_pct  2.3
 # there (run 100), one with them. The annealing pass after repair, with the
 # spares and the clock trees' cells held, left one edge at its usual effort
 # and 1 to 3 at four times its moves; made again, it ended with none after
-# the second route in run 105.
+# the second route in run 105. With M5 at 5.4 um the routes after the
+# first, second and third pass ended 6, 1 and 0 edges over (run 109); a
+# fourth pass is allowed.
 set rail_stack_options  {-ongrid {M3 M4} -min_width_layers {M3 M4}}
 set anneal_effort       4
-set anneal_rounds       3
+set anneal_rounds       4
 
 # ------------------------------------------------------------------------------
 # Clock trees
