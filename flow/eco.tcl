@@ -144,6 +144,88 @@ extract 8_eco_after
 report_corners after
 puts "after: [limit_violations] slew, capacitance and fanout violations"
 
+# ------------------------------------------------------------------------------
+# Power recovery in place
+# ------------------------------------------------------------------------------
+
+# Outline, pins and routing obstructions of a master, by name. Masters that
+# differ only in threshold voltage compare equal.
+proc footprint {name} {
+  global footprints
+  if {[info exists footprints($name)]} {
+    return $footprints($name)
+  }
+  set master [[ord::get_db] findMaster $name]
+  set shape [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    lappend shape [$mterm getName] $boxes
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shape [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  set footprints($name) $shape
+  return $shape
+}
+
+proc unwired_nets {} {
+  set names {}
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# On a level that sets eco_power_recovery_pct, the cells of paths with setup
+# slack past eco_power_recovery_margin move to a slower threshold voltage on
+# the routed, extracted layout, where the slack is known. Such a swap keeps
+# the cell's outline and pins, and so every wire. A cell that the recovery
+# gives another outline or pins (it sized BUFx5 down to BUFx4f on run 109's
+# layout) gets its master back, which only adds slack; a moved, added or
+# removed cell, or a net left without wires, fails the stage.
+if {$eco_power_recovery_pct > 0} {
+  set before_swap [cell_state]
+  set unwired [unwired_nets]
+  repair_timing -recover_power $eco_power_recovery_pct \
+    -setup_margin $eco_power_recovery_margin -sequence vt_swap
+  set after_swap [cell_state]
+  if {[lsort [dict keys $after_swap]] ne [lsort [dict keys $before_swap]]} {
+    stage_failed "power recovery added or removed cells"
+  }
+  set swapped 0
+  set restored 0
+  dict for {name state} $after_swap {
+    set old [dict get $before_swap $name]
+    if {$state eq $old} {
+      continue
+    }
+    if {[lrange $state 1 end] ne [lrange $old 1 end]} {
+      stage_failed "power recovery moved $name from $old to $state"
+    }
+    if {[footprint [lindex $state 0]] eq [footprint [lindex $old 0]]} {
+      incr swapped
+    } else {
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $old 0]]
+      incr restored
+    }
+  }
+  if {[unwired_nets] ne $unwired} {
+    stage_failed "power recovery left nets without wires: [lrange [unwired_nets] 0 9]"
+  }
+  report_corners recovery
+  puts "power recovery: $swapped cells moved to a slower threshold voltage in place, $restored other changes taken back"
+}
+
 set antenna_count [check_antennas -report_file $layout_dir/8_eco_antenna.rpt]
 puts "antenna violations: $antenna_count"
 drt::check_drc -output_file $layout_dir/8_eco_check.rpt

@@ -17,3 +17,11 @@ set eco_hold_margin        -0.001
 # Most cells that one round may add before it stops, so that a far miss goes
 # back to the earlier stages and is not patched here
 set eco_cell_limit         400
+
+# Setup slack kept by the power recovery on the routed layout, on a level that
+# makes one (ps): the goal of 30 ps and the 4 ps by which this stage's timer
+# has read below sign-off's (32.0 against 35.8 ps, run 105). The recovery
+# takes back all of its swaps where they would end under this margin, which
+# at 33 and 35 ps it did on run 109's layout (none kept), and at 32 and 34
+# it kept 1,848 and 1,843.
+set eco_power_recovery_margin 34

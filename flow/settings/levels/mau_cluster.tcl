@@ -95,3 +95,8 @@ set late_branch_margin  25
 # sizes down for power, and the slack kept (ps); 0 leaves it out
 set power_recovery_pct    0
 set power_recovery_margin 40
+
+# Share of the paths with setup slack past the routed layout's power recovery
+# margin whose cells move to a slower threshold voltage in place. The base
+# meets its power goals without it.
+set eco_power_recovery_pct 0

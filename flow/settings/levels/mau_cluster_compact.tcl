@@ -135,3 +135,8 @@ set late_branch_margin  25
 # cells.
 set power_recovery_pct    100
 set power_recovery_margin 40
+
+# Share of the paths with setup slack past the routed layout's power recovery
+# margin whose cells move to a slower threshold voltage in place, where the
+# global route stage's recovery, judged on estimated wires, kept 40 ps
+set eco_power_recovery_pct 100
