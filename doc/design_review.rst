@@ -251,11 +251,13 @@ C2    The floorplan check passes 56% alone, so    serious   The check reads the 
                                                                                                         the compact's target fails on outline and
                                                                                                         utilization
 C3    With 6 bumps a rail and no bump column      serious   The compact's limits hold its drop to       Drop estimate of both rails on the compact
-      east of x 175 um, the drop scaled from the            1.84% at 1x. The bumps start at (10.5, 25)  floorplan (the run record's Table 3);
-      base is near 2.0% at 1x, which leaves the             um for five columns, straps over the        sign-off's drop and the own functional and
-      chip 0.5 points; the estimate was of VSS              macros take the banks off the worst list,   shift checks of both rails on the compact
-      alone                                                 and both rails were estimated before the    layout, where VDD still misses (run 105,
-                                                            outline was fixed                           in the pending list)
+      east of x 175 um, the drop scaled from the            1.84% at 1x. The bumps start at (10.5, 25)  floorplan and on routed layouts (the run
+      base is near 2.0% at 1x, which leaves the             um for five columns, straps over the        record's Tables 3 and 3a); sign-off's drop
+      chip 0.5 points; the estimate was of VSS              macros take the banks off the worst list,   (1.28% VDD, 1.55% VSS at 1x, run 112) and
+      alone                                                 and both rails were estimated before the    the own functional and shift checks of
+                                                            outline was fixed. The core's M5 straps     both rails on the compact layout
+                                                            keep the base's 5.4 um pitch, so that rows
+                                                            that end at a macro's halo reach a strap
 C4    The spare reach of 25.4 um was release      moderate  Reach within the spare stage's own 30 um    The spare stage's reach figure on both
       1.4's figure, tighter than the stage's                                                            layouts
       rule of 30 um

@@ -355,9 +355,8 @@ the compact derivative. Its views are in ``views/mau_cluster_compact`` and
 are built in ``build/compact/layout`` (``make LEVEL=mau_cluster_compact
 final``). The first lines of its LEF and Liberty name the outline. It has
 the same ports, port budgets, clocks, modes, test and BIST as the base, and
-this section gives only what differs. Release 1.5's compact is not signed
-off: its VDD drop and its cells' power miss their limits (section 7.4 and
-the release note, section 1.4).
+this section gives only what differs. Release 1.5's compact is signed off
+(run 112).
 
 7.1 Outline and pins
 --------------------
@@ -403,7 +402,7 @@ eight. A mirrored block would lose this pattern.
 Table 9 gives the insertion delay of the compact's timing views against
 release 1.4's. Both clocks' trees change, ``clk``'s by more than 10 ps at
 both corners, so the chip balances its trees to the compact's own views.
-The compact's ``clk`` skew is 47 ps in sign-off's figure (run 105).
+The compact's ``clk`` skew is 35 ps in sign-off's figure (run 112).
 
 Table 9. Insertion delay of the compact's timing views, rising, at the
 smallest input slew (ps)
@@ -411,10 +410,10 @@ smallest input slew (ps)
 =====  ======  ====================  ====================  =============
 Clock  Corner  Release 1.4, min/max  Compact, min/max      Change
 =====  ======  ====================  ====================  =============
-clk    SS      218.7 / 283.3         206.2 / 270.1         -12.5 / -13.2
-clk    FF      131.5 / 180.3         130.3 / 166.8         -1.2 / -13.5
-hclk   SS      91.8 / 99.2           89.3 / 96.9           -2.5 / -2.3
-hclk   FF      53.4 / 58.4           52.3 / 57.1           -1.0 / -1.3
+clk    SS      218.7 / 283.3         198.5 / 271.3         -20.3 / -12.0
+clk    FF      131.5 / 180.3         126.0 / 168.1         -5.5 / -12.2
+hclk   SS      91.8 / 99.2           91.9 / 99.8           +0.1 / +0.6
+hclk   FF      53.4 / 58.4           53.3 / 58.4           -0.1 / +0.0
 =====  ======  ====================  ====================  =============
 
 7.4 Drop
@@ -422,22 +421,21 @@ hclk   FF      53.4 / 58.4           52.3 / 57.1           -1.0 / -1.3
 
 Table 10 gives the drop of both levels over steady traffic. The compact's
 limits hold its drop to 1.84% at its own power, so that it leaves the chip
-at least 0.7 points of the 3%. Its VDD rail reads 1.91% in run 105 and
-leaves the chip 0.61 points; the chip must budget from that figure until
-a compact layout meets the limit.
+at least 0.7 points of the 3%. Its VSS rail reads 1.55% in run 112, 1.94%
+scaled to 1.25 times, and leaves the chip 1.06 points; its VDD rail reads
+1.28% and leaves 1.40 points.
 
 Table 10. Static drop of both levels
 
 ==============================  ==========================  ============================  ==============
-Workload                        Base (run 103)              Compact (run 105)             Source
+Workload                        Base (run 111)              Compact (run 112)             Source
 ==============================  ==========================  ============================  ==============
-functional, at its own power    1.61% VSS, 1.57% VDD        1.91% VDD, 1.64% VSS (103.71  sign-off
+functional, at its own power    1.61% VSS, 1.57% VDD        1.55% VSS, 1.28% VDD (103.45  sign-off
                                 (103.45 mW)                 mW)
-functional, at 1.25 times       2.01%, scaled               2.39% VDD, 2.05% VSS, scaled  sign-off x
+functional, at 1.25 times       2.01%, scaled               1.94% VSS, 1.60% VDD, scaled  sign-off x
                                                                                           1.25
-functional, at 1.25 times       1.61% VDD, 1.41% VSS        2.68% VDD, 2.16% VSS, over    own func-ir
-                                                            the level's 2.3%
-shift, at 1.25 times            0.58% VDD, 0.57% VSS        0.89% VDD, 0.91% VSS          own shift-ir
-share of the 3% left to the     0.99 points                 0.61 points on VDD, 0.95 on   sign-off x
-chip                                                        VSS                           1.25
+functional, at 1.25 times       1.61% VDD, 1.41% VSS        1.82% VSS, 1.45% VDD          own func-ir
+shift, at 1.25 times            0.58% VDD, 0.57% VSS        0.56% VSS, 0.46% VDD          own shift-ir
+share of the 3% left to the     0.99 points                 1.06 points on VSS, 1.40 on   sign-off x
+chip                                                        VDD                           1.25
 ==============================  ==========================  ============================  ==============

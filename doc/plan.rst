@@ -920,8 +920,7 @@ budgets, pin edges and order, layers, bump pitch, Vt and hold budgets,
 spare cells, scan chains and modes. Its die is paid 80 times on the chip.
 Both levels are built from one tree by the same scripts, each reading its
 own settings file (``flow/settings/levels/``), and both go through the
-whole sign-off; in release 1.5 the base passes and the compact misses its
-drop limit on VDD and its cells' power goal (release note, section 1.4).
+whole sign-off, which both pass in release 1.5 (runs 111 and 112).
 The cell keeps the name ``mau_cluster``; the level's build folder is
 ``build/compact`` and its committed views are in
 ``views/mau_cluster_compact``.
@@ -990,7 +989,7 @@ Table 21. Power straps (width at pitch)
 ==========  ==========================  ==========================  ====================
 Layer       Base                        Compact                     Direction
 ==========  ==========================  ==========================  ====================
-M5          0.120 um at 5.4 um          0.120 um at 10.8 um, and    vertical
+M5          0.120 um at 5.4 um          0.120 um at 5.4 um, and     vertical
                                         0.120 um at 2.7 um over
                                         the macros
 M6          0.288 um at 5.4 um          0.288 um at 5.4 um          horizontal
@@ -1004,11 +1003,14 @@ supply bars reach the grid only through the M5 straps over them, held the
 worst drop on the base's grid. Straps over the macros alone at half the
 core's pitch moved the worst drop off them. M7 carries twice the base's
 straps at half its pitch, since a strap wider than 0.64 um breaks the
-deck's M7 width rule. The core's M5 straps stand at
-twice the base's pitch, since their via stacks to the rails cut the
-middle channel's horizontal routing, and those stacks keep M3 and M4 at
-their least width on the routing tracks. M6 keeps its pitch, which the
-instruction memories need: at twice the pitch their drop rose to 2.55%.
+deck's M7 width rule. The core's M5 straps keep the base's pitch, and
+their via stacks to the rails keep M3 and M4 at their least width on the
+routing tracks, which leaves the middle channel's horizontal routing
+enough room. At twice the pitch rows that end at a macro's halo were fed
+from one strap up to 8 um away, and a clock buffer at the end of such rows
+beside bank pair 1's match memory read 1.91% VDD in sign-off (run 105).
+M6 keeps its pitch, which the instruction memories need: at twice the
+pitch their drop rose to 2.55%.
 
 The bumps keep the chip's 50 um grid and 16 um pads, alternating VDD and
 VSS. On the compact die the first bump stands at (10.5, 25) um from the
@@ -1017,11 +1019,13 @@ three rows. Every first bump from x 0 to 10.5 um and y 10.5 to 40.5 um
 lands as much pad on its rail's M9 straps (``scripts/bump_offset.py``),
 and of those the estimate gave the least drop at (10.5, 25) um. The east
 column's VSS bump finds no VSS strap on the die, so VSS has six bumps and
-VDD eight. The drop estimate of the chosen grid read 1.38% VDD and 1.29%
-VSS at 1x, against the level's 1.84%, but sign-off read 1.91% VDD on run
-105's layout, at a cell in the gap between bank pairs 0 and 1: at the
-10.8 um pitch no core M5 strap falls in that gap, and the estimate did not
-show it. An offset of 3.0 um puts a strap in every gap and channel.
+VDD eight. On the floorplan, whose cells the estimate spreads without a
+clock tree, it read 1.38% VDD and 1.29% VSS at 1x with the core's M5 at
+10.8 um, and did not show the clock buffer of run 105. On routed layouts,
+with their sign-off power, it reads 1.10 to 1.13 times sign-off, and it
+read 1.59% VDD and 1.61% VSS with the core's M5 at 5.4 um on run 105's
+layout. Sign-off reads 1.28% VDD and 1.55% VSS at 1x on run 112's layout,
+against the level's 1.84%.
 
 9.4 Clock trees and repair
 --------------------------
@@ -1034,5 +1038,8 @@ routed-layout repair aims at the 30 ps setup goal. On the compact, the
 repair on global routes sizes down the cells of paths with more than 40 ps
 of setup slack for power, and an annealing pass for wire length and
 routing room follows, at four times its usual moves, with the spare cells
-and the clock trees' cells held, made again up to three times while the
-route after it is over.
+and the clock trees' cells held, made up to four times while the route
+after it is over. After detailed routing the routed-layout repair stage
+moves the cells of paths with more than 34 ps of setup slack to a slower
+threshold voltage in place, which keeps every wire: 1,871 cells on run
+112, whose cells draw 18.09 mW against run 109's 18.16 mW without it.

@@ -19,8 +19,7 @@ third. Release 1.4 is release 1.3's RTL for chip integration: the
 bench's workload takes one course in every simulator, two more bench
 rules are checked, and the AHB-Lite slave is placed back at its pins.
 Release 1.5, the current one, builds the same netlist on two levels, the
-base and a compact derivative on a die 13.7% smaller; the base is signed
-off and the compact is not.
+base and a compact derivative on a die 13.7% smaller, both signed off.
 
 1 Release 1.5
 =============
@@ -38,27 +37,26 @@ so the smaller die is paid 80 times. The synthesized netlist equals release
 the compact's limits, which hold its die to 31,820 um2 and its drop to
 1.84% at 1x, so that it leaves the chip at least 0.7 points of the 3%.
 
-``make signoff`` from a clean clone of commit ad220ca, with an empty build
-folder, built both levels. The base ended ``SIGNOFF PASS`` with every goal
-met and its own checks passed (run 103). The compact failed there on the
-deck's M7 width rule (its M7 straps were 1.088 um wide) and on its cells'
-power, 18.58 mW against the goal of 18.29 mW (run 104). Commit 7fc1c8e
-changes its M7 straps and adds power recovery, and ``make signoff-level
-LEVEL=mau_cluster_compact`` from a clean clone of it, with the compact's
-views of commit 3e37ffb, ended ``SIGNOFF FAIL`` with 28 checks passed: its
-VDD drop is 1.91% at 1x against 1.84%, and its cells draw 18.37 mW against
-18.29 mW (run 105). Both stand in ``signoff/pending``, and the compact is
-not signed off. Its own checks, run on the same layout after its sign-off,
-passed but the functional drop, 2.68% VDD at 1.25 times against 2.3%. At that flow the base's layout was built again equal to
-run 103's, DEF and views byte for byte (run 106). The base's release run,
-``signoff run signoff/mau_cluster.toml --release`` at the release commit
-4616ede on run 103's build, ended ``SIGNOFF PASS`` with 31 checks passed
-and all 18 recorded figures equal to ``runs/signoff.csv`` (run 107). At
-that commit ``make check-faults`` made all 20 of its faulty inputs fail as
-they must (11 min), and CI, from a clean clone with an empty ``HOME``,
-passed its 7 steps, both levels' trial flows among them, in 13 min 15 s.
-The compact's release run was not made, since the release bar takes no
-open item.
+``make signoff`` from a clean clone of commit 4a7296f, with an empty build
+folder, built both levels and signed off both. The base ended ``SIGNOFF
+PASS`` with 30 checks passed, every goal met and its own checks passed (run
+111), with run 103's layout byte for byte. The compact ended ``SIGNOFF
+PASS`` with 30 checks passed, every goal met and its own checks passed (run
+112). The release runs, ``signoff run signoff/LEVEL.toml --release`` for
+each level at the release commit on those runs' build, come after this
+note.
+
+The compact's first sign-off runs missed. At commit ad220ca it failed on
+the deck's M7 width rule (its M7 straps were 1.088 um wide) and on its
+cells' power, 18.58 mW against the goal of 18.29 mW (run 104); at commit
+7fc1c8e, with narrower M7 straps and power recovery on global routes, on
+its VDD drop, 1.91% at 1x against 1.84%, and its cells' power, 18.37 mW
+(run 105). The VDD drop sat on a clock buffer at the end of rows that stop
+at a memory's halo, 8 um from the nearest core M5 strap at the compact's
+10.8 um pitch; with the core's M5 straps at the base's 5.4 um it is 1.28%
+VDD and 1.55% VSS (runs 109 and 112). With that grid the cells drew 18.16
+mW (run 109), and the routed-layout repair stage's threshold-voltage swaps
+in place, which change no wire, took them to 18.09 mW (runs 110 and 112).
 Release 1.4 was rebuilt at its release commit 20a9c2b: its DEF equals run
 88's and its LEF and timing views the committed ones, byte for byte.
 
@@ -97,7 +95,9 @@ Table 1 gives what release 1.5 changes against release 1.4.
                         own cells would fill more than 60% of the room left
    compact only         straps over the macros, rail via stacks on the tracks,
                         power recovery and a repeated annealing pass in the
-                        global route stage
+                        global route stage, and threshold-voltage swaps in
+                        place on the routed layout, keeping 34 ps of setup
+                        slack
    ===================  ============================================================
 
 The compact level's floorplan, grid and bumps are given in the plan,
@@ -108,9 +108,8 @@ derivative of the integration drop".
 -----------------------------------
 
 Table 2 compares release 1.4 (run 88) with both levels of release 1.5 (runs
-103 and 105) over the same window of the same course. Power and drop rest
-on the macros' typical-only views and are estimates. The compact's column
-is that of a layout that is not signed off.
+111 and 112) over the same window of the same course. Power and drop rest
+on the macros' typical-only views and are estimates.
 
 .. table:: Table 2. Release 1.4 against both levels of release 1.5
 
@@ -119,62 +118,61 @@ is that of a layout that is not signed off.
    ==================================  ======================  ==================================  ==================================
    die                                 36,847 um2 (227.07 x    36,847 um2                          31,794 um2 (211.03 x 150.66 um)
                                        162.27 um)
-   utilization (sign-off)              55.9%                   55.9%                               65.3%
-   power, total, steady traffic        103.31 mW               103.45 mW                           103.71 mW
-   macros                              85.38 mW                85.43 mW                            85.34 mW
-   cells                               17.93 mW                18.02 mW                            18.37 mW
-   clock (tree and gates)              3.60 mW                 3.70 mW                             3.65 mW
-   sequential cells                    7.02 mW                 7.03 mW                             7.14 mW
-   combinational cells                 7.31 mW                 7.29 mW                             7.58 mW
+   utilization (sign-off)              55.9%                   55.9%                               65.1%
+   power, total, steady traffic        103.31 mW               103.45 mW                           103.45 mW
+   macros                              85.38 mW                85.43 mW                            85.36 mW
+   cells                               17.93 mW                18.02 mW                            18.09 mW
+   clock (tree and gates)              3.60 mW                 3.70 mW                             3.62 mW
+   sequential cells                    7.02 mW                 7.03 mW                             7.11 mW
+   combinational cells                 7.31 mW                 7.29 mW                             7.36 mW
    leakage (in the above)              1.70 mW                 1.70 mW                             1.70 mW
-   drop at 1x, sign-off                1.71% VSS, 1.54% VDD    1.61% VSS, 1.57% VDD                1.64% VSS, 1.91% VDD
-   share of the 3% left to the chip    0.87 points             0.99 points                         0.61 points on VDD, 0.95 on VSS
-   setup at SS, func and bist          +40.2 ps                +41.5 ps (``hdr_out_ready`` to      +35.8 ps (``u_register_block.drop_
-                                                               ``u_collector.hdr_out_data[23]``)   count[3]`` to ``u_register_block.d
-                                                                                                   rop_count[25]``)
-   setup at SS, shift and capture      +142.9 ps               +213.9 ps                           +170.4 ps
-   hold at FF, func and bist           +10.8 ps                +12.2 ps (``g_processor[2].u_proce  +9.7 ps (``hdr_in_data[118]`` to
-                                                               ssor.key_valid`` to ``g_processor[  ``u_distributor.beat0_data[118]``)
-                                                               2].u_processor.req_table_id[5]``)
-   hold at FF, shift and capture       +10.8 ps                +11.9 ps                            +8.2 ps
-   hold at SS, every mode              +38.5 ps                +27.7 ps                            +31.9 ps
-   ``clk`` insertion, SS, min/max      218.7 / 283.3 ps        229.1 / 288.2 ps                    206.2 / 270.1 ps
-   ``clk`` insertion, FF, min/max      131.5 / 180.3 ps        139.2 / 175.4 ps                    130.3 / 166.8 ps
-   ``hclk`` insertion, SS, min/max     91.8 / 99.2 ps          89.9 / 100.1 ps                     89.3 / 96.9 ps
-   ``hclk`` insertion, FF, min/max     53.4 / 58.4 ps          52.7 / 58.8 ps                      52.3 / 57.1 ps
-   clock skew (sign-off)               51 ps                   40 ps                               47 ps
-   hold cells                          3,778 (3.26%)           3,322 (2.83%)                       4,107 (3.54%)
-   SLVT share                          1.08%                   1.71%                               1.75%
-   spares                              1,364 cells, 166.3      1,408 cells, 171.7 um2, reach 26.6  1,474 cells, 179.7 um2, reach 27.8
+   drop at 1x, sign-off                1.71% VSS, 1.54% VDD    1.61% VSS, 1.57% VDD                1.55% VSS, 1.28% VDD
+   share of the 3% left to the chip    0.87 points             0.99 points                         1.06 points (VSS), 1.40 on VDD
+   setup at SS, func and bist          +40.2 ps                +41.5 ps (``hdr_out_ready`` to      +39.6 ps (``g_processor[1].u_proce
+                                                               ``u_collector.hdr_out_data[23]``)   ssor.operand_opcode[8]`` to ``g_pr
+                                                                                                   ocessor[1].u_processor.alu_result[
+                                                                                                   42]``)
+   setup at SS, shift and capture      +142.9 ps               +213.9 ps                           +161.5 ps
+   hold at FF, func and bist           +10.8 ps                +12.2 ps (``g_processor[2].u_proce  +9.3 ps (``u_collector.g_entry[2].
+                                                               ssor.key_valid`` to ``g_processor[  header[248]`` to ``u_collector.g_e
+                                                               2].u_processor.req_table_id[5]``)   ntry[11].header[87]``)
+   hold at FF, shift and capture       +10.8 ps                +11.9 ps                            +9.3 ps
+   hold at SS, every mode              +38.5 ps                +27.7 ps                            +37.7 ps
+   ``clk`` insertion, SS, min/max      218.7 / 283.3 ps        229.1 / 288.2 ps                    198.5 / 271.3 ps
+   ``clk`` insertion, FF, min/max      131.5 / 180.3 ps        139.2 / 175.4 ps                    126.0 / 168.1 ps
+   ``hclk`` insertion, SS, min/max     91.8 / 99.2 ps          89.9 / 100.1 ps                     91.9 / 99.8 ps
+   ``hclk`` insertion, FF, min/max     53.4 / 58.4 ps          52.7 / 58.8 ps                      53.3 / 58.4 ps
+   clock skew (sign-off)               51 ps                   40 ps                               35 ps
+   hold cells                          3,778 (3.26%)           3,322 (2.83%)                       3,594 (3.08%)
+   SLVT share                          1.08%                   1.71%                               0.78%
+   spares                              1,364 cells, 166.3      1,408 cells, 171.7 um2, reach 26.6  1,430 cells, 174.4 um2, reach 27.3
                                        um2, reach 25.4 um      um                                  um
-   standard-cell area                  9,107.0 um2             9,096.9 um2                         9,197.6 um2
-   placed cells, spares included       58,017                  57,810                              58,746
-   wire length                         757,110 um              763,355 um                          763,856 um
-   global route, first / after repair  4 / 0 edges over        2 / 0 edges over                    2 / 3, then 0 after a second
-                                                                                                   annealing pass
+   standard-cell area                  9,107.0 um2             9,096.9 um2                         9,123.3 um2
+   placed cells, spares included       58,017                  57,810                              58,348
+   wire length                         757,110 um              763,355 um                          763,133 um
+   global route, first / after repair  4 / 0 edges over        2 / 0 edges over                    3 / 6, then 1 and 0 after a second
+                                                                                                   and third annealing pass
    ==================================  ======================  ==================================  ==================================
 
 The base's setup margin at SS is +41.5 ps, on the same path class as
 release 1.4's, and its cells draw 18.02 mW, within both goals. Its ``clk``
 tree's first register is 10.4 ps later at SS than release 1.4's, and the
 chip balances its ``clk`` tree to release 1.5's views (integration notes,
-section 1.3). The compact's ``clk`` tree is 12.5 / 13.2 ps earlier at SS than release
-1.4's and its latest register 13.5 ps earlier at FF, and the chip balances
-its trees to the compact's own views (integration notes, section 7). Its
-setup margin is +35.8 ps and its hold margin +8.2 ps at FF. It misses its
-drop limit on VDD and its cells' power goal (section 1.4).
+section 1.3). The compact's ``clk`` tree is 20.3 / 12.0 ps earlier at SS
+than release 1.4's and its latest register 12.2 ps earlier at FF, and the
+chip balances its trees to the compact's own views (integration notes,
+section 7). Its setup margin is +39.6 ps and its hold margin +9.3 ps at
+FF, and its cells draw 18.09 mW against the goal of 18.29 mW.
 
 1.4 Known limitations
 ---------------------
 
-* The compact's VDD drop is 1.91% at 1x against its 1.84%, at a cell in
-  the gap between bank pairs 0 and 1 that no core M5 strap reaches at the
-  compact's 10.8 um pitch (run record "Compact derivative of the
-  integration drop", section 7).
-* The compact's cells draw 18.37 mW against its goal of 18.29 mW, after
-  three attempts (run record, section 6).
-* The compact routes with no overflow only after a second annealing pass
-  after the repair on global routes.
+* The compact routes with no overflow only after the third annealing pass
+  after the repair on global routes (6, 1 and 0 gcell edges over, run
+  112); a fourth is allowed.
+* The routed-layout power recovery takes back all of its swaps where the
+  result would end under its margin, which on run 109's layout it did at
+  33 and 35 ps and not at 32 and 34 ps.
 * What draws the register block, schedule table and table engine, the
   crossbar's registers and the four bank pairs' compare registers to the
   north west was not traced further, and no data-flow region was tried.
@@ -186,8 +184,9 @@ drop limit on VDD and its cells' power goal (section 1.4).
   is shorter than four ``hclk`` cycles.
 * The late-synchronizer runs force nets of the RTL and are not run on
   netlists.
-* Two budgeted power steps of release 1.3 were not made: fewer hold cells
-  on scan paths and a post-route Vt swap.
+* Two budgeted power steps of release 1.3 were not made on the base: fewer
+  hold cells on scan paths and a post-route Vt swap. The compact makes the
+  Vt swap in place on its routed layout.
 
 1.5 Release 1.4
 ---------------

@@ -229,6 +229,56 @@ at (210.5, 75) um finds no VSS strap on the die, so VSS has 6 bumps and VDD
 first bump, where the corners east of x 186 um lie within 25 um of a
 column.
 
+Run 105's VDD miss was traced on its routed layout with its own sign-off
+power, by the estimate on the placed database (``make ir IR_POWER=...
+IR_DB=...``). It read 2.16% VDD and 1.80% VSS, at the cell where sign-off
+read 1.91% and 1.64%: on routed layouts the estimate reads 1.10 to 1.13
+times sign-off, since it gives M8 and M9 the platform's extraction
+resistance where sign-off gives them M7's. The worst cell is
+``clkbuf_2_0__f__012534_``, a BUFx12 of the clock tree's second level that
+draws 18.7 uW, at the east end of rows that stop at the halo of bank pair
+1's match memory, at (54.2, 66.2) um. The nearest core M5 strap, at x 46.5
+um, stands 8 um west, and the rails in between carry that buffer's current
+and their other cells' alone: their voltage falls 3 mV over the last 3.6 um.
+The floorplan estimate, whose cells are spread without a clock tree, had
+no such buffer there.
+
+Table 3a gives grids rebuilt on routed layouts, their wires left as they
+are, with each layout's own sign-off power (the drop alone). Run 104's M7
+straps of 1.088 um at 10.8 um read 2.15% VDD on run 105's layout, and run
+105's straps of 0.544 um at 5.4 um read 1.66% VDD on run 104's, as its own
+grid does there. M7 has no part in the difference between the two runs'
+sign-off figures (1.47% and 1.91% VDD): the tree stage put that buffer
+elsewhere in run 104.
+
+Table 3a. Drop estimate of grids rebuilt on routed compact layouts, 1x
+
+=============================================  ===========  ===========  ===========  ==================================
+Grid                                           Layout       VDD          VSS          Worst place
+=============================================  ===========  ===========  ===========  ==================================
+run 105's (core M5 at 10.8 um, M7 0.544 um     run 105      2.16%        1.80%        the BUFx12 at (54.2, 66.2) um
+at 5.4 um)
+M7 1.088 um at 10.8 um (run 104's)             run 105      2.15%        1.81%        the same
+core M5 at 10.8 um, 5.4 um further east        run 105      2.53%        2.77%        a cell at (75.8, 71.5) um
+core M5 at 5.4 um (chosen)                     run 105      1.59%        1.61%        memories' clock buffers on the
+                                                                                      north edge, (76.2, 148.2) and
+                                                                                      (22.5, 148.0) um
+run 105's                                      run 104      1.66%        1.63%        memories' clock buffers on the
+                                                                                      north edge
+M7 1.088 um at 10.8 um (run 104's)             run 104      1.66%        1.67%        the same
+=============================================  ===========  ===========  ===========  ==================================
+
+With the core's M5 at 5.4 um, the drop is spread over the whole stack: with
+the resistance of one layer taken out at a time, VDD falls from 1.59% to
+1.00% (M7, M9), 1.04% (M8), 1.13% (M5), 1.18% to 1.23% (M1, M2, M6 and
+the via stacks from M2 to M5), and by 0.07 points or less for V1 and V5 to
+V8. The core's M5 straps therefore went back to the base's 5.4 um pitch
+(commit 8736473). The stacks from the rails now keep M3 and M4 on their
+tracks, and run 109, the compact's flow with that grid, routed with no
+overflow after the third annealing pass (6, 1 and 0 edges over after the
+first, second and third). Sign-off's drop and power checks on it read
+1.28% VDD and 1.55% VSS, under the compact's 1.84%, and 18.16 mW.
+
 6 Attempts
 ==========
 
@@ -267,6 +317,15 @@ Run   Change                                            Global route after    Se
       repeated up to three times, late margin 25 ps
 107   recovery keeping 30 ps, late margin 35 ps         3 edges after three   \-           stopped
                                                         passes
+108   run 105's flow, core M5 offset to 3.0 um          0 edges after three   \-           VDD 1.91%, VSS 2.00% at
+                                                        passes                             the memories' clock
+                                                                                           buffers; cells 18.32 mW
+109   run 105's flow, core M5 at 5.4 um                 0 edges after three   \-           VDD 1.28%, VSS 1.55%;
+                                                        passes                             cells 18.16 mW
+110   threshold-voltage swaps in place on the routed    0 edges after three   +39.6 ps     passed but for the
+      layout, keeping 34 ps                             passes                (sign-off)   views not yet committed
+                                                                                           and the pending rows;
+                                                                                           cells 18.09 mW
 ====  ================================================  ====================  ===========  ==========================
 
 Trials on run 100's flow that did not clear the last edges, none of which
@@ -279,6 +338,26 @@ usual effort with the spares held (1 edge) and at four times with the
 clock trees' cells held too (1 edge). The annealing pass with the spares
 free cleared the route, but moved spares by up to 3.35 um, over the
 spare stage's 2 um, and the finish stage stopped.
+
+On run 109's routed layout the routed-layout repair stage's timer read
++58.2 ps at SS, where the global route stage, on estimated wires, had
+ended at +30.2 ps after its power recovery, which keeps 40 ps. Power
+recovery by the timer on the routed layout, keeping 30 ps, sized 3,930
+cells (2,178 down, 285 up, 1,467 to another threshold voltage), and the
+incremental global route of their 9,986 nets then ended 105 gcell edges
+over in the middle channel (the stage stopped). Threshold-voltage swaps
+alone keep each cell's outline and pins in ASAP7, so no wire need change:
+run 110 makes them after detailed routing, keeping 34 ps (the 30 ps goal
+and the 4 ps by which that timer read below sign-off's on run 105). The
+recovery takes all of its swaps back where the result would end under the
+margin, which it did at 33 and 35 ps on run 109's layout and not at 32
+and 34. It swapped 1,871 cells and sized 10 others (a BUFx5 down to a
+BUFx4f, for one), which the stage puts back; in its first form, which
+stopped on any such change, the stage stopped on that BUFx5. The cells'
+power fell from 18.16 to 18.09 mW, the SLVT share is 0.78% (1.75% in run
+105), and setup at SS is +39.6 ps in sign-off. Run 110's whole sign-off
+(commit fc61a0d's flow, before its compact views were committed) failed
+only on the views and on the two pending rows that no longer failed.
 
 7 Results
 =========
@@ -298,52 +377,75 @@ these verdicts:
            fail drop/VDD: 1.9147 % (at most 1.84), 13.4 mV at _052500_ (54.243, 66.15)
            fail cell_power_held_mw: 18.366 (at most 18.29)
 
-The base's own checks all passed on run 103's layout. On run 105's compact
-layout, run after its sign-off, every own check passed but the functional
-drop (2.68% VDD at 1.25 times against the level's 2.3%). Run 106, the base's flow at commit
-7fc1c8e, gave run 103's DEF and views byte for byte. Table 5 compares both
-levels with release 1.4 over the same window of the same course.
+On run 105's compact layout, run after its sign-off, every own check passed
+but the functional drop (2.68% VDD at 1.25 times against the level's
+2.3%). Run 106, the base's flow at commit 7fc1c8e, gave run 103's DEF and
+views byte for byte.
 
-Table 5. Release 1.4 (run 88) against both levels (runs 103 and 105)
+``make signoff`` from a clean checkout of commit 4a7296f, with an empty
+build folder, which carries the core's M5 straps at 5.4 um and the
+threshold-voltage swaps in place on the compact (section 6), built both
+levels in 44 min 22 s (runs 111 and 112):
+
+.. code-block:: text
+
+   SIGNOFF PASS mau_cluster: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS mau_cluster_compact: 30 passed; not applicable: frozen, antenna, levels, record
+           drop/VDD: 1.2806 % (at most 1.84), 8.96 mV at clkbuf_3_3_0__012540_ (49.14, 134.73)
+           drop/VSS: 1.5503 % (at most 1.84), 10.9 mV at macro_clock_buffer_g_bank_pair_0__u_bank_pair_u_match_u_ram (22.464, 147.96)
+           setup_slack_ns: 0.039614 (at least 0.03)
+           cell_power_held_mw: 18.091 (at most 18.29)
+
+The own checks passed on both layouts after their sign-off. On the
+compact: scan-sim (11,422 flops on 16 chains of 695 to 725), reset X
+check, BIST 13 of 13, SLVT 0.78%, hold buffers 3.08%, the functional drop
+1.45% VDD and 1.82% VSS and the shift drop 0.46% VDD and 0.56% VSS at 1.25
+times against 2.3%, and the power window. Run 111's base layout is run
+103's, DEF and views byte for byte, and its figures are run 103's; run
+112's compact layout is run 110's, DEF byte for byte. Table 5 compares
+both levels with release 1.4 over the same window of the same course.
+
+Table 5. Release 1.4 (run 88) against both levels (runs 111 and 112)
 
 ==================================  ======================  ==================================  ==================================
 Figure                              Release 1.4             Release 1.5, base                   Release 1.5, compact
 ==================================  ======================  ==================================  ==================================
 die                                 36,847 um2 (227.07 x    36,847 um2                          31,794 um2 (211.03 x 150.66 um)
                                     162.27 um)
-utilization (sign-off)              55.9%                   55.9%                               65.3%
-power, total, steady traffic        103.31 mW               103.45 mW                           103.71 mW
-macros                              85.38 mW                85.43 mW                            85.34 mW
-cells                               17.93 mW                18.02 mW                            18.37 mW
-clock (tree and gates)              3.60 mW                 3.70 mW                             3.65 mW
-sequential cells                    7.02 mW                 7.03 mW                             7.14 mW
-combinational cells                 7.31 mW                 7.29 mW                             7.58 mW
+utilization (sign-off)              55.9%                   55.9%                               65.1%
+power, total, steady traffic        103.31 mW               103.45 mW                           103.45 mW
+macros                              85.38 mW                85.43 mW                            85.36 mW
+cells                               17.93 mW                18.02 mW                            18.09 mW
+clock (tree and gates)              3.60 mW                 3.70 mW                             3.62 mW
+sequential cells                    7.02 mW                 7.03 mW                             7.11 mW
+combinational cells                 7.31 mW                 7.29 mW                             7.36 mW
 leakage (in the above)              1.70 mW                 1.70 mW                             1.70 mW
-drop at 1x, sign-off                1.71% VSS, 1.54% VDD    1.61% VSS, 1.57% VDD                1.64% VSS, 1.91% VDD
-share of the 3% left to the chip    0.87 points             0.99 points                         0.61 points on VDD, 0.95 on VSS
-setup at SS, func and bist          +40.2 ps                +41.5 ps (``hdr_out_ready`` to      +35.8 ps (``u_register_block.drop_
-                                                            ``u_collector.hdr_out_data[23]``)   count[3]`` to ``u_register_block.d
-                                                                                                rop_count[25]``)
-setup at SS, shift and capture      +142.9 ps               +213.9 ps                           +170.4 ps
-hold at FF, func and bist           +10.8 ps                +12.2 ps (``g_processor[2].u_proce  +9.7 ps (``hdr_in_data[118]`` to
-                                                            ssor.key_valid`` to ``g_processor[  ``u_distributor.beat0_data[118]``)
-                                                            2].u_processor.req_table_id[5]``)
-hold at FF, shift and capture       +10.8 ps                +11.9 ps                            +8.2 ps
-hold at SS, every mode              +38.5 ps                +27.7 ps                            +31.9 ps
-``clk`` insertion, SS, min/max      218.7 / 283.3 ps        229.1 / 288.2 ps                    206.2 / 270.1 ps
-``clk`` insertion, FF, min/max      131.5 / 180.3 ps        139.2 / 175.4 ps                    130.3 / 166.8 ps
-``hclk`` insertion, SS, min/max     91.8 / 99.2 ps          89.9 / 100.1 ps                     89.3 / 96.9 ps
-``hclk`` insertion, FF, min/max     53.4 / 58.4 ps          52.7 / 58.8 ps                      52.3 / 57.1 ps
-clock skew (sign-off)               51 ps                   40 ps                               47 ps
-hold cells                          3,778 (3.26%)           3,322 (2.83%)                       4,107 (3.54%)
-SLVT share                          1.08%                   1.71%                               1.75%
-spares                              1,364 cells, 166.3      1,408 cells, 171.7 um2, reach 26.6  1,474 cells, 179.7 um2, reach 27.8
+drop at 1x, sign-off                1.71% VSS, 1.54% VDD    1.61% VSS, 1.57% VDD                1.55% VSS, 1.28% VDD
+share of the 3% left to the chip    0.87 points             0.99 points                         1.06 points (VSS), 1.40 on VDD
+setup at SS, func and bist          +40.2 ps                +41.5 ps (``hdr_out_ready`` to      +39.6 ps (``g_processor[1].u_proce
+                                                            ``u_collector.hdr_out_data[23]``)   ssor.operand_opcode[8]`` to ``g_pr
+                                                                                                ocessor[1].u_processor.alu_result[
+                                                                                                42]``)
+setup at SS, shift and capture      +142.9 ps               +213.9 ps                           +161.5 ps
+hold at FF, func and bist           +10.8 ps                +12.2 ps (``g_processor[2].u_proce  +9.3 ps (``u_collector.g_entry[2].
+                                                            ssor.key_valid`` to ``g_processor[  header[248]`` to ``u_collector.g_e
+                                                            2].u_processor.req_table_id[5]``)   ntry[11].header[87]``)
+hold at FF, shift and capture       +10.8 ps                +11.9 ps                            +9.3 ps
+hold at SS, every mode              +38.5 ps                +27.7 ps                            +37.7 ps
+``clk`` insertion, SS, min/max      218.7 / 283.3 ps        229.1 / 288.2 ps                    198.5 / 271.3 ps
+``clk`` insertion, FF, min/max      131.5 / 180.3 ps        139.2 / 175.4 ps                    126.0 / 168.1 ps
+``hclk`` insertion, SS, min/max     91.8 / 99.2 ps          89.9 / 100.1 ps                     91.9 / 99.8 ps
+``hclk`` insertion, FF, min/max     53.4 / 58.4 ps          52.7 / 58.8 ps                      53.3 / 58.4 ps
+clock skew (sign-off)               51 ps                   40 ps                               35 ps
+hold cells                          3,778 (3.26%)           3,322 (2.83%)                       3,594 (3.08%)
+SLVT share                          1.08%                   1.71%                               0.78%
+spares                              1,364 cells, 166.3      1,408 cells, 171.7 um2, reach 26.6  1,430 cells, 174.4 um2, reach 27.3
                                     um2, reach 25.4 um      um                                  um
-standard-cell area                  9,107.0 um2             9,096.9 um2                         9,197.6 um2
-placed cells, spares included       58,017                  57,810                              58,746
-wire length                         757,110 um              763,355 um                          763,856 um
-global route, first / after repair  4 / 0 edges over        2 / 0 edges over                    2 / 3, then 0 after a second
-                                                                                                annealing pass
+standard-cell area                  9,107.0 um2             9,096.9 um2                         9,123.3 um2
+placed cells, spares included       58,017                  57,810                              58,348
+wire length                         757,110 um              763,355 um                          763,133 um
+global route, first / after repair  4 / 0 edges over        2 / 0 edges over                    3 / 6, then 1 and 0 after a second
+                                                                                                and third annealing pass
 ==================================  ======================  ==================================  ==================================
 
 The base keeps every release 1.4 target: ``hclk`` at most 112.2 / 119.2 ps
@@ -353,72 +455,54 @@ release 1.4's, setup at SS of +41.5 ps and cells' power within both goals.
 Against release 1.4 its ``clk`` tree's first register is 10.4 ps later at
 SS, which the integration notes publish.
 
-The compact meets its die, utilization, timing, insertion-delay, spare,
-hold-buffer, SLVT, scan, routing and function targets. Its ``clk`` tree is
-12.5 / 13.2 ps earlier at SS and 13.5 ps earlier at its latest register at
-FF than release 1.4's, and its skew is 47 ps. Two targets are missed.
-
-* Its VDD drop is 1.91% at 1x against 1.84%, at a cell in the gap between
-  bank pairs 0 and 1, at (54.2, 66.2) um. At the compact's 10.8 um pitch
-  the core's M5 straps fall at x 46.5 and 57.3 um, just over the two
-  banks, so no strap reaches that gap's rails. Run 104, with M7 straps of
-  1.088 um at 10.8 um, read 1.47% VDD and 1.64% VSS; run 105's M7 straps
-  of 0.544 um at 5.4 um carry the same metal and read 1.91% VDD. The
-  floorplan estimate read both grids alike (1.38% VDD), so it missed the
-  gap.
-* Its cells draw 18.37 mW against 18.29 mW: 0.29 mW more in logic and
-  0.11 mW more in sequential cells than the base, with 785 more hold cells
-  (4,107 against 3,322). Run 104 drew 18.58 mW.
+The compact meets every target. Its ``clk`` tree is 20.3 / 12.0 ps earlier
+at SS and 12.2 ps earlier at its latest register at FF than release
+1.4's, and its skew is 35 ps. Its drop is 1.55% VSS and 1.28% VDD at 1x,
+which leaves the chip 1.06 points of the 3% at 1.25 times; the worst VSS
+pin is bank pair 0's match memory's clock buffer, a BUFx16f on the north
+edge that draws 24.3 uW, and the worst VDD pin a clock buffer at (49.1,
+134.7) um. Its cells draw 18.09 mW: 0.07 mW more than the base, 0.09 mW
+more in logic and 0.08 mW more in sequential cells, 0.08 mW less in the
+clock tree and gates. Its hold cells are 3,594 (3.08%), 485 of them added
+on global routes against 681 in run 105, and its SLVT share 0.78%, after
+1,871 threshold-voltage swaps in place.
 
 Table 6 gives the cells' power by unit over the power window
-(``scripts/power_by_unit.py`` on each run's per-instance file; the base's
-from its release run 107, which gave the same figures as run 103).
+(``scripts/power_by_unit.py`` on each run's per-instance file).
 
-Table 6. Cells' power by unit, base (run 107) and compact (run 105)
+Table 6. Cells' power by unit, base (run 111) and compact (run 112)
 
 ==============================================  ============  ============
 Unit, cells' power (mW)                         Base          Compact
 ==============================================  ============  ============
-clock tree                                      3.33          3.30
-collector                                       2.64          2.59
-processors 0 to 4                               8.10          8.16
-distributor                                     1.13          1.22
-match crossbar                                  0.46          0.54
+clock tree                                      3.33          3.26
+collector                                       2.64          2.52
+processors 0 to 4                               8.10          8.12
+distributor                                     1.13          1.19
+match crossbar                                  0.46          0.52
 bank pairs 0 to 3                               1.34          1.44
-hold cells                                      0.32          0.39
-port buffers                                    0.28          0.27
-table engine, register block, schedule table    0.13          0.18
-clock and reset, AHB-Lite slave, BIST           0.24          0.23
-top level                                       0.05          0.06
-cells in all                                    18.02         18.37
+hold cells                                      0.32          0.32
+port buffers                                    0.28          0.26
+table engine, register block, schedule table    0.13          0.16
+clock and reset, AHB-Lite slave, BIST           0.24          0.24
+top level                                       0.05          0.07
+cells in all                                    18.02         18.09
 ==============================================  ============  ============
 
-Both misses are listed in ``signoff/pending``, with the own functional
-drop check. The base's release run at the release commit 4616ede on run
-103's build ended ``SIGNOFF PASS`` with 31 checks and 18 of 18 recorded
-figures (run 107). The compact's release run was not made, since the
-release bar takes no open item. At 4616ede ``make check-faults`` made all
-20 faulty inputs fail as they must, and CI passed its 7 steps in 13 min
-15 s.
+``signoff/pending`` lists nothing. The release runs, ``signoff run
+signoff/LEVEL.toml --release`` for each level at the release commit on
+these runs' build, come after this record.
 
 8 Not checked
 =============
 
-* A compact layout that meets the drop. With the core's M5 straps offset
-  to 3.0 um, which puts a strap in every gap and channel, run 108 (the
-  flow of run 105, then sign-off's drop, power and DRC alone) routed with
-  no overflow after three routes and read 1.91% VDD and 2.00% VSS, now at
-  match bank 1's SRAM clock buffer on the north edge and a clock leaf
-  buffer at (183.5, 65.9) um, with the cells at 18.32 mW. The grids of
-  runs 104 and 105 differ only in M7 (1.088 um at 10.8 um against 0.544 um
-  at 5.4 um) and read 1.47% and 1.91% VDD, so M7's part in the drop, which
-  the estimate did not show, is the next thing to trace.
 * What draws the register block, schedule table and table engine, the
   crossbar's registers and the four pairs' compare registers to the north
   west, on both outlines, and a data-flow region for them.
 * Release 1.3's drop map, cell by cell, against release 1.4's.
 * The power and slew of the setup-margin trials of section 1, which did
   not reach sign-off.
-* A compact layout that passes the own functional drop check: it read
-  2.68% VDD and 2.16% VSS at 1.25 times against the level's 2.3% (run 105),
-  and the shift check 0.89% and 0.91%.
+* The power recovery on the routed layout with resizing, whose reroute
+  ended 105 gcell edges over in its incremental global route, against a
+  full route again after it.
+* Fewer hold cells on scan paths through the tree and the chain order.

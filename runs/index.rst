@@ -144,13 +144,22 @@ checks passed, and its layout is run 93's byte for byte; the compact ends
 ``SIGNOFF FAIL`` on the deck's M7 width rule (36 markers) and on its cells'
 power. Run 105 is ``make signoff-level LEVEL=mau_cluster_compact`` from a
 clean checkout of commit 7fc1c8e with the views of commit 3e37ffb, which
-ends ``SIGNOFF PASS`` with every goal met and the own checks passed, and
-run 106 the base's flow at commit 7fc1c8e, whose DEF and views equal run
+ends ``SIGNOFF FAIL`` on its VDD drop (1.91%) and its cells' power (18.37
+mW), and whose own functional drop check fails (2.68% VDD at 1.25 times);
+run 106 is the base's flow at commit 7fc1c8e, whose DEF and views equal run
 103's. Run 107 is the base's release run at the release commit 4616ede on run
 103's build, which passes; the compact's was not made, since the release
 bar takes no open item. Run 108 is the compact's flow at commit 72115f9
 with the core's M5 straps offset to 3.0 um, and sign-off's drop, power and
-DRC checks alone on it. Run 104's DRC column gives the deck's markers.
+DRC checks alone on it. Run 109 is the compact's flow with the core's M5
+straps at 5.4 um, with sign-off's power and drop checks alone on it, and
+run 110 the same with threshold-voltage swaps in place on the routed
+layout, with the whole sign-off command, which fails only on the compact
+views, not yet committed, and on two pending rows that no longer fail.
+Runs 111 and 112 are ``make signoff`` from a clean checkout of commit
+4a7296f: both levels end ``SIGNOFF PASS`` with every goal met and pass
+their own checks; run 111's layout is run 103's and run 112's is run
+110's, byte for byte. Run 104's DRC column gives the deck's markers.
 
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
 on, with the functional SDC, in 177 s; it stops only on the scan group
@@ -276,6 +285,10 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 106    base at 7fc1c8e             final         +0.044    0        +0.013  2, 0      0      \-          compact_derivative
 107    run 103 at 4616ede          release       +0.041    0        +0.012  \-        0      9,097       compact_derivative
 108    compact, core M5 at 3.0 um  drop, power   \-        \-       \-      2, 0      0      \-          compact_derivative
+109    compact, core M5 at 5.4 um  power, ir     +0.058    0        +0.010  3, 0      0      \-          compact_derivative
+110    compact, Vt swaps in place  sign-off      +0.040    0        +0.009  3, 0      0      9,123       compact_derivative
+111    base at 4a7296f             sign-off      +0.041    0        +0.012  2, 0      0      9,097       compact_derivative
+112    compact at 4a7296f          sign-off      +0.040    0        +0.009  3, 0      0      9,123       compact_derivative
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

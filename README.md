@@ -14,34 +14,31 @@ Release 1.5 is the current one: release 1.4's netlist, bench and targets
 built from one tree on two levels, the base `mau_cluster` on release 1.4's
 outline and the compact derivative `mau_cluster_compact` on a 1.4:1
 outline at 65% utilization with a die of 31,794 um2, 13.7% smaller. The
-cell is named `mau_cluster` on both. The base is signed off; the compact
-is not, with two items open (below).
+cell is named `mau_cluster` on both, and both levels are signed off.
 
 | Base, 227.07 x 162.27 um | Compact, 211.03 x 150.66 um |
 |---|---|
 | ![Base layout, cells and macros](doc/mau_cluster_layout.png) | ![Compact layout, cells and macros](doc/mau_cluster_compact_layout.png) |
 
-**Release 1.5: the base signed off, the compact open.** `make signoff`
-from a clean clone of commit ad220ca, with an empty build folder,
-synthesized the sources once, built both layouts to GDS and their views,
-and ran the whole sign-off command and the own checks. `mau_cluster` ended
-`SIGNOFF PASS` with 30 checks passed and every goal met, and its own
-checks passed (run 103). The compact failed there on the deck's M7 width
-rule and on its cells' power (run 104). Commit 7fc1c8e changes its M7
-straps and adds power recovery, and `make signoff-level LEVEL=mau_cluster_compact` from
-a clean clone of it, with the compact views of commit 3e37ffb, ended
-`SIGNOFF FAIL` with 28 checks passed (run 105): the VDD drop is 1.91% at
-1x against the compact's 1.84%, and its cells draw 18.37 mW against its
-goal of 18.29 mW. Both stand in `signoff/pending` with their attempts, and
-the compact is not signed off. At that flow the base's layout came out
-equal to run 103's, DEF and views byte for byte (run 106). The base's
-release run, `signoff run signoff/mau_cluster.toml --release` at the
-release commit 4616ede on run 103's build, ended `SIGNOFF PASS` with 31
-checks passed, nothing open for the base and all 18 recorded figures equal
-to `runs/signoff.csv` (run 107). At that commit `make check-faults` made
-all 20 of its faulty inputs fail as they must, and CI, from a clean clone
-with an empty `HOME`, passed its 7 steps in 13 min 15 s. The compact's
-release run was not made, since the release bar takes no open item. Release 1.4's flow left
+**Release 1.5: both levels signed off.** `make signoff` from a clean
+clone of commit 4a7296f, with an empty build folder, synthesized the
+sources once, built both layouts to GDS and their views, and ran the whole
+sign-off command and the own checks on each. `mau_cluster` ended `SIGNOFF
+PASS` with 30 checks passed and every goal met, and its own checks passed
+(run 111); its DEF and views are run 103's byte for byte. `mau_cluster_compact`
+ended `SIGNOFF PASS` with 30 checks passed and every goal met, and its own
+checks passed (run 112). Its first sign-off runs had missed: on the deck's
+M7 width rule and its cells' power at commit ad220ca (run 104), and on its
+VDD drop (1.91% at 1x against 1.84%) and cells' power (18.37 mW against
+18.29 mW) at commit 7fc1c8e (run 105). The VDD miss was a clock buffer at
+the end of rows that stop at a memory's halo, 8 um from the nearest core
+M5 strap at the compact's 10.8 um pitch; at the base's 5.4 um the drop is
+1.28% VDD and 1.55% VSS. On routed wires the global route stage's
+recovery had left 58 ps of setup slack where it kept 40, and the
+routed-layout repair stage now moves cells with slack past 34 ps to a
+slower threshold voltage in place, which changes no wire: the compact's
+cells draw 18.09 mW. The release runs are recorded in `doc/release.rst`
+and `runs/compact_derivative.rst`. Release 1.4's flow left
 four things open on the base, and each was traced there first: the setup
 margin fell because a placement change moved the collector's cone and the
 repairs, which aimed at 5 to 10 ps, sized its gates to RVT (the routed
@@ -53,7 +50,7 @@ clock branch is sized up where it arrives more than 25 ps after the mean.
 The base's layout therefore changed, and it meets every release 1.4 target
 again with its LEF byte-equal to release 1.4's. Release 1.4's worst drop
 sat on the clock buffer of bank pair 2's match memory at the north edge, a
-BUFx16f where release 1.3 had a BUFx8; on run 103 it is a BUFx8 again and
+BUFx16f where release 1.3 had a BUFx8; on run 111 it is a BUFx8 again and
 the base's drop is 1.61% against 1.71%. The record is
 `runs/compact_derivative.rst`, and the release note, with both levels
 against release 1.4, is `doc/release.rst`.
@@ -85,83 +82,83 @@ between those pairs were not run.
 
 ## Targets and results
 
-Figures come from runs 103 (commit ad220ca, `make signoff` from a clean
-checkout) and 105 (commit 7fc1c8e, `make signoff-level` for the compact
-from a clean checkout), from sign-off's report or, where
-the source says so, from the project's own checks on the same layout. The
-run table and the records are in `runs/`, and the recorded figures of both
-levels in `runs/signoff.csv`. Figures that pass through the SRAMs rest on
-their typical-only Liberty, derated by 10%, and are estimates, as are all
-power and drop figures.
+Figures come from runs 111 and 112 (commit 4a7296f, `make signoff` from a
+clean checkout, both levels), from sign-off's report or, where the source
+says so, from the project's own checks on the same layout. Run 111's base
+layout is run 103's byte for byte, and gives its figures. The run table
+and the records are in `runs/`, and the recorded figures of both levels in
+`runs/signoff.csv`. Figures that pass through the SRAMs rest on their
+typical-only Liberty, derated by 10%, and are estimates, as are all power
+and drop figures.
 
-### Base level, `mau_cluster` (run 103)
+### Base level, `mau_cluster` (run 111)
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 0.833 ns (1.2 GHz) in func and bist; 1.0 GHz from the tester in shift and capture | +0.041 ns func and bist (`hdr_out_ready` into the collector's `hdr_out_data[23]`), +0.214 ns shift and capture; `period_ns` 0.833 against the goal of 0.8334 | sign-off run 103 | met |
-| Setup margin kept | at least +30 ps at SS in every mode (goal) | +41.5 ps (release 1.4: +40.2 ps, run 88; release 1.3: +74.0 ps, run 61) | sign-off run 103 (goal) | met |
-| Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.012 ns in every mode (FF); +0.028 ns at SS | sign-off run 103 | met |
-| `hclk` insertion delay | within 10 ps of release 1.2 or lower: at most 112.2 / 119.2 ps at SS, 71.2 / 75.3 ps at FF | 89.9 / 100.1 ps at SS, 52.7 / 58.8 ps at FF | timing views of run 103, `scripts/tree_insertion.py` | met |
-| `clk` insertion delay | within 10 ps of release 1.3: 224.8 / 285.3 ps at SS, 132.1 / 171.8 ps at FF | 229.1 / 288.2 ps at SS (+4.3 / +2.9), 139.2 / 175.4 ps at FF (+7.1 / +3.6); against release 1.4 +10.4 / +4.8 ps at SS, +7.6 / -4.9 ps at FF | timing views of run 103 | met |
+| Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 0.833 ns (1.2 GHz) in func and bist; 1.0 GHz from the tester in shift and capture | +0.041 ns func and bist (`hdr_out_ready` into the collector's `hdr_out_data[23]`), +0.214 ns shift and capture; `period_ns` 0.833 against the goal of 0.8334 | sign-off run 111 | met |
+| Setup margin kept | at least +30 ps at SS in every mode (goal) | +41.5 ps (release 1.4: +40.2 ps, run 88; release 1.3: +74.0 ps, run 61) | sign-off run 111 (goal) | met |
+| Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.012 ns in every mode (FF); +0.028 ns at SS | sign-off run 111 | met |
+| `hclk` insertion delay | within 10 ps of release 1.2 or lower: at most 112.2 / 119.2 ps at SS, 71.2 / 75.3 ps at FF | 89.9 / 100.1 ps at SS, 52.7 / 58.8 ps at FF | timing views of run 111, `scripts/tree_insertion.py` | met |
+| `clk` insertion delay | within 10 ps of release 1.3: 224.8 / 285.3 ps at SS, 132.1 / 171.8 ps at FF | 229.1 / 288.2 ps at SS (+4.3 / +2.9), 139.2 / 175.4 ps at FF (+7.1 / +3.6); against release 1.4 +10.4 / +4.8 ps at SS, +7.6 / -4.9 ps at FF | timing views of run 111 | met |
 | Late synchronizers | register, interrupt and handshake protocol hold with each synchronizer one edge late | 84 of 84 runs, 7 synchronizers | `make late-sync`, commit 30ee873 | met on the RTL; netlists not run |
-| Cells' power over steady traffic | at most 85% of release 1.2's 27.49 mW, 23.36 mW, and at most 2% above release 1.3's 18.03 mW, 18.38 mW (goals) | 18.02 mW; block 103.45 mW, macros 85.43 mW | sign-off run 103; baselines runs 65 and 66 | met |
-| Fabric clock | 250 MHz, asynchronous | timed in every mode; crossings check 15 of 15 | sign-off run 103 | met |
-| Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 103 | met |
-| Scan chains | 16, balanced within 5% | 695 to 725 flops on a chain (4.3%) | own scan-sim, run 103 | met |
-| Port budgets and drivers | specification's limits, in ns | sdc and constrained checks pass | sign-off run 103 | met |
-| Outline | 1.4:1, die at most 36,847 um2 | die 227.07 x 162.27 um (1.399:1), 36,847 um2 | sign-off run 103 (goal) | met, fixed at RTL freeze |
-| Utilization | 56% within 2 points | 55.9% (sign-off) | sign-off run 103 | met |
-| Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south; every signal pin at release 1.2's position, LEF byte-equal to release 1.4's | LEF check of the views, run 103 | met |
-| Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7 | sign-off run 103 | met |
-| Global route overflow | none before detailed routing | 0 gcell edges after the route that follows repair (2 after the first, which only feeds repair) | global route stage, run 103 | met |
-| Spare cells | 1 to 2% of cell area, every logic cell within the spare stage's reach of 30 um | 64 islands, 1,408 cells, 171.7 um2 (1.89% of 9,096.9 um2); every logic cell within 26.6 um of an island | spare stage, run 103 | met |
-| SLVT share | at most 35% of cells | 1.71% (987 of 57,810) | own vt-share, run 103 | met |
-| Hold buffers | under 8% of cell area, all modes | 2.83% (3,322 cells, 257.1 of 9,096.9 um2) | own hold-buffers, run 103 | met |
-| Static drop, functional workload | 3% at 1.25x | sign-off 1.61% VSS, 1.57% VDD at 1x (103.45 mW, steady traffic), 2.01% scaled to 1.25x, 0.99 points left to the chip; own check 1.61% VDD, 1.41% VSS at 1.25x | sign-off and own func-ir, run 103 | met |
-| Static drop, shift | 3% at 1.25x | 0.58% VDD, 0.57% VSS | own shift-ir, run 103 | met |
-| Power window | steady traffic alone, one course | one course on the RTL and the final netlist, steady traffic throughout 10,450 to 12,250 ns | own power-window, run 103 | met |
-| Throughput | 2.0 cycles a packet (600 Mpackets/s at 1.2 GHz) | 2.0 | sign-off run 103 (bench workload run) | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items (12 runs); 99.7% and 99.0%; every mutant of both draws caught | sign-off run 103 | met |
+| Cells' power over steady traffic | at most 85% of release 1.2's 27.49 mW, 23.36 mW, and at most 2% above release 1.3's 18.03 mW, 18.38 mW (goals) | 18.02 mW; block 103.45 mW, macros 85.43 mW | sign-off run 111; baselines runs 65 and 66 | met |
+| Fabric clock | 250 MHz, asynchronous | timed in every mode; crossings check 15 of 15 | sign-off run 111 | met |
+| Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 111 | met |
+| Scan chains | 16, balanced within 5% | 695 to 725 flops on a chain (4.3%) | own scan-sim, run 111 | met |
+| Port budgets and drivers | specification's limits, in ns | sdc and constrained checks pass | sign-off run 111 | met |
+| Outline | 1.4:1, die at most 36,847 um2 | die 227.07 x 162.27 um (1.399:1), 36,847 um2 | sign-off run 111 (goal) | met, fixed at RTL freeze |
+| Utilization | 56% within 2 points | 55.9% (sign-off) | sign-off run 111 | met |
+| Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south; every signal pin at release 1.2's position, LEF byte-equal to release 1.4's | LEF check of the views, run 111 | met |
+| Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7 | sign-off run 111 | met |
+| Global route overflow | none before detailed routing | 0 gcell edges after the route that follows repair (2 after the first, which only feeds repair) | global route stage, run 111 | met |
+| Spare cells | 1 to 2% of cell area, every logic cell within the spare stage's reach of 30 um | 64 islands, 1,408 cells, 171.7 um2 (1.89% of 9,096.9 um2); every logic cell within 26.6 um of an island | spare stage, run 111 | met |
+| SLVT share | at most 35% of cells | 1.71% (987 of 57,810) | own vt-share, run 111 | met |
+| Hold buffers | under 8% of cell area, all modes | 2.83% (3,322 cells, 257.1 of 9,096.9 um2) | own hold-buffers, run 111 | met |
+| Static drop, functional workload | 3% at 1.25x | sign-off 1.61% VSS, 1.57% VDD at 1x (103.45 mW, steady traffic), 2.01% scaled to 1.25x, 0.99 points left to the chip; own check 1.61% VDD, 1.41% VSS at 1.25x | sign-off and own func-ir, run 111 | met |
+| Static drop, shift | 3% at 1.25x | 0.58% VDD, 0.57% VSS | own shift-ir, run 111 | met |
+| Power window | steady traffic alone, one course | one course on the RTL and the final netlist, steady traffic throughout 10,450 to 12,250 ns | own power-window, run 111 | met |
+| Throughput | 2.0 cycles a packet (600 Mpackets/s at 1.2 GHz) | 2.0 | sign-off run 111 (bench workload run) | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items (12 runs); 99.7% and 99.0%; every mutant of both draws caught | sign-off run 111 | met |
 | Bench at other clock ratios | every run at clk 0.80 to 1.0 ns and hclk 3.9 to 4.1 ns | 135 of 135 runs at nine pairs of periods | `make bench-ratios`, commit ce50811 | met at the pairs run |
-| Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 103 | met |
-| Memory BIST | passes on the final netlist | 13 of 13 macros | own bist-sim, run 103 | met |
-| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off) | sign-off run 103 | met |
-| DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 103 | met |
-| LVS | clean | pass | sign-off run 103 | met |
-| Structure | no latch, loop or unlisted unread input | 7 of 7 | sign-off run 103 | met |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | committed LEF and Liberty equal the rebuilt ones | sign-off run 103 (rebuilt) | met |
-| Size | about 50,000 cells | 47,815 synthesized (sign-off's count), 57,810 placed, spares included | sign-off run 103 | five processors, see the plan |
+| Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 111 | met |
+| Memory BIST | passes on the final netlist | 13 of 13 macros | own bist-sim, run 111 | met |
+| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off) | sign-off run 111 | met |
+| DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 111 | met |
+| LVS | clean | pass | sign-off run 111 | met |
+| Structure | no latch, loop or unlisted unread input | 7 of 7 | sign-off run 111 | met |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | committed LEF and Liberty equal the rebuilt ones | sign-off run 111 (rebuilt) | met |
+| Size | about 50,000 cells | 47,815 synthesized (sign-off's count), 57,810 placed, spares included | sign-off run 111 | five processors, see the plan |
 
-### Compact level, `mau_cluster_compact` (run 105)
+### Compact level, `mau_cluster_compact` (run 112)
 
 The compact level keeps every target of the base, with its own outline and
 drop limits (`signoff/mau_cluster_compact.limits.toml`) and its own goals.
-Run 105's sign-off ended `SIGNOFF FAIL` on the two items marked missed; the
-own checks ran on the same layout after it.
+Run 112's sign-off ended `SIGNOFF PASS`; the own checks ran on the same
+layout after it.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS | 0.833 ns in func and bist (goal 0.8334); 1.0 GHz from the tester in shift and capture | +0.036 ns func and bist (`u_register_block.drop_count[3]` to `drop_count[25]`), +0.170 ns shift and capture | sign-off run 105 | met |
-| Setup margin kept | at least +30 ps at SS in every mode (goal) | +35.8 ps | sign-off run 105 (goal) | met |
-| Hold, all modes | slack >= 0 at FF and SS | +0.008 ns at FF (`hdr_in_data[118]` into the distributor), +0.032 ns at SS | sign-off run 105 | met |
-| Cells' power over the same window | at most 2% over release 1.4's 17.93 mW (run 88), 18.29 mW (goal) | 18.37 mW; block 103.71 mW, macros 85.34 mW | sign-off run 105 | missed, in `signoff/pending` |
-| Die | at most 31,820 um2 (specification) | 211.03 x 150.66 um (1.401:1), 31,794 um2 | sign-off run 105 (goal) | met |
-| Utilization | 65% within 2 points, by the project's own measure | 65.3% (sign-off); 65.2% estimated at placement | sign-off run 105; floorplan check | met |
-| Static drop | at most 1.84% at 1x (specification); both rails at most 2.3% at 1.25x in the own checks; the chip's share published | sign-off 1.91% VDD, 1.64% VSS at 1x; own func-ir 2.68% VDD (missed), 2.16% VSS; own shift-ir 0.89% VDD, 0.91% VSS at 1.25x | sign-off, own func-ir and shift-ir, run 105 | missed on VDD, in `signoff/pending` |
-| Insertion delay, latest register | `clk` at most 293.3 / 190.3 ps at SS / FF, `hclk` at most 109.2 / 68.4 ps; changes over 10 ps and skew published | `clk` 206.2 / 270.1 ps at SS, 130.3 / 166.8 ps at FF; `hclk` 89.3 / 96.9 ps at SS, 52.3 / 57.1 ps at FF; `clk` moves by -12.5 / -13.2 ps at SS and -13.5 ps (latest) at FF against release 1.4; skew 47 ps | timing views of run 105, `scripts/tree_insertion.py`; sign-off | met |
-| Spare cells | 1 to 2% of cell area, every logic cell within 30 um | 67 islands, 1,474 cells, 179.7 um2 (1.95% of 9,197.6 um2); every logic cell within 27.8 um | spare stage, run 105 | met |
-| Hold buffers / SLVT | under 8% of cell area / at most 35% of cells | 3.54% (4,107 cells, 326.0 of 9,197.6 um2) / 1.75% (1,027 of 58,746) | own hold-buffers and vt-share, run 105 | met |
-| Scan | 16 chains within 5%, four groups 1 ns apart, own scan-sim on the final netlist | 695 to 725 flops on a chain (4.3%); each group clock 4.000 ns in period, group k k ns after group 0 | own scan-sim, run 105 | met |
-| Routing | global route overflow 0; signals on M1 to M7, M8 and M9 power only | 0 gcell edges after the second annealing pass (3 after the first, 2 after the route that only feeds repair); no signal above M7 | global route stage and sign-off, run 105 | met |
-| Function | bench, gate-level bench on both netlists, coverage, mutants, BIST on the final netlist with the planted stuck bit, power window on the final netlist, reset X check | 16 of 16 bench items, 24 of 24 gate-level, 99.7% lines and 99.0% branches, every mutant of both draws caught, the stuck bit named alone (faults check); BIST 13 of 13 on the final netlist, scan-sim, reset X check and power window pass | sign-off and own checks, run 105 | met |
-| Checks | DRC, LVS, equivalence, structure, crossings, port budgets, electrical, throughput 2.0 cycles a packet | all pass; 2.0 cycles a packet | sign-off run 105 | met |
-| Pins | release 1.2's edges and order, spread over the shorter edges | 131 west, 131 east, 133 south, in release 1.2's order, adjacent pins one track (0.048 um) or more apart | LEF of the compact views, run 105 | met |
+| Core clock, setup at SS | 0.833 ns in func and bist (goal 0.8334); 1.0 GHz from the tester in shift and capture | +0.040 ns func and bist (`g_processor[1].u_processor.operand_opcode[8]` to `alu_result[42]`), +0.162 ns shift and capture (core reset synchronizer to `hdr_out_valid`) | sign-off run 112 | met |
+| Setup margin kept | at least +30 ps at SS in every mode (goal) | +39.6 ps | sign-off run 112 (goal) | met |
+| Hold, all modes | slack >= 0 at FF and SS | +0.009 ns at FF in every mode (`u_collector.g_entry[2].header[248]` to `g_entry[11].header[87]`), +0.038 ns at SS | sign-off run 112 | met |
+| Cells' power over the same window | at most 2% over release 1.4's 17.93 mW (run 88), 18.29 mW (goal) | 18.09 mW (clock 3.62, sequential 7.11, combinational 7.36 mW); block 103.45 mW, macros 85.36 mW | sign-off run 112 | met |
+| Die | at most 31,820 um2 (specification) | 211.03 x 150.66 um (1.401:1), 31,794 um2 | sign-off run 112 (goal) | met |
+| Utilization | 65% within 2 points, by the project's own measure | 65.1% (sign-off); 65.2% estimated at placement | sign-off run 112; floorplan check | met |
+| Static drop | at most 1.84% at 1x (specification); both rails at most 2.3% at 1.25x in the own checks; the chip's share published | sign-off 1.55% VSS, 1.28% VDD at 1x, 1.94% VSS scaled to 1.25x, 1.06 points left to the chip; own func-ir 1.82% VSS, 1.45% VDD; own shift-ir 0.56% VSS, 0.46% VDD at 1.25x | sign-off, own func-ir and shift-ir, run 112 | met |
+| Insertion delay, latest register | `clk` at most 293.3 / 190.3 ps at SS / FF, `hclk` at most 109.2 / 68.4 ps; changes over 10 ps and skew published | `clk` 198.5 / 271.3 ps at SS, 126.0 / 168.1 ps at FF; `hclk` 91.9 / 99.8 ps at SS, 53.3 / 58.4 ps at FF; against release 1.4 `clk` moves by -20.3 / -12.0 ps at SS and -12.2 ps (latest) at FF; skew 35 ps | timing views of run 112, `scripts/tree_insertion.py`; sign-off | met |
+| Spare cells | 1 to 2% of cell area, every logic cell within 30 um | 65 islands, 1,430 cells, 174.4 um2 (1.91% of 9,123.3 um2); every logic cell within 27.3 um | spare stage, run 112 | met |
+| Hold buffers / SLVT | under 8% of cell area / at most 35% of cells | 3.08% (3,594 cells, 281.2 of 9,123.3 um2) / 0.78% (458 of 58,348) | own hold-buffers and vt-share, run 112 | met |
+| Scan | 16 chains within 5%, four groups 1 ns apart, own scan-sim on the final netlist | 695 to 725 flops on a chain (4.3%); each group clock 4.000 ns in period, group k k ns after group 0 | own scan-sim, run 112 | met |
+| Routing | global route overflow 0; signals on M1 to M7, M8 and M9 power only | 0 gcell edges after the third annealing pass (6 after the first, 1 after the second, 3 after the route that only feeds repair); no signal above M7 | global route stage and sign-off, run 112 | met |
+| Function | bench, gate-level bench on both netlists, coverage, mutants, BIST on the final netlist with the planted stuck bit, power window on the final netlist, reset X check | 16 of 16 bench items, 24 of 24 gate-level, 99.7% lines and 99.0% branches, every mutant of both draws caught, the stuck bit named alone (faults check); BIST 13 of 13 on the final netlist, scan-sim, reset X check and power window pass | sign-off and own checks, run 112 | met |
+| Checks | DRC, LVS, equivalence, structure, crossings, port budgets, electrical, throughput 2.0 cycles a packet | all pass; 2.0 cycles a packet | sign-off run 112 | met |
+| Pins | release 1.2's edges and order, spread over the shorter edges | 131 west, 131 east, 133 south, in release 1.2's order, adjacent pins one track (0.048 um) or more apart | LEF of the compact views, run 112 (unchanged since run 105) | met |
 
 The record `runs/compact_derivative.rst` gives the report lines of runs
-103 to 105. The maps `doc/ir_map_func.png` and `doc/ir_map_shift.png`
+103 to 112. The maps `doc/ir_map_func.png` and `doc/ir_map_shift.png`
 show the base's static drop of both workloads at 1.25 times their power on
-run 103's layout, and `doc/mau_cluster_compact_ir_map_func.png` and
-`doc/mau_cluster_compact_ir_map_shift.png` the compact's on run 105's. The
+run 111's layout, and `doc/mau_cluster_compact_ir_map_func.png` and
+`doc/mau_cluster_compact_ir_map_shift.png` the compact's on run 112's. The
 pictures in `doc/` are generated and committed: the layouts by `make
 layout-picture` and the maps by `make own-checks-final`, each with the
 level's `LEVEL`.
@@ -236,32 +233,18 @@ Other targets:
 
 ## Open items
 
-The base meets every target in its table. The compact meets every target
-in its table but two, its drop and its cells' power, which stand in
-`signoff/pending` with the own functional drop check, and it is not signed
-off. What stays open is below.
+Both levels meet every target in their tables. What stays open is below.
 
-- The compact's VDD drop is 1.91% at 1x against its 1.84% (run 105), and
-  its own functional drop check reads 2.68% VDD at 1.25 times against 2.3%. The
-  worst cell sits in the gap between bank pairs 0 and 1, which no core M5
-  strap reaches at the compact's 10.8 um pitch; M7 straps of 1.088 um gave
-  1.47% (run 104) but break the deck's M7 width rule. With the core's M5
-  straps offset to 3.0 um, a strap in every gap and channel, run 108 read
-  1.91% VDD and 2.00% VSS (its drop, power and DRC alone), so M7's part in
-  the drop is the next thing to trace. The drop estimate read
-  the two grids alike, so it does not see this cell; it reads 0.86 to 0.88
-  of sign-off elsewhere.
-- The compact's cells draw 18.37 mW against its goal of 18.29 mW (run
-  105), more than the base's 18.02 mW in logic and hold cells. Run 105's
-  changes (power recovery on global routes, the clock trees held in the
-  annealing pass, a 25 ps late-branch margin) took 0.21 mW off run 104's;
-  recovery keeping 30 ps instead of 40 ps, with fewer late-branch sizings,
-  stopped at global route (run 107).
-- The compact routes with no overflow only after a second annealing pass
-  at four times the usual moves; its routing room is thin in the middle
-  channel, at the core's M5 straps.
-- The compact's release run was not made, since the release bar takes no
-  open item. Its own checks ran after its sign-off, on the same layout.
+- The compact routes with no overflow only after the third annealing pass
+  at four times the usual moves (6, 1 and 0 gcell edges over after the
+  first, second and third, run 112); a fourth is allowed. Its routing room
+  is thin in the middle channel.
+- The routed-layout power recovery takes back all of its swaps where the
+  result would end under its margin: on run 109's layout it kept none at
+  33 and 35 ps and 1,848 and 1,843 swaps at 32 and 34 ps. The stage prints
+  how many cells it swapped, which is the figure to read after a change.
+- The compact's hold margin at FF is 9.3 ps, on a scan path inside the
+  collector; the base's is 11.9 ps.
 - Why the register block, schedule table and table engine, the crossbar's
   registers and all four bank pairs' compare registers sit in the north
   west at global placement, on both outlines, was not traced further. No
@@ -281,13 +264,12 @@ off. What stays open is below.
   hclk cycles that the interface asks of a reset.
 - Two steps of release 1.3's power plan were not made on the base, each
   budgeted under 1% of the cells' power: fewer hold cells on scan paths
-  and a post-route Vt swap to RVT.
+  and a post-route Vt swap to RVT. The compact makes the Vt swap, in place
+  on the routed layout (1,871 cells, run 112).
 - Figures through the SRAMs, and all power and drop figures, rest on the
   macros' typical-only views and are estimates. Sign-off prices the macros
   at about 85.4 mW of its 103.5 mW, the own functional check at the
   specification's read energy, 40.2 mW at 1.2 GHz.
-- The hold margin at FF is 8 to 12 ps, on an input port's path into the
-  distributor on the compact and inside processor 2 on the base.
 - In release 1.1 the three registers of the metal ECO are spare flip-flops
   on no scan chain, so at most 138 stuck-at fault sites (0.03%) lose scan
   coverage there. No ATPG was run in any release.
