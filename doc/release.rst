@@ -43,8 +43,13 @@ PASS`` with 30 checks passed, every goal met and its own checks passed (run
 111), with run 103's layout byte for byte. The compact ended ``SIGNOFF
 PASS`` with 30 checks passed, every goal met and its own checks passed (run
 112). The release runs, ``signoff run signoff/LEVEL.toml --release`` for
-each level at the release commit on those runs' build, come after this
-note.
+each level at the release commit 788df92 on those runs' build, ended
+``SIGNOFF PASS`` with 31 checks passed on each, nothing open, and all
+recorded figures equal to ``runs/signoff.csv`` (18 of 18 for the base, run
+113; 17 of 17 for the compact, run 114). At that commit ``make
+check-faults`` made all 20 of its faulty inputs fail as they must (5 min 24
+s), and CI, from a clean clone with an empty ``HOME``, passed its 7 steps,
+both levels' trial flows among them, in 7 min 28 s.
 
 The compact's first sign-off runs missed. At commit ad220ca it failed on
 the deck's M7 width rule (its M7 straps were 1.088 um wide) and on its

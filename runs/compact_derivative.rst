@@ -490,8 +490,21 @@ cells in all                                    18.02         18.09
 ==============================================  ============  ============
 
 ``signoff/pending`` lists nothing. The release runs, ``signoff run
-signoff/LEVEL.toml --release`` for each level at the release commit on
-these runs' build, come after this record.
+signoff/LEVEL.toml --release`` for each level at the release commit 788df92
+on the build of runs 111 and 112, ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS mau_cluster: 31 passed; not applicable: frozen, antenna, levels
+           record: 18 of 18 items passed
+   SIGNOFF PASS mau_cluster_compact: 31 passed; not applicable: frozen, antenna, levels
+           record: 17 of 17 items passed
+
+These are runs 113 (base, 22 min) and 114 (compact, 24 min), made side by
+side. At that commit ``make check-faults`` made all 20 of its faulty inputs
+fail as they must (5 min 24 s), and CI, from a clean clone with an empty
+``HOME``, passed its 7 steps, both levels' trial flows among them, in 7 min
+28 s.
 
 8 Not checked
 =============

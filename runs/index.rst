@@ -159,7 +159,9 @@ views, not yet committed, and on two pending rows that no longer fail.
 Runs 111 and 112 are ``make signoff`` from a clean checkout of commit
 4a7296f: both levels end ``SIGNOFF PASS`` with every goal met and pass
 their own checks; run 111's layout is run 103's and run 112's is run
-110's, byte for byte. Run 104's DRC column gives the deck's markers.
+110's, byte for byte. Runs 113 and 114 are the release runs of both
+levels at the release commit 788df92 on that build, which pass. Run 104's
+DRC column gives the deck's markers.
 
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
 on, with the functional SDC, in 177 s; it stops only on the scan group
@@ -289,6 +291,8 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 110    compact, Vt swaps in place  sign-off      +0.040    0        +0.009  3, 0      0      9,123       compact_derivative
 111    base at 4a7296f             sign-off      +0.041    0        +0.012  2, 0      0      9,097       compact_derivative
 112    compact at 4a7296f          sign-off      +0.040    0        +0.009  3, 0      0      9,123       compact_derivative
+113    run 111 at 788df92          release       +0.041    0        +0.012  \-        0      9,097       compact_derivative
+114    run 112 at 788df92          release       +0.040    0        +0.009  \-        0      9,123       compact_derivative
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

@@ -37,8 +37,11 @@ M5 strap at the compact's 10.8 um pitch; at the base's 5.4 um the drop is
 recovery had left 58 ps of setup slack where it kept 40, and the
 routed-layout repair stage now moves cells with slack past 34 ps to a
 slower threshold voltage in place, which changes no wire: the compact's
-cells draw 18.09 mW. The release runs are recorded in `doc/release.rst`
-and `runs/compact_derivative.rst`. Release 1.4's flow left
+cells draw 18.09 mW. The release runs, `signoff run signoff/LEVEL.toml
+--release` for each level at the release commit 788df92 on that build,
+ended `SIGNOFF PASS` with 31 checks passed on each, nothing open and every
+recorded figure equal to `runs/signoff.csv` (runs 113 and 114).
+At that commit `make check-faults` made all 20 of its faulty inputs fail as they must (5 min 24 s), and CI, from a clean clone with an empty `HOME`, passed its 7 steps, both levels' trial flows among them, in 7 min 28 s. Release 1.4's flow left
 four things open on the base, and each was traced there first: the setup
 margin fell because a placement change moved the collector's cone and the
 repairs, which aimed at 5 to 10 ps, sized its gates to RVT (the routed
