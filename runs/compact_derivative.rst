@@ -489,6 +489,26 @@ top level                                       0.05          0.07
 cells in all                                    18.02         18.09
 ==============================================  ============  ============
 
+Table 7 gives the cells of both layouts by class, without taps, fill and
+macros, counted on the final databases of runs 111 and 112 with the
+instance-name and cell patterns of ``scripts/power_by_unit.py``.
+
+Table 7. Standard cells by class, base (run 111) and compact (run 112)
+
+==============================  ==========  ============  ==========  ============
+Class                           Base,       Base, um2     Compact,    Compact, um2
+                                cells                     cells
+==============================  ==========  ============  ==========  ============
+registers (scan flip-flops)     11,441      4,189.2       11,441      4,190.6
+clock gates                     76          52.8          76          52.8
+clock tree buffers              743         123.5         772         123.7
+hold cells                      3,322       257.1         3,594       281.2
+port buffers                    392         29.6          378         27.9
+spare cells                     1,408       171.7         1,430       174.4
+other logic                     40,428      4,273.1       40,657      4,272.7
+standard cells in all           57,810      9,096.9       58,348      9,123.3
+==============================  ==========  ============  ==========  ============
+
 ``signoff/pending`` lists nothing. The release runs, ``signoff run
 signoff/LEVEL.toml --release`` for each level at the release commit 788df92
 on the build of runs 111 and 112, ended:
