@@ -69,8 +69,9 @@ set clock_window_depth  7.5
 # and routed layout, with its sign-off power, the estimate read 2.16% VDD
 # and 1.80% VSS at 10.8 um and 1.59% and 1.61% at 5.4 um. The stacks from
 # the rails now keep M3 and M4 on their tracks (below), and the route at 5.4
-# um closed after the third annealing pass (run 109), where at 10.8 um with
-# the stacks off the tracks it had ended 16 edges over (run 99).
+# um closed after the third annealing pass (run 109), where at 5.4 um with
+# the stacks off the tracks and no annealing pass it had ended 16 edges over
+# (run 99).
 #
 # layer  width   spacing  pitch   offset
 set straps {
