@@ -1021,10 +1021,10 @@ and of those the estimate gave the least drop at (10.5, 25) um. The east
 column's VSS bump finds no VSS strap on the die, so VSS has six bumps and
 VDD eight. On the floorplan, whose cells the estimate spreads without a
 clock tree, it read 1.38% VDD and 1.29% VSS at 1x with the core's M5 at
-10.8 um, and did not show the clock buffer of run 105. On routed layouts,
-with their sign-off power, it reads 1.10 to 1.13 times sign-off, and it
-read 1.59% VDD and 1.61% VSS with the core's M5 at 5.4 um on run 105's
-layout. Sign-off reads 1.28% VDD and 1.55% VSS at 1x on run 112's layout,
+10.8 um, and did not show the clock buffer of run 105. On the routed
+layouts of runs 105 and 112, with their sign-off power, it reads 1.10 to
+1.14 times sign-off, and it read 1.59% VDD and 1.61% VSS with the core's
+M5 at 5.4 um on run 105's layout. Sign-off reads 1.28% VDD and 1.55% VSS at 1x on run 112's layout,
 against the level's 1.84%.
 
 9.4 Clock trees and repair

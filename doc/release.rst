@@ -175,9 +175,9 @@ FF, and its cells draw 18.09 mW against the goal of 18.29 mW.
 * The compact routes with no overflow only after the third annealing pass
   after the repair on global routes (6, 1 and 0 gcell edges over, run
   112); a fourth is allowed.
-* The routed-layout power recovery takes back all of its swaps where the
-  result would end under its margin, which on run 109's layout it did at
-  33 and 35 ps and not at 32 and 34 ps.
+* The routed-layout power recovery swapped no cell at margins of 33 and 35
+  ps on run 109's layout, with no message, and 1,848 and 1,843 cells at 32
+  and 34 ps; why was not traced.
 * What draws the register block, schedule table and table engine, the
   crossbar's registers and the four bank pairs' compare registers to the
   north west was not traced further, and no data-flow region was tried.

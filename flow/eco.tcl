@@ -191,8 +191,9 @@ proc unwired_nets {} {
 # the routed, extracted layout, where the slack is known. Such a swap keeps
 # the cell's outline and pins, and so every wire. A cell that the recovery
 # gives another outline or pins (it sized BUFx5 down to BUFx4f on run 109's
-# layout) gets its master back, which only adds slack; a moved, added or
-# removed cell, or a net left without wires, fails the stage.
+# layout) gets its master back, as it stood when the routed layout met
+# timing, and the timing after it is reported; a moved, added or removed
+# cell, or a net left without wires, fails the stage.
 if {$eco_power_recovery_pct > 0} {
   set before_swap [cell_state]
   set unwired [unwired_nets]

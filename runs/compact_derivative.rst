@@ -232,19 +232,24 @@ column.
 Run 105's VDD miss was traced on its routed layout with its own sign-off
 power, by the estimate on the placed database (``make ir IR_POWER=...
 IR_DB=...``). It read 2.16% VDD and 1.80% VSS, at the cell where sign-off
-read 1.91% and 1.64%: on routed layouts the estimate reads 1.10 to 1.13
-times sign-off, since it gives M8 and M9 the platform's extraction
-resistance where sign-off gives them M7's. The worst cell is
-``clkbuf_2_0__f__012534_``, a BUFx12 of the clock tree's second level that
-draws 18.7 uW, at the east end of rows that stop at the halo of bank pair
-1's match memory, at (54.2, 66.2) um. The nearest core M5 strap, at x 46.5
-um, stands 8 um west, and the rails in between carry that buffer's current
-and their other cells' alone: their voltage falls 3 mV over the last 3.6 um.
-The floorplan estimate, whose cells are spread without a clock tree, had
-no such buffer there.
+read 1.91% and 1.64%; on run 112's layout it reads 1.43% VDD and 1.76% VSS
+against sign-off's 1.28% and 1.55%. On these two routed layouts the
+estimate reads 1.10 to 1.14 times sign-off; it gives M8 and M9 the
+platform's extraction resistance where sign-off gives them M7's, which was
+not tried as the cause. The worst cell is ``clkbuf_2_0__f__012534_``, a
+BUFx12 of the clock tree's second level that draws 18.7 uW, at the east end
+of rows that stop at the halo of bank pair 1's match memory, at (54.2,
+66.2) um. The nearest core M5 strap, at x 46.5 um, stands 8 um west, and
+the rails in between carry that buffer's current and their other cells'
+alone: their voltage falls 3 mV over the last 3.6 um. The floorplan
+estimate, whose cells are spread without a clock tree, had no such buffer
+there.
 
 Table 3a gives grids rebuilt on routed layouts, their wires left as they
-are, with each layout's own sign-off power (the drop alone). Run 104's M7
+are, with each layout's own sign-off power (the drop alone). A scratch
+script, not in the project, took up each layout's supply wires, built the
+grid again with the grid stage's commands and the trial's straps, and ran
+the estimate's drop code; the layer trials below were made the same way. Run 104's M7
 straps of 1.088 um at 10.8 um read 2.15% VDD on run 105's layout, and run
 105's straps of 0.544 um at 5.4 um read 1.66% VDD on run 104's, as its own
 grid does there. M7 has no part in the difference between the two runs'
@@ -348,10 +353,10 @@ incremental global route of their 9,986 nets then ended 105 gcell edges
 over in the middle channel (the stage stopped). Threshold-voltage swaps
 alone keep each cell's outline and pins in ASAP7, so no wire need change:
 run 110 makes them after detailed routing, keeping 34 ps (the 30 ps goal
-and the 4 ps by which that timer read below sign-off's on run 105). The
-recovery takes all of its swaps back where the result would end under the
-margin, which it did at 33 and 35 ps on run 109's layout and not at 32
-and 34. It swapped 1,871 cells and sized 10 others (a BUFx5 down to a
+and the 4 ps by which that timer read below sign-off's on run 105). On
+run 109's layout the recovery swapped 1,848 and 1,843 cells at 32 and 34
+ps and none at 33 and 35 ps, with no message in its log; why was not
+traced. In run 110 it swapped 1,871 cells and sized 10 others (a BUFx5 down to a
 BUFx4f, for one), which the stage puts back; in its first form, which
 stopped on any such change, the stage stopped on that BUFx5. The cells'
 power fell from 18.16 to 18.09 mW, the SLVT share is 0.78% (1.75% in run

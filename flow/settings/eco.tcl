@@ -20,8 +20,7 @@ set eco_cell_limit         400
 
 # Setup slack kept by the power recovery on the routed layout, on a level that
 # makes one (ps): the goal of 30 ps and the 4 ps by which this stage's timer
-# has read below sign-off's (32.0 against 35.8 ps, run 105). The recovery
-# takes back all of its swaps where they would end under this margin, which
-# at 33 and 35 ps it did on run 109's layout (none kept), and at 32 and 34
-# it kept 1,848 and 1,843.
+# has read below sign-off's (32.0 against 35.8 ps, run 105). On run 109's
+# layout the recovery swapped 1,848 and 1,843 cells at 32 and 34 ps, and
+# none at 33 and 35 ps, with no message; why was not traced.
 set eco_power_recovery_margin 34

@@ -242,10 +242,10 @@ Both levels meet every target in their tables. What stays open is below.
   at four times the usual moves (6, 1 and 0 gcell edges over after the
   first, second and third, run 112); a fourth is allowed. Its routing room
   is thin in the middle channel.
-- The routed-layout power recovery takes back all of its swaps where the
-  result would end under its margin: on run 109's layout it kept none at
-  33 and 35 ps and 1,848 and 1,843 swaps at 32 and 34 ps. The stage prints
-  how many cells it swapped, which is the figure to read after a change.
+- The routed-layout power recovery swapped no cell at margins of 33 and
+  35 ps on run 109's layout, with no message, and 1,848 and 1,843 cells at
+  32 and 34 ps; why was not traced. The stage prints how many cells it
+  swapped, which is the figure to read after a change.
 - The compact's hold margin at FF is 9.3 ps, on a scan path inside the
   collector; the base's is 11.9 ps.
 - Why the register block, schedule table and table engine, the crossbar's
