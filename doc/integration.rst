@@ -278,7 +278,8 @@ fabric flip-flops, with the AHB-Lite ports, run on group 2's clock instead of
 The BIST runs March C- over all thirteen macros at the core clock of
 1.2 GHz in the bist mode, started and read over AHB-Lite:
 
-1. Clear ``CTRL.RUN`` and wait until ``STATUS.IDLE`` reads 1.
+1. Stop the header input after a beat 1, wait until ``STATUS.IDLE`` reads 1,
+   and clear ``CTRL.RUN``.
 2. Write 1 to ``BIST_CTRL.START``. A start while the cluster runs, is not
    idle or is still in a BIST run gets ERROR.
 3. Poll ``BIST_STATUS`` until ``DONE`` reads 1, at most 3,000 ``clk`` cycles

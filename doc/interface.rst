@@ -140,9 +140,9 @@ in which they were accepted. ``hdr_out_valid`` stays high and the beat stays
 unchanged until ``hdr_out_ready`` takes it. With ``hdr_out_ready`` high and
 the input stream continuous, one header leaves every two cycles.
 
-The latency from the accepting edge of beat 1 to the first edge at which beat
-0 is offered on ``hdr_out_`` is between ``4N + 2`` and ``4N + 5`` cycles with
-no output stall.
+The latency from the accepting edge of beat 1 to the first rising edge of
+``clk`` at which ``hdr_out_valid`` is high with beat 0 is between ``4N + 2``
+and ``4N + 5`` cycles with no output stall.
 
 2.5 Throughput
 --------------
@@ -158,10 +158,10 @@ functional clock of 1.2 GHz this is 600 million headers a second.
 3.1 Schedule
 ------------
 
-The schedule table has ``2N`` rows (``SCHED0`` to ``SCHED9``). Processor
-``p`` reads row ``s mod 2N`` at step ``s`` of its contexts, and a lookup
-applies to the young packet, which is the one in steps 0 to ``2N - 1``. A row
-holds the fields of Table 3.
+The schedule table has ``2N`` rows (``SCHED0`` to ``SCHED(2N-1)``).
+Processor ``p`` reads row ``s mod 2N`` at step ``s`` of its contexts, and a
+lookup applies to the young packet, which is the one in steps 0 to
+``2N - 1``. A row holds the fields of Table 3.
 
 Table 3. Schedule row
 
@@ -181,8 +181,9 @@ writes must land by step ``4N - 1``. A write that sets LOOKUP in a higher row
 gets an ERROR response and changes nothing. The table is written only while
 ``CTRL.RUN`` is clear. A write while it is set gets an ERROR response and
 changes nothing. Reads are always allowed. A row written while packets are still in the
-processors takes effect at its next read, so software waits for
-``STATUS.IDLE`` after clearing ``CTRL.RUN`` before it changes the schedule.
+processors takes effect at its next read, so software stops the header
+input after a beat 1 and waits for ``STATUS.IDLE`` before it clears
+``CTRL.RUN`` and changes the schedule.
 
 3.2 Lookup
 ----------
@@ -308,11 +309,11 @@ Bits    Field     Meaning
 ======  ========  ==================================================
 7:0     INDEX     entry (bit 7 must be 0 for an instruction memory)
 11:8    TARGET    0-3 match bank 0-3, 4-7 action bank 0-3,
-                  8-12 instruction memory of processor 0-4
+                  8 to 7+N: instruction memory of processor 0 to N-1
 16      WRITE     1 write, 0 read
 ======  ========  ==================================================
 
-A command with TARGET 13 to 15, or INDEX bit 7 set for an instruction memory,
+A command with TARGET 8+N to 15, or INDEX bit 7 set for an instruction memory,
 or while the BIST is busy, gets an ERROR response and does nothing.
 
 4.3 Table commands under traffic
@@ -357,7 +358,8 @@ register at that edge, together with the events of the cycle that the edge
 ends, and a read returns the value that the register holds in that cycle.
 The edge is the fourth or the fifth rising edge of ``clk`` after the rising
 edge of ``hclk`` that launches the transfer, which is the last edge of the
-address phase for a read and the first edge of the data phase for a write.
+address phase for a read, and the next edge, at which HWDATA is sampled, for
+a write.
 Which of the two it is depends on the phase of the clocks at the
 synchronizer. In a simulation with ideal clocks it is the fourth, unless the
 two edges coincide.
@@ -418,21 +420,21 @@ The core registers get ERROR while the core is in reset.
 
 Table 9. Register map
 
-=======  ==============  ======  ======  ======================================
-Offset   Name            Access  Domain  Reset value
-=======  ==============  ======  ======  ======================================
-0x000    ID              R       fabric  0x4D41_5505 (low byte is N)
-0x004    FABRIC_STATUS   R       fabric  bit 0 CORE_READY
-0x010    CTRL            RW      core    0
-0x014    STATUS          R/W1C   core    0x2 (IDLE)
-0x018    CONFLICT_COUNT  R/W     core    0
-0x01C    DROP_COUNT      R/W     core    0
-0x040    SCHED0..9       RW      core    0, at 0x040 + 4 x row
-0x080    TBL_DATA0..3    RW      core    0, at 0x080 + 4 x word
-0x090    TBL_CMD         W       core    \-
-0x0A0    BIST_CTRL       W       core    \-
-0x0A4    BIST_STATUS     R       core    0
-=======  ==============  ======  ======  ======================================
+=======  =====================  ======  ======  ======================================
+Offset   Name                   Access  Domain  Reset value
+=======  =====================  ======  ======  ======================================
+0x000    ID                     R       fabric  0x4D41_5505 (low byte is N)
+0x004    FABRIC_STATUS          R       fabric  bit 0 CORE_READY
+0x010    CTRL                   RW      core    0
+0x014    STATUS                 R/W1C   core    0x2 (IDLE)
+0x018    CONFLICT_COUNT         R/W     core    0
+0x01C    DROP_COUNT             R/W     core    0
+0x040    SCHED0 to SCHED(2N-1)  RW      core    0, at 0x040 + 4 x row
+0x080    TBL_DATA0..3           RW      core    0, at 0x080 + 4 x word
+0x090    TBL_CMD                W       core    \-
+0x0A0    BIST_CTRL              W       core    \-
+0x0A4    BIST_STATUS            R       core    0
+=======  =====================  ======  ======  ======================================
 
 The fields are given in Table 10.
 
@@ -445,13 +447,15 @@ CTRL            0       RUN           admit headers
 CTRL            1       IRQ_EN        let STATUS.CONFLICT drive ahb_irq
 CTRL            2       BIST_IRQ_EN   let STATUS.BIST_END drive ahb_irq
 STATUS          0       CONFLICT      a lookup was lost to a bank conflict; write 1 clears
-STATUS          1       IDLE          no header in the distributor, processors or buffer
+STATUS          1       IDLE          no header, nor a beat 0 waiting for its beat 1,
+                                      in the distributor, processors or buffer
 STATUS          2       BIST_BUSY     the BIST is running
 STATUS          3       BIST_END      a BIST run has ended; write 1 clears
 CONFLICT_COUNT  31:0    COUNT         lost lookups; any write clears
 DROP_COUNT      31:0    COUNT         discarded input frames; any write clears
 BIST_CTRL       0       START         1 starts the BIST
-BIST_STATUS     0       DONE          the last BIST run has ended
+BIST_STATUS     0       DONE          the last BIST run has ended, cleared when a run
+                                      starts
 BIST_STATUS     1       PASS          it ended with no failing macro
 BIST_STATUS     28:16   FAIL          one bit a macro: 0-3 match banks, 4-7 action banks,
                                       8-12 instruction memories
@@ -482,7 +486,7 @@ software writes 1 to it, so that the end of a run can raise ``ahb_irq``
 ``BIST_STATUS.FAIL`` reads 0 until ``DONE`` is set. The run leaves every word
 of every macro zero, so all entries are invalid afterwards. During the run
 table commands get ERROR, and ``STATUS.IDLE`` stays set, since no header is
-in the cluster.
+in the cluster. ``CTRL.RUN`` must stay clear until ``DONE`` is set.
 
 5.5 Interrupt
 -------------
@@ -491,7 +495,8 @@ in the cluster.
 or (STATUS.BIST_END and CTRL.BIST_IRQ_EN)`` and follows it within four
 ``hclk`` cycles of the core cycle in which any of the four bits changes. The
 two sources share the one output; software reads ``STATUS`` to tell them
-apart, and clears each by writing 1 to its bit.
+apart, and clears each by writing 1 to its bit. A fabric reset does not
+change ``ahb_irq``.
 
 6 Test
 ======
