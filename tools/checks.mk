@@ -51,7 +51,7 @@ bench_sim_template = $(SIM) -nospecify --timescale 1ns/1ps --top mau_cluster_tb 
 
 # One bench run with a synchronizer of the RTL resolving late, the late-sync
 # model beside the bench as a second top, with @SYNC@ (its instance under the
-# cluster), @KIND@ (DATA or RESET), @ARGS@ and @LOG@ left for the runner:
+# cluster), @KIND@ (DATA, the only kind left), @ARGS@ and @LOG@ left for the runner:
 # $(call late_sync_sim_template,FILE_LIST)
 late_sync_sim_template = $(SIM) -nospecify --timescale 1ns/1ps --top mau_cluster_tb --top late_sync \
                          -DLATE_SYNC=@SYNC@ -DLATE_SYNC_@KIND@ --seed 1 -f $(1) @ARGS@ > @LOG@ 2>&1
