@@ -3,7 +3,6 @@
   "files": [
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
-    "rtl/reset_sync.sv",
     "rtl/sync_2ff.sv",
     "rtl/sram_match.sv",
     "rtl/sram_action.sv",

@@ -26,9 +26,10 @@ if {$sdc_mode in {func bist}} {
 # Resets
 # ------------------------------------------------------------------------------
 
-# rst_n is asynchronous in every mode: it reaches the reset synchronizer, and in
-# test mode every synchronous reset through the bypass. It is bounded to one
-# core period without clock latency and has no hold check.
+# rst_n is asynchronous in every mode. It reaches the first stage of the reset
+# synchronizer and the gates of the two header handshakes, and in test mode
+# every synchronous reset through the bypass. It is bounded to one core period
+# without clock latency and has no hold check.
 set_input_delay 0 -clock clk [get_ports rst_n]
 # Bound the asynchronous core reset
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]

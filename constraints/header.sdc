@@ -28,12 +28,13 @@ set_input_delay  {*}$core_clock -min 0   [get_ports hdr_out_ready]
 # Reset gating of the handshakes
 # ------------------------------------------------------------------------------
 
-# hdr_in_ready and hdr_out_valid are gated with the synchronized core reset.
-# Its release cannot reach either port, because both registers behind the
-# gates are still low in the cycle after it, which the assertion beside the
-# gates checks in every bench run. Its assertion comes through the
-# synchronizer's clear, which the bound on rst_n covers. In the test modes
-# the gates take rst_n itself.
+# hdr_in_ready and hdr_out_valid are gated with rst_n and with the
+# synchronized core reset. The synchronized reset falls only while rst_n
+# already holds both ports low, and its release cannot reach either port,
+# because both registers behind the gates are still low in the cycle after
+# it. The assertions beside the gates check both in every bench run. The
+# path from rst_n itself has the bound of the asynchronous core reset. In
+# the test modes the gates take rst_n alone.
 if {$sdc_mode in {func bist}} {
-  set_false_path -from [get_cells u_clock_reset.u_reset_sync.u_second] -to [get_ports {hdr_in_ready hdr_out_valid}]
+  set_false_path -from [get_cells u_clock_reset.u_reset_sync.g_bit?0?.u_second] -to [get_ports {hdr_in_ready hdr_out_valid}]
 }

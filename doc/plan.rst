@@ -65,10 +65,9 @@ clock_reset        1      reset synchronizers, group clock gates and phase count
 =================  =====  ==========================================================
 
 Kit cells appear only in the wrappers: ``clock_gate``, ``clock_mux``,
-``sync_2ff``, ``reset_sync``, ``sram_match``, ``sram_action`` and
-``sram_instr``. Each SRAM wrapper holds its macro and the one input
-multiplexer through which the BIST, the lookups and the table commands reach
-it, with that priority.
+``sync_2ff``, ``sram_match``, ``sram_action`` and ``sram_instr``. Each SRAM
+wrapper holds its macro and the one input multiplexer through which the
+BIST, the lookups and the table commands reach it, with that priority.
 
 1.2 Processor count
 -------------------
@@ -195,11 +194,13 @@ RTL by the group clock that reaches it. Each group clock comes from its own
 clock gate at the root of the core tree. The gate of group ``k`` is enabled by
 (not ``test_mode``) or (phase = ``k``) and its test enable is tied low, so
 ``scan_en`` never opens it. A two-bit phase counter on the ungated ``clk``
-steps the phase in test mode. Its reset is released through a synchronizer on
-the ungated clock, and ``scan_phase`` shows the tester which edge is group
-0's, because the release of ``rst_n`` alone cannot fix the phase to one
-cycle. The fabric flops take group 2's clock through the test clock
-multiplexer.
+steps the phase in test mode. The synchronized core reset clears it in func
+and bist only. In test mode it keeps counting through a core reset, so that
+every group gets the edges at which it takes the reset, and the groups keep
+their sequence against the tester's cycle. ``scan_phase`` toggles at every
+group 0 edge in test mode and shows the tester which edge is group 0's. It
+has no reset, since it is held low outside test mode. The fabric flops take
+group 2's clock through the test clock multiplexer.
 
 4.2 Scan enable
 ---------------
@@ -217,13 +218,21 @@ free.
 4.3 Resets
 ----------
 
-``rst_n`` asserts asynchronously and is released through a two-flop reset
-synchronizer. Every other core flip-flop has a synchronous reset, because
-ASAP7's scan flip-flops have no asynchronous one. ``ahb_hresetn`` is released
-by the system synchronously to ``hclk``, as AHB requires, so the fabric domain
-uses it directly as a synchronous reset and can accept a transfer in the first
-``hclk`` cycle after it. Each reset reaches the other domain only through a
-two-flop synchronizer. In test mode both come straight from their ports.
+``rst_n`` passes a two-flop synchronizer on ``clk`` for both its assertion
+and its release, so the core flip-flops take the reset at one clock edge, two
+or three edges after the port changes. Only the gates of ``hdr_in_ready`` and
+``hdr_out_valid`` take ``rst_n`` itself, so that both ports fall within a
+cycle of it. Every core flip-flop has a synchronous reset, because ASAP7's
+scan flip-flops have no asynchronous one. A reset that reached them between
+clock edges could be taken by two flip-flops at different edges, and the
+error flag of the bus handshake, whose reset action depends on the
+acknowledge toggle, would then end a waiting transfer with OKAY.
+``ahb_hresetn`` is released by the system synchronously to ``hclk``, as AHB
+requires, so the fabric domain uses it directly as a synchronous reset and
+can accept a transfer in the first ``hclk`` cycle after it. Each reset reaches the other domain only through a
+two-flop synchronizer. In test mode both come straight from their ports and
+act as synchronous resets at the next edge of every group clock, and the
+tester holds them for at least four edges of each group.
 
 4.4 Modes
 ---------
@@ -352,14 +361,14 @@ ahb_hresetn into the core clocks           3.033 ns (2.2 + 0.833)   3.2 ns (2.2 
 scan_in, scan_out and scan_phase, idle     0.833 ns                 \- (2 ns port budget)
 =========================================  =======================  =============================
 
-The synchronized core reset also gates ``hdr_in_ready`` and
-``hdr_out_valid`` at the ports, so that both are low through a reset that
-asserts before any clock edge. Its release cannot reach either port,
-because the registers behind both gates are still low in the cycle after
-it, and the assertion beside the gates checks this in every bench run. The
-path from the synchronizer's second flop to the two ports is therefore
-false in func and bist. Its assertion reaches the ports through the
-synchronizer's asynchronous set, within the bound on ``rst_n``.
+``rst_n`` and the synchronized core reset both gate ``hdr_in_ready`` and
+``hdr_out_valid`` at the ports. ``rst_n`` takes both low within the bound on
+it, ahead of the clock edge at which the core takes the reset. The
+synchronized reset falls only while ``rst_n`` already holds both ports low,
+and its release cannot reach either port, because the registers behind both
+gates are still low in the cycle after it. The assertions beside the gates
+check both in every bench run, so the path from the synchronizer's second
+flop to the two ports is false in func and bist.
 
 4.8 Synchronizers
 -----------------

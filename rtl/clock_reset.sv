@@ -29,13 +29,20 @@ module clock_reset (
   logic       scan_en_3;
 
   // ----------------------------------------------------------------------------
-  // Core reset release
+  // Core reset
   // ----------------------------------------------------------------------------
 
-  reset_sync u_reset_sync (
-    .clk         (clk),
-    .reset_n_in  (rst_n),
-    .reset_n_out (reset_n_synced)
+  // Both edges of rst_n pass a two-flop synchronizer, so the core logic sees
+  // its reset assert and release at a clk edge, two or three edges after the
+  // port changes, and every register takes it at the same edge. Only the
+  // gates of the two header handshakes take rst_n itself, so that both fall
+  // within a cycle of the port.
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_reset_sync (
+    .clk      (clk),
+    .data_in  (rst_n),
+    .data_out (reset_n_synced)
   );
 
   // ----------------------------------------------------------------------------
@@ -43,9 +50,12 @@ module clock_reset (
   // ----------------------------------------------------------------------------
 
   // The counter runs on the ungated clock and is on no chain, so the group
-  // clocks keep their order in every mode.
+  // clocks keep their order in every mode. Only the functional core reset
+  // clears it: in test mode it keeps counting through a core reset, so that
+  // every group gets the edges that take its reset and the groups keep their
+  // sequence against the tester's cycle.
   always_ff @(posedge clk) begin
-    if (!reset_n_synced) begin
+    if (!reset_n_synced && !test_mode) begin
       phase <= 2'd0;
     end
     else begin
@@ -127,13 +137,10 @@ module clock_reset (
   // clock gate off its scan input in functional mode from the first edge.
   assign scan_en_group = {scan_en_3, scan_en_2, scan_en_1, scan_en_0} & {4{test_mode}};
 
+  // scan_phase toggles at every group 0 edge in test mode, through a core
+  // reset too, and is held low outside it, so it needs no reset of its own.
   always_ff @(posedge clk_group[0]) begin
-    if (!reset_n_synced) begin
-      scan_phase <= 1'b0;
-    end
-    else begin
-      scan_phase <= test_mode & ~scan_phase;
-    end
+    scan_phase <= test_mode & ~scan_phase;
   end
 
   // ----------------------------------------------------------------------------
@@ -157,7 +164,9 @@ module clock_reset (
   );
 
   // Test mode takes every reset straight from its port, so the tester
-  // controls them without synchronizer latency.
+  // controls them without synchronizer latency. The tester holds them steady
+  // around the scan clock edges, and each acts as a synchronous reset at the
+  // next edge of every group.
   assign core_rst_n        = test_mode ? rst_n : reset_n_synced;
   assign fabric_rst_n_core = test_mode ? ahb_hresetn : fabric_reset_n_synced;
   assign core_rst_n_fabric = test_mode ? rst_n : core_reset_n_synced;

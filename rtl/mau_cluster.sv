@@ -274,15 +274,25 @@ module mau_cluster #(
     .idle          (collector_idle)
   );
 
-  // Both handshakes are held low through the reset, which asserts
-  // asynchronously, ahead of the first clock edge that clears the registers.
-  // The release of core_rst_n cannot reach the ports, because both registers
-  // are still low in the cycle after it. The path from the reset synchronizer
-  // to these two ports is therefore false, which the assertion checks.
-  assign hdr_in_ready  = distributor_ready & core_rst_n;
-  assign hdr_out_valid = collector_valid & core_rst_n;
+  // Both handshakes fall with rst_n itself, within a cycle of the port and
+  // ahead of the clk edge at which the core logic takes its synchronized
+  // reset, and are held low until that reset is released. The release cannot
+  // reach the ports, because both registers are still low in the cycle after
+  // it, and the synchronized reset falls only while rst_n is still low, since
+  // each reset lasts at least four cycles. The path from the reset
+  // synchronizer to these two ports is therefore false, which the assertions
+  // check. In test mode core_rst_n is rst_n.
+  assign hdr_in_ready  = distributor_ready & core_rst_n & rst_n;
+  assign hdr_out_valid = collector_valid & core_rst_n & rst_n;
 
-  assert property (@(posedge clk) !core_rst_n |=> !distributor_ready && !collector_valid);
+  // Outside test mode every register clears at the first edge of the reset.
+  // In test mode each scan group takes it at its own edge, one clk edge in
+  // four, so all are clear after four.
+  assert property (@(posedge clk) !test_mode && !core_rst_n |=> !distributor_ready && !collector_valid);
+  assert property (@(posedge clk) test_mode && !core_rst_n && $past(test_mode && !core_rst_n, 1) &&
+                   $past(test_mode && !core_rst_n, 2) && $past(test_mode && !core_rst_n, 3)
+                   |=> !distributor_ready && !collector_valid);
+  assert property (@(posedge clk) !test_mode && $fell(core_rst_n) |-> !rst_n);
 
   // ============================================================================
   // Lookup path

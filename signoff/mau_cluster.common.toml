@@ -97,8 +97,8 @@ reason = "IDLE and BUSY both end with OKAY and no wait, and NONSEQ and SEQ are b
 scheme = "reset"
 modes  = ["func", "bist"]
 from   = ["rst_n"]
-to     = ["u_clock_reset.u_reset_sync.u_first", "u_clock_reset.u_reset_sync.u_second"]
-reason = "the core reset asserts asynchronously and is released through its reset synchronizer"
+to     = ["u_clock_reset.u_reset_sync.g_bit[*].u_first"]
+reason = "the core reset asserts and is released through its two-flop synchronizer; rst_n also gates the two header handshake outputs, which no flop takes"
 
 [[crossing]]
 scheme = "reset"
@@ -110,7 +110,7 @@ reason = "the fabric reset reaches the core clock only through its two-flop sync
 [[crossing]]
 scheme = "reset"
 modes  = ["func", "bist"]
-from   = ["u_clock_reset.u_reset_sync.u_second"]
+from   = ["u_clock_reset.u_reset_sync.g_bit[*].u_second"]
 reason = "the released core reset reaches the fabric clock only through its two-flop synchronizer"
 
 [[crossing]]

@@ -23,7 +23,7 @@ module scan_shift_tb;
   logic         hclk          = 1'b0;
   logic         rst_n         = 1'b0;
   logic         ahb_hresetn   = 1'b0;
-  logic         test_mode     = 1'b1;
+  logic         test_mode     = 1'b0;
   logic         scan_en       = 1'b1;
   logic [15:0]  scan_in       = '0;
   wire  [15:0]  scan_out;
@@ -240,8 +240,11 @@ module scan_shift_tb;
         pattern[c][w] = $urandom_range(1);
     end
 
-    // Reset in test mode, then wait for the phase counter to run
+    // The core reset clears the phase counter outside test mode only, so
+    // the chip is reset in functional mode before test mode is entered
     repeat (20) @(negedge clk);
+    test_mode = 1'b1;
+    repeat (8) @(negedge clk);
     rst_n       = 1'b1;
     ahb_hresetn = 1'b1;
     repeat (12) @(negedge clk);
