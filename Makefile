@@ -442,7 +442,7 @@ bench-ratios: scripts/bench_ratios.py design.json $(SIM_CELLS) $(MACRO_MODELS) $
 # its first flop taking each new value one destination edge late
 # (tests/late_sync/late_sync.sv). The force names RTL nets, so netlists are
 # not run. Outside sign-off and CI.
-LATE_SYNCS ?= u_clock_reset.u_reset_sync:RESET u_clock_reset.u_fabric_reset_sync:DATA \
+LATE_SYNCS ?= u_clock_reset.u_reset_sync:DATA u_clock_reset.u_fabric_reset_sync:DATA \
               u_clock_reset.u_core_reset_sync:DATA u_ahb_slave.u_request_sync:DATA \
               u_ahb_slave.u_acknowledge_sync:DATA u_ahb_slave.u_irq_sync:DATA \
               u_ahb_slave.u_fabric_reset_sync:DATA
@@ -461,14 +461,36 @@ late-sync: scripts/late_sync.py tests/late_sync/late_sync.sv design.json $(SIM_C
 	  $(if $(LATE_SYNC_TESTS),--tests $(LATE_SYNC_TESTS)) \
 	  --sim '$(call late_sync_sim_template,$(CHECKS)/late_sync/files.f)'
 
+# ------------------------------------------------------------------------------
+# Testbench with a skewed core reset
+# ------------------------------------------------------------------------------
+
+# The runs of the design's list that assert the core reset after power-up,
+# with the AHB slave's response flag taking a reset that falls between clk
+# edges one edge after the acknowledge toggle (tests/reset_skew/reset_skew.sv).
+# The model names RTL variables, so netlists are not run. Outside sign-off
+# and CI.
+RESET_SKEW_RTL   ?= $(RTL_FILES)
+RESET_SKEW_TESTS ?= core_reset scan
+
+.PHONY: reset-skew
+reset-skew: tests/reset_skew/reset_skew.py tests/reset_skew/reset_skew.sv design.json $(SIM_CELLS) \
+            $(MACRO_MODELS) $(RESET_SKEW_RTL) $(BENCH_FILES)
+	@mkdir -p $(CHECKS)/reset_skew
+	@printf '%s\n' $(SIM_CELLS) $(MACRO_MODELS) $(RESET_SKEW_RTL) $(BENCH_FILES) tests/reset_skew/reset_skew.sv \
+	  > $(CHECKS)/reset_skew/files.f
+	@python3 tests/reset_skew/reset_skew.py --out $(CHECKS)/reset_skew --jobs 4 --tests $(RESET_SKEW_TESTS) \
+	  --sim '$(call bench_sim_template,$(CHECKS)/reset_skew/files.f)'
+
 # Faults planted in a copy of the RTL, each of which one run must fail on:
 # the same-cycle rules, the cycle of BIST_END, a write held back by a
 # request from before a fabric reset, at a ratio that is not whole, an
 # input ready register high in reset, which the assertion at the core reset
-# gates must catch, and schedule row gates that stay shut in reset
+# gates must catch, schedule row gates that stay shut in reset, and a phase
+# counter that the core reset stops in test mode
 BENCH_FAULTS := conflict_w1c_wins:conflict count_event_wins:conflict drop_event_wins:conflict \
                 launch_held_write:fabric_reset bist_end_w1c_wins:bist_irq bist_end_late:bist_irq \
-                ready_in_reset:core_reset gate_without_reset:core_reset
+                ready_in_reset:core_reset gate_without_reset:core_reset test_mode_reset:scan
 
 .PHONY: bench-faults
 bench-faults: design.json $(SIM_CELLS) $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES) \
@@ -662,10 +684,12 @@ own-checks-final:
 # take in the BIST and loading, or the drain after the last header; the LEF
 # abstract with its supply pins on M8; the slow timing view given as the
 # fast one; the placed layout checked against the other level's outline and
-# utilization target; and an RTL whose read data last for the acknowledge's
+# utilization target; an RTL whose read data last for the acknowledge's
 # two-flop latency alone, which the late-sync runs must fail on with that
-# synchronizer late and pass on with the request's. That check stays here and not in
-# bench-faults, which CI runs, because the late-sync runs are kept out of CI.
+# synchronizer late and pass on with the request's; and an RTL whose core
+# reset asserts between clk edges, which the reset-skew runs must fail on in
+# the core_reset run. These two checks stay here and not in bench-faults,
+# which CI runs, because the late-sync and reset-skew runs are kept out of CI.
 FAULTS := $(CHECKS)/faults
 
 check-faults: scripts/scan_shift_break.py
@@ -718,6 +742,11 @@ check-faults: scripts/scan_shift_break.py
 	$(MAKE) --no-print-directory late-sync LATE_SYNC_RTL="$(addprefix $(FAULTS)/late_sync_rtl/,$(RTL_FILES))" \
 	  LATE_SYNC_ONLY=u_ahb_slave.u_request_sync LATE_SYNC_TESTS=registers CHECKS=$(FAULTS)/$$name-request \
 	  > $(FAULTS)/$$name-request.log 2>&1 || { echo "$$name: failed without a late acknowledge"; status=1; }; \
+	rm -rf $(FAULTS)/reset_skew_rtl; mkdir -p $(FAULTS)/reset_skew_rtl; cp -r rtl $(FAULTS)/reset_skew_rtl/ || status=1; \
+	patch -s -p1 -d $(FAULTS)/reset_skew_rtl < tests/cases/reset_async_assert.patch || status=1; \
+	name=reset-skew-async-assert; \
+	expect_fail reset-skew RESET_SKEW_RTL="$(addprefix $(FAULTS)/reset_skew_rtl/,$(RTL_FILES))" RESET_SKEW_TESTS=core_reset; \
+	grep -q "^test=core_reset  *FAIL" $(FAULTS)/$$name.log || { echo "$$name: not failed on the core_reset run"; status=1; }; \
 	mkdir -p $(FAULTS)/lef; ln -sf $(abspath $(LAYOUT))/final.odb $(FAULTS)/lef/final.odb; \
 	sed 's/LAYER M9 ;/LAYER M8 ;/' $(VIEWS)/$(DESIGN_TOP).lef > $(FAULTS)/lef/supply_m8.lef; \
 	name=lef-supply-m8; \

@@ -510,6 +510,10 @@ one group edge after group ``k - 1``, starting with group 0 at its first edge
 after the port changes, so every group gets the same number of shift edges.
 Chains ``4k`` to ``4k + 3`` belong to group ``k``. Each chain inverts its data
 an odd or even number of times, as the scan report of the final netlist gives.
+Outside test mode the core reset clears the phase counter, so that in test
+mode after it group 0 takes the rising edges of ``clk`` numbered 4m + 1
+after the edge at which the core leaves reset, and group ``k`` those
+numbered 4m + k + 1. In test mode the counter runs on through a core reset.
 In test mode both resets come straight from their ports, and
 ``CORE_READY`` follows ``rst_n`` with no synchronizer. The fabric flops are
 clocked by ``scan_clk2``, so in test mode the AHB-Lite ports are sampled and

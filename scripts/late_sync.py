@@ -15,7 +15,7 @@ from pathlib import Path
 from bench_ratios import run_name
 
 LATE_LINE = re.compile(r"^late-sync: (\S+), (\d+) edges late, (\d+) mismatches")
-INSTANCE = re.compile(r"^\s*(sync_2ff|reset_sync)\b", re.MULTILINE)
+INSTANCE = re.compile(r"^\s*sync_2ff\b", re.MULTILINE)
 
 
 # Each run of the design's list at the design's core period, with its own
@@ -58,7 +58,7 @@ def main():
     parser.add_argument("--sim", required=True, help="command with @SYNC@, @KIND@, @ARGS@ and @LOG@")
     parser.add_argument("--out", required=True)
     parser.add_argument("--rtl", nargs="+", required=True)
-    parser.add_argument("--crossings", nargs="+", required=True, help="INSTANCE:DATA or INSTANCE:RESET")
+    parser.add_argument("--crossings", nargs="+", required=True, help="INSTANCE:DATA")
     parser.add_argument("--only", nargs="*", default=[], help="only these crossings")
     parser.add_argument("--tests", nargs="*", default=[], help="only the runs of these tests")
     parser.add_argument("--jobs", type=int, default=4)
@@ -68,6 +68,12 @@ def main():
     found = sum(len(INSTANCE.findall(Path(file).read_text())) for file in args.rtl)
     if found != len(args.crossings):
         print(f"late-sync FAIL  {found} synchronizers in the RTL, {len(args.crossings)} listed")
+        return 1
+
+    # Every synchronizer of the RTL is a two-flop data synchronizer
+    other = [entry for entry in args.crossings if not entry.endswith(":DATA")]
+    if other:
+        print(f"late-sync FAIL  not a data synchronizer: {' '.join(other)}")
         return 1
 
     selected = [entry for entry in args.crossings if not args.only or entry.split(":")[0] in args.only]

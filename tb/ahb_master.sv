@@ -48,6 +48,7 @@ module ahb_master
   bit           force_low       = 1'b0;
 
   int           reset_cycles    = 4;
+  bit           reset_held      = 1'b0;
   int           reset_age       = 0;
   bit           checking        = 1'b0;
   bit           in_reset        = 1'b1;
@@ -147,7 +148,7 @@ module ahb_master
       #(drive_delay);
 
     // fabric reset
-    if (reset_cycles > 0) begin
+    if (reset_cycles > 0 || reset_held) begin
       if (!in_reset) begin
         if (address_pending && address_request.kind == KIND_TRANSFER) begin
           data_waits = 0;
@@ -168,7 +169,8 @@ module ahb_master
         fail("HREADYOUT low or HRESP set during the fabric reset");
       hresetn = 1'b0;
       drive_idle();
-      reset_cycles--;
+      if (reset_cycles > 0)
+        reset_cycles--;
     end else begin
       if (in_reset) begin
         // The first address phase goes out with the release.
@@ -307,6 +309,18 @@ module ahb_master
     @(posedge hclk);
     while (reset_cycles > 0 || in_reset)
       @(posedge hclk);
+  endtask
+
+  // A fabric reset held across a change of the bus clock, released at the
+  // first falling edge after release_reset
+  task automatic hold_reset();
+    reset_held = 1'b1;
+    wait (in_reset && hresetn === 1'b0);
+  endtask
+
+  task automatic release_reset();
+    reset_held = 1'b0;
+    wait (!in_reset);
   endtask
 
   task automatic idle(input int cycles);

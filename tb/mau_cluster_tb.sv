@@ -17,8 +17,12 @@ module mau_cluster_tb;
   string   test_name   = "workload";
   int      seed        = 1;
 
+  // The tester drives clk at 1.0 GHz in test mode
+  localparam realtime TEST_PERIOD_NS = 1.0;
+
   logic    clk          = 1'b0;
   logic    hclk         = 1'b0;
+  bit      hclk_run     = 1'b1;
   realtime hclk_rise_at = 0;
 
   bench_random test_random;
@@ -62,7 +66,7 @@ module mau_cluster_tb;
       begin
         #(0.37 * clk_period);
         forever begin
-          #(hclk_period / 2) hclk = ~hclk;
+          #(hclk_period / 2) hclk = ~hclk & hclk_run;
           if (hclk === 1'b0 && hclk_rise_at > 0) begin
             if (hclk_rise_at - $realtime > hclk_period / 2)
               #(hclk_rise_at - $realtime - hclk_period / 2);
@@ -235,6 +239,7 @@ module mau_cluster_tb;
   longint  quiet_until         = 1 << 40;
   realtime reset_assert_time   = 0;
   realtime reset_release_time  = 0;
+  longint  release_edge        = 0;
   bit      started             = 1'b0;
   bit      checks_paused       = 1'b0;
 
@@ -269,10 +274,12 @@ module mau_cluster_tb;
     out_last  = hdr_out_last;
     out_data  = hdr_out_data;
 
-    // core reset
+    // core reset, at beat 1 either queued next or held against a low ready
     if (core_reset_request && (!core_reset_at_beat1 ||
                                (framer.state == beat_framer::EXPECT1 && !source_valid &&
-                                source_queue.size() > 0 && source_queue[0].last))) begin
+                                source_queue.size() > 0 && source_queue[0].last) ||
+                               (framer.state == beat_framer::EXPECT1 && source_valid &&
+                                source_beat.last && in_ready === 1'b0))) begin
       rst_n              = 1'b0;
       core_reset_request = 1'b0;
       core_in_reset      = 1'b1;
@@ -301,6 +308,8 @@ module mau_cluster_tb;
         rst_n              = 1'b1;
         quiet_until        = edge_count + 1;
         reset_release_time = $realtime;
+        if (test_mode === 1'b0)
+          release_edge = edge_count;
       end else if (rst_n === 1'b1 && edge_count > quiet_until) begin
         core_in_reset = 1'b0;
         started       = 1'b1;
@@ -420,7 +429,8 @@ module mau_cluster_tb;
     expect_irq(int'(regs.irq()));
   endtask
 
-  always @(negedge hclk)
+  // checked on the master's clock, which follows scan_clk2 in test mode
+  always @(negedge bus_clk)
     if (started && !core_in_reset && ahb_hresetn === 1'b1 && irq_expect >= 0 &&
         $realtime > irq_from && ahb_irq !== irq_expect[0])
       fail($sformatf("ahb_irq %b, expected %0d", ahb_irq, irq_expect));
@@ -1783,7 +1793,7 @@ module mau_cluster_tb;
     logic [31:0]  data;
     int           version;
 
-    value = random_schedule(row_mask_t'(3), 1'b1);
+    value = random_schedule(row_mask_t'(9'h180), 1'b1);
     write_schedule(value);
     plan_tables(12, 0);
     set_ctrl(CTRL_RUN);
@@ -1795,8 +1805,16 @@ module mau_cluster_tb;
       feeder();
     join_none
     clk_cycles(200);
+    source_gap_pct = 0;
+    sink_stall_pct = 0;
+    clk_cycles(40);
 
-    // a table command waiting for a free slot when the reset asserts
+    // A table command waiting in the core when the reset asserts. Lookups in
+    // rows 7 and 8 in every cycle hold a match bank command about 15 clk
+    // cycles in the core, which the request reaches two or three edges after
+    // its launch. A reset that falls four edges after the launch therefore
+    // meets the command still waiting, with or without the synchronizer's
+    // latency.
     target    = TARGET_MATCH + 2;
     index     = used_entry(target);
     old_value = sb.tables.entry[target][index];
@@ -1807,6 +1825,7 @@ module mau_cluster_tb;
     while (!u_ahb.is_taken(id))
       @(posedge hclk);
     @(posedge hclk);
+    clk_cycles(3);
     feeder_on           = 1'b0;
     core_reset_length   = 240;
     core_reset_at_beat1 = 1'b1;
@@ -2324,12 +2343,8 @@ module mau_cluster_tb;
     scan_bus_idle = 1'b1;
   endtask
 
-  task automatic scan_transfers();
-    logic [11:0] addr [7];
-    int          id   [7];
-    ahb_result_t result;
-
-    // master onto the scan_clk2 grid
+  // Master onto the scan_clk2 grid
+  task automatic scan_bus_on();
     scan_bus_run = 1'b1;
     fork
       scan_bus_clock();
@@ -2338,6 +2353,23 @@ module mau_cluster_tb;
     wait (hclk === scan_bus_clk);
     u_ahb.drive_delay = 0.5 * clk_period;
     scan_bus          = 1'b1;
+  endtask
+
+  // Master back onto hclk, which must be running
+  task automatic scan_bus_off();
+    scan_bus_run = 1'b0;
+    wait (scan_bus_idle);
+    wait (hclk === scan_bus_clk);
+    scan_bus          = 1'b0;
+    u_ahb.drive_delay = 0;
+  endtask
+
+  task automatic scan_transfers();
+    logic [11:0] addr [7];
+    int          id   [7];
+    ahb_result_t result;
+
+    scan_bus_on();
 
     // ID and FABRIC_STATUS alternate, so a late slave shows the other value
     addr = '{REG_FABRIC_STATUS, REG_ID, REG_FABRIC_STATUS, REG_ID, REG_ID, 12'h008,
@@ -2356,19 +2388,170 @@ module mau_cluster_tb;
                        addr[n], result.resp.name(), result.waits, result.rdata, expected));
     end
 
-    // back to hclk
     u_ahb.idle(2);
-    scan_bus_run = 1'b0;
-    wait (scan_bus_idle);
-    wait (hclk === scan_bus_clk);
-    scan_bus          = 1'b0;
-    u_ahb.drive_delay = 0;
+    scan_bus_off();
+  endtask
+
+  // scan_phase toggles every four clk edges from test mode's first cycles on
+  task automatic check_scan_phase(input longint entered, input string what);
+    longint cycles;
+    cycles = edge_count - entered;
+    if (scan_toggle_edges.size() == 0) begin
+      fail($sformatf("%s: scan_phase never toggled in %0d cycles of test mode", what, cycles));
+      return;
+    end
+    if (scan_toggle_edges.size() < cycles / 4 - 2)
+      fail($sformatf("%s: scan_phase toggled %0d times in %0d cycles of test mode", what,
+                     scan_toggle_edges.size(), cycles));
+    if (scan_toggle_edges[0] - entered > 5)
+      fail($sformatf("%s: first scan_phase toggle %0d cycles after test_mode rose", what,
+                     scan_toggle_edges[0] - entered));
+    for (int i = 1; i < scan_toggle_edges.size(); i++)
+      if (scan_toggle_edges[i] - scan_toggle_edges[i - 1] != 4)
+        fail($sformatf("%s: scan_phase toggles %0d cycles apart at edge %0d", what,
+                       scan_toggle_edges[i] - scan_toggle_edges[i - 1], scan_toggle_edges[i]));
+    // Group 0 takes the (4m + 1)th edge after the core leaves reset outside
+    // test mode, which is the second or third edge after rst_n rises
+    if (!((scan_toggle_edges[0] - release_edge) % 4 inside {0, 3}))
+      fail($sformatf("%s: scan_phase toggles at edge %0d, %0d edges after the last functional release of rst_n",
+                     what, scan_toggle_edges[0], scan_toggle_edges[0] - release_edge));
+  endtask
+
+  // Back to functional mode through a core reset, after which every check
+  // applies again
+  task automatic leave_test_mode(input longint entered, input string what);
+    @(negedge clk);
+    test_mode           = 1'b0;
+    test_mode_left_edge = edge_count;
+    check_scan_phase(entered, what);
+    clk_cycles(8);
+
+    core_reset_length  = 12;
+    core_reset_request = 1'b1;
+    wait (core_in_reset);
+    checks_paused = 1'b0;
+    wait (!core_in_reset);
+    expect_irq(int'(regs.irq()));
+    wait_core_ready();
+    sb.sched = empty_schedule();
+    reg_check(REG_STATUS, regs.status(1'b1, 1'b0), 32'hFFFF_FFFF,
+              $sformatf("STATUS after %s and reset", what));
+  endtask
+
+  // Core reset in test mode. The tester stops hclk and holds the fabric in
+  // reset while it enters test mode, then releases the fabric on the
+  // scan_clk2 grid and writes core registers there. The core reset must
+  // clear them, the output buffer and the STATUS bits, with the phase
+  // counter and scan_phase running on through it.
+  task automatic scan_core_reset();
+    realtime     run_period;
+    longint      entered;
+    longint      released;
+    logic [31:0] row;
+    logic [31:0] word;
+    ahb_result_t result;
+    int          status_id;
+    int          core_id;
+
+    // six headers held in the output buffer, then RUN cleared
+    write_schedule(empty_schedule());
+    set_ctrl(CTRL_RUN);
+    sink_hold = 1'b1;
+    for (int n = 0; n < 6; n++)
+      send_header(test_random.header());
+    while (source_queue.size() > 0 || source_valid)
+      @(posedge clk);
+    clk_cycles(40);
+    if (hdr_out_valid !== 1'b1)
+      fail("bench: no header waiting on hdr_out_ before test mode");
+    set_ctrl(32'h0);
+
+    // test mode with the fabric in reset and hclk stopped
+    irq_expect    = -1;
+    checks_paused = 1'b1;
+    u_ahb.hold_reset();
+    @(posedge clk);
+    #(0.1 * clk_period);
+    test_mode  = 1'b1;
+    run_period = clk_period;
+    clk_period = TEST_PERIOD_NS;
+    hclk_run   = 1'b0;
+    entered    = edge_count;
+    scan_toggle_edges.delete();
+    scan_bus_on();
+    while (edge_count < entered + 40)
+      @(posedge clk);
+    u_ahb.release_reset();
+
+    // core registers written and read on the scan_clk2 grid
+    row  = sched_row(1'b0, 8'(test_random.below(256)), 4'(test_random.below(16)),
+                     4'(test_random.below(16)), 4'(test_random.below(16)),
+                     4'(test_random.below(16)));
+    word = test_random.next32() | 32'h1;
+    reg_write(REG_SCHED0, row);
+    reg_write(REG_TBL_DATA0, word);
+    reg_write(REG_CTRL, CTRL_IRQ_EN | CTRL_BIST_IRQ_EN);
+    tbl_data[0] = word;
+    reg_check(REG_SCHED0, row, 32'hFFFF_FFFF, "SCHED0 written in test mode");
+    reg_check(REG_TBL_DATA0, word, 32'hFFFF_FFFF, "TBL_DATA0 written in test mode");
+    reg_check(REG_CTRL, CTRL_IRQ_EN | CTRL_BIST_IRQ_EN, 32'hFFFF_FFFF,
+              "CTRL written in test mode");
+    if (ahb_irq !== regs.irq())
+      fail($sformatf("ahb_irq %b in test mode with CTRL 0x%08h and STATUS 0x%08h", ahb_irq,
+                     regs.ctrl, regs.status(1'b0, 1'b0)));
+
+    // core reset in test mode, between clk edges
+    sink_hold          = 1'b0;
+    core_reset_length  = 30;
+    core_reset_request = 1'b1;
+    wait (core_in_reset && rst_n === 1'b0);
+    u_ahb.issue(request(REG_FABRIC_STATUS, 1'b0, '0), status_id);
+    u_ahb.issue(request(REG_SCHED0, 1'b0, '0), core_id);
+    u_ahb.wait_result(status_id, result);
+    if (result.resp != RESP_OKAY || result.rdata[0] !== 1'b0)
+      fail($sformatf("FABRIC_STATUS during the core reset in test mode: %s 0x%08h",
+                     result.resp.name(), result.rdata));
+    u_ahb.wait_result(core_id, result);
+    if (result.resp != RESP_ERROR)
+      fail($sformatf("SCHED0 read during the core reset in test mode got %s", result.resp.name()));
+    if (rst_n !== 1'b0)
+      fail("bench: the core reset in test mode ended before its transfers");
+
+    // every check again from the release on
+    wait (rst_n === 1'b1);
+    released      = edge_count;
+    checks_paused = 1'b0;
+    expect_irq(int'(regs.irq()));
+    for (int w = 0; w < 4; w++) begin
+      tbl_data[w]       = '0;
+      tbl_data_known[w] = 1'b1;
+    end
+    sb.sched = empty_schedule();
+    while (edge_count < released + 24)
+      @(posedge clk);
+    reg_check(REG_FABRIC_STATUS, 32'h1, 32'hFFFF_FFFF,
+              "FABRIC_STATUS after the core reset in test mode");
+    reg_check(REG_SCHED0, 32'h0, 32'hFFFF_FFFF, "SCHED0 after the core reset in test mode");
+    reg_check(REG_TBL_DATA0, 32'h0, 32'hFFFF_FFFF, "TBL_DATA0 after the core reset in test mode");
+    reg_check(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after the core reset in test mode");
+    reg_check(REG_STATUS, regs.status(1'b1, 1'b0), 32'hFFFF_FFFF,
+              "STATUS after the core reset in test mode");
+    if (hdr_out_valid !== 1'b0)
+      fail("hdr_out_valid high after the core reset in test mode");
+
+    // hclk and functional mode again
+    hclk_run = 1'b1;
+    scan_bus_off();
+    clk_period = run_period;
+    leave_test_mode(entered, "the core reset in test mode");
+    source_enable = 1'b1;
   endtask
 
   task automatic test_scan();
     longint entered;
-    longint cycles;
     sched_t value;
+
+    scan_core_reset();
 
     // a little traffic before test mode
     value = random_schedule(row_mask_t'(3), 1'b1);
@@ -2379,8 +2562,9 @@ module mau_cluster_tb;
       send_random(20);
     wait_drain();
 
-    // The spec gives nothing but scan_phase in test mode, so the header and
-    // interrupt checks rest until a core reset has followed it.
+    // Test mode entered without a core reset leaves the core's state to the
+    // tester, so the header and interrupt checks rest until a core reset has
+    // followed it.
     irq_expect    = -1;
     checks_paused = 1'b1;
     @(negedge clk);
@@ -2389,35 +2573,9 @@ module mau_cluster_tb;
     scan_toggle_edges.delete();
     scan_transfers();
     clk_cycles(96);
-    @(negedge clk);
-    test_mode           = 1'b0;
-    test_mode_left_edge = edge_count;
-    cycles              = edge_count - entered;
-    if (scan_toggle_edges.size() < cycles / 4 - 2)
-      fail($sformatf("scan_phase toggled %0d times in %0d cycles of test mode",
-                     scan_toggle_edges.size(), cycles));
-    else begin
-      if (scan_toggle_edges[0] - entered > 5)
-        fail($sformatf("first scan_phase toggle %0d cycles after test_mode rose",
-                       scan_toggle_edges[0] - entered));
-      for (int i = 1; i < scan_toggle_edges.size(); i++)
-        if (scan_toggle_edges[i] - scan_toggle_edges[i - 1] != 4)
-          fail($sformatf("scan_phase toggles %0d cycles apart", scan_toggle_edges[i] -
-                         scan_toggle_edges[i - 1]));
-    end
-    clk_cycles(8);
+    leave_test_mode(entered, "test mode");
 
-    // functional again after a core reset
-    core_reset_length  = 12;
-    core_reset_request = 1'b1;
-    wait (core_in_reset);
-    checks_paused = 1'b0;
-    wait (!core_in_reset);
-    expect_irq(int'(regs.irq()));
-    wait_core_ready();
-    sb.sched = empty_schedule();
-    reg_check(REG_STATUS, regs.status(1'b1, 1'b0), 32'hFFFF_FFFF,
-              "STATUS after test mode and reset");
+    // traffic again
     set_ctrl(CTRL_RUN);
     source_enable = 1'b1;
     for (int n = 0; n < 20; n++)
@@ -2431,7 +2589,7 @@ module mau_cluster_tb;
 
   // Rising edges of both clocks. A core transfer is timed by the clk edges
   // before the hclk edge that launches it (the end of the address phase of a
-  // read, the first edge of the data phase of a write), so two transfers
+  // read, the next edge, at which HWDATA is sampled, of a write), so two transfers
   // launched between the same two clk edges reach the core in one cycle.
   realtime clk_rises  [$];
   realtime hclk_rises [$];

@@ -499,8 +499,11 @@ package mau_tb_pkg;
     function void offer(bit last, logic [127:0] data, longint at_edge, realtime now);
       if (!last) begin
         if (expect_beat1) begin
-          fail($sformatf("beat 0 at edge %0d while beat 1 of packet %0d is due", at_edge,
-                         current.id));
+          if (current == null)
+            fail($sformatf("beat 0 at edge %0d while a beat 1 is due", at_edge));
+          else
+            fail($sformatf("beat 0 at edge %0d while beat 1 of packet %0d is due", at_edge,
+                           current.id));
           expect_beat1 = 1'b0;
           return;
         end

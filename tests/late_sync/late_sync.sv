@@ -3,8 +3,7 @@
 // ==============================================================================
 
 // Beside mau_cluster_tb as a second top. LATE_SYNC names the synchronizer
-// instance under the cluster, and LATE_SYNC_RESET marks a reset_sync, whose
-// first flop takes its release from the asynchronous reset pin.
+// instance under the cluster, a sync_2ff.
 //
 // The first flop's output net is forced to a model of that flop which takes
 // each new value one destination edge late, as a first stage that stays
@@ -28,44 +27,10 @@ module late_sync;
 
 `ifndef LATE_SYNC
   initial $error("late-sync: no synchronizer named (LATE_SYNC)");
-`elsif LATE_SYNC_RESET
-
-  // ----------------------------------------------------------------------------
-  // Reset synchronizer: the release passes the first flop one edge late
-  // ----------------------------------------------------------------------------
-
-  logic released;
-
-  always @(posedge `LATE_SCOPE.clk or negedge `LATE_SCOPE.reset_n_in) begin
-    if (!`LATE_SCOPE.reset_n_in) begin
-      released        <= 1'b0;
-      late_n          <= 1'b1;
-      normal_n        <= 1'b1;
-      second_expected <= 1'b0;
-    end
-    else begin
-      released        <= 1'b1;
-      late_n          <= ~released;
-      normal_n        <= 1'b0;
-      second_expected <= ~late_n;
-    end
-  end
-
-  initial force `LATE_SCOPE.first_n = late_n;
-
-  // checked before the edge's updates
-  always @(posedge `LATE_SCOPE.clk) begin
-    if (!$isunknown({normal_n, late_n}) && normal_n !== late_n)
-      late_edges++;
-    if (!$isunknown(second_expected) &&
-        (`LATE_SCOPE.first_n !== late_n || `LATE_SCOPE.reset_n_out !== second_expected))
-      mismatches++;
-  end
-
 `else
 
   // ----------------------------------------------------------------------------
-  // Data synchronizer: every change passes the first flop one edge late
+  // Every change passes the first flop one edge late
   // ----------------------------------------------------------------------------
 
   logic taken;
