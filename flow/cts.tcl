@@ -99,6 +99,18 @@ foreach inst [macro_instances] {
 # Clock trees
 # ------------------------------------------------------------------------------
 
+# On a level that sets tree_holds_spares, the spares are held in their
+# islands while the tree is built and its cells are legalized
+set held_spares {}
+if {$tree_holds_spares} {
+  foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held_spares $inst
+    }
+  }
+}
+
 # The four group clock gates sit on the root net, so their branches are
 # balanced against each other with every gate open, as in functional mode.
 clock_tree_synthesis \
@@ -159,6 +171,10 @@ dict for {name registers} $macro_registers {
 }
 global_connect
 detailed_placement
+foreach inst $held_spares {
+  $inst setPlacementStatus PLACED
+}
+puts "tree built and legalized with [llength $held_spares] spares held"
 
 # ------------------------------------------------------------------------------
 # Constraints after the tree

@@ -71,12 +71,12 @@ set middle_channel_depth 20.0
 # match bank 1, whose wires west crossed the gcell edge at the bank's corner
 # (x 78.1 to 78.7 um, y 75.8 to 76.4 um), half covered by the bank, with 18
 # wires for 17 tracks after repair. Four rows more clear it. A rise of 3 um
-# left one edge over further up the channel instead.
-set corner_keepouts {
-  match_bank   pin  6.0  4.0  8.0  1.08
-  match_bank   far  4.0  4.0  6.0  0.0
-  instruction  pin  4.0  4.0  6.0  0.0
-}
+# left one edge over further up the channel instead. The far corners' width
+# out and rise are set by level.
+set corner_keepouts [list \
+  match_bank   pin  6.0  4.0  8.0  1.08 \
+  match_bank   far  4.0  $far_keepout_outside  6.0  $far_keepout_rise \
+  instruction  pin  4.0  4.0  6.0  0.0]
 
 # Macro origins in y on the M4 track pitch, and the global router's gcell
 # (its grid starts at the die's origin)

@@ -27,15 +27,15 @@ set route_top_layer        M7
 # only east-west layer. With the stage clock gates, bank 0's read data on
 # their way east to the crossbar left 4 edges one track over at match bank
 # 1's south corners with M6 at 0.05, and 2 with M6 at 0.00, which the
-# corner keep-outs then cleared. M6 keeps nothing back.
-set layer_adjustments {
-  M2     0.20
-  M3     0.20
-  M4     0.05
-  M5     0.15
-  M6     0.00
-  M7     0.10
-}
+# corner keep-outs then cleared. M6 keeps nothing back. M2 and M3 keep back
+# what the level sets.
+set layer_adjustments [list \
+  M2     $route_m2_adjustment \
+  M3     $route_m3_adjustment \
+  M4     0.05 \
+  M5     0.15 \
+  M6     0.00 \
+  M7     0.10]
 
 set congestion_iterations  100
 

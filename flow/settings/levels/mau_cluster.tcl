@@ -24,6 +24,11 @@ set pair_channel        11.5
 # Instruction memories' lower edge above the core's (um)
 set instruction_bottom  18.0
 
+# Width out from the far corner of each match bank and rise above its lower
+# edge of the corner keep-outs (um)
+set far_keepout_outside 4.0
+set far_keepout_rise    0.0
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
@@ -83,9 +88,19 @@ set rail_stack_options  {}
 set anneal_effort       0
 set anneal_rounds       0
 
+# Share of the M2 and M3 tracks kept back from the global router
+set route_m2_adjustment 0.20
+set route_m3_adjustment 0.20
+
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
+
+# Spares held in their islands while the clock tree is built and legalized
+# (1), or left movable (0). Held in the legalization after the tree, they
+# moved other cells of the base, whose route after repair then ended one
+# gcell edge over (run 117), so the base keeps its tree stage as it was.
+set tree_holds_spares  0
 
 # Most that a register may arrive after the registers' mean at SS (ps)
 # before the buffers on its clock path are sized up

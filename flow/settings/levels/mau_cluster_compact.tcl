@@ -28,6 +28,15 @@ set pair_channel        10.25
 # strip 10 um for the fabric interface and the clock root at the pins.
 set instruction_bottom  10.0
 
+# Width out from the far corner of each match bank and rise above its lower
+# edge of the corner keep-outs (um). Without a rise, cells in the rows beside
+# match bank 1's west edge sent their wires round its corner, through the
+# gcell that the bank half covers (x 56.4 um, y 63.8 um), which ended one
+# track over in each direction after four annealing passes (run 115). The
+# pin corners' rise of four rows clears it after the first (run 116).
+set far_keepout_outside 4.0
+set far_keepout_rise    1.08
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
@@ -120,9 +129,25 @@ set rail_stack_options  {-ongrid {M3 M4} -min_width_layers {M3 M4}}
 set anneal_effort       4
 set anneal_rounds       4
 
+# Share of the M2 and M3 tracks kept back from the global router. With 0.20
+# on both, each small change of placement left 1 to 6 gcell edges one track
+# over after repair, at changing places: below match bank 1's west corner,
+# then along its pin edge (runs 115 and 118). With 0.15 on M2 alone 2 were
+# left (run 119), and with 0.15 on both none after the first annealing pass,
+# and detailed routing ended with no violation (run 120).
+set route_m2_adjustment 0.15
+set route_m3_adjustment 0.15
+
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
+
+# Spares held in their islands while the clock tree is built and legalized.
+# Left movable, the tree moved a clock gate of processor 0 onto an island and
+# pushed a spare flop 2.48 um aside, past the finish stage's 2.0 um, and with
+# the spares held in the legalization after the tree alone it still did
+# (runs 116 and 117).
+set tree_holds_spares  1
 
 # Most that a register may arrive after the registers' mean at SS (ps)
 # before the buffers on its clock path are sized up
