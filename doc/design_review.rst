@@ -74,8 +74,9 @@ S1    ``scan_en`` has a 1 ns window between       serious   One registered copy 
       budget and fan-out tree                                                                           change
 S2    The tester cannot know which ``clk`` edge   serious   Output ``scan_phase`` toggles at every      ``scan``; netlist scan shift simulation
       is group 0's, since the release of                    ``scan_clk0`` edge in test mode; the        starts from ``scan_phase``
-      ``rst_n`` fixes the phase only to one                 phase counter's reset is released
-      cycle                                                 through a synchronizer
+      ``rst_n`` fixes the phase only to one                 phase counter is cleared by the
+      cycle                                                 synchronized reset outside test mode
+                                                            only
 S3    Two dependent actions (rows 0 and 3) give   serious   Operands are captured at ``r + 9`` and see  ``pipeline``: rows 0 and 3, the second
       either result depending on an unstated                exactly the writes of earlier edges         action reads the first one's result
       operand edge

@@ -26,9 +26,9 @@ Table 1 lists them. The GDS is written to ``build/layout`` and the others to
 ``build/layout/views``. The LEF and the two timing views are also committed
 in ``views/``, and the sign-off run fails when the committed copies differ
 from the ones just built. ``make views-commit`` copies them there after a
-final run. The committed views are those of release 1.5's base layout (run
-103), and the compact level's are in ``views/mau_cluster_compact`` (run
-104, section 7).
+final run. The committed views are those of release 1.6's base layout (run
+121), and the compact level's are in ``views/mau_cluster_compact`` (run
+122, which is not signed off, section 7).
 Release 1.1's were those of its metal ECO layout: ``make eco-final`` at its
 release commit builds them in ``build/eco/layout``. A later release that
 carries a metal ECO ships that layout's views in the same way (``make
@@ -110,20 +110,17 @@ macro without a flip-flop between them. Note the following:
   ``sdf_cond`` holds the early delays and the other the late ones.
 * ``clk`` and ``hclk`` carry the insertion delay of the block's trees
   (``min_clock_tree_path`` and ``max_clock_tree_path``), to which the chip's
-  trees are balanced. Release 1.4 changed ``hclk``'s by more than 10 ps
-  against release 1.3, as Table 2a gives: 53 ps earlier at SS and 30 to
-  32 ps earlier at FF, back below release 1.2's. Release 1.5's base moves
-  ``clk``'s first register by +10.4 ps at SS against release 1.4, and the
-  chip must balance its ``clk`` tree to release 1.5's views; every other
-  figure moves by less than 10 ps. Against release 1.3, which release 1.4
-  was held to, ``clk`` moves by +4.3 / +2.9 ps at SS and +7.1 / +3.6 ps at
-  FF.
+  trees are balanced. Release 1.6's base moves ``clk``'s by more than 10
+  ps against release 1.5, as Table 2a gives: 40.0 / 30.7 ps earlier at SS
+  and 19.2 / 19.4 ps earlier at FF, and the chip must balance its ``clk``
+  tree to release 1.6's views. ``hclk`` moves by less than 10 ps. Release
+  1.4 changed ``hclk``'s by more than 10 ps against release 1.3, 53 ps
+  earlier at SS and 30 to 32 ps earlier at FF, back below release 1.2's.
 * ``test_mode`` and ``scan_en`` are held low in the functional mode and have
   no arc. Neither have ``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``,
   which the slave does not read.
-* The pins of release 1.5's base stand where release 1.2's abstract has
-  them, and its LEF equals those of releases 1.2, 1.3 and 1.4 byte for
-  byte.
+* The pins of release 1.6's base stand where release 1.2's abstract has
+  them, and its LEF equals those of releases 1.2 to 1.5 byte for byte.
 * Exceptions that end at a clock are left out of the model. ``ahb_hresetn``
   therefore has setup and hold arcs to ``clk`` besides those to ``hclk``. It
   reaches the core only through a synchronizer, so the chip times it against
@@ -134,14 +131,14 @@ macro without a flip-flop between them. Note the following:
 Table 2a. Insertion delay of the base's timing views, rising, at the
 smallest input slew (ps)
 
-=====  ======  ====================  ====================  ====================  ====================  =============
-Clock  Corner  Release 1.2, min/max  Release 1.3, min/max  Release 1.4, min/max  Release 1.5, min/max  1.4 to 1.5
-=====  ======  ====================  ====================  ====================  ====================  =============
-clk    SS      274.6 / 344.7         224.8 / 285.3         218.7 / 283.3         229.1 / 288.2         +10.4 / +4.8
-clk    FF      165.4 / 201.7         132.1 / 171.8         131.5 / 180.3         139.2 / 175.4         +7.6 / -4.9
-hclk   SS      102.2 / 109.2         144.8 / 152.1         91.8 / 99.2           89.9 / 100.1          -1.9 / +0.9
-hclk   FF      61.2 / 65.3           82.9 / 90.6           53.4 / 58.4           52.7 / 58.8           -0.7 / +0.4
-=====  ======  ====================  ====================  ====================  ====================  =============
+=====  ======  ====================  ====================  ====================  ====================  ====================  =============
+Clock  Corner  Release 1.2, min/max  Release 1.3, min/max  Release 1.4, min/max  Release 1.5, min/max  Release 1.6, min/max  1.5 to 1.6
+=====  ======  ====================  ====================  ====================  ====================  ====================  =============
+clk    SS      274.6 / 344.7         224.8 / 285.3         218.7 / 283.3         229.1 / 288.2         189.1 / 257.5         -40.0 / -30.7
+clk    FF      165.4 / 201.7         132.1 / 171.8         131.5 / 180.3         139.2 / 175.4         120.0 / 156.0         -19.2 / -19.4
+hclk   SS      102.2 / 109.2         144.8 / 152.1         91.8 / 99.2           89.9 / 100.1          92.2 / 101.3          +2.2 / +1.2
+hclk   FF      61.2 / 65.3           82.9 / 90.6           53.4 / 58.4           52.7 / 58.8           54.0 / 58.8           +1.3 / +0.0
+=====  ======  ====================  ====================  ====================  ====================  ====================  =============
 
 ``scripts/tree_insertion.py`` reads these arcs from any two sets of views.
 The port budgets count from the mean arrival of the routed tree, so they
@@ -203,8 +200,9 @@ Port             Note
 ===============  ======================================================
 ``clk``          core clock, driven by a buffer no stronger than BUFx8
 ``hclk``         AHB-Lite fabric clock, asynchronous to ``clk``
-``rst_n``        core reset, asserted asynchronously and released inside
-                 the block through a synchronizer
+``rst_n``        core reset, asynchronous; it gates ``hdr_in_ready`` and
+                 ``hdr_out_valid`` at once and reaches the core logic
+                 through a synchronizer, for assertion and release alike
 ``ahb_hresetn``  fabric reset, released synchronously to ``hclk`` as AHB
                  requires, since the fabric domain uses it directly
 ===============  ======================================================
@@ -316,8 +314,9 @@ shift, at 1.25 times             0.40% VSS, 0.39% VDD        0.45% VSS, 0.47% VD
                                  (25.0 mW)                   (25.1 mW, run 61)
 ===============================  ==========================  ==========================  ==========================  ===============
 
-Release 1.5's base leaves 0.99 points (1.61% VSS at 1x, run 103), and its
-compact derivative 0.61 points on VDD (section 7.4). Release 1.4 left 0.87
+Release 1.6's base leaves 0.89 points (1.69% VSS at 1x, run 121), and
+release 1.5's base left 0.99 points (1.61% VSS, run 111). The compact
+derivative's share is in section 7.4. Release 1.4 left 0.87
 points of the specification's 3% to the chip's grid above the bumps, 0.10 points less than release 1.3 (0.97 points), and
 the chip budgets its grid from the figure of the release that it uses. The functional drop rose with the new
 placement, its worst cell now the clock buffer of bank pair 2's match
@@ -357,7 +356,9 @@ are built in ``build/compact/layout`` (``make LEVEL=mau_cluster_compact
 final``). The first lines of its LEF and Liberty name the outline. It has
 the same ports, port budgets, clocks, modes, test and BIST as the base, and
 this section gives only what differs. Release 1.5's compact is signed off
-(run 112).
+(run 112). Release 1.6's compact, with the mended core reset, is not: its
+cells draw 18.71 mW against the goal of 18.29 mW (run 122), and its views
+are given for trial integration only.
 
 7.1 Outline and pins
 --------------------
@@ -403,40 +404,44 @@ eight. A mirrored block would lose this pattern.
 Table 9 gives the insertion delay of the compact's timing views against
 release 1.4's. Both clocks' trees change, ``clk``'s by more than 10 ps at
 both corners, so the chip balances its trees to the compact's own views.
-The compact's ``clk`` skew is 35 ps in sign-off's figure (run 112).
+Release 1.6's compact moves every figure by less than 10 ps against
+release 1.5's. The compact's ``clk`` skew is 47 ps in sign-off's figure
+(run 122).
 
 Table 9. Insertion delay of the compact's timing views, rising, at the
 smallest input slew (ps)
 
-=====  ======  ====================  ====================  =============
-Clock  Corner  Release 1.4, min/max  Compact, min/max      Change
-=====  ======  ====================  ====================  =============
-clk    SS      218.7 / 283.3         198.5 / 271.3         -20.3 / -12.0
-clk    FF      131.5 / 180.3         126.0 / 168.1         -5.5 / -12.2
-hclk   SS      91.8 / 99.2           91.9 / 99.8           +0.1 / +0.6
-hclk   FF      53.4 / 58.4           53.3 / 58.4           -0.1 / +0.0
-=====  ======  ====================  ====================  =============
+=====  ======  ====================  ====================  ====================  =============
+Clock  Corner  Release 1.4, min/max  Compact 1.5, min/max  Compact 1.6, min/max  1.4 to 1.6
+=====  ======  ====================  ====================  ====================  =============
+clk    SS      218.7 / 283.3         198.5 / 271.3         197.1 / 264.6         -21.6 / -18.7
+clk    FF      131.5 / 180.3         126.0 / 168.1         125.1 / 159.8         -6.4 / -20.5
+hclk   SS      91.8 / 99.2           91.9 / 99.8           89.3 / 97.5           -2.5 / -1.7
+hclk   FF      53.4 / 58.4           53.3 / 58.4           52.3 / 57.0           -1.1 / -1.4
+=====  ======  ====================  ====================  ====================  =============
 
 7.4 Drop
 --------
 
-Table 10 gives the drop of both levels over steady traffic. The compact's
-limits hold its drop to 1.84% at its own power, so that it leaves the chip
-at least 0.7 points of the 3%. Its VSS rail reads 1.55% in run 112, 1.94%
-scaled to 1.25 times, and leaves the chip 1.06 points; its VDD rail reads
-1.28% and leaves 1.40 points.
+Table 10 gives the drop of both levels of release 1.6 over steady
+traffic. The compact's limits hold its drop to 1.84% at its own power, so
+that it leaves the chip at least 0.7 points of the 3%. Its VSS rail reads
+1.59% in run 122, 1.99% scaled to 1.25 times, and leaves the chip 1.01
+points; its VDD rail reads 1.34% and leaves 1.32 points. Its own drop
+checks did not run on run 122 (release 1.5's read 1.82% VSS, and 0.56% in
+shift, at 1.25 times, run 112).
 
 Table 10. Static drop of both levels
 
 ==============================  ==========================  ============================  ==============
-Workload                        Base (run 111)              Compact (run 112)             Source
+Workload                        Base (run 121)              Compact (run 122)             Source
 ==============================  ==========================  ============================  ==============
-functional, at its own power    1.61% VSS, 1.57% VDD        1.55% VSS, 1.28% VDD (103.45  sign-off
-                                (103.45 mW)                 mW)
-functional, at 1.25 times       2.01%, scaled               1.94% VSS, 1.60% VDD, scaled  sign-off x
+functional, at its own power    1.69% VSS, 1.51% VDD        1.59% VSS, 1.34% VDD (104.12  sign-off
+                                (103.50 mW)                 mW)
+functional, at 1.25 times       2.11%, scaled               1.99% VSS, 1.68% VDD, scaled  sign-off x
                                                                                           1.25
-functional, at 1.25 times       1.61% VDD, 1.41% VSS        1.82% VSS, 1.45% VDD          own func-ir
-shift, at 1.25 times            0.58% VDD, 0.57% VSS        0.56% VSS, 0.46% VDD          own shift-ir
-share of the 3% left to the     0.99 points                 1.06 points on VSS, 1.40 on   sign-off x
+functional, at 1.25 times       1.76% VSS, 1.59% VDD        \- (not run)                  own func-ir
+shift, at 1.25 times            0.47% VSS, 0.43% VDD        \- (not run)                  own shift-ir
+share of the 3% left to the     0.89 points                 1.01 points on VSS, 1.32 on   sign-off x
 chip                                                        VDD                           1.25
 ==============================  ==========================  ============================  ==============

@@ -19,8 +19,10 @@ in functional and BIST mode. Release 1.3 is the same grade on the same
 outline, pins and clock, with the processors' stage registers and the
 command-only registers behind clock gates, for a third less power in the
 cells over steady traffic (section 6.1). Release 1.4 keeps that grade and
-puts the AHB-Lite slave back at its pins, and release 1.5 adds a compact
-derivative of the same netlist on a smaller outline (section 9). The
+puts the AHB-Lite slave back at its pins, release 1.5 adds a compact
+derivative of the same netlist on a smaller outline (section 9), and
+release 1.6 mends the core reset in test mode and its assertion (section
+4.3). The
 block's behaviour at the ports and registers is given in the interface
 specification. This plan gives the structure, the clocking, the floorplan
 and the budgets from which the layout is built.
@@ -373,12 +375,12 @@ flop to the two ports is false in func and bist.
 4.8 Synchronizers
 -----------------
 
-Every synchronizer is a ``sync_2ff`` of two LVT ``DFFHQNx1`` cells, except
-the release of the core reset, which passes through ``reset_sync`` of two
-``DFFASRHQNx1`` cells. In release 1.2's final netlist (run 45) timing
-repair left the first of those in RVT and the second in SLVT. The fabric reset copy in ``clock_reset`` drives
-nothing and is left out. Table 10 lists the synchronizers by the clock that
-samples them.
+Every synchronizer is a ``sync_2ff`` of two ``DFFHQNx1`` cells, instantiated
+in LVT, the core reset's included. On the final layouts of release 1.6
+(runs 121 and 122) timing repair left the core reset's first stage in RVT on
+both levels and its second in SLVT on the base and LVT on the compact. The
+fabric reset copy in ``clock_reset`` drives nothing and is left out. Table
+10 lists the synchronizers by the clock that samples them.
 
 Table 10. Synchronizers
 
@@ -387,7 +389,7 @@ Instance                           Crossing                                Clock
 =================================  ======================================  ======  ===========
 u_ahb_slave.u_request_sync         request toggle of a core transfer       clk     DFFHQNx1
 u_ahb_slave.u_fabric_reset_sync    ahb_hresetn                             clk     DFFHQNx1
-u_clock_reset.u_reset_sync         release of rst_n                        clk     DFFASRHQNx1
+u_clock_reset.u_reset_sync         rst_n, both edges                       clk     DFFHQNx1
 u_ahb_slave.u_acknowledge_sync     acknowledge toggle of a core transfer   hclk    DFFHQNx1
 u_ahb_slave.u_irq_sync             interrupt level                         hclk    DFFHQNx1
 u_clock_reset.u_core_reset_sync    core reset, to the fabric               hclk    DFFHQNx1
@@ -408,15 +410,22 @@ transition add less than 4 ps to either sum. The 5% late derate adds about
 Table 11. Resolution time of the core-clock synchronizers
 
 =======================================  =================================  ==========  ====================
-Figure                                   Liberty entry                      DFFHQNx1,   DFFASRHQNx1, RVT
+Figure                                   Liberty entry                      DFFHQNx1,   DFFHQNx1, RVT
                                                                             LVT         first, SLVT second
 =======================================  =================================  ==========  ====================
-clock-to-QN of the first flop            CLK to QN, cell_fall and           71.4 ps     109.4 ps
+clock-to-QN of the first flop            CLK to QN, cell_fall and           71.4 ps     95.8 ps
                                          cell_rise at 20 ps, 2.88 fF
-setup of D of the second flop            setup_rising, D and CLK at 20 ps   12.2 ps     17.5 ps
-resolution time at 1.0 ns                1,000 ps less the three figures    886 ps      843 ps
-resolution time at 0.833 ns              833 ps less the three figures      719 ps      676 ps
+setup of D of the second flop            setup_rising, D and CLK at 20 ps   12.2 ps     8.1 ps
+resolution time at 1.0 ns                1,000 ps less the three figures    886 ps      866 ps
+resolution time at 0.833 ns              833 ps less the three figures      719 ps      699 ps
 =======================================  =================================  ==========  ====================
+
+Hold repair puts a buffer between the two stages of the synchronizers on
+``clk``, whose delay and the clock skew between the stages also come off the
+resolution time. On the routed layouts of runs 121 and 122 the path from
+the core reset synchronizer's first stage to its second has 687.8 ps (base)
+and 683.9 ps (compact) of setup slack at SS and 0.833 ns, with a BUFx2 of
+35.0 and 30.6 ps between them, by the router's timer.
 
 The grade thus takes 167 ps from the resolution time of every synchronizer
 on ``clk``. The synchronizers on ``hclk`` keep a 4.0 ns period in every mode
@@ -1051,4 +1060,8 @@ and the clock trees' cells held, made up to four times while the route
 after it is over. After detailed routing the routed-layout repair stage
 moves the cells of paths with more than 34 ps of setup slack to a slower
 threshold voltage in place, which keeps every wire: 1,871 cells on run
-112, whose cells draw 18.09 mW against run 109's 18.16 mW without it.
+112, whose cells draw 18.09 mW against run 109's 18.16 mW without it, and
+none on release 1.6's run 122. With the mended netlist the compact also
+raises the far corners' keep-outs by four rows, holds its spares while the
+clock tree is built, and has M2 and M3 keep back 0.15 of their tracks; its
+cells then draw 18.71 mW (run 122), over the goal of 18.29 mW.

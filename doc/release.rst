@@ -18,13 +18,150 @@ grade with clock gates that lower the cells' power over steady traffic by a
 third. Release 1.4 is release 1.3's RTL for chip integration: the
 bench's workload takes one course in every simulator, two more bench
 rules are checked, and the AHB-Lite slave is placed back at its pins.
-Release 1.5, the current one, builds the same netlist on two levels, the
-base and a compact derivative on a die 13.7% smaller, both signed off.
+Release 1.5 builds the same netlist on two levels, the base and a compact
+derivative on a die 13.7% smaller. Release 1.6, the current one, mends the
+core reset in test mode and its assertion; its base is signed off and its
+compact is not.
 
-1 Release 1.5
+1 Release 1.6
 =============
 
 1.1 Intent
+----------
+
+Release 1.6 mends two faults of the core reset that release 1.5's netlist
+carries on both levels, and lays both levels out again. Only the base is
+signed off. In test mode a core
+reset cleared only scan group 0, because it also stopped the phase counter;
+outside test mode its asynchronous assertion could reach the AHB slave's
+acknowledge toggle and error flag at different edges and end a waiting
+core transfer with OKAY. The core reset now passes a two-flop synchronizer
+for its assertion as for its release, only the gates of ``hdr_in_ready`` and
+``hdr_out_valid`` take ``rst_n`` itself, and the phase counter runs on
+through a core reset in test mode. The ports, port rules, outlines, pins,
+clocks, modes and targets are release 1.5's. The run record "Core reset in
+test mode and its assertion" gives the faults, the bench runs that show
+them and the layout runs.
+
+``make signoff`` from a clean clone of commit 39e4786, with an empty build
+folder, built both levels. The base ended ``SIGNOFF PASS`` with every goal
+met and its own checks passed (run 121). The compact passed every check but
+ended ``SIGNOFF FAIL`` on its cells' power, 18.71 mW against the goal of
+18.29 mW (run 122), so release 1.6 signs off the base alone; eight attempts
+on the compact came no lower than 18.57 mW (runs 126 to 133). The lock
+check had nothing to compare in that clone, which stands outside the
+project's folder. At commit 39e4786 ``make check-faults`` made all 21 of its
+faulty inputs fail as they must, and CI, from a clean clone of commit
+f80f3fe with an empty ``HOME``, passed its 7 steps.
+
+1.2 Changes
+-----------
+
+Table 1 gives what release 1.6 changes against release 1.5.
+
+.. table:: Table 1. Changes of release 1.6
+
+   ===================  ============================================================
+   Item                 Change
+   ===================  ============================================================
+   core reset           ``reset_sync`` (asynchronous assertion) replaced by a
+                        ``sync_2ff`` for both edges; ``hdr_in_ready`` and
+                        ``hdr_out_valid`` gated with ``rst_n`` and the
+                        synchronized reset
+   phase counter        cleared outside test mode only; ``scan_phase`` has no
+                        reset
+   assertions           the gate assertion checked by mode; the synchronized
+                        reset falls only while ``rst_n`` is low
+   constraints          the false path to the two ports from the new second
+                        stage; the crossing entries name the first stage
+   bench                a core reset in test mode in the scan run, the group
+                        phase after a functional reset, a TBL_CMD held in the
+                        core at the core reset, ``make reset-skew``, two planted
+                        faults
+   specification        section 6 gives the edges each group takes after a
+                        functional reset; nine sentences settled in sections 2.4,
+                        3.1, 4.2, 5.1, 5.4, 5.5 and Tables 7, 9 and 10, and in the
+                        integration notes' BIST steps
+   compact only         the far corners' keep-outs raised four rows, the spares
+                        held while the clock tree is built, M2 and M3 keeping
+                        back 0.15 of their tracks
+   scan shift check     the core is reset in functional mode before test mode
+   ===================  ============================================================
+
+1.3 Release 1.5 against release 1.6
+-----------------------------------
+
+Table 2 compares both levels of release 1.5 (runs 111 and 112) with those
+of release 1.6 (runs 121 and 122) over the same window of the same course.
+The hold cells of release 1.6's compact are the finish stage's count.
+Power and drop rest on the macros' typical-only views and are estimates.
+
+.. table:: Table 2. Both levels of release 1.5 against release 1.6
+
+   ==================================  ================  ================  ================  ================
+   Figure                              Base, 1.5         Base, 1.6         Compact, 1.5      Compact, 1.6
+   ==================================  ================  ================  ================  ================
+   sign-off                            PASS (run 111)    PASS (run 121)    PASS (run 112)    FAIL (run 122)
+   synthesized cells                   47,815            47,485            47,815            47,485
+   setup at SS, func and bist          +41.5 ps          +37.3 ps          +39.6 ps          +60.6 ps
+   hold at FF, every mode              +12.2 ps          +11.1 ps          +9.3 ps           +9.3 ps
+   cells' power                        18.02 mW          18.17 mW          18.09 mW          18.71 mW
+   clock, sequential, combinational    3.70, 7.03,       3.66, 7.30,       3.62, 7.11,       3.97, 7.31,
+                                       7.29 mW           7.21 mW           7.36 mW           7.43 mW
+   drop at 1x, sign-off                1.61% VSS,        1.69% VSS,        1.55% VSS,        1.59% VSS,
+                                       1.57% VDD         1.51% VDD         1.28% VDD         1.34% VDD
+   ``clk`` insertion, SS, min/max      229.1 / 288.2 ps  189.1 / 257.5 ps  198.5 / 271.3 ps  197.1 / 264.6 ps
+   ``clk`` insertion, FF, min/max      139.2 / 175.4 ps  120.0 / 156.0 ps  126.0 / 168.1 ps  125.1 / 159.8 ps
+   ``hclk`` insertion, SS, min/max     89.9 / 100.1 ps   92.2 / 101.3 ps   91.9 / 99.8 ps    89.3 / 97.5 ps
+   hold cells                          3,322 (2.83%)     3,616 (3.09%)     3,594 (3.08%)     3,516 (3.06%)
+   standard-cell area                  9,096.9 um2       9,125.3 um2       9,123.3 um2       9,144.2 um2
+   wire length                         763,355 um        786,722 um        763,133 um        789,761 um
+   ==================================  ================  ================  ================  ================
+
+The base's tree builder made a ``clk`` tree one to two levels shallower
+with the mended netlist (path depth 6 to 7 against 7 to 9 in release 1.5's
+rebuild, run 125), so its ``clk`` insertion delay is 40.0 / 30.7 ps earlier
+at SS and 19.2 / 19.4 ps earlier at FF, and the chip must balance its
+``clk`` tree to release 1.6's views (integration notes, section 1.3). This
+misses the base's target of staying within 10 ps of release 1.3's ``clk``
+insertion delay. Every other figure of both levels' trees moves by less
+than 10 ps.
+
+1.4 Known limitations
+---------------------
+
+* The compact is not signed off: its cells draw 18.71 mW against 18.29 mW
+  (run record "Core reset in test mode and its assertion", section 5), and
+  its own checks and release run were not made.
+* The base's ``clk`` insertion delay is 35.7 / 27.8 ps under release 1.3's
+  at SS, against a target of 10 ps.
+* The reset-skew model names variables of the RTL, so netlists are not run
+  with it, and it models the AHB slave's two flags alone.
+* A core transfer that the core answers in the two or three cycles between
+  ``rst_n`` falling and the core taking the reset can end OKAY, as the
+  specification allows; no bench run places one there.
+* The compact routes with no overflow after its first annealing pass only
+  with M2 and M3 keeping back 0.15 of their tracks; with 0.20, each small
+  change of placement left one to six gcell edges one track over.
+* No release run was made: the release bar takes no open item, and the
+  compact's goal is one.
+* The limitations of release 1.5 that the mend does not touch stand:
+  the routed-layout power recovery's silence at some margins, the north-west
+  pull of the register block, the Verilator register models, the pipeline
+  run's seed 7, the late-synchronizer runs on the RTL alone, and the two
+  power steps not made on the base.
+
+1.5 Release 1.5
+---------------
+
+Release 1.5's sources, records and views stay at its release commit
+788df92. Rebuilt from that commit in this release's work, the base gave
+release 1.5's LEF and timing views byte for byte (run 125).
+
+2 Release 1.5
+=============
+
+2.1 Intent
 ----------
 
 Release 1.5 builds release 1.4's netlist, bench, clocks, port budgets and
@@ -65,7 +202,7 @@ in place, which change no wire, took them to 18.09 mW (runs 110 and 112).
 Release 1.4 was rebuilt at its release commit 20a9c2b: its DEF equals run
 88's and its LEF and timing views the committed ones, byte for byte.
 
-1.2 Changes
+2.2 Changes
 -----------
 
 Table 1 gives what release 1.5 changes against release 1.4.
@@ -109,7 +246,7 @@ The compact level's floorplan, grid and bumps are given in the plan,
 section 9, and the attempts that led to them in the run record "Compact
 derivative of the integration drop".
 
-1.3 Release 1.4 against both levels
+2.3 Release 1.4 against both levels
 -----------------------------------
 
 Table 2 compares release 1.4 (run 88) with both levels of release 1.5 (runs
@@ -169,7 +306,7 @@ chip balances its trees to the compact's own views (integration notes,
 section 7). Its setup margin is +39.6 ps and its hold margin +9.3 ps at
 FF, and its cells draw 18.09 mW against the goal of 18.29 mW.
 
-1.4 Known limitations
+2.4 Known limitations
 ---------------------
 
 * The compact routes with no overflow only after the third annealing pass
@@ -193,16 +330,16 @@ FF, and its cells draw 18.09 mW against the goal of 18.29 mW.
   hold cells on scan paths and a post-route Vt swap. The compact makes the
   Vt swap in place on its routed layout.
 
-1.5 Release 1.4
+2.5 Release 1.4
 ---------------
 
 Release 1.4 stays buildable from its release commit 20a9c2b, whose rebuild
 in this release's work gave run 88's DEF and the committed views again.
 
-2 Release 1.4
+3 Release 1.4
 =============
 
-2.1 Intent
+3.1 Intent
 ----------
 
 Release 1.4 keeps release 1.3's RTL, outline, pins, layers, clocks, port
@@ -224,7 +361,7 @@ e505f2f, which adds only this record, with an empty ``HOME``, passed its 4
 steps in 6 min 54 s. The synthesized netlist of run 88 equals, byte for byte, that of release
 1.3 rebuilt at 73a33d3.
 
-2.2 Changes
+3.2 Changes
 -----------
 
 Table 1 gives what release 1.4 changes against release 1.3.
@@ -266,7 +403,7 @@ Table 1 gives what release 1.4 changes against release 1.3.
                         alone (commit 30ee873)
    ===================  ============================================================
 
-2.3 Release 1.3 against release 1.4
+3.3 Release 1.3 against release 1.4
 -----------------------------------
 
 Table 2 compares the two releases over the same window of the same course:
@@ -317,7 +454,7 @@ The setup margin at SS falls to +40.2 ps, still above the goal of +30 ps;
 the worst path is again, as in release 1.3, the ``hdr_out_ready`` port's
 budget into the collector, and why its margin fell was not traced.
 
-2.4 Known limitations
+3.4 Known limitations
 ---------------------
 
 * The flow gives slew to ``test_mode``'s tree only in the repair on the
@@ -336,7 +473,7 @@ budget into the collector, and why its margin fell was not traced.
 * Two budgeted power steps of release 1.3 were not made: fewer hold cells
   on scan paths and a post-route Vt swap.
 
-2.5 Release 1.3
+3.5 Release 1.3
 ---------------
 
 Release 1.3 stays buildable from its release commit 73a33d3: rebuilt there
@@ -345,10 +482,10 @@ in this release's work, it gave a DEF, LEF and timing views equal to run
 commit 777a50c (run 68) and release 1.1's commit 6e61a4b (run 67), since
 the lock now holds the specification's limits alone.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Intent
+4.1 Intent
 ----------
 
 Release 1.3 lowers the functional power of release 1.2's block at the same
@@ -368,7 +505,7 @@ and views of release 1.3. At that commit ``make check-faults`` made all 18
 of its faulty inputs fail as they must, and CI, from a clean clone with an
 empty ``HOME``, passed its 4 steps in 658 s.
 
-3.2 Changes
+4.2 Changes
 -----------
 
 Table 3 gives what release 1.3 changes against release 1.2. The
@@ -408,7 +545,7 @@ specification's limits do not change.
                         catches
    ===================  ============================================================
 
-3.3 How power is measured
+4.3 How power is measured
 -------------------------
 
 Release 1.2's notes gave its power, 102.2 mW, and its drop share, 0.88
@@ -424,7 +561,7 @@ at another time; the window is therefore read from sign-off's run, and the
 own functional drop check takes the same span of steady traffic in its own
 run (run record "Functional power of the 1.2 GHz grade", section 1).
 
-3.4 Release 1.2 against release 1.3
+4.4 Release 1.2 against release 1.3
 -----------------------------------
 
 Table 4 compares the two releases over steady traffic: release 1.2 on its
@@ -474,7 +611,7 @@ trees to the block's views, so it must balance them to release 1.3's
 registers would clock up to 59 ps early on ``clk``, and its ``hclk``
 registers up to 43 ps late.
 
-3.5 Known limitations
+4.5 Known limitations
 ---------------------
 
 * The own functional drop check's window is the same span of steady
@@ -489,7 +626,7 @@ registers up to 43 ps late.
   moved it was not traced.
 * ``make bench-ratios`` was not run on the gated RTL.
 
-3.6 Release 1.2
+4.6 Release 1.2
 ---------------
 
 Release 1.2 stays buildable from its release commit 777a50c. Its lock
@@ -498,10 +635,10 @@ check passed there (run 62), and passes again with the lock of release 1.4
 rebuilt from commit 258652e in this release's work, gave views equal to the
 committed ones byte for byte.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Intent
+5.1 Intent
 ----------
 
 Release 1.2 is a 1.2 GHz speed grade of the same block. The core clock runs
@@ -521,7 +658,7 @@ paths after the first trial's clock tree were within 5 ps of the period,
 and the layout work closed them (run record "First layouts at the 1.2 GHz
 core clock").
 
-4.2 Changes
+5.2 Changes
 -----------
 
 Table 6 gives what release 1.2 changes against release 1.1. The
@@ -568,17 +705,17 @@ do not change.
                         not change in this release
    ===================  ============================================================
 
-4.3 Release 1.1
+5.3 Release 1.1
 ---------------
 
-Release 1.1 stays buildable from its release commit 6e61a4b, as section 5.8
+Release 1.1 stays buildable from its release commit 6e61a4b, as section 6.8
 gives. While the lock held the present testbench and model, the lock
 check of release 1.1's sign-off failed at that commit. The lock now holds
 the specification's limits alone, and the check passes there (run 67).
 Nothing else in it changes: its layouts, views, other checks and figures
 are those of runs 29 to 31.
 
-4.4 Release 1.1 against release 1.2
+5.4 Release 1.1 against release 1.2
 -----------------------------------
 
 Table 7 compares the two releases. The figures of release 1.1 are those of
@@ -634,7 +771,7 @@ sequential cells at 8.10 mW and the combinational cells at 2.52 mW, with
 cells). At 1.2 GHz the macros' power rises by the clock ratio, and the
 cells' by a little more, since repair and the hold buffers added cells.
 
-4.5 Sign-off
+5.5 Sign-off
 ------------
 
 Run 44, ``make signoff`` from a clean checkout of commit 6205def, built the
@@ -656,10 +793,10 @@ equal to ``runs/signoff.csv`` (run 46). Commit 777a50c holds the sources,
 records and views of release 1.2. CI at that commit, from a clean clone with
 an empty ``HOME``, passed its 4 steps in 988 s.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Sign-off
+6.1 Sign-off
 ------------
 
 Table 8 gives the commits and runs of release 1.1.
@@ -707,7 +844,7 @@ base and ECO layouts' ``final.def``, netlists, SPEF, LEF and Liberty views
 equal run 29's byte for byte, and the GDS files differ only in the dates of
 their headers.
 
-5.2 Base layers
+6.2 Base layers
 ---------------
 
 The base layers are those of release 1.0's flow with one new stage, which
@@ -720,7 +857,7 @@ those of release 1.0. The clock tree and the repairs after it were built
 anew around the islands, so the cells and wires differ from release 1.0's,
 with the same targets met (``runs/signoff_base_spares.rst``).
 
-5.3 Change in metal
+6.3 Change in metal
 -------------------
 
 ``STATUS.BIST_END`` sets at the end of every BIST run and ``CTRL.BIST_IRQ_EN``
@@ -732,7 +869,7 @@ resized, fill and taps stay in place, and sign-off's frozen check finds the
 base layers, pins and outline unchanged (plan, section 8). The three new
 registers are on no scan chain.
 
-5.4 Results
+6.4 Results
 -----------
 
 Table 9 gives the main figures of run 29 and of the own checks on its
@@ -769,7 +906,7 @@ Table 10 gives setup and hold by mode and corner after the change.
    capture  +0.174 ns   +0.277 ns   +0.329 ns   +0.033 ns   +0.017 ns   +0.006 ns
    =======  ==========  ==========  ==========  ==========  ==========  ==========
 
-5.5 Views delivered
+6.5 Views delivered
 -------------------
 
 The views are built from the ECO layout in ``build/eco/layout`` by ``make
@@ -782,7 +919,7 @@ from the base layout's beyond sign-off's tolerance, among them 11 ps on the
 fall constraint of ``rst_n`` (slow) and about 0.6 ps on ``ahb_hwdata[15]``
 (fast); the others were not read one by one.
 
-5.6 Known limitations
+6.6 Known limitations
 ---------------------
 
 * The three registers of the change are on no scan chain. Their state can be
@@ -811,7 +948,7 @@ periods that were run, and catches every mutant of the draw
 (``runs/bench_clock_ratios.rst``). Release 1.2 is the signed-off layout of
 those sources.
 
-5.7 Rebuilding release 1.0
+6.7 Rebuilding release 1.0
 --------------------------
 
 Release 1.0 is rebuilt from its design commit 26d9ee1: ``make signoff`` in a
@@ -820,7 +957,7 @@ release commit 0d21525 holds its documents and figures. The flow of release
 1.1 places spare cells, so later commits no longer build release 1.0's
 layout.
 
-5.8 Rebuilding release 1.1
+6.8 Rebuilding release 1.1
 --------------------------
 
 Release 1.1 is rebuilt from its release commit 6e61a4b. Later commits no
@@ -864,15 +1001,15 @@ With ``SIGNOFF_ARGS`` empty, sign-off's record check holds the figures to the
 ones that run 29 recorded in ``runs/signoff.csv``, where the default
 ``--record`` would write them again. The lock check of both sign-off runs
 failed while the lock held the present bench and model, and passes since
-it holds the limits alone, as section 4.3 gives. ``make eco-final`` alone is enough for
+it holds the limits alone, as section 5.3 gives. ``make eco-final`` alone is enough for
 the GDS and views. Run 29, the whole ``make signoff`` from a clean checkout,
 took 55 minutes. Two sign-off runs side by side left 1 GB of 47 GB free in
 run 28, so the two are run one after the other.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Sign-off
+7.1 Sign-off
 ------------
 
 Table 12 gives the commits and runs of release 1.0.
@@ -904,7 +1041,7 @@ port's edge, one verdict for the drop checks). The flow rebuilt after them
 gives run 24's ``final.def``, LEF and Liberty byte for byte. No RTL, constraint, flow or configuration file
 differs between the two, so the layout of run 24 is the released layout.
 
-6.2 Views delivered
+7.2 Views delivered
 -------------------
 
 ``make final`` builds the views from the final database, and the
@@ -914,7 +1051,7 @@ rebuilt check holds them equal to the ones that run 24 built. The GDS, the
 netlists with and without physical cells, the SPEF of both corners and the
 SDC of each of the four modes are built, not committed.
 
-6.3 Results
+7.3 Results
 -----------
 
 Table 13 gives the main figures of run 24 and of the own checks on its
@@ -936,7 +1073,7 @@ layout. The README gives every target.
    scan chains                         16 of 695 to 724 flops (4.2%)
    ==================================  ==============================================
 
-6.4 Known limitations
+7.4 Known limitations
 ---------------------
 
 * The SRAM macros have typical-only Liberty views. Every timing figure of a

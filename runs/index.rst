@@ -163,6 +163,19 @@ their own checks; run 111's layout is run 103's and run 112's is run
 levels at the release commit 788df92 on that build, which pass. Run 104's
 DRC column gives the deck's markers.
 
+Runs 115 on make release 1.6, which mends the core reset (record
+``core_reset``), each from synthesis in a build of its own with the flow's
+timing. Runs 115 to 120 are the compact level's attempts with the mended
+netlist, in the order of the record's Table 2; run 117 is both levels with
+the spares held in the legalization after the tree, the base as 117a and
+the compact as 117b. Runs 121 and 122 are ``make signoff`` from a clean
+checkout of commit 39e4786: the base ends ``SIGNOFF PASS`` and passes its
+own checks, and the compact ends ``SIGNOFF FAIL`` on its cells' power
+(18.71 mW against 18.29 mW). Run 125 rebuilds release 1.5's two levels at
+060b69e, with sign-off's power alone on the compact. Runs 126 to 133 are the
+compact's power attempts of the record's Table 4, with sign-off's timing
+and power alone for run 128.
+
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
 on, with the functional SDC, in 177 s; it stops only on the scan group
 balance. Area is standard-cell area at the run's last stage, without taps,
@@ -293,6 +306,24 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 112    compact at 4a7296f          sign-off      +0.040    0        +0.009  3, 0      0      9,123       compact_derivative
 113    run 111 at 788df92          release       +0.041    0        +0.012  \-        0      9,097       compact_derivative
 114    run 112 at 788df92          release       +0.040    0        +0.009  \-        0      9,123       compact_derivative
+115    compact, release 1.5 flow   7_groute      \-        \-       \-      \-, 2     \-     \-          core_reset
+116    compact, far corners up     9_finish      \-        \-       \-      4, 0      \-     \-          core_reset
+117a   base, spares held in DPL    7_groute      \-        \-       \-      \-, 1     \-     \-          core_reset
+117b   compact, as 117a            9_finish      \-        \-       \-      \-, 0     \-     \-          core_reset
+118    compact, spares held, CTS   7_groute      \-        \-       \-      3, 6      \-     \-          core_reset
+119    compact, M2 at 0.15         7_groute      \-        \-       \-      3, 2      \-     \-          core_reset
+120    compact, M2 and M3 at 0.15  final         +0.049    0        +0.010  2, 0      0      9,144       core_reset
+121    base at 39e4786             sign-off      +0.037    0        +0.011  1, 0      0      9,125       core_reset
+122    compact at 39e4786          sign-off      +0.061    0        +0.009  2, 0      0      9,144       core_reset
+125    release 1.5 at 060b69e      final, power  +0.040    0        +0.009  \-        0      9,123       core_reset
+126    compact, spares free, CTS   6_cts         \-        \-       \-      \-        \-     \-          core_reset
+127    compact, placement at 0.20  7_groute      \-        \-       \-      4, 2      \-     \-          core_reset
+128    as 127, recovery at 30 ps   power         +0.048    0        +0.011  4, 0      0      \-          core_reset
+129    run 120, recovery at 30 ps  7_groute      \-        \-       \-      2, 2      \-     \-          core_reset
+130    run 128, swaps at 32, 30    final         \-        \-       \-      \-        \-     \-          core_reset
+131    run 128, clock slew 45, 42  7_groute      \-        \-       \-      \-        \-     \-          core_reset
+132    run 128, clock slew 56, 52  final         \-        \-       \-      1, 0      \-     \-          core_reset
+133    run 128, recovery at 25 ps  7_groute      \-        \-       \-      4, 2      \-     \-          core_reset
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

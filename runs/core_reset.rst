@@ -1,0 +1,279 @@
+..
+   ==========================================================================
+   core_reset.rst : the core reset's two faults and both levels relaid
+   ==========================================================================
+
+===========================================
+Core reset in test mode and its assertion
+===========================================
+
+Release 1.6 mends two faults of the core reset that release 1.5's netlist
+carries on both levels, and lays both levels out again. This record gives
+each fault with the bench runs that show it, the mend, the layout runs that
+followed on the compact level, and the sign-off of both levels, in which the compact misses its cells' power
+goal. Runs 115 on continue the run index.
+
+1 Faults
+========
+
+1.1 Test-mode core reset
+------------------------
+
+In release 1.5's ``clock_reset`` the phase counter and ``scan_phase`` were
+cleared by the synchronized ``rst_n`` in every mode. In test mode only
+group ``phase``'s clock gate opens, so while ``rst_n`` was low the phase
+stayed 0 and only scan group 0 was clocked. Groups 1 to 3 (register block,
+schedule table, distributor, collector, table engine, processors 1 to 3 and
+bank pairs 1 to 3) and the fabric flops, which take group 2's clock through
+the test clock multiplexer, got no edge, so their synchronous resets never
+acted, and ``scan_phase`` stopped toggling. After the release the phase
+restarted from 0, which moved the group sequence against the tester's
+cycle. The assertion at the header handshake gates was sampled at every
+``clk`` edge, while in test mode the registers behind them change only at
+their own group's edge, so it failed in test mode even where the reset
+acted.
+
+The bench's scan run now resets the core in test mode with core registers
+written before the reset and read after it over AHB-Lite on ``scan_clk2``
+(``tb/README.rst``, section 3). On the RTL of commit 060b69e it fails:
+
+.. code-block:: text
+
+   BENCH FAIL: ... SCHED0 read during the core reset in test mode got RESP_OKAY
+   BENCH FAIL: ... 0x040 SCHED0 after the core reset in test mode reads 0x00ff559d, expected 0x00000000
+   BENCH FAIL: ... scan_phase toggles 31 cycles apart at edge 3418
+
+and the RTL's assertion at the gates fails there too. On the mended RTL it
+passes.
+
+1.2 Asynchronous assertion
+--------------------------
+
+``rst_n`` set the second stage of ``reset_sync`` at once, so outside test
+mode the core reset reached the D inputs of the synchronous resets at any
+point of a ``clk`` cycle, with different delays. The constraints bound it to
+one core period and check no hold, which cannot order its arrival at two
+flops. In the AHB slave the error flag takes the reset only while the
+acknowledge toggle differs from the synchronized request. Where the toggle
+took the reset one edge before the flag, the request was acknowledged, and
+the flag kept the 0 of the previous transfer, so a ``TBL_CMD`` waiting in
+the core ended with OKAY although the table engine was reset and wrote
+nothing. Zero-delay simulation cannot show it, since both flops sample one
+reset net at one edge.
+
+``make reset-skew`` runs the core_reset and scan runs with a model of that
+skew bound into the bench (``tb/README.rst``, section 8). The core_reset run
+first had to be changed, since its reset fell before the request reached
+the core: it now holds the command in the core with lookups in rows 7 and 8
+in every cycle, and asserts the reset four ``clk`` edges after the launch.
+On the RTL of commit 060b69e:
+
+.. code-block:: text
+
+   BENCH FAIL: at 9526310: TBL_CMD waiting at the core reset ended with RESP_OKAY
+   reset-skew FAIL  2 of 2 runs failed
+
+The scan run fails there on the test-mode reset of section 1.1 alone. On
+the mended RTL the core reset falls at a ``clk`` edge, so the model does
+nothing, and both runs pass:
+
+.. code-block:: text
+
+   test=core_reset  PASS  1 at a clk edge, 0 skewed, 1 with a transfer waiting in the core
+   test=scan        PASS  2 at a clk edge, 0 skewed, 0 with a transfer waiting in the core
+
+2 Mend
+======
+
+Table 1 gives the changes.
+
+Table 1. Changes of the mend
+
+==========================  ================================================  ================================================
+Item                        Release 1.5                                       Release 1.6
+==========================  ================================================  ================================================
+core reset synchronizer     ``reset_sync``, two ``DFFASRHQNx1``: asserts      ``sync_2ff``, two ``DFFHQNx1``: asserts and
+                            with ``rst_n`` at once, releases after two edges  releases two or three edges after ``rst_n``
+header handshake gates      synchronized reset                                ``rst_n`` and the synchronized reset
+phase counter               cleared by the synchronized reset in every mode   cleared outside test mode only
+``scan_phase``              cleared by the synchronized reset                 no reset, held low outside test mode
+gate assertion              at every edge, every mode                         at the first edge outside test mode, after
+                                                                              four edges of reset in test mode, and the
+                                                                              synchronized reset falls only while ``rst_n``
+                                                                              is low
+false path to the ports     from ``u_reset_sync.u_second``                    from ``u_reset_sync.g_bit[0].u_second``
+crossing entries            ``rst_n`` to both stages                          ``rst_n`` to the first stage alone
+==========================  ================================================  ================================================
+
+Sign-off's mutants check on the mended RTL left one survivor: a phase
+counter that the functional reset sets to 2 instead of 0. The interface
+specification now gives the edges that each group takes after the core
+leaves a functional reset (section 6), and the scan run checks that the
+``scan_phase`` toggles fall on them, which that mutant fails. ``make
+bench-faults`` plants the old test-mode phase counter, which the scan run
+fails, and ``make check-faults`` an RTL whose core reset asserts with
+``rst_n`` again, which every run of the list passes and the reset-skew
+core_reset run fails.
+
+The scan shift check of the final netlist (``make scan-sim``) started in
+test mode with ``rst_n`` low from power-up. With the mended RTL the counter
+is not cleared in test mode, so it stayed unknown and every chain read
+wrong (78,304 errors on the base's final netlist). The check now resets the
+core in functional mode first and then enters test mode.
+
+3 Layout runs
+=============
+
+The mended netlist has 47,485 synthesized cells against 47,815 and changes
+only the core reset synchronizer and the two port gates. The base level
+routes with it as before. On the compact level each small change of
+placement that it brought left one to six gcell edges one track over after
+repair, at changing places. Table 2 gives the runs in order, each from
+synthesis in a build of its own; setup and hold are the flow's figures at
+the finish.
+
+Table 2. Layout runs of the mended netlist
+
+=====  ==========================================  =================  =========  =========  ================================
+Run    Change                                      Global route,      Setup SS   Hold FF    Outcome
+                                                   first, after
+                                                   repair
+=====  ==========================================  =================  =========  =========  ================================
+115    compact, release 1.5's flow                 \-, 2 after four   \-         \-         stopped: one track over in each
+                                                   passes                                   direction at match bank 1's
+                                                                                            west corner (x 56.4, y 63.8 um)
+116    compact, far-corner keep-outs raised four   4, 0 after one     \-         \-         finish failed: spare flop
+       rows                                        pass                                     pushed 2.48 um by the tree
+117a   base, spares held in the legalization       \-, 1              \-         \-         stopped: one track over at
+       after the tree                                                                       x 121.4, y 67.3 um
+117b   compact, as 117a                            \-, 0              \-         \-         finish failed: the same spare
+                                                                                            moved, by the tree builder
+118    compact, spares held from the tree's build  3, 2 to 6 after    \-         \-         stopped along match bank 1's
+       to its legalization                         three passes                             pin edge (x 73.0, y 52 to 63 um)
+119    compact, M2 keeps back 0.15                 3, 2 after four    \-         \-         stopped
+                                                   passes
+120    compact, M2 and M3 keep back 0.15           2, 0 after one     +49.0 ps   +9.8 ps    routed with no violation; every
+                                                   pass                                     spare within 0.70 um
+base   base, release 1.5's flow                    1, 0               +29.9 ps   +11.5 ps   routed with no violation
+=====  ==========================================  =================  =========  =========  ================================
+
+The base's layout at the commit of the level settings is byte for byte the
+one built before them, and the compact's the one of run 120. The flow's
+timer reads the base's worst setup at +29.9 ps, on a processor 1 ALU path
+through a hold buffer; sign-off's reads +37.3 ps on the same layout.
+
+4 Sign-off
+==========
+
+``make signoff`` from a clean clone of commit 39e4786, with an empty build
+folder, synthesized the sources, built both levels and ran the whole
+sign-off command on each, with ``--record``. The clone stood outside the
+project's folder, so the lock check had nothing to compare (N/A).
+
+.. code-block:: text
+
+   SIGNOFF PASS mau_cluster: 29 passed; not applicable: lock, frozen, antenna, levels, record
+   SIGNOFF FAIL mau_cluster_compact (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, antenna, levels, record
+           fail cell_power_held_mw: 18.71 (at most 18.29)
+
+The base (run 121) met every goal and its own checks passed: setup +37.3 ps
+at SS (goal 30 ps), hold +11.1 ps at FF, cells 18.17 mW (goals 23.36 and
+18.38 mW), drop 1.69% VSS and 1.51% VDD at 1x (limit 2.4%), own functional
+drop 1.76% VSS at 1.25 times, shift drop 0.47%, SLVT 1.59%, hold cells
+3.09%, scan shift, reset X check, BIST and power window on the final
+netlist. Its DEF is the one built in the working tree before the clean
+clone, byte for byte. The mutants check caught 30 of 30 and 20 of 20. At the
+same commit ``make check-faults`` made all 21 of its faulty inputs fail as
+they must, the reset-skew one among them, and CI from a clean clone of
+commit f80f3fe with an empty ``HOME`` passed its 7 steps (15 min 32 s, beside
+layout runs).
+
+The compact (run 122) passed every check but the goals: setup +60.6 ps, hold
++9.3 ps, drop 1.59% VSS and 1.34% VDD (limit 1.84%), but its cells drew
+18.71 mW against the goal of 18.29 mW. Its own checks did not run, since the
+target stops at the failed sign-off. Its DEF is run 120's byte for byte. The compact level is therefore not
+signed off with the mended netlist.
+
+5 Compact cells' power
+======================
+
+Release 1.5 rebuilt at 060b69e gave its committed views byte for byte and
+18.09 mW on the compact (run 125), as run 112 had. Table 3 splits the
+compact's cells' power by unit (``scripts/power_by_unit.py``).
+
+Table 3. Compact cells' power by unit (mW)
+
+=======================  ===============  ==========  ==========
+Unit                     Release 1.5      Run 122     Run 128
+                         (run 125)
+=======================  ===============  ==========  ==========
+clock tree               3.26             3.62        3.39
+processors 0 to 4        8.12             8.37        8.39
+collector                2.52             2.54        2.57
+distributor              1.19             1.24        1.23
+hold cells               0.32             0.28        0.37
+other units              2.69             2.66        2.64
+cells in all             18.09            18.71       18.57
+=======================  ===============  ==========  ==========
+
+Two causes were found. The tree builder made 901 clock buffers on run 120's
+layout against 758 on release 1.5's (748 against 670 leaves), and aimed its
+leaves at 37.5 ps of slew where release 1.5's ended at up to 45.2 ps. And
+the flow sizes far more flip-flops up: 1,030 SDFH cells of drive 2 or more
+after placement against 655 (1,263 against 868 after routing), most of them
+header context registers, whose power rose by 0.16 mW over the five
+processors. The base shows the same (1,348 against 690 of drive 2 on the
+final layout), and its sequential power rose from 7.03 to 7.30 mW. The
+synthesized netlist has 330 cells fewer: synthesis kept its medium-effort
+build, which rated 1.7% better than the high-effort one, where release 1.5
+kept the high-effort build. In both, synthesis times the path from the core
+reset synchronizer through the port gates to ``hdr_out_valid`` as the
+worst, 52 ps short of the clock, although the constraints make it false;
+this path decides its rating. Making synthesis see that exception was not
+tried.
+
+Table 4 gives the attempts on the compact's power after run 122.
+
+Table 4. Compact power attempts
+
+=====  ============================================  ==============  ==========================
+Run    Change against run 120                        Global route    Outcome
+=====  ============================================  ==============  ==========================
+126    spares free during the tree                   \-              943 clock buffers; stopped
+127    placement with M2 and M3 at 0.20, global      2 over after    stopped
+       route at 0.15                                 four passes
+128    as 127, recovery on global routes keeping     0 after one     18.57 mW, setup +48.0 ps
+       30 ps                                         pass            (sign-off power alone)
+129    run 120, recovery keeping 30 ps               2 over          stopped
+130    run 128, in-place swaps keeping 32 or 30 ps   \-              no cell swapped
+131    run 128, clock slew limits of 45 and 42 ps    1 to 2 over     981 and 1,120 buffers
+       on the tree                                                   (the tree aims at four
+                                                                     fifths of the limit)
+132    run 128, clock slew limit of 56 and 52 ps     0 and 2 over    854 and 919 buffers, but
+                                                                     the latest register at
+                                                                     331 and 312 ps at SS,
+                                                                     over the 293.3 ps cap
+133    run 128, recovery keeping 25 ps               2 over after    the recovery stopped at
+                                                     four passes     28.6 ps as at 30 ps
+=====  ============================================  ==============  ==========================
+
+None of these was committed: run 122's flow stands, and the compact's
+committed views are run 120's.
+
+6 Not checked
+=============
+
+* Netlists with the reset-skew model, which names RTL variables. The model
+  covers the two flags of the AHB slave alone; other registers that a reset
+  between edges could split are not modelled, since no flop of the mended
+  design sees the reset between edges outside test mode.
+* A core transfer that the core answers in the two or three cycles between
+  ``rst_n`` falling and the core taking the reset. The specification lets it
+  end OKAY, and the bench's core_reset run has none there.
+* Test mode entered with no functional reset before it. The phase counter
+  then starts from its power-up state, which only ``scan_phase`` shows.
+* The spare-cell hold and the M2 and M3 adjustments on the base level,
+  which keeps release 1.5's tree stage and adjustments.
+* The compact's own checks on run 122's layout, and its release run.
+* A synthesis that sees the false path from the core reset synchronizer to
+  the two header ports.

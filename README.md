@@ -10,53 +10,44 @@ memory BIST are reached over AHB-Lite on the 250 MHz fabric clock. The block
 is one flat ASAP7 layout with staggered-shift full scan, about 50,000 cells
 and 13 SRAM macros, at a 1.2 GHz grade (the core clock at 0.833 ns in
 functional and BIST mode, 1.0 GHz from the tester in the scan modes).
-Release 1.5 is the current one: release 1.4's netlist, bench and targets
-built from one tree on two levels, the base `mau_cluster` on release 1.4's
-outline and the compact derivative `mau_cluster_compact` on a 1.4:1
-outline at 65% utilization with a die of 31,794 um2, 13.7% smaller. The
-cell is named `mau_cluster` on both, and both levels are signed off.
+Release 1.6 is the current one: release 1.5's two levels, the base
+`mau_cluster` on release 1.4's outline and the compact derivative
+`mau_cluster_compact` on a 1.4:1 outline at 65% utilization with a die of
+31,794 um2, built from a netlist whose core reset is mended. The cell is
+named `mau_cluster` on both. The base is signed off; the compact misses
+its cells' power goal and is not signed off with this netlist.
 
 | Base, 227.07 x 162.27 um | Compact, 211.03 x 150.66 um |
 |---|---|
 | ![Base layout, cells and macros](doc/mau_cluster_layout.png) | ![Compact layout, cells and macros](doc/mau_cluster_compact_layout.png) |
 
-**Release 1.5: both levels signed off.** `make signoff` from a clean
-clone of commit 4a7296f, with an empty build folder, synthesized the
-sources once, built both layouts to GDS and their views, and ran the whole
-sign-off command and the own checks on each. `mau_cluster` ended `SIGNOFF
-PASS` with 30 checks passed and every goal met, and its own checks passed
-(run 111); its DEF and views are run 103's byte for byte. `mau_cluster_compact`
-ended `SIGNOFF PASS` with 30 checks passed and every goal met, and its own
-checks passed (run 112). Its first sign-off runs had missed: on the deck's
-M7 width rule and its cells' power at commit ad220ca (run 104), and on its
-VDD drop (1.91% at 1x against 1.84%) and cells' power (18.37 mW against
-18.29 mW) at commit 7fc1c8e (run 105). The VDD miss was a clock buffer at
-the end of rows that stop at a memory's halo, 8 um from the nearest core
-M5 strap at the compact's 10.8 um pitch; at the base's 5.4 um the drop is
-1.28% VDD and 1.55% VSS. On routed wires the global route stage's
-recovery had left 58 ps of setup slack where it kept 40, and the
-routed-layout repair stage now moves cells with slack past 34 ps to a
-slower threshold voltage in place, which changes no wire: the compact's
-cells draw 18.09 mW. The release runs, `signoff run signoff/LEVEL.toml
---release` for each level at the release commit 788df92 on that build,
-ended `SIGNOFF PASS` with 31 checks passed on each, nothing open and every
-recorded figure equal to `runs/signoff.csv` (runs 113 and 114).
-At that commit `make check-faults` made all 20 of its faulty inputs fail as they must (5 min 24 s), and CI, from a clean clone with an empty `HOME`, passed its 7 steps, both levels' trial flows among them, in 7 min 28 s. Release 1.4's flow left
-four things open on the base, and each was traced there first: the setup
-margin fell because a placement change moved the collector's cone and the
-repairs, which aimed at 5 to 10 ps, sized its gates to RVT (the routed
-repair now aims at the 30 ps goal); every electrical repair now frees
-`test_mode`; the overflow that this had moved to match bank 1's corner
-came from a gcell half covered by the bank, and the match banks and
-instruction memories now stand on the router's gcell grid; and the latest
-clock branch is sized up where it arrives more than 25 ps after the mean.
-The base's layout therefore changed, and it meets every release 1.4 target
-again with its LEF byte-equal to release 1.4's. Release 1.4's worst drop
-sat on the clock buffer of bank pair 2's match memory at the north edge, a
-BUFx16f where release 1.3 had a BUFx8; on run 111 it is a BUFx8 again and
-the base's drop is 1.61% against 1.71%. The record is
-`runs/compact_derivative.rst`, and the release note, with both levels
-against release 1.4, is `doc/release.rst`.
+**Release 1.6: the core reset mended; the base signed off.** In test mode a
+core reset cleared only scan group 0, because the synchronized reset also
+stopped the phase counter, and outside test mode its asynchronous assertion
+could reach the AHB slave's acknowledge toggle and error flag at different
+edges and end a waiting core transfer with OKAY. The core reset now passes
+a two-flop synchronizer for its assertion as for its release, only the
+gates of `hdr_in_ready` and `hdr_out_valid` take `rst_n` itself, and the
+phase counter runs on through a core reset in test mode. The bench resets
+the core in test mode and checks every group, and `make reset-skew` runs a
+model of a reset that reaches the slave's two flags at different edges;
+both fail on release 1.5's RTL. `make signoff` from a clean clone of commit
+39e4786, with an empty build folder, built both levels. `mau_cluster` ended
+`SIGNOFF PASS` with every goal met and its own checks passed (run 121).
+Its `clk` tree is one to two levels shallower than release 1.5's, 40.0 /
+30.7 ps earlier at SS, which the chip must rebalance to (integration
+notes, section 1.3). `mau_cluster_compact` passed every check but ended
+`SIGNOFF FAIL` on its cells' power, 18.71 mW against the goal of 18.29 mW
+(run 122), and is not signed off; eight attempts after it came no lower
+than 18.57 mW (runs 126 to 133). At commit 39e4786 `make check-faults` made
+all 21 of its faulty inputs fail as they must, and CI, from a clean clone of
+commit f80f3fe with an empty `HOME`, passed its 7 steps. The record is
+`runs/core_reset.rst`, and the release note `doc/release.rst`.
+
+**Release 1.5.** Release 1.5 signed off both levels (runs 111 to 114) and
+stays buildable from its release commit 788df92, whose rebuild in this
+release's work gave its committed views again, byte for byte (run 125).
+Its record is `runs/compact_derivative.rst`.
 
 **Release 1.4.** Release 1.4 is signed off (runs 88 and 89) and stays
 buildable from its release commit 20a9c2b, whose rebuild in this release's
@@ -74,7 +65,7 @@ holds the specification's limits alone.
 46) and stays buildable from its release commit 777a50c. Release 1.1 kept
 release 1.0's RTL and outline, added spare-cell islands to the base layers,
 and added the BIST-end interrupt in metal alone (runs 27 to 31). It stays
-buildable from its release commit 6e61a4b (`doc/release.rst`, section 5.8).
+buildable from its release commit 6e61a4b (`doc/release.rst`, section 6.8).
 
 The bench checks the same-cycle rules of `CONFLICT`, `CONFLICT_COUNT`,
 `DROP_COUNT` and `BIST_END` in exact core cycles, and `make bench-ratios`
@@ -85,84 +76,86 @@ between those pairs were not run.
 
 ## Targets and results
 
-Figures come from runs 111 and 112 (commit 4a7296f, `make signoff` from a
+Figures come from runs 121 and 122 (commit 39e4786, `make signoff` from a
 clean checkout, both levels), from sign-off's report or, where the source
-says so, from the project's own checks on the same layout. Run 111's base
-layout is run 103's byte for byte, and gives its figures. The run table
+says so, from the project's own checks on the same layout. The run table
 and the records are in `runs/`, and the recorded figures of both levels in
 `runs/signoff.csv`. Figures that pass through the SRAMs rest on their
 typical-only Liberty, derated by 10%, and are estimates, as are all power
 and drop figures.
 
-### Base level, `mau_cluster` (run 111)
+### Base level, `mau_cluster` (run 121)
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 0.833 ns (1.2 GHz) in func and bist; 1.0 GHz from the tester in shift and capture | +0.041 ns func and bist (`hdr_out_ready` into the collector's `hdr_out_data[23]`), +0.214 ns shift and capture; `period_ns` 0.833 against the goal of 0.8334 | sign-off run 111 | met |
-| Setup margin kept | at least +30 ps at SS in every mode (goal) | +41.5 ps (release 1.4: +40.2 ps, run 88; release 1.3: +74.0 ps, run 61) | sign-off run 111 (goal) | met |
-| Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.012 ns in every mode (FF); +0.028 ns at SS | sign-off run 111 | met |
-| `hclk` insertion delay | within 10 ps of release 1.2 or lower: at most 112.2 / 119.2 ps at SS, 71.2 / 75.3 ps at FF | 89.9 / 100.1 ps at SS, 52.7 / 58.8 ps at FF | timing views of run 111, `scripts/tree_insertion.py` | met |
-| `clk` insertion delay | within 10 ps of release 1.3: 224.8 / 285.3 ps at SS, 132.1 / 171.8 ps at FF | 229.1 / 288.2 ps at SS (+4.3 / +2.9), 139.2 / 175.4 ps at FF (+7.1 / +3.6); against release 1.4 +10.4 / +4.8 ps at SS, +7.6 / -4.9 ps at FF | timing views of run 111 | met |
-| Late synchronizers | register, interrupt and handshake protocol hold with each synchronizer one edge late | 84 of 84 runs, 7 synchronizers | `make late-sync`, commit 30ee873 | met on the RTL; netlists not run |
-| Cells' power over steady traffic | at most 85% of release 1.2's 27.49 mW, 23.36 mW, and at most 2% above release 1.3's 18.03 mW, 18.38 mW (goals) | 18.02 mW; block 103.45 mW, macros 85.43 mW | sign-off run 111; baselines runs 65 and 66 | met |
-| Fabric clock | 250 MHz, asynchronous | timed in every mode; crossings check 15 of 15 | sign-off run 111 | met |
-| Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 111 | met |
-| Scan chains | 16, balanced within 5% | 695 to 725 flops on a chain (4.3%) | own scan-sim, run 111 | met |
-| Port budgets and drivers | specification's limits, in ns | sdc and constrained checks pass | sign-off run 111 | met |
-| Outline | 1.4:1, die at most 36,847 um2 | die 227.07 x 162.27 um (1.399:1), 36,847 um2 | sign-off run 111 (goal) | met, fixed at RTL freeze |
-| Utilization | 56% within 2 points | 55.9% (sign-off) | sign-off run 111 | met |
-| Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south; every signal pin at release 1.2's position, LEF byte-equal to release 1.4's | LEF check of the views, run 111 | met |
-| Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7 | sign-off run 111 | met |
-| Global route overflow | none before detailed routing | 0 gcell edges after the route that follows repair (2 after the first, which only feeds repair) | global route stage, run 111 | met |
-| Spare cells | 1 to 2% of cell area, every logic cell within the spare stage's reach of 30 um | 64 islands, 1,408 cells, 171.7 um2 (1.89% of 9,096.9 um2); every logic cell within 26.6 um of an island | spare stage, run 111 | met |
-| SLVT share | at most 35% of cells | 1.71% (987 of 57,810) | own vt-share, run 111 | met |
-| Hold buffers | under 8% of cell area, all modes | 2.83% (3,322 cells, 257.1 of 9,096.9 um2) | own hold-buffers, run 111 | met |
-| Static drop, functional workload | 3% at 1.25x | sign-off 1.61% VSS, 1.57% VDD at 1x (103.45 mW, steady traffic), 2.01% scaled to 1.25x, 0.99 points left to the chip; own check 1.61% VDD, 1.41% VSS at 1.25x | sign-off and own func-ir, run 111 | met |
-| Static drop, shift | 3% at 1.25x | 0.58% VDD, 0.57% VSS | own shift-ir, run 111 | met |
-| Power window | steady traffic alone, one course | one course on the RTL and the final netlist, steady traffic throughout 10,450 to 12,250 ns | own power-window, run 111 | met |
-| Throughput | 2.0 cycles a packet (600 Mpackets/s at 1.2 GHz) | 2.0 | sign-off run 111 (bench workload run) | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items (12 runs); 99.7% and 99.0%; every mutant of both draws caught | sign-off run 111 | met |
-| Bench at other clock ratios | every run at clk 0.80 to 1.0 ns and hclk 3.9 to 4.1 ns | 135 of 135 runs at nine pairs of periods | `make bench-ratios`, commit ce50811 | met at the pairs run |
-| Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 111 | met |
-| Memory BIST | passes on the final netlist | 13 of 13 macros | own bist-sim, run 111 | met |
-| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off) | sign-off run 111 | met |
-| DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 111 | met |
-| LVS | clean | pass | sign-off run 111 | met |
-| Structure | no latch, loop or unlisted unread input | 7 of 7 | sign-off run 111 | met |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | committed LEF and Liberty equal the rebuilt ones | sign-off run 111 (rebuilt) | met |
-| Size | about 50,000 cells | 47,815 synthesized (sign-off's count), 57,810 placed, spares included | sign-off run 111 | five processors, see the plan |
+| Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 0.833 ns (1.2 GHz) in func and bist; 1.0 GHz from the tester in shift and capture | +0.037 ns func and bist (`g_processor[1].u_processor.operand_opcode[1]` to `alu_result[11]`), +0.171 ns shift and capture (core reset synchronizer to `hdr_out_valid`); `period_ns` 0.833 against the goal of 0.8334 | sign-off run 121 | met |
+| Setup margin kept | at least +30 ps at SS in every mode (goal) | +37.3 ps (release 1.5: +41.5 ps, run 111; release 1.4: +40.2 ps, run 88) | sign-off run 121 (goal) | met |
+| Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.011 ns in every mode (FF); +0.035 ns at SS | sign-off run 121 | met |
+| `hclk` insertion delay | within 10 ps of release 1.2 or lower: at most 112.2 / 119.2 ps at SS, 71.2 / 75.3 ps at FF | 92.2 / 101.3 ps at SS, 54.0 / 58.8 ps at FF | timing views of run 121, `scripts/tree_insertion.py` | met |
+| `clk` insertion delay | within 10 ps of release 1.3: 224.8 / 285.3 ps at SS, 132.1 / 171.8 ps at FF | 189.1 / 257.5 ps at SS (-35.7 / -27.8), 120.0 / 156.0 ps at FF (-12.1 / -15.8); against release 1.5 -40.0 / -30.7 ps at SS, -19.2 / -19.4 ps at FF, published for the chip to rebalance to (integration notes, section 1.3) | timing views of run 121 | not met: the tree builder made a tree one to two levels shallower (run record `core_reset`, section 3) |
+| Late synchronizers | register, interrupt and handshake protocol hold with each synchronizer one edge late | 84 of 84 runs, 7 synchronizers | `make late-sync`, commit b65384d | met on the RTL; netlists not run |
+| Core reset | clears every scan group in test mode; a waiting core transfer ends with ERROR however the asserted reset arrives | the scan run's test-mode reset and the reset-skew runs pass (2 of 2); both fail on release 1.5's RTL | bench, sign-off run 121; `make reset-skew`, commit b65384d | met on the RTL; the skew model is not run on netlists |
+| Cells' power over steady traffic | at most 85% of release 1.2's 27.49 mW, 23.36 mW, and at most 2% above release 1.3's 18.03 mW, 18.38 mW (goals) | 18.17 mW; block 103.50 mW, macros 85.33 mW | sign-off run 121; baselines runs 65 and 66 | met |
+| Fabric clock | 250 MHz, asynchronous | timed in every mode; crossings check 15 of 15 | sign-off run 121 | met |
+| Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 121 | met |
+| Scan chains | 16, balanced within 5% | 695 to 725 flops on a chain (4.3%) | own scan-sim, run 121 | met |
+| Port budgets and drivers | specification's limits, in ns | sdc and constrained checks pass | sign-off run 121 | met |
+| Outline | 1.4:1, die at most 36,847 um2 | die 227.07 x 162.27 um (1.399:1), 36,847 um2 | sign-off run 121 (goal) | met, fixed at RTL freeze |
+| Utilization | 56% within 2 points | 56.0% (sign-off) | sign-off run 121 | met |
+| Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south; every signal pin at release 1.2's position, LEF byte-equal to release 1.5's | LEF check of the views, run 121 | met |
+| Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7 | sign-off run 121 | met |
+| Global route overflow | none before detailed routing | 0 gcell edges after the route that follows repair (1 after the first, which only feeds repair) | global route stage, run 121 | met |
+| Spare cells | 1 to 2% of cell area, every logic cell within the spare stage's reach of 30 um | 63 islands, 1,386 cells, 169.0 um2 (1.85% of 9,125.3 um2); every logic cell within 28.1 um of an island | spare stage, run 121 | met |
+| SLVT share | at most 35% of cells | 1.59% (922 of 57,908) | own vt-share, run 121 | met |
+| Hold buffers | under 8% of cell area, all modes | 3.09% (3,616 cells, 281.7 of 9,125.3 um2) | own hold-buffers, run 121 | met |
+| Static drop, functional workload | 3% at 1.25x | sign-off 1.69% VSS, 1.51% VDD at 1x (103.50 mW, steady traffic), 2.11% scaled to 1.25x, 0.89 points left to the chip; own check 1.76% VSS, 1.59% VDD at 1.25x | sign-off and own func-ir, run 121 | met |
+| Static drop, shift | 3% at 1.25x | 0.47% VSS, 0.43% VDD | own shift-ir, run 121 | met |
+| Power window | steady traffic alone, one course | one course on the RTL and the final netlist, steady traffic throughout 10,450 to 12,250 ns | own power-window, run 121 | met |
+| Throughput | 2.0 cycles a packet (600 Mpackets/s at 1.2 GHz) | 2.0 | sign-off run 121 (bench workload run) | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items (12 runs); 99.7% and 98.9%; every mutant of both draws caught (30 of 30 and 20 of 20) | sign-off run 121 | met |
+| Bench at other clock ratios | every run at clk 0.80 to 1.0 ns and hclk 3.9 to 4.1 ns | 135 of 135 runs at nine pairs of periods | `make bench-ratios`, commit b65384d | met at the pairs run |
+| Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 121 | met |
+| Memory BIST | passes on the final netlist | 13 of 13 macros | own bist-sim, run 121 | met |
+| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off) | sign-off run 121 | met |
+| DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 121 | met |
+| LVS | clean | pass | sign-off run 121 | met |
+| Structure | no latch, loop or unlisted unread input | 7 of 7 | sign-off run 121 | met |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | committed LEF and Liberty equal the rebuilt ones | sign-off run 121 (rebuilt) | met |
+| Size | about 50,000 cells | 47,485 synthesized (sign-off's count), 57,908 placed, spares included | sign-off run 121 | five processors, see the plan |
 
-### Compact level, `mau_cluster_compact` (run 112)
+### Compact level, `mau_cluster_compact` (run 122)
 
 The compact level keeps every target of the base, with its own outline and
 drop limits (`signoff/mau_cluster_compact.limits.toml`) and its own goals.
-Run 112's sign-off ended `SIGNOFF PASS`; the own checks ran on the same
-layout after it.
+Run 122's sign-off ended `SIGNOFF FAIL` on one goal, the cells' power, and
+passed every check; the compact is **not signed off** with the mended
+netlist. Its own checks were not run on this layout.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS | 0.833 ns in func and bist (goal 0.8334); 1.0 GHz from the tester in shift and capture | +0.040 ns func and bist (`g_processor[1].u_processor.operand_opcode[8]` to `alu_result[42]`), +0.162 ns shift and capture (core reset synchronizer to `hdr_out_valid`) | sign-off run 112 | met |
-| Setup margin kept | at least +30 ps at SS in every mode (goal) | +39.6 ps | sign-off run 112 (goal) | met |
-| Hold, all modes | slack >= 0 at FF and SS | +0.009 ns at FF in every mode (`u_collector.g_entry[2].header[248]` to `g_entry[11].header[87]`), +0.038 ns at SS | sign-off run 112 | met |
-| Cells' power over the same window | at most 2% over release 1.4's 17.93 mW (run 88), 18.29 mW (goal) | 18.09 mW (clock 3.62, sequential 7.11, combinational 7.36 mW); block 103.45 mW, macros 85.36 mW | sign-off run 112 | met |
-| Die | at most 31,820 um2 (specification) | 211.03 x 150.66 um (1.401:1), 31,794 um2 | sign-off run 112 (goal) | met |
-| Utilization | 65% within 2 points, by the project's own measure | 65.1% (sign-off); 65.2% estimated at placement | sign-off run 112; floorplan check | met |
-| Static drop | at most 1.84% at 1x (specification); both rails at most 2.3% at 1.25x in the own checks; the chip's share published | sign-off 1.55% VSS, 1.28% VDD at 1x, 1.94% VSS scaled to 1.25x, 1.06 points left to the chip; own func-ir 1.82% VSS, 1.45% VDD; own shift-ir 0.56% VSS, 0.46% VDD at 1.25x | sign-off, own func-ir and shift-ir, run 112 | met |
-| Insertion delay, latest register | `clk` at most 293.3 / 190.3 ps at SS / FF, `hclk` at most 109.2 / 68.4 ps; changes over 10 ps and skew published | `clk` 198.5 / 271.3 ps at SS, 126.0 / 168.1 ps at FF; `hclk` 91.9 / 99.8 ps at SS, 53.3 / 58.4 ps at FF; against release 1.4 `clk` moves by -20.3 / -12.0 ps at SS and -12.2 ps (latest) at FF; skew 35 ps | timing views of run 112, `scripts/tree_insertion.py`; sign-off | met |
-| Spare cells | 1 to 2% of cell area, every logic cell within 30 um | 65 islands, 1,430 cells, 174.4 um2 (1.91% of 9,123.3 um2); every logic cell within 27.3 um | spare stage, run 112 | met |
-| Hold buffers / SLVT | under 8% of cell area / at most 35% of cells | 3.08% (3,594 cells, 281.2 of 9,123.3 um2) / 0.78% (458 of 58,348) | own hold-buffers and vt-share, run 112 | met |
-| Scan | 16 chains within 5%, four groups 1 ns apart, own scan-sim on the final netlist | 695 to 725 flops on a chain (4.3%); each group clock 4.000 ns in period, group k k ns after group 0 | own scan-sim, run 112 | met |
-| Routing | global route overflow 0; signals on M1 to M7, M8 and M9 power only | 0 gcell edges after the third annealing pass (6 after the first, 1 after the second, 3 after the route that only feeds repair); no signal above M7 | global route stage and sign-off, run 112 | met |
-| Function | bench, gate-level bench on both netlists, coverage, mutants, BIST on the final netlist with the planted stuck bit, power window on the final netlist, reset X check | 16 of 16 bench items, 24 of 24 gate-level, 99.7% lines and 99.0% branches, every mutant of both draws caught, the stuck bit named alone (faults check); BIST 13 of 13 on the final netlist, scan-sim, reset X check and power window pass | sign-off and own checks, run 112 | met |
-| Checks | DRC, LVS, equivalence, structure, crossings, port budgets, electrical, throughput 2.0 cycles a packet | all pass; 2.0 cycles a packet | sign-off run 112 | met |
-| Pins | release 1.2's edges and order, spread over the shorter edges | 131 west, 131 east, 133 south, in release 1.2's order, adjacent pins one track (0.048 um) or more apart | LEF of the compact views, run 112 (unchanged since run 105) | met |
+| Core clock, setup at SS | 0.833 ns in func and bist (goal 0.8334); 1.0 GHz from the tester in shift and capture | +0.061 ns func and bist (`g_processor[2].u_processor.operand_opcode[0]` to `alu_result[15]`), +0.172 ns shift and capture (core reset synchronizer to `hdr_out_valid`) | sign-off run 122 | met |
+| Setup margin kept | at least +30 ps at SS in every mode (goal) | +60.6 ps | sign-off run 122 (goal) | met |
+| Hold, all modes | slack >= 0 at FF and SS | +0.009 ns at FF in every mode (`g_processor[3].u_processor.decode_opcode[4]` to `alu_result[63]`), +0.032 ns at SS | sign-off run 122 | met |
+| Cells' power over the same window | at most 2% over release 1.4's 17.93 mW (run 88), 18.29 mW (goal) | 18.71 mW (clock 3.97, sequential 7.31, combinational 7.43 mW); block 104.12 mW, macros 85.41 mW; release 1.5 18.09 mW | sign-off run 122 (goal) | **not met**: more clock buffers and more upsized flip-flops than release 1.5 (run record `core_reset`, section 5); the best attempt drew 18.57 mW (run 128) |
+| Die | at most 31,820 um2 (specification) | 211.03 x 150.66 um (1.401:1), 31,794 um2 | sign-off run 122 (goal) | met |
+| Utilization | 65% within 2 points, by the project's own measure | 65.2% (sign-off) | sign-off run 122 | met |
+| Static drop | at most 1.84% at 1x (specification) | sign-off 1.59% VSS, 1.34% VDD at 1x, 1.99% VSS scaled to 1.25x, 1.01 points left to the chip; own checks not run | sign-off run 122 | met at 1x; own checks not run |
+| Insertion delay, latest register | `clk` at most 293.3 / 190.3 ps at SS / FF, `hclk` at most 109.2 / 68.4 ps; changes over 10 ps and skew published | `clk` 197.1 / 264.6 ps at SS, 125.1 / 159.8 ps at FF; `hclk` 89.3 / 97.5 ps at SS, 52.3 / 57.0 ps at FF; every change against release 1.5 under 10 ps; skew 47 ps | timing views of run 122, `scripts/tree_insertion.py`; sign-off | met |
+| Spare cells | 1 to 2% of cell area, every logic cell within 30 um | 66 islands, 1,452 cells, 177.1 um2 (1.94% of 9,144.2 um2); every logic cell within 27.0 um | spare stage, run 122 | met |
+| Hold buffers | under 8% of cell area | 3.06% (3,516 cells, 279.9 of 9,144.2 um2) | finish stage, run 122 | met; own check not run |
+| Routing | global route overflow 0; signals on M1 to M7, M8 and M9 power only | 0 gcell edges after the first annealing pass (2 after the route that only feeds repair); no signal above M7 | global route stage and sign-off, run 122 | met |
+| Function | bench, gate-level bench on both netlists, coverage, mutants | 16 of 16 bench items, 24 of 24 gate-level, 99.7% lines and 98.9% branches, every mutant of both draws caught | sign-off run 122 | met |
+| Checks | DRC, LVS, equivalence, structure, crossings, port budgets, electrical, throughput 2.0 cycles a packet | all pass; 2.0 cycles a packet | sign-off run 122 | met |
+| Pins | release 1.2's edges and order, spread over the shorter edges | LEF of the compact views equal to release 1.5's | LEF of the compact views, run 122 | met |
 
-The record `runs/compact_derivative.rst` gives the report lines of runs
-103 to 112. The maps `doc/ir_map_func.png` and `doc/ir_map_shift.png`
-show the base's static drop of both workloads at 1.25 times their power on
-run 111's layout, and `doc/mau_cluster_compact_ir_map_func.png` and
-`doc/mau_cluster_compact_ir_map_shift.png` the compact's on run 112's. The
-pictures in `doc/` are generated and committed: the layouts by `make
+The record `runs/core_reset.rst` gives the runs of the mend, and
+`runs/compact_derivative.rst` those of release 1.5. The maps
+`doc/ir_map_func.png` and `doc/ir_map_shift.png` show the base's static
+drop of both workloads at 1.25 times their power on run 121's layout, and
+`doc/mau_cluster_compact_ir_map_func.png` and
+`doc/mau_cluster_compact_ir_map_shift.png` the compact's on release 1.5's
+layout (run 112), since the compact's own checks did not run on run 122.
+The pictures in `doc/` are generated and committed: the layouts by `make
 layout-picture` and the maps by `make own-checks-final`, each with the
 level's `LEVEL`.
 
@@ -193,7 +186,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks with `signoff/mau_cluster.toml`, reads the metal ECO's and the
-compact level's configurations, and plants eight faults that the bench or
+compact level's configurations, and plants nine faults that the bench or
 an RTL assertion must catch (`make bench-faults`). While `eco/` holds a
 patch it also runs the design, bench, coverage and mutant checks on the
 patched copy of the sources. Beside those, for each level in turn, it runs
@@ -225,8 +218,9 @@ Other targets:
 | `make own-checks-final` | scan shift, reset X check, memory BIST, SLVT share, hold buffers, the drop of both workloads and the power window on the level's routed layout (`make eco-own-checks` on the ECO layout) |
 | `make power-window` | the workload run as sign-off makes it for its power, in Verilator, on the RTL and the final netlist (`WINDOW_NETLIST`), which must take one course and hold steady traffic throughout the power window of the sign-off configuration |
 | `make check-faults` | each own check on a faulty input, where it must fail |
-| `make bench-faults` | eight faults planted in a copy of the RTL, each of which one bench run must fail on |
+| `make bench-faults` | nine faults planted in a copy of the RTL, each of which one bench run must fail on |
 | `make late-sync` | every bench run once for each synchronizer of the RTL, with that synchronizer's first flop one destination edge late, on the RTL alone, outside sign-off and CI |
+| `make reset-skew` | the core_reset and scan runs with the AHB slave's error flag taking a core reset that falls between clk edges one edge after its acknowledge toggle, on the RTL alone, outside sign-off and CI |
 | `make path-groups` | the worst paths of each group and the endpoint slack histogram of a stage (`PATHS_DB`) |
 | `make sram-offsets` | each SRAM clock pin against the registers' mean clock arrival at SS on the routed layout |
 | `make bench-ratios` | every bench run, and the random run at three more seeds, at nine pairs of clock periods |
@@ -236,18 +230,35 @@ Other targets:
 
 ## Open items
 
-Both levels meet every target in their tables. What stays open is below.
+The base meets every target in its table but its `clk` insertion delay,
+and the compact every one but its cells' power. What stays open is below.
 
-- The compact routes with no overflow only after the third annealing pass
-  at four times the usual moves (6, 1 and 0 gcell edges over after the
-  first, second and third, run 112); a fourth is allowed. Its routing room
-  is thin in the middle channel.
-- The routed-layout power recovery swapped no cell at margins of 33 and
-  35 ps on run 109's layout, with no message, and 1,848 and 1,843 cells at
-  32 and 34 ps; why was not traced. The stage prints how many cells it
-  swapped, which is the figure to read after a change.
-- The compact's hold margin at FF is 9.3 ps, on a scan path inside the
-  collector; the base's is 11.9 ps.
+- The compact is not signed off with the mended netlist: its cells draw
+  18.71 mW against the goal of 18.29 mW (run 122). Against release 1.5 its
+  tree has 901 clock buffers against 758, and the flow sizes 1,263
+  flip-flops up against 868, most of them header context registers; the
+  synthesized netlist, 330 cells smaller, comes from synthesis's
+  medium-effort build where release 1.5's came from its high-effort one.
+  Synthesis times the false path from the core reset synchronizer to
+  `hdr_out_valid` as its worst path, 52 ps short, which decides that
+  choice; making it see the exception was not tried. The compact's own
+  checks and its release run were not made.
+- The base's `clk` insertion delay is 35.7 / 27.8 ps under release 1.3's at
+  SS, against a target of 10 ps, and 40.0 / 30.7 ps under release 1.5's.
+  The chip must rebalance its `clk` tree to release 1.6's views.
+- The compact routes with no overflow with M2 and M3 keeping back 0.15 of
+  their tracks in the global route stage and its placement, the far
+  corners' keep-outs raised and its spares held while the tree is built;
+  with less, each small change of placement left one to six gcell edges
+  one track over (runs 115 to 119). Its routing room is thin.
+- The routed-layout power recovery swapped no cell on the compact's run 120
+  layout at margins of 34, 32 and 30 ps, with no message, as at 33 and 35 ps
+  on release 1.5's run 109; why was not traced. The stage prints how many
+  cells it swapped, which is the figure to read after a change.
+- The reset-skew model names variables of the RTL and covers the AHB
+  slave's two flags alone; netlists are not run with it.
+- The compact's hold margin at FF is 9.3 ps, on a scan path inside a
+  processor; the base's is 11.1 ps.
 - Why the register block, schedule table and table engine, the crossbar's
   registers and all four bank pairs' compare registers sit in the north
   west at global placement, on both outlines, was not traced further. No
@@ -267,8 +278,9 @@ Both levels meet every target in their tables. What stays open is below.
   hclk cycles that the interface asks of a reset.
 - Two steps of release 1.3's power plan were not made on the base, each
   budgeted under 1% of the cells' power: fewer hold cells on scan paths
-  and a post-route Vt swap to RVT. The compact makes the Vt swap, in place
-  on the routed layout (1,871 cells, run 112).
+  and a post-route Vt swap to RVT. The compact's flow makes the Vt swap in
+  place on the routed layout, which swapped 1,871 cells on release 1.5's
+  (run 112) and none on run 122's.
 - Figures through the SRAMs, and all power and drop figures, rest on the
   macros' typical-only views and are estimates. Sign-off prices the macros
   at about 85.4 mW of its 103.5 mW, the own functional check at the
