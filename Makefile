@@ -474,12 +474,12 @@ RESET_SKEW_RTL   ?= $(RTL_FILES)
 RESET_SKEW_TESTS ?= core_reset scan
 
 .PHONY: reset-skew
-reset-skew: tests/reset_skew/reset_skew.py tests/reset_skew/reset_skew.sv design.json $(SIM_CELLS) \
+reset-skew: scripts/reset_skew.py scripts/late_sync.py tests/reset_skew/reset_skew.sv design.json $(SIM_CELLS) \
             $(MACRO_MODELS) $(RESET_SKEW_RTL) $(BENCH_FILES)
 	@mkdir -p $(CHECKS)/reset_skew
 	@printf '%s\n' $(SIM_CELLS) $(MACRO_MODELS) $(RESET_SKEW_RTL) $(BENCH_FILES) tests/reset_skew/reset_skew.sv \
 	  > $(CHECKS)/reset_skew/files.f
-	@python3 tests/reset_skew/reset_skew.py --out $(CHECKS)/reset_skew --jobs 4 --tests $(RESET_SKEW_TESTS) \
+	@python3 scripts/reset_skew.py --out $(CHECKS)/reset_skew --jobs 4 --tests $(RESET_SKEW_TESTS) \
 	  --sim '$(call bench_sim_template,$(CHECKS)/reset_skew/files.f)'
 
 # Faults planted in a copy of the RTL, each of which one run must fail on:

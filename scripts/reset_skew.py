@@ -11,18 +11,13 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+from late_sync import run_list
+
 SKEW_LINE = re.compile(r"^reset-skew: (\d+) skewed assertions, (\d+) at a clk edge, "
                        r"(\d+) with a transfer waiting in the core, (\d+) mismatches")
 
 
-# The runs of the tests given, at the design's core period, each with its
-# own fabric period where it names one
-def run_list(design, tests):
-    period = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk")
-    runs = [f"{plusargs} +period_ns={period}" for plusargs in design["bench"]["plusargs"]]
-    return [run for run in runs if any(f"+test={test} " in run for test in tests)]
-
-
+# The run's name without the core period, which every run shares
 def run_name(plusargs):
     words = [word for word in plusargs.split() if not word.startswith("+period_ns=")]
     return ",".join(word.lstrip("+") for word in words)
