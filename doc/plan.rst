@@ -420,9 +420,9 @@ resolution time at 1.0 ns                1,000 ps less the three figures    886 
 resolution time at 0.833 ns              833 ps less the three figures      719 ps      699 ps
 =======================================  =================================  ==========  ====================
 
-Hold repair puts a buffer between the two stages of the synchronizers on
-``clk``, whose delay and the clock skew between the stages also come off the
-resolution time. On the routed layouts of runs 121 and 122 the path from
+On both levels hold repair put a buffer between the two stages of the core
+reset and request synchronizers, whose delay and the clock skew between the
+stages also come off the resolution time. On the routed layouts of runs 121 and 122 the path from
 the core reset synchronizer's first stage to its second has 687.8 ps (base)
 and 683.9 ps (compact) of setup slack at SS and 0.833 ns, with a BUFx2 of
 35.0 and 30.6 ps between them, by the router's timer.

@@ -219,11 +219,12 @@ cells in all             18.09            18.71       18.57
 Two causes were found. The tree builder made 901 clock buffers on run 120's
 layout against 758 on release 1.5's (748 against 670 leaves), and aimed its
 leaves at 37.5 ps of slew where release 1.5's ended at up to 45.2 ps. And
-the flow sizes far more flip-flops up: 1,030 SDFH cells of drive 2 or more
-after placement against 655 (1,263 against 868 after routing), most of them
-header context registers, whose power rose by 0.16 mW over the five
-processors. The base shows the same (1,348 against 690 of drive 2 on the
-final layout), and its sequential power rose from 7.03 to 7.30 mW. The
+the flow sizes far more flip-flops up: 1,040 SDFH cells of drive 2 or more
+after placement on run 122's layout against 655 on release 1.5's (1,379
+against 868 after routing), most of them header context registers, whose
+power rose by 0.16 mW over the five processors on run 128's layout. The
+base shows the same (1,562 against 914 on the final layouts of runs 121
+and 125), and its sequential power rose from 7.03 to 7.30 mW. The
 synthesized netlist has 330 cells fewer: synthesis kept its medium-effort
 build, which rated 1.7% better than the high-effort one, where release 1.5
 kept the high-effort build. In both, synthesis times the path from the core

@@ -235,7 +235,7 @@ and the compact every one but its cells' power. What stays open is below.
 
 - The compact is not signed off with the mended netlist: its cells draw
   18.71 mW against the goal of 18.29 mW (run 122). Against release 1.5 its
-  tree has 901 clock buffers against 758, and the flow sizes 1,263
+  tree has 901 clock buffers against 758, and the flow sizes 1,379
   flip-flops up against 868, most of them header context registers; the
   synthesized netlist, 330 cells smaller, comes from synthesis's
   medium-effort build where release 1.5's came from its high-effort one.
