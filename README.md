@@ -231,7 +231,9 @@ Other targets:
 ## Open items
 
 The base meets every target in its table but its `clk` insertion delay,
-and the compact every one but its cells' power. What stays open is below.
+and the compact every one but its cells' power. What stays open is below;
+the first two items, and the compact's own checks that were not run, stand
+in `signoff/pending` with their figures.
 
 - The compact is not signed off with the mended netlist: its cells draw
   18.71 mW against the goal of 18.29 mW (run 122). Against release 1.5 its
