@@ -64,6 +64,19 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# The constraints make the path from the core reset synchronizer's output
+# through the port gates to hdr_in_ready and hdr_out_valid false (see the
+# reset gating of constraints/header.sdc). gatesyn takes no register output
+# in the -from of a false path, timed that path as the design's worst and
+# rated its builds by it, so it kept a medium-effort build whose header
+# context registers drive twice the loads. A maximum delay from the output
+# pin, which gatesyn does take, gives it the same freedom.
+set reset_output [get_pins {u_clock_reset.u_reset_sync.g_bit?0?.u_second/QN}]
+if {[llength $reset_output] != 1} {
+  error "the core reset synchronizer's output pin is not found once: '$reset_output'"
+}
+set_max_delay 100000 -from $reset_output -to [get_ports {hdr_in_ready hdr_out_valid}]
+
 # Layout derates cells by 5%; synthesis aims 5% beyond that, to leave room for
 # wires and legalisation.
 set_timing_derate -late -cell_delay 1.10
