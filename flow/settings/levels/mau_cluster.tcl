@@ -82,9 +82,14 @@ set own_drop_limit_pct  3.0
 # ------------------------------------------------------------------------------
 
 # Options of the via stacks from the rails to M5, and the effort of the
-# annealing pass after the global route's repair (0 leaves it out). The
-# base routes without either (run 93).
-set rail_stack_options  {}
+# annealing pass after the global route's repair (0 leaves it out). With the
+# stacks left to the via rules, the route after repair ended 3 gcell edges
+# over in the gcell column of the M5 strap at x 95.1 um, across the middle
+# channel, where their M4 pads cut the horizontal capacity to 18 to 26
+# tracks, and 6 after four annealing passes (runs 134 and 135). On the
+# tracks at their least width, as on the compact, the first route ended
+# with none (run 136).
+set rail_stack_options  {-ongrid {M3 M4} -min_width_layers {M3 M4}}
 set anneal_effort       0
 set anneal_rounds       0
 
