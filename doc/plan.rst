@@ -234,7 +234,13 @@ requires, so the fabric domain uses it directly as a synchronous reset and
 can accept a transfer in the first ``hclk`` cycle after it. Each reset reaches the other domain only through a
 two-flop synchronizer. In test mode both come straight from their ports and
 act as synchronous resets at the next edge of every group clock, and the
-tester holds them for at least four edges of each group.
+tester holds them for at least four edges of each group. The core reset's
+select between its synchronizer and the port is an instantiated AND-OR
+pair, as the fabric clock's is: the header port gates read ``rst_n`` as
+well, and synthesis otherwise may build one gate for both whose redundant
+term leaves ``rst_n`` on the core reset net while ``test_mode`` holds it
+off, which timing and the crossing check then read as ``rst_n`` reaching
+every core register in functional mode.
 
 4.4 Modes
 ---------

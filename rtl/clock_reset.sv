@@ -14,6 +14,7 @@ module clock_reset (
   output logic [3:0] scan_en_group,
   output logic       scan_phase,
   output logic       core_rst_n,
+  output logic       header_rst_n,
   output logic       fabric_rst_n_core,
   output logic       core_rst_n_fabric
 );
@@ -167,7 +168,26 @@ module clock_reset (
   // controls them without synchronizer latency. The tester holds them steady
   // around the scan clock edges, and each acts as a synchronous reset at the
   // next edge of every group.
-  assign core_rst_n        = test_mode ? rst_n : reset_n_synced;
+  //
+  // The core reset's select is an instantiated AND-OR pair, like the fabric
+  // clock's, since the header port gates read both rst_n and core_rst_n:
+  // synthesis otherwise may share one gate between them whose redundant
+  // term keeps rst_n on the core reset net while test_mode holds it off,
+  // and every core register then takes rst_n in functional mode as far as
+  // timing and the crossing check can tell. test_mode changes only with the
+  // mode, so the select needs no glitch protection.
+  clock_mux u_core_reset_mux (
+    .clk_0   (reset_n_synced),
+    .clk_1   (rst_n),
+    .select  (test_mode),
+    .clk_out (core_rst_n)
+  );
+
+  // The header ports' gate: rst_n itself and, outside test mode, the
+  // synchronized reset. It reads the synchronizer and not core_rst_n, so
+  // that the ports' path from rst_n in test mode passes this gate alone and
+  // not the buffer tree of the core reset.
+  assign header_rst_n      = rst_n & (test_mode | reset_n_synced);
   assign fabric_rst_n_core = test_mode ? ahb_hresetn : fabric_reset_n_synced;
   assign core_rst_n_fabric = test_mode ? rst_n : core_reset_n_synced;
 

@@ -78,6 +78,7 @@ module mau_cluster #(
   logic [3:0]           scan_en_group;
   logic                 hclk_fabric;
   logic                 core_rst_n;
+  logic                 header_rst_n;
   logic                 core_rst_n_fabric;
 
   // Distributor
@@ -183,6 +184,7 @@ module mau_cluster #(
     .scan_en_group     (scan_en_group),
     .scan_phase        (scan_phase),
     .core_rst_n        (core_rst_n),
+    .header_rst_n      (header_rst_n),
     .fabric_rst_n_core (),
     .core_rst_n_fabric (core_rst_n_fabric)
   );
@@ -281,9 +283,9 @@ module mau_cluster #(
   // it, and the synchronized reset falls only while rst_n is still low, since
   // each reset lasts at least four cycles. The path from the reset
   // synchronizer to these two ports is therefore false, which the assertions
-  // check. In test mode core_rst_n is rst_n.
-  assign hdr_in_ready  = distributor_ready & core_rst_n & rst_n;
-  assign hdr_out_valid = collector_valid & core_rst_n & rst_n;
+  // check. In test mode the gates take rst_n alone, as core_rst_n is rst_n.
+  assign hdr_in_ready  = distributor_ready & header_rst_n;
+  assign hdr_out_valid = collector_valid & header_rst_n;
 
   // Outside test mode every register clears at the first edge of the reset.
   // In test mode each scan group takes it at its own edge, one clk edge in
