@@ -415,7 +415,7 @@ set before [dict create]
 foreach inst [logic_cells] {
   dict set before $inst 1
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement
 

@@ -137,6 +137,23 @@ proc with_held_ports_free {script} {
   return -options $options $result
 }
 
+# Hold repair, with the delay cells that the level names in hold_delay_cells
+# free to it alone: the platform's pattern for weak cells bars them from
+# every other step.
+proc repair_hold {args} {
+  if {[llength $::hold_delay_cells] == 0} {
+    return [uplevel 1 [list repair_timing -hold {*}$args]]
+  }
+  set cells [get_lib_cells [lmap name $::hold_delay_cells {string cat */ $name}]]
+  if {[llength $cells] == 0} {
+    stage_failed "no library cell of hold_delay_cells {$::hold_delay_cells}"
+  }
+  unset_dont_use $cells
+  catch {uplevel 1 [list repair_timing -hold {*}$args]} result options
+  set_dont_use $cells
+  return -options $options $result
+}
+
 # Slew, capacitance and fanout violations, with the held ports free
 proc limit_violations {} {
   with_held_ports_free {

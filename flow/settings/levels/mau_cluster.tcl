@@ -88,10 +88,13 @@ set own_drop_limit_pct  3.0
 # channel, where their M4 pads cut the horizontal capacity to 18 to 26
 # tracks, and 6 after four annealing passes (runs 134 and 135). On the
 # tracks at their least width, as on the compact, the first route ended
-# with none (run 136).
+# with none (run 136). With the netlist of the instantiated reset select
+# the route after repair left one edge one track over below match bank 1's
+# east corner (x 78.1, y 75.2 um), which the first annealing pass cleared
+# (runs 149 and 150).
 set rail_stack_options  {-ongrid {M3 M4} -min_width_layers {M3 M4}}
-set anneal_effort       0
-set anneal_rounds       0
+set anneal_effort       4
+set anneal_rounds       4
 
 # Share of the M2 and M3 tracks kept back from the global router
 set route_m2_adjustment 0.20
@@ -110,6 +113,10 @@ set tree_holds_spares  0
 # Most that a register may arrive after the registers' mean at SS (ps)
 # before the buffers on its clock path are sized up
 set late_branch_margin  25
+
+# Delay cells that hold repair may add beside its buffers. The base meets its
+# power goals with buffers alone.
+set hold_delay_cells    {}
 
 # Share of the paths with setup slack whose cells the global route stage
 # sizes down for power, and the slack kept (ps); 0 leaves it out

@@ -153,6 +153,18 @@ set tree_holds_spares  1
 # before the buffers on its clock path are sized up
 set late_branch_margin  25
 
+# Delay cells that hold repair may add beside its buffers, the platform's
+# hold buffers of the RVT flavour. About 3,800 hold cells sit mostly on
+# scan paths between neighbouring flip-flops and on the header inputs, and
+# toggle with the functional data: as BUFx2 and BUFx4 they drew 0.42 mW
+# (run 137), 0.10 mW more than release 1.5's, mostly on the distributor's
+# header input registers. With HB1 and HB2 in the tree stage's and the scan
+# hold stage's repairs they drew 0.28 mW and the cells 18.33 mW (run 144).
+# With HB3 and HB4 as well, the tree stage's hold repair left 15 ps of setup
+# where it had left 42, and the global route after repair ended 1 to 2
+# gcell edges over (runs 142 and 143).
+set hold_delay_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+
 # Share of the paths with setup slack whose cells the global route stage
 # sizes down for power, and the slack kept (ps). Without it the cells drew
 # 18.58 mW over the power window against the goal of 18.29 mW (run 104):
