@@ -70,7 +70,7 @@ set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   dict set before $inst 1
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 set added 0
 set file [open $layout_dir/hold_cells_groute.txt w]
 foreach inst [[ord::get_db_block] getInsts] {

@@ -139,7 +139,10 @@ proc with_held_ports_free {script} {
 
 # Hold repair, with the delay cells that the level names in hold_delay_cells
 # free to it alone: the platform's pattern for weak cells bars them from
-# every other step.
+# every other step. The port buffers are held meanwhile, since the repair
+# otherwise sized input buffers down to delay cells, and those header
+# inputs then missed hold by up to 7.7 ps at FF in sign-off where the flow's
+# timer read +0.8 ps (run 154).
 proc repair_hold {args} {
   if {[llength $::hold_delay_cells] == 0} {
     return [uplevel 1 [list repair_timing -hold {*}$args]]
@@ -148,9 +151,19 @@ proc repair_hold {args} {
   if {[llength $cells] == 0} {
     stage_failed "no library cell of hold_delay_cells {$::hold_delay_cells}"
   }
+  set port_buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend port_buffers $inst
+    }
+  }
   unset_dont_use $cells
   catch {uplevel 1 [list repair_timing -hold {*}$args]} result options
   set_dont_use $cells
+  foreach inst $port_buffers {
+    $inst setDoNotTouch 0
+  }
   return -options $options $result
 }
 

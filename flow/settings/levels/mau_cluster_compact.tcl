@@ -134,9 +134,15 @@ set anneal_rounds       4
 # over after repair, at changing places: below match bank 1's west corner,
 # then along its pin edge (runs 115 and 118). With 0.15 on M2 alone 2 were
 # left (run 119), and with 0.15 on both none after the first annealing pass,
-# and detailed routing ended with no violation (run 120).
+# and detailed routing ended with no violation (run 120). With the netlist
+# of the instantiated reset select, the vertical edges in the row of gcells
+# under match bank 1's west corner (x 54.7 to 57.0, y 63.8 um) and at its
+# pin edge stayed one or two tracks over after four passes (runs 151 to
+# 153, with the far keep-out raised to 2.16 um in run 153). With M3, the
+# vertical layer there, keeping back 0.10, the route after repair ended
+# with none and detailed routing with no violation (runs 154 and 158).
 set route_m2_adjustment 0.15
-set route_m3_adjustment 0.15
+set route_m3_adjustment 0.10
 
 # ------------------------------------------------------------------------------
 # Clock trees
@@ -162,7 +168,9 @@ set late_branch_margin  25
 # hold stage's repairs they drew 0.28 mW and the cells 18.33 mW (run 144).
 # With HB3 and HB4 as well, the tree stage's hold repair left 15 ps of setup
 # where it had left 42, and the global route after repair ended 1 to 2
-# gcell edges over (runs 142 and 143).
+# gcell edges over (runs 142 and 143). In the global route stage's repair
+# too, the cells drew 18.31 mW against 18.34 mW with buffers there (runs
+# 159 and 158).
 set hold_delay_cells    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
 # Share of the paths with setup slack whose cells the global route stage
