@@ -27,8 +27,8 @@ Table 1 lists them. The GDS is written to ``build/layout`` and the others to
 in ``views/``, and the sign-off run fails when the committed copies differ
 from the ones just built. ``make views-commit`` copies them there after a
 final run. The committed views are those of release 1.6's base layout (run
-121), and the compact level's are in ``views/mau_cluster_compact`` (run
-122, which is not signed off, section 7).
+156), and the compact level's are in ``views/mau_cluster_compact`` (run
+162, which is not signed off, section 7).
 Release 1.1's were those of its metal ECO layout: ``make eco-final`` at its
 release commit builds them in ``build/eco/layout``. A later release that
 carries a metal ECO ships that layout's views in the same way (``make
@@ -111,8 +111,8 @@ macro without a flip-flop between them. Note the following:
 * ``clk`` and ``hclk`` carry the insertion delay of the block's trees
   (``min_clock_tree_path`` and ``max_clock_tree_path``), to which the chip's
   trees are balanced. Release 1.6's base moves ``clk``'s by more than 10
-  ps against release 1.5, as Table 2a gives: 40.0 / 30.7 ps earlier at SS
-  and 19.2 / 19.4 ps earlier at FF, and the chip must balance its ``clk``
+  ps against release 1.5, as Table 2a gives: 36.4 / 37.9 ps earlier at SS
+  and 18.4 / 21.4 ps earlier at FF, and the chip must balance its ``clk``
   tree to release 1.6's views. ``hclk`` moves by less than 10 ps. Release
   1.4 changed ``hclk``'s by more than 10 ps against release 1.3, 53 ps
   earlier at SS and 30 to 32 ps earlier at FF, back below release 1.2's.
@@ -134,10 +134,10 @@ smallest input slew (ps)
 =====  ======  ====================  ====================  ====================  ====================  ====================  =============
 Clock  Corner  Release 1.2, min/max  Release 1.3, min/max  Release 1.4, min/max  Release 1.5, min/max  Release 1.6, min/max  1.5 to 1.6
 =====  ======  ====================  ====================  ====================  ====================  ====================  =============
-clk    SS      274.6 / 344.7         224.8 / 285.3         218.7 / 283.3         229.1 / 288.2         189.1 / 257.5         -40.0 / -30.7
-clk    FF      165.4 / 201.7         132.1 / 171.8         131.5 / 180.3         139.2 / 175.4         120.0 / 156.0         -19.2 / -19.4
-hclk   SS      102.2 / 109.2         144.8 / 152.1         91.8 / 99.2           89.9 / 100.1          92.2 / 101.3          +2.2 / +1.2
-hclk   FF      61.2 / 65.3           82.9 / 90.6           53.4 / 58.4           52.7 / 58.8           54.0 / 58.8           +1.3 / +0.0
+clk    SS      274.6 / 344.7         224.8 / 285.3         218.7 / 283.3         229.1 / 288.2         192.8 / 250.3         -36.4 / -37.9
+clk    FF      165.4 / 201.7         132.1 / 171.8         131.5 / 180.3         139.2 / 175.4         120.7 / 154.0         -18.4 / -21.4
+hclk   SS      102.2 / 109.2         144.8 / 152.1         91.8 / 99.2           89.9 / 100.1          93.2 / 101.1          +3.3 / +1.0
+hclk   FF      61.2 / 65.3           82.9 / 90.6           53.4 / 58.4           52.7 / 58.8           54.3 / 59.1           +1.6 / +0.3
 =====  ======  ====================  ====================  ====================  ====================  ====================  =============
 
 ``scripts/tree_insertion.py`` reads these arcs from any two sets of views.
@@ -314,8 +314,13 @@ shift, at 1.25 times             0.40% VSS, 0.39% VDD        0.45% VSS, 0.47% VD
                                  (25.0 mW)                   (25.1 mW, run 61)
 ===============================  ==========================  ==========================  ==========================  ===============
 
-Release 1.6's base leaves 0.89 points (1.69% VSS at 1x, run 121), and
-release 1.5's base left 0.99 points (1.61% VSS, run 111). The compact
+Release 1.6's base leaves 0.69 points (1.85% VSS at 1x, run 156), and
+release 1.5's base left 0.99 points (1.61% VSS, run 111). Release 1.6's
+first base layout left 0.89 points (run 121). The relaid base differs from
+it in its netlist, its placement and its rails' via stacks to M5, now at
+their least width on the M3 and M4 tracks; its worst drop is at a clock
+buffer beside bank pair 1's match memory, and which of these raised it was
+not traced. The compact
 derivative's share is in section 7.4. Release 1.4 left 0.87
 points of the specification's 3% to the chip's grid above the bumps, 0.10 points less than release 1.3 (0.97 points), and
 the chip budgets its grid from the figure of the release that it uses. The functional drop rose with the new
@@ -357,7 +362,7 @@ final``). The first lines of its LEF and Liberty name the outline. It has
 the same ports, port budgets, clocks, modes, test and BIST as the base, and
 this section gives only what differs. Release 1.5's compact is signed off
 (run 112). Release 1.6's compact, with the mended core reset, is not: its
-cells draw 18.71 mW against the goal of 18.29 mW (run 122), and its views
+cells draw 18.305 mW against the goal of 18.29 mW (run 162), and its views
 are given for trial integration only.
 
 7.1 Outline and pins
@@ -404,9 +409,9 @@ eight. A mirrored block would lose this pattern.
 Table 9 gives the insertion delay of the compact's timing views against
 release 1.4's. Both clocks' trees change, ``clk``'s by more than 10 ps at
 both corners, so the chip balances its trees to the compact's own views.
-Release 1.6's compact moves every figure by less than 10 ps against
-release 1.5's. The compact's ``clk`` skew is 47 ps in sign-off's figure
-(run 122).
+Release 1.6's compact moves ``clk``'s latest register 14.4 ps earlier at
+SS than release 1.5's compact, and every other figure by less than 10 ps.
+The compact's ``clk`` skew is 39 ps in sign-off's figure (run 162).
 
 Table 9. Insertion delay of the compact's timing views, rising, at the
 smallest input slew (ps)
@@ -414,10 +419,10 @@ smallest input slew (ps)
 =====  ======  ====================  ====================  ====================  =============
 Clock  Corner  Release 1.4, min/max  Compact 1.5, min/max  Compact 1.6, min/max  1.4 to 1.6
 =====  ======  ====================  ====================  ====================  =============
-clk    SS      218.7 / 283.3         198.5 / 271.3         197.1 / 264.6         -21.6 / -18.7
-clk    FF      131.5 / 180.3         126.0 / 168.1         125.1 / 159.8         -6.4 / -20.5
-hclk   SS      91.8 / 99.2           91.9 / 99.8           89.3 / 97.5           -2.5 / -1.7
-hclk   FF      53.4 / 58.4           53.3 / 58.4           52.3 / 57.0           -1.1 / -1.4
+clk    SS      218.7 / 283.3         198.5 / 271.3         199.5 / 256.9         -19.2 / -26.4
+clk    FF      131.5 / 180.3         126.0 / 168.1         121.5 / 159.0         -10.0 / -21.3
+hclk   SS      91.8 / 99.2           91.9 / 99.8           91.9 / 99.1           +0.1 / -0.1
+hclk   FF      53.4 / 58.4           53.3 / 58.4           53.5 / 58.4           +0.1 / +0.0
 =====  ======  ====================  ====================  ====================  =============
 
 7.4 Drop
@@ -426,22 +431,20 @@ hclk   FF      53.4 / 58.4           53.3 / 58.4           52.3 / 57.0          
 Table 10 gives the drop of both levels of release 1.6 over steady
 traffic. The compact's limits hold its drop to 1.84% at its own power, so
 that it leaves the chip at least 0.7 points of the 3%. Its VSS rail reads
-1.59% in run 122, 1.99% scaled to 1.25 times, and leaves the chip 1.01
-points; its VDD rail reads 1.34% and leaves 1.32 points. Its own drop
-checks did not run on run 122 (release 1.5's read 1.82% VSS, and 0.56% in
-shift, at 1.25 times, run 112).
+1.52% in run 162, 1.90% scaled to 1.25 times, and leaves the chip 1.10
+points; its VDD rail reads 1.41% and leaves 1.24 points.
 
 Table 10. Static drop of both levels
 
 ==============================  ==========================  ============================  ==============
-Workload                        Base (run 121)              Compact (run 122)             Source
+Workload                        Base (run 156)              Compact (run 162)             Source
 ==============================  ==========================  ============================  ==============
-functional, at its own power    1.69% VSS, 1.51% VDD        1.59% VSS, 1.34% VDD (104.12  sign-off
-                                (103.50 mW)                 mW)
-functional, at 1.25 times       2.11%, scaled               1.99% VSS, 1.68% VDD, scaled  sign-off x
+functional, at its own power    1.85% VSS, 1.59% VDD        1.52% VSS, 1.41% VDD (103.61  sign-off
+                                (103.23 mW)                 mW)
+functional, at 1.25 times       2.31%, scaled               1.90% VSS, 1.76% VDD, scaled  sign-off x
                                                                                           1.25
-functional, at 1.25 times       1.76% VSS, 1.59% VDD        \- (not run)                  own func-ir
-shift, at 1.25 times            0.47% VSS, 0.43% VDD        \- (not run)                  own shift-ir
-share of the 3% left to the     0.89 points                 1.01 points on VSS, 1.32 on   sign-off x
+functional, at 1.25 times       2.15% VSS, 1.94% VDD        1.72% VSS, 1.59% VDD          own func-ir
+shift, at 1.25 times            0.57% VSS, 0.54% VDD        0.55% VSS, 0.51% VDD          own shift-ir
+share of the 3% left to the     0.69 points                 1.10 points on VSS, 1.24 on   sign-off x
 chip                                                        VDD                           1.25
 ==============================  ==========================  ============================  ==============

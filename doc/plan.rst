@@ -383,7 +383,7 @@ flop to the two ports is false in func and bist.
 
 Every synchronizer is a ``sync_2ff`` of two ``DFFHQNx1`` cells, instantiated
 in LVT, the core reset's included. On the final layouts of release 1.6
-(runs 121 and 122) timing repair left the core reset's first stage in RVT on
+(runs 156 and 162) timing repair left the core reset's first stage in RVT on
 both levels and its second in SLVT on the base and LVT on the compact. The
 fabric reset copy in ``clock_reset`` drives nothing and is left out. Table
 10 lists the synchronizers by the clock that samples them.
@@ -429,9 +429,10 @@ resolution time at 0.833 ns              833 ps less the three figures      719 
 On both levels hold repair put a buffer between the two stages of the core
 reset and request synchronizers, whose delay and the clock skew between the
 stages also come off the resolution time. On the routed layouts of runs 121 and 122 the path from
-the core reset synchronizer's first stage to its second has 687.8 ps (base)
+the core reset synchronizer's first stage to its second had 687.8 ps (base)
 and 683.9 ps (compact) of setup slack at SS and 0.833 ns, with a BUFx2 of
-35.0 and 30.6 ps between them, by the router's timer.
+35.0 and 30.6 ps between them, by the router's timer; it was not measured
+on the relaid layouts of runs 156 and 162.
 
 The grade thus takes 167 ps from the resolution time of every synchronizer
 on ``clk``. The synchronizers on ``hclk`` keep a 4.0 ns period in every mode
@@ -1067,7 +1068,10 @@ after it is over. After detailed routing the routed-layout repair stage
 moves the cells of paths with more than 34 ps of setup slack to a slower
 threshold voltage in place, which keeps every wire: 1,871 cells on run
 112, whose cells draw 18.09 mW against run 109's 18.16 mW without it, and
-none on release 1.6's run 122. With the mended netlist the compact also
+none since, because its last pass ends just under its own margin and the
+router takes every swap back. With the mended netlist the compact also
 raises the far corners' keep-outs by four rows, holds its spares while the
-clock tree is built, and has M2 and M3 keep back 0.15 of their tracks; its
-cells then draw 18.71 mW (run 122), over the goal of 18.29 mW.
+clock tree is built, has M2 keep back 0.15 and M3 0.10 of their tracks,
+and lets hold repair add the platform's HB1 and HB2 hold buffers, with the
+port buffers held meanwhile; its cells then draw 18.305 mW (run 162),
+over the goal of 18.29 mW.

@@ -43,16 +43,21 @@ clocks, modes and targets are release 1.5's. The run record "Core reset in
 test mode and its assertion" gives the faults, the bench runs that show
 them and the layout runs.
 
-``make signoff`` from a clean clone of commit 39e4786, with an empty build
-folder, built both levels. The base ended ``SIGNOFF PASS`` with every goal
-met and its own checks passed (run 121). The compact passed every check but
-ended ``SIGNOFF FAIL`` on its cells' power, 18.71 mW against the goal of
-18.29 mW (run 122), so release 1.6 signs off the base alone; eight attempts
-on the compact came no lower than 18.57 mW (runs 126 to 133). The lock
-check had nothing to compare in that clone, which stands outside the
-project's folder. At commit 39e4786 ``make check-faults`` made all 21 of its
-faulty inputs fail as they must, and CI, from a clean clone of commit
-f80f3fe with an empty ``HOME``, passed its 7 steps.
+The first layouts of the mended netlist (runs 121 and 122, commit 39e4786)
+signed off the base, and the compact missed its cells' power goal (18.71
+mW against 18.29 mW). Both levels were then laid out again: synthesis
+sees the exception on the header ports' reset gates, the core reset's
+test-mode select is an instantiated AND-OR pair with the port gates apart
+from it, the base's rail via stacks sit on the M3 and M4 tracks, and the
+compact's hold repair may add the platform's HB1 and HB2 hold buffers.
+``make signoff-level`` of the base from a clean clone of commit d0aebdc,
+with an empty build folder, ended ``SIGNOFF PASS`` with every goal met and
+its own checks passed (run 156); the lock check passed. The same target
+for the compact, from a clean clone of commit 13eb8b8, ended ``SIGNOFF
+OPEN`` on its cells' power alone, 18.305 mW against the goal of 18.29 mW
+(run 162), with its own checks run on that layout, so release 1.6 signs off
+the base alone. At commit d0aebdc ``make check-faults`` made all 21 of its
+faulty inputs fail as they must.
 
 1.2 Changes
 -----------
@@ -82,9 +87,18 @@ Table 1 gives what release 1.6 changes against release 1.5.
                         functional reset; nine sentences settled in sections 2.4,
                         3.1, 4.2, 5.1, 5.4, 5.5 and Tables 7, 9 and 10, and in the
                         integration notes' BIST steps
+   synthesis            the false path to the two ports restated as a maximum
+                        delay, which gatesyn takes
+   reset select         the core reset's test-mode select an instantiated
+                        AND-OR pair; the header ports gated by
+                        ``header_rst_n`` apart from the core reset net
+   base only            the rails' via stacks to M5 on the M3 and M4 tracks at
+                        least width; four annealing passes after the global
+                        route's repair
    compact only         the far corners' keep-outs raised four rows, the spares
-                        held while the clock tree is built, M2 and M3 keeping
-                        back 0.15 of their tracks
+                        held while the clock tree is built, M2 keeping back
+                        0.15 and M3 0.10 of their tracks, the HB1 and HB2 hold
+                        buffers in hold repair with the port buffers held
    scan shift check     the core is reset in functional mode before test mode
    ===================  ============================================================
 
@@ -92,8 +106,7 @@ Table 1 gives what release 1.6 changes against release 1.5.
 -----------------------------------
 
 Table 2 compares both levels of release 1.5 (runs 111 and 112) with those
-of release 1.6 (runs 121 and 122) over the same window of the same course.
-The hold cells of release 1.6's compact are the finish stage's count.
+of release 1.6 (runs 156 and 162) over the same window of the same course.
 Power and drop rest on the macros' typical-only views and are estimates.
 
 .. table:: Table 2. Both levels of release 1.5 against release 1.6
@@ -101,55 +114,64 @@ Power and drop rest on the macros' typical-only views and are estimates.
    ==================================  ================  ================  ================  ================
    Figure                              Base, 1.5         Base, 1.6         Compact, 1.5      Compact, 1.6
    ==================================  ================  ================  ================  ================
-   sign-off                            PASS (run 111)    PASS (run 121)    PASS (run 112)    FAIL (run 122)
-   synthesized cells                   47,815            47,485            47,815            47,485
-   setup at SS, func and bist          +41.5 ps          +37.3 ps          +39.6 ps          +60.6 ps
-   hold at FF, every mode              +12.2 ps          +11.1 ps          +9.3 ps           +9.3 ps
-   cells' power                        18.02 mW          18.17 mW          18.09 mW          18.71 mW
-   clock, sequential, combinational    3.70, 7.03,       3.66, 7.30,       3.62, 7.11,       3.97, 7.31,
-                                       7.29 mW           7.21 mW           7.36 mW           7.43 mW
-   drop at 1x, sign-off                1.61% VSS,        1.69% VSS,        1.55% VSS,        1.59% VSS,
-                                       1.57% VDD         1.51% VDD         1.28% VDD         1.34% VDD
-   ``clk`` insertion, SS, min/max      229.1 / 288.2 ps  189.1 / 257.5 ps  198.5 / 271.3 ps  197.1 / 264.6 ps
-   ``clk`` insertion, FF, min/max      139.2 / 175.4 ps  120.0 / 156.0 ps  126.0 / 168.1 ps  125.1 / 159.8 ps
-   ``hclk`` insertion, SS, min/max     89.9 / 100.1 ps   92.2 / 101.3 ps   91.9 / 99.8 ps    89.3 / 97.5 ps
-   hold cells                          3,322 (2.83%)     3,616 (3.09%)     3,594 (3.08%)     3,516 (3.06%)
-   standard-cell area                  9,096.9 um2       9,125.3 um2       9,123.3 um2       9,144.2 um2
-   wire length                         763,355 um        786,722 um        763,133 um        789,761 um
+   sign-off                            PASS (run 111)    PASS (run 156)    PASS (run 112)    OPEN (run 162)
+   synthesized cells                   47,815            47,492            47,815            47,492
+   setup at SS, func and bist          +41.5 ps          +30.0 ps          +39.6 ps          +40.5 ps
+   hold at FF, every mode              +12.2 ps          +7.9 ps           +9.3 ps           +7.9 ps
+   cells' power                        18.02 mW          17.89 mW          18.09 mW          18.30 mW
+   clock, sequential, combinational    3.70, 7.03,       3.73, 7.34,       3.62, 7.11,       3.80, 7.30,
+                                       7.29 mW           6.82 mW           7.36 mW           7.21 mW
+   drop at 1x, sign-off                1.61% VSS,        1.85% VSS,        1.55% VSS,        1.52% VSS,
+                                       1.57% VDD         1.59% VDD         1.28% VDD         1.41% VDD
+   ``clk`` insertion, SS, min/max      229.1 / 288.2 ps  192.8 / 250.3 ps  198.5 / 271.3 ps  199.5 / 256.9 ps
+   ``clk`` insertion, FF, min/max      139.2 / 175.4 ps  120.7 / 154.0 ps  126.0 / 168.1 ps  121.5 / 159.0 ps
+   ``hclk`` insertion, SS, min/max     89.9 / 100.1 ps   93.2 / 101.1 ps   91.9 / 99.8 ps    91.9 / 99.1 ps
+   hold cells                          3,322 (2.83%)     3,310 (2.87%)     3,594 (3.08%)     3,966 (2.58%)
+   standard-cell area                  9,096.9 um2       9,063.8 um2       9,123.3 um2       9,073.3 um2
+   wire length                         763,355 um        744,786 um        763,133 um        766,697 um
    ==================================  ================  ================  ================  ================
 
-The base's tree builder made a ``clk`` tree one to two levels shallower
-with the mended netlist (path depth 6 to 7 against 7 to 9 in release 1.5's
-rebuild, run 125), so its ``clk`` insertion delay is 40.0 / 30.7 ps earlier
-at SS and 19.2 / 19.4 ps earlier at FF, and the chip must balance its
-``clk`` tree to release 1.6's views (integration notes, section 1.3). This
-misses the base's target of staying within 10 ps of release 1.3's ``clk``
-insertion delay. Every other figure of both levels' trees moves by less
-than 10 ps.
+The compact's hold cells are mostly the platform's HB1 and HB2 hold
+buffers, smaller than the base's BUFx2 and BUFx4. The base's tree builder
+made a ``clk`` tree one to two levels shallower with the first mended
+netlist (path depth 6 to 7 against 7 to 9 in release 1.5's rebuild, runs
+121 and 125), and the relaid base's ``clk`` insertion delay is 36.4 /
+37.9 ps earlier at SS and 18.4 / 21.4 ps earlier at FF than release 1.5's,
+so the chip must balance its ``clk`` tree to release 1.6's views
+(integration notes, section 1.3). This misses the base's target of staying
+within 10 ps of release 1.3's ``clk`` insertion delay. The compact's
+latest ``clk`` register moves 14.4 ps earlier at SS against release 1.5's
+compact, and every other figure of both levels' trees by less than 10 ps.
 
 1.4 Known limitations
 ---------------------
 
-* The compact is not signed off: its cells draw 18.71 mW against 18.29 mW
-  (run record "Core reset in test mode and its assertion", section 5), and
-  its own checks and release run were not made.
-* The base's ``clk`` insertion delay is 35.7 / 27.8 ps under release 1.3's
+* The compact is not signed off: its cells draw 18.305 mW against
+  18.29 mW (run record "Core reset in test mode and its assertion",
+  sections 5 and 6).
+* The base meets its setup goal of 30 ps by 0.04 ps, on the
+  ``hdr_out_ready`` port budget into the collector.
+* The base's ``clk`` insertion delay is 32.0 / 35.0 ps under release 1.3's
   at SS, against a target of 10 ps.
+* Which of synthesis's two builds stands follows the draw of cells that
+  any change of the RTL text makes; no setting holds it.
 * The reset-skew model names variables of the RTL, so netlists are not run
   with it, and it models the AHB slave's two flags alone.
 * A core transfer that the core answers in the two or three cycles between
   ``rst_n`` falling and the core taking the reset can end OKAY, as the
   specification allows; no bench run places one there.
-* The compact routes with no overflow after its first annealing pass only
-  with M2 and M3 keeping back 0.15 of their tracks; with 0.20, each small
-  change of placement left one to six gcell edges one track over.
+* The compact routes with no overflow only with M2 keeping back 0.15 and
+  M3 0.10 of their tracks; each small change of placement has left one to
+  six gcell edges one track over somewhere. The base needs its annealing
+  passes after the global route's repair.
 * No release run was made: the release bar takes no open item, and the
   compact's goal is one.
 * The limitations of release 1.5 that the mend does not touch stand:
-  the routed-layout power recovery's silence at some margins, the north-west
-  pull of the register block, the Verilator register models, the pipeline
-  run's seed 7, the late-synchronizer runs on the RTL alone, and the two
-  power steps not made on the base.
+  the north-west pull of the register block, the Verilator register
+  models, the pipeline run's seed 7, the late-synchronizer runs on the RTL
+  alone, and the two power steps not made on the base. The routed-layout
+  power recovery swaps no cell, since its last pass ends under its margin
+  and the router takes it back (RSZ-9930).
 
 1.5 Release 1.5
 ---------------

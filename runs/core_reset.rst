@@ -261,7 +261,122 @@ Run    Change against run 120                        Global route    Outcome
 None of these was committed: run 122's flow stands, and the compact's
 committed views are run 120's.
 
-6 Not checked
+6 Second layout: synthesis sees the exception
+=============================================
+
+Run 122's netlist came from synthesis's medium-effort build. gatesyn takes
+no register output in the ``-from`` of a false path, so it timed the path
+from the core reset synchronizer to ``hdr_out_valid`` as the design's worst
+(52 ps short) and rated its builds by it. In that build each header context
+register (``young_header``) drives 6.6 loads on average, against 3.4 in
+release 1.5's netlist, which is why the layout sized so many of them up.
+The synthesis script now restates the exception as a maximum delay from the
+synchronizer's output pin (commit d7af883), which gatesyn takes. Its
+high-effort build then stood (47,691 cells, 2.3 loads a header register),
+and the compact drew 18.48 mW (run 137) against 18.71 mW.
+
+That netlist brought three faults to light, each fixed at its cause:
+
+* The base's route after repair ended 3 gcell edges over, all in the gcell
+  column of the M5 strap at x 95.1 um across the middle channel, whose
+  horizontal capacity the rail stacks' M4 pads cut to 18 to 26 tracks
+  (run 134); annealing left 6 (run 135). The compact's stack options, on
+  the M3 and M4 tracks at least width, cleared it (run 136, commit
+  778c03e).
+* Synthesis built one OA222 for the core reset's test-mode select and both
+  header port gates, whose redundant term keeps ``rst_n`` on the core reset
+  net while ``test_mode`` holds it off. Sign-off's crossing check read 675
+  crossings from ``rst_n`` into core registers in func and bist (run 146,
+  ``make signoff-level`` of the base from a clean clone of 778c03e). The
+  select is now an instantiated AND-OR pair, as the fabric clock's
+  (commit e3c02bd), and crossings pass 15 of 15 (runs 147 and 148).
+* The port gates then read ``core_rst_n`` from its buffer tree, and in
+  shift and capture ``rst_n`` reached ``hdr_out_valid`` 115.6 ps late at SS
+  on the base and left the compact 3.5 ps of setup (runs 147 and 148).
+  They now take ``header_rst_n``, ``rst_n`` and, outside test mode, the
+  synchronized reset, from the clock and reset unit: the same function
+  through one gate. Base and bench pass with it (runs 149 and 150).
+
+Each change of the RTL text draws the cells anew, and with the last two
+synthesis kept its medium-effort build again, by 1.1% and then by 0.0%
+(``young_header`` 6.3 loads). The latest path of both builds is now
+``hdr_in_ready``'s own register to its port, which neither can shorten, so
+the smaller build stands. The base routed with one edge left below match
+bank 1's east corner (run 149), which one annealing pass cleared (run 150).
+
+Table 5 gives the compact's runs after run 137. ``HB`` cells are the
+platform's hold buffers, which its pattern for weak cells bars.
+
+Table 5. Compact runs with the new netlists
+
+=====  ============================================  ==============  ===========================
+Run    Change                                        Global route    Outcome
+=====  ============================================  ==============  ===========================
+138    routed swap margin 30 ps                      \-              no cell swapped: the swap's
+                                                                     last pass ends at +29.5 ps
+                                                                     and is taken back whole
+                                                                     (RSZ-9930)
+139    recovery on global routes keeping 30 ps       0 after passes  18.50 mW
+140    header input registers' clock branches        0 after passes  18.85 mW, hold -2.2 ps
+       sized up to 10 ps before the mean
+141    release 1.5's keep-outs, M2 and M3 at 0.20,   3 after four    stopped
+       spares free in the tree                       passes
+142    HB1 to HB4 in every hold repair               2 after four    stopped
+143    HB1 to HB4 in the tree and scan hold stages   1 after four    stopped
+144    HB1 and HB2 in the tree and scan hold stages  0 after passes  18.33 mW, hold cells 0.28
+                                                                     against 0.42 mW
+145    as 144, and in the global route stage         2 after four    stopped
+148    reset select cells, as 144                    0 after passes  18.20 mW, setup 3.5 ps
+151    header gate apart, as 144                     2 after four    stopped
+152    as 151, HB in the global route stage          3 after four    stopped
+153    as 151, far keep-out raised to 2.16 um        1 after four    stopped
+154    as 151, M3 keeps back 0.10                    0 after repair  hold -7.7 ps at FF on header
+                                                                     inputs whose port buffers
+                                                                     the repair made HB1
+155    as 153, far keep-out 6 um wide                0 after one     routed; not measured
+157    as 154, routed hold repair at 8 ps            \-              593 cells, over the stage's
+                                                                     limit of 400
+158    as 154, port buffers held in hold repair      0 after one     18.34 mW, setup +39.8 ps,
+                                                                     hold +10.5 ps
+159    as 158, HB in the global route stage too      0 after one     18.31 mW, setup +40.5 ps,
+                                                                     hold +7.9 ps
+160    as 159, recovery on global routes keeping     0 after passes  18.32 mW
+       35 ps
+161    as 159, no recovery on global routes          2 after four    stopped
+=====  ============================================  ==============  ===========================
+
+Runs 139, 140 and 160 were taken back. In run 154 the flow's timer read
+the header inputs' hold at +0.8 ps where sign-off read -7.7 ps; with the
+port buffers held during hold repair the inputs take HB cells after them
+(run 158). Run 159's configuration is committed.
+
+``make signoff-level`` of the base from a clean clone of commit d0aebdc,
+with an empty build folder (run 156), ended ``SIGNOFF PASS`` with every
+goal met; the clone stood beside the project's folder, so the lock check
+ran and passed. Setup is +30.0 ps at SS on the ``hdr_out_ready`` port
+budget into the collector (goal 30 ps), hold +7.9 ps at FF on the AHB
+slave's interrupt synchronizer, the cells 17.89 mW, the drop 1.85% VSS and
+1.59% VDD at 1x. Its own checks passed: drop 2.15% VSS at 1.25 times in
+function and 0.57% in shift, SLVT 0.43%, hold cells 2.87%, scan shift,
+reset X check, BIST and the power window on the final netlist. The base
+built at commit 28bedb5, after the compact's last flow changes, gave the
+same DEF byte for byte.
+
+The same target for the compact from a clean clone of commit 13eb8b8 (run
+162) ended ``SIGNOFF OPEN``: every check passed, and the one goal that
+``signoff/pending`` lists, the cells' power, read 18.305 mW against 18.29
+mW, as in run 159. Setup is +40.5 ps, hold +7.9 ps at FF on a processor's
+scan path, the drop 1.52% VSS and 1.41% VDD at 1x. Its own checks ran and
+passed: drop 1.72% VSS at 1.25 times in function and 0.55% in shift, SLVT
+0.39%, hold cells 2.58%, scan shift, reset X check, BIST and the power
+window on the final netlist.
+
+At commit d0aebdc ``make check-faults`` made all 21 of its faulty inputs
+fail as they must, the reset-skew one among them with its patch moved to
+the instantiated select; ``make late-sync`` passed 84 of 84 runs, ``make
+reset-skew`` 2 of 2 and ``make bench-ratios`` 135 of 135.
+
+7 Not checked
 =============
 
 * Netlists with the reset-skew model, which names RTL variables. The model
@@ -275,6 +390,5 @@ committed views are run 120's.
   then starts from its power-up state, which only ``scan_phase`` shows.
 * The spare-cell hold and the M2 and M3 adjustments on the base level,
   which keeps release 1.5's tree stage and adjustments.
-* The compact's own checks on run 122's layout, and its release run.
-* A synthesis that sees the false path from the core reset synchronizer to
-  the two header ports.
+* Which of synthesis's two builds a change of the RTL text brings; the
+  choice is not held by any setting.

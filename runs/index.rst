@@ -174,7 +174,12 @@ own checks, and the compact ends ``SIGNOFF FAIL`` on its cells' power
 (18.71 mW against 18.29 mW). Run 125 rebuilds release 1.5's two levels at
 060b69e, with sign-off's power alone on the compact. Runs 126 to 133 are the
 compact's power attempts of the record's Table 4, with sign-off's timing
-and power alone for run 128.
+and power alone for run 128. Runs 134 to 161 lay both levels out again
+with the netlists of the record's section 6, each in a build of its own;
+where the stage is power or slack, sign-off ran those checks alone on the
+run's final layout. Run 156 is ``make signoff-level`` of the base from a
+clean checkout of commit d0aebdc, and run 162 that of the compact at
+commit 13eb8b8, followed by its own checks.
 
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
 on, with the functional SDC, in 177 s; it stops only on the scan group
@@ -324,6 +329,35 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 131    run 128, clock slew 45, 42  7_groute      \-        \-       \-      \-        \-     \-          core_reset
 132    run 128, clock slew 56, 52  final         \-        \-       \-      1, 0      \-     \-          core_reset
 133    run 128, recovery at 25 ps  7_groute      \-        \-       \-      4, 2      \-     \-          core_reset
+134    base, high-effort build     7_groute      \-        \-       \-      5, 3      \-     \-          core_reset
+135    134, annealing passes       7_groute      \-        \-       \-      5, 6      \-     \-          core_reset
+136    134, rail stacks on tracks  power         +0.043    0        +0.011  0, 0      0      \-          core_reset
+137    compact, high-effort build  power         +0.045    0        +0.011  1, 0      0      \-          core_reset
+138    137, routed swap at 30 ps   final         \-        \-       \-      \-        \-     \-          core_reset
+139    137, recovery at 30 ps      power         +0.047    0        +0.006  \-        0      \-          core_reset
+140    137, port capture early     power         +0.051    0        -0.002  \-        0      \-          core_reset
+141    137, release 1.5 routing    7_groute      \-        \-       \-      2, 3      \-     \-          core_reset
+142    137, HB1 to HB4, all        7_groute      \-        \-       \-      0, 2      \-     \-          core_reset
+143    137, HB1 to HB4, tree       7_groute      \-        \-       \-      0, 1      \-     \-          core_reset
+144    137, HB1 and HB2, tree      power         +0.053    0        +0.007  \-        0      \-          core_reset
+145    144, HB in global route     7_groute      \-        \-       \-      2, 2      \-     \-          core_reset
+146    base at 778c03e             sign-off      +0.043    0        +0.011  0, 0      0      \-          core_reset
+147    base, reset select cells    power         -0.116    \-       +0.012  0, 0      0      \-          core_reset
+148    compact, as 147             power         +0.003    0        +0.007  0, 0      0      \-          core_reset
+149    base, header gate apart     7_groute      \-        \-       \-      2, 1      \-     \-          core_reset
+150    149, annealing passes       power         +0.030    0        +0.008  2, 0      0      \-          core_reset
+151    compact, as 149             7_groute      \-        \-       \-      0, 2      \-     \-          core_reset
+152    151, HB in global route     7_groute      \-        \-       \-      0, 3      \-     \-          core_reset
+153    151, far keep-out raised    7_groute      \-        \-       \-      2, 1      \-     \-          core_reset
+154    151, M3 keeps back 0.10     slack         \-        \-       -0.008  4, 0      0      \-          core_reset
+155    153, far keep-out widened   final         \-        \-       \-      1, 0      0      \-          core_reset
+156    base at d0aebdc             sign-off      +0.030    0        +0.008  2, 0      0      9,064       core_reset
+157    154, routed hold at 8 ps    8_eco         \-        \-       \-      \-        \-     \-          core_reset
+158    154, port buffers held      power         +0.040    0        +0.011  1, 0      0      \-          core_reset
+159    158, HB in global route     power         +0.041    0        +0.008  1, 0      0      \-          core_reset
+160    159, recovery at 35 ps      power         +0.044    0        +0.009  \-        0      \-          core_reset
+161    159, no recovery            7_groute      \-        \-       \-      1, 2      \-     \-          core_reset
+162    compact at 13eb8b8          sign-off      +0.041    0        +0.008  1, 0      0      9,073       core_reset
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

@@ -15,7 +15,8 @@ Release 1.6 is the current one: release 1.5's two levels, the base
 `mau_cluster_compact` on a 1.4:1 outline at 65% utilization with a die of
 31,794 um2, built from a netlist whose core reset is mended. The cell is
 named `mau_cluster` on both. The base is signed off; the compact misses
-its cells' power goal and is not signed off with this netlist.
+its cells' power goal by 0.015 mW and is not signed off with this
+netlist.
 
 | Base, 227.07 x 162.27 um | Compact, 211.03 x 150.66 um |
 |---|---|
@@ -31,18 +32,19 @@ gates of `hdr_in_ready` and `hdr_out_valid` take `rst_n` itself, and the
 phase counter runs on through a core reset in test mode. The bench resets
 the core in test mode and checks every group, and `make reset-skew` runs a
 model of a reset that reaches the slave's two flags at different edges;
-both fail on release 1.5's RTL. `make signoff` from a clean clone of commit
-39e4786, with an empty build folder, built both levels. `mau_cluster` ended
-`SIGNOFF PASS` with every goal met and its own checks passed (run 121).
-Its `clk` tree is one to two levels shallower than release 1.5's, 40.0 /
-30.7 ps earlier at SS, which the chip must rebalance to (integration
-notes, section 1.3). `mau_cluster_compact` passed every check but ended
-`SIGNOFF FAIL` on its cells' power, 18.71 mW against the goal of 18.29 mW
-(run 122), and is not signed off; eight attempts after it came no lower
-than 18.57 mW (runs 126 to 133). At commit 39e4786 `make check-faults` made
-all 21 of its faulty inputs fail as they must, and CI, from a clean clone of
-commit f80f3fe with an empty `HOME`, passed its 7 steps. The record is
-`runs/core_reset.rst`, and the release note `doc/release.rst`.
+both fail on release 1.5's RTL. Synthesis now sees the exception on the
+reset gates of the two header ports (as a maximum delay, `tools/`), the
+core reset's test-mode select is an instantiated AND-OR pair and the port
+gates take `header_rst_n` apart from it, so that `rst_n` reaches no core
+register in functional mode; the base's rail via stacks sit on the M3 and
+M4 tracks; and the compact's hold repair may add the platform's HB1 and
+HB2 hold buffers. `make signoff-level` from a clean clone of commit
+d0aebdc, with an empty build folder, built the base: it ended `SIGNOFF
+PASS` with every goal met, setup by 0.04 ps over its 30 ps goal, and its
+own checks passed (run 156). Its `clk` tree is 36.4 / 37.9 ps earlier at SS
+than release 1.5's, which the chip must rebalance to (integration notes,
+section 1.3). `make signoff-level` of the compact from a clean clone of commit 13eb8b8 ended `SIGNOFF OPEN` on its cells' power alone, 18.305 mW against the goal of 18.29 mW (run 162), and it is not signed off; its own checks ran on that layout. At commit d0aebdc `make check-faults` made all 21 of its faulty inputs fail as they must. The record is `runs/core_reset.rst`, and the
+release note `doc/release.rst`.
 
 **Release 1.5.** Release 1.5 signed off both levels (runs 111 to 114) and
 stays buildable from its release commit 788df92, whose rebuild in this
@@ -68,93 +70,96 @@ and added the BIST-end interrupt in metal alone (runs 27 to 31). It stays
 buildable from its release commit 6e61a4b (`doc/release.rst`, section 6.8).
 
 The bench checks the same-cycle rules of `CONFLICT`, `CONFLICT_COUNT`,
-`DROP_COUNT` and `BIST_END` in exact core cycles, and `make bench-ratios`
-at commit ce50811 passed all 135 runs at nine pairs of periods (clk 0.8,
-0.833 and 1.0 ns against hclk 3.96, 4.0 and 4.04 ns). `make late-sync`
-passed all 84 runs with each synchronizer of the RTL one edge late. Periods
-between those pairs were not run.
+`DROP_COUNT` and `BIST_END` in exact core cycles. At commit d0aebdc `make
+bench-ratios` passed all 135 runs at nine pairs of periods (clk 0.8, 0.833
+and 1.0 ns against hclk 3.96, 4.0 and 4.04 ns), `make late-sync` all 84
+runs with each synchronizer of the RTL one edge late, and `make
+reset-skew` its 2 runs. Periods between those pairs were not run.
 
 ## Targets and results
 
-Figures come from runs 121 and 122 (commit 39e4786, `make signoff` from a
-clean checkout, both levels), from sign-off's report or, where the source
-says so, from the project's own checks on the same layout. The run table
+Base figures come from run 156 (commit d0aebdc, `make signoff-level` from a
+clean checkout), compact figures from the runs that its table names, each
+from sign-off's report or, where the source says so, from the project's own
+checks on the same layout. The run table
 and the records are in `runs/`, and the recorded figures of both levels in
 `runs/signoff.csv`. Figures that pass through the SRAMs rest on their
 typical-only Liberty, derated by 10%, and are estimates, as are all power
 and drop figures.
 
-### Base level, `mau_cluster` (run 121)
+### Base level, `mau_cluster` (run 156)
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 0.833 ns (1.2 GHz) in func and bist; 1.0 GHz from the tester in shift and capture | +0.037 ns func and bist (`g_processor[1].u_processor.operand_opcode[1]` to `alu_result[11]`), +0.171 ns shift and capture (core reset synchronizer to `hdr_out_valid`); `period_ns` 0.833 against the goal of 0.8334 | sign-off run 121 | met |
-| Setup margin kept | at least +30 ps at SS in every mode (goal) | +37.3 ps (release 1.5: +41.5 ps, run 111; release 1.4: +40.2 ps, run 88) | sign-off run 121 (goal) | met |
-| Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.011 ns in every mode (FF); +0.035 ns at SS | sign-off run 121 | met |
-| `hclk` insertion delay | within 10 ps of release 1.2 or lower: at most 112.2 / 119.2 ps at SS, 71.2 / 75.3 ps at FF | 92.2 / 101.3 ps at SS, 54.0 / 58.8 ps at FF | timing views of run 121, `scripts/tree_insertion.py` | met |
-| `clk` insertion delay | within 10 ps of release 1.3: 224.8 / 285.3 ps at SS, 132.1 / 171.8 ps at FF | 189.1 / 257.5 ps at SS (-35.7 / -27.8), 120.0 / 156.0 ps at FF (-12.1 / -15.8); against release 1.5 -40.0 / -30.7 ps at SS, -19.2 / -19.4 ps at FF, published for the chip to rebalance to (integration notes, section 1.3) | timing views of run 121 | not met: the tree builder made a tree one to two levels shallower (run record `core_reset`, section 3) |
-| Late synchronizers | register, interrupt and handshake protocol hold with each synchronizer one edge late | 84 of 84 runs, 7 synchronizers | `make late-sync`, commit b65384d | met on the RTL; netlists not run |
-| Core reset | clears every scan group in test mode; a waiting core transfer ends with ERROR however the asserted reset arrives | the scan run's test-mode reset and the reset-skew runs pass (2 of 2); both fail on release 1.5's RTL | bench, sign-off run 121; `make reset-skew`, commit b65384d | met on the RTL; the skew model is not run on netlists |
-| Cells' power over steady traffic | at most 85% of release 1.2's 27.49 mW, 23.36 mW, and at most 2% above release 1.3's 18.03 mW, 18.38 mW (goals) | 18.17 mW; block 103.50 mW, macros 85.33 mW | sign-off run 121; baselines runs 65 and 66 | met |
-| Fabric clock | 250 MHz, asynchronous | timed in every mode; crossings check 15 of 15 | sign-off run 121 | met |
-| Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 121 | met |
-| Scan chains | 16, balanced within 5% | 695 to 725 flops on a chain (4.3%) | own scan-sim, run 121 | met |
-| Port budgets and drivers | specification's limits, in ns | sdc and constrained checks pass | sign-off run 121 | met |
-| Outline | 1.4:1, die at most 36,847 um2 | die 227.07 x 162.27 um (1.399:1), 36,847 um2 | sign-off run 121 (goal) | met, fixed at RTL freeze |
-| Utilization | 56% within 2 points | 56.0% (sign-off) | sign-off run 121 | met |
-| Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south; every signal pin at release 1.2's position, LEF byte-equal to release 1.5's | LEF check of the views, run 121 | met |
-| Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7 | sign-off run 121 | met |
-| Global route overflow | none before detailed routing | 0 gcell edges after the route that follows repair (1 after the first, which only feeds repair) | global route stage, run 121 | met |
-| Spare cells | 1 to 2% of cell area, every logic cell within the spare stage's reach of 30 um | 63 islands, 1,386 cells, 169.0 um2 (1.85% of 9,125.3 um2); every logic cell within 28.1 um of an island | spare stage, run 121 | met |
-| SLVT share | at most 35% of cells | 1.59% (922 of 57,908) | own vt-share, run 121 | met |
-| Hold buffers | under 8% of cell area, all modes | 3.09% (3,616 cells, 281.7 of 9,125.3 um2) | own hold-buffers, run 121 | met |
-| Static drop, functional workload | 3% at 1.25x | sign-off 1.69% VSS, 1.51% VDD at 1x (103.50 mW, steady traffic), 2.11% scaled to 1.25x, 0.89 points left to the chip; own check 1.76% VSS, 1.59% VDD at 1.25x | sign-off and own func-ir, run 121 | met |
-| Static drop, shift | 3% at 1.25x | 0.47% VSS, 0.43% VDD | own shift-ir, run 121 | met |
-| Power window | steady traffic alone, one course | one course on the RTL and the final netlist, steady traffic throughout 10,450 to 12,250 ns | own power-window, run 121 | met |
-| Throughput | 2.0 cycles a packet (600 Mpackets/s at 1.2 GHz) | 2.0 | sign-off run 121 (bench workload run) | met |
-| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items (12 runs); 99.7% and 98.9%; every mutant of both draws caught (30 of 30 and 20 of 20) | sign-off run 121 | met |
-| Bench at other clock ratios | every run at clk 0.80 to 1.0 ns and hclk 3.9 to 4.1 ns | 135 of 135 runs at nine pairs of periods | `make bench-ratios`, commit b65384d | met at the pairs run |
-| Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 121 | met |
-| Memory BIST | passes on the final netlist | 13 of 13 macros | own bist-sim, run 121 | met |
-| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off) | sign-off run 121 | met |
-| DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 121 | met |
-| LVS | clean | pass | sign-off run 121 | met |
-| Structure | no latch, loop or unlisted unread input | 7 of 7 | sign-off run 121 | met |
-| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | committed LEF and Liberty equal the rebuilt ones | sign-off run 121 (rebuilt) | met |
-| Size | about 50,000 cells | 47,485 synthesized (sign-off's count), 57,908 placed, spares included | sign-off run 121 | five processors, see the plan |
+| Core clock, setup at SS (0.63 V, 100 C), 30 ps uncertainty, 5% OCV | 0.833 ns (1.2 GHz) in func and bist; 1.0 GHz from the tester in shift and capture | +0.030 ns func and bist (`hdr_out_ready` to `u_collector.hdr_out_data[32]`), +0.187 ns shift and capture (the same path); `period_ns` 0.833 against the goal of 0.8334 | sign-off run 156 | met |
+| Setup margin kept | at least +30 ps at SS in every mode (goal) | +30.0 ps, on the `hdr_out_ready` port budget into the collector (release 1.6's first base: +37.3 ps, run 121; release 1.5: +41.5 ps, run 111) | sign-off run 156 (goal) | met, by 0.04 ps |
+| Hold at FF, 10 ps uncertainty, all modes | slack >= 0 | +0.008 ns in every mode at FF (`u_ahb_slave.u_irq_sync` first to second stage); +0.021 ns at SS | sign-off run 156 | met |
+| `hclk` insertion delay | within 10 ps of release 1.2 or lower: at most 112.2 / 119.2 ps at SS, 71.2 / 75.3 ps at FF | 93.2 / 101.1 ps at SS, 54.3 / 59.1 ps at FF | timing views of run 156, `scripts/tree_insertion.py` | met |
+| `clk` insertion delay | within 10 ps of release 1.3: 224.8 / 285.3 ps at SS, 132.1 / 171.8 ps at FF | 192.8 / 250.3 ps at SS (-32.0 / -35.0), 120.7 / 154.0 ps at FF (-11.4 / -17.8); against release 1.5 -36.4 / -37.9 ps at SS, -18.4 / -21.4 ps at FF, published for the chip to rebalance to (integration notes, section 1.3) | timing views of run 156 | not met: on run 121 the tree builder made a tree one to two levels shallower than release 1.5's (run record `core_reset`, section 3); run 156's depth was not counted |
+| Late synchronizers | register, interrupt and handshake protocol hold with each synchronizer one edge late | 84 of 84 runs, 7 synchronizers | `make late-sync`, commit d0aebdc | met on the RTL; netlists not run |
+| Core reset | clears every scan group in test mode; a waiting core transfer ends with ERROR however the asserted reset arrives | the scan run's test-mode reset and the reset-skew runs pass (2 of 2); both fail on release 1.5's RTL | bench, sign-off run 156; `make reset-skew`, commit d0aebdc | met on the RTL; the skew model is not run on netlists |
+| Cells' power over steady traffic | at most 85% of release 1.2's 27.49 mW, 23.36 mW, and at most 2% above release 1.3's 18.03 mW, 18.38 mW (goals) | 17.89 mW; block 103.23 mW, macros 85.34 mW | sign-off run 156; baselines runs 65 and 66 | met |
+| Fabric clock | 250 MHz, asynchronous | timed in every mode; crossings check 15 of 15 | sign-off run 156 | met |
+| Scan shift | 250 MHz, four groups 1 ns apart | each group clock 4.000 ns in period, group k k ns after group 0; scan_en taken one group edge apart | own scan-sim, run 156 | met |
+| Scan chains | 16, balanced within 5% | 695 to 725 flops on a chain (4.3%) | own scan-sim, run 156 | met |
+| Port budgets and drivers | specification's limits, in ns | sdc and constrained checks pass | sign-off run 156 | met |
+| Outline | 1.4:1, die at most 36,847 um2 | die 227.07 x 162.27 um (1.399:1), 36,847 um2 | sign-off run 156 (goal) | met, fixed at RTL freeze |
+| Utilization | 56% within 2 points | 55.8% (sign-off) | sign-off run 156 | met |
+| Pin edges | header in west, out east, rest south | 131 west, 131 east, 133 south; every signal pin at release 1.2's position, LEF byte-equal to release 1.5's | LEF check of the views, run 156 | met |
+| Routing layers | signals M1 to M7, M8 and M9 power only | no signal above M7 | sign-off run 156 | met |
+| Global route overflow | none before detailed routing | 0 gcell edges after the first annealing pass (2 after the first route, which only feeds repair, and 1 after the route that follows repair) | global route stage, run 156 | met |
+| Spare cells | 1 to 2% of cell area, every logic cell within the spare stage's reach of 30 um | 61 islands, 1,342 cells, 163.6 um2 (1.94% of the 8,419.6 um2 of logic cells before them, 1.80% of 9,063.8 um2 at the end); every logic cell within 26.2 um of an island | spare stage, run 156 | met |
+| SLVT share | at most 35% of cells | 0.43% (243 of 56,823) | own vt-share, run 156 | met |
+| Hold buffers | under 8% of cell area, all modes | 2.87% (3,310 cells, 260.5 of 9,063.8 um2) | own hold-buffers, run 156 | met |
+| Static drop, functional workload | 3% at 1.25x | sign-off 1.85% VSS, 1.59% VDD at 1x (103.23 mW, steady traffic), 2.31% scaled to 1.25x, 0.69 points left to the chip; own check 2.15% VSS, 1.94% VDD at 1.25x | sign-off and own func-ir, run 156 | met |
+| Static drop, shift | 3% at 1.25x | 0.57% VSS, 0.54% VDD | own shift-ir, run 156 | met |
+| Power window | steady traffic alone, one course | one course on the RTL and the final netlist, steady traffic throughout 10,450 to 12,250 ns | own power-window, run 156 | met |
+| Throughput | 2.0 cycles a packet (600 Mpackets/s at 1.2 GHz) | 2.0 | sign-off run 156 (bench workload run) | met |
+| Bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 and 14 of 20 | 16 of 16 items (12 runs); 99.7% and 98.9%; every mutant of both draws caught (30 of 30 and 20 of 20) | sign-off run 156 | met |
+| Bench at other clock ratios | every run at clk 0.80 to 1.0 ns and hclk 3.9 to 4.1 ns | 135 of 135 runs at nine pairs of periods | `make bench-ratios`, commit d0aebdc | met at the pairs run |
+| Gate-level bench (BIST included) | synthesized and final netlists, four starts | 24 of 24 | sign-off run 156 | met |
+| Memory BIST | passes on the final netlist | 13 of 13 macros | own bist-sim, run 156 | met |
+| Equivalence | final netlist equal to synthesis and RTL | equiv and rtl checks pass (functional mode, scan held off) | sign-off run 156 | met |
+| DRC | no class beyond a stock block's | 0 beyond the stock markers | sign-off run 156 | met |
+| LVS | clean | pass | sign-off run 156 | met |
+| Structure | no latch, loop or unlisted unread input | 7 of 7 | sign-off run 156 | met |
+| Hand-off views | LEF, Liberty, netlist, SPEF, SDC | committed LEF and Liberty equal the rebuilt ones | sign-off run 156 (rebuilt) | met |
+| Size | about 50,000 cells | 47,443 synthesized, buffers and ties aside (sign-off's count), 56,823 placed, spares included | sign-off run 156 | five processors, see the plan |
 
-### Compact level, `mau_cluster_compact` (run 122)
+### Compact level, `mau_cluster_compact` (run 162)
 
 The compact level keeps every target of the base, with its own outline and
 drop limits (`signoff/mau_cluster_compact.limits.toml`) and its own goals.
-Run 122's sign-off ended `SIGNOFF FAIL` on one goal, the cells' power, and
-passed every check; the compact is **not signed off** with the mended
-netlist. Its own checks were not run on this layout.
+Run 162 (`make signoff-level` from a clean checkout of commit 13eb8b8)
+ended `SIGNOFF OPEN` on one goal, the cells' power, which
+`signoff/pending` lists, and passed every check; the compact is **not
+signed off**. Its own checks ran on the same layout.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS | 0.833 ns in func and bist (goal 0.8334); 1.0 GHz from the tester in shift and capture | +0.061 ns func and bist (`g_processor[2].u_processor.operand_opcode[0]` to `alu_result[15]`), +0.172 ns shift and capture (core reset synchronizer to `hdr_out_valid`) | sign-off run 122 | met |
-| Setup margin kept | at least +30 ps at SS in every mode (goal) | +60.6 ps | sign-off run 122 (goal) | met |
-| Hold, all modes | slack >= 0 at FF and SS | +0.009 ns at FF in every mode (`g_processor[3].u_processor.decode_opcode[4]` to `alu_result[63]`), +0.032 ns at SS | sign-off run 122 | met |
-| Cells' power over the same window | at most 2% over release 1.4's 17.93 mW (run 88), 18.29 mW (goal) | 18.71 mW (clock 3.97, sequential 7.31, combinational 7.43 mW); block 104.12 mW, macros 85.41 mW; release 1.5 18.09 mW | sign-off run 122 (goal) | **not met**: more clock buffers and more upsized flip-flops than release 1.5 (run record `core_reset`, section 5); the best attempt drew 18.57 mW (run 128) |
-| Die | at most 31,820 um2 (specification) | 211.03 x 150.66 um (1.401:1), 31,794 um2 | sign-off run 122 (goal) | met |
-| Utilization | 65% within 2 points, by the project's own measure | 65.2% (sign-off) | sign-off run 122 | met |
-| Static drop | at most 1.84% at 1x (specification) | sign-off 1.59% VSS, 1.34% VDD at 1x, 1.99% VSS scaled to 1.25x, 1.01 points left to the chip; own checks not run | sign-off run 122 | met at 1x; own checks not run |
-| Insertion delay, latest register | `clk` at most 293.3 / 190.3 ps at SS / FF, `hclk` at most 109.2 / 68.4 ps; changes over 10 ps and skew published | `clk` 197.1 / 264.6 ps at SS, 125.1 / 159.8 ps at FF; `hclk` 89.3 / 97.5 ps at SS, 52.3 / 57.0 ps at FF; every change against release 1.5 under 10 ps; skew 47 ps | timing views of run 122, `scripts/tree_insertion.py`; sign-off | met |
-| Spare cells | 1 to 2% of cell area, every logic cell within 30 um | 66 islands, 1,452 cells, 177.1 um2 (1.94% of 9,144.2 um2); every logic cell within 27.0 um | spare stage, run 122 | met |
-| Hold buffers | under 8% of cell area | 3.06% (3,516 cells, 279.9 of 9,144.2 um2) | finish stage, run 122 | met; own check not run |
-| Routing | global route overflow 0; signals on M1 to M7, M8 and M9 power only | 0 gcell edges after the first annealing pass (2 after the route that only feeds repair); no signal above M7 | global route stage and sign-off, run 122 | met |
-| Function | bench, gate-level bench on both netlists, coverage, mutants | 16 of 16 bench items, 24 of 24 gate-level, 99.7% lines and 98.9% branches, every mutant of both draws caught | sign-off run 122 | met |
-| Checks | DRC, LVS, equivalence, structure, crossings, port budgets, electrical, throughput 2.0 cycles a packet | all pass; 2.0 cycles a packet | sign-off run 122 | met |
-| Pins | release 1.2's edges and order, spread over the shorter edges | LEF of the compact views equal to release 1.5's | LEF of the compact views, run 122 | met |
+| Core clock, setup at SS | 0.833 ns in func and bist (goal 0.8334); 1.0 GHz from the tester in shift and capture | +0.041 ns func and bist (`g_processor[0].u_processor.operand_opcode[9]` to `alu_result[57]`), +0.202 ns shift and capture (`hdr_out_ready` to `u_collector.hdr_out_data[52]`) | sign-off run 162 | met |
+| Setup margin kept | at least +30 ps at SS in every mode (goal) | +40.5 ps | sign-off run 162 (goal) | met |
+| Hold, all modes | slack >= 0 at FF and SS | +0.008 ns at FF in every mode (`g_processor[2].u_processor.row_select[10]` to the scan input of `req_table_id[3]`), +0.037 ns at SS | sign-off run 162 | met |
+| Cells' power over the same window | at most 2% over release 1.4's 17.93 mW (run 88), 18.29 mW (goal) | 18.30 mW (18.305; clock 3.80, sequential 7.30, combinational 7.21 mW); block 103.61 mW, macros 85.31 mW; release 1.5 18.09 mW | sign-off run 162 (goal) | **not met** by 0.015 mW (run record `core_reset`, sections 5 and 6) |
+| Die | at most 31,820 um2 (specification) | 211.03 x 150.66 um (1.401:1), 31,794 um2 | sign-off run 162 (goal) | met |
+| Utilization | 65% within 2 points, by the project's own measure | 64.9% (sign-off) | sign-off run 162 | met |
+| Static drop | at most 1.84% at 1x (specification) | sign-off 1.52% VSS, 1.41% VDD at 1x, 1.90% VSS scaled to 1.25x, 1.10 points left to the chip; own check 1.72% VSS, 1.59% VDD at 1.25x, shift 0.55% VSS, 0.51% VDD | sign-off and own func-ir and shift-ir, run 162 | met |
+| Insertion delay, latest register | `clk` at most 293.3 / 190.3 ps at SS / FF, `hclk` at most 109.2 / 68.4 ps; changes over 10 ps and skew published | `clk` 199.5 / 256.9 ps at SS, 121.5 / 159.0 ps at FF; `hclk` 91.9 / 99.1 ps at SS, 53.5 / 58.4 ps at FF; against release 1.4 `clk` moves -19.2 / -26.4 ps at SS and -10.0 / -21.3 ps at FF, published (integration notes, section 7) | timing views of run 162, `scripts/tree_insertion.py` | met |
+| Spare cells | 1 to 2% of cell area, every logic cell within 30 um | 66 islands, 1,452 cells, 177.1 um2 (1.95% of 9,073.3 um2); every logic cell within 26.1 um | spare stage, run 162 | met |
+| Hold buffers | under 8% of cell area | 2.58% (3,966 cells, 234.5 of 9,073.3 um2) | own hold-buffers, run 162 | met |
+| SLVT share | at most 35% of cells | 0.39% (225 of 57,998) | own vt-share, run 162 | met |
+| Routing | global route overflow 0; signals on M1 to M7, M8 and M9 power only | 0 gcell edges after the route that follows repair (1 after the first, which only feeds repair); no signal above M7 | global route stage and sign-off, run 162 | met |
+| Function | bench, gate-level bench on both netlists, coverage, mutants | 16 of 16 bench items, 24 of 24 gate-level, coverage and mutants pass | sign-off run 162 | met |
+| Own checks on the final netlist | scan shift, reset X check, BIST, power window | scan-sim, reset-xcheck, bist-sim (13 macros) and power-window pass on the final netlist | own checks, run 162 | met |
+| Checks | DRC, LVS, equivalence, structure, crossings, port budgets, electrical, throughput 2.0 cycles a packet | all pass; 2.0 cycles a packet | sign-off run 162 | met |
+| Pins | release 1.2's edges and order, spread over the shorter edges | LEF of the compact views equal to release 1.5's | LEF of the compact views, run 162 | met |
 
 The record `runs/core_reset.rst` gives the runs of the mend, and
 `runs/compact_derivative.rst` those of release 1.5. The maps
 `doc/ir_map_func.png` and `doc/ir_map_shift.png` show the base's static
-drop of both workloads at 1.25 times their power on run 121's layout, and
+drop of both workloads at 1.25 times their power on run 156's layout, and
 `doc/mau_cluster_compact_ir_map_func.png` and
-`doc/mau_cluster_compact_ir_map_shift.png` the compact's on release 1.5's
-layout (run 112), since the compact's own checks did not run on run 122.
+`doc/mau_cluster_compact_ir_map_shift.png` the compact's on run 162's.
 The pictures in `doc/` are generated and committed: the layouts by `make
 layout-picture` and the maps by `make own-checks-final`, each with the
 level's `LEVEL`.
@@ -232,35 +237,37 @@ Other targets:
 
 The base meets every target in its table but its `clk` insertion delay,
 and the compact every one but its cells' power. What stays open is below;
-the first two items, and the compact's own checks that were not run, stand
-in `signoff/pending` with their figures.
+those two items stand in `signoff/pending` with their figures.
 
-- The compact is not signed off with the mended netlist: its cells draw
-  18.71 mW against the goal of 18.29 mW (run 122). Against release 1.5 its
-  tree has 901 clock buffers against 758, and the flow sizes 1,379
-  flip-flops up against 868, most of them header context registers; the
-  synthesized netlist, 330 cells smaller, comes from synthesis's
-  medium-effort build where release 1.5's came from its high-effort one.
-  Synthesis times the false path from the core reset synchronizer to
-  `hdr_out_valid` as its worst path, 52 ps short, which decides that
-  choice; making it see the exception was not tried. The compact's own
-  checks and its release run were not made.
-- The base's `clk` insertion delay is 35.7 / 27.8 ps under release 1.3's at
-  SS, against a target of 10 ps, and 40.0 / 30.7 ps under release 1.5's.
+- The compact is not signed off: its cells draw 18.305 mW against the
+  goal of 18.29 mW (run 162). Synthesis now sees the exception on the
+  header ports' reset gates, but which of its two builds stands follows the
+  draw of cells: the high-effort build gave 18.48 mW (run 137), the
+  medium-effort builds of the later RTL 18.20 to 18.34 mW. Hold delay cells
+  took the hold cells' power from 0.42 to 0.22 mW (runs 137 and 158). Not tried: scan
+  chains ordered by clock gate. About 2,000 of the hold cells sit on the
+  collector's scan paths between flip-flops of different entries, whose
+  clock gates arrive apart.
+- The base's setup margin is +30.0 ps against the goal of 30 ps, on the
+  `hdr_out_ready` port budget into the collector.
+- The base's `clk` insertion delay is 32.0 / 35.0 ps under release 1.3's at
+  SS, against a target of 10 ps, and 36.4 / 37.9 ps under release 1.5's.
   The chip must rebalance its `clk` tree to release 1.6's views.
-- The compact routes with no overflow with M2 and M3 keeping back 0.15 of
-  their tracks in the global route stage and its placement, the far
-  corners' keep-outs raised and its spares held while the tree is built;
-  with less, each small change of placement left one to six gcell edges
-  one track over (runs 115 to 119). Its routing room is thin.
-- The routed-layout power recovery swapped no cell on the compact's run 120
-  layout at margins of 34, 32 and 30 ps, with no message, as at 33 and 35 ps
-  on release 1.5's run 109; why was not traced. The stage prints how many
-  cells it swapped, which is the figure to read after a change.
+- The compact routes with no overflow with M2 keeping back 0.15 and M3
+  0.10 of their tracks in the global route stage and its placement, the
+  far corners' keep-outs raised and its spares held while the tree is
+  built; each small change of placement has left one to six gcell edges
+  one track over somewhere (runs 115 to 119 and 141 to 155). Its routing
+  room is thin, and the base's needs its annealing passes too.
+- The routed-layout power recovery swaps no cell on the compact: its last
+  pass ends just under its own margin and laypnr takes every swap back
+  (RSZ-9930, run 138, `tools/README.rst`). The stage prints how many cells
+  it swapped, which is the figure to read after a change.
 - The reset-skew model names variables of the RTL and covers the AHB
   slave's two flags alone; netlists are not run with it.
-- The compact's hold margin at FF is 9.3 ps, on a scan path inside a
-  processor; the base's is 11.1 ps.
+- The base's hold margin at FF is 7.9 ps, on the AHB slave's interrupt
+  synchronizer; the compact's is 7.9 ps, on a scan path inside a
+  processor.
 - Why the register block, schedule table and table engine, the crossbar's
   registers and all four bank pairs' compare registers sit in the north
   west at global placement, on both outlines, was not traced further. No
@@ -282,7 +289,7 @@ in `signoff/pending` with their figures.
   budgeted under 1% of the cells' power: fewer hold cells on scan paths
   and a post-route Vt swap to RVT. The compact's flow makes the Vt swap in
   place on the routed layout, which swapped 1,871 cells on release 1.5's
-  (run 112) and none on run 122's.
+  (run 112) and none since (RSZ-9930).
 - Figures through the SRAMs, and all power and drop figures, rest on the
   macros' typical-only views and are estimates. Sign-off prices the macros
   at about 85.4 mW of its 103.5 mW, the own functional check at the
