@@ -57,7 +57,8 @@ for the compact, from a clean clone of commit 13eb8b8, ended ``SIGNOFF
 OPEN`` on its cells' power alone, 18.305 mW against the goal of 18.29 mW
 (run 162), with its own checks run on that layout, so release 1.6 signs off
 the base alone. At commit d0aebdc ``make check-faults`` made all 21 of its
-faulty inputs fail as they must.
+faulty inputs fail as they must, and CI, from a clean clone of commit
+83b48f3 with an empty ``HOME``, passed its 7 steps.
 
 1.2 Changes
 -----------
@@ -88,7 +89,7 @@ Table 1 gives what release 1.6 changes against release 1.5.
                         3.1, 4.2, 5.1, 5.4, 5.5 and Tables 7, 9 and 10, and in the
                         integration notes' BIST steps
    synthesis            the false path to the two ports restated as a maximum
-                        delay, which gatesyn takes
+                        delay, which synthesis takes
    reset select         the core reset's test-mode select an instantiated
                         AND-OR pair; the header ports gated by
                         ``header_rst_n`` apart from the core reset net
@@ -171,7 +172,7 @@ compact, and every other figure of both levels' trees by less than 10 ps.
   models, the pipeline run's seed 7, the late-synchronizer runs on the RTL
   alone, and the two power steps not made on the base. The routed-layout
   power recovery swaps no cell, since its last pass ends under its margin
-  and the router takes it back (RSZ-9930).
+  and the router takes it back (run 138).
 
 1.5 Release 1.5
 ---------------

@@ -264,14 +264,14 @@ committed views are run 120's.
 6 Second layout: synthesis sees the exception
 =============================================
 
-Run 122's netlist came from synthesis's medium-effort build. gatesyn takes
+Run 122's netlist came from synthesis's medium-effort build. Synthesis takes
 no register output in the ``-from`` of a false path, so it timed the path
 from the core reset synchronizer to ``hdr_out_valid`` as the design's worst
 (52 ps short) and rated its builds by it. In that build each header context
 register (``young_header``) drives 6.6 loads on average, against 3.4 in
 release 1.5's netlist, which is why the layout sized so many of them up.
 The synthesis script now restates the exception as a maximum delay from the
-synchronizer's output pin (commit d7af883), which gatesyn takes. Its
+synchronizer's output pin (commit d7af883), which synthesis takes. Its
 high-effort build then stood (47,691 cells, 2.3 loads a header register),
 and the compact drew 18.48 mW (run 137) against 18.71 mW.
 
@@ -315,7 +315,6 @@ Run    Change                                        Global route    Outcome
 138    routed swap margin 30 ps                      \-              no cell swapped: the swap's
                                                                      last pass ends at +29.5 ps
                                                                      and is taken back whole
-                                                                     (RSZ-9930)
 139    recovery on global routes keeping 30 ps       0 after passes  18.50 mW
 140    header input registers' clock branches        0 after passes  18.85 mW, hold -2.2 ps
        sized up to 10 ps before the mean

@@ -43,8 +43,13 @@ d0aebdc, with an empty build folder, built the base: it ended `SIGNOFF
 PASS` with every goal met, setup by 0.04 ps over its 30 ps goal, and its
 own checks passed (run 156). Its `clk` tree is 36.4 / 37.9 ps earlier at SS
 than release 1.5's, which the chip must rebalance to (integration notes,
-section 1.3). `make signoff-level` of the compact from a clean clone of commit 13eb8b8 ended `SIGNOFF OPEN` on its cells' power alone, 18.305 mW against the goal of 18.29 mW (run 162), and it is not signed off; its own checks ran on that layout. At commit d0aebdc `make check-faults` made all 21 of its faulty inputs fail as they must. The record is `runs/core_reset.rst`, and the
-release note `doc/release.rst`.
+section 1.3). `make signoff-level` of the compact from a clean clone of
+commit 13eb8b8 ended `SIGNOFF OPEN` on its cells' power alone, 18.305 mW
+against the goal of 18.29 mW (run 162), and it is not signed off; its own
+checks ran on that layout and passed. At commit d0aebdc `make check-faults`
+made all 21 of its faulty inputs fail as they must, and CI, from a clean
+clone of commit 83b48f3 with an empty `HOME`, passed its 7 steps. The
+record is `runs/core_reset.rst`, and the release note `doc/release.rst`.
 
 **Release 1.5.** Release 1.5 signed off both levels (runs 111 to 114) and
 stays buildable from its release commit 788df92, whose rebuild in this
@@ -260,8 +265,8 @@ those two items stand in `signoff/pending` with their figures.
   one track over somewhere (runs 115 to 119 and 141 to 155). Its routing
   room is thin, and the base's needs its annealing passes too.
 - The routed-layout power recovery swaps no cell on the compact: its last
-  pass ends just under its own margin and laypnr takes every swap back
-  (RSZ-9930, run 138, `tools/README.rst`). The stage prints how many cells
+  pass ends just under its own margin and the router takes every swap back
+  (run 138, `tools/README.rst`). The stage prints how many cells
   it swapped, which is the figure to read after a change.
 - The reset-skew model names variables of the RTL and covers the AHB
   slave's two flags alone; netlists are not run with it.
@@ -289,7 +294,7 @@ those two items stand in `signoff/pending` with their figures.
   budgeted under 1% of the cells' power: fewer hold cells on scan paths
   and a post-route Vt swap to RVT. The compact's flow makes the Vt swap in
   place on the routed layout, which swapped 1,871 cells on release 1.5's
-  (run 112) and none since (RSZ-9930).
+  (run 112) and none since (run 138).
 - Figures through the SRAMs, and all power and drop figures, rest on the
   macros' typical-only views and are estimates. Sign-off prices the macros
   at about 85.4 mW of its 103.5 mW, the own functional check at the
