@@ -67,10 +67,10 @@ read_sdc -read_dir /opt/signoff $sdc
 # The constraints make the path from the core reset synchronizer's output
 # through the port gates to hdr_in_ready and hdr_out_valid false (see the
 # reset gating of constraints/header.sdc). gatesyn takes no register output
-# in the -from of a false path, timed that path as the design's worst and
-# rated its builds by it, so it kept a medium-effort build whose header
-# context registers drive twice the loads. A maximum delay from the output
-# pin, which gatesyn does take, gives it the same freedom.
+# in the -from of a false path, and without this line it timed that path as
+# the design's worst and rated its builds by it. A maximum delay from the
+# output pin, which gatesyn does take, gives it the same freedom. Which of
+# its two builds then stands still follows the draw of cells (README.rst).
 set reset_output [get_pins {u_clock_reset.u_reset_sync.g_bit?0?.u_second/QN}]
 if {[llength $reset_output] != 1} {
   error "the core reset synchronizer's output pin is not found once: '$reset_output'"
