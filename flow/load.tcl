@@ -142,7 +142,9 @@ proc with_held_ports_free {script} {
 # every other step. The port buffers are held meanwhile, since the repair
 # otherwise sized input buffers down to delay cells, and those header
 # inputs then missed hold by up to 7.7 ps at FF in sign-off where the flow's
-# timer read +0.8 ps (run 154).
+# timer read +0.8 ps (run 154). The port buffers are known by the names
+# that buffer_ports gives them in the tree stage, inputN and outputN, which
+# scripts/power_by_unit.py also reads.
 proc repair_hold {args} {
   if {[llength $::hold_delay_cells] == 0} {
     return [uplevel 1 [list repair_timing -hold {*}$args]]
