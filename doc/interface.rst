@@ -386,9 +386,10 @@ fabric (ahb_hresetn low)      clears the AHB slave; traffic keeps running; a
                               dropped leaves the entry unchanged
 ============================  ==================================================
 
-Core reset. ``rst_n`` asserts asynchronously. ``hdr_in_ready`` and
-``hdr_out_valid`` fall within one ``clk`` cycle of ``rst_n`` falling, and
-the core leaves reset two or three ``clk`` edges after ``rst_n`` rises. A beat
+Core reset. ``rst_n`` can fall at any time. ``hdr_in_ready`` and
+``hdr_out_valid`` fall within one ``clk`` cycle of ``rst_n`` falling. The
+core enters reset two or three ``clk`` edges after ``rst_n`` falls, and
+leaves it two or three ``clk`` edges after ``rst_n`` rises. A beat
 offered in the first cycle in which ``hdr_in_ready`` is high again is
 accepted normally. A header that the reset cut short on ``hdr_out_`` is not
 finished, and the next beat on ``hdr_out_`` after the reset is a beat 0, so a
@@ -399,9 +400,9 @@ core's reset state reaches the fabric through a two-flop synchronizer. It
 therefore rises no earlier than the second rising edge of ``hclk`` after the
 core leaves reset. A core
 transfer gets ERROR when ``CORE_READY`` reads 0 in its address
-phase, and OKAY otherwise. A core transfer that is waiting when the core reset
-asserts ends with ERROR, but one that the core had already answered before
-its reset can still end OKAY.
+phase, and OKAY otherwise. A core transfer that is waiting when the core enters
+reset ends with ERROR, and a table command in it may have been done. One that
+the core had already answered before its reset can still end OKAY.
 
 Fabric reset. ``ahb_hresetn`` is a synchronous reset of the fabric domain.
 A transfer whose address phase is in the first ``hclk`` cycle after
