@@ -120,6 +120,41 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $sink_cluster_diameter \
   {*}[tool_options clock_tree_synthesis]
 
+# On a level that sets clock_leaf_vt, each buffer that drives a register's
+# clock pin takes that threshold voltage in place, with its outline and pins.
+# The tree was balanced with the buffers as built; the macro clock buffers,
+# late branches and hold repair below see the swapped ones.
+if {$clock_leaf_vt ne ""} {
+  set leaf_buffers [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_flop [$inst getMaster]] || [set clock_pin [$inst findITerm CLK]] eq "NULL" ||
+        [set net [$clock_pin getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      dict set leaf_buffers [$buffer getName] $buffer
+    }
+  }
+  set swapped 0
+  dict for {name buffer} $leaf_buffers {
+    set master [[$buffer getMaster] getName]
+    if {![regexp {^(.*_)([A-Z]+)$} $master -> stem vt] || $vt ni $vt_tags} {
+      stage_failed "clock leaf buffer $name: no threshold voltage in $master"
+    }
+    if {$vt eq $clock_leaf_vt} {
+      continue
+    }
+    set target [[ord::get_db] findMaster $stem$clock_leaf_vt]
+    if {$target eq "NULL" || [$target getWidth] != [[$buffer getMaster] getWidth]} {
+      stage_failed "clock leaf buffer $name: no $stem$clock_leaf_vt of the same outline"
+    }
+    $buffer swapMaster $target
+    incr swapped
+  }
+  puts "clock leaf buffers: $swapped of [dict size $leaf_buffers] moved to threshold voltage $clock_leaf_vt"
+}
+
 # ------------------------------------------------------------------------------
 # Macro clock pins onto the register tree
 # ------------------------------------------------------------------------------

@@ -114,6 +114,11 @@ set tree_holds_spares  0
 # before the buffers on its clock path are sized up
 set late_branch_margin  25
 
+# Threshold voltage that the buffers driving registers' clock pins take once
+# the tree is built; empty keeps the tree's own. The base meets its power
+# goals with the tree as built.
+set clock_leaf_vt       {}
+
 # Delay cells that hold repair may add beside its buffers. The base meets its
 # power goals with buffers alone.
 set hold_delay_cells    {}

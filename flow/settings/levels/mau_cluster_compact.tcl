@@ -159,6 +159,16 @@ set tree_holds_spares  1
 # before the buffers on its clock path are sized up
 set late_branch_margin  25
 
+# Threshold voltage that the buffers driving registers' clock pins take in
+# place once the tree is built. The tree's LVT buffers drew 3.5 mW of the
+# cells' 18.3 mW in sign-off's power window, 2.4 mW of it in the 702 that
+# drive registers (run 162). The RVT flavour takes less internal power for
+# each edge: with those swapped on run 162's routed layout, the window's
+# activity and parasitics gave 0.095 mW less. Named to the tree builder as
+# the buffers of the sink clusters instead, RVT took 796 of them and no
+# less power, and the hold cells drew 0.066 mW more (run 163).
+set clock_leaf_vt       R
+
 # Delay cells that hold repair may add beside its buffers, the platform's
 # hold buffers of the RVT flavour. About 3,800 hold cells sit mostly on
 # scan paths between neighbouring flip-flops and on the header inputs, and
