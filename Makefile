@@ -149,6 +149,7 @@ $(LAYOUT)/8_route.odb: $(LAYOUT)/8_route.md5
 $(LAYOUT)/8_eco.md5: flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/finish.tcl $(LATE_SETTINGS) $(LAYOUT)/8_route.odb
 $(LAYOUT)/8_eco.odb: $(LAYOUT)/8_eco.md5
 	$(call run_stage,8_eco,flow/eco.tcl)
+	$(call run_stage,8_eco_test,flow/eco.tcl,ECO_PASS=test)
 
 ifeq ($(ECO_BASE),)
 $(LAYOUT)/final.md5: flow/finish.tcl flow/final_files.tcl flow/settings/finish.tcl flow/settings/spares.tcl $(LATE_SETTINGS) \

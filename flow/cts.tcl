@@ -120,20 +120,41 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $sink_cluster_diameter \
   {*}[tool_options clock_tree_synthesis]
 
-# On a level that sets clock_leaf_vt, each buffer that drives a register's
-# clock pin takes that threshold voltage in place, with its outline and pins.
-# The tree was balanced with the buffers as built; the macro clock buffers,
-# late branches and hold repair below see the swapped ones.
+# On a level that sets clock_leaf_vt, each buffer that drives the clock pin
+# of a register of the clocks in clock_leaf_clocks, and of no other clock,
+# takes that threshold voltage in place, with its outline and pins. Before
+# the tree the timer counts the fabric registers, behind the test clock
+# multiplexer, among clk's as well as hclk's. The tree was balanced with the
+# buffers as built; the macro clock buffers, late branches and hold repair
+# below see the swapped ones.
 if {$clock_leaf_vt ne ""} {
-  set leaf_buffers [dict create]
-  foreach inst [$block getInsts] {
-    if {![is_flop [$inst getMaster]] || [set clock_pin [$inst findITerm CLK]] eq "NULL" ||
-        [set net [$clock_pin getNet]] eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
-      continue
+  set other_pins [dict create]
+  foreach clock [all_clocks] {
+    if {[get_name $clock] ni $clock_leaf_clocks} {
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        dict set other_pins [get_full_name $pin] 1
+      }
     }
-    set buffer [$driver getInst]
-    if {[string match BUF* [[$buffer getMaster] getName]]} {
-      dict set leaf_buffers [$buffer getName] $buffer
+  }
+  set leaf_buffers [dict create]
+  foreach clock $clock_leaf_clocks {
+    set pins [all_registers -clock [get_clocks $clock] -clock_pins]
+    if {[llength $pins] == 0} {
+      stage_failed "clock leaf buffers: no register clock pin of $clock"
+    }
+    foreach pin $pins {
+      if {[dict exists $other_pins [get_full_name $pin]]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" ||
+          [set driver [$net getFirstOutput]] eq "NULL"} {
+        continue
+      }
+      set buffer [$driver getInst]
+      if {[string match BUF* [[$buffer getMaster] getName]]} {
+        dict set leaf_buffers [$buffer getName] $buffer
+      }
     }
   }
   set swapped 0

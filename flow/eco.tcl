@@ -10,10 +10,36 @@ source $flow_dir/settings/finish.tcl
 source $flow_dir/settings/eco.tcl
 set_thread_count $stage_threads
 
+# The stage runs in two passes, each a session of its own. The functional
+# pass repairs the routed layout in functional mode and recovers power. The
+# test pass, on a level that sets eco_test_hold, then repairs hold alone in
+# capture mode on the functional pass's result, where the scan hold stage
+# judged it on estimated wires; elsewhere it leaves the result as it is.
+set eco_pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "func"}]
+switch -- $eco_pass {
+  func {
+    set tag 8_eco
+    set eco_input 8_route
+    set eco_sdc $::env(SDC)
+  }
+  test {
+    if {!$eco_test_hold} {
+      puts "test pass: the level repairs no test-mode hold on the routed layout"
+      exit 0
+    }
+    set tag 8_eco_test
+    set eco_input 8_eco
+    set eco_sdc $::env(TEST_SDC)
+  }
+  default {
+    stage_failed "unknown pass $eco_pass"
+  }
+}
+
 read_corner_views {slow fast}
-read_db $layout_dir/8_route.odb
+read_db $layout_dir/$eco_input.odb
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
+read_constraints $eco_sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -38,7 +64,7 @@ proc cell_state {} {
 # Before
 # ------------------------------------------------------------------------------
 
-extract 8_eco_before
+extract ${tag}_before
 report_corners before
 puts "before: [limit_violations] slew, capacitance and fanout violations"
 set before [cell_state]
@@ -48,14 +74,16 @@ set before [cell_state]
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
-with_held_ports_free {repair_design}
-repair_timing -setup -setup_margin $eco_setup_margin
+if {$eco_pass eq "func"} {
+  with_held_ports_free {repair_design}
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
 set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
 repair_timing -hold -hold_margin $eco_hold_margin
-set file [open $layout_dir/hold_cells_eco.txt w]
+set file [open $layout_dir/hold_cells_[expr {$eco_pass eq "func" ? "eco" : "eco_test"}].txt w]
 foreach inst [$block getInsts] {
   if {![dict exists $before_hold [$inst getName]]} {
     puts $file [$inst getName]
@@ -107,13 +135,13 @@ dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-file delete -force $layout_dir/8_eco_congestion.rpt
-global_route -end_incremental -congestion_report_file $layout_dir/8_eco_congestion.rpt
-if {[file exists $layout_dir/8_eco_congestion.rpt] && [file size $layout_dir/8_eco_congestion.rpt] > 0} {
-  stage_failed "incremental global route overflows, see $layout_dir/8_eco_congestion.rpt"
+file delete -force $layout_dir/${tag}_congestion.rpt
+global_route -end_incremental -congestion_report_file $layout_dir/${tag}_congestion.rpt
+if {[file exists $layout_dir/${tag}_congestion.rpt] && [file size $layout_dir/${tag}_congestion.rpt] > 0} {
+  stage_failed "incremental global route overflows, see $layout_dir/${tag}_congestion.rpt"
 }
 
-set file [open $layout_dir/8_eco_changes.txt w]
+set file [open $layout_dir/${tag}_changes.txt w]
 foreach {kind names} [list added $added resized $resized moved $moved removed $removed] {
   foreach name $names {
     puts $file "$kind $name"
@@ -132,7 +160,7 @@ if {$changes > 0} {
     -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer $route_top_layer \
     -droute_end_iter $droute_end_iteration \
-    -output_drc $layout_dir/8_eco_drc.rpt \
+    -output_drc $layout_dir/${tag}_drc.rpt \
     -verbose 1
 }
 
@@ -140,7 +168,7 @@ if {$changes > 0} {
 # After
 # ------------------------------------------------------------------------------
 
-extract 8_eco_after
+extract ${tag}_after
 report_corners after
 puts "after: [limit_violations] slew, capacitance and fanout violations"
 
@@ -194,7 +222,7 @@ proc unwired_nets {} {
 # layout) gets its master back, as it stood when the routed layout met
 # timing, and the timing after it is reported; a moved, added or removed
 # cell, or a net left without wires, fails the stage.
-if {$eco_power_recovery_pct > 0} {
+if {$eco_pass eq "func" && $eco_power_recovery_pct > 0} {
   set before_swap [cell_state]
   set unwired [unwired_nets]
   repair_timing -recover_power $eco_power_recovery_pct \
@@ -227,9 +255,9 @@ if {$eco_power_recovery_pct > 0} {
   puts "power recovery: $swapped cells moved to a slower threshold voltage in place, $restored other changes taken back"
 }
 
-set antenna_count [check_antennas -report_file $layout_dir/8_eco_antenna.rpt]
+set antenna_count [check_antennas -report_file $layout_dir/${tag}_antenna.rpt]
 puts "antenna violations: $antenna_count"
-drt::check_drc -output_file $layout_dir/8_eco_check.rpt
+drt::check_drc -output_file $layout_dir/${tag}_check.rpt
 check_placement
 
 save_stage 8_eco 1

@@ -114,10 +114,11 @@ set tree_holds_spares  0
 # before the buffers on its clock path are sized up
 set late_branch_margin  25
 
-# Threshold voltage that the buffers driving registers' clock pins take once
-# the tree is built; empty keeps the tree's own. The base meets its power
-# goals with the tree as built.
+# Threshold voltage that the buffers driving the clock pins of the named
+# clocks' registers take once the tree is built; empty keeps the tree's own.
+# The base meets its power goals with the tree as built.
 set clock_leaf_vt       {}
+set clock_leaf_clocks   {}
 
 # Delay cells that hold repair may add beside its buffers. The base meets its
 # power goals with buffers alone.
@@ -132,3 +133,8 @@ set power_recovery_margin 40
 # margin whose cells move to a slower threshold voltage in place. The base
 # meets its power goals without it.
 set eco_power_recovery_pct 0
+
+# Hold repaired in capture mode on the routed layout as well (1), or only in
+# the scan hold stage before routing (0). The base meets test-mode hold
+# without it.
+set eco_test_hold       0

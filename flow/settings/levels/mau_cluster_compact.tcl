@@ -159,15 +159,19 @@ set tree_holds_spares  1
 # before the buffers on its clock path are sized up
 set late_branch_margin  25
 
-# Threshold voltage that the buffers driving registers' clock pins take in
-# place once the tree is built. The tree's LVT buffers drew 3.5 mW of the
-# cells' 18.3 mW in sign-off's power window, 2.4 mW of it in the 702 that
-# drive registers (run 162). The RVT flavour takes less internal power for
-# each edge: with those swapped on run 162's routed layout, the window's
-# activity and parasitics gave 0.095 mW less. Named to the tree builder as
-# the buffers of the sink clusters instead, RVT took 796 of them and no
-# less power, and the hold cells drew 0.066 mW more (run 163).
+# Threshold voltage that the buffers driving the clock pins of the named
+# clocks' registers take in place once the tree is built. The tree's
+# buffers drew 3.5 mW of the cells' 18.3 mW in sign-off's power window, 2.4
+# mW of it in the 702 LVT ones at its lowest level (run 162). The RVT
+# flavour takes less internal power for each edge: with those swapped on
+# run 162's routed layout, the window's activity and parasitics gave 0.095
+# mW less. Named to the tree builder as the buffers of the sink clusters
+# instead, RVT took 796 of them and no less power, and the hold cells drew
+# 0.066 mW more (run 163). With hclk's leaves swapped too, its latest
+# register arrived at 112.2 ps at SS, over the cap of 109.2 ps (run 164),
+# so clk's alone are swapped.
 set clock_leaf_vt       R
+set clock_leaf_clocks   {clk}
 
 # Delay cells that hold repair may add beside its buffers, the platform's
 # hold buffers of the RVT flavour. About 3,800 hold cells sit mostly on
@@ -196,3 +200,10 @@ set power_recovery_margin 40
 # margin whose cells move to a slower threshold voltage in place, where the
 # global route stage's recovery, judged on estimated wires, kept 40 ps
 set eco_power_recovery_pct 100
+
+# Hold repaired in capture mode on the routed layout as well. With the clock
+# leaf buffers of clk on RVT, the core reset synchronizer's output reached
+# the fabric's copy of it, clocked through the test clock multiplexer in
+# test mode, 2.3 ps inside its hold time at FF in shift and capture, where
+# the scan hold stage had repaired it on estimated wires (run 168).
+set eco_test_hold       1
