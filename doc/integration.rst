@@ -28,7 +28,7 @@ in ``views/``, and the sign-off run fails when the committed copies differ
 from the ones just built. ``make views-commit`` copies them there after a
 final run. The committed views are those of release 1.6's base layout (run
 156), and the compact level's are in ``views/mau_cluster_compact`` (run
-162, which is not signed off, section 7).
+170, section 7).
 Release 1.1's were those of its metal ECO layout: ``make eco-final`` at its
 release commit builds them in ``build/eco/layout``. A later release that
 carries a metal ECO ships that layout's views in the same way (``make
@@ -361,9 +361,7 @@ are built in ``build/compact/layout`` (``make LEVEL=mau_cluster_compact
 final``). The first lines of its LEF and Liberty name the outline. It has
 the same ports, port budgets, clocks, modes, test and BIST as the base, and
 this section gives only what differs. Release 1.5's compact is signed off
-(run 112). Release 1.6's compact, with the mended core reset, is not: its
-cells draw 18.305 mW against the goal of 18.29 mW (run 162), and its views
-are given for trial integration only.
+(run 112), and so is release 1.6's, with the mended core reset (run 170).
 
 7.1 Outline and pins
 --------------------
@@ -407,11 +405,12 @@ eight. A mirrored block would lose this pattern.
 ----------
 
 Table 9 gives the insertion delay of the compact's timing views against
-release 1.4's. Both clocks' trees change, ``clk``'s by more than 10 ps at
-both corners, so the chip balances its trees to the compact's own views.
-Release 1.6's compact moves ``clk``'s latest register 14.4 ps earlier at
-SS than release 1.5's compact, and every other figure by less than 10 ps.
-The compact's ``clk`` skew is 39 ps in sign-off's figure (run 162).
+release 1.4's. Both clocks' trees change, ``clk``'s latest register by
+15.8 ps at FF, so the chip balances its trees to the compact's own views.
+The leaf buffers of ``clk``'s registers are RVT on the compact, and its
+earliest ``clk`` register arrives 18.0 ps later at SS than on release
+1.5's compact; every other figure moves by less than 10 ps against it. The
+compact's ``clk`` skew is 41 ps in sign-off's figure (run 170).
 
 Table 9. Insertion delay of the compact's timing views, rising, at the
 smallest input slew (ps)
@@ -419,10 +418,10 @@ smallest input slew (ps)
 =====  ======  ====================  ====================  ====================  =============
 Clock  Corner  Release 1.4, min/max  Compact 1.5, min/max  Compact 1.6, min/max  1.4 to 1.6
 =====  ======  ====================  ====================  ====================  =============
-clk    SS      218.7 / 283.3         198.5 / 271.3         199.5 / 256.9         -19.2 / -26.4
-clk    FF      131.5 / 180.3         126.0 / 168.1         121.5 / 159.0         -10.0 / -21.3
-hclk   SS      91.8 / 99.2           91.9 / 99.8           91.9 / 99.1           +0.1 / -0.1
-hclk   FF      53.4 / 58.4           53.3 / 58.4           53.5 / 58.4           +0.1 / +0.0
+clk    SS      218.7 / 283.3         198.5 / 271.3         216.5 / 274.3         -2.2 / -9.0
+clk    FF      131.5 / 180.3         126.0 / 168.1         126.7 / 164.5         -4.8 / -15.8
+hclk   SS      91.8 / 99.2           91.9 / 99.8           93.5 / 102.8          +1.7 / +3.6
+hclk   FF      53.4 / 58.4           53.3 / 58.4           54.1 / 59.6           +0.7 / +1.2
 =====  ======  ====================  ====================  ====================  =============
 
 7.4 Drop
@@ -431,20 +430,20 @@ hclk   FF      53.4 / 58.4           53.3 / 58.4           53.5 / 58.4          
 Table 10 gives the drop of both levels of release 1.6 over steady
 traffic. The compact's limits hold its drop to 1.84% at its own power, so
 that it leaves the chip at least 0.7 points of the 3%. Its VSS rail reads
-1.52% in run 162, 1.90% scaled to 1.25 times, and leaves the chip 1.10
-points; its VDD rail reads 1.41% and leaves 1.24 points.
+1.68% in run 170, 2.10% scaled to 1.25 times, and leaves the chip 0.90
+points; its VDD rail reads 1.45% and leaves 1.18 points.
 
 Table 10. Static drop of both levels
 
 ==============================  ==========================  ============================  ==============
-Workload                        Base (run 156)              Compact (run 162)             Source
+Workload                        Base (run 156)              Compact (run 170)             Source
 ==============================  ==========================  ============================  ==============
-functional, at its own power    1.85% VSS, 1.59% VDD        1.52% VSS, 1.41% VDD (103.61  sign-off
+functional, at its own power    1.85% VSS, 1.59% VDD        1.68% VSS, 1.45% VDD (103.45  sign-off
                                 (103.23 mW)                 mW)
-functional, at 1.25 times       2.31%, scaled               1.90% VSS, 1.76% VDD, scaled  sign-off x
+functional, at 1.25 times       2.31%, scaled               2.10% VSS, 1.82% VDD, scaled  sign-off x
                                                                                           1.25
-functional, at 1.25 times       2.15% VSS, 1.94% VDD        1.72% VSS, 1.59% VDD          own func-ir
-shift, at 1.25 times            0.57% VSS, 0.54% VDD        0.55% VSS, 0.51% VDD          own shift-ir
-share of the 3% left to the     0.69 points                 1.10 points on VSS, 1.24 on   sign-off x
+functional, at 1.25 times       2.15% VSS, 1.94% VDD        2.01% VSS, 1.62% VDD          own func-ir
+shift, at 1.25 times            0.57% VSS, 0.54% VDD        0.54% VSS, 0.49% VDD          own shift-ir
+share of the 3% left to the     0.69 points                 0.90 points on VSS, 1.18 on   sign-off x
 chip                                                        VDD                           1.25
 ==============================  ==========================  ============================  ==============

@@ -265,7 +265,10 @@ The core tree is built once for all modes, with the four group clock gates on
 its root net so that their branches are balanced with every gate open, as in
 the functional mode. Its buffers are LVT ``BUFx4`` to ``BUFx12``, its wires
 are estimated on M5, where it is routed, and its skew is bounded at 54 ps
-(30 ps up to release 1.2). The thirteen SRAM clock pins are kept off the
+(30 ps up to release 1.2). On the compact derivative the buffers that drive
+the clock pins of ``clk``'s registers then take the RVT flavour in place,
+which draws less power for each edge and arrives later; the fabric
+registers' leaves stay LVT. The thirteen SRAM clock pins are kept off the
 tree builder, which would give them a tree of their own clocked well before
 the registers, and each is hung after it on the register tree by a buffer
 beside its pin. That buffer is fed from the leaf's parent net or the net
@@ -1067,11 +1070,17 @@ and the clock trees' cells held, made up to four times while the route
 after it is over. After detailed routing the routed-layout repair stage
 moves the cells of paths with more than 34 ps of setup slack to a slower
 threshold voltage in place, which keeps every wire: 1,871 cells on run
-112, whose cells draw 18.09 mW against run 109's 18.16 mW without it, and
-none since, because its last pass ends just under its own margin and the
-router takes every swap back. With the mended netlist the compact also
+112, whose cells draw 18.09 mW against run 109's 18.16 mW without it. On
+some later layouts it swapped none, because its last pass ended just under
+its own margin and the router took every swap back (run 138); on run 162's
+it kept 1,001. With the mended netlist the compact also
 raises the far corners' keep-outs by four rows, holds its spares while the
 clock tree is built, has M2 keep back 0.15 and M3 0.10 of their tracks,
 and lets hold repair add the platform's HB1 and HB2 hold buffers, with the
-port buffers held meanwhile; its cells then draw 18.305 mW (run 162),
-over the goal of 18.29 mW.
+port buffers held meanwhile; its cells then drew 18.305 mW (run 162),
+over the goal of 18.29 mW. The tree stage therefore swaps the leaf buffers
+of ``clk``'s registers to RVT in place (section 4.5), and the routed-layout
+repair runs a second pass, in a session of its own, that repairs hold in
+capture mode, where the core reset synchronizer's path into the fabric
+otherwise missed hold by 2.3 ps at FF. The cells then draw 18.143 mW
+(run 170).

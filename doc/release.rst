@@ -20,8 +20,7 @@ bench's workload takes one course in every simulator, two more bench
 rules are checked, and the AHB-Lite slave is placed back at its pins.
 Release 1.5 builds the same netlist on two levels, the base and a compact
 derivative on a die 13.7% smaller. Release 1.6, the current one, mends the
-core reset in test mode and its assertion; its base is signed off and its
-compact is not.
+core reset in test mode and its assertion; both its levels are signed off.
 
 1 Release 1.6
 =============
@@ -30,8 +29,8 @@ compact is not.
 ----------
 
 Release 1.6 mends two faults of the core reset that release 1.5's netlist
-carries on both levels, and lays both levels out again. Only the base is
-signed off. In test mode a core
+carries on both levels, and lays both levels out again. Both are signed
+off. In test mode a core
 reset cleared only scan group 0, because it also stopped the phase counter;
 outside test mode its asynchronous assertion could reach the AHB slave's
 acknowledge toggle and error flag at different edges and end a waiting
@@ -52,11 +51,14 @@ from it, the base's rail via stacks sit on the M3 and M4 tracks, and the
 compact's hold repair may add the platform's HB1 and HB2 hold buffers.
 ``make signoff-level`` of the base from a clean clone of commit d0aebdc,
 with an empty build folder, ended ``SIGNOFF PASS`` with every goal met and
-its own checks passed (run 156); the lock check passed. The same target
-for the compact, from a clean clone of commit 13eb8b8, ended ``SIGNOFF
-OPEN`` on its cells' power alone, 18.305 mW against the goal of 18.29 mW
-(run 162), with its own checks run on that layout, so release 1.6 signs off
-the base alone. At commit d0aebdc ``make check-faults`` made all 21 of its
+its own checks passed (run 156); the lock check passed, and a clean clone
+of commit 52f7c99 gave the same layout and figures (run 165). The compact's
+cells drew 18.305 mW there against the goal of 18.29 mW (run 162). Its tree
+stage now swaps the leaf buffers of ``clk``'s registers to RVT in place,
+and its routed-layout repair repairs hold in capture mode in a second pass.
+The same target for the compact, from a clean clone of commit 1895778,
+then ended ``SIGNOFF PASS`` with every goal met, the cells at 18.143 mW,
+and its own checks passed (run 170). At commit d0aebdc ``make check-faults`` made all 21 of its
 faulty inputs fail as they must, and CI, from a clean clone of commit
 83b48f3 with an empty ``HOME``, passed its 7 steps.
 
@@ -99,7 +101,10 @@ Table 1 gives what release 1.6 changes against release 1.5.
    compact only         the far corners' keep-outs raised four rows, the spares
                         held while the clock tree is built, M2 keeping back
                         0.15 and M3 0.10 of their tracks, the HB1 and HB2 hold
-                        buffers in hold repair with the port buffers held
+                        buffers in hold repair with the port buffers held,
+                        the leaf buffers of ``clk``'s registers swapped to
+                        RVT after the tree, test-mode hold repaired on the
+                        routed layout
    scan shift check     the core is reset in functional mode before test mode
    ===================  ============================================================
 
@@ -107,7 +112,7 @@ Table 1 gives what release 1.6 changes against release 1.5.
 -----------------------------------
 
 Table 2 compares both levels of release 1.5 (runs 111 and 112) with those
-of release 1.6 (runs 156 and 162) over the same window of the same course.
+of release 1.6 (runs 156 and 170) over the same window of the same course.
 Power and drop rest on the macros' typical-only views and are estimates.
 
 .. table:: Table 2. Both levels of release 1.5 against release 1.6
@@ -115,21 +120,21 @@ Power and drop rest on the macros' typical-only views and are estimates.
    ==================================  ================  ================  ================  ================
    Figure                              Base, 1.5         Base, 1.6         Compact, 1.5      Compact, 1.6
    ==================================  ================  ================  ================  ================
-   sign-off                            PASS (run 111)    PASS (run 156)    PASS (run 112)    OPEN (run 162)
+   sign-off                            PASS (run 111)    PASS (run 156)    PASS (run 112)    PASS (run 170)
    synthesized cells                   47,815            47,492            47,815            47,492
-   setup at SS, func and bist          +41.5 ps          +30.0 ps          +39.6 ps          +40.5 ps
-   hold at FF, every mode              +12.2 ps          +7.9 ps           +9.3 ps           +7.9 ps
-   cells' power                        18.02 mW          17.89 mW          18.09 mW          18.30 mW
-   clock, sequential, combinational    3.70, 7.03,       3.73, 7.34,       3.62, 7.11,       3.80, 7.30,
-                                       7.29 mW           6.82 mW           7.36 mW           7.21 mW
-   drop at 1x, sign-off                1.61% VSS,        1.85% VSS,        1.55% VSS,        1.52% VSS,
-                                       1.57% VDD         1.59% VDD         1.28% VDD         1.41% VDD
-   ``clk`` insertion, SS, min/max      229.1 / 288.2 ps  192.8 / 250.3 ps  198.5 / 271.3 ps  199.5 / 256.9 ps
-   ``clk`` insertion, FF, min/max      139.2 / 175.4 ps  120.7 / 154.0 ps  126.0 / 168.1 ps  121.5 / 159.0 ps
-   ``hclk`` insertion, SS, min/max     89.9 / 100.1 ps   93.2 / 101.1 ps   91.9 / 99.8 ps    91.9 / 99.1 ps
-   hold cells                          3,322 (2.83%)     3,310 (2.87%)     3,594 (3.08%)     3,966 (2.58%)
-   standard-cell area                  9,096.9 um2       9,063.8 um2       9,123.3 um2       9,073.3 um2
-   wire length                         763,355 um        744,786 um        763,133 um        766,697 um
+   setup at SS, func and bist          +41.5 ps          +30.0 ps          +39.6 ps          +34.3 ps
+   hold at FF, every mode              +12.2 ps          +7.9 ps           +9.3 ps           +8.9 ps
+   cells' power                        18.02 mW          17.89 mW          18.09 mW          18.14 mW
+   clock, sequential, combinational    3.70, 7.03,       3.73, 7.34,       3.62, 7.11,       3.68, 7.27,
+                                       7.29 mW           6.82 mW           7.36 mW           7.19 mW
+   drop at 1x, sign-off                1.61% VSS,        1.85% VSS,        1.55% VSS,        1.68% VSS,
+                                       1.57% VDD         1.59% VDD         1.28% VDD         1.45% VDD
+   ``clk`` insertion, SS, min/max      229.1 / 288.2 ps  192.8 / 250.3 ps  198.5 / 271.3 ps  216.5 / 274.3 ps
+   ``clk`` insertion, FF, min/max      139.2 / 175.4 ps  120.7 / 154.0 ps  126.0 / 168.1 ps  126.7 / 164.5 ps
+   ``hclk`` insertion, SS, min/max     89.9 / 100.1 ps   93.2 / 101.1 ps   91.9 / 99.8 ps    93.5 / 102.8 ps
+   hold cells                          3,322 (2.83%)     3,310 (2.87%)     3,594 (3.08%)     4,203 (2.75%)
+   standard-cell area                  9,096.9 um2       9,063.8 um2       9,123.3 um2       9,075.6 um2
+   wire length                         763,355 um        744,786 um        763,133 um        766,744 um
    ==================================  ================  ================  ================  ================
 
 The compact's hold cells are mostly the platform's HB1 and HB2 hold
@@ -141,15 +146,16 @@ netlist (path depth 6 to 7 against 7 to 9 in release 1.5's rebuild, runs
 so the chip must balance its ``clk`` tree to release 1.6's views
 (integration notes, section 1.3). This misses the base's target of staying
 within 10 ps of release 1.3's ``clk`` insertion delay. The compact's
-latest ``clk`` register moves 14.4 ps earlier at SS against release 1.5's
-compact, and every other figure of both levels' trees by less than 10 ps.
+earliest ``clk`` register moves 18.0 ps later at SS against release 1.5's
+compact, since its leaf buffers are RVT, and every other figure of both
+levels' trees by less than 10 ps.
 
 1.4 Known limitations
 ---------------------
 
-* The compact is not signed off: its cells draw 18.305 mW against
-  18.29 mW (run record "Core reset in test mode and its assertion",
-  sections 5 and 6).
+* The compact meets its cells' power goal (18.143 mW against 18.29 mW)
+  only with the leaf buffers of ``clk``'s registers on RVT (run record
+  "Core reset in test mode and its assertion", section 7).
 * The base meets its setup goal of 30 ps by 0.04 ps, on the
   ``hdr_out_ready`` port budget into the collector.
 * The base's ``clk`` insertion delay is 32.0 / 35.0 ps under release 1.3's

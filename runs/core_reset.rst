@@ -10,8 +10,8 @@ Core reset in test mode and its assertion
 Release 1.6 mends two faults of the core reset that release 1.5's netlist
 carries on both levels, and lays both levels out again. This record gives
 each fault with the bench runs that show it, the mend, the layout runs that
-followed on the compact level, and the sign-off of both levels, in which the compact misses its cells' power
-goal. Runs 115 on continue the run index.
+followed on the compact level, and the sign-off of both levels. Runs 115
+on continue the run index.
 
 1 Faults
 ========
@@ -347,7 +347,8 @@ Run    Change                                        Global route    Outcome
 Runs 139, 140 and 160 were taken back. In run 154 the flow's timer read
 the header inputs' hold at +0.8 ps where sign-off read -7.7 ps; with the
 port buffers held during hold repair the inputs take HB cells after them
-(run 158). Run 159's configuration is committed.
+(run 158). Run 159's configuration was committed (commit 28bedb5), and
+run 164's after it (section 7).
 
 ``make signoff-level`` of the base from a clean clone of commit d0aebdc,
 with an empty build folder (run 156), ended ``SIGNOFF PASS`` with every
@@ -375,7 +376,91 @@ fail as they must, the reset-skew one among them with its patch moved to
 the instantiated select; ``make late-sync`` passed 84 of 84 runs, ``make
 reset-skew`` 2 of 2 and ``make bench-ratios`` 135 of 135.
 
-7 Not checked
+7 Compact: clock leaf buffers on RVT
+===================================
+
+Run 162's cells drew 18.305 mW, 3.5 mW of it in the clock tree's 850
+buffers and 2.4 mW in the 702 LVT ones at its lowest level (sign-off's power
+per instance). An RVT buffer takes less internal power for each edge than
+its LVT twin (``BUFx8``: 0.69 to 0.80 against 0.77 to 0.82 in the first row
+of the typical Liberty's table), and has the same outline and pins. On run
+162's routed layout, with sign-off's activity of the power window and its
+typical parasitics read into the router's timer, the lowest-level buffers
+swapped to RVT gave 0.095 mW less and the clock gates 0.086 mW less. The
+gates keep the size and flavour that repair gave them, which was not traced.
+
+Table 6 gives the runs. Named to the tree builder as the buffers of its
+sink clusters, RVT ``BUFx4`` and ``BUFx8`` made 796 leaf buffers, which drew
+as much as the 702 LVT ones, and the hold cells drew 0.066 mW more (run
+163). The tree stage now keeps the tree as built and swaps the buffers that
+drive registers' clock pins to the flavour that the level names, at once, so
+that the SRAM clock buffers, the late branches and every hold repair see the
+swapped tree (commit 31271a0); the compact names RVT and the base none. The
+stage fails on a flavour that the platform lacks: a level file naming X was
+seen to stop it.
+
+Run 164 swapped 649 buffers, and ``make signoff-level`` of that layout from
+a clean clone of commit 52f7c99 (run 166) passed every check and goal, the
+cells at 18.169 mW, and failed only on the pending power row with nothing
+under it. The timing views then showed ``hclk``'s latest register at 112.2
+ps at SS, over the cap of 109.2 ps: before the tree the timer counts the
+fabric registers, behind the test clock multiplexer, among ``clk``'s as
+well as ``hclk``'s, so their four leaf buffers had been swapped too. Run
+167, the same target at commit 37a2512 with the pending row removed, was
+stopped for that. The stage now swaps only the leaves of registers of the
+clocks that the level names and of no other clock (run 168, 645 buffers):
+``hclk`` is back at 102.8 / 59.6 ps at SS / FF and ``clk`` at 274.3 /
+164.5 ps. Sign-off's slack, power and goals on run 168 read 18.143 mW and
+setup +34.3 ps, but hold -2.3 ps at FF in shift and capture, from the core
+reset synchronizer's output to the fabric's copy of it, which test mode
+clocks through the test clock multiplexer. Only the scan hold stage
+repairs test-mode hold, on estimated wires.
+
+The routed layout's repair stage now runs a second pass in a session of its
+own on a level that sets ``eco_test_hold``, the compact: it reads the
+capture constraints, repairs hold alone, and routes what it added (commit
+70d2a7d). Reading the capture constraints over the functional ones in the
+first pass's session instead (a trial) left both modes' clocks and cases
+mixed, and the power recovery after it read setup at -1.9 ns. On run 169
+the second pass found the endpoint at -1.5 ps at FF, added one hold buffer
+and left +7.8 ps. The base sets neither option; rebuilt with both changes,
+it gave run 156's DEFs and views byte for byte.
+
+Table 6. Compact clock leaf buffer runs
+
+=====  ============================================  ===========================
+Run    Change against run 159                        Outcome
+=====  ============================================  ===========================
+163    RVT buffers named to the tree builder for     18.314 mW, 796 leaf buffers
+       its sink clusters                             against 702; one V5 cut
+                                                     spacing marker left by
+                                                     detailed routing
+164    every buffer that drives a register's clock   18.169 mW, setup +32.4 ps,
+       pin swapped to RVT after the tree             hold +10.2 ps; ``hclk`` 112.2
+                                                     ps at SS, over its cap
+168    as 164, ``clk``'s registers alone             18.143 mW, setup +34.3 ps,
+                                                     hold -2.3 ps at FF in shift
+                                                     and capture
+169    as 168, test-mode hold repaired on the        one hold buffer; sign-off
+       routed layout                                 in run 170
+=====  ============================================  ===========================
+
+``make signoff-level`` of the base from a clean clone of commit 52f7c99
+(run 165) ended ``SIGNOFF PASS`` with run 156's figures, and its own checks
+passed. The same for the compact from a clean clone of commit 1895778 (run
+170) ended ``SIGNOFF PASS`` with every goal met, and the lock check ran and
+passed. Setup is +34.3 ps at SS in func and bist, on a processor's operand
+opcode into its ALU result, and +201.2 ps in shift and capture; hold +8.9
+ps at FF, on ``hdr_in_data[43]`` into the distributor, and +35.0 ps at SS.
+The cells draw 18.143 mW (clock 3.68, sequential 7.27, combinational 7.19
+mW) against the goal of 18.29 mW, the drop is 1.68% VSS and 1.45% VDD at
+1x against 1.84%, utilization 64.9%, the ``clk`` skew 41 ps. Its own checks
+passed: drop 2.01% VSS and 1.62% VDD at 1.25 times in function and 0.54%
+in shift, SLVT 0.28%, hold cells 2.75% (4,203 cells), scan shift, reset X
+check, BIST and the power window on the final netlist. Its views are those
+of commit 1895778, byte for byte.
+
+8 Not checked
 =============
 
 * Netlists with the reset-skew model, which names RTL variables. The model
@@ -391,3 +476,7 @@ reset-skew`` 2 of 2 and ``make bench-ratios`` 135 of 135.
   which keeps release 1.5's tree stage and adjustments.
 * Which of synthesis's two builds a change of the RTL text brings; the
   choice is not held by any setting.
+* The base repairs test-mode hold only before routing, on estimated wires;
+  sign-off reads its hold at FF in shift and capture at +7.9 ps (run 165).
+* Why the tree builder made 796 sink clusters with RVT buffers against 702
+  with LVT ones (run 163).

@@ -179,7 +179,12 @@ with the netlists of the record's section 6, each in a build of its own;
 where the stage is power or slack, sign-off ran those checks alone on the
 run's final layout. Run 156 is ``make signoff-level`` of the base from a
 clean checkout of commit d0aebdc, and run 162 that of the compact at
-commit 13eb8b8, followed by its own checks.
+commit 13eb8b8, followed by its own checks. Runs 163, 164, 168 and 169 are
+the compact's clock leaf buffer trials of the record's section 7, runs 165
+and 166 ``make signoff-level`` of both levels from clean checkouts of commit
+52f7c99, run 167 that of the compact at commit 37a2512, stopped once
+``hclk``'s insertion delay was found over its cap, and run 170 that of the
+compact at commit 1895778.
 
 Table 1 lists the runs. Run 7 is the whole ``make ci-place`` from synthesis
 on, with the functional SDC, in 177 s; it stops only on the scan group
@@ -358,6 +363,14 @@ Run    Netlist                     Stage         WNS (ns)  TNS      Hold    Over
 160    159, recovery at 35 ps      power         +0.044    0        +0.009  \-        0      \-          core_reset
 161    159, no recovery            7_groute      \-        \-       \-      1, 2      \-     \-          core_reset
 162    compact at 13eb8b8          sign-off      +0.041    0        +0.008  1, 0      0      9,073       core_reset
+163    159, RVT tree sink buffers  power         +0.041    0        +0.012  \-, 0     1      \-          core_reset
+164    159, leaf buffers to RVT    power         +0.032    0        +0.010  0, 0      0      \-          core_reset
+165    base at 52f7c99             sign-off      +0.030    0        +0.008  2, 0      0      9,064       core_reset
+166    compact at 52f7c99          sign-off      +0.032    0        +0.010  0, 0      0      9,099       core_reset
+167    compact at 37a2512          sign-off      \-        \-       \-      0, 0      0      \-          core_reset
+168    164, clk's leaves alone     slack         +0.034    0        -0.002  1, 0      0      \-          core_reset
+169    168, test-mode hold routed  8_eco         \-        \-       \-      1, 0      0      \-          core_reset
+170    compact at 1895778          sign-off      +0.034    0        +0.009  1, 0      0      9,076       core_reset
 =====  ==========================  ============  ========  =======  ======  ========  =====  ==========  =============================
 
 Table 2 lists the records of changes that are not layout runs, each with the

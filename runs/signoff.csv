@@ -16,17 +16,17 @@ mau_cluster,synth_cells,47492
 mau_cluster,timed_endpoints,120319
 mau_cluster,wire_length_um,744786
 mau_cluster_compact,bench_cycles_per_packet,2
-mau_cluster_compact,cell_area_um2,9073.32
-mau_cluster_compact,cell_power_held_mw,18.3047
+mau_cluster_compact,cell_area_um2,9075.63
+mau_cluster_compact,cell_power_held_mw,18.1431
 mau_cluster_compact,core_area_um2,29997.4
 mau_cluster_compact,die_area_um2,31794.1
 mau_cluster_compact,excepted_endpoints,3234
 mau_cluster_compact,exceptions,19
-mau_cluster_compact,hold_slack_ns,0.007932
+mau_cluster_compact,hold_slack_ns,0.008886
 mau_cluster_compact,max_delays_ns,8.066
 mau_cluster_compact,period_ns,0.833
-mau_cluster_compact,power_mw,103.61
-mau_cluster_compact,setup_slack_ns,0.0405
+mau_cluster_compact,power_mw,103.45
+mau_cluster_compact,setup_slack_ns,0.034305
 mau_cluster_compact,synth_cells,47492
 mau_cluster_compact,timed_endpoints,120319
-mau_cluster_compact,wire_length_um,766697
+mau_cluster_compact,wire_length_um,766744

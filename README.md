@@ -14,15 +14,13 @@ Release 1.6 is the current one: release 1.5's two levels, the base
 `mau_cluster` on release 1.4's outline and the compact derivative
 `mau_cluster_compact` on a 1.4:1 outline at 65% utilization with a die of
 31,794 um2, built from a netlist whose core reset is mended. The cell is
-named `mau_cluster` on both. The base is signed off; the compact misses
-its cells' power goal by 0.015 mW and is not signed off with this
-netlist.
+named `mau_cluster` on both. Both levels are signed off.
 
 | Base, 227.07 x 162.27 um | Compact, 211.03 x 150.66 um |
 |---|---|
 | ![Base layout, cells and macros](doc/mau_cluster_layout.png) | ![Compact layout, cells and macros](doc/mau_cluster_compact_layout.png) |
 
-**Release 1.6: the core reset mended; the base signed off.** In test mode a
+**Release 1.6: the core reset mended; both levels signed off.** In test mode a
 core reset cleared only scan group 0, because the synchronized reset also
 stopped the phase counter, and outside test mode its asynchronous assertion
 could reach the AHB slave's acknowledge toggle and error flag at different
@@ -37,16 +35,19 @@ reset gates of the two header ports (as a maximum delay, `tools/`), the
 core reset's test-mode select is an instantiated AND-OR pair and the port
 gates take `header_rst_n` apart from it, so that `rst_n` reaches no core
 register in functional mode; the base's rail via stacks sit on the M3 and
-M4 tracks; and the compact's hold repair may add the platform's HB1 and
-HB2 hold buffers. `make signoff-level` from a clean clone of commit
+M4 tracks; the compact's hold repair may add the platform's HB1 and HB2
+hold buffers, its tree stage swaps the leaf buffers of `clk`'s registers to
+RVT in place, and its routed-layout repair repairs hold in capture mode in
+a second pass. `make signoff-level` from a clean clone of commit
 d0aebdc, with an empty build folder, built the base: it ended `SIGNOFF
 PASS` with every goal met, setup by 0.04 ps over its 30 ps goal, and its
 own checks passed (run 156). Its `clk` tree is 36.4 / 37.9 ps earlier at SS
 than release 1.5's, which the chip must rebalance to (integration notes,
-section 1.3). `make signoff-level` of the compact from a clean clone of
-commit 13eb8b8 ended `SIGNOFF OPEN` on its cells' power alone, 18.305 mW
-against the goal of 18.29 mW (run 162), and it is not signed off; its own
-checks ran on that layout and passed. At commit d0aebdc `make check-faults`
+section 1.3); from a clean clone of commit 52f7c99 it gave the same layout
+and figures (run 165). `make signoff-level` of the compact from a clean
+clone of commit 1895778 ended `SIGNOFF PASS` with every goal met, its cells
+at 18.143 mW against the goal of 18.29 mW, and its own checks passed (run
+170). At commit d0aebdc `make check-faults`
 made all 21 of its faulty inputs fail as they must, and CI, from a clean
 clone of commit 83b48f3 with an empty `HOME`, passed its 7 steps. The
 record is `runs/core_reset.rst`, and the release note `doc/release.rst`.
@@ -84,7 +85,8 @@ reset-skew` its 2 runs. Periods between those pairs were not run.
 ## Targets and results
 
 Base figures come from run 156 (commit d0aebdc, `make signoff-level` from a
-clean checkout), compact figures from the runs that its table names, each
+clean checkout; run 165 at commit 52f7c99 gave the same layout and
+figures), compact figures from the runs that its table names, each
 from sign-off's report or, where the source says so, from the project's own
 checks on the same layout. The run table
 and the records are in `runs/`, and the recorded figures of both levels in
@@ -131,40 +133,39 @@ and drop figures.
 | Hand-off views | LEF, Liberty, netlist, SPEF, SDC | committed LEF and Liberty equal the rebuilt ones | sign-off run 156 (rebuilt) | met |
 | Size | about 50,000 cells | 47,443 synthesized, buffers and ties aside (sign-off's count), 56,823 placed, spares included | sign-off run 156 | five processors, see the plan |
 
-### Compact level, `mau_cluster_compact` (run 162)
+### Compact level, `mau_cluster_compact` (run 170)
 
 The compact level keeps every target of the base, with its own outline and
 drop limits (`signoff/mau_cluster_compact.limits.toml`) and its own goals.
-Run 162 (`make signoff-level` from a clean checkout of commit 13eb8b8)
-ended `SIGNOFF OPEN` on one goal, the cells' power, which
-`signoff/pending` lists, and passed every check; the compact is **not
-signed off**. Its own checks ran on the same layout.
+Run 170 (`make signoff-level` from a clean checkout of commit 1895778)
+ended `SIGNOFF PASS` with every goal met, and its own checks ran on the
+same layout and passed.
 
 | Target | Limit | Result | Source | Status |
 |---|---|---|---|---|
-| Core clock, setup at SS | 0.833 ns in func and bist (goal 0.8334); 1.0 GHz from the tester in shift and capture | +0.041 ns func and bist (`g_processor[0].u_processor.operand_opcode[9]` to `alu_result[57]`), +0.202 ns shift and capture (`hdr_out_ready` to `u_collector.hdr_out_data[52]`) | sign-off run 162 | met |
-| Setup margin kept | at least +30 ps at SS in every mode (goal) | +40.5 ps | sign-off run 162 (goal) | met |
-| Hold, all modes | slack >= 0 at FF and SS | +0.008 ns at FF in every mode (`g_processor[2].u_processor.row_select[10]` to the scan input of `req_table_id[3]`), +0.037 ns at SS | sign-off run 162 | met |
-| Cells' power over the same window | at most 2% over release 1.4's 17.93 mW (run 88), 18.29 mW (goal) | 18.30 mW (18.305; clock 3.80, sequential 7.30, combinational 7.21 mW); block 103.61 mW, macros 85.31 mW; release 1.5 18.09 mW | sign-off run 162 (goal) | **not met** by 0.015 mW (run record `core_reset`, sections 5 and 6) |
-| Die | at most 31,820 um2 (specification) | 211.03 x 150.66 um (1.401:1), 31,794 um2 | sign-off run 162 (goal) | met |
-| Utilization | 65% within 2 points, by the project's own measure | 64.9% (sign-off) | sign-off run 162 | met |
-| Static drop | at most 1.84% at 1x (specification) | sign-off 1.52% VSS, 1.41% VDD at 1x, 1.90% VSS scaled to 1.25x, 1.10 points left to the chip; own check 1.72% VSS, 1.59% VDD at 1.25x, shift 0.55% VSS, 0.51% VDD | sign-off and own func-ir and shift-ir, run 162 | met |
-| Insertion delay, latest register | `clk` at most 293.3 / 190.3 ps at SS / FF, `hclk` at most 109.2 / 68.4 ps; changes over 10 ps and skew published | `clk` 199.5 / 256.9 ps at SS, 121.5 / 159.0 ps at FF; `hclk` 91.9 / 99.1 ps at SS, 53.5 / 58.4 ps at FF; against release 1.4 `clk` moves -19.2 / -26.4 ps at SS and -10.0 / -21.3 ps at FF, published (integration notes, section 7) | timing views of run 162, `scripts/tree_insertion.py` | met |
-| Spare cells | 1 to 2% of cell area, every logic cell within 30 um | 66 islands, 1,452 cells, 177.1 um2 (1.95% of 9,073.3 um2); every logic cell within 26.1 um | spare stage, run 162 | met |
-| Hold buffers | under 8% of cell area | 2.58% (3,966 cells, 234.5 of 9,073.3 um2) | own hold-buffers, run 162 | met |
-| SLVT share | at most 35% of cells | 0.39% (225 of 57,998) | own vt-share, run 162 | met |
-| Routing | global route overflow 0; signals on M1 to M7, M8 and M9 power only | 0 gcell edges after the route that follows repair (1 after the first, which only feeds repair); no signal above M7 | global route stage and sign-off, run 162 | met |
-| Function | bench, gate-level bench on both netlists, coverage, mutants | 16 of 16 bench items, 24 of 24 gate-level, coverage and mutants pass | sign-off run 162 | met |
-| Own checks on the final netlist | scan shift, reset X check, BIST, power window | scan-sim, reset-xcheck, bist-sim (13 macros) and power-window pass on the final netlist | own checks, run 162 | met |
-| Checks | DRC, LVS, equivalence, structure, crossings, port budgets, electrical, throughput 2.0 cycles a packet | all pass; 2.0 cycles a packet | sign-off run 162 | met |
-| Pins | release 1.2's edges and order, spread over the shorter edges | LEF of the compact views equal to release 1.5's | LEF of the compact views, run 162 | met |
+| Core clock, setup at SS | 0.833 ns in func and bist (goal 0.8334); 1.0 GHz from the tester in shift and capture | +0.034 ns func and bist (`g_processor[0].u_processor.operand_opcode[2]` to `alu_result[7]`), +0.201 ns shift and capture (`hdr_out_ready` to `u_collector.hdr_out_data[59]`) | sign-off run 170 | met |
+| Setup margin kept | at least +30 ps at SS in every mode (goal) | +34.3 ps | sign-off run 170 (goal) | met |
+| Hold, all modes | slack >= 0 at FF and SS | +0.009 ns at FF (`hdr_in_data[43]` to `u_distributor.beat0_data[43]` in func and bist, a processor's scan path in shift and capture), +0.035 ns at SS | sign-off run 170 | met |
+| Cells' power over the same window | at most 2% over release 1.4's 17.93 mW (run 88), 18.29 mW (goal) | 18.14 mW (18.143; clock 3.68, sequential 7.27, combinational 7.19 mW); block 103.45 mW, macros 85.31 mW; release 1.5 18.09 mW | sign-off run 170 (goal) | met |
+| Die | at most 31,820 um2 (specification) | 211.03 x 150.66 um (1.401:1), 31,794 um2 | sign-off run 170 (goal) | met |
+| Utilization | 65% within 2 points, by the project's own measure | 64.9% (sign-off) | sign-off run 170 | met |
+| Static drop | at most 1.84% at 1x (specification) | sign-off 1.68% VSS, 1.45% VDD at 1x, 2.10% VSS scaled to 1.25x, 0.90 points left to the chip; own check 2.01% VSS, 1.62% VDD at 1.25x, shift 0.54% VSS, 0.49% VDD | sign-off and own func-ir and shift-ir, run 170 | met |
+| Insertion delay, latest register | `clk` at most 293.3 / 190.3 ps at SS / FF, `hclk` at most 109.2 / 68.4 ps; changes over 10 ps and skew published | `clk` 216.5 / 274.3 ps at SS, 126.7 / 164.5 ps at FF; `hclk` 93.5 / 102.8 ps at SS, 54.1 / 59.6 ps at FF; against release 1.4 `clk`'s latest register moves -15.8 ps at FF, published with the skew of 41 ps (integration notes, section 7) | timing views of run 170, `scripts/tree_insertion.py` | met |
+| Spare cells | 1 to 2% of cell area, every logic cell within 30 um | 66 islands, 1,452 cells, 177.1 um2 (1.95% of 9,075.6 um2); every logic cell within 26.1 um | spare stage, run 170 | met |
+| Hold buffers | under 8% of cell area | 2.75% (4,203 cells, 249.6 of 9,075.6 um2) | own hold-buffers, run 170 | met |
+| SLVT share | at most 35% of cells | 0.28% (163 of 57,980) | own vt-share, run 170 | met |
+| Routing | global route overflow 0; signals on M1 to M7, M8 and M9 power only | 0 gcell edges after the route that follows repair (1 after the first, which only feeds repair); no signal above M7 | global route stage and sign-off, run 170 | met |
+| Function | bench, gate-level bench on both netlists, coverage, mutants | 16 of 16 bench items, 24 of 24 gate-level, coverage and mutants pass | sign-off run 170 | met |
+| Own checks on the final netlist | scan shift, reset X check, BIST, power window | scan-sim, reset-xcheck, bist-sim (13 macros) and power-window pass on the final netlist | own checks, run 170 | met |
+| Checks | DRC, LVS, equivalence, structure, crossings, port budgets, electrical, throughput 2.0 cycles a packet | all pass; 2.0 cycles a packet | sign-off run 170 | met |
+| Pins | release 1.2's edges and order, spread over the shorter edges | LEF of the compact views equal to release 1.5's | LEF of the compact views, run 170 | met |
 
 The record `runs/core_reset.rst` gives the runs of the mend, and
 `runs/compact_derivative.rst` those of release 1.5. The maps
 `doc/ir_map_func.png` and `doc/ir_map_shift.png` show the base's static
 drop of both workloads at 1.25 times their power on run 156's layout, and
 `doc/mau_cluster_compact_ir_map_func.png` and
-`doc/mau_cluster_compact_ir_map_shift.png` the compact's on run 162's.
+`doc/mau_cluster_compact_ir_map_shift.png` the compact's on run 170's.
 The pictures in `doc/` are generated and committed: the layouts by `make
 layout-picture` and the maps by `make own-checks-final`, each with the
 level's `LEVEL`.
@@ -241,18 +242,19 @@ Other targets:
 ## Open items
 
 The base meets every target in its table but its `clk` insertion delay,
-and the compact every one but its cells' power. What stays open is below;
-those two items stand in `signoff/pending` with their figures.
+and the compact every one. What stays open is below; the insertion delay
+stands in `signoff/pending` with its figures.
 
-- The compact is not signed off: its cells draw 18.305 mW against the
-  goal of 18.29 mW (run 162). Synthesis now sees the exception on the
-  header ports' reset gates, but which of its two builds stands follows the
-  draw of cells: the high-effort build gave 18.48 mW (run 137), the
-  medium-effort builds of the later RTL 18.20 to 18.34 mW. Hold delay cells
-  took the hold cells' power from 0.42 to 0.22 mW (runs 137 and 158). Not tried: scan
-  chains ordered by clock gate. About 2,000 of the hold cells sit on the
-  collector's scan paths between flip-flops of different entries, whose
-  clock gates arrive apart.
+- The compact's cells draw 18.143 mW against the goal of 18.29 mW (run
+  170) only with the leaf buffers of `clk`'s registers on RVT; with them on
+  LVT they drew 18.305 mW (run 162). Which of synthesis's two builds stands
+  follows the draw of cells: the high-effort build gave 18.48 mW (run 137),
+  the medium-effort builds of the later RTL 18.20 to 18.34 mW, before the
+  leaf swap. Not tried: scan chains ordered by clock gate. About 2,000 of
+  the hold cells sit on the collector's scan paths between flip-flops of
+  different entries, whose clock gates arrive apart.
+- The compact repairs test-mode hold on the routed layout in a second pass;
+  the base does so only before routing, on estimated wires.
 - The base's setup margin is +30.0 ps against the goal of 30 ps, on the
   `hdr_out_ready` port budget into the collector.
 - The base's `clk` insertion delay is 32.0 / 35.0 ps under release 1.3's at
@@ -264,15 +266,16 @@ those two items stand in `signoff/pending` with their figures.
   built; each small change of placement has left one to six gcell edges
   one track over somewhere (runs 115 to 119 and 141 to 155). Its routing
   room is thin, and the base's needs its annealing passes too.
-- The routed-layout power recovery swaps no cell on the compact: its last
-  pass ends just under its own margin and the router takes every swap back
-  (run 138, `tools/README.rst`). The stage prints how many cells
-  it swapped, which is the figure to read after a change.
+- The routed-layout power recovery can swap no cell at all: where its last
+  pass ends just under its own margin the router takes every swap back
+  (run 138, `tools/README.rst`); on run 170's layout it kept 1,096. The
+  stage prints how many cells it swapped, which is the figure to read
+  after a change.
 - The reset-skew model names variables of the RTL and covers the AHB
   slave's two flags alone; netlists are not run with it.
 - The base's hold margin at FF is 7.9 ps, on the AHB slave's interrupt
-  synchronizer; the compact's is 7.9 ps, on a scan path inside a
-  processor.
+  synchronizer; the compact's is 8.9 ps, on a header input into the
+  distributor.
 - Why the register block, schedule table and table engine, the crossbar's
   registers and all four bank pairs' compare registers sit in the north
   west at global placement, on both outlines, was not traced further. No
