@@ -49,7 +49,7 @@ clone of commit 1895778 ended `SIGNOFF PASS` with every goal met, its cells
 at 18.143 mW against the goal of 18.29 mW, and its own checks passed (run
 170). At commit d0aebdc `make check-faults`
 made all 21 of its faulty inputs fail as they must, and CI, from a clean
-clone of commit 83b48f3 with an empty `HOME`, passed its 7 steps. The
+clone of commit 85593c8 with an empty `HOME`, passed its 7 steps (636 s). The
 record is `runs/core_reset.rst`, and the release note `doc/release.rst`.
 
 **Release 1.5.** Release 1.5 signed off both levels (runs 111 to 114) and
