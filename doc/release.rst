@@ -58,7 +58,7 @@ stage now swaps the leaf buffers of ``clk``'s registers to RVT in place,
 and its routed-layout repair repairs hold in capture mode in a second pass.
 The same target for the compact, from a clean clone of commit 1895778,
 then ended ``SIGNOFF PASS`` with every goal met, the cells at 18.143 mW,
-and its own checks passed (run 170). At commit d0aebdc ``make check-faults`` made all 21 of its
+and its own checks passed (run 170). At commit 47c5907 ``make check-faults`` made all 21 of its
 faulty inputs fail as they must, and CI, from a clean clone of commit
 85593c8 with an empty ``HOME``, passed its 7 steps (636 s).
 

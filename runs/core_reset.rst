@@ -458,7 +458,8 @@ mW) against the goal of 18.29 mW, the drop is 1.68% VSS and 1.45% VDD at
 passed: drop 2.01% VSS and 1.62% VDD at 1.25 times in function and 0.54%
 in shift, SLVT 0.28%, hold cells 2.75% (4,203 cells), scan shift, reset X
 check, BIST and the power window on the final netlist. Its views are those
-of commit 1895778, byte for byte.
+of commit 1895778, byte for byte. At commit 47c5907 ``make check-faults``
+made all 21 of its faulty inputs fail as they must.
 
 8 Not checked
 =============

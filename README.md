@@ -47,7 +47,7 @@ section 1.3); from a clean clone of commit 52f7c99 it gave the same layout
 and figures (run 165). `make signoff-level` of the compact from a clean
 clone of commit 1895778 ended `SIGNOFF PASS` with every goal met, its cells
 at 18.143 mW against the goal of 18.29 mW, and its own checks passed (run
-170). At commit d0aebdc `make check-faults`
+170). At commit 47c5907 `make check-faults`
 made all 21 of its faulty inputs fail as they must, and CI, from a clean
 clone of commit 85593c8 with an empty `HOME`, passed its 7 steps (636 s). The
 record is `runs/core_reset.rst`, and the release note `doc/release.rst`.
