@@ -32,6 +32,8 @@ LATE_SETTINGS := $(SETTINGS) flow/corners.tcl flow/settings/scan.tcl
 SDC_FILES   := $(sort $(SDC) $(wildcard $(dir $(SDC))*.sdc))
 
 # Run one stage script into its log, and show the end of the log on failure.
+# Files named in the fourth argument are removed on failure, so that a stage
+# whose first session wrote its database is run again whole.
 define run_stage
 	@mkdir -p $(LAYOUT)
 	@echo "== $(1)"
@@ -40,7 +42,7 @@ define run_stage
 	  echo "   $(1): $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT)/times.txt; \
 	else \
 	  grep -h "FLOW-FAIL\|ERROR" $(LAYOUT)/$(1).log | head -40; tail -5 $(LAYOUT)/$(1).log; \
-	  echo "   $(1) failed, log in $(LAYOUT)/$(1).log"; exit 1; \
+	  rm -f $(4); echo "   $(1) failed, log in $(LAYOUT)/$(1).log"; exit 1; \
 	fi
 endef
 
@@ -149,7 +151,7 @@ $(LAYOUT)/8_route.odb: $(LAYOUT)/8_route.md5
 $(LAYOUT)/8_eco.md5: flow/eco.tcl flow/settings/eco.tcl flow/settings/route.tcl flow/settings/finish.tcl $(LATE_SETTINGS) $(LAYOUT)/8_route.odb
 $(LAYOUT)/8_eco.odb: $(LAYOUT)/8_eco.md5
 	$(call run_stage,8_eco,flow/eco.tcl)
-	$(call run_stage,8_eco_test,flow/eco.tcl,ECO_PASS=test)
+	$(call run_stage,8_eco_test,flow/eco.tcl,ECO_PASS=test,$@)
 
 ifeq ($(ECO_BASE),)
 $(LAYOUT)/final.md5: flow/finish.tcl flow/final_files.tcl flow/settings/finish.tcl flow/settings/spares.tcl $(LATE_SETTINGS) \

@@ -122,7 +122,8 @@ clock_tree_synthesis \
 
 # On a level that sets clock_leaf_vt, each buffer that drives the clock pin
 # of a register of the clocks in clock_leaf_clocks, and of no other clock,
-# takes that threshold voltage in place, with its outline and pins. Before
+# takes that threshold voltage in place, with its outline and pins (the
+# footprint that the routed layout's power recovery also compares). Before
 # the tree the timer counts the fabric registers, behind the test clock
 # multiplexer, among clk's as well as hclk's. The tree was balanced with the
 # buffers as built; the macro clock buffers, late branches and hold repair
@@ -167,8 +168,8 @@ if {$clock_leaf_vt ne ""} {
       continue
     }
     set target [[ord::get_db] findMaster $stem$clock_leaf_vt]
-    if {$target eq "NULL" || [$target getWidth] != [[$buffer getMaster] getWidth]} {
-      stage_failed "clock leaf buffer $name: no $stem$clock_leaf_vt of the same outline"
+    if {$target eq "NULL" || [footprint $stem$clock_leaf_vt] ne [footprint $master]} {
+      stage_failed "clock leaf buffer $name: no $stem$clock_leaf_vt of the same outline and pins"
     }
     $buffer swapMaster $target
     incr swapped

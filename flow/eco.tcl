@@ -176,34 +176,6 @@ puts "after: [limit_violations] slew, capacitance and fanout violations"
 # Power recovery in place
 # ------------------------------------------------------------------------------
 
-# Outline, pins and routing obstructions of a master, by name. Masters that
-# differ only in threshold voltage compare equal.
-proc footprint {name} {
-  global footprints
-  if {[info exists footprints($name)]} {
-    return $footprints($name)
-  }
-  set master [[ord::get_db] findMaster $name]
-  set shape [list [$master getWidth] [$master getHeight]]
-  foreach mterm [$master getMTerms] {
-    set boxes {}
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend boxes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      }
-    }
-    lappend shape [$mterm getName] $boxes
-  }
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
-      lappend shape [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }
-  }
-  set footprints($name) $shape
-  return $shape
-}
-
 proc unwired_nets {} {
   set names {}
   foreach net [$::block getNets] {

@@ -278,6 +278,34 @@ proc plain_name {object} {
   return [string map {\\ {}} [$object getName]]
 }
 
+# Outline, pins and routing obstructions of a master, by name. Masters that
+# differ only in threshold voltage compare equal.
+proc footprint {name} {
+  global footprints
+  if {[info exists footprints($name)]} {
+    return $footprints($name)
+  }
+  set master [[ord::get_db] findMaster $name]
+  set shape [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+    lappend shape [$mterm getName] $boxes
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shape [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  set footprints($name) $shape
+  return $shape
+}
+
 proc is_flop {master} {
   return [expr {[$master isSequential] && ![$master isBlock] &&
                 ![string match ICG* [$master getName]]}]
