@@ -461,6 +461,23 @@ check, BIST and the power window on the final netlist. Its views are those
 of commit 1895778, byte for byte. At commit 47c5907 ``make check-faults``
 made all 21 of its faulty inputs fail as they must.
 
+The last line of the base's sign-off log (run 165), then lines of the
+compact's (run 170, figures shortened) and its own checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS mau_cluster: 30 passed; not applicable: frozen, antenna, levels, record
+   PASS  slack        72 of 72 items passed, 240 s
+   PASS  power        4 of 4 items passed, 740 s
+   PASS  ir           2 of 2 items passed, 820 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... power_mw=103.45 period_ns=0.833 setup_slack_ns=0.034305 hold_slack_ns=0.008886 ... cell_power_held_mw=18.143
+   SIGNOFF PASS mau_cluster_compact: 30 passed; not applicable: frozen, antenna, levels, record
+   vt-share       PASS  vt-share PASS  SLVT 163 of 57980 cells, 0.28%, limit 35%
+   hold-buffers   PASS  hold-buffers PASS  4203 cells, 249.6 of 9075.6 um2 of cells, 2.75%, limit under 8%
+   shift-ir       PASS  shift-ir PASS  VDD 0.49%, VSS 0.54% at 1.25 times the shift power, limit 2.30%
+   func-ir        PASS  func-ir PASS  VDD 1.62%, VSS 2.01% at 1.25 times the workload power, limit 2.30%
+
 8 Not checked
 =============
 
