@@ -459,7 +459,10 @@ passed: drop 2.01% VSS and 1.62% VDD at 1.25 times in function and 0.54%
 in shift, SLVT 0.28%, hold cells 2.75% (4,203 cells), scan shift, reset X
 check, BIST and the power window on the final netlist. Its views are those
 of commit 1895778, byte for byte. At commit 47c5907 ``make check-faults``
-made all 21 of its faulty inputs fail as they must.
+made all 21 of its faulty inputs fail as they must. Both levels rebuilt at
+commit 9b574f5, whose flow changes only share the swaps' footprint check
+and rerun a failed repair stage, gave the DEFs and views of runs 156 and
+170 byte for byte.
 
 The last line of the base's sign-off log (run 165), then lines of the
 compact's (run 170, figures shortened) and its own checks:
